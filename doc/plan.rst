@@ -1,0 +1,877 @@
+Grotto-GIU specification
+========================
+
+The Gram-inverse tracking updater (``giu``) serves one 100 MHz carrier of
+the massive-MIMO radio: 32 antenna ports, up to 16 users and 16 subbands. For
+every subband it holds the regularized inverse Gram matrix of the active
+users, and it keeps that inverse current by rank-one steps whenever a user
+joins, leaves or reports a new channel, instead of factoring the matrix again.
+The precoder reads the inverses directly from the block. The block is one flat
+level, closed in the ASAP7 PDK at 1.1 GHz inside an L-shaped outline.
+
+What is seen at the ports and registers is specified in the specification's
+interface page (Grotto-GIU ports and registers). This page covers the function
+and its exact arithmetic, the units, memories, throughput, clocking and the
+floorplan. Chip integration is covered in the integration notes.
+
+.. list-table:: Main targets
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Target
+   * - Core clock
+     - 1.1 GHz (909 ps) at SS, 0.63 V, 100 C with 5% OCV, hold also at FF
+   * - APB clock
+     - 250 MHz, asynchronous
+   * - Throughput
+     - one report every 6,000 cycles at four lanes, 12,000 at two
+   * - Memories
+     - 16 fakeram_256x128 and 2 fakeregfile_128x64
+   * - Outline
+     - L, 1.5 times as wide as tall, upper-right third by half left out
+   * - Starting utilization
+     - 52%
+   * - Static IR drop
+     - 2.5% per rail
+   * - SLVT share
+     - at most 32% of cells
+
+
+Function
+--------
+
+For subband s, H is the 32 x 16 matrix of the active users' channels,
+``G = H^H H + lambda_s I`` and ``A = G^-1``. Rows and columns of inactive
+user slots are zero. The block keeps A for each subband and changes it as
+follows.
+
+Join
+   User j with channel h joins in five steps:
+
+   1. Gram column ``g_i = h_i^H h`` over the other active users i, and
+      ``d = h^H h + lambda_s``.
+   2. Product ``b = A g``.
+   3. Real Schur pivot ``sigma = d - g^H b``.
+   4. Reciprocal ``r = 1 / sigma``.
+   5. Update ``A' = A + r b' b'^H`` with ``b' = b - e_j``.
+
+   Because A has a zero row and column j, ``b_j = 0``, and the one update
+   writes the whole border: ``A'[i,j] = -r b_i``, ``A'[j,i] = -r conj(b_i)``
+   and ``A'[j,j] = r``. In exact arithmetic sigma is never below lambda_s,
+   whatever h is.
+
+Leave
+   With ``a = A[:,j]``, the downdate is ``A' = A - a a^H / a_jj``, and row and
+   column j are cleared.
+
+Report
+   A new channel of an active user j is a leave followed by a join, done as
+   one pass without storing the intermediate inverse. With ``g_j = 0`` the
+   product becomes ``b = A g - a (a^H g) / a_jj``, which has ``b_j = 0``, and
+   the update is the rank-2 step ``A'' = A - c' a^H + r b' b'^H`` with
+   ``c' = a / a_jj``. Row and column j of ``A - c' a^H`` are zero in exact
+   arithmetic, so the border is written from ``r b' b'^H`` alone and no
+   rounding of the downdate leaks into it.
+
+Rebuild
+   A rebuild clears the other copy of the subband and joins the accepted
+   users one at a time, in increasing index, from the stored channels. Each
+   step is a join in place in that copy. A rebuild never applies the floor.
+   It raises a pivot below lambda_s to lambda_s and flags it, so a floor
+   programmed above lambda_s costs rebuilds but never locks a subband.
+
+Each pass reads the active copy X of its subband and writes the other copy
+Y, and then flips the subband's pointer so that Y becomes active. Rebuilds are
+queued by a pivot below the floor, by a changed lambda_s or channel exponent,
+and by an expired update count. The outcomes at the ports, event by event, are
+in the interface page.
+
+
+Arithmetic
+----------
+
+The datapath and the reference model follow the rules below literally, so
+they agree bit for bit. The model in turn is checked against a
+double-precision inverse of the stored channels (see Accuracy).
+
+Formats
+~~~~~~~
+
+Entries are complex with 16-bit two's complement I and Q mantissas. The
+channels of subband s share the exponent ``CHEXP_s`` (6 bits, -32 to 31). Each
+copy of a subband's inverse has its own exponent E (8 bits, clamped to -128 to
+127), its own user mask, and LMAX, the largest bit length of any mantissa
+component written to it (0 to 15). Internal exponents are 10-bit signed.
+lambda_s is ``LAMBDA_s << 16`` and the floor ``FLOOR << 16``, both at scale
+``2^(2 CHEXP_s)``.
+
+The helpers used below are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Helper
+     - Definition
+   * - ``bitlen(x)``
+     - For ``m = x`` when x is at least 0 and ``m = ~x`` otherwise, the index
+       of the highest one of m plus one, or 0 when m is 0. Both 32767 and
+       -32768 have bit length 15.
+   * - ``clamp16(v)``
+     - v limited to -32767 to 32767.
+   * - ``round_shift(v, k)``
+     - ``(v + 2^(k-1)) >>> k`` for k above 0, and ``v << -k`` otherwise.
+   * - ``align(x, n)``
+     - ``x << n`` for n of 0 or more, else ``x >>> -n``. The right shift is
+       arithmetic and rounds toward minus infinity.
+   * - ``normalize(raw, S)``
+     - Entries that must be zero (inactive users, entry j where stated) are
+       cleared first. L is the largest bit length over every I and Q
+       component, and ``k = L - 15``, or 0 when L is 0. Each mantissa is
+       ``clamp16(round_shift(raw, k))`` and the exponent is ``S + k``. A
+       negative k is an exact left shift.
+
+A normalized vector counts as having a bound L of 15 below, and a vector
+that normalized from all zeros is marked zero.
+
+Gram column
+~~~~~~~~~~~
+
+For each user i in U (for a pass, the users of X's mask other than j, and
+for a rebuild step, the users already joined), the Gram slot forms exactly
+``graw_i = sum over n of conj(h_i[n]) h[n]``, which is below ``2^37``. Here h
+is the new channel from staging in a pass, or the stored channel of the
+joining user in a rebuild, and ``graw_i`` is 0 for every user outside U. Then
+``draw = sum |h[n]|^2 + (LAMBDA_s << 16)``, a real value at scale
+``Sd = 2 CHEXP_s``, and ``g = normalize(graw, 2 CHEXP_s)`` with exponent
+``e_g``. d stays raw.
+
+Row j (report and leave)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``a_k = conj(A_X[j,k])`` for k = 0 to 15, masked by X's mask, at exponent
+EX without renormalizing. ``a_jj`` is the I mantissa of ``A_X[j,j]``, and its
+Q half is ignored. If ``a_jj`` is 0 or less the pass is discarded. Otherwise
+``ia = recip_diag(a_jj, EX)`` is started at once.
+
+Product
+~~~~~~~
+
+``braw_i = sum over k of A_X[i,k] g_k`` exactly, for i in X's mask other
+than j, and 0 elsewhere, at scale ``EX + e_g``. Then
+``b = normalize(braw, EX + e_g)`` with entry j forced to zero, giving
+mantissas ``b_m`` and exponent ``e_b``. A join goes on to the pivot.
+
+Report correction
+~~~~~~~~~~~~~~~~~
+
+1. ``s = sum over k of conj(a_k) g_k`` exactly, normalized at scale
+   ``EX + e_g`` to ``s_m``, ``e_s``.
+2. ``t = normalize(-(s_m ia_m), e_s + e_ia)``, the product taken exactly.
+3. ``bcorr_i = b_i + a_i t`` for i other than j, as an aligned sum (below)
+   of the term ``b_i`` (exponent ``e_b``, bound 15) and the product
+   ``a_i t_m`` (exponent ``EX + e_t``, bound 31).
+4. b is replaced by ``normalize(bcorr, T - 30)`` with entry j forced to zero.
+
+Pivot
+~~~~~
+
+``q = Re(sum over i of conj(g_i) b_i)`` exactly, at scale
+``Sq = e_g + e_b``. The subtraction is aligned to 46 bits below the larger
+operand:
+
+* ``Sc = max(Sd + bitlen(draw), Sq + bitlen(q)) - 46``,
+* ``sig = align(draw, Sd - Sc) - align(q, Sq - Sc)``, which fits 49 bits,
+* ``vf = align(FLOOR << 16, Sd - Sc)`` and
+  ``vl = align(LAMBDA_s << 16, Sd - Sc)``.
+
+A pass is discarded when sig is 0 or less, or below vf. A rebuild step
+replaces a sig below vl by vl and sets PIVOT_RAISED. Then sig is normalized to
+24 bits by truncation: with ``Ls = bitlen(sig)``, ``M = sig >> (Ls - 24)`` if
+Ls is 24 or more and ``sig << (24 - Ls)`` otherwise, at exponent
+``e_sig = Sc + Ls - 24``, and ``r = recip(M, e_sig)``.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(M, e)`` takes M in ``[2^23, 2^24)`` and makes one Newton-Raphson
+step from a 128-entry seed:
+
+1. ``idx = M[22:16]`` and ``y0 = round(2^24 / (257 + 2 idx))``, 16 bits
+   unsigned (65281 for idx 0),
+2. ``t = (M y0) >> 23`` (17 bits) and ``d = 131072 - t`` (18 bits),
+3. ``r_m = (y0 d + 65536) >> 17``, limited to 32767.
+
+The result is real, with I mantissa ``r_m``, Q zero and exponent
+``e_r = -(e + 38)``. For the diagonal, ``recip_diag(m, EX)`` with
+``Lm = bitlen(m)`` uses ``M = m << (24 - Lm)`` and ``e = EX + Lm - 24``.
+
+For example, one user whose 32 antennas all read 1.0 with ``CHEXP_s = -14``
+and ``LAMBDA_s = 0x0100`` has ``d = 32.0625``, ``M = 2^23 + 2^14`` and
+``e_sig = -18``. The seed is 65281, t is 65408, and ``r_m = 32704`` at
+``e_r = -20``, which is 0.0311890 against the exact 0.0311891.
+
+Scale
+~~~~~
+
+``c = normalize(r_m b_m, e_r + e_b)``, the products taken exactly, so
+``c_j = 0``. A report or leave also forms
+``cp = normalize(ia_m a_m, e_ia + EX)``.
+
+Aligned sums and the update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every term of an aligned sum has an exponent and a bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Term
+     - Exponent
+     - Bound
+   * - entry of copy X from memory
+     - EX
+     - LMAX of X
+   * - entry of a normalized vector
+     - its exponent
+     - 15
+   * - product of two such operands
+     - sum of exponents
+     - 31
+   * - product with a unit of plus or minus one
+     - the other operand's
+     - 15
+
+``T`` is the largest exponent plus bound over every term kind that can
+occur in the phase. A memory term is left out when X's LMAX is 0, and a
+product or vector term is left out when its vector is marked zero. If that
+leaves no term, the zero vector terms are counted after all, and if there are
+none, every term is. The accumulator scale is
+``S = T - 30``, and each term enters the 40-bit lane accumulator as
+``align(term, exponent - S)``.
+
+The update writes copy Y. For entry (i, k), with n the number of terms of
+an interior entry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Pass
+     - n
+     - Entries
+   * - join, rebuild step
+     - 2
+     - Interior ``A_X[i,k] + c_i conj(b_k)``. Column j ``-c_i``, row j
+       ``-conj(c_k)``, corner ``r``. New mask is X's mask plus j.
+   * - report
+     - 3
+     - Interior ``A_X[i,k] - cp_i conj(a_k) + c_i conj(b_k)``. Row j, column
+       j and the corner as for a join, without the memory and ``cp`` terms.
+       Mask unchanged.
+   * - leave
+     - 2
+     - Interior ``A_X[i,k] - cp_i conj(a_k)``. Row and column j are not
+       written. New mask is X's mask less j.
+
+The bound T of the update counts the interior, border and corner terms
+together. The new exponent is ``E' = T + n - 15``, clamped to -128 to 127,
+and each mantissa is ``clamp16(round_shift(acc, E' - S))``. LMAX of Y is the
+largest bit length written. Rows of users in the new mask are written, in the
+column groups that hold a user of the new mask. Entries of inactive columns in
+a written word are left as the datapath makes them, because the read path
+masks them.
+
+Since every term is below ``2^(T-S) = 2^30`` after alignment, the sum of n
+terms shifted right by ``15 + n`` stays within about ``2^14``. That is why a
+copy's mantissas use about 14 of their 15 bits at most, and why no entry can
+overflow.
+
+Clearing Y for a rebuild sets its mask, exponent and LMAX to zero. Each
+rebuild step then reads Y as X with its current mask, and the mask grows by
+one user after each step's update.
+
+Accuracy
+~~~~~~~~
+
+Every committed inverse is compared with a double-precision inverse of
+``H^H H + lambda_s I`` built from the stored channels. The tolerance is a
+relative Frobenius bound that grows with the condition number of G and with
+the number of updates since the last rebuild. Its derivation and the measured
+errors come from the model's self-test and are recorded with it. Users 40 dB
+apart are a known weak case (see the design review page, second review case
+4), because the diagonal entry of a strong user keeps only a few bits.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Job
+   * - ``giu``
+     - Top level, the only hardened level.
+   * - ``giu_ingress``
+     - Report stream, header decode and framing, staging writes,
+       back-pressure, event queue of four.
+   * - ``giu_staging``
+     - The two 128x64 1R1W macros side by side as one 128-entry by 128-bit
+       report buffer.
+   * - ``giu_chan_bank``
+     - Eight channel macros, new-channel writes, 8:1 read mux of 128 bits.
+   * - ``giu_inv_bank``
+     - Eight inverse macros, pointer and per-copy mask, exponent and LMAX of
+       each subband, precoder arbitration and sessions, the write queue,
+       flips and the read mask.
+   * - ``giu_lane``
+     - One complex multiply-accumulate lane, LANES copies. Two-stage
+       multiplier, alignment shift, one-cycle 40-bit complex accumulate.
+   * - ``giu_reduce``
+     - Sum across lanes, update rounding and LMAX, write-word assembly, and
+       the pivot front end (align, subtract, floor compare, normalize).
+   * - ``giu_recip``
+     - Pipelined reciprocal, one operand a cycle.
+   * - ``giu_vector``
+     - Vector registers g, d, b, a, c, c', s, t, r and 1/a_jj with their
+       exponents, and the normalizer.
+   * - ``giu_seq``
+     - Event intake, accepted user masks, job order, the two flight slots,
+       lane issue, exponent bookkeeping, discards, rebuild steps and commits.
+   * - ``giu_drift``
+     - Shared event counter, count-limit phases, pending rebuilds, one
+       rebuild at a time.
+   * - ``giu_apb``
+     - APB registers in the ``pclk`` domain, configuration and status
+       crossings, ``sts_irq``.
+   * - wrappers
+     - ``giu_sram_sp`` (fakeram_256x128), ``giu_sram_2p``
+       (fakeregfile_128x64), ``giu_icg``, ``giu_sync``, ``giu_reset_sync``,
+       ``giu_clock_mux``.
+
+
+Sequencing
+----------
+
+Flight slots
+~~~~~~~~~~~~
+
+Work is cut into jobs. A job is one subband pass of an event, or one step
+of a rebuild. Two jobs are in flight, in order, in two slots:
+
+* The Gram slot (G) reads the staging buffer and the channel macros, writes
+  the new channel, and forms g and d. A leave has no G work.
+* The update slot (U) reads and writes the inverse macros and does
+  everything from the product to the update and commit.
+
+Job n is in U while job n + 1 is in G. The G slot owns the channel macros and
+the staging buffer, and the U slot owns the inverse bank, so the two never
+meet on a macro and need no scoreboard. G keeps g and d double-buffered and
+runs at most one job ahead. Both slots issue into the same lanes, U first
+when it has an operation ready and G otherwise, and results carry a slot tag.
+
+Job order
+~~~~~~~~~
+
+With an event in progress at subband p, G runs the steps of a rebuild of p
+if one is pending, and otherwise the event's pass on p, then moves to p + 1.
+With no event in progress, G takes the next event from the queue (once the
+configuration is valid) or else the lowest-numbered pending rebuild. The kind
+of a pass (join, report, leave or nothing) is fixed by the accepted mask when
+G takes the job, as the interface page tabulates.
+
+U starts job n once G has finished it, no flip of that subband is pending,
+and, for a rebuild step after the first, no write of the subband remains in
+the lanes, the write pipeline or the write queue. After the last write of an
+update has been issued, U sets Y's mask, exponent and LMAX and asks for a
+flip, then goes on with the next job. The inverse bank flips when no write of
+that subband is queued and no precoder session on it is open.
+
+A discarded pass writes nothing and does not flip. The channel stays
+written and the accepted mask keeps the change, and a rebuild of the subband
+becomes pending. Every later event on that subband waits behind the rebuild,
+which works from the accepted mask rather than from either copy's mask.
+
+Drift monitor
+~~~~~~~~~~~~~
+
+One event counter is shared by all subbands. It counts from 0 and wraps to
+0 on reaching LIMIT, and is stepped when G takes an event. Subband s falls due
+when the counter equals ``(s x LIMIT) >> 4`` after the step, so with the reset
+value of 256 one subband falls due every 16 events, and rebuilds never move
+the phases. A rebuild also becomes pending on a discard and on a new
+``LAMBDA_s`` or ``CHEXP_s``. The monitor holds one pending bit a subband and
+releases one rebuild at a time.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 58
+
+   * - Memory
+     - Macro
+     - Count
+     - Layout
+   * - channels
+     - fakeram_256x128
+     - 8
+     - Subband s in macro ``s mod 8`` at address
+       ``(s div 8) x 128 + user x 8 + group``. A word holds antennas 4 group
+       to 4 group + 3 of one user.
+   * - inverses
+     - fakeram_256x128
+     - 8
+     - Copy p of subband s in macro ``4p + (s mod 4)`` at address
+       ``(s div 4) x 64 + row x 4 + column group``. A word holds four entries
+       of one row.
+   * - staging
+     - fakeregfile_128x64
+     - 2
+     - Entry ``subband x 8 + group``. Macro 0 holds the low 64 bits and
+       macro 1 the high.
+
+Entry k of a word sits in bits 32k + 31 to 32k, with I in the upper half.
+A read issued in one cycle returns data in the next, where the wire and the
+8:1 bank mux also fit, and lands in a register at the end of that cycle.
+The macros are written a whole word at a time.
+
+A macro holds four subbands of one copy, so the precoder can read the very
+macro that the updater reads or writes for another subband. The precoder
+always wins. An updater read is granted only in a cycle when the precoder
+does not use that macro, and updater writes wait in an 8-entry queue in
+``giu_inv_bank`` that drains into free cycles. The sequencer issues an
+operation that will produce a write only while the writes in flight plus the
+queue stay within eight.
+
+A precoder request samples the subband's pointer, mask and exponent when it
+is accepted, and the read path masks every entry whose row or column user is
+outside that mask. Memory is therefore never cleared, and nothing unknown
+leaves the block after reset.
+
+The staging buffer holds one report. Subband s of it is released once the
+pass on s has read its eight words, so the next report streams in behind the
+current one.
+
+
+Throughput
+----------
+
+The lanes do one complex multiply-accumulate each per cycle, so four lanes
+take one 128-bit word a cycle and two lanes take two cycles a word. The table
+counts lane cycles for one subband with 16 active users at four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - Report
+     - Join
+     - Leave
+   * - Gram column, 15 users x 8 words, plus d
+     - 128
+     - 128
+     - 0
+   * - Product A g, 64 words
+     - 64
+     - 64
+     - 0
+   * - ``a^H g``, t and the correction of b
+     - 8
+     - 0
+     - 0
+   * - Pivot
+     - 4
+     - 4
+     - 0
+   * - Scale c and c'
+     - 8
+     - 4
+     - 4
+   * - Update, 64 words (two cycles a word for a report)
+     - 128
+     - 64
+     - 64
+   * - Total
+     - 340
+     - 264
+     - 68
+
+A rebuild is cheaper than 16 joins, because each step skips the rows and
+column groups of users not yet joined. Step k (k users already joined, in
+index order) costs ``8k + 8`` cycles of Gram column, ``k ceil(k/4)`` of
+product, ``ceil(k/4)`` each of pivot and scale, and ``(k+1) ceil((k+1)/4)`` of
+update.
+
+.. list-table:: Rebuild of 16 users
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Step
+     - Lane cycles over the 16 steps
+   * - Gram column
+     - 1,088
+   * - Product
+     - 356
+   * - Pivot
+     - 36
+   * - Scale
+     - 36
+   * - Update
+     - 420
+   * - Total
+     - 1,936 (16 full joins would take 4,224)
+
+.. list-table:: Cycles a report
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Four lanes
+     - Two lanes
+   * - 16 subband passes
+     - 5,440
+     - 10,880
+   * - One rebuild every 16 reports
+     - 121
+     - 242
+   * - Sum
+     - 5,561
+     - 11,122
+   * - Target
+     - 6,000
+     - 12,000
+   * - Left for fill, phase changes and precoder conflicts
+     - 439 (27 a subband)
+     - 878
+
+The rebuild share holds because the count phases are staggered: with the
+reset limit of 256, one subband falls due every 16 events. Each pass has six
+dependent steps (g, A g, ``a^H g``, b, sigma, r), and each waits out the lane
+latency of about five cycles plus up to 11 for the reciprocal. That is about
+40 idle cycles a subband, more than the 27 left, which is why two jobs are in
+flight: the next job's 128-cycle Gram column fills the current job's waits.
+Drains between rebuild steps are not in the table and come out of the same
+allowance. The figure is measured by the workload run of the testbench, as
+the interface page defines it.
+
+Three lanes are not offered. A word holds four entries, so three lanes
+would take two cycles a word, the rate of two lanes.
+
+
+Reciprocal pipeline
+-------------------
+
+The scale factor r must reach the lanes at most 11 cycles after the last
+pivot accumulate. ``giu_recip`` is fully pipelined and accepts one operand a
+cycle, because it also serves ``1/a_jj`` for reports and leaves of both jobs
+in flight. Each pass reads ``a_jj`` first and starts its reciprocal at once,
+so only the pivot path is critical. An assertion in the RTL checks the 11
+cycles in every pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Cycle
+     - Operation
+     - Estimated slow-corner delay
+   * - 1
+     - Sum of the lane accumulators (q)
+     - 40-bit three-input add, about 450 ps
+   * - 2
+     - Align d and q, subtract, floor and lambda compare
+     - 49-bit subtract and compare, about 500 ps
+   * - 3
+     - Leading-one detect and shift to 24 bits
+     - about 450 ps
+   * - 4
+     - Seed table lookup
+     - 128 x 16 table, about 350 ps
+   * - 5, 6
+     - ``M y0``, 24 x 16 multiply in two stages
+     - about 650 ps a stage
+   * - 7, 8
+     - ``y0 (131072 - t)``, 16 x 18 multiply in two stages
+     - about 650 ps a stage
+   * - 9
+     - Round and limit to 15 bits
+     - about 300 ps
+   * - 10
+     - Broadcast to the lanes
+     - wire across the lane array, about 400 ps
+
+The delays are estimates against the 909 ps period less 30 ps of
+uncertainty and the register overhead. Placed timing of the unit replaces
+them. The list leaves one cycle of the 11 spare.
+
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 24 50
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk``
+     - 909 ps (1.1 GHz)
+     - everything except the APB registers
+   * - APB
+     - ``pclk``
+     - 4.0 ns (250 MHz), asynchronous
+     - ``giu_apb`` register side
+   * - scan
+     - ``clk``
+     - 10 ns (100 MHz) in shift and capture
+     - every flop, the APB domain through ``giu_clock_mux``
+
+Each reset is asserted asynchronously and released through
+``giu_reset_sync`` after two edges of its clock. ASAP7 scan flops have no
+reset pin, so every other register takes a synchronous reset from the
+synchronized signal, and only control state is reset. ``rpt_ready`` and
+``pc_req_ready`` are gated by the core reset itself, so they fall with
+``rst_n`` and not at the next edge.
+
+Configuration crosses from ``pclk`` to ``clk`` one register at a time,
+held stable under a request and acknowledge toggle pair through ``giu_sync``.
+The core applies a value four cycles after it arrives and drops it if an APB
+reset was seen meanwhile, because such a reset may have changed the held data
+while it was sampled. After either reset the whole configuration is sent
+again, and no job starts until that has completed. Flag events cross back by
+toggle synchronizers into the sticky STATUS bits. Every single-bit crossing
+is a ``giu_sync`` instance, so the crossing checks and the scan stitching find
+them by name.
+
+In test mode (``test_mode`` high) ``giu_clock_mux`` puts the APB domain on
+``clk``, the reset synchronizers are bypassed, and every clock gate is a
+``giu_icg`` (ICGx1_ASAP7_75t_R) whose test enable is ``scan_en``. Scan flops
+are swapped in after the floorplan and stitched by location into eight chains
+balanced within one flop. One clock in test mode means the chains need no
+lockup latches.
+
+
+Constraints
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * -
+     - func
+     - shift
+     - capture
+   * - ``test_mode``, ``scan_en``
+     - 0, 0
+     - 1, 1
+     - 1, 0
+   * - Clocks
+     - ``clk`` 909 ps, ``pclk`` 4.0 ns
+     - ``clk`` 10 ns
+     - ``clk`` 10 ns
+   * - Port budgets
+     - as below
+     - 3.0 ns in and out
+     - 3.0 ns in and out
+
+Uncertainty is 30 ps for setup and 8 ps for hold on every clock, and cells
+and nets carry 5% early and late derates. Setup and hold are checked at the
+slow corner (SS, 0.63 V, 100 C) and hold also at the fast corner. Every port
+is driven by BUFx2_ASAP7_75t_R and loaded with 5 fF, and its budget counts
+from the mean clock arrival at the port registers.
+
+.. list-table:: Port budgets in func mode
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Interface
+     - In
+     - Out
+     - Note
+   * - ``rpt_*``
+     - 500 ps
+     - 500 ps
+     - the estimator is across the die both ways
+   * - ``pc_*``
+     - 320 ps
+     - 360 ps
+     -
+   * - ``sts_*``
+     -
+     - 450 ps
+     -
+   * - ``apb_*``
+     - 2.0 ns
+     - 2.0 ns
+     - on ``pclk``
+   * - ``scan_*``
+     - 300 ps
+     - 300 ps
+     - static in func, kept timed
+
+Paths between ``clk`` and ``pclk`` and from the asynchronous resets are
+bounded by a maximum delay of one core period without clock latency, and
+have no hold check. Every such exception carries its reason in the
+constraint file. There are no other false paths.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The macros take ``16 x 1,404.5 + 2 x 280.9 = 23,034 um^2``. The plan's
+estimate for the logic is 50,000 cells at about 0.16 um^2, or 8,000 um^2,
+until the first synthesis gives the cell area. At 52% utilization the L then
+needs ``(23,034 + 8,000) / 0.52 = 59,700 um^2`` of core. The L is 5/6 of its
+bounding box, so the box is 71,600 um^2, and at 1.5 : 1 it is about
+328 x 218 um. The notch left to the precoder is the upper-right third of the
+width by half the height, about 109 x 109 um. These figures follow the cell
+area: the floorplan script derives the box from the synthesized area with the
+same formula.
+
+The macro rows set a second lower bound. Each row is four mirrored pairs.
+Within a pair the pin edges face each other across a channel, and the backs
+of neighbouring pairs stand 2 um apart, so a row is ``8 x 16.72 + 4 c + 6``
+um long for a channel width c. Both rows must fit in two thirds of the width
+(the upper-left arm and the part of the lower arm under the notch). At the
+estimated size that is 218.5 um, which allows a channel of at most 19.7 um, so
+we use channels of 19 um and rows of 215.8 um. If the synthesized area makes
+the box wider, the channels grow back toward 20 um.
+
+.. list-table:: Placement
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Object
+     - Place
+   * - Channel macros
+     - One row of eight along the north edge of the upper-left arm.
+   * - Inverse macros
+     - One row of eight along the south edge of the lower arm, from a third
+       of the width to the east edge, under the notch.
+   * - Bank mux, first level
+     - In each pair's channel, next to the macro pins.
+   * - Staging pair
+     - Near the west edge at mid height, beside the report pins.
+   * - Lanes, vectors, reduce, reciprocal
+     - At the inner corner of the L, where the buses of both rows meet.
+   * - Sequencer, drift monitor, APB
+     - The south-west region.
+
+The fakeram pins all lie on one long edge, so a pair shares its channel for
+the address, data and read buses, and the row's ends carry no pins. The
+longest path is a read from the channel macro at the far end of the upper arm
+to the lanes at the inner corner, which the one-cycle read budget covers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Interface
+     - Edge
+   * - ``rpt_*``
+     - West edge, mid height
+   * - ``pc_rsp_*``
+     - The notch's horizontal edge, above the inverse row
+   * - ``pc_req_*``
+     - The notch's vertical edge
+   * - APB, status, test, clocks, resets
+     - South edge, west of the inverse row
+
+The precoder pin order is written by the floorplan script into the
+integration notes.
+
+Routing rules
+~~~~~~~~~~~~~
+
+Signals use M1 to M7. Every fourth M7 track is blocked across the block for
+chip nets crossing the baseband. Clock nets above the leaf buffers are held to
+M5 and M6. Every standard cell master with six or more signal pins gets one
+site of padding on each side, applied before global placement and kept
+through legalization. The masters are found by query of the libraries.
+
+Power grid
+~~~~~~~~~~
+
+Power straps run on M8 (horizontal) and M9 (vertical) only. Via stacks join
+them to the M1 and M2 rails and to the M4 supply pins of the SRAMs. The
+block's supply pins are its M9 straps, and M3 to M7 carry no straps. Because
+M8 runs parallel to the rails, a rail is fed only where an M9 strap crosses
+it, and the M9 pitch sets the length of rail between feeds.
+
+The budget is 2.5% of the typical supply of 0.70 V, 17.5 mV on each rail.
+The platform's extraction rules give 31.3 ohm/um for an 18 nm M1 rail and
+29.7 ohm/um for M2, 15.2 ohm/um for the pair, and 8.45 and 8.89 ohm/um for
+40 nm M8 and M9 wires, 0.34 and 0.36 ohm a square. Its via resistances add to
+98 ohm for a single-cut stack from M9 to M2.
+
+A VDD rail feeds two half rows, 0.54 um of cells along each micrometre.
+With local cell current density J and strap pitch P, the worst point lies
+midway between two straps, and its drop is the rail term plus the via stack
+that feeds the segment:
+
+``dV = 0.54 J (15.2 P^2 / 8 + 98 P)``
+
+We give this path 60% of the budget (10.5 mV) and keep the rest for the
+straps and the chip's own feed.
+
+.. list-table:: Strap pitch against the cell current it carries
+   :header-rows: 1
+   :widths: 20 26 26 28
+
+   * - M9 pitch
+     - Rail term (ohm um)
+     - Via term (ohm um)
+     - Largest local cell power at 10.5 mV
+   * - 20 um
+     - 760
+     - 1,960
+     - 5.0 uW/um^2
+   * - 30 um
+     - 1,710
+     - 2,940
+     - 2.9 uW/um^2
+   * - 40 um
+     - 3,050
+     - 3,920
+     - 2.0 uW/um^2
+
+A pitch of 30 um therefore carries about twice the power density of the
+macros themselves (2.0 mW over 1,404.5 um^2 is 1.4 uW/um^2), which we take as
+the limit for the densest logic at the inner corner. Note that the single-cut
+stack is pessimistic, because the grid script places via arrays wherever the
+strap width allows. The cell power is not known until the workload runs on
+the routed netlist, and the sign-off IR analysis then checks the real figure.
+
+The macros need an M9 strap across each of them, because their M4 supply
+pins run across the 16.72 um width and a 30 um grid can miss a macro
+entirely. In the macro rows the straps are therefore placed one over each
+macro, an average pitch of 27 um. A 256x128 macro draws 2.86 mA at 0.70 V
+(0.8 mW for a 128x64 is 1.14 mA). Spread over its 109 VDD pin stripes through
+single-cut stacks from M9 to M4 (46 ohm), that costs about 1.2 mV.
+
+Along a strap the drop depends on how far apart the chip feeds it. With
+feeds every D and strap width W, a strap over a macro row carries the macro's
+current spread over its 84 um height (34 uA/um), which gives
+``34 uA/um x 0.36 x D^2 / (8 W)``: 2.4 mV for D = 50 um and W = 1.6 um. The
+strap term does not depend on the pitch itself, only on the share of the
+layer given to power, so W is chosen for it and the pitch for the rails.
+Sign-off feeds the block over its whole M9 pins, which leaves this term out.
+The chip's feed spacing is therefore a condition on integration.
