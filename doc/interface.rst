@@ -356,7 +356,8 @@ incremented when an event is taken for processing. Subband s falls due when,
 after the increment, the counter modulo ``LIMIT`` equals
 ``(s x LIMIT) >> 4``. With the reset value ``LIMIT = 256``, subband 1 falls due
 at the 16th event after reset, subband 2 at the 32nd, and subband 0 at the
-256th. Rebuilds do not move these phases.
+256th. Rebuilds do not move these phases. Every event taken counts, a leave of
+an inactive user included, and a new LIMIT value restarts the counter at 0.
 
 Events are processed in arrival order on every subband. A pending rebuild of
 s runs before the next pass on s, including the pass of the event that made
@@ -583,7 +584,9 @@ A pass uses the values of ``LAMBDA_s``, ``CHEXP_s`` and FLOOR that the
 core holds when the pass's Gram step starts, and keeps them to its end. A new
 value of ``LAMBDA_s`` or ``CHEXP_s`` in the core makes a rebuild of s pending,
 and the rebuild uses the new value. A new LIMIT applies from the next event
-counted, and a new FLOOR from the next pass that starts.
+counted (the counter restarts at 0), and a new FLOOR from the next pass that
+starts. A value written again unchanged has no effect, so the resend after a
+reset queues rebuilds only where a value really changes.
 
 
 Resets

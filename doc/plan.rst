@@ -171,7 +171,7 @@ Report correction
 2. ``t = normalize(-(s_m ia_m), e_s + e_ia)``, the product taken exactly.
 3. ``bcorr_i = b_i + a_i t`` for i other than j, as an aligned sum (below)
    of the term ``b_i`` (exponent ``e_b``, bound 15) and the product
-   ``a_i t_m`` (exponent ``EX + e_t``, bound 31).
+   ``a_i t_m`` (exponent ``EX + e_t``, bound ``LX + 16``).
 4. b is replaced by ``normalize(bcorr, T - 30)`` with entry j forced to zero.
 
 Pivot
@@ -217,7 +217,9 @@ Scale
 
 ``c = normalize(r_m b_m, e_r + e_b)``, the products taken exactly, so
 ``c_j = 0``. A report or leave also forms
-``cp = normalize(ia_m a_m, e_ia + EX)``.
+``cp = normalize(ia_m a_m, e_ia + EX)``. Entry j of a (the diagonal, with its
+Q half) takes part in this normalization, and at about 1.0 it is the largest
+entry of cp, although ``cp_j`` itself is never used in a sum.
 
 Aligned sums and the update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,15 +239,19 @@ Every term of an aligned sum has an exponent and a bound:
    * - entry of a normalized vector
      - its exponent
      - 15
-   * - product of two such operands
+   * - product of two normalized vectors
      - sum of exponents
      - 31
+   * - product of an entry of X (the vector a) and a normalized vector
+     - sum of exponents
+     - LMAX of X plus 16
    * - product with a unit of plus or minus one
      - the other operand's
      - 15
 
 ``T`` is the largest exponent plus bound over every term kind that can
-occur in the phase. A memory term is left out when X's LMAX is 0, and a
+occur in the phase. A memory term is left out when X's LMAX is 0, from the sum
+as well as from T, and a
 product or vector term is left out when its vector is marked zero. If that
 leaves no term, the zero vector terms are counted after all, and if there are
 none, every term is. The accumulator scale is
@@ -277,8 +283,10 @@ an interior entry:
        written. New mask is X's mask less j.
 
 The bound T of the update counts the interior, border and corner terms
-together. The new exponent is ``E' = T + n - 15``, clamped to -128 to 127,
-and each mantissa is ``clamp16(round_shift(acc, E' - S))``. LMAX of Y is the
+together. The new exponent is ``E' = T + n - 15``, clamped to -128 to 127, and
+each mantissa is ``clamp16(round_shift(acc, E' - S))`` with the clamped E'.
+The clamp is never reached with the configuration in range (see the interface
+page, Number formats). LMAX of Y is the
 largest bit length written. Rows of users in the new mask are written, in the
 column groups that hold a user of the new mask. Entries of inactive columns in
 a written word are left as the datapath makes them, because the read path
@@ -400,7 +408,8 @@ Drift monitor
 ~~~~~~~~~~~~~
 
 One event counter is shared by all subbands. It counts from 0 and wraps to
-0 on reaching LIMIT, and is stepped when G takes an event. Subband s falls due
+0 on reaching LIMIT, and is stepped when G takes an event, including a leave
+that finds no work. A new LIMIT value in the core restarts it at 0. Subband s falls due
 when the counter equals ``(s x LIMIT) >> 4`` after the step, so with the reset
 value of 256 one subband falls due every 16 events, and rebuilds never move
 the phases. A rebuild also becomes pending on a discard and on a new
