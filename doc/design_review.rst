@@ -1,0 +1,184 @@
+Grotto-GIU design review
+========================
+
+The plan of the updater was reviewed against the requirements before any
+design work, by working concrete cases through it by hand: ordinary
+operation, limits, errors and mode changes, and the area, timing and power
+budgets. Every finding below came with a failing case, and the plan was fixed
+before the RTL was written. The specification carries the fixed rules, and the
+last column names the test or run that shows each one.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A report erased the reporting user. With one user, lambda 0.1 and a
+       new ``|h|^2`` of 3, the update ``A - c' a^H + c b^H`` had ``b = 0`` and
+       gave 0 where 1/3.1 is right. A model built to the same formula could
+       not see it.
+     - serious
+     - The update uses ``b' = b - e_j`` in joins and reports, so
+       ``r b' b'^H`` writes the whole border, and border entries come from
+       that term alone. The model is checked against a double-precision
+       inverse within a derived tolerance.
+     - Testbench runs join_leave and workload (every check against a direct
+       inverse), the model's self-test
+   * - R2
+     - The report stream lost its framing across a core reset: ``rst_n``
+       alone at beat 60 of 129 made beat 61 a header. ``rpt_ready`` stayed
+       high until the next edge, and the configuration in the core was lost.
+     - serious
+     - Discard after a reset or bad header (now by ``rpt_first``, second
+       review case 1). Both ready outputs fall with the reset. The
+       configuration is resent before ``rpt_ready`` rises.
+     - Reset runs (each reset alone in mid-report, both together, first
+       cycle after release), run errors
+   * - R3
+     - A floor above lambda locked a subband in rebuilds, because the rebuild
+       met the same pivot and discarded again. A lambda of 0 sent a zero
+       pivot into the reciprocal.
+     - serious
+     - A rebuild never applies the floor and raises a pivot below lambda to
+       lambda, with a flag. LAMBDA has a nonzero reset value and a write of 0
+       is refused with ``pslverr``.
+     - Run rebuild (floor above a weak user's pivot, a zero channel, a write
+       of lambda 0)
+   * - R4
+     - Every update count expired on one report, so 16 rebuilds (about
+       32,000 cycles) delayed it by more than five report times. The
+       throughput was measured with no rebuild due.
+     - serious
+     - Staggered count phases (now one shared counter, second review case
+       6), one rebuild every 16 reports in the budget, throughput measured
+       over a whole rebuild period with a precoder load.
+     - Run workload (``report_cycles``, with a count rebuild inside the
+       window)
+   * - R5
+     - Two units met on one single-port macro with no rule: a rebuild of
+       subband 5 beside a pass on 9 both used inverse macros 1 and 5, and a
+       write of Y met a precoder session reading every cycle.
+     - serious
+     - The precoder wins every macro. Updater reads wait, writes wait in an
+       8-entry queue, and a flip waits for the queue. The two flight slots
+       never share a macro (now by ownership, second review).
+     - Run precoder (reads every cycle from the macro being written), runs
+       rebuild and workload
+   * - R6
+     - Precoder responses carried the wrong exponent or mask: a session
+       during a pass got X's mantissas with Y's exponent, and a request just
+       before a flip got the new mask with old entries.
+     - serious
+     - Each copy has its own exponent and mask, sampled with the pointer
+       when a request is accepted.
+     - Run precoder (sessions during passes and across flips)
+   * - R7
+     - Three lanes give the rate of two, because a word holds four entries:
+       about 9,760 to 10,880 cycles a report against 8,000.
+     - moderate
+     - LANES is 2 or 4.
+     - First synthesis at both sizes, recorded in the run table
+   * - R8
+     - The second reciprocal (``1/a_jj``) was missing from the 11-cycle
+       window. With two jobs in flight and an unpipelined unit, r reached the
+       lanes about 19 cycles after the last pivot accumulate.
+     - moderate
+     - The reciprocal is fully pipelined, and each pass starts ``1/a_jj``
+       as soon as it has read ``a_jj``. The specification gives the stage
+       table.
+     - RTL assertion in every pass of every run, placed timing of the unit
+   * - R9
+     - The macro rows fitted only with pins facing inside each pair. Back to
+       back, five channels of 17 um less two 10 um halos left no room for
+       cells, and a row needed 239 um of 218.
+     - minor
+     - Pins face each other across one channel a pair, and pair backs stand
+       2 um apart.
+     - Floorplan check in CI (orientation, pin edges, channel widths),
+       congestion at global route
+   * - R10
+     - The locked cell ceiling of 100,000 is twice the estimate of 50,000.
+     - minor
+     - Not changed. Synthesis settings alone move the count by about half,
+       so the ceiling stays. The design is held to the estimate by the
+       first synthesis record and the LANES setting chosen from it.
+     - First synthesis record
+
+Two figures were checked and found to hold: the M9 strap pitch must stay at
+about 30 um or less for the 2.5% drop (derived in the plan, Power grid), and
+the one-cycle read at the far channel macro was estimated at about 750 of
+909 ps.
+
+Second review
+-------------
+
+The fixed plan was reviewed again by working the same kind of cases through
+the micro-architecture. Five cases are fixed in the specification, and one is
+still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 38 25
+
+   * - Case
+     - What failed
+     - Settled rule
+     - Shown by
+   * - 1
+     - The first complete message after every core reset was lost, because
+       the ingress could not tell whether the reset had cut a message and
+       discarded up to the next ``rpt_last``.
+     - A new input ``rpt_first`` is high on every header beat. After a core
+       reset or a bad header the ingress discards beats up to the next beat
+       with ``rpt_first``.
+     - Reset runs (a fresh join accepted straight after a core reset), run
+       errors
+   * - 2
+     - After a discarded pass, later events on the subband combined new
+       channels with the old inverse.
+     - Every later event on that subband waits until its rebuild commits (a
+       pending rebuild of s runs before the next pass on s). The rebuild
+       works from the accepted user mask, which follows accepted events,
+       not from either copy's mask.
+     - Run rebuild (a discard followed by more events on the subband)
+   * - 3
+     - A rebuild step could read inverse words whose writes were still
+       queued.
+     - Before each bordering step's first read of Y, no write of that
+       subband may remain in the lanes, the write pipeline or the queue.
+     - Runs rebuild and precoder (rebuilds while the precoder holds the
+       write queue back)
+   * - 4
+     - With users 40 dB apart, the diagonal entry ``a_jj`` of the strong
+       user keeps only a few bits, so its leave or report corrupts the
+       others.
+     - Open. Keeping the diagonal as a 32-bit real value in the word's Q
+       half was suggested. The error is being measured on the model, and
+       until it is within the tolerance this case stays listed as a known
+       limit.
+     - The model's self-test (users 40 dB apart)
+   * - 5
+     - An APB reset alone could leave a corrupt or stale configuration in
+       the core.
+     - The whole configuration is resent after an APB reset as well as
+       after a core reset. The core applies a received value 4 ``clk``
+       cycles later, and only if it saw no APB reset meanwhile. No new pass or
+       rebuild starts until the resend has completed.
+     - Reset runs (``presetn`` alone during a configuration write, and a
+       reset in each cycle of a transfer)
+   * - 6
+     - Programming lambda removed the rebuild stagger, because the rebuilds
+       it queued on every subband restarted each subband's own counter at the
+       same phase.
+     - Count-limit rebuilds come from one shared event counter. Subband s is
+       due at phase ``s x LIMIT / 16``, unaffected by other rebuilds.
+     - Run workload (lambda programmed first, a count rebuild inside the
+       measured window)
