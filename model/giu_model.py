@@ -1,10 +1,4 @@
-"""Bit-exact reference model of the Gram-inverse tracking updater.
-
-The model follows the arithmetic of the specification's plan (sections
-Arithmetic and Sequencing) with Python integers, so every rounding, shift,
-clamp and exponent choice is the one the datapath makes. It keeps no cycle
-timing, only the order in which passes and rebuilds are applied.
-"""
+"""Bit-exact reference model of the Gram-inverse tracking updater."""
 
 USERS = 16
 SUBBANDS = 16
@@ -180,7 +174,7 @@ class Giu:
         self.subbands = [Subband() for _ in range(SUBBANDS)]
         self.commits = []
         self.trace = []
-        self.updates = [0] * SUBBANDS
+        self.steps = [0] * SUBBANDS
         self.ingress_state = "discard"
         self.message = None
 
@@ -388,7 +382,7 @@ class Giu:
         y = band.other
         y.mant, y.mask, y.exp, y.lmax = result
         band.pointer ^= 1
-        self.updates[s] += 1
+        self.steps[s] += 1
         self.commits.append(s)
 
     def rebuild(self, s):
@@ -400,7 +394,7 @@ class Giu:
             y.mant, y.mask, y.exp, y.lmax = result
         band.pointer ^= 1
         band.pending = False
-        self.updates[s] = 0
+        self.steps[s] = len(users_of(band.mask))
         self.trace.append((s, "rebuild", None, True))
         self.commits.append(s)
 

@@ -1,0 +1,369 @@
+"""Self-test of the reference model against a direct double-precision inverse."""
+
+import os
+import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import giu_model as gm  # noqa: E402
+
+STEP_ERROR = 2.0 ** -12
+
+
+def tolerance(kappa, steps):
+    return (1.0 + kappa) * (steps + 1) * STEP_ERROR
+
+
+def random_channels(rng, scale=2.0 ** 12.5, subbands=gm.SUBBANDS):
+    def component():
+        return max(-32767, min(32767, int(round(rng.gauss(0.0, scale)))))
+    return [[(component(), component()) for _ in range(gm.ANTENNAS)] for _ in range(subbands)]
+
+
+def direct_error(model, s):
+    """Relative Frobenius error of the active copy, Frobenius condition number of G, steps."""
+    values, mask = model.value(s)
+    users = gm.users_of(mask)
+    if not users:
+        return 0.0, 1.0, 0
+    band = model.subbands[s]
+    h = np.array([[complex(*band.chan[u][n]) for u in users] for n in range(gm.ANTENNAS)])
+    h *= 2.0 ** model.chexp[s]
+    lam = model.lam[s] * 2.0 ** (16 + 2 * model.chexp[s])
+    gram = h.conj().T @ h + lam * np.eye(len(users))
+    exact = np.linalg.inv(gram)
+    stored = np.array([[values[i][k] for k in users] for i in users])
+    error = np.linalg.norm(stored - exact) / np.linalg.norm(exact)
+    kappa = np.linalg.norm(gram) * np.linalg.norm(exact)
+    return error, kappa, model.steps[s]
+
+
+def send(model, kind, user, chan=None):
+    for beat in gm.message(kind, user, chan):
+        model.beat(*beat)
+    model.idle()
+
+
+class Checker:
+    """Direct-inverse check with the largest condition number since the last rebuild."""
+
+    def __init__(self):
+        self.worst = 0.0
+        self.worst_case = None
+        self.history = {}
+
+    def all_subbands(self, model, label):
+        for s in range(gm.SUBBANDS):
+            error, kappa, steps = direct_error(model, s)
+            rebuilds = sum(1 for t in model.trace if t[0] == s and t[1] == "rebuild")
+            last, worst_kappa = self.history.get(s, (rebuilds, 0.0))
+            if last != rebuilds:
+                worst_kappa = 0.0
+            kappa = max(kappa, worst_kappa)
+            self.history[s] = (rebuilds, kappa)
+            limit = tolerance(kappa, steps)
+            ratio = error / limit
+            if ratio > self.worst:
+                self.worst = ratio
+                self.worst_case = (label, s, error, kappa, steps)
+            assert error <= limit, "%s subband %d: error %.3e above %.3e (kappa %.1f, %d steps)" % (
+                label, s, error, limit, kappa, steps)
+
+
+# Arithmetic pieces
+
+def test_reciprocal():
+    worst = 0.0
+    rng = random.Random(3)
+    operands = [(1 << 23) + (i << 16) for i in range(128)]
+    operands += [(1 << 23) + (i << 16) + 0xFFFF for i in range(128)]
+    operands += [rng.randrange(1 << 23, 1 << 24) for _ in range(2000)]
+    for m in operands:
+        r, e = gm.recip(m, 0)
+        exact = 2.0 ** 38 / m
+        worst = max(worst, abs(r - exact) / exact)
+        assert e == -38
+    assert worst < 2.0 ** -13, worst
+    assert gm.seed_table()[0] == 65281
+
+
+def test_helpers():
+    assert gm.bitlen(-32768) == 15 and gm.bitlen(32767) == 15
+    assert gm.bitlen(0) == 0 and gm.bitlen(-1) == 0 and gm.bitlen(1) == 1
+    assert gm.round_shift(5, 1) == 3 and gm.round_shift(-5, 1) == -2
+    assert gm.align(-1, -4) == -1 and gm.align(3, 2) == 12
+    v = gm.normalize([(65535, -3), (0, 0)], 0)
+    assert v.mant[0] == (32767, -1) and v.exp == 1
+
+
+def test_single_user_value():
+    model = gm.Giu()
+    chan = [[(1 << 14, 0)] * gm.ANTENNAS for _ in range(gm.SUBBANDS)]
+    model.chexp = [-14] * gm.SUBBANDS
+    send(model, gm.JOIN, 0, chan)
+    values, mask = model.value(0)
+    expected = 1.0 / (32.0 + 256.0 * 2.0 ** (16 - 28))
+    assert mask == 1
+    assert abs(values[0][0].real - expected) / expected < 2.0 ** -10
+
+
+# Direct-inverse checks
+
+def test_join_report_leave():
+    rng = random.Random(11)
+    model = gm.Giu()
+    checker = Checker()
+    for u in range(gm.USERS):
+        send(model, gm.JOIN, u, random_channels(rng))
+        checker.all_subbands(model, "join %d" % u)
+    for u in range(gm.USERS):
+        send(model, gm.REPORT, u, random_channels(rng))
+        checker.all_subbands(model, "report %d" % u)
+    for u in range(gm.USERS):
+        send(model, gm.LEAVE, u)
+        checker.all_subbands(model, "leave %d" % u)
+    assert all(band.mask == 0 for band in model.subbands)
+    assert model.flags == 0
+    return checker
+
+
+def test_rebuild_resets_steps():
+    rng = random.Random(12)
+    model = gm.Giu()
+    checker = Checker()
+    for u in range(8):
+        send(model, gm.JOIN, u, random_channels(rng))
+    for n in range(8):
+        send(model, gm.REPORT, n % 8, random_channels(rng))
+    before = direct_error(model, 4)
+    assert model.apb_write(0x110, 0x0200) is False
+    model.idle()
+    after = direct_error(model, 4)
+    checker.all_subbands(model, "lambda change")
+    assert after[2] == 8 and before[2] == 16
+    assert after[0] < before[0]
+    return checker
+
+
+def test_zero_channel():
+    rng = random.Random(13)
+    model = gm.Giu()
+    checker = Checker()
+    for u in range(4):
+        send(model, gm.JOIN, u, random_channels(rng))
+    zero = [[(0, 0)] * gm.ANTENNAS for _ in range(gm.SUBBANDS)]
+    send(model, gm.REPORT, 2, zero)
+    checker.all_subbands(model, "zero report")
+    send(model, gm.JOIN, 5, zero)
+    checker.all_subbands(model, "zero join")
+    values, _ = model.value(0)
+    lam = 256.0 * 2.0 ** 16
+    assert abs(values[5][5].real * lam - 1.0) < 2.0 ** -9
+    return checker
+
+
+def test_floor_discards():
+    rng = random.Random(14)
+    model = gm.Giu()
+    checker = Checker()
+    for u in range(4):
+        send(model, gm.JOIN, u, random_channels(rng))
+    model.apb_write(0x00C, 0x2000)
+    weak = random_channels(rng, scale=2.0 ** 8)
+    commits = len(model.commits)
+    send(model, gm.JOIN, 4, weak)
+    assert model.flags & gm.PASS_DISCARDED
+    assert model.flags & gm.PIVOT_RAISED == 0
+    assert len(model.commits) - commits == gm.SUBBANDS
+    assert all(band.mask == 0x1F for band in model.subbands)
+    checker.all_subbands(model, "floor")
+    return checker
+
+
+def test_count_limit():
+    rng = random.Random(15)
+    model = gm.Giu()
+    assert model.apb_write(0x010, 15) is True
+    assert model.apb_write(0x010, 16) is False
+    send(model, gm.JOIN, 0, random_channels(rng))
+    rebuilt = [s for s, kind, _, _ in model.trace if kind == "rebuild"]
+    assert rebuilt == [1], rebuilt
+    send(model, gm.JOIN, 1, random_channels(rng))
+    rebuilt = [s for s, kind, _, _ in model.trace if kind == "rebuild"]
+    assert rebuilt == [1, 2], rebuilt
+
+    model = gm.Giu()
+    for n in range(32):
+        send(model, gm.JOIN if n < 4 else gm.REPORT, n % 4, random_channels(rng))
+    rebuilt = [s for s, kind, _, _ in model.trace if kind == "rebuild"]
+    assert rebuilt == [1, 2], rebuilt
+
+
+def test_report_keeps_user():
+    # Design review R1: one user reports a new channel.
+    model = gm.Giu()
+    model.chexp = [-14] * gm.SUBBANDS
+    old = [[(1 << 14, 0)] * gm.ANTENNAS for _ in range(gm.SUBBANDS)]
+    new = [[(0, 1 << 14)] * 16 + [(1 << 14, 0)] * 16 for _ in range(gm.SUBBANDS)]
+    send(model, gm.JOIN, 7, old)
+    send(model, gm.REPORT, 7, new)
+    values, mask = model.value(3)
+    assert mask == 1 << 7
+    expected = 1.0 / (32.0 + 256.0 * 2.0 ** (16 - 28))
+    assert abs(values[7][7].real - expected) / expected < 2.0 ** -9
+    checker = Checker()
+    checker.all_subbands(model, "R1")
+    return checker
+
+
+def test_users_40_db_apart():
+    rng = random.Random(16)
+    model = gm.Giu()
+    for u in range(8):
+        send(model, gm.JOIN, u, random_channels(rng))
+    for u in range(8, 16):
+        send(model, gm.JOIN, u, random_channels(rng, scale=2.0 ** 12.5 / 100.0))
+    for u in range(16):
+        send(model, gm.REPORT, u, random_channels(rng, scale=2.0 ** 12.5 / (1.0 if u < 8 else 100.0)))
+    checker = Checker()
+    checker.all_subbands(model, "40 dB")
+
+    # The copy exponent follows the weak users, so the strong block keeps few bits
+    strong = 0.0
+    for s in range(gm.SUBBANDS):
+        values, _ = model.value(s)
+        band = model.subbands[s]
+        h = np.array([[complex(*band.chan[u][n]) for u in range(gm.USERS)] for n in range(gm.ANTENNAS)])
+        exact = np.linalg.inv(h.conj().T @ h + model.lam[s] * 2.0 ** 16 * np.eye(gm.USERS))
+        delta = np.array(values)[:8, :8] - exact[:8, :8]
+        strong = max(strong, np.linalg.norm(delta) / np.linalg.norm(exact[:8, :8]))
+    print("info test_users_40_db_apart: strong-user block error up to %.3e" % strong)
+    return checker
+
+
+def test_users_40_db_apart_small_lambda():
+    # The same spread with LAMBDA = 1, so the weak users set the condition number.
+    rng = random.Random(17)
+    model = gm.Giu()
+    for s in range(gm.SUBBANDS):
+        model.apb_write(0x100 + 4 * s, 1)
+    model.idle()
+    for u in range(8):
+        send(model, gm.JOIN, u, random_channels(rng))
+    for u in range(8, 16):
+        send(model, gm.JOIN, u, random_channels(rng, scale=2.0 ** 12.5 / 100.0))
+    checker = Checker()
+    checker.all_subbands(model, "40 dB, LAMBDA 1")
+    return checker
+
+
+# Framing, registers and event errors
+
+def test_ingress_rules():
+    rng = random.Random(18)
+    model = gm.Giu()
+    chan = random_channels(rng)
+    model.beat(0, 0, 0)
+    assert model.flags == 0
+    model.beat(1, 1, gm.header(gm.JOIN, 2) | (1 << 9))
+    assert model.flags == gm.HEADER_ERROR
+    beats = gm.message(gm.JOIN, 3, chan)
+    for beat in beats[:10]:
+        model.beat(*beat)
+    model.beat(0, 1, 0)
+    assert model.flags & gm.FRAMING_ERROR
+    assert model.subbands[0].mask == 0
+    model.flags = 0
+    for beat in beats[:50]:
+        model.beat(*beat)
+    for beat in gm.message(gm.JOIN, 4, chan):
+        model.beat(*beat)
+    assert model.flags == gm.FRAMING_ERROR
+    assert model.subbands[0].mask == 1 << 4
+    model.flags = 0
+    send(model, gm.LEAVE, 9)
+    assert model.flags == gm.EVENT_ERROR
+    model.flags = 0
+    send(model, gm.JOIN, 4, chan)
+    assert model.flags == 0 and model.trace[-1][1] == gm.REPORT
+    send(model, gm.REPORT, 6, chan)
+    assert model.trace[-1][1] == gm.JOIN and model.subbands[0].mask == 0x50
+
+
+def test_registers():
+    model = gm.Giu()
+    assert model.apb_read(0x000) == (gm.ID_VALUE, False)
+    assert model.apb_write(0x104, 0) is True and model.lam[1] == 0x100
+    assert not model.subbands[1].pending
+    assert model.apb_write(0x104, 0x80) is False and model.subbands[1].pending
+    assert model.apb_write(0x1FC, 1) is True and model.apb_read(0x1FC) == (0, True)
+    assert model.apb_write(0x000, 5) is False
+    assert model.apb_write(0x184, 0x3F) is False and model.chexp[1] == -1
+    assert model.apb_read(0x184) == (0x3F, False)
+
+
+# Expected failure
+
+def test_border_removed_fails():
+    model = gm.Giu(variant={"no_border"})
+    model.chexp = [-14] * gm.SUBBANDS
+    old = [[(1 << 14, 0)] * gm.ANTENNAS for _ in range(gm.SUBBANDS)]
+    send(model, gm.JOIN, 7, old)
+    try:
+        Checker().all_subbands(model, "no border")
+    except AssertionError:
+        return
+    raise AssertionError("the direct-inverse check passed a model without the border term")
+
+
+EXPECTED_MISSES = {"test_users_40_db_apart_small_lambda"}
+
+TESTS = [
+    test_helpers,
+    test_reciprocal,
+    test_single_user_value,
+    test_join_report_leave,
+    test_rebuild_resets_steps,
+    test_zero_channel,
+    test_floor_discards,
+    test_count_limit,
+    test_report_keeps_user,
+    test_users_40_db_apart,
+    test_users_40_db_apart_small_lambda,
+    test_ingress_rules,
+    test_registers,
+    test_border_removed_fails,
+]
+
+
+def main():
+    passed = failed = missed = 0
+    for test in TESTS:
+        name = test.__name__
+        try:
+            checker = test()
+        except AssertionError as error:
+            if name in EXPECTED_MISSES:
+                missed += 1
+                print("MISS %s: %s" % (name, error))
+            else:
+                failed += 1
+                print("FAIL %s: %s" % (name, error))
+            continue
+        passed += 1
+        if isinstance(checker, Checker) and checker.worst_case:
+            label, s, error, kappa, steps = checker.worst_case
+            print("pass %s: worst %.3e of tolerance %.3e at %s subband %d (kappa %.1f, %d steps)" % (
+                name, error, tolerance(kappa, steps), label, s, kappa, steps))
+        else:
+            print("pass %s" % name)
+    print("%d passed, %d failed" % (passed, failed + missed))
+    if missed:
+        print("%d listed misses: %s" % (missed, ", ".join(sorted(EXPECTED_MISSES))))
+    return 1 if failed or missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
