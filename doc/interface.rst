@@ -250,9 +250,10 @@ scale, ``CHEXP_s = 31``) and ``2^48`` (``LAMBDA_s = 1``, ``CHEXP_s = -32``),
 so E stays well inside that range.
 
 For example, a response with ``pc_rsp_exp = 0xEE`` (-18) whose entry 0 is
-``{16'd8176, 16'd0}`` carries ``8176 x 2^-18 = 0.03119``. That is the value of
-a single user whose 32 antennas all read 1.0, with ``lambda_s = 0.0625``
-(``1 / 32.0625``).
+``{16'd8176, 16'd0}`` carries ``8176 x 2^-18 = 0.03119``. That is what the
+first join after reset returns for a single user whose 32 antennas all read
+1.0 (mantissa 16384 with ``CHEXP_s = -14``) and ``LAMBDA_s = 0x0100``, which
+make ``lambda_s = 0.0625`` and ``A = 1 / 32.0625``.
 
 
 Report stream
