@@ -304,6 +304,61 @@ def test_registers():
     assert model.apb_read(0x184) == (0x3F, False)
 
 
+# Committed vectors
+
+def replay(name, folder):
+    """Run a command stream through a fresh model as the testbench would see it."""
+    with open(os.path.join(folder, name + ".cmd.hex")) as stream:
+        commands = [int(line, 16) for line in stream.read().split()]
+    with open(os.path.join(folder, name + ".exp.hex")) as stream:
+        expected = [int(line, 16) for line in stream.read().split()]
+    model = gm.Giu()
+    position = 0
+    commits = [0] * gm.SUBBANDS
+    worst_kappa = [1.0] * gm.SUBBANDS
+    worst = (0.0, None)
+    for word in commands:
+        op, aux, data = word >> 136, (word >> 128) & 0xFF, word & ((1 << 128) - 1)
+        if op == 0x01:
+            model.beat(aux & 1, (aux >> 1) & 1, data)
+        elif op == 0x02:
+            assert model.apb_write((data >> 32) & 0xFFF, data & 0xFFFFFFFF) == bool(aux & 1)
+        elif op == 0x03:
+            model.idle()
+        elif op == 0x04:
+            s = aux & 0xF
+            block = expected[position:position + 65]
+            position += 65
+            assert model.check_lines(s) == block, "%s: check %d differs" % (name, position // 65)
+            commits[s] = model.commits.count(s)
+            error, kappa, _ = direct_error(model, s)
+            worst_kappa[s] = max(worst_kappa[s], kappa)
+            limit = tolerance(worst_kappa[s], commits[s])
+            assert error <= limit, "%s subband %d: %.3e above %.3e" % (name, s, error, limit)
+            if error / limit > worst[0]:
+                worst = (error / limit, (s, error, limit, worst_kappa[s], commits[s]))
+        elif op == 0x05:
+            break
+        elif op == 0x06:
+            value, refused = model.apb_read((data >> 32) & 0xFFF)
+            mask = (data >> 64) & 0xFFFFFFFF
+            assert refused == bool(aux & 1)
+            assert value & mask == data & mask, "%s: read of 0x%03x" % (name, (data >> 32) & 0xFFF)
+        else:
+            raise AssertionError("%s: opcode %02x" % (name, op))
+    assert op == 0x05 and position == len(expected), name
+    return worst
+
+
+def test_vectors():
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "vectors")
+    for name in ("join_leave", "rebuild", "workload", "errors"):
+        ratio, case = replay(name, folder)
+        s, error, limit, kappa, commits = case
+        print("info test_vectors %s: worst %.3e of tolerance %.3e at subband %d (kappa %.1f, %d commits)" % (
+            name, error, limit, s, kappa, commits))
+
+
 # Expected failure
 
 def test_border_removed_fails():
@@ -334,6 +389,7 @@ TESTS = [
     test_users_40_db_apart_small_lambda,
     test_ingress_rules,
     test_registers,
+    test_vectors,
     test_border_removed_fails,
 ]
 

@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+"""Write the testbench command streams and expected results into tb/vectors/."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import giu_model as gm  # noqa: E402
+
+OP_BEAT = 0x01
+OP_WRITE = 0x02
+OP_IDLE = 0x03
+OP_CHECK = 0x04
+OP_END = 0x05
+OP_READ = 0x06
+
+STATUS = 0x008
+CTRL = 0x004
+FLOOR = 0x00C
+LIMIT = 0x010
+
+
+def lambda_addr(s):
+    return 0x100 + 4 * s
+
+
+def chexp_addr(s):
+    return 0x180 + 4 * s
+
+
+class Run:
+    """A command stream and the expected results that the model gives for it."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.model = gm.Giu()
+        self.commands = []
+        self.expected = []
+        self.checks = 0
+
+    def command(self, op, aux=0, data=0):
+        self.commands.append("%02x%02x%032x" % (op, aux, data))
+
+    def beat(self, first, last, data):
+        self.command(OP_BEAT, (first & 1) | ((last & 1) << 1), data)
+        self.model.beat(first, last, data)
+
+    def send(self, kind, user, chan=None):
+        for beat in gm.message(kind, user, chan):
+            self.beat(*beat)
+
+    def write(self, addr, value):
+        refused = self.model.apb_write(addr, value)
+        self.command(OP_WRITE, 1 if refused else 0, (addr << 32) | value)
+        return refused
+
+    def read(self, addr, mask=0xFFFFFFFF):
+        value, refused = self.model.apb_read(addr)
+        self.command(OP_READ, 1 if refused else 0, (mask << 64) | (addr << 32) | value)
+        return value
+
+    def idle(self):
+        self.command(OP_IDLE)
+        self.model.idle()
+
+    def check(self, s):
+        self.command(OP_CHECK, s)
+        self.expected += ["%032x" % line for line in self.model.check_lines(s)]
+        self.checks += 1
+
+    def check_all(self):
+        self.idle()
+        for s in range(gm.SUBBANDS):
+            self.check(s)
+
+    def status(self, expected_flags):
+        """Read STATUS, compare with the model's flags and clear them."""
+        self.idle()
+        assert self.model.flags == expected_flags, (self.name, hex(self.model.flags), hex(expected_flags))
+        self.read(STATUS, gm.FLAG_BITS)
+        if expected_flags:
+            self.write(STATUS, gm.FLAG_BITS)
+            self.idle()
+
+    def channels(self, scale=2.0 ** 12.5):
+        def component():
+            return max(-32767, min(32767, int(round(self.rng.gauss(0.0, scale)))))
+        return [[(component(), component()) for _ in range(gm.ANTENNAS)] for _ in range(gm.SUBBANDS)]
+
+    def rebuilds(self):
+        return [t[0] for t in self.model.trace if t[1] == "rebuild"]
+
+    def discards(self):
+        return [t for t in self.model.trace if t[1] != "rebuild" and not t[3]]
+
+    def write_files(self, folder):
+        self.command(OP_END)
+        with open(os.path.join(folder, self.name + ".cmd.hex"), "w") as out:
+            out.write("\n".join(self.commands) + "\n")
+        with open(os.path.join(folder, self.name + ".exp.hex"), "w") as out:
+            out.write("\n".join(self.expected) + "\n")
+
+
+def join_leave():
+    run = Run("join_leave", 101)
+    run.idle()
+
+    for u in range(gm.USERS):
+        run.send(gm.JOIN, u, run.channels())
+        if u in (0, 1, 7, 15):
+            run.check_all()
+
+    for n, u in enumerate((3, 0, 15, 7, 9, 12, 1, 6)):
+        run.send(gm.REPORT, u, run.channels())
+        if n in (3, 7):
+            run.check_all()
+
+    for n, u in enumerate((5, 14, 0, 9, 2, 11, 7, 13, 1, 8, 15, 4, 10, 3, 12, 6)):
+        run.send(gm.LEAVE, u)
+        if n in (7, 14, 15):
+            run.check_all()
+
+    run.status(0)
+    assert not run.discards()
+    assert run.rebuilds() == [1, 2], run.rebuilds()
+    return run
+
+
+def rebuild():
+    run = Run("rebuild", 202)
+
+    # Count limit and refused writes
+    assert run.write(LIMIT, 16) is False
+    assert run.write(LIMIT, 15) is True
+    assert run.write(lambda_addr(3), 0) is True
+    run.idle()
+    run.read(LIMIT)
+    run.read(lambda_addr(3))
+
+    for u in range(4):
+        run.send(gm.JOIN, u, run.channels())
+    run.check_all()
+    assert run.rebuilds() == [1, 2, 3, 4], run.rebuilds()
+    run.status(0)
+
+    # Floor above a weak user's pivot
+    run.write(FLOOR, 0x2000)
+    run.idle()
+    run.send(gm.JOIN, 4, run.channels(scale=2.0 ** 8))
+    assert len(run.discards()) == gm.SUBBANDS
+    run.status(gm.PASS_DISCARDED)
+    run.check_all()
+    run.send(gm.REPORT, 4, run.channels(scale=2.0 ** 8))
+    assert len(run.discards()) == 2 * gm.SUBBANDS
+    run.status(gm.PASS_DISCARDED)
+
+    # Zero channel, its pivot is lambda exactly
+    zero = [[(0, 0)] * gm.ANTENNAS for _ in range(gm.SUBBANDS)]
+    run.send(gm.REPORT, 2, zero)
+    assert len(run.discards()) == 3 * gm.SUBBANDS
+    run.status(run.model.flags)
+    run.check_all()
+    run.write(FLOOR, 0)
+    run.idle()
+
+    # Regularization and channel exponent changes
+    before = len(run.rebuilds())
+    run.write(lambda_addr(6), 0x0400)
+    run.write(chexp_addr(9), 0x3E)
+    run.idle()
+    assert run.rebuilds()[before:] == [6, 9], run.rebuilds()[before:]
+    run.check(6)
+    run.check(9)
+
+    for u in (5, 6, 7):
+        run.send(gm.JOIN, u, run.channels())
+    run.send(gm.REPORT, 0, run.channels())
+    run.send(gm.LEAVE, 2)
+    run.check_all()
+    run.status(0)
+    return run
+
+
+def workload():
+    run = Run("workload", 303)
+    for s in range(gm.SUBBANDS):
+        run.write(lambda_addr(s), 0x00C0 + 0x18 * s)
+    run.idle()
+
+    for u in range(gm.USERS):
+        run.send(gm.JOIN, u, run.channels())
+    for n in range(24):
+        run.send(gm.REPORT, n % gm.USERS, run.channels())
+    run.check_all()
+    run.status(0)
+    assert run.rebuilds()[gm.SUBBANDS:] == [1, 2], run.rebuilds()
+    return run
+
+
+def errors():
+    run = Run("errors", 404)
+    run.write(CTRL, gm.FLAG_BITS)
+    run.idle()
+    run.send(gm.JOIN, 0, run.channels())
+    run.send(gm.JOIN, 1, run.channels())
+    run.status(0)
+
+    # Header that does not decode, then stray beats
+    run.beat(1, 1, gm.header(0, 2))
+    run.beat(0, 0, 0x1234)
+    run.beat(0, 1, 0x5678)
+    run.status(gm.HEADER_ERROR)
+    run.beat(1, 0, gm.header(gm.JOIN, 2) | (1 << 64))
+    for beat in gm.message(gm.JOIN, 2, run.channels())[1:]:
+        run.beat(*beat)
+    run.status(gm.HEADER_ERROR)
+
+    # Early rpt_last
+    beats = gm.message(gm.JOIN, 2, run.channels())
+    for first, last, data in beats[:10]:
+        run.beat(first, last, data)
+    run.beat(0, 1, beats[10][2])
+    run.status(gm.FRAMING_ERROR)
+
+    # rpt_first inside a message starts the next one
+    for beat in gm.message(gm.JOIN, 3, run.channels())[:50]:
+        run.beat(*beat)
+    run.send(gm.REPORT, 0, run.channels())
+    run.status(gm.FRAMING_ERROR)
+
+    # rpt_last missing on the last beat, then a beat where a header is expected
+    beats = gm.message(gm.REPORT, 1, run.channels())
+    for first, last, data in beats[:-1]:
+        run.beat(first, last, data)
+    run.beat(0, 0, beats[-1][2])
+    run.beat(0, 1, 0)
+    run.status(gm.FRAMING_ERROR)
+    run.send(gm.LEAVE, 1)
+    run.beat(0, 1, 0)
+    run.status(gm.FRAMING_ERROR)
+
+    # Event errors
+    assert run.model.subbands[0].mask == 0x1
+    run.send(gm.JOIN, 1, run.channels())
+    run.send(gm.JOIN, 0, run.channels())
+    run.status(0)
+    run.send(gm.LEAVE, 9)
+    run.status(gm.EVENT_ERROR)
+    run.send(gm.REPORT, 4, run.channels())
+    run.check_all()
+
+    # Valid traffic after the errors
+    run.send(gm.REPORT, 1, run.channels())
+    run.send(gm.JOIN, 5, run.channels())
+    run.send(gm.LEAVE, 0)
+    run.check_all()
+    run.status(0)
+    assert run.model.subbands[0].mask == 0x32
+    return run
+
+
+RUNS = {
+    "join_leave": join_leave,
+    "rebuild": rebuild,
+    "workload": workload,
+    "errors": errors,
+}
+
+
+README = """Testbench vectors
+=================
+
+Every file in this folder is generated by model/gen_vectors.py from the
+reference model (``python3 model/gen_vectors.py`` from the repository root)
+and must not be edited by hand. The seeds are fixed, so the files are
+reproducible.
+
+For each run there is a command stream ``RUN.cmd.hex`` and the expected
+results ``RUN.exp.hex``, both read with ``$readmemh``. A command is one
+144-bit word: the opcode in bits 143:136, an auxiliary byte in 135:128 and
+128 bits of data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Opcode
+     - Command
+     - Fields and action
+   * - 01
+     - beat
+     - aux[0] ``rpt_first``, aux[1] ``rpt_last``, data is ``rpt_data``. The
+       beat is offered until it is accepted.
+   * - 02
+     - APB write
+     - data[43:32] address, data[31:0] value. aux[0] is set when
+       ``apb_pslverr`` is expected.
+   * - 03
+     - wait idle
+     - Wait until every earlier beat is accepted, STATUS.CFG_PENDING reads 0,
+       and ``sts_busy`` has been low for 16 cycles.
+   * - 04
+     - check subband
+     - aux[3:0] is the subband. Its 64 words are read in one session in
+       address order (row x 4 + column group) and compared with the next
+       block of the expected file.
+   * - 05
+     - end of run
+     - The expected file must be used up.
+   * - 06
+     - APB read
+     - data[43:32] address, data[31:0] expected value, data[95:64] compare
+       mask. aux[0] is set when ``apb_pslverr`` is expected.
+
+The expected file holds 65 lines of 128 bits for every check. The first
+line carries the copy exponent in bits 7:0 and the copy's user mask in bits
+23:8. The next 64 lines are the words exactly as ``pc_rsp_data`` returns
+them, and every response of the check must carry the exponent of the first
+line in ``pc_rsp_exp``.
+
+The streams start from the reset state and change ``LAMBDA_s``, ``CHEXP_s``,
+FLOOR and LIMIT only while the block is idle, with a wait idle before the
+next beat, so the results do not depend on cycle timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Contents
+   * - join_leave
+     - Joins of users 0 to 15, reports of eight users, and leaves back to
+       none. All subbands are checked after the 1st, 2nd, 8th and 16th join,
+       the 4th and 8th report and the 8th, 15th and 16th leave.
+   * - rebuild
+     - LIMIT = 16, so that every event makes one subband due, with refused
+       writes of LIMIT = 15 and ``LAMBDA_3`` = 0. A FLOOR above the pivot of
+       a weak user discards its join and its report on every subband. A
+       report of a zero channel. New values of ``LAMBDA_6`` and ``CHEXP_9``
+       each queue a rebuild. STATUS is read and cleared after each step.
+   * - workload
+     - All ``LAMBDA_s`` programmed, 16 joins and 24 back-to-back reports, so
+       the count-limit rebuilds of subbands 1 (event 16) and 2 (event 32)
+       fall inside the reports. One final check of all subbands.
+   * - errors
+     - A header that does not decode, an early ``rpt_last``, ``rpt_first``
+       inside a message, a missing ``rpt_last``, a beat where a header is
+       expected, a join of an active user and a leave of an inactive user,
+       each followed by a STATUS read, then valid events and checks.
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                     "..", "tb", "vectors"))
+    parser.add_argument("runs", nargs="*", default=sorted(RUNS))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.runs:
+        run = RUNS[name]()
+        run.write_files(args.out)
+        print("%s: %d commands, %d checks" % (name, len(run.commands), run.checks))
+    with open(os.path.join(args.out, "README.rst"), "w") as out:
+        out.write(README)
+
+
+if __name__ == "__main__":
+    main()
