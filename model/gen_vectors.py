@@ -112,6 +112,9 @@ def join_leave():
         run.send(gm.JOIN, u, run.channels())
         if u in (0, 1, 7, 15):
             run.check_all()
+        if u == 0:
+            run.send(gm.REPORT, 0, run.channels())
+            run.check_all()
 
     for n, u in enumerate((3, 0, 15, 7, 9, 12, 1, 6)):
         run.send(gm.REPORT, u, run.channels())
@@ -333,8 +336,9 @@ next beat, so the results do not depend on cycle timing.
      - Contents
    * - join_leave
      - Joins of users 0 to 15, reports of eight users, and leaves back to
-       none. All subbands are checked after the 1st, 2nd, 8th and 16th join,
-       the 4th and 8th report and the 8th, 15th and 16th leave.
+       none. User 0 also reports alone, right after its join. All subbands
+       are checked after that report, after the 1st, 2nd, 8th and 16th join,
+       the 4th and 8th of the later reports and the 8th, 15th and 16th leave.
    * - rebuild
      - LIMIT = 16, so that every event makes one subband due, with refused
        writes of LIMIT = 15 and ``LAMBDA_3`` = 0. A FLOOR above the pivot of

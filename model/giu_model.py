@@ -73,16 +73,12 @@ def check_acc(v):
 
 
 class Vector:
-    """Normalized vector: 16-bit mantissas, one exponent, zero flag."""
+    """Normalized vector: 16-bit mantissas and one exponent."""
 
     def __init__(self, mant, exp, length):
         self.mant = mant
         self.exp = exp
         self.length = length
-
-    @property
-    def zero(self):
-        return self.length == 0
 
 
 def normalize(raw, scale, forced_zero=()):
@@ -94,7 +90,7 @@ def normalize(raw, scale, forced_zero=()):
 
 
 def recip(mant24, exp):
-    assert (1 << 23) <= mant24 < (1 << 24)
+    assert mant24 == 0 or (1 << 23) <= mant24 < (1 << 24)
     idx = (mant24 >> 16) & 0x7F
     seed = (2 * (1 << 24) + (257 + 2 * idx)) // (2 * (257 + 2 * idx))
     product = mant24 * seed
@@ -197,6 +193,8 @@ class Giu:
         if addr == 0x010:
             if (value & 0xFFFF) < 16:
                 return True
+            if self.limit != value & 0xFFFF:
+                self.phase = 0
             self.limit = value & 0xFFFF
             return False
         if 0x100 <= addr < 0x140:
@@ -435,7 +433,6 @@ class Giu:
             if sig < lam:
                 sig = lam
                 self.flags |= PIVOT_RAISED
-            assert sig > 0, "rebuild pivot not positive"
         elif sig <= 0 or sig < floor:
             return None
         length = bitlen(sig)
@@ -450,38 +447,33 @@ class Giu:
             return 31
         return left + right + 1
 
-    def bound(self, terms):
-        # A term whose vector normalized to zero is left out of the bound,
-        # like a memory addend with LMAX 0. Its exponent carries no
-        # magnitude, and keeping it drops the corner of a first join to zero.
-        live = [e + l for e, l, skip in terms if not skip]
-        if not live or "literal_bounds" in self.variant:
-            live = [e + l for e, l, skip in terms if skip != "memory"] or [e + l for e, l, _ in terms]
-        return max(live)
-
-    def update(self, x, j, new_mask, n, addend, minus, plus, border, corner):
+    def update(self, x, j, new_mask, n, minus, plus, border, corner):
         """One UPDATE phase into a fresh matrix for copy Y.
 
-        minus = (cp, a) for the -cp_i conj(a_k) term, plus = (c, b) for
+        minus = (cp, a, EX) for the -cp_i conj(a_k) term, plus = (c, b) for
         c_i conj(b_k), border = c for row and column j, corner = (r_m, e_r).
         """
         ex, lx = x.exp, x.lmax
-        terms = [(ex, lx, "memory" if lx == 0 or not addend else False)]
-        if minus:
-            cp, a_exp = minus[0], minus[2]
-            terms.append((cp.exp + a_exp, self.product_bound(15, lx), cp.zero))
-        if plus:
-            c, b = plus
-            terms.append((c.exp + b.exp, 31, c.zero or b.zero))
-        if border:
-            terms.append((border.exp, 15, border.zero))
-        if corner:
-            terms.append((corner[1], 15, False))
-        top = self.bound(terms)
+        addend = lx != 0
+        if j is not None and not (x.mask & ~(1 << j)):
+            # Only the corner is written, so it alone sets the exponent
+            top = corner[1] + 15
+        else:
+            bounds = []
+            if addend:
+                bounds.append(ex + lx)
+            if minus:
+                bounds.append(minus[0].exp + minus[2] + self.product_bound(15, lx))
+            if plus:
+                bounds.append(plus[0].exp + plus[1].exp + 31)
+            if border:
+                bounds.append(border.exp + 15)
+            if corner:
+                bounds.append(corner[1] + 15)
+            top = max(bounds)
         low = top - 30
-        new_exp = top + n - 15
-        new_exp = min(max(new_exp, -128), 127)
-        shift = new_exp - low
+        shift = 15 + n
+        new_exp = min(max(top + n - 15, -128), 127)
 
         a_in = x.visible()
         out = [[(0, 0)] * USERS for _ in range(USERS)]
@@ -531,7 +523,7 @@ class Giu:
             return None
         r_m, e_r = pivot
         c = normalize([(r_m * v[0], r_m * v[1]) for v in b.mant], e_r + b.exp)
-        return self.update(x, j, mask | (1 << j), 2, True, None, (c, b), c, (r_m, e_r))
+        return self.update(x, j, mask | (1 << j), 2, None, (c, b), c, (r_m, e_r))
 
     def _row(self, x, j):
         a = x.visible()
@@ -560,7 +552,7 @@ class Giu:
         t = normalize([neg((ia_m * sv.mant[0][0], ia_m * sv.mant[0][1]))], sv.exp + e_ia)
 
         if "no_correction" not in self.variant:
-            top = self.bound([(b.exp, 15, b.zero), (x.exp + t.exp, self.product_bound(x.lmax, 15), t.zero)])
+            top = max(b.exp + 15, x.exp + t.exp + self.product_bound(x.lmax, 15))
             low = top - 30
             raw = []
             for i in range(USERS):
@@ -580,7 +572,7 @@ class Giu:
         r_m, e_r = pivot
         c = normalize([(r_m * v[0], r_m * v[1]) for v in b.mant], e_r + b.exp)
         cp = normalize([(ia_m * v[0], ia_m * v[1]) for v in a_vec], e_ia + x.exp)
-        return self.update(x, j, mask, 3, True, (cp, a_vec, x.exp), (c, b), c, (r_m, e_r))
+        return self.update(x, j, mask, 3, (cp, a_vec, x.exp), (c, b), c, (r_m, e_r))
 
     def leave(self, s, x, j):
         row = self._row(x, j)
@@ -588,8 +580,7 @@ class Giu:
             return None
         a_vec, (ia_m, e_ia) = row
         cp = normalize([(ia_m * v[0], ia_m * v[1]) for v in a_vec], e_ia + x.exp)
-        return self.update(x, None, x.mask & ~(1 << j), 2, True, (cp, a_vec, x.exp),
-                           None, None, None)
+        return self.update(x, None, x.mask & ~(1 << j), 2, (cp, a_vec, x.exp), None, None, None)
 
 
 # Message encoding

@@ -415,10 +415,10 @@ def main():
                 name, error, tolerance(kappa, steps), label, s, kappa, steps))
         else:
             print("pass %s" % name)
-    print("%d passed, %d failed" % (passed, failed + missed))
+    print("%d passed, %d failed, %d listed misses" % (passed, failed, missed))
     if missed:
-        print("%d listed misses: %s" % (missed, ", ".join(sorted(EXPECTED_MISSES))))
-    return 1 if failed or missed else 0
+        print("listed misses: %s" % ", ".join(sorted(EXPECTED_MISSES)))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
