@@ -1,0 +1,134 @@
+# Tool commands, and the recipes that call them
+
+SYNTHESIS    := gatesyn
+OPENROAD_EXE := $(shell command -v laypnr)
+EQUIVALENCE  := eqcheck
+SIMULATOR    := poppy
+export OPENROAD_EXE
+
+LANES         ?= 4
+BUILD         ?= build
+SYNTH_DIR     ?= $(BUILD)/synth
+CHECK_DIR     ?= $(BUILD)/checks
+SYNTH_THREADS ?= 4
+EQ_THREADS    ?= 4
+
+RTL_FILES     := $(sort $(wildcard rtl/*.v))
+MACRO_MODELS  := models/fakeram_256x128.v models/fakeregfile_128x64.v
+SYNTH_NETLIST := $(SYNTH_DIR)/giu.v
+SYNTH_SDC     := $(SYNTH_DIR)/giu.sdc
+FUNC_SDC      ?= constraints/giu_func.sdc
+
+ASAP7_DIR     := $(FLOW_HOME)/platforms/asap7
+SLOW_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+                   $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS    := $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib
+CELL_MODELS   := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+# Synthesis
+# A change of LANES or of the constraints file alone must also rebuild the netlist.
+SYNTH_SETTINGS := lanes=$(LANES) sdc=$(FUNC_SDC)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+$(SYNTH_DIR)/settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(SYNTH_DIR)/settings
+	rm -rf $(SYNTH_DIR)/stages
+	set -o pipefail; $(SYNTHESIS) tools/synth.tcl $(SYNTH_SETTINGS) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
+	  2>&1 | tee $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/units.txt
+
+# Equivalence
+# The checker refuses inputs in its own folder and paths through links, so each job runs in the real
+# folder with its inputs in in/ below. Scan stays off (scan_en held low) and the two clocks are
+# asynchronous, so the pulse rule is off and crossings are left to the crossing check.
+# Arguments: folder, netlist, extra words for the reference
+define equivalence_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTHESIS) ref --top giu $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) -G LANES=$(LANES) $(3) \
+	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1
+	cp $(2) $(1)/in/giu.v
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	( echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/giu.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'giu'"; \
+	  echo "verilog_design2_top: 'giu'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQ_THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equivalence.log'" ) > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml > verdict.txt 2>&1; \
+	  status=$$?; grep -h "Verdict" verdict.txt; exit $$status
+endef
+
+space := $(subst ,, )
+comma := ,
+
+.PHONY: eqcheck-synth eqcheck-place
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call equivalence_job,$(SYNTH_DIR)/equiv,$(SYNTH_NETLIST),)
+
+# The placed netlist carries the stitched chains, so scan_out is compared on neither side.
+PLACED_NETLIST ?= $(BUILD)/flow/results/giu_placed.v
+eqcheck-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	tclsh scripts/drop_output.tcl $(PLACED_NETLIST) scan_out $(CHECK_DIR)/placed_without_scan.v
+	$(call equivalence_job,$(CHECK_DIR)/equiv_place,$(CHECK_DIR)/placed_without_scan.v,--remove-port scan_out)
+
+# Cell models for netlist simulation
+# The kit ships Verilog for RVT only. The LVT and SLVT cells compute the same functions, so their models
+# are the RVT ones under the other names, made in the build folder at run time.
+$(CHECK_DIR)/cells_%.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	for file in $(CELL_MODELS); do \
+	  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $$file; \
+	done > $@
+
+NETLIST_MODELS = $(MACRO_MODELS) $(CELL_MODELS) $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
+
+# Scan shift
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_REPORT  ?= $(BUILD)/flow/reports/scan_chains.rpt
+scan_lengths = $(shell awk '/^chain/ {printf "+length%d=%d ", $$2, $$4}' $(1))
+
+.PHONY: check-scan-shift check-scan-shift-bad
+check-scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
+	$(SIMULATOR) sim --top scan_shift_tb -nospecify --seed 1 scripts/scan_shift_tb.v $(SCAN_NETLIST) \
+	  $(NETLIST_MODELS) $(call scan_lengths,$(SCAN_REPORT))
+
+check-scan-shift-bad: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
+	sed -f tests/cases/scan_chain_cut.sed $(SCAN_NETLIST) > $(CHECK_DIR)/scan_chain_cut.v
+	! $(SIMULATOR) sim --top scan_shift_tb -nospecify --seed 1 scripts/scan_shift_tb.v \
+	  $(CHECK_DIR)/scan_chain_cut.v $(NETLIST_MODELS) $(call scan_lengths,$(SCAN_REPORT)) \
+	  > $(CHECK_DIR)/scan_chain_cut.log 2>&1
+	grep "SCAN FAIL" $(CHECK_DIR)/scan_chain_cut.log
+
+# Four-state reset check of the RTL
+XSTATE_KIT = $(addprefix -v ,$(CELL_MODELS))
+
+.PHONY: check-xstate check-xstate-bad
+check-xstate:
+	$(SIMULATOR) sim --top xstate_tb --seed 1 scripts/xstate_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(XSTATE_KIT)
+
+check-xstate-bad:
+	mkdir -p $(CHECK_DIR)
+	! $(SIMULATOR) sim --top xstate_tb --seed 1 scripts/xstate_tb.sv tests/cases/giu_reset_sync_stuck.v \
+	  $(filter-out rtl/giu_reset_sync.v,$(RTL_FILES)) $(MACRO_MODELS) $(XSTATE_KIT) \
+	  > $(CHECK_DIR)/xstate_bad.log 2>&1
+	grep "XSTATE FAIL" $(CHECK_DIR)/xstate_bad.log
+
+.PHONY: FORCE
+FORCE:
