@@ -29,9 +29,6 @@ CELL_MODELS   := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.
 # A change of LANES or of the constraints file alone must also rebuild the netlist.
 SYNTH_SETTINGS := lanes=$(LANES) sdc=$(FUNC_SDC)
 
-.PHONY: synth
-synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
-
 $(SYNTH_DIR)/settings: FORCE
 	@mkdir -p $(@D)
 	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
@@ -82,7 +79,7 @@ eqcheck-synth: $(SYNTH_NETLIST)
 	$(call equivalence_job,$(SYNTH_DIR)/equiv,$(SYNTH_NETLIST),)
 
 # The placed netlist carries the stitched chains, so scan_out is compared on neither side.
-PLACED_NETLIST ?= $(BUILD)/flow/results/giu_placed.v
+PLACED_NETLIST ?= $(BUILD)/flow/results/3_place.v
 eqcheck-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	mkdir -p $(CHECK_DIR)
 	tclsh scripts/drop_output.tcl $(PLACED_NETLIST) scan_out $(CHECK_DIR)/placed_without_scan.v
