@@ -164,7 +164,7 @@ def rebuild():
     zero = [[(0, 0)] * gm.ANTENNAS for _ in range(gm.SUBBANDS)]
     run.send(gm.REPORT, 2, zero)
     assert len(run.discards()) == 3 * gm.SUBBANDS
-    run.status(run.model.flags)
+    run.status(gm.PASS_DISCARDED)
     run.check_all()
     run.write(FLOOR, 0)
     run.idle()
@@ -184,6 +184,18 @@ def rebuild():
     run.send(gm.LEAVE, 2)
     run.check_all()
     run.status(0)
+
+    # User 3 reports user 0's channel at a small lambda, so the rebuild pivot is raised
+    run.write(FLOOR, 0x2000)
+    for s in range(gm.SUBBANDS):
+        run.write(lambda_addr(s), 4)
+    run.idle()
+    run.status(0)
+    discards = len(run.discards())
+    run.send(gm.REPORT, 3, [list(band.chan[0]) for band in run.model.subbands])
+    assert len(run.discards()) == discards + gm.SUBBANDS
+    run.status(gm.PASS_DISCARDED | gm.PIVOT_RAISED)
+    run.check_all()
     return run
 
 
@@ -342,9 +354,11 @@ next beat, so the results do not depend on cycle timing.
    * - rebuild
      - LIMIT = 16, so that every event makes one subband due, with refused
        writes of LIMIT = 15 and ``LAMBDA_3`` = 0. A FLOOR above the pivot of
-       a weak user discards its join and its report on every subband. A
-       report of a zero channel. New values of ``LAMBDA_6`` and ``CHEXP_9``
-       each queue a rebuild. STATUS is read and cleared after each step.
+       a weak user discards its join and its report on every subband, and so
+       does a report of a zero channel. New values of ``LAMBDA_6`` and
+       ``CHEXP_9`` each queue a rebuild. At the end every ``LAMBDA_s`` is set
+       to 4 and user 3 reports user 0's channel, so the rebuild pivot falls
+       below lambda and is raised. STATUS is read and cleared after each step.
    * - workload
      - All ``LAMBDA_s`` programmed, 16 joins and 24 back-to-back reports, so
        the count-limit rebuilds of subbands 1 (event 16) and 2 (event 32)
