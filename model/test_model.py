@@ -373,6 +373,35 @@ def test_border_removed_fails():
     raise AssertionError("the direct-inverse check passed a model without the border term")
 
 
+def test_correction_removed_fails():
+    rng = random.Random(19)
+    model = gm.Giu(variant={"no_correction"})
+    for u in range(4):
+        send(model, gm.JOIN, u, random_channels(rng))
+    send(model, gm.REPORT, 1, random_channels(rng))
+    try:
+        Checker().all_subbands(model, "no correction")
+    except AssertionError:
+        return
+    raise AssertionError("the direct-inverse check passed a report without the correction of b")
+
+
+def test_literal_product_bound_fails():
+    # A bound of 31 for the row read from memory loses about four bits a report
+    rng = random.Random(20)
+    model = gm.Giu(variant={"literal_products"})
+    checker = Checker()
+    for u in range(8):
+        send(model, gm.JOIN, u, random_channels(rng))
+    try:
+        for u in range(4):
+            send(model, gm.REPORT, u, random_channels(rng))
+            checker.all_subbands(model, "literal bound")
+    except AssertionError:
+        return
+    raise AssertionError("the direct-inverse check passed the literal product bound")
+
+
 EXPECTED_MISSES = {"test_users_40_db_apart_small_lambda"}
 
 TESTS = [
@@ -391,6 +420,8 @@ TESTS = [
     test_registers,
     test_vectors,
     test_border_removed_fails,
+    test_correction_removed_fails,
+    test_literal_product_bound_fails,
 ]
 
 
