@@ -89,10 +89,16 @@ def normalize(raw, scale, forced_zero=()):
     return Vector(mant, scale + k, length)
 
 
+def seed_table():
+    return [(2 * (1 << 24) + (257 + 2 * i)) // (2 * (257 + 2 * i)) for i in range(128)]
+
+
+SEEDS = seed_table()
+
+
 def recip(mant24, exp):
     assert mant24 == 0 or (1 << 23) <= mant24 < (1 << 24)
-    idx = (mant24 >> 16) & 0x7F
-    seed = (2 * (1 << 24) + (257 + 2 * idx)) // (2 * (257 + 2 * idx))
+    seed = SEEDS[(mant24 >> 16) & 0x7F]
     product = mant24 * seed
     t = product >> 23
     d = 131072 - t
@@ -105,10 +111,6 @@ def recip(mant24, exp):
 def recip_diag(mant, exp):
     length = bitlen(mant)
     return recip(mant << (24 - length), exp + length - 24)
-
-
-def seed_table():
-    return [(2 * (1 << 24) + (257 + 2 * i)) // (2 * (257 + 2 * i)) for i in range(128)]
 
 
 class Copy:
