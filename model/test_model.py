@@ -302,6 +302,12 @@ def test_registers():
     assert model.apb_write(0x000, 5) is False
     assert model.apb_write(0x184, 0x3F) is False and model.chexp[1] == -1
     assert model.apb_read(0x184) == (0x3F, False)
+    model.flags = gm.EVENT_ERROR
+    assert not model.irq()
+    model.apb_write(0x004, gm.EVENT_ERROR)
+    assert model.irq()
+    model.apb_write(0x008, gm.EVENT_ERROR)
+    assert not model.irq() and model.apb_read(0x008) == (0, False)
 
 
 # Committed vectors
