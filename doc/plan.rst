@@ -132,8 +132,8 @@ The helpers used below are:
        ``clamp16(round_shift(raw, k))`` and the exponent is ``S + k``. A
        negative k is an exact left shift.
 
-A normalized vector counts as having a bound L of 15 below, and a vector
-that normalized from all zeros is marked zero.
+A normalized vector counts as having a bound L of 15 below, also when it
+normalized from all zeros (its exponent is then the input scale).
 
 Gram column
 ~~~~~~~~~~~
@@ -251,10 +251,11 @@ Every term of an aligned sum has an exponent and a bound:
 
 ``T`` is the largest exponent plus bound over every term kind that can
 occur in the phase. A memory term is left out when X's LMAX is 0, from the sum
-as well as from T, and a
-product or vector term is left out when its vector is marked zero. If that
-leaves no term, the zero vector terms are counted after all, and if there are
-none, every term is. The accumulator scale is
+as well as from T, because such a copy holds nothing but 0 and -1. There is
+one exception: a join, report or rebuild step whose copy X holds no user
+other than j takes T from the corner alone (``e_r + 15``), because the zero vectors
+of an empty copy would otherwise set the bound and shift r away. The
+accumulator scale is
 ``S = T - 30``, and each term enters the 40-bit lane accumulator as
 ``align(term, exponent - S)``.
 
@@ -283,10 +284,11 @@ an interior entry:
        written. New mask is X's mask less j.
 
 The bound T of the update counts the interior, border and corner terms
-together. The new exponent is ``E' = T + n - 15``, clamped to -128 to 127, and
-each mantissa is ``clamp16(round_shift(acc, E' - S))`` with the clamped E'.
-The clamp is never reached with the configuration in range (see the interface
-page, Number formats). LMAX of Y is the
+together, and a leave counts its memory and product terms even when the new
+mask is empty. The new exponent is ``E' = T + n - 15``, and each mantissa is
+``clamp16(round_shift(acc, 15 + n))``. Only the stored exponent is clamped to
+-128 to 127, a limit that the configuration in range never reaches (see the
+interface page, Number formats). LMAX of Y is the
 largest bit length written. Rows of users in the new mask are written, in the
 column groups that hold a user of the new mask. Entries of inactive columns in
 a written word are left as the datapath makes them, because the read path
@@ -305,12 +307,92 @@ Accuracy
 ~~~~~~~~
 
 Every committed inverse is compared with a double-precision inverse of
-``H^H H + lambda_s I`` built from the stored channels. The tolerance is a
-relative Frobenius bound that grows with the condition number of G and with
-the number of updates since the last rebuild. Its derivation and the measured
-errors come from the model's self-test and are recorded with it. Users 40 dB
-apart are a known weak case (see the design review page, second review case
-4), because the diagonal entry of a strong user keeps only a few bits.
+``G = H^H H + lambda_s I``, built from the stored channels of the copy's
+users. The check is
+
+``||A - G^-1||_F / ||G^-1||_F <= (1 + kappa) (k + 1) 2^-12``
+
+where kappa is the largest Frobenius condition number
+``||G||_F ||G^-1||_F`` of the subband since its last rebuild, and k the number
+of steps since the copy was last cleared. A testbench, which cannot see
+rebuilds, takes k as the number of commits of the subband since reset and
+kappa as the largest value it has computed since reset. Both are upper bounds,
+so its limit is never tighter.
+
+The three factors come from the arithmetic:
+
+* Storage. The bound-chosen exponent leaves the largest mantissa of a copy
+  10 to 13 bits, and rounding to nearest adds at most half an ulp. Because
+  the rounding errors of the entries have random sign while the diagonal
+  carries most of the norm, that is about ``2^-12`` in the Frobenius ratio.
+  The normalized vectors add ``2^-15`` each, which this covers.
+* Amplification. An error e in A or b moves the pivot
+  ``sigma = d - g^H b`` by ``e (g^H b) / sigma``, and ``(g^H b) / sigma`` is
+  below ``d / sigma``, which is at most kappa. The reciprocal and the new
+  border carry that error into the whole update, so a step adds at most
+  ``(1 + kappa) 2^-12``.
+* Accumulation. A leave downdates with the stored row, so an error made
+  while kappa was high stays after kappa falls. First-order errors add over
+  the k steps, and the extra one covers the first join. A rebuild starts
+  afresh from the channels.
+
+The check becomes empty once the right-hand side reaches 1, which is at a
+kappa of about 240 after 16 steps. The model's self-test meets it with wide
+margins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 14 12 12
+
+   * - Case
+     - Worst error
+     - Tolerance
+     - kappa
+     - k
+   * - joins to 16 users, reports, leaves to none
+     - 1.2e-4
+     - 9.8e-4
+     - 1.0
+     - 1
+   * - lambda change and rebuild, 8 users after 8 reports
+     - 4.2e-3
+     - 5.2e-2
+     - 11.5
+     - 16
+   * - zero channel, reported and joined
+     - 3.2e-4
+     - 0.34
+     - 233
+     - 5
+   * - floor above a weak user's pivot
+     - 3.2e-4
+     - 0.26
+     - 174
+     - 5
+   * - one user reports (design review R1)
+     - 3.8e-6
+     - 1.5e-3
+     - 1
+     - 2
+   * - workload vectors, 16 joins and 24 reports
+     - 2.6e-2
+     - 0.56
+     - 54
+     - 41
+
+Over a long run of 240 reports with 16 users the error settles at 1 to 2%
+rather than growing with k, because a report overwrites the user's earlier
+contribution. A model that leaves out the border term ``r b' b'^H``, or the
+report correction, or bounds the products with a by 31 instead of
+``LX + 16``, fails the check at once, and the self-test keeps those as
+expected failures.
+
+Users 40 dB apart are a known limit of one exponent per copy (see the design
+review page, second review case 4). With the reset lambda the Frobenius
+error is 0.5% and passes, but the strong users' block alone is up to 24% off,
+which the Frobenius norm hides. With ``LAMBDA_s = 1`` the weak users' diagonal
+is about ``2^13`` above the strong users', the strong block keeps 0 to 2 bits,
+pivots go negative and the result is meaningless.
 
 
 Units
