@@ -121,8 +121,8 @@ Second review
 -------------
 
 The fixed plan was reviewed again by working the same kind of cases through
-the micro-architecture. Five cases are fixed in the specification, and one is
-still open.
+the micro-architecture. Five cases are fixed in the specification, and case
+4 is still open.
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +161,13 @@ still open.
        user keeps only a few bits, so its leave or report corrupts the
        others.
      - Open. Keeping the diagonal as a 32-bit real value in the word's Q
-       half was suggested. The error is being measured on the model, and
-       until it is within the tolerance this case stays listed as a known
-       limit.
-     - The model's self-test (users 40 dB apart)
+       half was suggested and is not built. Measured on the model: with the
+       reset lambda the Frobenius error is 0.5%, within the tolerance, but the
+       strong users' block is up to 24% off. With ``LAMBDA_s = 1`` the strong
+       block keeps 0 to 2 bits and the result is meaningless. A per-user
+       exponent, or a lower bound on lambda against the channel power, would
+       be needed.
+     - The model's self-test (users 40 dB apart, kept as a listed miss)
    * - 5
      - An APB reset alone could leave a corrupt or stale configuration in
        the core.
