@@ -667,41 +667,71 @@ in flight. Each pass reads ``a_jj`` first and starts its reciprocal at once,
 so only the pivot path is critical. An assertion in the RTL checks the 11
 cycles in every pass.
 
+Cycle 0 is the cycle in which the lane accumulators hold the last pivot
+product sum. The r mantissa is in the reciprocal's output register, which
+drives the lane operand muxes, at the end of cycle 11.
+
 .. list-table::
    :header-rows: 1
-   :widths: 8 52 40
+   :widths: 8 16 44 32
 
    * - Cycle
+     - Unit
      - Operation
      - Estimated slow-corner delay
    * - 1
+     - reduce
      - Sum of the lane accumulators (q)
-     - 40-bit three-input add, about 450 ps
+     - four-input 40-bit add, 550 ps
    * - 2
-     - Align d and q, subtract, floor and lambda compare
-     - 49-bit subtract and compare, about 500 ps
+     - reduce
+     - Bit length of q, and the shifts of d and q chosen against turning
+       points precomputed from the exponents of d, g and b
+     - 40-bit leading-one detect and compare, 450 ps
    * - 3
-     - Leading-one detect and shift to 24 bits
-     - about 450 ps
+     - reduce
+     - Align d, q, the floor and lambda
+     - 64-bit shifter, 400 ps
    * - 4
-     - Seed table lookup
-     - 128 x 16 table, about 350 ps
-   * - 5, 6
-     - ``M y0``, 24 x 16 multiply in two stages
-     - about 650 ps a stage
-   * - 7, 8
-     - ``y0 (131072 - t)``, 16 x 18 multiply in two stages
-     - about 650 ps a stage
+     - reduce
+     - Subtract, floor and lambda compares, discard or raise
+     - 65-bit subtract and sign, 550 ps
+   * - 5
+     - reduce
+     - Normalize sig to 24 bits and form its exponent
+     - 49-bit leading-one detect and shift, 600 ps
+   * - 6
+     - recip
+     - Operand select (the pivot before a waiting ``a_jj``), seed lookup,
+       result exponent
+     - 128 x 16 table, 350 ps
+   * - 7
+     - recip
+     - ``M y0`` as two 24 x 8 partial products
+     - 600 ps
+   * - 8
+     - recip
+     - Partial products added, ``t = p >> 23``
+     - 40-bit add, 400 ps
    * - 9
-     - Round and limit to 15 bits
-     - about 300 ps
+     - recip
+     - ``y0 t`` as two 16 x 9 partial products
+     - 550 ps
    * - 10
-     - Broadcast to the lanes
-     - wire across the lane array, about 400 ps
+     - recip
+     - ``y0 2^17 + 65536 - y0 t``, top 18 bits
+     - 35-bit three-input add, 500 ps
+   * - 11
+     - recip
+     - Limit to 32767 into the output register
+     - 250 ps
 
 The delays are estimates against the 909 ps period less 30 ps of
-uncertainty and the register overhead. Placed timing of the unit replaces
-them. The list leaves one cycle of the 11 spare.
+uncertainty and the register overhead, and placed timing of the two units
+replaces them. The chain uses all 11 cycles, so a stage cannot be added
+without moving work out of the pivot path. ``1/a_jj`` enters at cycle 6 and
+yields to a pivot in the same cycle by waiting one cycle, which never delays
+the pivot.
 
 
 Clocks, resets and test
