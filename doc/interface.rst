@@ -483,9 +483,10 @@ Status outputs
        on see the new copy.
    * - ``sts_busy``
      - High while an event is queued, a pass or rebuild is in flight or
-       pending, or a flip has not yet happened. When it is low after the
-       last message, every result of that message is visible to the
-       precoder.
+       pending, or a flip has not yet happened. It follows the event queue
+       by up to three cycles, so it can still be low just after the last
+       beat of a message is accepted. Once it has risen and fallen again,
+       every result of that message is visible to the precoder.
    * - ``sts_irq``
      - High while any STATUS flag k (k = 0 to 4) that is enabled by
        ``CTRL[k]`` is set in the core's copy of the flags.
