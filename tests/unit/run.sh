@@ -34,6 +34,7 @@ rtl=$root/rtl
 models=$root/models
 
 run_test ingress_tb "$rtl/giu_ingress.v" "$rtl/giu_icg.v"
+run_test apb_tb "$rtl/giu_apb.v" "$rtl/giu_icg.v" "$rtl/giu_sync.v" "$rtl/giu_reset_sync.v"
 run_test inv_bank_tb "$rtl/giu_inv_bank.v" "$rtl/giu_icg.v" "$rtl/giu_sram_sp.v" "$models/fakeram_256x128.v"
 
 exit $status
