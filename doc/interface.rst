@@ -629,7 +629,7 @@ clock must keep running while its reset is asserted.
        flight runs to its end with the values it sampled.
    * - After release
      - The ingress discards beats until a beat with ``rpt_first``.
-     - APB accesses complete from the second ``pclk`` edge after release.
+     - ``apb_pready`` rises at the third ``pclk`` edge after release.
 
 After either reset the APB domain sends the whole configuration to the
 core again. Until that resend has completed, the core keeps ``rpt_ready`` and

@@ -106,13 +106,13 @@ component written to it (0 to 15). Internal exponents are 10-bit signed.
 lambda_s is ``LAMBDA_s << 16`` and the floor ``FLOOR << 16``, both at scale
 ``2^(2 CHEXP_s)``.
 
-The helpers used below are:
+The functions used below are:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - Helper
+   * - Function
      - Definition
    * - ``bitlen(x)``
      - For ``m = x`` when x is at least 0 and ``m = ~x`` otherwise, the index
