@@ -42,7 +42,9 @@ $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL_FILES) tools/synth.tcl $(wildcard constra
 # Equivalence
 # The checker refuses inputs in its own folder and paths through links, so each job runs in the real
 # folder with its inputs in in/ below. Scan stays off (scan_en held low) and the two clocks are
-# asynchronous, so the pulse rule is off and crossings are left to the crossing check.
+# asynchronous, so the pulse rule is off and crossings are left to the crossing check. Where the
+# reference holds an unknown (a read past the end of a vector, say), golden_x becomes dont_care, as the
+# checker asks, and the verdict line names it.
 # Arguments: folder, netlist, extra words for the reference
 define equivalence_job
 	rm -rf $(1) && mkdir -p $(1)/in
@@ -50,6 +52,8 @@ define equivalence_job
 	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1
 	cp $(2) $(1)/in/giu.v
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	golden_x=free; \
+	grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings && golden_x=dont_care; \
 	( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/giu.v', 'in/ref.v.boxes']"; \
@@ -57,7 +61,7 @@ define equivalence_job
 	  echo "verilog_design2_top: 'giu'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $$golden_x"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'pclk']"; \
 	  echo "control_rule: off"; \
