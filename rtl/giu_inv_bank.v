@@ -269,10 +269,7 @@ module giu_inv_bank (
       queue_tail <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      if (drain)
-        queue_valid[queue_head] <= 1'b0;
-      if (upd_wr_valid)
-        queue_valid[queue_tail] <= 1'b1;
+      queue_valid <= valid_next;
       if (upd_wr_valid)
         queue_tail <= queue_tail + 3'd1;
       if (drain)
@@ -283,13 +280,30 @@ module giu_inv_bank (
 
   assign wq_count = queue_count;
 
-  // Subbands with a queued write
+  // Subbands with a queued write, registered for the flip decision
+  reg [7:0] valid_next;
+  reg [3:0] slot_subband;
+  reg [15:0] pending_next;
+
   always @(*) begin
-    wr_pending = 16'd0;
+    valid_next = queue_valid;
+    if (drain)
+      valid_next[queue_head] = 1'b0;
+    if (upd_wr_valid)
+      valid_next[queue_tail] = 1'b1;
+    pending_next = 16'd0;
     for (q = 0; q < 8; q = q + 1) begin
-      if (queue_valid[q])
-        wr_pending[queue[q][137:134]] = 1'b1;
+      slot_subband = (upd_wr_valid && queue_tail == q[2:0]) ? upd_wr_subband : queue[q][137:134];
+      if (valid_next[q])
+        pending_next[slot_subband] = 1'b1;
     end
+  end
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      wr_pending <= 16'd0;
+    else
+      wr_pending <= pending_next;
   end
 
   // Macros
