@@ -49,7 +49,7 @@ module giu_ingress (
   assign rpt_ready = ready_q & core_rst_n;
   assign accept = rpt_valid & rpt_ready;
 
-  // Entry of the next channel beat; bit 7 set means no channel beat is expected
+  // Entry of the next channel beat, bit 7 set when none is expected
   always @(*) begin
     entry_count_next = entry_count;
     if (accept) begin
