@@ -256,7 +256,7 @@ class Giu:
         beats.append(data)
         if last and index < 128:
             self.flags |= FRAMING_ERROR
-            self.ingress_state = "discard"
+            self.ingress_state = "header"
             return
         if index == 128:
             if not last:
@@ -283,7 +283,7 @@ class Giu:
             return
         if last:
             self.flags |= FRAMING_ERROR
-            self.ingress_state = "discard"
+            self.ingress_state = "header"
             return
         self.ingress_state = "message"
         self.message = (kind, user, [])

@@ -273,8 +273,11 @@ def test_ingress_rules():
     for beat in beats[:10]:
         model.beat(*beat)
     model.beat(0, 1, 0)
-    assert model.flags & gm.FRAMING_ERROR
+    assert model.flags == gm.HEADER_ERROR | gm.FRAMING_ERROR
     assert model.subbands[0].mask == 0
+    model.flags = 0
+    model.beat(0, 0, 0)
+    assert model.flags == gm.FRAMING_ERROR
     model.flags = 0
     for beat in beats[:50]:
         model.beat(*beat)
