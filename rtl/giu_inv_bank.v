@@ -242,6 +242,9 @@ module giu_inv_bank (
   wire [2:0]   head_macro;
   wire [7:0]   head_address;
   wire         drain;
+  reg  [7:0]   valid_next;
+  reg  [3:0]   slot_subband;
+  reg  [15:0]  pending_next;
   integer      q;
 
   assign head = queue[queue_head];
@@ -281,9 +284,6 @@ module giu_inv_bank (
   assign wq_count = queue_count;
 
   // Subbands with a queued write, registered for the flip decision
-  reg [7:0] valid_next;
-  reg [3:0] slot_subband;
-  reg [15:0] pending_next;
 
   always @(*) begin
     valid_next = queue_valid;
