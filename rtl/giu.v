@@ -184,7 +184,6 @@ module giu #(
     .clk                (clk),
     .core_rst_n         (core_rst_n),
     .scan_en            (scan_en),
-    .cfg_valid          (cfg_valid),
     .pc_req_valid       (pc_req_valid),
     .pc_req_subband     (pc_req_subband),
     .pc_req_row         (pc_req_row),

@@ -17,7 +17,7 @@ module giu_apb (
   input      [11:0] apb_paddr,
   input      [31:0] apb_pwdata,
   output reg [31:0] apb_prdata,
-  output reg        apb_pready,
+  output            apb_pready,
   output reg        apb_pslverr,
 
   output            cfg_valid,
@@ -88,6 +88,11 @@ module giu_apb (
   assign mapped = is_id | is_ctrl | is_status | is_floor | is_limit | is_lambda | is_chexp;
 
   // Read data and error, loaded in the setup phase and while the access waits
+  reg         pready_q;
+
+  // The ready falls with presetn itself, so no transfer completes into a reset
+  assign apb_pready = pready_q & apb_rst_n;
+
   wire        setup = apb_psel & ~(apb_penable & apb_pready);
   wire        access = apb_psel & apb_penable & apb_pready;
   wire        refused;
@@ -118,11 +123,11 @@ module giu_apb (
 
   always @(posedge apb_clk) begin
     if (!apb_rst_n) begin
-      apb_pready <= 1'b0;
+      pready_q <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else begin
-      apb_pready <= 1'b1;
+      pready_q <= 1'b1;
       if (setup) begin
         apb_pslverr <= refused;
         apb_prdata <= apb_pwrite ? 32'd0 : read_value;

@@ -8,7 +8,6 @@ module giu_inv_bank (
   input              clk,
   input              core_rst_n,
   input              scan_en,
-  input              cfg_valid,
 
   input              pc_req_valid,
   input      [3:0]   pc_req_subband,
@@ -161,7 +160,7 @@ module giu_inv_bank (
       session_subband <= 4'd0;
       pc_a_valid <= 1'b0;
     end else begin
-      ready_q <= cfg_valid;
+      ready_q <= 1'b1;
       if (pc_accept) begin
         session_open <= ~pc_req_last;
         session_subband <= pc_req_subband;

@@ -3,7 +3,6 @@ module inv_bank_tb;
 
   reg          clk = 1'b0;
   reg          core_rst_n = 1'b0;
-  reg          cfg_valid = 1'b0;
 
   reg          pc_req_valid = 1'b0;
   reg  [3:0]   pc_req_subband = 4'd0;
@@ -51,7 +50,6 @@ module inv_bank_tb;
     .clk                (clk),
     .core_rst_n         (core_rst_n),
     .scan_en            (1'b0),
-    .cfg_valid          (cfg_valid),
     .pc_req_valid       (pc_req_valid),
     .pc_req_subband     (pc_req_subband),
     .pc_req_row         (pc_req_row),
@@ -372,12 +370,9 @@ module inv_bank_tb;
     repeat (4) @(posedge clk);
     #1;
     core_rst_n = 1'b1;
-    repeat (5) @(posedge clk);
-    if (pc_req_ready)
-      fail("pc_req_ready before cfg_valid");
-    #1;
-    cfg_valid = 1'b1;
     repeat (2) @(posedge clk);
+    if (!pc_req_ready)
+      fail("pc_req_ready low after the reset ended");
 
     // Reads after reset are masked to zero
     repeat (50) @(posedge clk);
