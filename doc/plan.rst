@@ -476,10 +476,18 @@ G takes the job, as the interface page tabulates.
 
 U starts job n once G has finished it, no flip of that subband is pending,
 and, for a rebuild step after the first, no write of the subband remains in
-the lanes, the write pipeline or the write queue. After the last write of an
-update has been issued, U sets Y's mask, exponent and LMAX and asks for a
-flip, then goes on with the next job. The inverse bank flips when no write of
-that subband is queued and no precoder session on it is open.
+the lanes, the write pipeline or the write queue.
+
+A job commits only after its last write has left the datapath and been
+presented to the inverse bank. Only then is LMAX of Y known, because the last
+word holds the corner entry, which is usually the largest. U then sets Y's
+mask, exponent and LMAX and asks for a flip, and goes on with the next job.
+The inverse bank flips when no write of that subband is queued or presented
+in that cycle and no precoder session on it is open. A write of a job
+therefore never lands behind its flip, and a precoder request accepted in the
+cycle of the flip reads the last word as written. Issuing the last write to
+the lanes is not enough, because the word still needs about six cycles of
+multiply, alignment, accumulate and rounding before it reaches the bank.
 
 A discarded pass writes nothing and does not flip. The channel stays
 written and the accepted mask keeps the change, and a rebuild of the subband
@@ -497,6 +505,11 @@ value of 256 one subband falls due every 16 events, and rebuilds never move
 the phases. A rebuild also becomes pending on a discard and on a new
 ``LAMBDA_s`` or ``CHEXP_s``. The monitor holds one pending bit a subband and
 releases one rebuild at a time.
+
+The pending bit is cleared when G starts the rebuild's first step, and that
+step samples ``LAMBDA_s`` and ``CHEXP_s`` once for all the steps. A change
+during the rebuild therefore sets the bit again and queues a second rebuild,
+instead of giving one copy built from two scales.
 
 
 Memories
@@ -595,30 +608,41 @@ counts lane cycles for one subband with 16 active users at four lanes.
      - 264
      - 68
 
-A rebuild is cheaper than 16 joins, because each step skips the rows and
-column groups of users not yet joined. Step k (k users already joined, in
-index order) costs ``8k + 8`` cycles of Gram column, ``k ceil(k/4)`` of
-product, ``ceil(k/4)`` each of pivot and scale, and ``(k+1) ceil((k+1)/4)`` of
-update.
+A rebuild is cheaper than 16 joins (4,224 cycles at four lanes), because
+each step skips the rows and column groups of users not yet joined. Step k
+(k users already joined, in index order) costs ``8k + 8`` cycles of Gram
+column, ``k ceil(k/4)`` of product and ``ceil(k/4)`` each of pivot and scale.
+Its update covers ``(k+1) ceil((k+1)/4)`` words and works in place. It reads
+and writes copy Y, which sits in one single-port macro, so every word takes
+two port cycles, where a join reads X from one macro and writes Y to another.
+At two lanes a word takes two lane cycles anyway, so the in-place update
+costs nothing extra there.
 
 .. list-table:: Rebuild of 16 users
    :header-rows: 1
-   :widths: 52 48
+   :widths: 52 24 24
 
    * - Step
-     - Lane cycles over the 16 steps
+     - Four lanes
+     - Two lanes
    * - Gram column
      - 1,088
+     - 2,176
    * - Product
      - 356
+     - 712
    * - Pivot
      - 36
+     - 72
    * - Scale
      - 36
-   * - Update
-     - 420
+     - 72
+   * - Update, 420 words at two port cycles a word
+     - 840
+     - 840
    * - Total
-     - 1,936 (16 full joins would take 4,224)
+     - 2,356
+     - 3,872
 
 .. list-table:: Cycles a report
    :header-rows: 1
@@ -631,30 +655,43 @@ update.
      - 5,440
      - 10,880
    * - One rebuild every 16 reports
-     - 121
+     - 147
      - 242
    * - Sum
-     - 5,561
+     - 5,587
      - 11,122
    * - Target
      - 6,000
      - 12,000
    * - Left for fill, phase changes and precoder conflicts
-     - 439 (27 a subband)
+     - 413 (26 a subband)
      - 878
 
 The rebuild share holds because the count phases are staggered: with the
 reset limit of 256, one subband falls due every 16 events. Each pass has six
 dependent steps (g, A g, ``a^H g``, b, sigma, r), and each waits out the lane
 latency of about five cycles plus up to 11 for the reciprocal. That is about
-40 idle cycles a subband, more than the 27 left, which is why two jobs are in
+40 idle cycles a subband, more than the 26 left, which is why two jobs are in
 flight: the next job's 128-cycle Gram column fills the current job's waits.
 Drains between rebuild steps are not in the table and come out of the same
 allowance. The figure is measured by the workload run of the testbench, as
 the interface page defines it.
 
+The target is met as a mean, and a single report can take longer. The
+requirement asks for a report every 6,000 cycles, sustained, and
+``report_cycles`` is the mean interval between final commits over a window
+that contains a count-limit rebuild. The report that carries the rebuild
+takes its 16 passes plus the rebuild, ``5,440 + 2,356 = 7,796`` cycles at
+four lanes (14,752 at two), and the other reports of the window take about
+5,440 each. No order of the work can bring that one report under 6,000,
+because its lane work alone is larger. We keep this as a known property of
+the design, not a miss.
+
 Three lanes are not offered. A word holds four entries, so three lanes
-would take two cycles a word, the rate of two lanes.
+would take two cycles a word, the rate of two lanes. A gearbox that holds
+the leftover entry between beats would avoid that, but it adds a mux stage
+on the lane operand path, which is already among the slowest paths of the
+first synthesis.
 
 
 Reciprocal pipeline
@@ -762,17 +799,28 @@ Each reset is asserted asynchronously and released through
 ``giu_reset_sync`` after two edges of its clock. ASAP7 scan flops have no
 reset pin, so every other register takes a synchronous reset from the
 synchronized signal, and only control state is reset. ``rpt_ready`` and
-``pc_req_ready`` are gated by the core reset itself, so they fall with
-``rst_n`` and not at the next edge.
+``pc_req_ready`` are gated by the synchronized core reset, and
+``apb_pready`` by the synchronized APB reset. Both synchronized resets assert
+at once with their port, so each ready falls in the same instant as its reset and not at the
+next edge. ``pc_req_ready`` depends on the core reset alone, so the precoder
+keeps reading through an APB reset.
 
 Configuration crosses from ``pclk`` to ``clk`` one register at a time,
 held stable under a request and acknowledge toggle pair through ``giu_sync``.
 The core applies a value four cycles after it arrives and drops it if an APB
 reset was seen meanwhile, because such a reset may have changed the held data
 while it was sampled. After either reset the whole configuration is sent
-again, and no job starts until that has completed. Flag events cross back by
-toggle synchronizers into the sticky STATUS bits. Every single-bit crossing
-is a ``giu_sync`` instance, so the crossing checks and the scan stitching find
+again, and no job starts until that has completed. The core asks for the
+resend with a level that stays high from its reset until a full resend has
+completed, so the APB side sees the request however short the core reset
+was.
+
+Flag events cross back the same way, as one request and acknowledge
+handshake whose held data is the five-bit backlog of flags raised since the
+last transfer. Events in consecutive ``clk`` cycles are therefore merged into
+the backlog rather than lost, as they would be with a toggle per flag. The
+APB side sets the sticky STATUS bits from it. Every single-bit crossing is a
+``giu_sync`` instance, so the crossing checks and the scan stitching find
 them by name.
 
 In test mode (``test_mode`` high) ``giu_clock_mux`` puts the APB domain on
@@ -854,24 +902,31 @@ Floorplan
 Outline
 ~~~~~~~
 
-The macros take ``16 x 1,404.5 + 2 x 280.9 = 23,034 um^2``. The plan's
-estimate for the logic is 50,000 cells at about 0.16 um^2, or 8,000 um^2,
-until the first synthesis gives the cell area. At 52% utilization the L then
-needs ``(23,034 + 8,000) / 0.52 = 59,700 um^2`` of core. The L is 5/6 of its
-bounding box, so the box is 71,600 um^2, and at 1.5 : 1 it is about
-328 x 218 um. The notch left to the precoder is the upper-right third of the
-width by half the height, about 109 x 109 um. These figures follow the cell
-area: the floorplan script derives the box from the synthesized area with the
-same formula.
+The macros take ``16 x 1,404.5 + 2 x 280.9 = 23,034 um^2``. The first
+synthesis gave about 98,000 cells (17,000 of them flops) and 13,600 um^2 of
+standard-cell area at four lanes, and 79,000 cells and 11,100 um^2 at two.
+That is about twice the early estimate of 50,000 cells. The vector unit
+(``giu_vector``, with the vector registers and the normalizer) is the largest
+unit at about 36,000 cells, 37% of the block, and each lane adds about 7,350.
+LANES stays at 4, because the throughput target is set at four lanes.
+
+At 52% utilization the L then needs
+``(23,034 + 13,600) / 0.52 = 70,400 um^2`` of core. The L is 5/6 of its
+bounding box, so the box is 84,500 um^2, and at 1.5 : 1 it is about
+356 x 237 um. The notch left to the precoder is the upper-right third of the
+width by half the height, about 119 x 119 um. These figures come from the
+first synthesis. The floorplan script derives the box from the synthesized
+area with the same formula, so the outline follows the cell area as the RTL
+changes.
 
 The macro rows set a second lower bound. Each row is four mirrored pairs.
 Within a pair the pin edges face each other across a channel, and the backs
 of neighbouring pairs stand 2 um apart, so a row is ``8 x 16.72 + 4 c + 6``
 um long for a channel width c. Both rows must fit in two thirds of the width
 (the upper-left arm and the part of the lower arm under the notch). At the
-estimated size that is 218.5 um, which allows a channel of at most 19.7 um, so
-we use channels of 19 um and rows of 215.8 um. If the synthesized area makes
-the box wider, the channels grow back toward 20 um.
+synthesized size that is 237 um, which allows a channel of up to 24 um. We use
+channels of 20 um and rows of 219.8 um, which leaves room for the macro halos
+and the core margin.
 
 .. list-table:: Placement
    :header-rows: 1
@@ -923,10 +978,15 @@ Routing rules
 ~~~~~~~~~~~~~
 
 Signals use M1 to M7. Every fourth M7 track is blocked across the block for
-chip nets crossing the baseband. Clock nets above the leaf buffers are held to
-M5 and M6. Every standard cell master with six or more signal pins gets one
-site of padding on each side, applied before global placement and kept
-through legalization. The masters are found by query of the libraries.
+chip nets crossing the baseband. No block metal may lie on a reserved track,
+power included, so the via stacks of the grid keep their M7 pads off them
+(see Power grid). The floorplan check holds the grid to this, and a check
+after routing confirms that the reserved tracks carry no block metal at all.
+
+Clock nets above the leaf buffers are held to M5 and M6. Every standard cell
+master with six or more signal pins gets one site of padding on each side,
+applied before global placement and kept through legalization. The masters
+are found by query of the libraries.
 
 Power grid
 ~~~~~~~~~~
@@ -976,17 +1036,28 @@ straps and the chip's own feed.
 
 A pitch of 30 um therefore carries about twice the power density of the
 macros themselves (2.0 mW over 1,404.5 um^2 is 1.4 uW/um^2), which we take as
-the limit for the densest logic at the inner corner. Note that the single-cut
-stack is pessimistic, because the grid script places via arrays wherever the
-strap width allows. The cell power is not known until the workload runs on
-the routed netlist, and the sign-off IR analysis then checks the real figure.
+the limit for the densest logic at the inner corner. An M9 strap drops a
+stack to every rail it crosses, so the M7 tracks under a strap would all be
+taken by landing pads. The stacks therefore place their V6 and V7 cuts and
+M7 pads only on the free tracks between the reserved ones, which the
+single-cut stack of the formula covers. The cell power is not known until the
+workload runs on the routed netlist, and the sign-off IR analysis then checks
+the real figure.
 
 The macros need an M9 strap across each of them, because their M4 supply
 pins run across the 16.72 um width and a 30 um grid can miss a macro
 entirely. In the macro rows the straps are therefore placed one over each
-macro, an average pitch of 27 um. A 256x128 macro draws 2.86 mA at 0.70 V
-(0.8 mW for a 128x64 is 1.14 mA). Spread over its 109 VDD pin stripes through
-single-cut stacks from M9 to M4 (46 ohm), that costs about 1.2 mV.
+macro and one down the centre of each pair's channel. The channel strap is
+needed because the cell rows in a channel are 20 um segments closed off by
+the macros at both ends, and a rail is fed only where an M9 strap crosses it.
+Without it those rails, and the first-level bank mux on them, would connect
+to no supply. Fed at its centre, a channel rail reaches 10 um to either end,
+as a rail between straps 20 um apart does, so it carries 5.0 uW/um^2 by the
+table. Inside a pair the straps stand about 18 um apart.
+
+A 256x128 macro draws 2.86 mA at 0.70 V (0.8 mW for a 128x64 is 1.14 mA).
+Spread over its 109 VDD pin stripes through single-cut stacks from M9 to M4
+(46 ohm), that costs about 1.2 mV.
 
 Along a strap the drop depends on how far apart the chip feeds it. With
 feeds every D and strap width W, a strap over a macro row carries the macro's
