@@ -22,9 +22,10 @@ Ports
 -----
 
 Every input and output is synchronous to the clock given in the table.
-Every output except ``rpt_ready`` and ``pc_req_ready`` comes straight from a
-register. Those two are also gated by the core reset, so they fall in the same
-instant as ``rst_n``.
+Every output except the three ready outputs comes straight from a register.
+``rpt_ready`` and ``pc_req_ready`` are also gated by the core reset, and
+``apb_pready`` by the APB reset, so each falls in the same instant as its
+reset input.
 
 .. list-table::
    :header-rows: 1
@@ -199,8 +200,8 @@ instant as ``rst_n``.
 A transfer on a valid and ready pair takes place at a rising clock edge at
 which both are high. We count cycles between such edges, so "3 cycles after
 acceptance" means that the response is sampled at the third rising edge after
-the one that accepted the request. Neither ready output depends on the other
-inputs in the same cycle, because both are registers.
+the one that accepted the request. No ready output depends on the other
+inputs in the same cycle, because each is a register gated only by its reset.
 
 The control outputs (every ready and valid, ``sts_*`` and ``apb_pslverr``)
 are never unknown from the first clock edge of a reset on. The data outputs
@@ -442,9 +443,10 @@ in entries 0 to 3 of ``pc_rsp_data``, and the exponent of that copy in
 
 The response arrives exactly 3 cycles after the request is accepted. The
 port is fully pipelined: a request can be accepted in every cycle, and the
-responses come in request order. ``pc_req_ready`` is high except while
-``rst_n`` is asserted and until the core has its configuration after a reset.
-The updater never holds the precoder off.
+responses come in request order. ``pc_req_ready`` depends on the core reset
+alone. It is low while ``rst_n`` is asserted and rises at the third ``clk``
+edge after its release. It does not wait for the configuration, and an APB
+reset leaves it high. The updater never holds the precoder off.
 
 When a request is accepted, the active copy of its subband, that copy's
 user mask and its exponent are sampled and travel with the request. Every
@@ -494,7 +496,10 @@ Status outputs
 The core keeps its own copy of the five flags for ``sts_irq``. A flag event
 sets both copies, and a write of one to a STATUS bit clears both. The core's
 copy is cleared by a core reset, but STATUS is not, so after ``rst_n`` alone
-``sts_irq`` is low while STATUS still shows the earlier flags.
+``sts_irq`` is low while STATUS still shows the earlier flags. The core's copy
+is also cleared while the core sees an APB reset, so after ``presetn`` both
+copies are clear and ``sts_irq`` never rises for a flag that STATUS no longer
+shows.
 
 
 APB registers
@@ -585,7 +590,9 @@ transfer, the core ends with the last value written.
 A pass uses the values of ``LAMBDA_s``, ``CHEXP_s`` and FLOOR that the
 core holds when the pass's Gram step starts, and keeps them to its end. A new
 value of ``LAMBDA_s`` or ``CHEXP_s`` in the core makes a rebuild of s pending,
-and the rebuild uses the new value. A new LIMIT applies from the next event
+and the rebuild uses the new value. A rebuild samples ``LAMBDA_s`` and
+``CHEXP_s`` once, when its first step starts, and uses them for all its
+steps. A new LIMIT applies from the next event
 counted (the counter restarts at 0), and a new FLOOR from the next pass that
 starts. A value written again unchanged has no effect, so the resend after a
 reset queues rebuilds only where a value really changes.
@@ -612,42 +619,53 @@ clock must keep running while its reset is asserted.
      - ``rpt_ready`` and ``pc_req_ready`` low from the instant ``rst_n``
        falls. ``pc_rsp_valid``, ``sts_commit`` and ``sts_busy`` low from the
        first ``clk`` edge. APB works normally.
-     - ``apb_pready`` low, so no APB access completes. ``rpt_ready`` and
-       ``pc_req_ready`` fall within 3 ``clk`` cycles, when the core sees the
-       APB reset.
+     - ``apb_pready`` low from the instant ``presetn`` falls, so no APB
+       access completes, not even one already in its access phase.
+       ``rpt_ready`` falls within 3 ``clk`` cycles, when the core sees the
+       APB reset. ``pc_req_ready`` stays high and precoder reads go on.
    * - State lost
      - Every user (accepted masks and copy masks cleared, so the precoder
        reads zeros), the event queue, the message in progress, responses in
        flight, pending rebuilds, the event counter and the core's copy of the
        configuration and flags. Stored channels and inverse words stay in
        memory but are masked.
-     - Every APB register returns to its reset value, STATUS included. A
-       value in transfer that the core has not yet applied is dropped.
+     - Every APB register returns to its reset value, STATUS included, and
+       the core's copy of the flags is cleared. A value in transfer that the
+       core has not yet applied is dropped.
    * - State kept
      - APB registers and STATUS.
      - Users, inverses and pending work in the core. A pass or rebuild in
        flight runs to its end with the values it sampled.
    * - After release
-     - The ingress discards beats until a beat with ``rpt_first``.
+     - ``pc_req_ready`` rises at the third ``clk`` edge after release. The
+       ingress discards beats until a beat with ``rpt_first``.
      - ``apb_pready`` rises at the third ``pclk`` edge after release.
 
 After either reset the APB domain sends the whole configuration to the
-core again. Until that resend has completed, the core keeps ``rpt_ready`` and
-``pc_req_ready`` low and starts no pass or rebuild. CFG_PENDING is high
-meanwhile. After an APB reset alone the resend carries the reset values, so a
-subband whose ``LAMBDA_s`` or ``CHEXP_s`` had been programmed gets a rebuild.
+core again. Until that resend has completed, the core keeps ``rpt_ready``
+low and starts no pass or rebuild. CFG_PENDING is high meanwhile. The
+precoder port does not wait for the resend. After a core reset it reads zeros
+until users have joined, and through an APB reset it goes on reading the
+current inverses. After an APB reset alone the resend carries the reset
+values, so a subband whose ``LAMBDA_s`` or ``CHEXP_s`` had been programmed
+gets a rebuild.
 
-A beat or a precoder request offered in the first cycle after ``rst_n``
-rises is not accepted, and waits for the resend. An APB access started in the
-first cycle after ``presetn`` rises is held by ``apb_pready`` until the APB
-domain leaves reset, and then completes normally.
+A beat offered in the first cycle after ``rst_n`` rises is not accepted,
+and waits for the resend. A precoder request offered in that cycle is
+accepted at the fourth ``clk`` edge after release, once ``pc_req_ready`` has
+risen, and its response is zero. An APB access started in the first cycle
+after ``presetn`` rises is held by ``apb_pready`` until the APB domain leaves
+reset, and then completes normally.
 
 The minimum lengths give every register of the domain at least four clock
 edges in reset, counting the two edges of synchronized release, which is more
 than the deepest pipeline that a reset must empty (the three-cycle precoder
 response). They need not cover the handshake between the clocks, because the
 resend after either reset replaces any configuration transfer that a reset
-cut off, at whatever point it was cut.
+cut off, at whatever point it was cut. A core reset shorter than one ``pclk``
+period is still seen by the APB side, because the core asks for the resend
+with a level that stays high from its reset until a full resend has
+completed.
 
 
 Where requests meet
@@ -672,8 +690,13 @@ Where the order is free, a test must not depend on it.
      - The flip waits until the session has ended.
    * - A precoder request accepted in the cycle of a flip of its subband
      - It sees the new copy, mask and exponent.
-   * - A flip of s and updater writes of s still queued
-     - The flip waits until the queue holds no write of s.
+   * - A flip of s and the last writes of the pass on s
+     - The updater asks for the flip, and sets the new copy's mask, exponent
+       and LMAX, only after the pass's last write has left the datapath and
+       been presented to the inverse bank. The flip then waits until no
+       write of s is queued or presented in that cycle. A precoder request
+       accepted in the cycle of the flip reads every word of the new copy as
+       written, the last one included.
    * - Ingress writes and Gram-step reads of the staging buffer
      - They never meet on one entry, because subband s is written only
        after the previous report's pass on s has read it. Both can take
@@ -689,7 +712,13 @@ Where the order is free, a test must not depend on it.
      - The rebuild runs first. Every later event waits on s until the
        rebuild has committed, while other subbands go on.
    * - A count expiry, a discard and a configuration change on one subband
-     - One pending rebuild covers all of them.
+     - One pending rebuild covers all of those that arrive before its first
+       step starts. The pending state is cleared when that step starts, so a
+       cause that arrives later queues another rebuild.
+   * - A change of ``LAMBDA_s`` or ``CHEXP_s`` while a rebuild of s runs
+     - The running rebuild keeps the values it sampled at its first step and
+       commits a copy built from them alone. The change queues a second
+       rebuild of s, which runs after it.
    * - An APB write and the core's use of that value
      - A pass uses the value sampled at the start of its Gram step. A new
        ``LAMBDA_s`` or ``CHEXP_s`` queues a rebuild of s. Whether a message
