@@ -4,9 +4,11 @@ Grotto-GIU design review
 The plan of the updater was reviewed against the requirements before any
 design work, by working concrete cases through it by hand: ordinary
 operation, limits, errors and mode changes, and the area, timing and power
-budgets. Every finding below came with a failing case, and the plan was fixed
-before the RTL was written. The specification carries the fixed rules, and the
-last column names the test or run that shows each one.
+budgets. Every finding below came with a failing case. The first two
+reviews were fixed in the plan before the RTL was written, and the third
+reviewed the plan as those fixes had changed it. The specification carries
+the fixed rules, and the last column names the test or run that shows each
+one.
 
 First review
 ------------
@@ -185,3 +187,130 @@ the micro-architecture. Five cases are fixed in the specification, and case
        due at phase ``s x LIMIT / 16``, unaffected by other rebuilds.
      - Run workload (lambda programmed first, a count rebuild inside the
        measured window)
+
+
+Review of the changed plan
+--------------------------
+
+The plan as changed by the second review was reviewed again against the
+requirements, the plan and the interface page. Seven findings changed a rule
+or a figure. Three were already handled by the RTL and only needed the
+specification to say so, and two were not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 10 34 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A flip could come before the last writes of a job reached memory.
+       The flip rule counted only the write queue, so with an idle precoder
+       the last word (the corner entry) could still be in the lanes when
+       the subband flipped, and LMAX was set before it was known.
+     - serious
+     - Fixed. Y's mask, exponent and LMAX are set, and the flip asked for,
+       only after the job's last write has left the datapath and been
+       presented to the bank. The bank flips only when no write of the
+       subband is queued or presented in that cycle and no session is open.
+     - Run precoder, inverse bank unit test
+   * - 2
+     - The 6,000-cycle target is met only as a mean. The report that
+       carries a count-limit rebuild takes about 7,800 cycles.
+     - serious
+     - Not changed. The requirement asks for 6,000 cycles sustained, and
+       ``report_cycles`` is the mean interval over a window that contains a
+       count-limit rebuild. No order of the work can bring that one report
+       under 6,000. The plan gives the worst single interval as a known
+       property.
+     - Run workload (``report_cycles``)
+   * - 3
+     - A core reset of minimum length, shorter than one ``pclk`` period,
+       could go unseen by the APB side, which would then never resend the
+       configuration.
+     - serious
+     - Already handled. The core asks for the resend with a level that
+       stays high from its reset until a full resend has completed, so the
+       APB side sees it however short the reset was.
+     - APB unit test (resets at every point of a transfer), reset runs
+       (``reset_core``, ``reset_sweep``)
+   * - 4
+     - The rebuild cost was understated. A rebuild step updates copy Y in
+       place, and its read and write share one single-port macro.
+     - moderate
+     - Fixed in the plan. The update counts two port cycles a word, and a
+       rebuild takes about 2,350 cycles at four lanes. The mean is about
+       5,590 cycles a report, 413 below the target.
+     - Run workload (``report_cycles``)
+   * - 5
+     - A change of ``LAMBDA_s`` or ``CHEXP_s`` during a running rebuild
+       gave a copy built from two scales, and the pending bit it set could
+       be cleared at the commit, so no rebuild followed.
+     - moderate
+     - Specified, RTL change pending. A rebuild samples ``LAMBDA_s`` and
+       ``CHEXP_s`` once at its first step and holds them for every step,
+       and the pending bit is cleared when that step starts, so a change
+       during the rebuild queues another.
+     - Not yet covered. A ``CHEXP_s`` write during a running rebuild goes
+       into run rebuild with the RTL change.
+   * - 6
+     - Toggle synchronizers could lose flag events in consecutive ``clk``
+       cycles, leaving ``sts_irq`` high with STATUS reading 0.
+     - moderate
+     - Already handled. Flags cross as one request and acknowledge
+       handshake that carries the accumulated five-bit backlog as held
+       data. The plan's wording is corrected.
+     - APB unit test (flags, interrupt and clear). Two events in
+       consecutive cycles are not yet a case of their own.
+   * - 7
+     - ``apb_pready`` was a plain register, so an access whose phase
+       ``presetn`` cut could complete at the edge where every APB register
+       took its reset value.
+     - moderate
+     - Fixed. ``apb_pready`` is the registered ready ANDed with the
+       synchronized APB reset, which asserts at once with ``presetn``.
+     - Run ``reset_apb`` (``presetn`` falling inside an access phase)
+   * - 8
+     - No power strap crossed the channels between the macros of a pair, so
+       the channel rails and the first-level bank mux had no supply.
+     - moderate
+     - Fixed. An M9 strap runs down the centre of each channel, in the
+       floorplan and the grid.
+     - CI flow (fails on an unconnected supply), sign-off IR drop
+   * - 9
+     - Via arrays under the M9 straps put cuts and pads on the reserved M7
+       tracks.
+     - moderate
+     - Fixed. The grid keeps its V6 and V7 cuts and M7 pads on the free
+       tracks, and no block metal, power included, may lie on a reserved
+       track.
+     - Floorplan check in CI, check of the reserved tracks after routing
+   * - 10
+     - Three lanes are not offered, although the requirement allows two to
+       four.
+     - minor
+     - Not taken, for the reason of R7. A word holds four entries, and a
+       gearbox would add a mux stage on the lane operand path.
+     - First synthesis at two and four lanes
+   * - 11
+     - An APB reset alone held the precoder off for the whole resend, about
+       570 to 860 ``clk`` cycles, although it changes nothing on the read
+       path.
+     - minor
+     - Fixed. ``pc_req_ready`` depends only on the core reset. After an APB
+       reset the precoder keeps reading and only new jobs wait for the
+       resend.
+     - Inverse bank unit test (ready without a configuration). Runs
+       ``reset_apb`` and ``reset_core`` still check the earlier rule and
+       must follow it.
+   * - 12
+     - After ``presetn`` alone the core's copy of the flags could keep old
+       bits, so enabling an interrupt later raised ``sts_irq`` with STATUS
+       reading 0.
+     - minor
+     - Already handled. The core's copy is cleared by a core reset and
+       while the core sees an APB reset. The reset table now says so.
+     - Run ``reset_apb`` (STATUS and ``sts_irq`` after ``presetn``)
