@@ -26,7 +26,8 @@ MACRO_LIBS    := $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib $(ASAP7_DIR)/lib/NLDM
 CELL_MODELS   := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
 # Synthesis
-# A change of LANES or of the constraints file alone must also rebuild the netlist.
+# A change of LANES or of the constraints file alone must also rebuild the netlist. The results take
+# the time at which synthesis started, so a source saved while it ran is still seen as newer.
 SYNTH_SETTINGS := lanes=$(LANES) sdc=$(FUNC_SDC)
 
 $(SYNTH_DIR)/settings: FORCE
@@ -35,8 +36,10 @@ $(SYNTH_DIR)/settings: FORCE
 
 $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(SYNTH_DIR)/settings
 	rm -rf $(SYNTH_DIR)/stages
+	date +%s.%N > $(SYNTH_DIR)/started
 	set -o pipefail; $(SYNTHESIS) tools/synth.tcl $(SYNTH_SETTINGS) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
 	  2>&1 | tee $(SYNTH_DIR)/synth.log
+	touch -d @$$(cat $(SYNTH_DIR)/started) $(SYNTH_NETLIST) $(SYNTH_SDC)
 	@cat $(SYNTH_DIR)/units.txt
 
 # Equivalence
@@ -52,7 +55,7 @@ define equivalence_job
 	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1
 	cp $(2) $(1)/in/giu.v
 	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
-	golden_x=free; \
+	@golden_x=free; \
 	grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings && golden_x=dont_care; \
 	( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
