@@ -83,14 +83,18 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_self_check > $out/self_check.txt
 
 # Figures by unit
+# giu_core only wraps the core units, so those are counted one level further down.
 proc unit_of {name} {
   set path [lrange [split $name /] 0 end-1]
   set unit {}
   foreach level $path {
     lappend unit $level
-    if {[string match u_* $level]} {
+    if {[regexp {(^|\.)u_} $level] && $level ne "u_core"} {
       return [join $unit /]
     }
+  }
+  if {[llength $unit]} {
+    return [join $unit /]
   }
   return giu
 }
