@@ -1,0 +1,208 @@
+// Complex multiply-accumulate lane.
+// Each beat multiplies two complex 16-bit operands, aligns the product and an optional addend
+// by their own shifts, and adds both into a 40-bit complex accumulator in one cycle. The
+// multiply takes two stages, so the accumulator is written five cycles after issue. Operands
+// come from a memory word entry, a vector entry, a broadcast scalar or the unit 1. The two
+// flight slots interleave their beats, so each slot has its own accumulator.
+module giu_lane (
+  input             clk,
+
+  // Operand stage, the cycle after issue
+  input             slot,
+  input      [1:0]  x_src,
+  input      [2:0]  y_src,
+  input      [1:0]  z_src,
+  input             conj_x,
+  input             conj_y,
+  input             neg,
+  input             p_en,
+  input             first,
+  input      [6:0]  shift_p,
+  input      [6:0]  shift_z,
+  input      [31:0] vec_p,
+  input      [31:0] vec_z,
+  input      [31:0] scalar_x,
+  input      [31:0] scalar_y,
+
+  // Memory entry, two cycles after issue
+  input      [31:0] mem_entry,
+
+  output     [79:0] acc
+);
+
+  localparam [1:0] X_MEM    = 2'd0;
+  localparam [1:0] X_VEC    = 2'd1;
+  localparam [1:0] X_SCALAR = 2'd2;
+  localparam [2:0] Y_MEM    = 3'd0;
+  localparam [2:0] Y_VEC_P  = 3'd1;
+  localparam [2:0] Y_VEC_Z  = 3'd2;
+  localparam [2:0] Y_SCALAR = 3'd3;
+  localparam [1:0] Z_MEM    = 2'd1;
+  localparam [1:0] Z_VEC    = 2'd2;
+  localparam [31:0] UNIT    = {16'd1, 16'd0};
+
+  // Stage 1: non-memory operands
+  reg  [31:0] x_other;
+  reg  [31:0] y_other;
+  reg  [31:0] z_other;
+  reg         x_mem;
+  reg         y_mem;
+  reg         z_mem;
+  reg         z_on;
+  reg         s1_p_en;
+  reg         s1_first;
+  reg         s1_slot;
+  reg  [3:0]  s1_sign;
+  reg  [6:0]  s1_shift_p;
+  reg  [6:0]  s1_shift_z;
+
+  // Product term signs: re = +-ac +-bd, im = +-ad +-bc (1 = subtract)
+  wire [3:0] sign = {conj_x ^ neg, conj_y ^ neg, ~(conj_x ^ conj_y) ^ neg, neg};
+
+  always @(posedge clk) begin
+    case (x_src)
+      X_VEC:    x_other <= vec_p;
+      X_SCALAR: x_other <= scalar_x;
+      default:  x_other <= UNIT;
+    endcase
+    case (y_src)
+      Y_VEC_P:  y_other <= vec_p;
+      Y_VEC_Z:  y_other <= vec_z;
+      Y_SCALAR: y_other <= scalar_y;
+      default:  y_other <= UNIT;
+    endcase
+    z_other    <= vec_z;
+    x_mem      <= (x_src == X_MEM);
+    y_mem      <= (y_src == Y_MEM);
+    z_mem      <= (z_src == Z_MEM);
+    z_on       <= (z_src == Z_MEM) || (z_src == Z_VEC);
+    s1_p_en    <= p_en;
+    s1_first   <= first;
+    s1_slot    <= slot;
+    s1_sign    <= sign;
+    s1_shift_p <= shift_p;
+    s1_shift_z <= shift_z;
+  end
+
+  // Stage 2: operand select and partial products
+  wire [31:0] x = x_mem ? mem_entry : x_other;
+  wire [31:0] y = y_mem ? mem_entry : y_other;
+  wire [31:0] z = z_mem ? mem_entry : z_other;
+
+  wire signed [15:0] xa = x[31:16];
+  wire signed [15:0] xb = x[15:0];
+  wire signed [15:0] yc = y[31:16];
+  wire signed [15:0] yd = y[15:0];
+
+  // Each 16x16 product is split on the second operand into a signed high byte and an
+  // unsigned low byte, so the first stage holds only 16x8 multipliers.
+  wire signed [7:0] yc_high = yc[15:8];
+  wire signed [8:0] yc_low  = {1'b0, yc[7:0]};
+  wire signed [7:0] yd_high = yd[15:8];
+  wire signed [8:0] yd_low  = {1'b0, yd[7:0]};
+
+  reg signed [23:0] ac_high;
+  reg signed [24:0] ac_low;
+  reg signed [23:0] bd_high;
+  reg signed [24:0] bd_low;
+  reg signed [23:0] ad_high;
+  reg signed [24:0] ad_low;
+  reg signed [23:0] bc_high;
+  reg signed [24:0] bc_low;
+  reg               s2_p_en;
+  reg               s2_first;
+  reg               s2_slot;
+  reg        [3:0]  s2_sign;
+  reg        [6:0]  s2_shift_p;
+  reg        [6:0]  s2_shift_z;
+  reg        [31:0] s2_z;
+
+  always @(posedge clk) begin
+    ac_high    <= xa * yc_high;
+    ac_low     <= xa * yc_low;
+    bd_high    <= xb * yd_high;
+    bd_low     <= xb * yd_low;
+    ad_high    <= xa * yd_high;
+    ad_low     <= xa * yd_low;
+    bc_high    <= xb * yc_high;
+    bc_low     <= xb * yc_low;
+    s2_p_en    <= s1_p_en;
+    s2_first   <= s1_first;
+    s2_slot    <= s1_slot;
+    s2_sign    <= s1_sign;
+    s2_shift_p <= s1_shift_p;
+    s2_shift_z <= s1_shift_z;
+    s2_z       <= z_on ? z : 32'd0;
+  end
+
+  // Stage 3: combine products
+  wire signed [33:0] ac = (ac_high <<< 8) + ac_low;
+  wire signed [33:0] bd = (bd_high <<< 8) + bd_low;
+  wire signed [33:0] ad = (ad_high <<< 8) + ad_low;
+  wire signed [33:0] bc = (bc_high <<< 8) + bc_low;
+
+  wire signed [33:0] ac_term = s2_sign[0] ? -ac : ac;
+  wire signed [33:0] bd_term = s2_sign[1] ? -bd : bd;
+  wire signed [33:0] ad_term = s2_sign[2] ? -ad : ad;
+  wire signed [33:0] bc_term = s2_sign[3] ? -bc : bc;
+
+  reg signed [33:0] prod_re;
+  reg signed [33:0] prod_im;
+  reg        [31:0] s3_z;
+  reg               s3_first;
+  reg               s3_slot;
+  reg        [6:0]  s3_shift_p;
+  reg        [6:0]  s3_shift_z;
+
+  always @(posedge clk) begin
+    prod_re    <= s2_p_en ? ac_term + bd_term : 34'sd0;
+    prod_im    <= s2_p_en ? ad_term + bc_term : 34'sd0;
+    s3_z       <= s2_z;
+    s3_first   <= s2_first;
+    s3_slot    <= s2_slot;
+    s3_shift_p <= s2_shift_p;
+    s3_shift_z <= s2_shift_z;
+  end
+
+  // Stage 4: alignment
+  function signed [39:0] align;
+    input signed [39:0] value;
+    input        [6:0]  amount;
+    begin
+      if (amount[6])
+        align = value >>> (~amount + 7'd1);
+      else
+        align = value <<< amount;
+    end
+  endfunction
+
+  reg signed [39:0] term_re;
+  reg signed [39:0] term_im;
+  reg signed [39:0] addend_re;
+  reg signed [39:0] addend_im;
+  reg               s4_first;
+  reg               s4_slot;
+
+  always @(posedge clk) begin
+    term_re   <= align({{6{prod_re[33]}}, prod_re}, s3_shift_p);
+    term_im   <= align({{6{prod_im[33]}}, prod_im}, s3_shift_p);
+    addend_re <= align({{24{s3_z[31]}}, s3_z[31:16]}, s3_shift_z);
+    addend_im <= align({{24{s3_z[15]}}, s3_z[15:0]}, s3_shift_z);
+    s4_first  <= s3_first;
+    s4_slot   <= s3_slot;
+  end
+
+  // Stage 5: accumulate into the slot's own register
+  reg signed [39:0] acc_re [0:1];
+  reg signed [39:0] acc_im [0:1];
+  reg               last_slot;
+
+  always @(posedge clk) begin
+    acc_re[s4_slot] <= (s4_first ? addend_re : acc_re[s4_slot]) + term_re;
+    acc_im[s4_slot] <= (s4_first ? addend_im : acc_im[s4_slot]) + term_im;
+    last_slot       <= s4_slot;
+  end
+
+  assign acc = {acc_re[last_slot], acc_im[last_slot]};
+
+endmodule

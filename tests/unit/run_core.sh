@@ -1,0 +1,34 @@
+#!/bin/sh
+# Builds and runs the compute core's unit testbenches; exits nonzero on any failure
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/core-unit}
+rtl=$root/rtl
+status=0
+
+run_test() {
+  name=$1
+  shift
+  mkdir -p "$build/$name"
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      -j 4 --top-module "$name" -Mdir "$build/$name" \
+      "$root/tests/unit/$name.sv" "$@" > "$build/$name/build.log" 2>&1; then
+    echo "FAIL $name (build, see $build/$name/build.log)"
+    status=1
+    return
+  fi
+  "$build/$name/V$name" > "$build/$name/run.log" 2>&1
+  if grep -q "^PASS $name" "$build/$name/run.log"; then
+    grep "^PASS $name" "$build/$name/run.log"
+  else
+    grep FAIL "$build/$name/run.log" | head -n 20
+    echo "FAIL $name"
+    status=1
+  fi
+}
+
+run_test recip_tb "$rtl/giu_recip.v"
+run_test lane_tb "$rtl/giu_lane.v"
+
+exit $status
