@@ -89,6 +89,8 @@ $(RESULTS)/3_place.gate: $(RESULTS)/3_place.odb flow/place_gate.tcl flow/giu.sdc
 
 place: $(RESULTS)/3_place.gate
 
+$(PLACED_NETLIST): $(RESULTS)/3_place.gate ;
+
 # Checks of the placed design
 check-floorplan: $(RESULTS)/3_place.gate
 	PLACED_ODB=$(RESULTS)/3_place.odb SCAN_REPORT=$(FLOW_WORK)/reports/scan_chains.rpt \
