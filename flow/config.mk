@@ -47,7 +47,7 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/tracks.tcl
 
 # Routing layers
-# Signals stay on M1 to M7, and every fourth M7 track is blocked in the floorplan.
+# Signals stay on M1 to M7, and every fourth M7 track is blocked right after the power grid.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYER_HORIZONTAL = M4
@@ -70,6 +70,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Port budgets follow the built tree, so the constraints are read again after it and repaired there.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+# Margins in ps, the unit of the kit
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export PRE_CTS_TCL = $(DESIGN_DIR)/padding.tcl
