@@ -97,9 +97,20 @@ the row and the south edge. Over a macro row only M6 runs east to west, since
 the macros close M1 to M4 and M8 is closed to signals, so the buses that run
 along the inverse row compete for about 1,300 M6 tracks.
 
+Clock tree trial
+----------------
+
+The clock tree step was tried once on this placement, outside the Makefile,
+to prove the hook that reads the constraints again after the tree. The tree
+on ``clk`` has 16,973 sinks, 803 buffers, 229 to 243 ps of latency and 14 ps of
+skew. After the constraints were read again, 776 port delays counted from a
+reference register, and repair ended at -27 ps and -63 ps of total slack, all
+of it on ``rpt_ready`` and a few neighbours. The repair added 4,615 hold
+buffers.
+
 Not checked
 -----------
 
-The clock tree, routing, the equivalence of the placed netlist and the sign-off
-slack were not run. The early sign-off run on the placed DEF passed its lock,
+Routing, the equivalence of the placed netlist and the sign-off slack were
+not run. The early sign-off run on the placed DEF passed its lock,
 tap, exception, constraint and SDC checks (SIGNOFF PARTIAL).
