@@ -93,12 +93,12 @@ $(PLACED_NETLIST): $(RESULTS)/3_place.gate ;
 
 # Checks of the placed design
 check-floorplan: $(RESULTS)/3_place.gate
-	PLACED_ODB=$(RESULTS)/3_place.odb SCAN_REPORT=$(FLOW_WORK)/reports/scan_chains.rpt \
+	PLACED_ODB=$(RESULTS)/3_place.odb \
 	  $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
 
 # A placement with a macro turned the wrong way and a cell in the notch must fail the check.
 check-floorplan-bad: $(RESULTS)/3_place.gate
-	! PLACED_ODB=$(RESULTS)/3_place.odb SCAN_REPORT=$(FLOW_WORK)/reports/scan_chains.rpt \
+	! PLACED_ODB=$(RESULTS)/3_place.odb \
 	  BREAK_FLOORPLAN=tests/cases/floorplan_broken.tcl \
 	  $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_WORK)/check_floorplan_bad.log 2>&1
 	grep -q "FLOORPLAN FAIL" $(FLOW_WORK)/check_floorplan_bad.log
