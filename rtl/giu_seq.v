@@ -185,6 +185,7 @@ module giu_seq #(
   localparam [1:0] KIND_DOT    = 2'd1;
   localparam [1:0] KIND_ELEM   = 2'd2;
   localparam [1:0] KIND_UPDATE = 2'd3;
+  localparam [2:0] DEST_NONE   = 3'd0;
   localparam [2:0] DEST_GD     = 3'd1;
   localparam [2:0] DEST_GRAW   = 3'd2;
   localparam [2:0] DEST_URAW   = 3'd3;
@@ -307,6 +308,8 @@ module giu_seq #(
   reg [3:0]  rb_s;
   reg [15:0] rb_rem;
   reg [15:0] rb_joined;
+  reg [15:0] rb_lambda;
+  reg [9:0]  rb_scale;
 
   // Gram slot job
   reg        g_busy;
@@ -437,8 +440,9 @@ module giu_seq #(
   // ------------------------------------------------------------------
   // Update slot beat
   // ------------------------------------------------------------------
+  // The t beat shares the update slot's accumulators, so inside A g it waits for a row boundary
   wire t_beat = u_is_report && s_ok && ia_ok && !t_sent &&
-                (u_state == U_AG || u_state == U_AGW || u_state == U_BN);
+                ((u_state == U_AG && w_row_first) || u_state == U_AGW || u_state == U_BN);
 
   reg                u_beat;
   reg                u_read;
@@ -566,6 +570,7 @@ module giu_seq #(
           u_write    = w_last_term && w_last_half;
           u_tag      = w_last_term;
           u_tag_kind = KIND_UPDATE;
+          u_tag_dest = DEST_NONE;
           u_tag_last = w_end;
           if (border_row) begin
             // Row j: -conj(c_k), and r at the corner
@@ -736,10 +741,10 @@ module giu_seq #(
   wire        interior_exist = u_is_leave || (mx_others != 16'd0);
   wire signed [11:0] term_a      = wide(u_exr) + $signed({8'd0, u_lx});
   wire signed [11:0] term_cb     = wide(exp_c) + wide(exp_b) + 12'sd31;
-  wire signed [11:0] term_cpa    = wide(exp_cp) + wide(u_exr) + 12'sd31;
+  wire signed [11:0] term_cpa    = wide(exp_cp) + wide(u_exr) + $signed({8'd0, u_lx}) + 12'sd16;
   wire signed [11:0] term_border = wide(exp_c) + 12'sd15;
   wire signed [11:0] term_corner = wide(exp_r) + 12'sd15;
-  wire signed [11:0] bcorr_t     = max12(wide(exp_b) + 12'sd15, wide(u_exr) + wide(exp_t) + 12'sd31);
+  wire signed [11:0] bcorr_t     = max12(wide(exp_b) + 12'sd15, wide(u_exr) + wide(exp_t) + $signed({8'd0, u_lx}) + 12'sd16);
 
   reg signed [11:0] bound;
 
@@ -832,6 +837,8 @@ module giu_seq #(
         rb_s      <= rb_p;
         rb_rem    <= accepted[rb_p*16 +: 16];
         rb_joined <= 16'd0;
+        rb_lambda <= cfg_lambda[rb_p*16 +: 16];
+        rb_scale  <= gram_scale(cfg_chexp, rb_p);
       end
 
       // Rebuild step
@@ -867,14 +874,14 @@ module giu_seq #(
         g_buf     <= buf_pick;
         g_first   <= pick_step && (rb_joined == 16'd0);
         g_last    <= pick_step && (rb_rem == step_bit);
-        g_scale   <= gram_scale(cfg_chexp, g_new_s);
+        g_scale   <= pick_step ? rb_scale : gram_scale(cfg_chexp, g_new_s);
         g_phase_d <= 1'b1;
         g_word    <= 3'd0;
         g_half    <= 1'b0;
         g_start        <= 1'b1;
         g_start_buf    <= buf_pick;
-        g_start_lambda <= cfg_lambda[g_new_s*16 +: 16];
-        g_start_scale  <= gram_scale(cfg_chexp, g_new_s);
+        g_start_lambda <= pick_step ? rb_lambda : cfg_lambda[g_new_s*16 +: 16];
+        g_start_scale  <= pick_step ? rb_scale : gram_scale(cfg_chexp, g_new_s);
       end
 
       // Jobs without Gram work go straight to the handoff

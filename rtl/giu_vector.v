@@ -170,6 +170,13 @@ module giu_vector #(
     end
   endfunction
 
+  function [9:0] widen_k;
+    input signed [5:0] k;
+    begin
+      widen_k = {{4{k[5]}}, k};
+    end
+  endfunction
+
   // Memory word capture
   reg  [127:0] inv_word;
   reg  [127:0] chn_word;
@@ -415,6 +422,7 @@ module giu_vector #(
   reg [135:0]       gn_shifted;
   reg [1:0]         gn_group;
   reg               gn_write;
+  wire [1:0]        gn_read = gn_step[1:0] - 2'd1;
   integer           n;
 
   always @(posedge clk) begin
@@ -451,14 +459,14 @@ module giu_vector #(
     if (gn_active && gn_step == 3'd0) begin
       gn_k <= norm_k(bitlen40(g_or));
       if (gn_buf)
-        g_exp1 <= gn_scale + {{4{norm_k(bitlen40(g_or))}}, norm_k(bitlen40(g_or))};
+        g_exp1 <= gn_scale + widen_k(norm_k(bitlen40(g_or)));
       else
-        g_exp0 <= gn_scale + {{4{norm_k(bitlen40(g_or))}}, norm_k(bitlen40(g_or))};
+        g_exp0 <= gn_scale + widen_k(norm_k(bitlen40(g_or)));
     end
-    gn_group <= gn_step[1:0] - 2'd1;
+    gn_group <= gn_read;
     for (n = 0; n < 4; n = n + 1) begin
-      gn_shifted[n*34+17 +: 17] <= norm_shift(g_live[(gn_step[1:0]-2'd1)*4 + n] ? g_raw[((gn_step[1:0]-2'd1)*4 + n)*80 + 40 +: 40] : 40'd0, gn_k);
-      gn_shifted[n*34 +: 17]    <= norm_shift(g_live[(gn_step[1:0]-2'd1)*4 + n] ? g_raw[((gn_step[1:0]-2'd1)*4 + n)*80 +: 40] : 40'd0, gn_k);
+      gn_shifted[n*34+17 +: 17] <= norm_shift(g_live[gn_read*4 + n] ? g_raw[(gn_read*4 + n)*80 + 40 +: 40] : 40'd0, gn_k);
+      gn_shifted[n*34 +: 17]    <= norm_shift(g_live[gn_read*4 + n] ? g_raw[(gn_read*4 + n)*80 +: 40] : 40'd0, gn_k);
     end
   end
 
@@ -471,6 +479,7 @@ module giu_vector #(
   reg [135:0]       un_shifted;
   reg [1:0]         un_group;
   reg               un_write;
+  wire [1:0]        un_read = un_step[1:0] - 2'd1;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -509,15 +518,15 @@ module giu_vector #(
     if (un_active && un_step == 3'd0) begin
       un_k <= norm_k(bitlen40(u_or));
       case (un_dest)
-        NORM_B:  exp_b  <= un_scale + {{4{norm_k(bitlen40(u_or))}}, norm_k(bitlen40(u_or))};
-        NORM_C:  exp_c  <= un_scale + {{4{norm_k(bitlen40(u_or))}}, norm_k(bitlen40(u_or))};
-        default: exp_cp <= un_scale + {{4{norm_k(bitlen40(u_or))}}, norm_k(bitlen40(u_or))};
+        NORM_B:  exp_b  <= un_scale + widen_k(norm_k(bitlen40(u_or)));
+        NORM_C:  exp_c  <= un_scale + widen_k(norm_k(bitlen40(u_or)));
+        default: exp_cp <= un_scale + widen_k(norm_k(bitlen40(u_or)));
       endcase
     end
-    un_group <= un_step[1:0] - 2'd1;
+    un_group <= un_read;
     for (n = 0; n < 4; n = n + 1) begin
-      un_shifted[n*34+17 +: 17] <= norm_shift(u_live[(un_step[1:0]-2'd1)*4 + n] ? u_raw[((un_step[1:0]-2'd1)*4 + n)*80 + 40 +: 40] : 40'd0, un_k);
-      un_shifted[n*34 +: 17]    <= norm_shift(u_live[(un_step[1:0]-2'd1)*4 + n] ? u_raw[((un_step[1:0]-2'd1)*4 + n)*80 +: 40] : 40'd0, un_k);
+      un_shifted[n*34+17 +: 17] <= norm_shift(u_live[un_read*4 + n] ? u_raw[(un_read*4 + n)*80 + 40 +: 40] : 40'd0, un_k);
+      un_shifted[n*34 +: 17]    <= norm_shift(u_live[un_read*4 + n] ? u_raw[(un_read*4 + n)*80 +: 40] : 40'd0, un_k);
     end
   end
 
@@ -611,9 +620,9 @@ module giu_vector #(
     sn_k     <= norm_k(sn_length);
     sn_raw2  <= sn_raw;
     if (sn_valid && !sn_is_t)
-      exp_s <= u_ex + exp_g + {{4{norm_k(sn_length)}}, norm_k(sn_length)};
+      exp_s <= u_ex + exp_g + widen_k(norm_k(sn_length));
     if (sn_valid && sn_is_t)
-      exp_t <= exp_s + exp_ia + {{4{norm_k(sn_length)}}, norm_k(sn_length)};
+      exp_t <= exp_s + exp_ia + widen_k(norm_k(sn_length));
     sn_is_t3   <= sn_is_t2;
     sn_shifted <= {norm_shift(sn_raw2[79:40], sn_k), norm_shift(sn_raw2[39:0], sn_k)};
     if (sn_valid3 && !sn_is_t3)
