@@ -772,7 +772,7 @@ module giu_seq #(
   wire u_start_ok = h_valid &&
                     ((h_kind == K_REBUILD && !h_first) ?
                        (!c_valid && wr_inflight == 4'd0 && !wr_pending[h_s] && !flip_pending[h_s] && quiet >= 3'd3) :
-                       (!flip_pending[h_s] && !(c_valid && c_s == h_s) &&
+                       (!flip_pending[h_s] && !(c_valid && c_s == h_s) && !(flip_valid && flip_subband == h_s) &&
                         !(flip_recent[0] && flip_recent_s0 == h_s) && !(flip_recent[1] && flip_recent_s1 == h_s) &&
                         !(h_kind == K_EMPTY && c_valid)));
 
