@@ -314,7 +314,8 @@ module giu_core #(
   wire [LANES*32-1:0] vec_z;
   wire [31:0]         scalar_x;
   wire [31:0]         scalar_y;
-  wire [LANES*32-1:0] mem_entry;
+  wire [127:0]        inv_word;
+  wire [127:0]        chn_word;
 
   giu_vector #(.LANES(LANES)) u_vector (
     .clk            (clk),
@@ -326,7 +327,6 @@ module giu_core #(
     .cap_inv        (op_cap_inv),
     .cap_chn        (op_cap_chn),
     .cap_stg        (op_cap_stg),
-    .mem_src        (op_mem_src),
     .op_half        (op_half),
     .vp_sel         (op_vp_sel),
     .vp_group       (op_vp_group),
@@ -344,7 +344,8 @@ module giu_core #(
     .vec_z          (vec_z),
     .scalar_x       (scalar_x),
     .scalar_y       (scalar_y),
-    .mem_entry      (mem_entry),
+    .inv_word       (inv_word),
+    .chn_word       (chn_word),
     .stg_word       (chn_wdata),
     .res_valid      (res_valid),
     .res_kind       (res_kind),
@@ -392,13 +393,24 @@ module giu_core #(
     .lambda         (lambda)
   );
 
-  // Lanes
+  // Lanes, each with its own entries of the three captured memory words
+  localparam HALVES = 4 / LANES;
+
   wire [LANES*80-1:0] lane_acc;
 
   genvar l;
+  genvar h;
   generate
     for (l = 0; l < LANES; l = l + 1) begin : gen_lane
-      giu_lane u_lane (
+      wire [3*HALVES*32-1:0] mem_ways;
+
+      for (h = 0; h < HALVES; h = h + 1) begin : gen_way
+        assign mem_ways[(0*HALVES + h)*32 +: 32] = inv_word[(h*LANES + l)*32 +: 32];
+        assign mem_ways[(1*HALVES + h)*32 +: 32] = chn_word[(h*LANES + l)*32 +: 32];
+        assign mem_ways[(2*HALVES + h)*32 +: 32] = chn_wdata[(h*LANES + l)*32 +: 32];
+      end
+
+      giu_lane #(.LANES(LANES)) u_lane (
         .clk       (clk),
         .slot      (op_slot),
         .x_src     (op_lane[l*26+24 +: 2]),
@@ -415,7 +427,9 @@ module giu_core #(
         .vec_z     (vec_z[l*32 +: 32]),
         .scalar_x  (scalar_x),
         .scalar_y  (scalar_y),
-        .mem_entry (mem_entry[l*32 +: 32]),
+        .mem_src   (op_mem_src),
+        .half      (op_half),
+        .mem_ways  (mem_ways),
         .acc       (lane_acc[l*80 +: 80])
       );
     end

@@ -4,32 +4,37 @@
 // multiply takes two stages, so the accumulator is written five cycles after issue. Operands
 // come from a memory word entry, a vector entry, a broadcast scalar or the unit 1. The two
 // flight slots interleave their beats, so each slot has its own accumulator.
-module giu_lane (
-  input             clk,
+module giu_lane #(
+  parameter LANES = 4
+) (
+  input                       clk,
 
   // Operand stage, the cycle after issue
-  input             slot,
-  input      [1:0]  x_src,
-  input      [2:0]  y_src,
-  input      [1:0]  z_src,
-  input             conj_x,
-  input             conj_y,
-  input             neg,
-  input             p_en,
-  input             first,
-  input      [6:0]  shift_p,
-  input      [6:0]  shift_z,
-  input      [31:0] vec_p,
-  input      [31:0] vec_z,
-  input      [31:0] scalar_x,
-  input      [31:0] scalar_y,
+  input                       slot,
+  input      [1:0]            x_src,
+  input      [2:0]            y_src,
+  input      [1:0]            z_src,
+  input                       conj_x,
+  input                       conj_y,
+  input                       neg,
+  input                       p_en,
+  input                       first,
+  input      [6:0]            shift_p,
+  input      [6:0]            shift_z,
+  input      [31:0]           vec_p,
+  input      [31:0]           vec_z,
+  input      [31:0]           scalar_x,
+  input      [31:0]           scalar_y,
+  input      [1:0]            mem_src,
+  input                       half,
 
-  // Memory entry, two cycles after issue
-  input      [31:0] mem_entry,
+  // Captured memory entries of this lane, two cycles after issue
+  input      [3*(4/LANES)*32-1:0] mem_ways,
 
-  output     [79:0] acc
+  output     [79:0]           acc
 );
 
+  localparam       WAYS     = 3 * (4 / LANES);
   localparam [1:0] X_MEM    = 2'd0;
   localparam [1:0] X_VEC    = 2'd1;
   localparam [1:0] X_SCALAR = 2'd2;
@@ -41,23 +46,33 @@ module giu_lane (
   localparam [1:0] Z_VEC    = 2'd2;
   localparam [31:0] UNIT    = {16'd1, 16'd0};
 
-  // Stage 1: non-memory operands
-  reg  [31:0] x_other;
-  reg  [31:0] y_other;
-  reg  [31:0] z_other;
-  reg         x_mem;
-  reg         y_mem;
-  reg         z_mem;
-  reg         z_on;
-  reg         s1_p_en;
-  reg         s1_first;
-  reg         s1_slot;
-  reg  [3:0]  s1_sign;
-  reg  [6:0]  s1_shift_p;
-  reg  [6:0]  s1_shift_z;
-
   // Product term signs: re = +-ac +-bd, im = +-ad +-bc (1 = subtract)
   wire [3:0] sign = {conj_x ^ neg, conj_y ^ neg, ~(conj_x ^ conj_y) ^ neg, neg};
+
+  // Memory way of this beat: source, then half at two lanes
+  reg [WAYS-1:0] way;
+  integer w;
+
+  always @(*) begin
+    for (w = 0; w < WAYS; w = w + 1)
+      way[w] = (mem_src == w / (4 / LANES)) && ((4 / LANES == 1) || (half == w % 2));
+  end
+
+  // Stage 1: non-memory operands and one-hot selects
+  reg  [31:0]     x_other;
+  reg  [31:0]     y_other;
+  reg  [31:0]     z_other;
+  reg  [WAYS-1:0] x_way;
+  reg  [WAYS-1:0] y_way;
+  reg  [WAYS-1:0] z_way;
+  reg             x_keep;
+  reg             y_keep;
+  reg             z_keep;
+  reg             s1_first;
+  reg             s1_slot;
+  reg  [3:0]      s1_sign;
+  reg  [6:0]      s1_shift_p;
+  reg  [6:0]      s1_shift_z;
 
   always @(posedge clk) begin
     case (x_src)
@@ -72,22 +87,35 @@ module giu_lane (
       default:  y_other <= UNIT;
     endcase
     z_other    <= vec_z;
-    x_mem      <= (x_src == X_MEM);
-    y_mem      <= (y_src == Y_MEM);
-    z_mem      <= (z_src == Z_MEM);
-    z_on       <= (z_src == Z_MEM) || (z_src == Z_VEC);
-    s1_p_en    <= p_en;
+    x_way      <= (p_en && x_src == X_MEM) ? way : {WAYS{1'b0}};
+    y_way      <= (p_en && y_src == Y_MEM) ? way : {WAYS{1'b0}};
+    z_way      <= (z_src == Z_MEM) ? way : {WAYS{1'b0}};
+    x_keep     <= p_en && (x_src != X_MEM);
+    y_keep     <= p_en && (y_src != Y_MEM);
+    z_keep     <= (z_src == Z_VEC);
     s1_first   <= first;
     s1_slot    <= slot;
-    s1_sign    <= sign;
+    s1_sign    <= p_en ? sign : 4'd0;
     s1_shift_p <= shift_p;
     s1_shift_z <= shift_z;
   end
 
-  // Stage 2: operand select and partial products
-  wire [31:0] x = x_mem ? mem_entry : x_other;
-  wire [31:0] y = y_mem ? mem_entry : y_other;
-  wire [31:0] z = z_mem ? mem_entry : z_other;
+  // Stage 2: operand select as one AND-OR level and partial products. A beat without a
+  // product has both operands zero, so the products need no gating.
+  reg [31:0] x;
+  reg [31:0] y;
+  reg [31:0] z;
+
+  always @(*) begin
+    x = x_keep ? x_other : 32'd0;
+    y = y_keep ? y_other : 32'd0;
+    z = z_keep ? z_other : 32'd0;
+    for (w = 0; w < WAYS; w = w + 1) begin
+      x = x | (x_way[w] ? mem_ways[w*32 +: 32] : 32'd0);
+      y = y | (y_way[w] ? mem_ways[w*32 +: 32] : 32'd0);
+      z = z | (z_way[w] ? mem_ways[w*32 +: 32] : 32'd0);
+    end
+  end
 
   wire signed [15:0] xa = x[31:16];
   wire signed [15:0] xb = x[15:0];
@@ -109,7 +137,6 @@ module giu_lane (
   reg signed [24:0] ad_low;
   reg signed [23:0] bc_high;
   reg signed [24:0] bc_low;
-  reg               s2_p_en;
   reg               s2_first;
   reg               s2_slot;
   reg        [3:0]  s2_sign;
@@ -126,25 +153,33 @@ module giu_lane (
     ad_low     <= xa * yd_low;
     bc_high    <= xb * yc_high;
     bc_low     <= xb * yc_low;
-    s2_p_en    <= s1_p_en;
     s2_first   <= s1_first;
     s2_slot    <= s1_slot;
     s2_sign    <= s1_sign;
     s2_shift_p <= s1_shift_p;
     s2_shift_z <= s1_shift_z;
-    s2_z       <= z_on ? z : 32'd0;
+    s2_z       <= z;
   end
 
-  // Stage 3: combine products
-  wire signed [33:0] ac = (ac_high <<< 8) + ac_low;
-  wire signed [33:0] bd = (bd_high <<< 8) + bd_low;
-  wire signed [33:0] ad = (ad_high <<< 8) + ad_low;
-  wire signed [33:0] bc = (bc_high <<< 8) + bc_low;
+  // Stage 3: one carry-save sum a component, negated parts as inverted bits plus carries
+  function [33:0] part_high;
+    input signed [23:0] value;
+    input               invert;
+    begin
+      part_high = {{2{value[23]}}, value, 8'd0} ^ {34{invert}};
+    end
+  endfunction
 
-  wire signed [33:0] ac_term = s2_sign[0] ? -ac : ac;
-  wire signed [33:0] bd_term = s2_sign[1] ? -bd : bd;
-  wire signed [33:0] ad_term = s2_sign[2] ? -ad : ad;
-  wire signed [33:0] bc_term = s2_sign[3] ? -bc : bc;
+  function [33:0] part_low;
+    input signed [24:0] value;
+    input               invert;
+    begin
+      part_low = {{9{value[24]}}, value} ^ {34{invert}};
+    end
+  endfunction
+
+  wire [33:0] carry_re = {31'd0, s2_sign[0] & s2_sign[1], s2_sign[0] ^ s2_sign[1], 1'b0};
+  wire [33:0] carry_im = {31'd0, s2_sign[2] & s2_sign[3], s2_sign[2] ^ s2_sign[3], 1'b0};
 
   reg signed [33:0] prod_re;
   reg signed [33:0] prod_im;
@@ -155,8 +190,10 @@ module giu_lane (
   reg        [6:0]  s3_shift_z;
 
   always @(posedge clk) begin
-    prod_re    <= s2_p_en ? ac_term + bd_term : 34'sd0;
-    prod_im    <= s2_p_en ? ad_term + bc_term : 34'sd0;
+    prod_re    <= part_high(ac_high, s2_sign[0]) + part_low(ac_low, s2_sign[0]) +
+                  part_high(bd_high, s2_sign[1]) + part_low(bd_low, s2_sign[1]) + carry_re;
+    prod_im    <= part_high(ad_high, s2_sign[2]) + part_low(ad_low, s2_sign[2]) +
+                  part_high(bc_high, s2_sign[3]) + part_low(bc_low, s2_sign[3]) + carry_im;
     s3_z       <= s2_z;
     s3_first   <= s2_first;
     s3_slot    <= s2_slot;

@@ -221,6 +221,7 @@ module giu_seq #(
   localparam [4:0] U_IAW   = 5'd21;
   localparam [4:0] U_ABORT = 5'd22;
   localparam [4:0] U_EMPTY = 5'd23;
+  localparam [4:0] U_SET3  = 5'd24;
 
   // Helpers
   function [3:0] lowest16;
@@ -667,15 +668,19 @@ module giu_seq #(
   endfunction
 
   // A subband whose pass can still be discarded takes no new job until that pass is done
-  function pass_busy;
-    input [3:0] subband;
-    begin
-      pass_busy = (t_valid && pass_kind(t_kind) && t_s == subband) ||
-                  (h_valid && pass_kind(h_kind) && h_s == subband) ||
-                  (u_active && u_is_pass && u_s == subband) ||
-                  (pass_discard && pass_discard_subband == subband);
-    end
-  endfunction
+  reg [15:0] pass_busy;
+
+  always @(*) begin
+    pass_busy = 16'd0;
+    if (t_valid && pass_kind(t_kind))
+      pass_busy[t_s] = 1'b1;
+    if (h_valid && pass_kind(h_kind))
+      pass_busy[h_s] = 1'b1;
+    if (u_active && u_is_pass)
+      pass_busy[u_s] = 1'b1;
+    if (pass_discard)
+      pass_busy[pass_discard_subband] = 1'b1;
+  end
 
   wire buf0_busy = (g_busy && !g_buf) || (t_valid && !t_buf) ||
                    (h_valid && has_buffer(h_kind) && !h_buf) ||
@@ -690,8 +695,8 @@ module giu_seq #(
 
   // Pick decisions
   wire pick_step    = pick_ok && rb_active && buf_free;
-  wire ev_at_p      = pick_ok && !rb_active && ev_active && !pass_busy(ev_p);
-  wire rb_idle_p    = pick_ok && !rb_active && !ev_active && !evt_valid && (rb_pending != 16'd0) && !pass_busy(rb_lowest);
+  wire ev_at_p      = pick_ok && !rb_active && ev_active && !pass_busy[ev_p];
+  wire rb_idle_p    = pick_ok && !rb_active && !ev_active && !evt_valid && (rb_pending != 16'd0) && !pass_busy[rb_lowest];
   wire [3:0] rb_p   = ev_active ? ev_p : rb_lowest;
   wire rb_start_try = (ev_at_p && rb_pending[ev_p]) || rb_idle_p;
   wire rb_empty     = (accepted[rb_p*16 +: 16] == 16'd0);
@@ -746,21 +751,27 @@ module giu_seq #(
   wire signed [11:0] term_corner = wide(exp_r) + 12'sd15;
   wire signed [11:0] bcorr_t     = max12(wide(exp_b) + 12'sd15, wide(u_exr) + wide(exp_t) + $signed({8'd0, u_lx}) + 12'sd16);
 
+  // Update bound, from terms registered a cycle earlier
+  reg signed [11:0] hold_a;
+  reg signed [11:0] hold_cb;
+  reg signed [11:0] hold_cpa;
+  reg signed [11:0] hold_border;
+  reg signed [11:0] hold_corner;
   reg signed [11:0] bound;
 
   always @(*) begin
     if (u_is_leave) begin
-      bound = term_cpa;
+      bound = hold_cpa;
       if (u_lx != 4'd0)
-        bound = max12(bound, term_a);
+        bound = max12(bound, hold_a);
     end else if (!interior_exist) begin
-      bound = term_corner;
+      bound = hold_corner;
     end else begin
-      bound = max12(max12(term_cb, term_border), term_corner);
+      bound = max12(max12(hold_cb, hold_border), hold_corner);
       if (u_is_report)
-        bound = max12(bound, term_cpa);
+        bound = max12(bound, hold_cpa);
       if (u_lx != 4'd0)
-        bound = max12(bound, term_a);
+        bound = max12(bound, hold_a);
     end
   end
 
@@ -1168,11 +1179,19 @@ module giu_seq #(
             u_state <= U_SET1;
         end
         U_SET1: begin
-          bound_t <= bound;
-          u_mp    <= upd_rows;
-          u_state <= U_SET2;
+          hold_a      <= term_a;
+          hold_cb     <= term_cb;
+          hold_cpa    <= term_cpa;
+          hold_border <= term_border;
+          hold_corner <= term_corner;
+          u_mp        <= upd_rows;
+          u_state     <= U_SET2;
         end
         U_SET2: begin
+          bound_t <= bound;
+          u_state <= U_SET3;
+        end
+        U_SET3: begin
           sh_a      <= saturate7(wide(u_exr) - base_s);
           sh_p1     <= saturate7(wide(exp_c) + wide(exp_b) - base_s);
           sh_p2     <= saturate7(wide(exp_cp) + wide(u_exr) - base_s);

@@ -20,7 +20,6 @@ module giu_vector #(
   input                     cap_inv,
   input                     cap_chn,
   input                     cap_stg,
-  input      [1:0]          mem_src,
   input                     op_half,
   input      [2:0]          vp_sel,
   input      [2:0]          vp_group,
@@ -40,7 +39,8 @@ module giu_vector #(
   output     [LANES*32-1:0] vec_z,
   output reg [31:0]         scalar_x,
   output reg [31:0]         scalar_y,
-  output     [LANES*32-1:0] mem_entry,
+  output     [127:0]        inv_word,
+  output     [127:0]        chn_word,
   output     [127:0]        stg_word,
 
   // Results
@@ -96,8 +96,6 @@ module giu_vector #(
   output     [15:0]         lambda
 );
 
-  localparam [1:0] SRC_INV   = 2'd0;
-  localparam [1:0] SRC_CHN   = 2'd1;
   localparam [2:0] VP_HBUF   = 3'd0;
   localparam [2:0] VP_G      = 3'd1;
   localparam [2:0] VP_B      = 3'd2;
@@ -178,8 +176,8 @@ module giu_vector #(
   endfunction
 
   // Memory word capture
-  reg  [127:0] inv_word;
-  reg  [127:0] chn_word;
+  reg  [127:0] inv_capture;
+  reg  [127:0] chn_capture;
   reg  [127:0] stg_capture;
   wire         inv_clk;
   wire         chn_clk;
@@ -190,18 +188,18 @@ module giu_vector #(
   giu_icg u_icg_stg (.clk(clk), .en(cap_stg), .test_en(scan_en), .gclk(stg_clk));
 
   always @(posedge inv_clk)
-    inv_word <= inv_data;
+    inv_capture <= inv_data;
 
   always @(posedge chn_clk)
-    chn_word <= chn_data;
+    chn_capture <= chn_data;
 
   always @(posedge stg_clk)
     stg_capture <= stg_data;
 
+  assign inv_word = inv_capture;
+  assign chn_word = chn_capture;
   assign stg_word = stg_capture;
 
-  reg [1:0] mem_src_d;
-  reg       half_d;
   reg       arow_we_d;
   reg [1:0] arow_group_d;
   reg       ajj_check_d;
@@ -219,27 +217,12 @@ module giu_vector #(
       ajj_check_d <= ajj_check;
       hbuf_we_d   <= hbuf_we;
     end
-    mem_src_d    <= mem_src;
-    half_d       <= op_half;
     arow_group_d <= arow_group;
     hbuf_word_d  <= hbuf_word;
     hbuf_src_d   <= hbuf_src;
   end
 
-  // Memory entry per lane
-  wire [127:0] mem_word = (mem_src_d == SRC_INV) ? inv_word :
-                          (mem_src_d == SRC_CHN) ? chn_word : stg_capture;
-
   genvar l;
-  generate
-    for (l = 0; l < LANES; l = l + 1) begin : gen_mem
-      if (LANES == 4) begin : gen_full
-        assign mem_entry[l*32 +: 32] = mem_word[l*32 +: 32];
-      end else begin : gen_half
-        assign mem_entry[l*32 +: 32] = half_d ? mem_word[(l+2)*32 +: 32] : mem_word[l*32 +: 32];
-      end
-    end
-  endgenerate
 
   // Channel buffer
   reg  [1023:0] hbuf;
@@ -248,7 +231,7 @@ module giu_vector #(
   giu_icg u_icg_hbuf (.clk(clk), .en(hbuf_we_d), .test_en(scan_en), .gclk(hbuf_clk));
 
   always @(posedge hbuf_clk)
-    hbuf[hbuf_word_d*128 +: 128] <= hbuf_src_d ? chn_word : stg_capture;
+    hbuf[hbuf_word_d*128 +: 128] <= hbuf_src_d ? chn_capture : stg_capture;
 
   // Row j of the active copy
   reg  [511:0] arow;
@@ -257,7 +240,7 @@ module giu_vector #(
   giu_icg u_icg_arow (.clk(clk), .en(arow_we_d), .test_en(scan_en), .gclk(arow_clk));
 
   always @(posedge arow_clk)
-    arow[arow_group_d*128 +: 128] <= inv_word;
+    arow[arow_group_d*128 +: 128] <= inv_capture;
 
   // a_jj to the reciprocal
   reg        ajj_seen;
@@ -288,7 +271,7 @@ module giu_vector #(
       aj_valid <= ajj_seen && !ajj_value[15] && ajj_value != 16'd0;
     end
     if (ajj_check_d)
-      ajj_value <= inv_word[u_j[1:0]*32 + 16 +: 16];
+      ajj_value <= inv_capture[u_j[1:0]*32 + 16 +: 16];
     aj_mant <= ajj_shifted[23:0];
     aj_exp  <= u_ex + {5'd0, ajj_length} - 10'd24;
   end

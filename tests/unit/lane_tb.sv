@@ -19,7 +19,9 @@ module lane_tb;
   logic [31:0] vec_z = '0;
   logic [31:0] scalar_x = '0;
   logic [31:0] scalar_y = '0;
-  logic [31:0] mem_entry = '0;
+  logic [1:0]  mem_src = '0;
+  logic        half = 1'b0;
+  logic [95:0] mem_ways = '0;
   wire  [79:0] acc;
 
   giu_lane dut (.*);
@@ -42,6 +44,7 @@ module lane_tb;
     logic [31:0] scalar_x;
     logic [31:0] scalar_y;
     logic [31:0] mem_entry;
+    logic [1:0]  mem_src;
     logic        slot;
   } beat_t;
 
@@ -173,11 +176,13 @@ module lane_tb;
     vec_z    <= b.vec_z;
     scalar_x <= b.scalar_x;
     scalar_y <= b.scalar_y;
+    mem_src  <= b.mem_src;
     model_step(b, re, im);
     want_re.push_back(re);
     want_im.push_back(im);
     @(posedge clk);
-    mem_entry <= b.mem_entry;
+    mem_ways <= {$urandom, $urandom, $urandom};
+    mem_ways[b.mem_src*32 +: 32] <= b.mem_entry;
   endtask
 
   function automatic beat_t plain(input logic [31:0] x, input logic [31:0] y);
@@ -195,7 +200,7 @@ module lane_tb;
   beat_t b;
 
   initial begin
-    // Memory entries trail the other operands by a cycle, as in the datapath
+    // Memory words trail the other operands by a cycle, as in the datapath
     @(posedge clk);
 
     // (3+4i)(5+6i) = -9+38i, then the conjugates and the negation
@@ -255,6 +260,7 @@ module lane_tb;
       b.scalar_x  = $urandom;
       b.scalar_y  = $urandom;
       b.mem_entry = $urandom;
+      b.mem_src   = 2'($urandom_range(0, 2));
       b.slot      = 1'($urandom_range(0, 1));
       if (n < 2)
         b.first = 1'b1;
