@@ -58,7 +58,9 @@ module giu_core #(
   output [3:0]   flip_subband,
   input  [15:0]  flip_pending,
   output [3:0]   st_subband,
+  /* verilator lint_off UNUSEDSIGNAL */
   input          st_ptr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  [15:0]  st_mask_x,
   input  [7:0]   st_exp_x,
   input  [3:0]   st_lmax_x,

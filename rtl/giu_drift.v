@@ -22,7 +22,7 @@ module giu_drift (
   reg  [15:0] limit_seen;
   reg  [15:0] match_next;
   reg  [15:0] target [0:15];
-  wire [16:0] phase_plus = {1'b0, phase} + 17'd1;
+  wire [15:0] phase_plus = phase + 16'd1;
 
   integer s;
 
@@ -31,7 +31,7 @@ module giu_drift (
   always @(posedge clk) begin
     for (s = 0; s < 16; s = s + 1)
       target[s] <= (cfg_limit * s[15:0]) >> 4;
-    phase_next <= (phase_plus[15:0] == cfg_limit) ? 16'd0 : phase_plus[15:0];
+    phase_next <= (phase_plus == cfg_limit) ? 16'd0 : phase_plus;
     for (s = 0; s < 16; s = s + 1)
       match_next[s] <= (phase_next == target[s]);
   end

@@ -24,14 +24,18 @@ module giu_recip (
 );
 
   // Seed table, y0 = round(2^24 / (257 + 2 idx))
+  /* verilator lint_off UNUSEDSIGNAL */
   function [15:0] seed_value;
     input integer index;
-    integer divisor;
+    reg   [31:0]  divisor;
+    reg   [31:0]  quotient;
     begin
-      divisor    = 257 + 2 * index;
-      seed_value = ((33554432 + divisor) / (2 * divisor)) & 16'hffff;
+      divisor    = 32'd257 + 32'd2 * index;
+      quotient   = (32'd33554432 + divisor) / (32'd2 * divisor);
+      seed_value = quotient[15:0];
     end
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   wire [2047:0] seed_table;
 
@@ -104,7 +108,10 @@ module giu_recip (
     p_low   <= s1_mant * s1_seed[7:0];
   end
 
+  // Only the top of p is used
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [39:0] p = {p_high, 8'd0} + {8'd0, p_low};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   reg        s3_valid;
   reg        s3_tag;
@@ -143,7 +150,9 @@ module giu_recip (
     yt_low  <= s3_seed * t[7:0];
   end
 
-  wire [34:0] y1_rounded = {s4_seed, 17'd0} + 35'd65536 - {yt_high, 8'd0} - {11'd0, yt_low};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [34:0] y1_rounded = {2'd0, s4_seed, 17'd0} + 35'd65536 - {2'd0, yt_high, 8'd0} - {11'd0, yt_low};
+  /* verilator lint_on UNUSEDSIGNAL */
 
   reg        s5_valid;
   reg        s5_tag;

@@ -65,7 +65,6 @@ module giu_reduce #(
 );
 
   localparam [1:0] KIND_DOT    = 2'd1;
-  localparam [1:0] KIND_ELEM   = 2'd2;
   localparam [1:0] KIND_UPDATE = 2'd3;
   localparam [2:0] DEST_Q      = 3'd6;
   localparam       HALVES      = 4 / LANES;
@@ -185,7 +184,7 @@ module giu_reduce #(
     if (!core_rst_n)
       wr_valid <= 1'b0;
     else
-      wr_valid <= write_now && (delay_half[4] == (HALVES - 1));
+      wr_valid <= write_now && ({31'd0, delay_half[4]} == HALVES - 1);
     if (write_now) begin
       for (k = 0; k < LANES; k = k + 1) begin
         wr_data[(delay_half[4]*LANES + k)*32 + 16 +: 16] <= round_clamp(lane_acc[k*80+40 +: 40], delay_three[4]);
@@ -203,15 +202,16 @@ module giu_reduce #(
   always @(posedge clk) begin
     if (!core_rst_n)
       word_last <= 1'b0;
-    else if (write_now && delay_half[4] == (HALVES - 1))
+    else if (write_now && {31'd0, delay_half[4]} == HALVES - 1)
       word_last <= delay_last[4];
   end
 
   // Copy LMAX: the bit length of an OR of magnitudes equals the largest bit length
-  function [15:0] magnitude16;
+  // Written mantissas are clamped to 15 bits of magnitude
+  function [14:0] magnitude15;
     input [15:0] value;
     begin
-      magnitude16 = value[15] ? ~value : value;
+      magnitude15 = value[15] ? ~value[14:0] : value[14:0];
     end
   endfunction
 
@@ -234,7 +234,7 @@ module giu_reduce #(
     word_or = 15'd0;
     for (e = 0; e < 4; e = e + 1)
       if (word_live[e])
-        word_or = word_or | magnitude16(wr_data[e*32+16 +: 16]) | magnitude16(wr_data[e*32 +: 16]);
+        word_or = word_or | magnitude15(wr_data[e*32+16 +: 16]) | magnitude15(wr_data[e*32 +: 16]);
   end
 
   always @(posedge clk) begin
@@ -323,11 +323,13 @@ module giu_reduce #(
   reg signed [48:0] aligned_q;
   reg signed [63:0] aligned_floor;
   reg signed [48:0] aligned_lambda;
-  reg signed [11:0] scale_c;
+  reg signed [9:0]  scale_c;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   wire signed [63:0] align_d      = align64({24'd0, p1_draw}, shift_d);
   wire signed [63:0] align_q      = align64({{24{p1_q[39]}}, p1_q}, shift_q);
-  wire signed [63:0] align_lambda = align64({16'd0, piv_lambda, 16'd0}, shift_d);
+  wire signed [63:0] align_lambda = align64({32'd0, piv_lambda, 16'd0}, shift_d);
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always @(posedge clk) begin
     if (!core_rst_n)
@@ -336,21 +338,24 @@ module giu_reduce #(
       p2_valid <= p1_valid;
     aligned_d      <= align_d[48:0];
     aligned_q      <= align_q[48:0];
-    aligned_floor  <= align64({16'd0, piv_floor, 16'd0}, shift_d);
+    aligned_floor  <= align64({32'd0, piv_floor, 16'd0}, shift_d);
     aligned_lambda <= align_lambda[48:0];
-    scale_c        <= scale_d - shift_d;
+    scale_c        <= piv_scale_d - shift_d[9:0];
   end
 
   // P3: subtract, floor and lambda
+  // Only the signs of the floor and lambda differences are used
+  /* verilator lint_off UNUSEDSIGNAL */
   wire signed [49:0] sig_full = aligned_d - aligned_q;
   wire signed [64:0] below_fl = $signed({{16{aligned_d[48]}}, aligned_d}) - $signed({{16{aligned_q[48]}}, aligned_q}) - aligned_floor;
   wire signed [49:0] below_lm = aligned_d - aligned_q - aligned_lambda;
+  /* verilator lint_on UNUSEDSIGNAL */
   wire               sig_low  = below_lm[49];
   wire               discard  = !piv_rebuild && ((aligned_d <= aligned_q) || below_fl[64]);
 
   reg               p3_valid;
   reg signed [48:0] sig;
-  reg signed [11:0] p3_scale_c;
+  reg signed [9:0]  p3_scale_c;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -379,8 +384,10 @@ module giu_reduce #(
   endfunction
 
   wire [5:0]  length_s  = bitlen49(sig);
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [48:0] sig_left  = sig << (6'd24 - length_s);
   wire [48:0] sig_right = sig >> (length_s - 6'd24);
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always @(posedge clk) begin
     if (!core_rst_n)
@@ -388,7 +395,7 @@ module giu_reduce #(
     else
       pivot_valid <= p3_valid;
     pivot_mant <= (length_s >= 6'd24) ? sig_right[23:0] : sig_left[23:0];
-    pivot_exp  <= p3_scale_c[9:0] + {4'd0, length_s} - 10'd24;
+    pivot_exp  <= p3_scale_c + {4'd0, length_s} - 10'd24;
   end
 
   // Deadline marker for the reciprocal, in the cycle the accumulators hold q

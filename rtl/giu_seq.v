@@ -238,7 +238,7 @@ module giu_seq #(
   function [1:0] lowest4;
     input [3:0] mask;
     begin
-      lowest4 = mask[0] ? 2'd0 : mask[1] ? 2'd1 : mask[2] ? 2'd2 : 2'd3;
+      lowest4 = mask[0] ? 2'd0 : mask[1] ? 2'd1 : mask[2] ? 2'd2 : mask[3] ? 2'd3 : 2'd0;
     end
   endfunction
 
@@ -428,7 +428,7 @@ module giu_seq #(
   // Walker position
   wire [3:0] w_above     = w_gmask & ~((4'd2 << w_grp) - 4'd1);
   wire       w_last_term = !w_two || w_term;
-  wire       w_last_half = (w_half == (HALVES - 1));
+  wire       w_last_half = ({31'd0, w_half} == HALVES - 1);
   wire       w_last_grp  = (w_above == 4'd0);
   wire       w_row_end   = w_last_term && w_last_half && w_last_grp;
   wire       w_end       = w_row_end && (w_rem == 16'd0);
@@ -633,7 +633,7 @@ module giu_seq #(
   reg [1:0] cw_valid;
 
   wire g_pass       = (g_kind == K_JOIN) || (g_kind == K_REPORT);
-  wire g_word_end   = (g_word == 3'd7) && (g_half == (HALVES - 1));
+  wire g_word_end   = (g_word == 3'd7) && ({31'd0, g_half} == HALVES - 1);
   wire g_final      = g_word_end && (g_phase_d ? (g_users == 16'd0) : (g_rem == 16'd0));
   wire g_needs_chan = !g_phase_d || !g_pass;
   wire g_beat       = g_busy && !(cw_valid[1] && g_needs_chan) && !(t_valid && (!g_phase_d || g_final));

@@ -20,7 +20,9 @@ module giu_vector #(
   input                     cap_inv,
   input                     cap_chn,
   input                     cap_stg,
+  /* verilator lint_off UNUSEDSIGNAL */
   input                     op_half,
+  /* verilator lint_on UNUSEDSIGNAL */
   input      [2:0]          vp_sel,
   input      [2:0]          vp_group,
   input      [1:0]          vz_group,
@@ -114,6 +116,7 @@ module giu_vector #(
   localparam [2:0] DEST_T    = 3'd5;
   localparam [1:0] NORM_B    = 2'd0;
   localparam [1:0] NORM_C    = 2'd1;
+  localparam [1:0] NORM_CP   = 2'd2;
 
   // Normalizer stages: A shifts by k with one guard bit, B rounds and clamps
   function [16:0] norm_shift;
@@ -131,15 +134,15 @@ module giu_vector #(
 
   function [15:0] norm_round;
     input [16:0] shifted;
-    reg   [17:0] sum;
+    reg   [16:0] rounded;
     begin
-      sum = {shifted[16], shifted} + 18'd1;
-      if (!sum[17] && sum[16:1] > 16'd32767)
+      rounded = {shifted[16], shifted[16:1]} + {16'd0, shifted[0]};
+      if (!rounded[16] && rounded[15])
         norm_round = 16'd32767;
-      else if (sum[17] && sum[16:1] < 16'h8001)
+      else if (rounded[16] && rounded[15:0] < 16'h8001)
         norm_round = 16'h8001;
       else
-        norm_round = sum[16:1];
+        norm_round = rounded[15:0];
     end
   endfunction
 
@@ -225,22 +228,24 @@ module giu_vector #(
   genvar l;
 
   // Channel buffer
-  reg  [1023:0] hbuf;
-  wire          hbuf_clk;
+  wire [1023:0] hbuf;
 
-  giu_icg u_icg_hbuf (.clk(clk), .en(hbuf_we_d), .test_en(scan_en), .gclk(hbuf_clk));
+  generate
+    for (l = 0; l < 8; l = l + 1) begin : gen_hbuf
+      wire        hbuf_clk;
+      reg [127:0] hbuf_word_reg;
 
-  always @(posedge hbuf_clk)
-    hbuf[hbuf_word_d*128 +: 128] <= hbuf_src_d ? chn_capture : stg_capture;
+      giu_icg u_icg_hbuf (.clk(clk), .en(hbuf_we_d && hbuf_word_d == l), .test_en(scan_en), .gclk(hbuf_clk));
+
+      always @(posedge hbuf_clk)
+        hbuf_word_reg <= hbuf_src_d ? chn_capture : stg_capture;
+
+      assign hbuf[l*128 +: 128] = hbuf_word_reg;
+    end
+  endgenerate
 
   // Row j of the active copy
-  reg  [511:0] arow;
-  wire         arow_clk;
-
-  giu_icg u_icg_arow (.clk(clk), .en(arow_we_d), .test_en(scan_en), .gclk(arow_clk));
-
-  always @(posedge arow_clk)
-    arow[arow_group_d*128 +: 128] <= inv_capture;
+  wire [511:0] arow;
 
   // a_jj to the reciprocal
   reg        ajj_seen;
@@ -258,7 +263,7 @@ module giu_vector #(
   endfunction
 
   wire [4:0]  ajj_length  = bitlen16(ajj_value);
-  wire [39:0] ajj_shifted = {24'd0, ajj_value} << (5'd24 - ajj_length);
+  wire [23:0] ajj_shifted = {8'd0, ajj_value} << (5'd24 - ajj_length);
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -277,8 +282,8 @@ module giu_vector #(
   end
 
   // Gram slot buffers
-  reg [511:0] g_bank0;
-  reg [511:0] g_bank1;
+  wire [511:0] g_bank0;
+  wire [511:0] g_bank1;
   reg [9:0]   g_exp0;
   reg [9:0]   g_exp1;
   reg [39:0]  d_value0;
@@ -289,9 +294,9 @@ module giu_vector #(
   reg [15:0]  d_lambda1;
 
   // Update slot vectors
-  reg [511:0] b_bank;
-  reg [511:0] c_bank;
-  reg [511:0] cp_bank;
+  wire [511:0] b_bank;
+  wire [511:0] c_bank;
+  wire [511:0] cp_bank;
   reg [31:0]  s_mant;
   reg [9:0]   exp_s;
   reg [31:0]  t_mant;
@@ -348,51 +353,59 @@ module giu_vector #(
   wire res_g_raw = res_valid && res_dest == DEST_GRAW;
   wire res_u_raw = res_valid && res_dest == DEST_URAW;
 
-  reg  [1279:0] g_raw;
+  wire [1279:0] g_raw;
   reg  [15:0]   g_live;
   reg  [39:0]   g_or;
-  reg  [1279:0] u_raw;
+  wire [1279:0] u_raw;
   reg  [15:0]   u_live;
   reg  [39:0]   u_or;
-  wire          g_raw_clk;
-  wire          u_raw_clk;
 
-  giu_icg u_icg_graw (.clk(clk), .en(res_g_raw), .test_en(scan_en), .gclk(g_raw_clk));
-  giu_icg u_icg_uraw (.clk(clk), .en(res_u_raw), .test_en(scan_en), .gclk(u_raw_clk));
-
-  // Element writes drop entry j where the phase forces it to zero
-  reg [LANES-1:0] elem_keep;
-  integer e;
-
-  always @(*) begin
-    for (e = 0; e < LANES; e = e + 1)
-      elem_keep[e] = !(res_zero_j && (res_index + e[3:0]) == u_j);
-  end
-
-  always @(posedge g_raw_clk)
-    g_raw[res_index*80 +: 80] <= res_dot;
-
-  always @(posedge u_raw_clk) begin
-    if (res_kind == KIND_DOT)
-      u_raw[res_index*80 +: 80] <= res_dot;
-    else
-      for (e = 0; e < LANES; e = e + 1)
-        if (elem_keep[e])
-          u_raw[(res_index + e[3:0])*80 +: 80] <= res_lane[e*80 +: 80];
-  end
-
-  reg [39:0] elem_or;
-  reg [15:0] elem_live;
+  // Element results are aligned on LANES entries, so entry k only takes lane k mod LANES.
+  // Element writes drop entry j where the phase forces it to zero.
+  reg  [15:0] g_write;
+  reg  [15:0] u_write;
+  reg  [15:0] elem_live;
+  reg  [39:0] elem_or;
+  integer     e;
 
   always @(*) begin
-    elem_or   = 40'd0;
     elem_live = 16'd0;
-    for (e = 0; e < LANES; e = e + 1)
-      if (elem_keep[e]) begin
-        elem_or = elem_or | magnitude40(res_lane[e*80+40 +: 40]) | magnitude40(res_lane[e*80 +: 40]);
-        elem_live[res_index + e[3:0]] = 1'b1;
+    elem_or   = 40'd0;
+    for (e = 0; e < 16; e = e + 1) begin
+      g_write[e] = res_g_raw && res_index == e[3:0];
+      if (res_kind == KIND_DOT)
+        u_write[e] = res_u_raw && res_index == e[3:0];
+      else
+        u_write[e] = res_u_raw && (res_index[3:2] == e[3:2]) && (LANES == 4 || res_index[1] == e[1]) &&
+                     !(res_zero_j && u_j == e[3:0]);
+      if (res_kind != KIND_DOT && u_write[e]) begin
+        elem_live[e] = 1'b1;
+        elem_or      = elem_or | magnitude40(res_lane[(e % LANES)*80 + 40 +: 40]) | magnitude40(res_lane[(e % LANES)*80 +: 40]);
       end
+    end
   end
+
+  genvar k;
+  generate
+    for (k = 0; k < 16; k = k + 1) begin : gen_raw
+      wire       g_entry_clk;
+      wire       u_entry_clk;
+      reg [79:0] g_entry;
+      reg [79:0] u_entry;
+
+      giu_icg u_icg_g (.clk(clk), .en(g_write[k]), .test_en(scan_en), .gclk(g_entry_clk));
+      giu_icg u_icg_u (.clk(clk), .en(u_write[k]), .test_en(scan_en), .gclk(u_entry_clk));
+
+      always @(posedge g_entry_clk)
+        g_entry <= res_dot;
+
+      always @(posedge u_entry_clk)
+        u_entry <= (res_kind == KIND_DOT) ? res_dot : res_lane[(k % LANES)*80 +: 80];
+
+      assign g_raw[k*80 +: 80] = g_entry;
+      assign u_raw[k*80 +: 80] = u_entry;
+    end
+  endgenerate
 
   wire [39:0] dot_or = magnitude40(res_dot[79:40]) | magnitude40(res_dot[39:0]);
 
@@ -526,32 +539,55 @@ module giu_vector #(
     end
   end
 
-  wire g0_clk;
-  wire g1_clk;
-  wire b_clk;
-  wire c_clk;
-  wire cp_clk;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : gen_bank
+      wire g0_clk;
+      wire g1_clk;
+      wire b_clk;
+      wire c_clk;
+      wire cp_clk;
+      wire arow_clk;
 
-  giu_icg u_icg_g0 (.clk(clk), .en(gn_write && !gn_buf), .test_en(scan_en), .gclk(g0_clk));
-  giu_icg u_icg_g1 (.clk(clk), .en(gn_write && gn_buf), .test_en(scan_en), .gclk(g1_clk));
-  giu_icg u_icg_b  (.clk(clk), .en(un_write && un_dest == NORM_B), .test_en(scan_en), .gclk(b_clk));
-  giu_icg u_icg_c  (.clk(clk), .en(un_write && un_dest == NORM_C), .test_en(scan_en), .gclk(c_clk));
-  giu_icg u_icg_cp (.clk(clk), .en(un_write && un_dest != NORM_B && un_dest != NORM_C), .test_en(scan_en), .gclk(cp_clk));
+      giu_icg u_icg_g0   (.clk(clk), .en(gn_write && !gn_buf && gn_group == k), .test_en(scan_en), .gclk(g0_clk));
+      giu_icg u_icg_g1   (.clk(clk), .en(gn_write && gn_buf && gn_group == k), .test_en(scan_en), .gclk(g1_clk));
+      giu_icg u_icg_b    (.clk(clk), .en(un_write && un_dest == NORM_B && un_group == k), .test_en(scan_en), .gclk(b_clk));
+      giu_icg u_icg_c    (.clk(clk), .en(un_write && un_dest == NORM_C && un_group == k), .test_en(scan_en), .gclk(c_clk));
+      giu_icg u_icg_cp   (.clk(clk), .en(un_write && un_dest == NORM_CP && un_group == k), .test_en(scan_en), .gclk(cp_clk));
+      giu_icg u_icg_arow (.clk(clk), .en(arow_we_d && arow_group_d == k), .test_en(scan_en), .gclk(arow_clk));
 
-  always @(posedge g0_clk)
-    g_bank0[gn_group*128 +: 128] <= gn_word;
+      reg [127:0] g0_group;
+      reg [127:0] g1_group;
+      reg [127:0] b_group;
+      reg [127:0] c_group;
+      reg [127:0] cp_group;
+      reg [127:0] arow_word;
 
-  always @(posedge g1_clk)
-    g_bank1[gn_group*128 +: 128] <= gn_word;
+      always @(posedge g0_clk)
+        g0_group <= gn_word;
 
-  always @(posedge b_clk)
-    b_bank[un_group*128 +: 128] <= un_word;
+      always @(posedge g1_clk)
+        g1_group <= gn_word;
 
-  always @(posedge c_clk)
-    c_bank[un_group*128 +: 128] <= un_word;
+      always @(posedge b_clk)
+        b_group <= un_word;
 
-  always @(posedge cp_clk)
-    cp_bank[un_group*128 +: 128] <= un_word;
+      always @(posedge c_clk)
+        c_group <= un_word;
+
+      always @(posedge cp_clk)
+        cp_group <= un_word;
+
+      always @(posedge arow_clk)
+        arow_word <= inv_capture;
+
+      assign g_bank0[k*128 +: 128] = g0_group;
+      assign g_bank1[k*128 +: 128] = g1_group;
+      assign b_bank[k*128 +: 128]  = b_group;
+      assign c_bank[k*128 +: 128]  = c_group;
+      assign cp_bank[k*128 +: 128] = cp_group;
+      assign arow[k*128 +: 128]    = arow_word;
+    end
+  endgenerate
 
   // d with lambda added
   always @(posedge clk) begin
