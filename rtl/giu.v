@@ -46,7 +46,9 @@ module giu #(
   // Clocks and resets
   wire apb_clk;
   wire core_rst_n;
+  wire core_ready_rst_n;
   wire apb_rst_n;
+  wire apb_ready_rst_n;
 
   giu_clock_mux u_apb_clock_mux (
     .clk       (clk),
@@ -56,17 +58,19 @@ module giu #(
   );
 
   giu_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk             (clk),
+    .rst_n_in        (rst_n),
+    .test_mode       (test_mode),
+    .rst_n_out       (core_rst_n),
+    .ready_rst_n_out (core_ready_rst_n)
   );
 
   giu_reset_sync u_apb_reset_sync (
-    .clk       (apb_clk),
-    .rst_n_in  (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .clk             (apb_clk),
+    .rst_n_in        (presetn),
+    .test_mode       (test_mode),
+    .rst_n_out       (apb_rst_n),
+    .ready_rst_n_out (apb_ready_rst_n)
   );
 
   // Configuration and flags
@@ -138,6 +142,7 @@ module giu #(
   giu_ingress u_ingress (
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
+    .ready_rst_n         (core_ready_rst_n),
     .scan_en             (scan_en),
     .cfg_valid           (cfg_valid),
     .rpt_valid           (rpt_valid),
@@ -183,6 +188,7 @@ module giu #(
   giu_inv_bank u_inv_bank (
     .clk                (clk),
     .core_rst_n         (core_rst_n),
+    .ready_rst_n        (core_ready_rst_n),
     .scan_en            (scan_en),
     .pc_req_valid       (pc_req_valid),
     .pc_req_subband     (pc_req_subband),
@@ -228,6 +234,7 @@ module giu #(
   giu_apb u_apb (
     .apb_clk             (apb_clk),
     .apb_rst_n           (apb_rst_n),
+    .apb_ready_rst_n     (apb_ready_rst_n),
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
     .scan_en             (scan_en),

@@ -7,6 +7,7 @@
 module giu_apb (
   input             apb_clk,
   input             apb_rst_n,
+  input             apb_ready_rst_n,
   input             clk,
   input             core_rst_n,
   input             scan_en,
@@ -90,11 +91,15 @@ module giu_apb (
   // Read data and error, loaded in the setup phase and while the access waits
   reg         pready_q;
 
-  // The ready falls with presetn itself, so no transfer completes into a reset
-  assign apb_pready = pready_q & apb_rst_n;
+  // The ready falls with presetn itself, so no transfer completes into a reset. The port AND
+  // has its own copy of the reset and drives only the port, and the access logic uses the
+  // same value built from apb_rst_n.
+  wire        pready = pready_q & apb_rst_n;
 
-  wire        setup = apb_psel & ~(apb_penable & apb_pready);
-  wire        access = apb_psel & apb_penable & apb_pready;
+  assign apb_pready = pready_q & apb_ready_rst_n;
+
+  wire        setup = apb_psel & ~(apb_penable & pready);
+  wire        access = apb_psel & apb_penable & pready;
   wire        refused;
   reg  [31:0] read_value;
   wire        config_pending;

@@ -7,6 +7,7 @@
 module giu_ingress (
   input          clk,
   input          core_rst_n,
+  input          ready_rst_n,
   input          scan_en,
   input          cfg_valid,
 
@@ -46,8 +47,11 @@ module giu_ingress (
   reg  [7:0] entry_count_next;
   wire       after_last_next;
 
-  assign rpt_ready = ready_q & core_rst_n;
-  assign accept = rpt_valid & rpt_ready;
+  // The port AND takes its own copy of the reset and drives nothing else, because core_rst_n
+  // arrives late through its buffer tree. Acceptance uses core_rst_n and gives the same value,
+  // since the two copies differ only in a cycle when ready_q is still low.
+  assign rpt_ready = ready_q & ready_rst_n;
+  assign accept = rpt_valid & ready_q & core_rst_n;
 
   // Entry of the next channel beat, bit 7 set when none is expected
   always @(*) begin

@@ -2,11 +2,13 @@
 // Per subband we keep the active-copy pointer and, per copy, the user mask, exponent
 // and LMAX. The precoder always wins a macro: its request samples the copy at
 // acceptance and is answered exactly three cycles later, masked by that copy's users.
-// Updater reads take free macros, updater writes wait in an eight-entry queue, and a
-// flip waits until its subband has no queued write and no open precoder session.
+// Updater reads take free macros. Updater writes wait in an eight-entry queue whose last slot
+// is a register beside each macro pair, and a flip waits until its subband has no write in the
+// queue and no open precoder session.
 module giu_inv_bank (
   input              clk,
   input              core_rst_n,
+  input              ready_rst_n,
   input              scan_en,
 
   input              pc_req_valid,
@@ -149,8 +151,11 @@ module giu_inv_bank (
   reg  [1:0]  pc_a_col;
   reg         pc_a_copy;
 
-  assign pc_req_ready = ready_q & core_rst_n;
-  assign pc_accept = pc_req_valid & pc_req_ready;
+  // The port AND takes its own copy of the reset and drives nothing else, because core_rst_n
+  // arrives late through its buffer tree. Acceptance uses core_rst_n and gives the same value,
+  // since the two copies differ only in a cycle when ready_q is still low.
+  assign pc_req_ready = ready_q & ready_rst_n;
+  assign pc_accept = pc_req_valid & ready_q & core_rst_n;
   assign pc_copy = pointer[pc_req_subband] ^ (flip_now && flip_now_subband == pc_req_subband);
 
   always @(posedge clk) begin
@@ -231,69 +236,161 @@ module giu_inv_bank (
   end
 
   // Write queue
-  reg  [137:0] queue [0:7];
-  reg  [7:0]   queue_valid;
-  reg  [2:0]   queue_head;
-  reg  [2:0]   queue_tail;
+  // Seven slots, a head register and one stage per macro pair hold at most the eight writes of
+  // the sequencer's credit. The head register feeds the long bus along the row, so the bus starts
+  // at a flop, and each pair's stage drives only its own two macros.
+  reg  [137:0] queue [0:6];
+  reg  [6:0]   queue_valid;
+  reg  [2:0]   queue_read;
+  reg  [2:0]   queue_write;
   reg  [3:0]   queue_count;
   wire         queue_clk;
-  wire [137:0] head;
-  wire [2:0]   head_macro;
-  wire [7:0]   head_address;
-  wire         drain;
-  reg  [7:0]   valid_next;
+  wire         queue_empty = (queue_valid == 7'd0);
+  wire         queue_push;
+  wire         queue_pop;
+  reg  [6:0]   valid_next;
+
+  function [2:0] next_slot;
+    input [2:0] slot;
+    begin
+      next_slot = (slot == 3'd6) ? 3'd0 : slot + 3'd1;
+    end
+  endfunction
+
+  // Head register
+  reg          head_valid;
+  reg  [137:0] head_q;
+  wire         head_clk;
+  wire         head_load;
+  wire [137:0] head_next;
+  wire [3:0]   head_subband = head_q[137:134];
+  wire [1:0]   head_pair = {~pointer[head_subband], head_subband[1]};
+  wire         head_move;
+
+  // Pair stages, the last slot before the macros
+  reg  [3:0]   pair_valid_q;
+  wire [511:0] pair_wdata;
+  wire [31:0]  pair_address;
+  wire [3:0]   pair_side;
+  wire [7:0]   macro_write;
+  wire [3:0]   pair_write;
+  wire [3:0]   pair_load;
+  wire [3:0]   pair_valid_next;
+  reg  [2:0]   writes_now;
   reg  [3:0]   slot_subband;
   reg  [15:0]  pending_next;
   integer      q;
 
-  assign head = queue[queue_head];
-  assign head_macro = {~pointer[head[137:134]], head[135:134]};
-  assign head_address = {head[137:136], head[133:128]};
-  assign drain = queue_valid[queue_head]
-               && !(pc_a_valid && pc_macro == head_macro)
-               && !(upd_read && upd_macro == head_macro);
+  assign head_move = head_valid & (~pair_valid_q[head_pair] | pair_write[head_pair]);
+  assign head_load = (~head_valid | head_move) & (~queue_empty | upd_wr_valid);
+  assign queue_pop = head_load & ~queue_empty;
+  assign queue_push = upd_wr_valid & ~(head_load & queue_empty);
+  assign head_next = queue_empty ? {upd_wr_subband, upd_wr_row, upd_wr_col, upd_wr_data} : queue[queue_read];
 
   giu_icg u_queue_icg (
     .clk     (clk),
-    .en      (upd_wr_valid),
+    .en      (queue_push),
     .test_en (scan_en),
     .gclk    (queue_clk)
   );
 
   always @(posedge queue_clk) begin
-    queue[queue_tail] <= {upd_wr_subband, upd_wr_row, upd_wr_col, upd_wr_data};
+    queue[queue_write] <= {upd_wr_subband, upd_wr_row, upd_wr_col, upd_wr_data};
+  end
+
+  giu_icg u_head_icg (
+    .clk     (clk),
+    .en      (head_load),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head_q <= head_next;
+  end
+
+  always @(*) begin
+    valid_next = queue_valid;
+    if (queue_pop)
+      valid_next[queue_read] = 1'b0;
+    if (queue_push)
+      valid_next[queue_write] = 1'b1;
+  end
+
+  always @(*) begin
+    writes_now = 3'd0;
+    for (q = 0; q < 4; q = q + 1)
+      writes_now = writes_now + {2'd0, pair_write[q]};
   end
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
-      queue_valid <= 8'd0;
-      queue_head <= 3'd0;
-      queue_tail <= 3'd0;
+      queue_valid <= 7'd0;
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
       queue_count <= 4'd0;
+      head_valid <= 1'b0;
+      pair_valid_q <= 4'd0;
     end else begin
       queue_valid <= valid_next;
-      if (upd_wr_valid)
-        queue_tail <= queue_tail + 3'd1;
-      if (drain)
-        queue_head <= queue_head + 3'd1;
-      queue_count <= queue_count + {3'd0, upd_wr_valid} - {3'd0, drain};
+      if (queue_push)
+        queue_write <= next_slot(queue_write);
+      if (queue_pop)
+        queue_read <= next_slot(queue_read);
+      queue_count <= queue_count + {3'd0, upd_wr_valid} - {1'd0, writes_now};
+      head_valid <= head_load | (head_valid & ~head_move);
+      pair_valid_q <= pair_valid_next;
     end
   end
 
   assign wq_count = queue_count;
 
-  // Subbands with a queued write, registered for the flip decision
+  genvar p;
 
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : gen_pair
+      wire        pair_clk;
+      reg  [127:0] pair_wd_q;
+      reg  [7:0]   pair_addr_q;
+      reg          pair_side_q;
+
+      assign pair_load[p] = head_move && head_pair == p;
+      assign pair_write[p] = macro_write[2*p] | macro_write[2*p + 1];
+      assign pair_valid_next[p] = pair_load[p] | (pair_valid_q[p] & ~pair_write[p]);
+
+      giu_icg u_pair_icg (
+        .clk     (clk),
+        .en      (pair_load[p]),
+        .test_en (scan_en),
+        .gclk    (pair_clk)
+      );
+
+      always @(posedge pair_clk) begin
+        pair_wd_q <= head_q[127:0];
+        pair_addr_q <= {head_q[137:136], head_q[133:128]};
+        pair_side_q <= head_q[134];
+      end
+
+      assign pair_wdata[p*128 +: 128] = pair_wd_q;
+      assign pair_address[p*8 +: 8] = pair_addr_q;
+      assign pair_side[p] = pair_side_q;
+    end
+  endgenerate
+
+  // Subbands with a write in the queue, the head or a stage, registered for the flip decision
   always @(*) begin
-    valid_next = queue_valid;
-    if (drain)
-      valid_next[queue_head] = 1'b0;
-    if (upd_wr_valid)
-      valid_next[queue_tail] = 1'b1;
     pending_next = 16'd0;
-    for (q = 0; q < 8; q = q + 1) begin
-      slot_subband = (upd_wr_valid && queue_tail == q[2:0]) ? upd_wr_subband : queue[q][137:134];
+    for (q = 0; q < 7; q = q + 1) begin
+      slot_subband = (queue_push && queue_write == q[2:0]) ? upd_wr_subband : queue[q][137:134];
       if (valid_next[q])
+        pending_next[slot_subband] = 1'b1;
+    end
+    slot_subband = head_load ? head_next[137:134] : head_subband;
+    if (head_load | (head_valid & ~head_move))
+      pending_next[slot_subband] = 1'b1;
+    for (q = 0; q < 4; q = q + 1) begin
+      slot_subband = pair_load[q] ? head_subband : {pair_address[q*8 + 6 +: 2], q[0], pair_side[q]};
+      if (pair_valid_next[q])
         pending_next[slot_subband] = 1'b1;
     end
   end
@@ -306,6 +403,7 @@ module giu_inv_bank (
   end
 
   // Macros
+  // Macro 2p + side belongs to pair p, so pair {copy, subband[1]} holds subband[0] in its side bit.
   wire [1023:0] macro_rdata;
   genvar m;
 
@@ -313,15 +411,18 @@ module giu_inv_bank (
     for (m = 0; m < 8; m = m + 1) begin : gen_macro
       wire       pc_hit = pc_a_valid && pc_macro == m;
       wire       upd_hit = upd_read && upd_macro == m;
-      wire       write_hit = drain && head_macro == m;
-      wire [7:0] address = pc_hit ? pc_address : (upd_hit ? upd_address : head_address);
+      wire       side_hit = (m % 2 == 1) ? pair_side[m / 2] : ~pair_side[m / 2];
+      wire       write_hit = pair_valid_q[m / 2] && side_hit && !pc_hit && !upd_hit;
+      wire [7:0] address = pc_hit ? pc_address : (upd_hit ? upd_address : pair_address[(m / 2)*8 +: 8]);
+
+      assign macro_write[m] = write_hit;
 
       giu_sram_sp u_sram (
         .clk   (clk),
         .en    (pc_hit | upd_hit | write_hit),
         .we    (write_hit),
         .addr  (address),
-        .wdata (head[127:0]),
+        .wdata (pair_wdata[(m / 2)*128 +: 128]),
         .rdata (macro_rdata[m*128 +: 128])
       );
     end

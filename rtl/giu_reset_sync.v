@@ -3,7 +3,8 @@ module giu_reset_sync (
   input  clk,
   input  rst_n_in,
   input  test_mode,
-  output rst_n_out
+  output rst_n_out,
+  output ready_rst_n_out
 );
 
   reg stage1;
@@ -19,7 +20,25 @@ module giu_reset_sync (
     end
   end
 
+  // Second chain for the ready outputs
+  // It keeps the AND in front of each ready port off the main reset net and its buffer tree.
+  // The two chains may release one cycle apart, which is harmless because each ready register
+  // is held low by the main reset.
+  reg ready_stage1;
+  reg ready_stage2;
+
+  always @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      ready_stage1 <= 1'b0;
+      ready_stage2 <= 1'b0;
+    end else begin
+      ready_stage1 <= 1'b1;
+      ready_stage2 <= ready_stage1;
+    end
+  end
+
   // Scan controls the reset directly from the port
   assign rst_n_out = test_mode ? rst_n_in : stage2;
+  assign ready_rst_n_out = test_mode ? rst_n_in : ready_stage2;
 
 endmodule

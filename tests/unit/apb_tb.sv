@@ -7,6 +7,7 @@ module apb_tb;
   reg          presetn = 1'b0;
   wire         core_rst_n;
   wire         apb_rst_n;
+  wire         apb_ready_rst_n;
 
   reg          apb_psel = 1'b0;
   reg          apb_penable = 1'b0;
@@ -27,22 +28,25 @@ module apb_tb;
   reg  [4:0]   flags = 5'd0;
 
   giu_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (1'b0),
-    .rst_n_out (core_rst_n)
+    .clk             (clk),
+    .rst_n_in        (rst_n),
+    .test_mode       (1'b0),
+    .rst_n_out       (core_rst_n),
+    .ready_rst_n_out ()
   );
 
   giu_reset_sync u_apb_reset (
-    .clk       (pclk),
-    .rst_n_in  (presetn),
-    .test_mode (1'b0),
-    .rst_n_out (apb_rst_n)
+    .clk             (pclk),
+    .rst_n_in        (presetn),
+    .test_mode       (1'b0),
+    .rst_n_out       (apb_rst_n),
+    .ready_rst_n_out (apb_ready_rst_n)
   );
 
   giu_apb dut (
     .apb_clk             (pclk),
     .apb_rst_n           (apb_rst_n),
+    .apb_ready_rst_n     (apb_ready_rst_n),
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
     .scan_en             (1'b0),
@@ -206,6 +210,18 @@ module apb_tb;
       cycles_since_apb_reset <= cycles_since_apb_reset + 1;
     if (cycles_since_apb_reset >= 3 && cfg_valid)
       fail("cfg_valid high three cycles into an APB reset");
+  end
+
+  // apb_pready falls with presetn itself
+  always @(negedge presetn) begin
+    #0.01;
+    if (apb_pready !== 1'b0)
+      fail("apb_pready high after presetn fell");
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn && apb_pready !== 1'b0)
+      fail("apb_pready high while presetn is low");
   end
 
   task automatic flag_pulse(input [4:0] which);

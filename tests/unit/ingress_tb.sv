@@ -24,6 +24,7 @@ module ingress_tb;
   giu_ingress dut (
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
+    .ready_rst_n         (core_rst_n),
     .scan_en             (1'b0),
     .cfg_valid           (cfg_valid),
     .rpt_valid           (rpt_valid),

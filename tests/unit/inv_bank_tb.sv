@@ -49,6 +49,7 @@ module inv_bank_tb;
   giu_inv_bank dut (
     .clk                (clk),
     .core_rst_n         (core_rst_n),
+    .ready_rst_n        (core_rst_n),
     .scan_en            (1'b0),
     .pc_req_valid       (pc_req_valid),
     .pc_req_subband     (pc_req_subband),
@@ -140,6 +141,51 @@ module inv_bank_tb;
       flips[n].delete();
     flip_wait = 16'd0;
   endtask
+
+  // Writes that reach the macros, from their enable pins
+  wire [7:0]  macro_write;
+  wire [63:0] macro_address;
+  genvar      m;
+
+  generate
+    for (m = 0; m < 8; m = m + 1) begin : gen_probe
+      assign macro_write[m] = dut.gen_macro[m].u_sram.en & dut.gen_macro[m].u_sram.we;
+      assign macro_address[m*8 +: 8] = dut.gen_macro[m].u_sram.addr;
+    end
+  endgenerate
+
+  // Credit and pending writes: every write counts from the cycle after it is presented
+  // until the cycle after it reaches its macro, whether it waits in the queue or a pair stage
+  integer outstanding = 0;
+  integer outstanding_of [0:15];
+  reg [15:0] pending_expected;
+
+  always @(posedge clk) begin : credit_monitor
+    integer k;
+    if (!core_rst_n) begin
+      outstanding = 0;
+      for (k = 0; k < 16; k = k + 1)
+        outstanding_of[k] = 0;
+    end else begin
+      pending_expected = 16'd0;
+      for (k = 0; k < 16; k = k + 1)
+        pending_expected[k] = (outstanding_of[k] != 0);
+      if (wq_count !== outstanding[3:0])
+        fail($sformatf("wq_count %0d with %0d writes outstanding", wq_count, outstanding));
+      if (wr_pending !== pending_expected)
+        fail($sformatf("wr_pending %h, expected %h", wr_pending, pending_expected));
+      if (upd_wr_valid) begin
+        outstanding = outstanding + 1;
+        outstanding_of[upd_wr_subband] = outstanding_of[upd_wr_subband] + 1;
+      end
+      for (k = 0; k < 8; k = k + 1) begin
+        if (macro_write[k]) begin
+          outstanding = outstanding - 1;
+          outstanding_of[{macro_address[k*8 + 6 +: 2], k[1:0]}] = outstanding_of[{macro_address[k*8 + 6 +: 2], k[1:0]}] - 1;
+        end
+      end
+    end
+  end
 
   // Sessions as seen by the design: state during the current and the previous cycle
   reg        session_open = 1'b0;
@@ -255,14 +301,15 @@ module inv_bank_tb;
   integer pc_subband_span = 16;
   integer session_left = 0;
   reg     pc_fixed = 1'b0;
+  reg     pc_fixed_word = 1'b0;
   reg [3:0] pc_fixed_subband = 4'd0;
 
   always @(posedge clk) begin
     if (pc_fixed) begin
       pc_req_valid <= 1'b1;
       pc_req_subband <= pc_fixed_subband;
-      pc_req_row <= $urandom;
-      pc_req_col <= $urandom;
+      pc_req_row <= pc_fixed_word ? 4'd3 : 4'($urandom);
+      pc_req_col <= pc_fixed_word ? 2'd1 : 2'($urandom);
       pc_req_last <= 1'b1;
     end else if (($urandom % 100) < pc_percent) begin
       if (session_left == 0) begin
@@ -413,6 +460,68 @@ module inv_bank_tb;
     wait_flips(2000);
     if (commits != commits_before + 1)
       fail("pass after the busy macro did not commit");
+
+    // A flip waits for a write held in its pair stage, while another pair drains
+    reads_enable <= 1'b0;
+    wait_flips(100);
+    while (pointer_at(0, cycle) == pointer_at(4, cycle)) begin
+      run_pass(4, 0);
+      wait_flips(1000);
+    end
+    pc_fixed_subband <= 4'd0;
+    pc_fixed <= 1'b1;
+    repeat (3) @(posedge clk);
+    #1;
+    n = pointer_at(4, cycle);
+    upd_wr_valid = 1'b1;
+    upd_wr_subband = 4'd4;
+    upd_wr_row = 4'd3;
+    upd_wr_col = 2'd1;
+    upd_wr_data = {$urandom, $urandom, $urandom, $urandom};
+    memory[address_of(1 - n, 4, 3, 1)] = upd_wr_data;
+    @(posedge clk);
+    #1;
+    upd_wr_subband = 4'd6;
+    upd_wr_data = {$urandom, $urandom, $urandom, $urandom};
+    memory[address_of(1 - pointer_at(6, cycle), 6, 3, 1)] = upd_wr_data;
+    @(posedge clk);
+    #1;
+    upd_wr_valid = 1'b0;
+    set_y_valid = 1'b1;
+    set_y_subband = 4'd4;
+    set_y_mask = 16'hffff;
+    set_y_exp = 8'h21;
+    set_y_lmax = 4'd9;
+    flip_valid = 1'b1;
+    flip_subband = 4'd4;
+    flips_requested = flips_requested + 1;
+    mask[(1 - n)*16 + 4] = 16'hffff;
+    exponent[(1 - n)*16 + 4] = 8'h21;
+    @(posedge clk);
+    #1;
+    set_y_valid = 1'b0;
+    flip_valid = 1'b0;
+    commits_before = commits;
+    repeat (20) @(posedge clk);
+    if (dut.pair_valid_q !== (4'd1 << (2*(1 - n))))
+      fail($sformatf("pair stages %b, expected the write of subband 4 alone", dut.pair_valid_q));
+    if (wq_count != 4'd1)
+      fail($sformatf("wq_count %0d with one write in a pair stage", wq_count));
+    if (!wr_pending[4] || wr_pending[6])
+      fail($sformatf("wr_pending %h with the write of subband 4 held", wr_pending));
+    if (commits != commits_before || !flip_pending[4])
+      fail("flip of subband 4 before its held write");
+    pc_fixed <= 1'b0;
+    wait_flips(100);
+    if (commits != commits_before + 1)
+      fail("flip of subband 4 missing after its write");
+    pc_fixed_subband <= 4'd4;
+    pc_fixed_word <= 1'b1;
+    pc_fixed <= 1'b1;
+    repeat (5) @(posedge clk);
+    pc_fixed <= 1'b0;
+    pc_fixed_word <= 1'b0;
+    repeat (5) @(posedge clk);
 
     // Back-to-back sessions on the flipping subband do not hold the flip
     pc_subband_span = 1;
