@@ -1,7 +1,8 @@
 // Complex multiply-accumulate lane.
 // Each beat multiplies two complex 16-bit operands, aligns the product and an optional addend
-// by their own shifts, and adds both into a 40-bit complex accumulator in one cycle. The
-// multiply takes two stages, so the accumulator is written five cycles after issue. Operands
+// by their own shifts, and adds both into a 40-bit complex accumulator in one cycle. Operand
+// select and the two multiply stages each take a cycle, so the accumulator is written six
+// cycles after issue. Operands
 // come from a memory word entry, a vector entry, a broadcast scalar or the unit 1. The two
 // flight slots interleave their beats, so each slot has its own accumulator.
 module giu_lane #(
@@ -55,7 +56,7 @@ module giu_lane #(
 
   always @(*) begin
     for (w = 0; w < WAYS; w = w + 1)
-      way[w] = (mem_src == w / (4 / LANES)) && ((4 / LANES == 1) || (half == w % 2));
+      way[w] = ({30'd0, mem_src} == w / (4 / LANES)) && ((4 / LANES == 1) || ({31'd0, half} == w % 2));
   end
 
   // Stage 1: non-memory operands and one-hot selects
@@ -100,23 +101,44 @@ module giu_lane #(
     s1_shift_z <= shift_z;
   end
 
-  // Stage 2: operand select as one AND-OR level and partial products. A beat without a
-  // product has both operands zero, so the products need no gating.
-  reg [31:0] x;
-  reg [31:0] y;
-  reg [31:0] z;
+  // Stage 2: operand select as one AND-OR level. A beat without a product has both operands
+  // zero, so the products need no gating.
+  reg [31:0] x_select;
+  reg [31:0] y_select;
+  reg [31:0] z_select;
 
   always @(*) begin
-    x = x_keep ? x_other : 32'd0;
-    y = y_keep ? y_other : 32'd0;
-    z = z_keep ? z_other : 32'd0;
+    x_select = x_keep ? x_other : 32'd0;
+    y_select = y_keep ? y_other : 32'd0;
+    z_select = z_keep ? z_other : 32'd0;
     for (w = 0; w < WAYS; w = w + 1) begin
-      x = x | (x_way[w] ? mem_ways[w*32 +: 32] : 32'd0);
-      y = y | (y_way[w] ? mem_ways[w*32 +: 32] : 32'd0);
-      z = z | (z_way[w] ? mem_ways[w*32 +: 32] : 32'd0);
+      x_select = x_select | (x_way[w] ? mem_ways[w*32 +: 32] : 32'd0);
+      y_select = y_select | (y_way[w] ? mem_ways[w*32 +: 32] : 32'd0);
+      z_select = z_select | (z_way[w] ? mem_ways[w*32 +: 32] : 32'd0);
     end
   end
 
+  reg [31:0] x;
+  reg [31:0] y;
+  reg [31:0] z;
+  reg        sel_first;
+  reg        sel_slot;
+  reg [3:0]  sel_sign;
+  reg [6:0]  sel_shift_p;
+  reg [6:0]  sel_shift_z;
+
+  always @(posedge clk) begin
+    x           <= x_select;
+    y           <= y_select;
+    z           <= z_select;
+    sel_first   <= s1_first;
+    sel_slot    <= s1_slot;
+    sel_sign    <= s1_sign;
+    sel_shift_p <= s1_shift_p;
+    sel_shift_z <= s1_shift_z;
+  end
+
+  // Stage 3: partial products
   wire signed [15:0] xa = x[31:16];
   wire signed [15:0] xb = x[15:0];
   wire signed [15:0] yc = y[31:16];
@@ -153,15 +175,15 @@ module giu_lane #(
     ad_low     <= xa * yd_low;
     bc_high    <= xb * yc_high;
     bc_low     <= xb * yc_low;
-    s2_first   <= s1_first;
-    s2_slot    <= s1_slot;
-    s2_sign    <= s1_sign;
-    s2_shift_p <= s1_shift_p;
-    s2_shift_z <= s1_shift_z;
+    s2_first   <= sel_first;
+    s2_slot    <= sel_slot;
+    s2_sign    <= sel_sign;
+    s2_shift_p <= sel_shift_p;
+    s2_shift_z <= sel_shift_z;
     s2_z       <= z;
   end
 
-  // Stage 3: one carry-save sum a component, negated parts as inverted bits plus carries
+  // Stage 4: one carry-save sum a component, negated parts as inverted bits plus carries
   function [33:0] part_high;
     input signed [23:0] value;
     input               invert;
@@ -201,7 +223,7 @@ module giu_lane #(
     s3_shift_z <= s2_shift_z;
   end
 
-  // Stage 4: alignment
+  // Stage 5: alignment
   function signed [39:0] align;
     input signed [39:0] value;
     input        [6:0]  amount;
@@ -229,7 +251,7 @@ module giu_lane #(
     s4_slot   <= s3_slot;
   end
 
-  // Stage 5: accumulate into the slot's own register
+  // Stage 6: accumulate into the slot's own register
   reg signed [39:0] acc_re [0:1];
   reg signed [39:0] acc_im [0:1];
   reg               last_slot;

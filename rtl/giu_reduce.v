@@ -70,28 +70,30 @@ module giu_reduce #(
   localparam       HALVES      = 4 / LANES;
 
   // Tag delay to the accumulator
-  reg [4:0]  delay_valid;
-  reg        delay_slot   [0:4];
-  reg [1:0]  delay_kind   [0:4];
-  reg [2:0]  delay_dest   [0:4];
-  reg [3:0]  delay_index  [0:4];
-  reg        delay_buf    [0:4];
-  reg        delay_zero_j [0:4];
-  reg [3:0]  delay_sub    [0:4];
-  reg [3:0]  delay_row    [0:4];
-  reg [1:0]  delay_col    [0:4];
-  reg        delay_half   [0:4];
-  reg        delay_three  [0:4];
-  reg        delay_last   [0:4];
-  reg [LANES-1:0] delay_live [0:4];
+  localparam DEPTH = 6;
+
+  reg [DEPTH-1:0] delay_valid;
+  reg        delay_slot   [0:DEPTH-1];
+  reg [1:0]  delay_kind   [0:DEPTH-1];
+  reg [2:0]  delay_dest   [0:DEPTH-1];
+  reg [3:0]  delay_index  [0:DEPTH-1];
+  reg        delay_buf    [0:DEPTH-1];
+  reg        delay_zero_j [0:DEPTH-1];
+  reg [3:0]  delay_sub    [0:DEPTH-1];
+  reg [3:0]  delay_row    [0:DEPTH-1];
+  reg [1:0]  delay_col    [0:DEPTH-1];
+  reg        delay_half   [0:DEPTH-1];
+  reg        delay_three  [0:DEPTH-1];
+  reg        delay_last   [0:DEPTH-1];
+  reg [LANES-1:0] delay_live [0:DEPTH-1];
 
   integer d;
 
   always @(posedge clk) begin
     if (!core_rst_n)
-      delay_valid <= 5'd0;
+      delay_valid <= {DEPTH{1'b0}};
     else
-      delay_valid <= {delay_valid[3:0], tag_valid};
+      delay_valid <= {delay_valid[DEPTH-2:0], tag_valid};
     delay_slot[0]   <= tag_slot;
     delay_kind[0]   <= tag_kind;
     delay_dest[0]   <= tag_dest;
@@ -105,7 +107,7 @@ module giu_reduce #(
     delay_three[0]  <= tag_three;
     delay_last[0]   <= tag_last;
     delay_live[0]   <= tag_live;
-    for (d = 1; d < 5; d = d + 1) begin
+    for (d = 1; d < DEPTH; d = d + 1) begin
       delay_slot[d]   <= delay_slot[d-1];
       delay_kind[d]   <= delay_kind[d-1];
       delay_dest[d]   <= delay_dest[d-1];
@@ -122,10 +124,10 @@ module giu_reduce #(
     end
   end
 
-  wire             now_valid  = delay_valid[4];
-  wire [1:0]       now_kind   = delay_kind[4];
-  wire [2:0]       now_dest   = delay_dest[4];
-  wire [LANES-1:0] now_live   = delay_live[4];
+  wire             now_valid  = delay_valid[DEPTH-1];
+  wire [1:0]       now_kind   = delay_kind[DEPTH-1];
+  wire [2:0]       now_dest   = delay_dest[DEPTH-1];
+  wire [LANES-1:0] now_live   = delay_live[DEPTH-1];
 
   // Lane sum
   reg signed [39:0] sum_re;
@@ -146,12 +148,12 @@ module giu_reduce #(
       res_valid <= 1'b0;
     else
       res_valid <= now_valid;
-    res_slot   <= delay_slot[4];
+    res_slot   <= delay_slot[DEPTH-1];
     res_kind   <= now_kind;
     res_dest   <= now_dest;
-    res_index  <= delay_index[4];
-    res_buf    <= delay_buf[4];
-    res_zero_j <= delay_zero_j[4];
+    res_index  <= delay_index[DEPTH-1];
+    res_buf    <= delay_buf[DEPTH-1];
+    res_zero_j <= delay_zero_j[DEPTH-1];
     res_dot    <= {sum_re, sum_im};
     res_lane   <= lane_acc;
   end
@@ -184,16 +186,16 @@ module giu_reduce #(
     if (!core_rst_n)
       wr_valid <= 1'b0;
     else
-      wr_valid <= write_now && ({31'd0, delay_half[4]} == HALVES - 1);
+      wr_valid <= write_now && ({31'd0, delay_half[DEPTH-1]} == HALVES - 1);
     if (write_now) begin
       for (k = 0; k < LANES; k = k + 1) begin
-        wr_data[(delay_half[4]*LANES + k)*32 + 16 +: 16] <= round_clamp(lane_acc[k*80+40 +: 40], delay_three[4]);
-        wr_data[(delay_half[4]*LANES + k)*32 +: 16]      <= round_clamp(lane_acc[k*80 +: 40], delay_three[4]);
-        word_live[delay_half[4]*LANES + k]               <= now_live[k];
+        wr_data[(delay_half[DEPTH-1]*LANES + k)*32 + 16 +: 16] <= round_clamp(lane_acc[k*80+40 +: 40], delay_three[DEPTH-1]);
+        wr_data[(delay_half[DEPTH-1]*LANES + k)*32 +: 16]      <= round_clamp(lane_acc[k*80 +: 40], delay_three[DEPTH-1]);
+        word_live[delay_half[DEPTH-1]*LANES + k]               <= now_live[k];
       end
-      wr_subband <= delay_sub[4];
-      wr_row     <= delay_row[4];
-      wr_col     <= delay_col[4];
+      wr_subband <= delay_sub[DEPTH-1];
+      wr_row     <= delay_row[DEPTH-1];
+      wr_col     <= delay_col[DEPTH-1];
     end
   end
 
@@ -202,8 +204,8 @@ module giu_reduce #(
   always @(posedge clk) begin
     if (!core_rst_n)
       word_last <= 1'b0;
-    else if (write_now && {31'd0, delay_half[4]} == HALVES - 1)
-      word_last <= delay_last[4];
+    else if (write_now && {31'd0, delay_half[DEPTH-1]} == HALVES - 1)
+      word_last <= delay_last[DEPTH-1];
   end
 
   // Copy LMAX: the bit length of an OR of magnitudes equals the largest bit length

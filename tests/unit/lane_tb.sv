@@ -145,7 +145,7 @@ module lane_tb;
 
   always @(posedge clk) begin
     live <= {live[5:0], 1'b1};
-    if (live[4] && want_re.size() > 0) begin
+    if (live[5] && want_re.size() > 0) begin
       longint wr;
       longint wi;
       wr = want_re.pop_front();
