@@ -2,9 +2,8 @@
 // Each beat multiplies two complex 16-bit operands, aligns the product and an optional addend
 // by their own shifts, and adds both into a 40-bit complex accumulator in one cycle. Operand
 // select and the two multiply stages each take a cycle, so the accumulator is written six
-// cycles after issue. Operands
-// come from a memory word entry, a vector entry, a broadcast scalar or the unit 1. The two
-// flight slots interleave their beats, so each slot has its own accumulator.
+// cycles after issue. The two flight slots interleave their beats, so each slot has its own
+// accumulator.
 module giu_lane #(
   parameter LANES = 4
 ) (
@@ -145,7 +144,7 @@ module giu_lane #(
   wire signed [15:0] yd = y[15:0];
 
   // Each 16x16 product is split on the second operand into a signed high byte and an
-  // unsigned low byte, so the first stage holds only 16x8 multipliers.
+  // unsigned low byte, so this stage holds only 16x8 multipliers.
   wire signed [7:0] yc_high = yc[15:8];
   wire signed [8:0] yc_low  = {1'b0, yc[7:0]};
   wire signed [7:0] yd_high = yd[15:8];

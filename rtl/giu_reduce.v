@@ -208,7 +208,7 @@ module giu_reduce #(
       word_last <= delay_last[DEPTH-1];
   end
 
-  // Copy LMAX: the bit length of an OR of magnitudes equals the largest bit length
+  // Copy LMAX, as the bit length of an OR of magnitudes
   // Written mantissas are clamped to 15 bits of magnitude
   function [14:0] magnitude15;
     input [15:0] value;
@@ -283,7 +283,9 @@ module giu_reduce #(
     turn      <= scale_d - scale_q + $signed({6'd0, length_d});
   end
 
-  // P1: shifts of d and q, with the compares taken against precomputed turning points
+  // P1: shifts of d and q
+  // The min of each shift is taken against a precomputed turning point of Lq, to keep the
+  // subtract off the bit-length path.
   wire q_now = res_valid && res_kind == KIND_DOT && res_dest == DEST_Q;
   wire signed [39:0] q_value = res_dot[79:40];
   wire [5:0] length_q = bitlen40(q_value[39] ? ~q_value : q_value);

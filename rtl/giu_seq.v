@@ -329,7 +329,7 @@ module giu_seq #(
   reg [15:0] g_rem;
   reg [4:0]  g_inflight;
 
-  // Gram slot tail (results and normalization)
+  // Gram slot tail
   reg        t_valid;
   reg [1:0]  t_state;
   reg [4:0]  t_outstanding;
@@ -434,14 +434,12 @@ module giu_seq #(
   wire       w_end       = w_row_end && (w_rem == 16'd0);
   wire       w_row_first = !w_term && !w_half && (w_grp == lowest4(w_gmask));
 
-  // Write credit: writes in flight plus the queue never exceed eight entries
+  // Write credit, in flight plus queued at most eight
   wire [4:0] credit_used = {1'b0, wr_inflight} + {1'b0, wq_count};
   wire       credit_ok   = (credit_used <= 5'd7);
 
-  // ------------------------------------------------------------------
   // Update slot beat
-  // ------------------------------------------------------------------
-  // The t beat shares the update slot's accumulators, so inside A g it waits for a row boundary
+  // The t beat shares the update slot's accumulators, so inside A g it waits for a row boundary.
   wire t_beat = u_is_report && s_ok && ia_ok && !t_sent &&
                 ((u_state == U_AG && w_row_first) || u_state == U_AGW || u_state == U_BN);
 
@@ -495,7 +493,7 @@ module giu_seq #(
     column       = 4'd0;
 
     if (t_beat) begin
-      // t = -(s ia) on lane 0
+      // t on lane 0
       u_beat     = 1'b1;
       u_sx_sel   = SX_S;
       u_sy_sel   = 1'b0;
@@ -624,9 +622,7 @@ module giu_seq #(
   assign upd_rd_row     = (u_state == U_AROW) ? u_jr : u_rd_row;
   assign upd_rd_col     = w_grp;
 
-  // ------------------------------------------------------------------
   // Gram slot beat
-  // ------------------------------------------------------------------
   reg [2:0] cw_word [0:1];
   reg [3:0] cw_s    [0:1];
   reg [3:0] cw_j    [0:1];
@@ -647,9 +643,7 @@ module giu_seq #(
   assign chn_user    = cw_valid[1] ? cw_j[1] : (g_phase_d ? g_j : g_user);
   assign chn_group   = cw_valid[1] ? cw_word[1] : g_word;
 
-  // ------------------------------------------------------------------
   // Job picking
-  // ------------------------------------------------------------------
   wire [15:0] ev_mask = accepted[ev_p*16 +: 16];
   wire        ev_member = ev_mask[ev_user];
 
@@ -667,7 +661,7 @@ module giu_seq #(
     end
   endfunction
 
-  // A subband whose pass can still be discarded takes no new job until that pass is done
+  // A subband whose pass can still be discarded takes no new job until that pass is done.
   reg [15:0] pass_busy;
 
   always @(*) begin
@@ -731,9 +725,7 @@ module giu_seq #(
   wire [3:0]  g_new_s     = pick_step ? rb_s : ev_p;
   wire [15:0] g_new_mask  = accepted[g_new_s*16 +: 16];
 
-  // ------------------------------------------------------------------
   // Sequential state
-  // ------------------------------------------------------------------
   wire g_retire = res_valid && !res_slot;
   wire u_retire = res_valid && res_slot;
   wire g_tagged = g_issue && g_word_end;
@@ -1290,9 +1282,7 @@ module giu_seq #(
     end
   end
 
-  // ------------------------------------------------------------------
   // Issued beat registers
-  // ------------------------------------------------------------------
   always @(posedge clk) begin
     if (!core_rst_n) begin
       op_lane      <= {LANES{lane_idle}};
