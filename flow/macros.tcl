@@ -51,7 +51,10 @@ set bank_height [expr {double([[[lindex $channel_macros 0] getMaster] getHeight]
 
 # Channel row
 # Turned upside down, so that the address and control pins at the top of the macro face the core.
-place_row $channel_macros $margin [expr {$height - $margin - $bank_height}] R180 MX
+# It stands one M4 pitch below the core's top edge, because the placer snaps the pins onto their
+# tracks and can move the row up by part of a pitch.
+set track_pitch 0.048
+place_row $channel_macros $margin [expr {$height - $margin - $bank_height - $track_pitch}] R180 MX
 
 # Inverse row
 place_row $inverse_macros [expr {$width - $margin - [bank_row_length]}] $margin MY R0
