@@ -23,7 +23,7 @@ define flow_stage
 	STAGE=$(1) RESULTS_DIR=$(RESULTS) $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl
 endef
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-bad early ci
+.PHONY: all synth floorplan place timing-place check-floorplan check-floorplan-bad early ci
 .PHONY: cts route final gds signoff precoder-pins
 
 all: place
@@ -88,6 +88,11 @@ $(RESULTS)/3_place.gate: $(RESULTS)/3_place.odb flow/place_gate.tcl flow/giu.sdc
 	touch $@
 
 place: $(RESULTS)/3_place.gate
+
+# Placed timing at the slow corner
+timing-place: $(RESULTS)/3_place.gate
+	RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GIU_FLOW_SDC=flow/giu.sdc \
+	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/place_timing.tcl | tee $(FLOW_WORK)/reports/3_place_timing.rpt
 
 $(PLACED_NETLIST): $(RESULTS)/3_place.gate ;
 
