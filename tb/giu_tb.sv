@@ -277,6 +277,12 @@ module giu_tb;
   bit x_check_core = 1'b0;
   bit x_check_apb = 1'b0;
 
+  // Expectations that reset runs switch on
+  bit zero_responses = 1'b0;
+  bit pc_ready_held = 1'b0;
+  bit pc_first_armed = 1'b0;
+  int pc_first_cycle = -1;
+
   always @(posedge clk)
     reset_edge = !rst_n;
 
@@ -314,6 +320,7 @@ module giu_tb;
         fail("pc_rsp_valid, sts_commit or sts_busy is high after a clk edge in reset");
       accept_pipe = '0;
       request_session.delete();
+      copy_hash.delete();
       if (session_open >= 0) begin
         sessions[session_open % SESSION_SLOTS].closed = 1'b1;
         sessions[session_open % SESSION_SLOTS].requests = -1;
@@ -328,6 +335,12 @@ module giu_tb;
       rpt_accept_time = $realtime;
     if (pc_accepted)
       pc_accept_time = $realtime;
+    if (pc_accepted && pc_first_armed) begin
+      pc_first_cycle = cycle;
+      pc_first_armed = 1'b0;
+    end
+    if (pc_ready_held && pc_req_ready !== 1'b1)
+      fail("pc_req_ready fell, although an APB reset leaves the precoder port running");
 
     // Commit pulses
     if (sts_commit === 1'b1) begin
@@ -373,6 +386,9 @@ module giu_tb;
     if (pc_rsp_valid !== rsp_expected)
       fail($sformatf("pc_rsp_valid is %b, expected %b (%0d cycles after acceptance)",
                      pc_rsp_valid, rsp_expected, PC_LATENCY));
+    if (rsp_expected && zero_responses && pc_rsp_data !== '0)
+      fail($sformatf("precoder response 0x%032x while no user has joined since the core reset",
+                     pc_rsp_data));
     if (rsp_expected) begin
       slot = request_session.pop_front();
       if (slot >= 0)
@@ -499,6 +515,19 @@ module giu_tb;
     #(DRIVE_NS);
   endtask
 
+  // Inputs of the clk domain change only at DRIVE_NS after an edge, because
+  // a change between the monitor's sample and the edge would be taken by the
+  // block unseen. Tasks that may start after an APB access align first.
+  real edge_time = 0.0;
+
+  always @(posedge clk)
+    edge_time = $realtime;
+
+  task automatic clk_align();
+    if ($realtime - edge_time - DRIVE_NS > 0.0005 || $realtime - edge_time - DRIVE_NS < -0.0005)
+      clk_step();
+  endtask
+
   task automatic clk_wait(input int cycles);
     repeat (cycles)
       clk_step();
@@ -518,6 +547,7 @@ module giu_tb;
   task automatic offer_beat(input bit first, input bit last, input logic [127:0] data,
                             input bit track);
     int waited;
+    clk_align();
     rpt_valid = 1'b1;
     rpt_first = first;
     rpt_last = last;
@@ -773,6 +803,7 @@ module giu_tb;
     int id;
     id = -1;
     index = 0;
+    clk_align();
     while (index < 64) begin
       pc_req_valid = 1'b1;
       pc_req_subband = s[3:0];
@@ -1152,12 +1183,13 @@ module giu_tb;
     clk_wait(4);
   endtask
 
-  // Neither a beat nor a precoder request may be taken before a full
-  // resend can have ended after rst_n rose.
-  task automatic check_held_after_reset(input real release_time, input bit with_request);
+  // A beat offered from the first cycle after rst_n rises waits for the
+  // resend. A precoder request is taken at the fourth edge after release.
+  task automatic check_held_after_reset(input real release_time, input int release_cycle,
+                                        input bit with_request);
     int waited;
     waited = 0;
-    while (rpt_accept_time < release_time || (with_request && pc_accept_time < release_time)) begin
+    while (rpt_accept_time < release_time || (with_request && pc_first_armed)) begin
       clk_step();
       waited++;
       if (waited > 20000)
@@ -1166,9 +1198,9 @@ module giu_tb;
     if (rpt_accept_time - release_time < RESEND_MIN_NS)
       fail($sformatf("a beat was accepted %.1f ns after rst_n rose, before the configuration could be resent",
                      rpt_accept_time - release_time));
-    if (with_request && pc_accept_time - release_time < RESEND_MIN_NS)
-      fail($sformatf("a precoder request was accepted %.1f ns after rst_n rose, before the configuration could be resent",
-                     pc_accept_time - release_time));
+    if (with_request && pc_first_cycle != release_cycle + 3)
+      fail($sformatf("a precoder request offered at the end of a reset was accepted at edge %0d after release, expected edge 4",
+                     pc_first_cycle - release_cycle + 1));
     note($sformatf("first beat taken %.1f ns after the reset ended", rpt_accept_time - release_time));
   endtask
 
@@ -1324,6 +1356,7 @@ module giu_tb;
   // Core reset alone, in the middle of a report
   task automatic test_reset_core();
     real release_time;
+    int release_cycle;
     int slot;
 
     configure_lambdas(32'h200);
@@ -1356,13 +1389,16 @@ module giu_tb;
     rpt_first = 1'b0;
     rpt_last = 1'b0;
     rpt_data = channel_beat(61);
+    pc_first_armed = 1'b1;
     core_reset_release();
     release_time = $realtime;
+    release_cycle = cycle;
+    zero_responses = 1'b1;
 
     // Beat, request and APB access from the first cycle after release
     fork
       apb_read_check(ADDR_ID, 32'h4749_5501, 32'hFFFF_FFFF, 1'b0);
-      check_held_after_reset(release_time, 1'b1);
+      check_held_after_reset(release_time, release_cycle, 1'b1);
     join
     rpt_idle();
     pc_req_last = 1'b1;
@@ -1391,6 +1427,7 @@ module giu_tb;
     // A fresh join is taken
     join_users(5, 1);
     wait_idle();
+    zero_responses = 1'b0;
     check_all_direct();
   endtask
 
@@ -1398,6 +1435,7 @@ module giu_tb;
   task automatic test_reset_apb();
     logic [31:0] value;
     bit error;
+    int slot;
 
     configure_lambdas(32'h400);
     apb_write(ADDR_CTRL, 32'h1F, 1'b0);
@@ -1405,6 +1443,15 @@ module giu_tb;
     join_users(0, 3);
     wait_idle();
 
+    // A flag that both copies must forget
+    offer_beat(1'b1, 1'b1, 128'h1_0000_0000, 1'b1);
+    rpt_idle();
+    wait_idle();
+    if (sts_irq !== 1'b1)
+      fail("sts_irq low with HEADER_ERROR set and enabled");
+
+    // APB reset in the access phase of a configuration write, while a
+    // report streams in and the precoder reads
     build_channel(4096, 16383);
     fork
       send_message(KIND_REPORT, 2, -1);
@@ -1422,6 +1469,10 @@ module giu_tb;
         #0.6;
         presetn = 1'b0;
         shadow_reset();
+        pc_ready_held = 1'b1;
+        #0.001;
+        if (apb_pready !== 1'b0)
+          fail("apb_pready still high after presetn fell in an access phase");
         apb_psel = 1'b0;
         apb_penable = 1'b0;
 
@@ -1429,11 +1480,8 @@ module giu_tb;
         repeat (3)
           @(posedge clk);
         @(negedge clk);
-        if (rpt_ready !== 1'b0 || pc_req_ready !== 1'b0)
-          fail("rpt_ready or pc_req_ready still high 3 clk cycles after presetn fell");
-        @(negedge pclk);
-        if (apb_pready !== 1'b0)
-          fail("apb_pready high while presetn is asserted");
+        if (rpt_ready !== 1'b0)
+          fail("rpt_ready still high 3 clk cycles after presetn fell");
         apb_reset_release();
 
         // Write started in the first pclk cycle after release
@@ -1444,14 +1492,24 @@ module giu_tb;
         shadow_write(ADDR_LAMBDA + 12'd36, 32'h0345);
         apb_busy = 1'b0;
       end
+      begin
+        wait (presetn === 1'b0);
+        pc_read_subband(4, slot);
+        pc_read_subband(4, slot);
+      end
     join
     wait_idle();
+    pc_ready_held = 1'b0;
     apb_read_check(ADDR_LAMBDA + 12'd36, 32'h0345, 32'hFFFF_FFFF, 1'b0);
     apb_read_check(ADDR_LAMBDA + 12'd28, 32'h0100, 32'hFFFF_FFFF, 1'b0);
     apb_read_check(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0);
     apb_read_check(ADDR_STATUS, 32'h0, 32'h3F, 1'b0);
+
+    // The core copy of the flags was cleared as well
+    apb_write(ADDR_CTRL, 32'h1F, 1'b0);
+    wait_idle();
     if (sts_irq !== 1'b0)
-      fail("sts_irq high after presetn cleared CTRL");
+      fail("sts_irq high after presetn, although both copies of the flags were cleared");
 
     // Users stay, now with the reset values of LAMBDA but the one written
     check_all_direct();
@@ -1486,7 +1544,7 @@ module giu_tb;
       begin
         core_reset_release();
         release_time = $realtime;
-        check_held_after_reset(release_time, 1'b0);
+        check_held_after_reset(release_time, cycle, 1'b0);
         track_beat(1'b1, 1'b0, header_word(KIND_JOIN, 7));
         for (int index = 1; index <= 128; index++)
           offer_beat(1'b0, index == 128, channel_beat(index), 1'b1);
