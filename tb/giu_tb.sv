@@ -25,8 +25,8 @@ module giu_tb;
   end
 
   // Ports
-  logic         rst_n = 1'b0;
-  logic         presetn = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         presetn = 1'b1;
   logic         rpt_valid = 1'b0;
   logic         rpt_first = 1'b0;
   logic         rpt_last = 1'b0;
@@ -218,13 +218,23 @@ module giu_tb;
   // the rising edge, so the falling edge sees what the next rising edge will
   // take. Drivers read the monitor's flags after that edge.
   bit    reset_edge = 1'b0;
-  bit    core_reset_seen = 1'b0;
   bit    rpt_accepted = 1'b0;
   bit    pc_accepted = 1'b0;
   bit [PC_LATENCY-1:0] accept_pipe = '0;
+
+  // Tolerance of the direct-inverse check
+  // The bound is (1 + kappa) (k + 1) 2^-12, from the model's accuracy
+  // derivation. The bench cannot see rebuilds, so k counts every commit of
+  // the subband since the last core reset, which empties every copy, and
+  // kappa is the largest seen on it since then.
+  real kappa_seen [16];
+  real worst_error = 0.0;
+  real worst_allowed = 0.0;
+
   int    commit_count [16];
-  int    last_commit_sample [16];
+  int    steps_since_clear [16];
   int    commit_total = 0;
+  int    flips_after_session = 0;
   int    busy_low_run = 0;
   int    busy_last_high = -1000;
 
@@ -302,7 +312,8 @@ module giu_tb;
     // Four-state outputs
     if (x_check_core) begin
       if ($isunknown({rpt_ready, pc_req_ready, pc_rsp_valid, sts_irq, sts_busy, sts_commit}))
-        fail("a control output of the clk domain is unknown");
+        fail($sformatf("a control output of the clk domain is unknown: rpt_ready %b, pc_req_ready %b, pc_rsp_valid %b, sts_irq %b, sts_busy %b, sts_commit %b",
+                       rpt_ready, pc_req_ready, pc_rsp_valid, sts_irq, sts_busy, sts_commit));
       if ($isunknown(scan_out))
         fail("scan_out is unknown");
       if (sts_commit && $isunknown(sts_commit_subband))
@@ -315,12 +326,15 @@ module giu_tb;
     if (!rst_n && (rpt_ready !== 1'b0 || pc_req_ready !== 1'b0))
       fail("rpt_ready or pc_req_ready is high while rst_n is asserted");
     if (reset_edge) begin
-      core_reset_seen = 1'b1;
       if (pc_rsp_valid !== 1'b0 || sts_commit !== 1'b0 || sts_busy !== 1'b0)
         fail("pc_rsp_valid, sts_commit or sts_busy is high after a clk edge in reset");
       accept_pipe = '0;
       request_session.delete();
       copy_hash.delete();
+      for (int s = 0; s < 16; s++) begin
+        steps_since_clear[s] = 0;
+        kappa_seen[s] = 0.0;
+      end
       if (session_open >= 0) begin
         sessions[session_open % SESSION_SLOTS].closed = 1'b1;
         sessions[session_open % SESSION_SLOTS].requests = -1;
@@ -349,8 +363,12 @@ module giu_tb;
       if (busy_last_high < cycle - 2 && sts_busy !== 1'b1)
         fail($sformatf("commit of subband %0d while the block has been idle", s));
       commit_count[s]++;
+      steps_since_clear[s]++;
       commit_total++;
-      last_commit_sample[s] = cycle;
+      for (int k = 0; k < SESSION_SLOTS; k++)
+        if (sessions[k].closed && sessions[k].subband == s && sessions[k].requests > 0 &&
+            sessions[k].last_sample == cycle - 2)
+          flips_after_session++;
       commit_log_sample.push_back(cycle);
       commit_log_subband.push_back(s);
       if (session_open >= 0) begin
@@ -542,7 +560,6 @@ module giu_tb;
   bit message_broken = 1'b0;
   int events_sent = 0;
   int reports_sent = 0;
-  int joins_sent = 0;
 
   task automatic offer_beat(input bit first, input bit last, input logic [127:0] data,
                             input bit track);
@@ -617,8 +634,6 @@ module giu_tb;
     end
     if (message_kind == KIND_REPORT)
       reports_sent++;
-    else
-      joins_sent++;
     user_mask |= 32'd1 << message_user;
     for (int entry = 0; entry < 512; entry++) begin
       channel_i[entry / 32][message_user][entry % 32] = message_i[entry / 32][entry % 32];
@@ -852,13 +867,6 @@ module giu_tb;
     return $signed(word[32 * k +: 16]);
   endfunction
 
-  // Tolerance of the direct-inverse check
-  // The bound is (1 + kappa) (k + 1) 2^-12, from the model's accuracy
-  // derivation. The bench cannot see rebuilds, so k counts every commit of
-  // the subband and kappa is the largest seen on it.
-  real kappa_seen [16];
-  real worst_error = 0.0;
-  real worst_allowed = 0.0;
 
   // Direct inverse of G = H^H H + lambda I over the users in mask, in units of
   // 2^(-2 CHEXP_s). The complex matrix is inverted as its real form.
@@ -998,7 +1006,7 @@ module giu_tb;
     kappa = gram_norm * inverse_norm;
     if (kappa > kappa_seen[s])
       kappa_seen[s] = kappa;
-    allowed = (1.0 + kappa_seen[s]) * real'(commit_count[s] + 1) / 4096.0;
+    allowed = (1.0 + kappa_seen[s]) * real'(steps_since_clear[s] + 1) / 4096.0;
     if (relative > worst_error) begin
       worst_error = relative;
       worst_allowed = allowed;
@@ -1019,10 +1027,7 @@ module giu_tb;
   logic [127:0] expected [EXPECTED_WORDS];
   int           expected_index = 0;
   int           checks_done = 0;
-  bit           direct_checks = 1'b0;
-  int           stop_after_checks = -1;
   int           block_words = 64;
-  int           report_headers = 0;
 
   // Words that no file line can hold mark the end of what was read, because
   // a two-state simulator turns X into zero.
@@ -1060,12 +1065,10 @@ module giu_tb;
         fail($sformatf("check %0d, subband %0d, word %0d (row %0d, group %0d): 0x%032x, expected 0x%032x",
                        checks_done, s, index, index / 4, index % 4,
                        session_words[slot][index], expected[expected_index + 1 + index]));
-    if (direct_checks) begin
-      if (mask != (user_mask & 32'hFFFF))
-        fail($sformatf("check %0d, subband %0d: expected mask 0x%04x but the bench sent users 0x%04x",
-                       checks_done, s, mask, user_mask));
-      check_direct(s, slot, mask);
-    end
+    if (mask != (user_mask & 32'hFFFF))
+      fail($sformatf("check %0d, subband %0d: expected mask 0x%04x but the bench sent users 0x%04x",
+                     checks_done, s, mask, user_mask));
+    check_direct(s, slot, mask);
     expected_index += 65;
     checks_done++;
   endtask
@@ -1091,19 +1094,14 @@ module giu_tb;
       if (opcode != 8'h01)
         rpt_idle();
       case (opcode)
-        8'h01: begin
-          if (aux[0] && header_decodes(data) && data[1:0] == KIND_REPORT)
-            report_headers++;
+        8'h01:
           offer_beat(aux[0], aux[1], data, 1'b1);
-        end
         8'h02:
           apb_write(data[43:32], data[31:0], aux[0]);
         8'h03:
           wait_idle();
         8'h04: begin
           check_expected(aux[3:0]);
-          if (checks_done == stop_after_checks)
-            break;
         end
         8'h05:
           break;
@@ -1121,7 +1119,7 @@ module giu_tb;
       index++;
     end
     rpt_idle();
-    if (stop_after_checks < 0 && expected[expected_index] !== NO_BLOCK)
+    if (expected[expected_index] !== NO_BLOCK)
       fail($sformatf("%s: expected results left over after %0d checks", name, checks_done));
     note($sformatf("%s: %0d commands, %0d checks, %0d events", name, index, checks_done, events_sent));
   endtask
@@ -1155,21 +1153,17 @@ module giu_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic apb_reset_assert();
-    @(posedge pclk);
-    #1.1;
-    presetn = 1'b0;
-    shadow_reset();
-  endtask
-
   task automatic apb_reset_release();
     #(8.0 * PCLK_HALF_NS);
     presetn = 1'b1;
   endtask
 
   // Power-on reset of both domains
+  // Both resets fall just after time 0, because an input that starts low
+  // gives the reset synchronizers no edge to assert on.
   task automatic initial_reset();
     shadow_reset();
+    #0.05;
     rst_n = 1'b0;
     presetn = 1'b0;
     clk_step();
@@ -1241,12 +1235,12 @@ module giu_tb;
     for (int k = 0; k < commit_log_sample.size(); k++)
       if (commit_log_subband[k] == 15)
         finals.push_back(commit_log_sample[k]);
-    if (report_headers < 17 || finals.size() < report_headers)
-      fail($sformatf("workload: %0d reports and %0d commits of subband 15", report_headers,
+    if (reports_sent < 17 || finals.size() < reports_sent)
+      fail($sformatf("workload: %0d reports and %0d commits of subband 15", reports_sent,
                      finals.size()));
-    first_final = finals[finals.size() - report_headers];
+    first_final = finals[finals.size() - reports_sent];
     last_final = finals[finals.size() - 1];
-    interval = (last_final - first_final) / (report_headers - 1);
+    interval = (last_final - first_final) / (reports_sent - 1);
 
     // Count-limit rebuild inside the window
     for (int s = 0; s < 16; s++)
@@ -1257,11 +1251,11 @@ module giu_tb;
     extra = 0;
     rebuild_subband = -1;
     for (int s = 0; s < 16; s++) begin
-      if (commits_in_window[s] < report_headers - 1)
+      if (commits_in_window[s] < reports_sent - 1)
         fail($sformatf("workload: subband %0d committed %0d times in the window of %0d reports",
-                       s, commits_in_window[s], report_headers - 1));
-      if (commits_in_window[s] > report_headers - 1) begin
-        extra += commits_in_window[s] - (report_headers - 1);
+                       s, commits_in_window[s], reports_sent - 1));
+      if (commits_in_window[s] > reports_sent - 1) begin
+        extra += commits_in_window[s] - (reports_sent - 1);
         rebuild_subband = s;
       end
     end
@@ -1269,7 +1263,7 @@ module giu_tb;
       fail($sformatf("workload: expected exactly one count-limit rebuild (subband 2) in the window, saw %0d extra commits (last on subband %0d)",
                      extra, rebuild_subband));
     note($sformatf("workload: %0d reports, final commits at cycles %0d to %0d, rebuild of subband %0d inside",
-                   report_headers, first_final, last_final, rebuild_subband));
+                   reports_sent, first_final, last_final, rebuild_subband));
     $display("FIGURE report_cycles %0d", interval);
   endtask
 
@@ -1324,8 +1318,10 @@ module giu_tb;
       clk_step();
     if (hammer_conflicts == 0)
       fail("precoder: no session ever shared a macro with the copy being written");
-    note($sformatf("precoder: %0d sessions, %0d on the macro being written, %0d compared with their copy",
-                   hammer_sessions, hammer_conflicts, session_checks));
+    if (flips_after_session == 0)
+      fail("precoder: no flip ever followed a session on its subband");
+    note($sformatf("precoder: %0d sessions, %0d on the macro being written, %0d flips right after a session, %0d compared with their copy",
+                   hammer_sessions, hammer_conflicts, flips_after_session, session_checks));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1572,12 +1568,23 @@ module giu_tb;
   // 1 / lambda_s, so the check shows which value the core ended with.
   task automatic test_reset_sweep();
     int offsets;
+    int start_cycle;
+    logic [31:0] value;
     int kind;
     int s;
     int slot;
 
-    if (!$value$plusargs("offsets=%d", offsets))
-      offsets = 24;
+    // Length of one transfer, from the end of the write until CFG_PENDING
+    // reads clear, rounded up by the polling
+    wait_idle();
+    apb_write(ADDR_LAMBDA, 32'h0180, 1'b0);
+    start_cycle = cycle;
+    do
+      apb_read(ADDR_STATUS, value);
+    while (value[CFG_PENDING]);
+    offsets = cycle - start_cycle + 4;
+    note($sformatf("reset_sweep: a transfer takes at most %0d cycles, offsets 0 to %0d",
+                   cycle - start_cycle, offsets - 1));
     wait_idle();
     for (int step = 0; step < 3 * offsets; step++) begin
       kind = step % 3;
@@ -1595,7 +1602,10 @@ module giu_tb;
         core_reset_release();
       end
       else if (kind == 1) begin
-        apb_reset_assert();
+        @(posedge clk);
+        #(period_ns * 0.37);
+        presetn = 1'b0;
+        shadow_reset();
         apb_reset_release();
       end
       else begin
@@ -1626,7 +1636,7 @@ module giu_tb;
   initial begin
     for (int s = 0; s < 16; s++) begin
       commit_count[s] = 0;
-      last_commit_sample[s] = -1000;
+      steps_since_clear[s] = 0;
       kappa_seen[s] = 0.0;
     end
     for (int k = 0; k < SESSION_SLOTS; k++) begin
@@ -1648,14 +1658,10 @@ module giu_tb;
         background_reads = 1'b1;
         stream_name = "workload";
       end
-      "join_leave": begin
-        direct_checks = 1'b1;
+      "join_leave":
         stream_name = "join_leave";
-      end
       "precoder": begin
         hammer = 1'b1;
-        if (!$value$plusargs("checks=%d", stop_after_checks))
-          stop_after_checks = 48;
         stream_name = "join_leave";
       end
       "rebuild", "errors":
@@ -1674,9 +1680,8 @@ module giu_tb;
         workload_figure();
       if (test_name == "precoder")
         precoder_summary();
-      if (direct_checks)
-        note($sformatf("worst relative error against the direct inverse %.3e (allowed %.3e)",
-                       worst_error, worst_allowed));
+      note($sformatf("worst relative error against the direct inverse %.3e (allowed %.3e)",
+                     worst_error, worst_allowed));
     end
 
     clk_wait(8);
