@@ -76,8 +76,13 @@ $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/3_5_place_dp.odb: $(RESULTS)/3_4_place_resized.odb
 	$(call flow_stage,3_5_place_dp)
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
-	$(FLOW) do-3_place do-3_place.sdc
+# Setup repair on the placed design, with parasitics estimated from placement, before the tree
+$(RESULTS)/3_6_place_repair_timing.odb: $(RESULTS)/3_5_place_dp.odb
+	$(FLOW) do-3_place.sdc
+	$(call flow_stage,3_6_place_repair_timing)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_6_place_repair_timing.odb
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	STAGE=3_place NETLIST=1 RESULTS_DIR=$(RESULTS) $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl
 
 # The placed design must carry no constraint that matches nothing, no unconstrained endpoint, no
