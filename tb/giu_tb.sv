@@ -316,8 +316,8 @@ module giu_tb;
                        rpt_ready, pc_req_ready, pc_rsp_valid, sts_irq, sts_busy, sts_commit));
       if ($isunknown(scan_out))
         fail("scan_out is unknown");
-      if (sts_commit && $isunknown(sts_commit_subband))
-        fail("sts_commit_subband is unknown during a commit");
+      if ($isunknown(sts_commit_subband))
+        fail("sts_commit_subband is unknown");
       if (pc_rsp_valid && $isunknown({pc_rsp_data, pc_rsp_exp}))
         fail("precoder response data is unknown while pc_rsp_valid is high");
     end
@@ -1029,6 +1029,9 @@ module giu_tb;
   int           checks_done = 0;
   int           block_words = 64;
 
+  // Idle cycles between beats, which the results must not depend on
+  bit           beat_gaps = 1'b0;
+
   // Words that no file line can hold mark the end of what was read, because
   // a two-state simulator turns X into zero.
   localparam logic [143:0] NO_COMMAND = {8'hEE, 136'd0};
@@ -1094,8 +1097,13 @@ module giu_tb;
       if (opcode != 8'h01)
         rpt_idle();
       case (opcode)
-        8'h01:
+        8'h01: begin
+          if (beat_gaps && random32() % 8 == 0) begin
+            rpt_idle();
+            clk_wait(random_range(1, 3));
+          end
           offer_beat(aux[0], aux[1], data, 1'b1);
+        end
         8'h02:
           apb_write(data[43:32], data[31:0], aux[0]);
         8'h03:
@@ -1427,12 +1435,54 @@ module giu_tb;
     check_all_direct();
   endtask
 
+  // Reset values, stored bits and refusals of the register map
+  task automatic register_walk();
+    wait_idle();
+    apb_read_check(ADDR_ID, 32'h4749_5501, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(ADDR_FLOOR, 32'h0, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(ADDR_LIMIT, 32'h100, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(ADDR_LAMBDA + 12'd60, 32'h100, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(ADDR_CHEXP + 12'd60, 32'h0, 32'hFFFF_FFFF, 1'b0);
+
+    apb_write(ADDR_ID, 32'h0, 1'b0);
+    apb_read_check(ADDR_ID, 32'h4749_5501, 32'hFFFF_FFFF, 1'b0);
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(ADDR_CTRL, 32'hFF, 32'hFFFF_FFFF, 1'b0);
+    apb_write(ADDR_FLOOR, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(ADDR_FLOOR, 32'hFFFF, 32'hFFFF_FFFF, 1'b0);
+    apb_write(ADDR_LIMIT, 32'h000F, 1'b1);
+    apb_write(ADDR_LIMIT, 32'hFFFF_0010, 1'b0);
+    apb_read_check(ADDR_LIMIT, 32'h10, 32'hFFFF_FFFF, 1'b0);
+    apb_write(ADDR_LAMBDA + 12'd8, 32'hFFFF_0000, 1'b1);
+    apb_read_check(ADDR_LAMBDA + 12'd8, 32'h100, 32'hFFFF_FFFF, 1'b0);
+    apb_write(ADDR_CHEXP + 12'd8, 32'hFFFF_FFFF, 1'b0);
+    apb_read_check(ADDR_CHEXP + 12'd8, 32'h3F, 32'hFFFF_FFFF, 1'b0);
+    apb_write(ADDR_CHEXP + 12'd8 + 12'd2, 32'h0, 1'b0);
+    apb_read_check(ADDR_CHEXP + 12'd8, 32'h0, 32'hFFFF_FFFF, 1'b0);
+
+    // Unmapped addresses
+    apb_read_check(12'h014, 32'h0, 32'hFFFF_FFFF, 1'b1);
+    apb_read_check(12'h0FC, 32'h0, 32'hFFFF_FFFF, 1'b1);
+    apb_read_check(12'h1C0, 32'h0, 32'hFFFF_FFFF, 1'b1);
+    apb_write(12'h200, 32'h1234, 1'b1);
+    apb_write(12'hFFC, 32'h1234, 1'b1);
+
+    // Back to the reset values
+    apb_write(ADDR_CTRL, 32'h0, 1'b0);
+    apb_write(ADDR_FLOOR, 32'h0, 1'b0);
+    apb_write(ADDR_LIMIT, 32'h100, 1'b0);
+    wait_idle();
+  endtask
+
   // APB reset alone, during a configuration write, while a report streams in
   task automatic test_reset_apb();
     logic [31:0] value;
     bit error;
     int slot;
 
+    register_walk();
     configure_lambdas(32'h400);
     apb_write(ADDR_CTRL, 32'h1F, 1'b0);
     wait_idle();
@@ -1658,14 +1708,18 @@ module giu_tb;
         background_reads = 1'b1;
         stream_name = "workload";
       end
-      "join_leave":
+      "join_leave": begin
+        beat_gaps = 1'b1;
         stream_name = "join_leave";
+      end
       "precoder": begin
         hammer = 1'b1;
         stream_name = "join_leave";
       end
-      "rebuild", "errors":
+      "rebuild", "errors": begin
+        beat_gaps = 1'b1;
         stream_name = test_name;
+      end
       "reset_core":  test_reset_core();
       "reset_apb":   test_reset_apb();
       "reset_both":  test_reset_both();
