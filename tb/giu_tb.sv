@@ -261,7 +261,6 @@ module giu_tb;
   int          epoch_sample = -1;
   real         rpt_accept_time = -1.0;
   real         pc_accept_time = -1.0;
-  int          sessions_done = 0;
   int          request_session [$];
   logic [63:0] copy_hash [int];
   int          session_checks = 0;
@@ -495,7 +494,6 @@ module giu_tb;
                        sessions[slot].subband, sessions[slot].first_sample, sessions[slot].epoch));
       session_checks++;
     end
-    sessions_done++;
   endtask
 
   // APB side X check
@@ -812,7 +810,7 @@ module giu_tb;
 
   // Reads the 64 words of a subband in address order as one session.
   // Returns the monitor slot that holds the responses.
-  task automatic pc_session(input int s, input int gap_every, output int slot);
+  task automatic pc_session(input int s, output int slot);
     int index;
     int waited;
     int id;
@@ -850,7 +848,7 @@ module giu_tb;
 
   task automatic pc_read_subband(input int s, output int slot);
     pc_acquire();
-    pc_session(s, 0, slot);
+    pc_session(s, slot);
     pc_busy = 1'b0;
   endtask
 
@@ -1311,8 +1309,8 @@ module giu_tb;
         t = conflict_subband(u);
         if (commit_count[t] % 2 != commit_count[u] % 2)
           hammer_conflicts++;
-        pc_session(t, 0, slot);
-        pc_session(u, 0, slot);
+        pc_session(t, slot);
+        pc_session(u, slot);
         hammer_sessions += 2;
         pc_busy = 1'b0;
         clk_wait(64);
