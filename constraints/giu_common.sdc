@@ -104,13 +104,16 @@ if {$test_mode_on} {
   port_budget input $apb_clock 0 [get_ports presetn]
 
   # Each reset asserts asynchronously and is released through its two-flop synchronizer, so the
-  # port is bounded to one core period at the synchronizer and hold is not checked.
-  set reset_sync_cells [get_cells -hierarchical {*reset_sync*stage*}]
-  set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $reset_sync_cells
+  # port is bounded to one core period for recovery and hold is not checked.
+  set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
   set_false_path -hold -from [get_ports {rst_n presetn}]
 
-  # The three ready outputs fall with their reset's assertion, through the synchronizer's
-  # asynchronous clear, so that path is timed against the port's own clock and budget.
+  # apb_pready falls with presetn through the clear of its own reset copy, so that no transfer
+  # completes into a reset. That fall is not a timed event (the master is being reset too), and
+  # the 2.0 ns APB output budget cannot fit inside the one-period bound above, so the clear arc of
+  # that copy is not timed. Its release is still timed from pclk through the synchronizer.
+  set_disable_timing -from RESETN -to QN \
+    [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*" {*apb_reset_sync*ready_stage*}]
 
   # Data between clk and pclk passes two-flop synchronizers or is held stable by a request and
   # acknowledge handshake, so it is bounded to one core period and hold is not checked.

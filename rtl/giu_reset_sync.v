@@ -39,6 +39,9 @@ module giu_reset_sync (
 
   // Scan controls the reset directly from the port
   assign rst_n_out = test_mode ? rst_n_in : stage2;
-  assign ready_rst_n_out = test_mode ? rst_n_in : ready_stage2;
+
+  // The ready copy has no scan bypass, because it gates only the ready ports and a bypass
+  // would put the raw reset on their timed paths.
+  assign ready_rst_n_out = ready_stage2;
 
 endmodule
