@@ -184,7 +184,7 @@ module giu_inv_bank (
   end
 
   // Entries whose row or column user is outside the mask read as zero
-  function [3:0] entry_enables;
+  function automatic [3:0] entry_enables;
     input [15:0] mask;
     input [3:0]  row;
     input [1:0]  col;
@@ -250,7 +250,7 @@ module giu_inv_bank (
   wire         queue_pop;
   reg  [6:0]   valid_next;
 
-  function [2:0] next_slot;
+  function automatic [2:0] next_slot;
     input [2:0] slot;
     begin
       next_slot = (slot == 3'd6) ? 3'd0 : slot + 3'd1;
@@ -429,7 +429,7 @@ module giu_inv_bank (
   endgenerate
 
   // Read muxes and masking
-  function [127:0] masked;
+  function automatic [127:0] masked;
     input [127:0] word;
     input [3:0]   enables;
     begin

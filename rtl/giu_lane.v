@@ -183,7 +183,7 @@ module giu_lane #(
   end
 
   // Stage 4: one carry-save sum a component, negated parts as inverted bits plus carries
-  function [33:0] part_high;
+  function automatic [33:0] part_high;
     input signed [23:0] value;
     input               invert;
     begin
@@ -191,7 +191,7 @@ module giu_lane #(
     end
   endfunction
 
-  function [33:0] part_low;
+  function automatic [33:0] part_low;
     input signed [24:0] value;
     input               invert;
     begin
@@ -223,7 +223,7 @@ module giu_lane #(
   end
 
   // Stage 5: alignment
-  function signed [39:0] align;
+  function automatic signed [39:0] align;
     input signed [39:0] value;
     input        [6:0]  amount;
     begin

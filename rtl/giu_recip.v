@@ -25,7 +25,7 @@ module giu_recip (
 
   // Seed table, y0 = round(2^24 / (257 + 2 idx))
   /* verilator lint_off UNUSEDSIGNAL */
-  function [15:0] seed_value;
+  function automatic [15:0] seed_value;
     input integer index;
     reg   [31:0]  divisor;
     reg   [31:0]  quotient;

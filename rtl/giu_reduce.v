@@ -159,7 +159,7 @@ module giu_reduce #(
   end
 
   // Update rounding, round_shift by 15 + n and clamp to 16 bits
-  function [15:0] round_clamp;
+  function automatic [15:0] round_clamp;
     input signed [39:0] value;
     input               three;
     reg   signed [39:0] shifted;
@@ -210,14 +210,14 @@ module giu_reduce #(
 
   // Copy LMAX, as the bit length of an OR of magnitudes
   // Written mantissas are clamped to 15 bits of magnitude
-  function [14:0] magnitude15;
+  function automatic [14:0] magnitude15;
     input [15:0] value;
     begin
       magnitude15 = value[15] ? ~value[14:0] : value[14:0];
     end
   endfunction
 
-  function [3:0] bitlen16;
+  function automatic [3:0] bitlen16;
     input [15:0] value;
     integer b;
     begin
@@ -256,7 +256,7 @@ module giu_reduce #(
   end
 
   // Pivot precompute from the stable d, g and b exponents
-  function [5:0] bitlen40;
+  function automatic [5:0] bitlen40;
     input [39:0] value;
     integer b;
     begin
@@ -311,7 +311,7 @@ module giu_reduce #(
   end
 
   // P2: align d, q, floor and lambda
-  function signed [63:0] align64;
+  function automatic signed [63:0] align64;
     input signed [63:0] value;
     input signed [11:0] amount;
     begin
@@ -376,7 +376,7 @@ module giu_reduce #(
   end
 
   // P4: normalize to 24 bits
-  function [5:0] bitlen49;
+  function automatic [5:0] bitlen49;
     input [48:0] value;
     integer b;
     begin

@@ -224,7 +224,7 @@ module giu_seq #(
   localparam [4:0] U_SET3  = 5'd24;
 
   // Helpers
-  function [3:0] lowest16;
+  function automatic [3:0] lowest16;
     input [15:0] mask;
     integer b;
     begin
@@ -235,21 +235,21 @@ module giu_seq #(
     end
   endfunction
 
-  function [1:0] lowest4;
+  function automatic [1:0] lowest4;
     input [3:0] mask;
     begin
       lowest4 = mask[0] ? 2'd0 : mask[1] ? 2'd1 : mask[2] ? 2'd2 : mask[3] ? 2'd3 : 2'd0;
     end
   endfunction
 
-  function [3:0] groups_of;
+  function automatic [3:0] groups_of;
     input [15:0] mask;
     begin
       groups_of = {|mask[15:12], |mask[11:8], |mask[7:4], |mask[3:0]};
     end
   endfunction
 
-  function [25:0] lane_word;
+  function automatic [25:0] lane_word;
     input [1:0] x_src;
     input [2:0] y_src;
     input [1:0] z_src;
@@ -265,7 +265,7 @@ module giu_seq #(
     end
   endfunction
 
-  function [6:0] saturate7;
+  function automatic [6:0] saturate7;
     input signed [11:0] value;
     begin
       if (value > 12'sd63)
@@ -277,14 +277,14 @@ module giu_seq #(
     end
   endfunction
 
-  function signed [11:0] wide;
+  function automatic signed [11:0] wide;
     input [9:0] value;
     begin
       wide = {{2{value[9]}}, value};
     end
   endfunction
 
-  function signed [11:0] max12;
+  function automatic signed [11:0] max12;
     input signed [11:0] a;
     input signed [11:0] b;
     begin
@@ -647,14 +647,14 @@ module giu_seq #(
   wire [15:0] ev_mask = accepted[ev_p*16 +: 16];
   wire        ev_member = ev_mask[ev_user];
 
-  function pass_kind;
+  function automatic pass_kind;
     input [2:0] kind;
     begin
       pass_kind = (kind == K_JOIN) || (kind == K_REPORT) || (kind == K_LEAVE);
     end
   endfunction
 
-  function has_buffer;
+  function automatic has_buffer;
     input [2:0] kind;
     begin
       has_buffer = (kind == K_JOIN) || (kind == K_REPORT) || (kind == K_REBUILD);
@@ -711,7 +711,7 @@ module giu_seq #(
   wire [15:0] ev_bit    = 16'd1 << ev_user;
 
   // Channel exponent of a subband, doubled for Gram scale
-  function [9:0] gram_scale;
+  function automatic [9:0] gram_scale;
     input [95:0] chexp;
     input [3:0]  subband;
     reg   [5:0]  value;

@@ -119,7 +119,7 @@ module giu_vector #(
   localparam [1:0] NORM_CP   = 2'd2;
 
   // Normalizer stages: A shifts by k with one guard bit, B rounds and clamps
-  function [16:0] norm_shift;
+  function automatic [16:0] norm_shift;
     input [39:0]       value;
     input signed [5:0] k;
     reg   [54:0]       wide;
@@ -132,7 +132,7 @@ module giu_vector #(
     end
   endfunction
 
-  function [15:0] norm_round;
+  function automatic [15:0] norm_round;
     input [16:0] shifted;
     reg   [16:0] rounded;
     begin
@@ -146,14 +146,14 @@ module giu_vector #(
     end
   endfunction
 
-  function [39:0] magnitude40;
+  function automatic [39:0] magnitude40;
     input [39:0] value;
     begin
       magnitude40 = value[39] ? ~value : value;
     end
   endfunction
 
-  function [5:0] bitlen40;
+  function automatic [5:0] bitlen40;
     input [39:0] value;
     integer b;
     begin
@@ -164,14 +164,14 @@ module giu_vector #(
     end
   endfunction
 
-  function signed [5:0] norm_k;
+  function automatic signed [5:0] norm_k;
     input [5:0] length;
     begin
       norm_k = (length == 6'd0) ? 6'sd0 : $signed(length - 6'd15);
     end
   endfunction
 
-  function [9:0] widen_k;
+  function automatic [9:0] widen_k;
     input signed [5:0] k;
     begin
       widen_k = {{4{k[5]}}, k};
@@ -251,7 +251,7 @@ module giu_vector #(
   reg        ajj_seen;
   reg [15:0] ajj_value;
 
-  function [4:0] bitlen16;
+  function automatic [4:0] bitlen16;
     input [15:0] value;
     integer b;
     begin
