@@ -34,7 +34,8 @@
     "inc": [],
     "data": ["tb/vectors"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=join_leave", "+test=precoder", "+test=rebuild", "+test=errors",
+                 "+test=reset_core", "+test=reset_apb", "+test=reset_both", "+test=reset_sweep"]
   },
   "spec": "doc/plan.rst",
   "model": "model/giu_model.py",
