@@ -262,6 +262,10 @@ module giu_tb;
   real         rpt_accept_time = -1.0;
   real         pc_accept_time = -1.0;
   int          request_session [$];
+  int          request_word [$];
+  int          request_cycle [$];
+  logic [63:0] word_value [longint];
+  int          word_checks = 0;
   logic [63:0] copy_hash [int];
   int          session_checks = 0;
 
@@ -329,7 +333,10 @@ module giu_tb;
         fail("pc_rsp_valid, sts_commit or sts_busy is high after a clk edge in reset");
       accept_pipe = '0;
       request_session.delete();
+      request_word.delete();
+      request_cycle.delete();
       copy_hash.delete();
+      word_value.delete();
       for (int s = 0; s < 16; s++) begin
         steps_since_clear[s] = 0;
         kappa_seen[s] = 0.0;
@@ -410,6 +417,7 @@ module giu_tb;
       slot = request_session.pop_front();
       if (slot >= 0)
         session_response(slot % SESSION_SLOTS);
+      word_response(request_word.pop_front(), request_cycle.pop_front());
     end
     accept_pipe = {accept_pipe[PC_LATENCY-2:0], pc_accepted};
 
@@ -451,6 +459,8 @@ module giu_tb;
     sessions[slot].requests++;
     sessions[slot].last_sample = cycle;
     request_session.push_back(session_open);
+    request_word.push_back(s * 64 + {pc_req_row, pc_req_col});
+    request_cycle.push_back(cycle);
     if (pc_req_last)
       session_close();
   endtask
@@ -477,6 +487,28 @@ module giu_tb;
     sessions[slot].responses++;
     if (sessions[slot].closed && sessions[slot].responses == sessions[slot].requests)
       session_finish(slot);
+  endtask
+
+  // Every read of one word of one copy must return the same value. The copy
+  // of a request is fixed by the commits up to one cycle after acceptance.
+  task automatic word_response(input int word, input int accepted);
+    int s;
+    int epoch;
+    longint key;
+    logic [63:0] value;
+    s = word / 64;
+    epoch = commit_count[s];
+    for (int k = commit_log_sample.size() - 1; k >= 0 && commit_log_sample[k] > accepted + 1; k--)
+      if (commit_log_subband[k] == s)
+        epoch--;
+    key = longint'(epoch) * 1024 + word;
+    value = hash_word(64'd0, pc_rsp_data, pc_rsp_exp);
+    if (!word_value.exists(key))
+      word_value[key] = value;
+    else if (word_value[key] != value)
+      fail($sformatf("subband %0d row %0d group %0d read 0x%032x (exponent 0x%02x), which differs from an earlier read of the same copy (epoch %0d)",
+                     s, (word % 64) / 4, word % 4, pc_rsp_data, pc_rsp_exp, epoch));
+    word_checks++;
   endtask
 
   // Every full session of one epoch must read the same copy
@@ -1297,10 +1329,44 @@ module giu_tb;
     return best;
   endfunction
 
+  // One-request sessions on the last word that an update writes, the row
+  // and column group of the highest user, so that flips fall between them.
+  // They alternate with reads of a subband in the macro of the new copy,
+  // which keeps the update's last write waiting in the queue.
+  int single_read_flips = 0;
+
+  task automatic pc_word_reads(input int s, input int t, input int count);
+    int highest;
+    int waited;
+    highest = 0;
+    for (int u = 0; u < 16; u++)
+      if (user_mask[u])
+        highest = u;
+    clk_align();
+    pc_req_valid = 1'b1;
+    pc_req_row = highest[3:0];
+    pc_req_col = highest[3:2];
+    pc_req_last = 1'b1;
+    for (int k = 0; k < count; k++) begin
+      pc_req_subband = (k % 2) ? t[3:0] : s[3:0];
+      waited = 0;
+      do begin
+        clk_step();
+        waited++;
+        if (waited > 100000)
+          fail("precoder request not accepted within 100000 cycles");
+      end while (!pc_accepted);
+    end
+    pc_req_valid = 1'b0;
+    pc_req_last = 1'b0;
+    clk_wait(PC_LATENCY + 1);
+  endtask
+
   initial begin
     int slot;
     int u;
     int t;
+    int flips_before;
     forever begin
       clk_step();
       if (hammer && !pc_busy) begin
@@ -1312,8 +1378,12 @@ module giu_tb;
         pc_session(t, slot);
         pc_session(u, slot);
         hammer_sessions += 2;
+        u = updating_subband();
+        flips_before = commit_count[u];
+        pc_word_reads(u, conflict_subband(u), 128);
+        single_read_flips += commit_count[u] - flips_before;
         pc_busy = 1'b0;
-        clk_wait(64);
+        clk_wait(32);
       end
     end
   end
@@ -1326,8 +1396,12 @@ module giu_tb;
       fail("precoder: no session ever shared a macro with the copy being written");
     if (flips_after_session == 0)
       fail("precoder: no flip ever followed a session on its subband");
-    note($sformatf("precoder: %0d sessions, %0d on the macro being written, %0d flips right after a session, %0d compared with their copy",
-                   hammer_sessions, hammer_conflicts, flips_after_session, session_checks));
+    if (single_read_flips == 0)
+      fail("precoder: no flip fell between one-request reads of the last word");
+    note($sformatf("precoder: %0d sessions, %0d on the macro being written, %0d flips right after a session, %0d flips between reads of the last word",
+                   hammer_sessions, hammer_conflicts, flips_after_session, single_read_flips));
+    note($sformatf("precoder: %0d sessions and %0d words compared with other reads of the same copy",
+                   session_checks, word_checks));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1431,6 +1505,70 @@ module giu_tb;
     wait_idle();
     zero_responses = 1'b0;
     check_all_direct();
+  endtask
+
+  // Two flag events in consecutive cycles
+  // Back-to-back undecodable headers raise HEADER_ERROR in two adjacent clk
+  // cycles, and STATUS must still show it at every phase of pclk.
+  task automatic flag_bursts();
+    logic [31:0] status;
+    apb_write(ADDR_CTRL, 32'h1F, 1'b0);
+    for (int round = 0; round < 8; round++) begin
+      apb_write(ADDR_STATUS, 32'h1F, 1'b0);
+      wait_idle();
+      apb_read_check(ADDR_STATUS, 32'h0, 32'h3F, 1'b0);
+      clk_wait(round);
+      offer_beat(1'b1, 1'b1, 128'h1_0000_0000, 1'b1);
+      offer_beat(1'b1, 1'b1, 128'h2_0000_0000, 1'b1);
+      rpt_idle();
+      wait_idle();
+      apb_read(ADDR_STATUS, status);
+      if (status[4:0] != 5'h01 || sts_irq !== 1'b1)
+        fail($sformatf("two header errors in adjacent cycles left STATUS 0x%02x and sts_irq %b",
+                       status[4:0], sts_irq));
+    end
+  endtask
+
+  // Configuration changes while a rebuild runs
+  // A new CHEXP_s or LAMBDA_s that arrives during a rebuild of s must queue a
+  // second rebuild, and the first must not mix the two values.
+  task automatic test_config_change();
+    int slot;
+    int s;
+    int during_rebuild;
+    during_rebuild = 0;
+    configure_lambdas(32'h180);
+    wait_idle();
+    join_users(0, 10);
+    wait_idle();
+    check_all_direct();
+    for (int round = 0; round < 6; round++) begin
+      s = 2 * round + 1;
+      apb_write(ADDR_CHEXP + 12'(4 * s), 32'h01, 1'b0);
+      clk_wait(60 + 300 * round);
+
+      // The second value cannot reach the core within 30 cycles of the start
+      // of its write, so busy then means that the first rebuild still runs.
+      fork
+        if (round % 2 == 0)
+          apb_write(ADDR_CHEXP + 12'(4 * s), 32'h00, 1'b0);
+        else
+          apb_write(ADDR_LAMBDA + 12'(4 * s), 32'h0400, 1'b0);
+        begin
+          clk_wait(30);
+          if (sts_busy)
+            during_rebuild++;
+        end
+      join
+      wait_idle();
+      pc_read_subband(s, slot);
+      check_direct(s, slot, user_mask & 32'hFFFF);
+    end
+    if (during_rebuild < 4)
+      fail($sformatf("config_change: only %0d of 6 changes reached the core while the block was busy",
+                     during_rebuild));
+    note($sformatf("config_change: %0d of 6 changes arrived during a rebuild, worst relative error %.3e",
+                   during_rebuild, worst_error));
   endtask
 
   // Reset values, stored bits and refusals of the register map
@@ -1722,6 +1860,7 @@ module giu_tb;
       "reset_apb":   test_reset_apb();
       "reset_both":  test_reset_both();
       "reset_sweep": test_reset_sweep();
+      "config_change": test_config_change();
       default:       fail({"unknown test ", test_name});
     endcase
 
@@ -1732,6 +1871,8 @@ module giu_tb;
         workload_figure();
       if (test_name == "precoder")
         precoder_summary();
+      if (test_name == "errors")
+        flag_bursts();
       note($sformatf("worst relative error against the direct inverse %.3e (allowed %.3e)",
                      worst_error, worst_allowed));
     end
