@@ -903,7 +903,7 @@ module giu_tb;
   real inverse_re [16][16];
   real inverse_im [16][16];
   real gram_norm;
-  int  antennas = 32;
+  int  antennas = 32;          // a variable, so the loop is not unrolled
 
   function automatic bit direct_inverse(input int s, input int unsigned mask);
     real work [32][64];
@@ -1057,6 +1057,10 @@ module giu_tb;
   logic [127:0] expected [EXPECTED_WORDS];
   int           expected_index = 0;
   int           checks_done = 0;
+
+  // Some loop bounds are variables, because Verilator unrolls loops with
+  // constant bounds into every inlined call and the C++ then takes far too
+  // long to compile.
   int           block_words = 64;
 
   // Idle cycles between beats, which the results must not depend on
@@ -1111,8 +1115,6 @@ module giu_tb;
     logic [7:0] opcode;
     logic [7:0] aux;
     logic [127:0] data;
-    logic [31:0] read_value;
-    bit error;
     int index;
 
     load_stream(name);
@@ -1138,9 +1140,8 @@ module giu_tb;
           apb_write(data[43:32], data[31:0], aux[0]);
         8'h03:
           wait_idle();
-        8'h04: begin
+        8'h04:
           check_expected(aux[3:0]);
-        end
         8'h05:
           break;
         8'h06: begin
