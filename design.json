@@ -35,7 +35,9 @@
     "data": ["tb/vectors"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=join_leave", "+test=precoder", "+test=rebuild", "+test=errors",
-                 "+test=reset_core", "+test=reset_apb", "+test=reset_both", "+test=reset_sweep"]
+                 "+test=reset_core", "+test=reset_apb", "+test=reset_both", "+test=reset_sweep",
+                 "+test=config_change"],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/giu_model.py",

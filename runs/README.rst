@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is functional
+mode at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup
+uncertainty; before the clock tree the clocks are ideal and parasitics are
+estimated from placement. Hold is the fast-corner figure where the run loaded
+both corners, otherwise the slow one. Overflow is from a global route of the
+run's database. A dash means that the run did not reach the stage or did not
+measure the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `First synthesis <synth_lanes.rst>`_, four lanes
+     - 493ffb3
+     - synthesis
+     - -10 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 98,392 cells, 13,595 um2
+   * - `First placement <place_first.rst>`_
+     - 8cf0de9 and working tree
+     - placement
+     - -169
+     - -30.4
+     - -3.2
+     - 2,994 tracks on 2,167 edges
+     - -
+     - 55.0% of the L
+   * - `Second placement <place_repair.rst>`_
+     - 765f56b
+     - placement
+     - -119.5
+     - -6.0
+     - +22.8
+     - -
+     - -
+     - 77,720 cells, 12,009 um2 synthesized
+   * - `RTL timing rounds <place_repair.rst>`_ (not kept)
+     - 765f56b and two patches
+     - placement
+     - -181.2, -206.6
+     - -20.1, -38.6
+     - -
+     - -
+     - -
+     - -
+   * - `Setup repair at placement <place_repair.rst>`_
+     - e36b406
+     - placement
+     - +19.0
+     - 0
+     - +22.8
+     - -
+     - -
+     - 45% of the core
