@@ -443,6 +443,10 @@ Units
        (fakeregfile_128x64), ``giu_icg``, ``giu_sync``, ``giu_reset_sync``,
        ``giu_clock_mux``.
 
+Every function in the RTL is declared ``automatic``. Static function locals
+are shared between calls, and front ends read them as registers with
+conflicting drivers.
+
 
 Sequencing
 ----------
@@ -680,12 +684,42 @@ the interface page defines it.
 The target is met as a mean, and a single report can take longer. The
 requirement asks for a report every 6,000 cycles, sustained, and
 ``report_cycles`` is the mean interval between final commits over a window
-that contains a count-limit rebuild. The report that carries the rebuild
-takes its 16 passes plus the rebuild, ``5,440 + 2,356 = 7,796`` cycles at
-four lanes (14,752 at two), and the other reports of the window take about
-5,440 each. No order of the work can bring that one report under 6,000,
-because its lane work alone is larger. We keep this as a known property of
-the design, not a miss.
+that contains a count-limit rebuild. By the table, the report that carries
+the rebuild takes its 16 passes plus the rebuild, ``5,440 + 2,356 = 7,796``
+cycles at four lanes (14,752 at two). No order of the work can bring that one
+report under 6,000, because its lane work alone is larger. We keep this as a
+known property of the design, not a miss.
+
+The measured figures are a little above the table, because of the fill and
+the drains between rebuild steps:
+
+.. list-table:: Measured cycles a report
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Measurement
+     - Four lanes
+     - Two lanes
+   * - Report without a rebuild (core replay, no precoder load)
+     - 5,552
+     - about 10,800
+   * - Report that carries a count-limit rebuild (core replay)
+     - 8,034
+     -
+   * - Mean interval of the core replay
+     - 5,660
+     - 10,991
+   * - ``report_cycles`` of the testbench's workload run
+     - 5,663
+     - not run
+   * - Target
+     - 6,000
+     - 12,000
+
+The workload run sends 24 back-to-back reports of 16 users while the
+precoder reads a full subband every 1,000 cycles, and one count-limit rebuild
+falls inside the window. Its figure is the mean of the 23 intervals between
+final commits, 337 cycles below the target.
 
 Three lanes are not offered. A word holds four entries, so three lanes
 would take two cycles a word, the rate of two lanes. A gearbox that holds
@@ -798,12 +832,19 @@ Clocks, resets and test
 Each reset is asserted asynchronously and released through
 ``giu_reset_sync`` after two edges of its clock. ASAP7 scan flops have no
 reset pin, so every other register takes a synchronous reset from the
-synchronized signal, and only control state is reset. ``rpt_ready`` and
-``pc_req_ready`` are gated by the synchronized core reset, and
-``apb_pready`` by the synchronized APB reset. Both synchronized resets assert
-at once with their port, so each ready falls in the same instant as its reset and not at the
-next edge. ``pc_req_ready`` depends on the core reset alone, so the precoder
-keeps reading through an APB reset.
+synchronized signal, and only control state is reset.
+
+Each ready output is its registered ready ANDed with a ready copy of the
+synchronized reset. The copy is a second two-flop chain in ``giu_reset_sync``
+on the same raw reset, and its only loads are the ready ANDs, which keeps the
+ports off the reset net's buffer tree. ``rpt_ready`` and ``pc_req_ready`` take
+the core copy, and ``apb_pready`` the APB copy. A copy clears at once with its
+reset port, so each ready falls in the same instant as its reset and not at
+the next edge. The two chains of a synchronizer may release one cycle apart,
+which does no harm because the ready register is still low then. The ready
+copies have no scan bypass, because a bypass would put the raw reset on the
+ready ports' timed paths. ``pc_req_ready`` depends on the core reset alone,
+so the precoder keeps reading through an APB reset.
 
 Configuration crosses from ``pclk`` to ``clk`` one register at a time,
 held stable under a request and acknowledge toggle pair through ``giu_sync``.
@@ -824,7 +865,8 @@ APB side sets the sticky STATUS bits from it. Every single-bit crossing is a
 them by name.
 
 In test mode (``test_mode`` high) ``giu_clock_mux`` puts the APB domain on
-``clk``, the reset synchronizers are bypassed, and every clock gate is a
+``clk``, the reset synchronizers are bypassed except for their ready copies,
+and every clock gate is a
 ``giu_icg`` (ICGx1_ASAP7_75t_R) whose test enable is ``scan_en``. Scan flops
 are swapped in after the floorplan and stitched by location into eight chains
 balanced within one flop. One clock in test mode means the chains need no
@@ -892,8 +934,14 @@ from the mean clock arrival at the port registers.
 
 Paths between ``clk`` and ``pclk`` and from the asynchronous resets are
 bounded by a maximum delay of one core period without clock latency, and
-have no hold check. Every such exception carries its reason in the
-constraint file. There are no other false paths.
+have no hold check. The one arc left untimed is the clear of the APB ready
+copy (``set_disable_timing`` from its reset pin to its output). Through that
+arc ``apb_pready`` falls with ``presetn``, and the 2.0 ns APB output budget
+cannot fit inside the one-period bound on ``presetn``. The fall is not a timed
+event, since the APB master is being reset as well, and the release of the
+copy is still timed from ``pclk``. The clear of the core ready copy stays
+timed under the bound on ``rst_n``. Every exception carries its reason in the
+constraint file, and there are no other false paths.
 
 
 Floorplan
@@ -902,29 +950,52 @@ Floorplan
 Outline
 ~~~~~~~
 
-The macros take ``16 x 1,404.5 + 2 x 280.9 = 23,034 um^2``. The first
-synthesis gave about 98,000 cells (17,000 of them flops) and 13,600 um^2 of
-standard-cell area at four lanes, and 79,000 cells and 11,100 um^2 at two.
-That is about twice the early estimate of 50,000 cells. The vector unit
-(``giu_vector``, with the vector registers and the normalizer) is the largest
-unit at about 36,000 cells, 37% of the block, and each lane adds about 7,350.
-LANES stays at 4, because the throughput target is set at four lanes.
+The macros take ``16 x 1,404.5 + 2 x 280.9 = 23,034 um^2``. The current
+RTL synthesizes at four lanes to 79,088 cells (18,767 of them flops) and
+12,161 um^2 of standard-cell area. The vector unit (``giu_vector``, with the
+vector registers and the normalizer) is the largest unit at 18,052 cells and
+8,063 flops, and each lane adds about 6,800 cells. The placements in the run
+table used the synthesis of commit 765f56b, which had 77,720 cells and
+12,009 um^2.
 
-At 52% utilization the L then needs
-``(23,034 + 13,600) / 0.52 = 70,400 um^2`` of core. The L is 5/6 of its
-bounding box, so the box is 84,500 um^2, and at 1.5 : 1 it is about
-356 x 237 um. The notch left to the precoder is the upper-right third of the
-width by half the height, about 119 x 119 um. These figures come from the
-first synthesis. The floorplan script derives the box from the synthesized
-area with the same formula, so the outline follows the cell area as the RTL
-changes.
+The early estimate of 50,000 cells was too low, and the plan's size is
+corrected here rather than the design. Nothing was added to the RTL or cut
+from it to move the count. LANES stays at 4, because the throughput target is
+stated at four lanes, and two lanes (about 78,000 cells at the first
+synthesis) would still be far from the estimate. The first synthesis, with
+98,392 cells, is kept in the run records.
+
+At 52% utilization the L needs
+``(23,034 + 12,161) / 0.52 = 67,680 um^2`` of core. The L is 5/6 of its
+bounding box, so the box is about 81,200 um^2, or 349 x 233 um at 1.5 : 1.
+The floorplan script derives the outline from the synthesized area with this
+formula. It adds the core margin and grows the L in steps of four rows until
+the core holds the cells and each arm holds a macro row, so the outline
+follows the cell area as the RTL changes. For the current netlist it gives:
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Bounding box
+     - 353.16 x 235.44 um
+   * - Notch left to the precoder
+     - 117.72 x 117.72 um
+   * - Core of the L
+     - 68,023 um^2
+   * - Starting utilization
+     - 51.7%
+   * - Placed utilization (after scan, taps, padding and repair)
+     - 54.9%
 
 The macro rows set a second lower bound. Each row is four mirrored pairs.
 Within a pair the pin edges face each other across a channel, and the backs
 of neighbouring pairs stand 2 um apart, so a row is ``8 x 16.72 + 4 c + 6``
 um long for a channel width c. Both rows must fit in two thirds of the width
 (the upper-left arm and the part of the lower arm under the notch). At the
-synthesized size that is 237 um, which allows a channel of up to 24 um. We use
+current size that is 235.4 um, which allows a channel of up to 23 um. We use
 channels of 20 um and rows of 219.8 um, which leaves room for the macro halos
 and the core margin.
 
@@ -991,17 +1062,43 @@ are found by query of the libraries.
 Power grid
 ~~~~~~~~~~
 
-Power straps run on M8 (horizontal) and M9 (vertical) only. Via stacks join
-them to the M1 and M2 rails and to the M4 supply pins of the SRAMs. The
-block's supply pins are its M9 straps, and M3 to M7 carry no straps. Because
-M8 runs parallel to the rails, a rail is fed only where an M9 strap crosses
-it, and the M9 pitch sets the length of rail between feeds.
+The cell rails run on M1 and M2, and the straps on M9 only. A VSS and VDD
+pair of 1.6 um M9 straps repeats every 6.9 um (27 periods of the reserved M7
+tracks) across the whole L, over the macro rows and their channels as well.
+These M9 straps are the block's supply pins. Single-cut via stacks join them
+to the rails wherever they cross, and to the M4 supply pins of the SRAMs.
+M3 to M7 carry no supply metal apart from these via stacks.
+
+M8 carries no straps, although the requirement allows power on it. The grid
+builder needs the first strap layer above the rails to cross them, and with
+straps on M8, which runs parallel to the rails, it stops with PDN-0179. An M8
+mesh would also carry next to no current, because every M9 strap is fed
+along its whole length as a pin.
+
+The pitch comes from the reserved tracks and the macros. Each strap is
+centred between two reserved tracks, and the stacks through M7 are one cut
+wide, so a stack down to a rail never lands on a reserved track. A pair every
+6.9 um crosses every macro with both nets, the 8.4 um staging macros
+included, and the two straps of a pair stand 12 periods apart, which leaves
+the 1 um that long M9 wires need between them. The same pitch crosses every
+20 um channel between the macros of a pair at least twice for each net, so
+the channel rails and the first-level bank mux on them are fed without a
+strap of their own.
+
+Over a macro the grid drops its stacks where the M4 supply pins meet a
+strap, wherever that is, and for some outline sizes such a stack lands on a
+reserved track. After the grid is built, every supply stack whose M7 shape
+lies on a reserved track is therefore taken out whole, from its M4 landing up
+to the strap, and the pin keeps the stacks of its other straps. At the
+current outline this takes out 3,032 shapes, and the grid stays connected.
+The floorplan check confirms that no supply metal is left on a reserved
+track.
 
 The budget is 2.5% of the typical supply of 0.70 V, 17.5 mV on each rail.
 The platform's extraction rules give 31.3 ohm/um for an 18 nm M1 rail and
-29.7 ohm/um for M2, 15.2 ohm/um for the pair, and 8.45 and 8.89 ohm/um for
-40 nm M8 and M9 wires, 0.34 and 0.36 ohm a square. Its via resistances add to
-98 ohm for a single-cut stack from M9 to M2.
+29.7 ohm/um for M2, 15.2 ohm/um for the pair, and 8.89 ohm/um for a 40 nm M9
+wire, 0.36 ohm a square. Its via resistances add to 98 ohm for a single-cut
+stack from M9 to M2.
 
 A VDD rail feeds two half rows, 0.54 um of cells along each micrometre.
 With local cell current density J and strap pitch P, the worst point lies
@@ -1021,6 +1118,10 @@ straps and the chip's own feed.
      - Rail term (ohm um)
      - Via term (ohm um)
      - Largest local cell power at 10.5 mV
+   * - 6.9 um (used)
+     - 90
+     - 676
+     - 17.8 uW/um^2
    * - 20 um
      - 760
      - 1,960
@@ -1029,41 +1130,27 @@ straps and the chip's own feed.
      - 1,710
      - 2,940
      - 2.9 uW/um^2
-   * - 40 um
-     - 3,050
-     - 3,920
-     - 2.0 uW/um^2
 
-A pitch of 30 um therefore carries about twice the power density of the
-macros themselves (2.0 mW over 1,404.5 um^2 is 1.4 uW/um^2), which we take as
-the limit for the densest logic at the inner corner. An M9 strap drops a
-stack to every rail it crosses, so the M7 tracks under a strap would all be
-taken by landing pads. The stacks therefore place their V6 and V7 cuts and
-M7 pads only on the free tracks between the reserved ones, which the
-single-cut stack of the formula covers. The cell power is not known until the
-workload runs on the routed netlist, and the sign-off IR analysis then checks
-the real figure.
-
-The macros need an M9 strap across each of them, because their M4 supply
-pins run across the 16.72 um width and a 30 um grid can miss a macro
-entirely. In the macro rows the straps are therefore placed one over each
-macro and one down the centre of each pair's channel. The channel strap is
-needed because the cell rows in a channel are 20 um segments closed off by
-the macros at both ends, and a rail is fed only where an M9 strap crosses it.
-Without it those rails, and the first-level bank mux on them, would connect
-to no supply. Fed at its centre, a channel rail reaches 10 um to either end,
-as a rail between straps 20 um apart does, so it carries 5.0 uW/um^2 by the
-table. Inside a pair the straps stand about 18 um apart.
+At the pitch used, the rails carry about twelve times the power density of
+the macros themselves (2.0 mW over 1,404.5 um^2 is 1.4 uW/um^2), so the
+rail path is far from its limit even in the densest logic at the inner
+corner. Any pitch up to about 30 um would still carry twice the macro
+density. The cell power is not known until the workload runs on the routed
+netlist, and the sign-off IR analysis then checks the real figure.
 
 A 256x128 macro draws 2.86 mA at 0.70 V (0.8 mW for a 128x64 is 1.14 mA).
 Spread over its 109 VDD pin stripes through single-cut stacks from M9 to M4
-(46 ohm), that costs about 1.2 mV.
+(46 ohm), one stack a stripe costs about 1.2 mV. At least two VDD straps
+cross every macro, so a stripe normally has two stacks and half that drop.
+A stack taken off a reserved track raises the drop of its stripe, and the
+sign-off IR analysis covers that case.
 
 Along a strap the drop depends on how far apart the chip feeds it. With
-feeds every D and strap width W, a strap over a macro row carries the macro's
-current spread over its 84 um height (34 uA/um), which gives
-``34 uA/um x 0.36 x D^2 / (8 W)``: 2.4 mV for D = 50 um and W = 1.6 um. The
-strap term does not depend on the pitch itself, only on the share of the
-layer given to power, so W is chosen for it and the pitch for the rails.
-Sign-off feeds the block over its whole M9 pins, which leaves this term out.
-The chip's feed spacing is therefore a condition on integration.
+feeds every D and strap width W, a strap over a macro row carries its share
+of the macro's current spread over the 84 um height. At least two VDD straps
+share a macro, so that is at most 17 uA/um, which gives
+``17 uA/um x 0.36 x D^2 / (8 W)``, 1.2 mV for D = 50 um and W = 1.6 um. This
+term depends on the share of the layer given to power (46% of M9 here) and
+not on the pitch itself. Sign-off feeds the block over its whole M9 pins,
+which leaves this term out, so the chip's feed spacing is a condition on
+integration.
