@@ -23,9 +23,10 @@ Ports
 
 Every input and output is synchronous to the clock given in the table.
 Every output except the three ready outputs comes straight from a register.
-``rpt_ready`` and ``pc_req_ready`` are also gated by the core reset, and
-``apb_pready`` by the APB reset, so each falls in the same instant as its
-reset input.
+Each ready output is its ready register ANDed with a copy of its
+synchronized reset, the core reset for ``rpt_ready`` and ``pc_req_ready`` and
+the APB reset for ``apb_pready``. The copy clears at once with the reset
+input, so each ready falls in the same instant as its reset input.
 
 .. list-table::
    :header-rows: 1
@@ -381,10 +382,12 @@ one subband) every 1,000 cycles.
 Framing and discard rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After a core reset, and after any error below, the ingress discards beats
-until the next beat with ``rpt_first``, which it decodes as a header. Discarded
-beats are accepted (``rpt_ready`` high) and dropped. Errors are not flagged
-again while discarding.
+After a core reset the ingress discards beats until the next beat with
+``rpt_first``, which it decodes as a header. Discarded beats are accepted
+(``rpt_ready`` high) and dropped, and errors are not flagged again while
+discarding. Most errors below start the same discard. An early ``rpt_last``
+does not, because it ends the message, and the next beat must then be a
+header.
 
 .. list-table::
    :header-rows: 1
@@ -399,16 +402,23 @@ again while discarding.
    * - ``rpt_first`` on a beat inside a message
      - FRAMING_ERROR
      - The message in progress is dropped, and that beat is decoded as a new
-       header.
-   * - ``rpt_last`` before the expected last beat
+       header (which can also give HEADER_ERROR).
+   * - ``rpt_last`` on a join or report header, or on a channel beat before
+       beat 128
      - FRAMING_ERROR
-     - The message is dropped.
-   * - ``rpt_last`` low on the expected last beat
+     - The message is dropped. The next beat is expected to be a header.
+   * - ``rpt_last`` low on the expected last beat (beat 128, or the header of
+       a leave)
      - FRAMING_ERROR
      - The message is dropped, and beats are discarded.
    * - Beat without ``rpt_first`` where a header is expected
      - FRAMING_ERROR
      - Beats are discarded.
+
+For example, a join cut short by ``rpt_last`` on beat 10 flags
+FRAMING_ERROR once. If the source then sends beat 11 without ``rpt_first``,
+that beat flags FRAMING_ERROR a second time and starts the discard, and the
+next header is decoded normally.
 
 Channel beats of a dropped message may already have been written to the
 staging buffer. They are overwritten by the next message, and the staging
@@ -741,6 +751,8 @@ Test mode
 
 ``test_mode`` is held at 0 in normal operation. With it high, the APB
 domain runs on ``clk``, the reset synchronizers are bypassed, and every clock
-gate is enabled by ``scan_en``. The block has eight scan chains from
+gate is enabled by ``scan_en``. The reset copies that gate the three ready
+outputs have no bypass, so in test mode too a ready output stays low until
+the second ``clk`` edge after its reset is released. The block has eight scan chains from
 ``scan_in[k]`` to ``scan_out[k]``. They are stitched in the layout, so
 ``scan_out`` is tied to 0 in the RTL.
