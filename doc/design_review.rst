@@ -53,7 +53,9 @@ First review
        lambda, with a flag. LAMBDA has a nonzero reset value and a write of 0
        is refused with ``pslverr``.
      - Run rebuild (floor above a weak user's pivot, a zero channel, a write
-       of lambda 0)
+       of lambda 0). Where the rebuild raises the pivot on purpose, G is
+       nearly singular and the direct-inverse check is vacuous, so only the
+       bit-exact comparison with the model means something there.
    * - R4
      - Every update count expired on one report, so 16 rebuilds (about
        32,000 cycles) delayed it by more than five report times. The
@@ -110,14 +112,15 @@ First review
      - The locked cell ceiling of 100,000 is twice the estimate of 50,000.
      - minor
      - Not changed. Synthesis settings alone move the count by about half,
-       so the ceiling stays. The design is held to the estimate by the
-       first synthesis record and the LANES setting chosen from it.
-     - First synthesis record
+       so the ceiling stays. The current netlist has 79,088 cells at four
+       lanes. The plan's size was corrected to it, and nothing was added or
+       cut to move the count.
+     - First synthesis record, plan (Outline)
 
 Two figures were checked and found to hold: the M9 strap pitch must stay at
-about 30 um or less for the 2.5% drop (derived in the plan, Power grid), and
-the one-cycle read at the far channel macro was estimated at about 750 of
-909 ps.
+about 30 um or less for the 2.5% drop (derived in the plan, Power grid, which
+now uses 6.9 um), and the one-cycle read at the far channel macro was
+estimated at about 750 of 909 ps.
 
 Second review
 -------------
@@ -216,7 +219,10 @@ specification to say so, and two were not taken.
        only after the job's last write has left the datapath and been
        presented to the bank. The bank flips only when no write of the
        subband is queued or presented in that cycle and no session is open.
-     - Run precoder, inverse bank unit test
+     - Run precoder, inverse bank unit test. A flip in the very cycle in
+       which the last write is presented is not caught by any run: a
+       hand-made mutant that allows it survives the precoder, join_leave and
+       workload runs.
    * - 2
      - The 6,000-cycle target is met only as a mean. The report that
        carries a count-limit rebuild takes about 7,800 cycles.
@@ -226,7 +232,8 @@ specification to say so, and two were not taken.
        count-limit rebuild. No order of the work can bring that one report
        under 6,000. The plan gives the worst single interval as a known
        property.
-     - Run workload (``report_cycles``)
+     - Run workload (``report_cycles`` 5,663). The core's own replay takes
+       8,034 cycles for the report with the rebuild.
    * - 3
      - A core reset of minimum length, shorter than one ``pclk`` period,
        could go unseen by the APB side, which would then never resend the
@@ -244,18 +251,18 @@ specification to say so, and two were not taken.
      - Fixed in the plan. The update counts two port cycles a word, and a
        rebuild takes about 2,350 cycles at four lanes. The mean is about
        5,590 cycles a report, 413 below the target.
-     - Run workload (``report_cycles``)
+     - Run workload (``report_cycles`` 5,663, 337 below the target)
    * - 5
      - A change of ``LAMBDA_s`` or ``CHEXP_s`` during a running rebuild
        gave a copy built from two scales, and the pending bit it set could
        be cleared at the commit, so no rebuild followed.
      - moderate
-     - Specified, RTL change pending. A rebuild samples ``LAMBDA_s`` and
-       ``CHEXP_s`` once at its first step and holds them for every step,
-       and the pending bit is cleared when that step starts, so a change
-       during the rebuild queues another.
-     - Not yet covered. A ``CHEXP_s`` write during a running rebuild goes
-       into run rebuild with the RTL change.
+     - Fixed. A rebuild samples ``LAMBDA_s`` and ``CHEXP_s`` once at its
+       first step and holds them for every step, and the pending bit is
+       cleared when that step starts, so a change during the rebuild queues
+       another.
+     - Run config_change (six changes of ``CHEXP_s`` or ``LAMBDA_s``, each
+       during a rebuild of s)
    * - 6
      - Toggle synchronizers could lose flag events in consecutive ``clk``
        cycles, leaving ``sts_irq`` high with STATUS reading 0.
@@ -263,30 +270,34 @@ specification to say so, and two were not taken.
      - Already handled. Flags cross as one request and acknowledge
        handshake that carries the accumulated five-bit backlog as held
        data. The plan's wording is corrected.
-     - APB unit test (flags, interrupt and clear). Two events in
-       consecutive cycles are not yet a case of their own.
+     - APB unit test (flags, interrupt and clear), run errors (two header
+       errors in adjacent ``clk`` cycles at eight phases of ``pclk``)
    * - 7
      - ``apb_pready`` was a plain register, so an access whose phase
        ``presetn`` cut could complete at the edge where every APB register
        took its reset value.
      - moderate
-     - Fixed. ``apb_pready`` is the registered ready ANDed with the
-       synchronized APB reset, which asserts at once with ``presetn``.
+     - Fixed. ``apb_pready`` is the registered ready ANDed with the APB
+       ready copy of the synchronized reset, which clears at once with
+       ``presetn``. The copy has no scan bypass, and its clear arc is not
+       timed, because the 2.0 ns APB output budget cannot fit inside the
+       one-period bound on ``presetn``.
      - Run ``reset_apb`` (``presetn`` falling inside an access phase)
    * - 8
      - No power strap crossed the channels between the macros of a pair, so
        the channel rails and the first-level bank mux had no supply.
      - moderate
-     - Fixed. An M9 strap runs down the centre of each channel, in the
-       floorplan and the grid.
+     - Fixed. The M9 strap pairs repeat every 6.9 um across the whole L, so
+       each channel is crossed at least twice by each net.
      - CI flow (fails on an unconnected supply), sign-off IR drop
    * - 9
      - Via arrays under the M9 straps put cuts and pads on the reserved M7
        tracks.
      - moderate
      - Fixed. The grid keeps its V6 and V7 cuts and M7 pads on the free
-       tracks, and no block metal, power included, may lie on a reserved
-       track.
+       tracks, and a macro's via stack that still lands on a reserved track
+       is taken out whole after the grid is built. No block metal, power
+       included, may lie on a reserved track.
      - Floorplan check in CI, check of the reserved tracks after routing
    * - 10
      - Three lanes are not offered, although the requirement allows two to
@@ -303,9 +314,8 @@ specification to say so, and two were not taken.
      - Fixed. ``pc_req_ready`` depends only on the core reset. After an APB
        reset the precoder keeps reading and only new jobs wait for the
        resend.
-     - Inverse bank unit test (ready without a configuration). Runs
-       ``reset_apb`` and ``reset_core`` still check the earlier rule and
-       must follow it.
+     - Inverse bank unit test (ready without a configuration), run
+       ``reset_apb`` (``pc_req_ready`` stays high through ``presetn``)
    * - 12
      - After ``presetn`` alone the core's copy of the flags could keep old
        bits, so enabling an interrupt later raised ``sts_irq`` with STATUS
