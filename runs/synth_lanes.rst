@@ -142,6 +142,51 @@ The outline follows from that area. At 52% utilization the L needs
 turns every flop into an SDFH, which adds 0.073 um2 a flop, or about
 1,240 um2 once placed.
 
+Later synthesis
+---------------
+
+The RTL changed a good deal after this record, and the size with it. The
+synthesis of commit 765f56b is the one behind the placements of the run
+table, and commit 35aff9e holds the current RTL. Both are at four lanes with
+the same settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 493ffb3 (above)
+     - 765f56b
+     - 35aff9e
+   * - Cells
+     - 98,392
+     - 77,720
+     - 79,088
+   * - Flops
+     - 16,969
+     - 18,767
+     - 18,767
+   * - Standard-cell area
+     - 13,595 um2
+     - 12,009 um2
+     - 12,161 um2
+   * - ``u_core/u_vector`` cells
+     - 35,952
+     - 18,028
+     - 18,052
+   * - ``u_core/u_vector`` flops
+     - 7,425
+     - 8,063
+     - 8,063
+
+Most of the drop is in the vector unit, whose enable muxes gave way to a
+clock gate for every raw entry and vector group. It is still the largest
+unit. The plan now takes its size from these figures, and the outline follows
+the synthesized area by script. LANES stays at 4. The throughput target is
+stated at four lanes, and two lanes would still be far from the estimate of
+50,000 cells. Nothing was added or removed to move the count. Measured on the
+RTL, a report without a rebuild takes 5,552 cycles at four lanes and about
+10,800 at two.
+
 Worst paths at 909 ps
 ---------------------
 
@@ -198,8 +243,9 @@ What failed or went unchecked
   falling with the reset, misses by 1,076 ps. It runs through the reset
   synchronizer's clear and bypass, carries the APB output delay of 2.0 ns
   and the 909 ps bound on paths from the resets, so it cannot be met as
-  constrained. The constraints need a written exception for it.
-- Synthesis warns (SV-276) that reads of ``g_raw``, ``g_live``, ``u_raw``
+  constrained. The constraints now leave the clear arc of the APB ready
+  copy untimed, with that reason written beside the exception.
+- Synthesis warns that reads of ``g_raw``, ``g_live``, ``u_raw``
   and ``u_live`` in the vector unit can pass the end of the vector. The RTL
   gives x there, so the equivalence job lets such unknowns take any value.
   With that, the four-lane netlist is equivalent to the RTL (exit 0, 34 s).
