@@ -804,6 +804,12 @@ without moving work out of the pivot path. ``1/a_jj`` enters at cycle 6 and
 yields to a pivot in the same cycle by waiting one cycle, which never delays
 the pivot.
 
+At placement the pivot front end was among the worst paths, and the whole
+design missed the clock by 119.5 ps in func mode at the slow corner. The
+flow's setup repair after detailed placement, before the clock tree, brings
+it to +19.0 ps of worst slack and no negative slack, with the lane
+multipliers as the worst paths (run records, Setup repair at placement).
+
 
 Clocks, resets and test
 -----------------------
