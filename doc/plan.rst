@@ -960,9 +960,9 @@ The macros take ``16 x 1,404.5 + 2 x 280.9 = 23,034 um^2``. The current
 RTL synthesizes at four lanes to 79,088 cells (18,767 of them flops) and
 12,161 um^2 of standard-cell area. The vector unit (``giu_vector``, with the
 vector registers and the normalizer) is the largest unit at 18,052 cells and
-8,063 flops, and each lane adds about 6,800 cells. The placements in the run
-table used the synthesis of commit 765f56b, which had 77,720 cells and
-12,009 um^2.
+8,063 flops, and each lane adds about 6,800 cells. The second placement and
+the setup repair in the run table used the synthesis of commit 765f56b,
+which had 77,720 cells and 12,009 um^2.
 
 The early estimate of 50,000 cells was too low, and the plan's size is
 corrected here rather than the design. Nothing was added to the RTL or cut
