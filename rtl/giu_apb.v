@@ -141,6 +141,7 @@ module giu_apb (
   end
 
   // Register writes
+  integer entry;
   wire write = access & apb_pwrite & ~apb_pslverr;
   wire register_clk;
 
@@ -165,10 +166,12 @@ module giu_apb (
         floor_value <= apb_pwdata[15:0];
       if (is_limit)
         limit_value <= apb_pwdata[15:0];
-      if (is_lambda)
-        lambda_value[subband*16 +: 16] <= apb_pwdata[15:0];
-      if (is_chexp)
-        chexp_value[subband*6 +: 6] <= apb_pwdata[5:0];
+      for (entry = 0; entry < 16; entry = entry + 1) begin
+        if (is_lambda && subband == entry[3:0])
+          lambda_value[entry*16 +: 16] <= apb_pwdata[15:0];
+        if (is_chexp && subband == entry[3:0])
+          chexp_value[entry*6 +: 6] <= apb_pwdata[5:0];
+      end
     end
   end
 
@@ -374,6 +377,7 @@ module giu_apb (
   end
 
   // Core copy of the configuration
+  integer copy_entry;
   reg  [255:0] core_lambda;
   reg  [95:0]  core_chexp;
   reg  [15:0]  core_floor;
@@ -396,10 +400,13 @@ module giu_apb (
       core_floor <= 16'd0;
       core_limit <= 16'h0100;
       core_ctrl <= 5'd0;
-    end else if (item_index < 6'd16) begin
-      core_lambda[item_index[3:0]*16 +: 16] <= item_data;
     end else if (item_index < 6'd32) begin
-      core_chexp[item_index[3:0]*6 +: 6] <= item_data[5:0];
+      for (copy_entry = 0; copy_entry < 16; copy_entry = copy_entry + 1) begin
+        if (item_index == copy_entry[5:0])
+          core_lambda[copy_entry*16 +: 16] <= item_data;
+        if (item_index == copy_entry[5:0] + 6'd16)
+          core_chexp[copy_entry*6 +: 6] <= item_data[5:0];
+      end
     end else if (item_index == 6'd32) begin
       core_floor <= item_data;
     end else if (item_index == 6'd33) begin

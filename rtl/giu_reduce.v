@@ -181,6 +181,7 @@ module giu_reduce #(
   wire write_now = now_valid && (now_kind == KIND_UPDATE);
   reg  [3:0] word_live;
   integer k;
+  integer half;
 
   always @(posedge clk) begin
     if (!core_rst_n)
@@ -188,10 +189,15 @@ module giu_reduce #(
     else
       wr_valid <= write_now && ({31'd0, delay_half[DEPTH-1]} == HALVES - 1);
     if (write_now) begin
-      for (k = 0; k < LANES; k = k + 1) begin
-        wr_data[(delay_half[DEPTH-1]*LANES + k)*32 + 16 +: 16] <= round_clamp(lane_acc[k*80+40 +: 40], delay_three[DEPTH-1]);
-        wr_data[(delay_half[DEPTH-1]*LANES + k)*32 +: 16]      <= round_clamp(lane_acc[k*80 +: 40], delay_three[DEPTH-1]);
-        word_live[delay_half[DEPTH-1]*LANES + k]               <= now_live[k];
+      // Constant part-selects, decoded by half, so every front end reads the same write
+      for (half = 0; half < HALVES; half = half + 1) begin
+        if ({31'd0, delay_half[DEPTH-1]} == half) begin
+          for (k = 0; k < LANES; k = k + 1) begin
+            wr_data[(half*LANES + k)*32 + 16 +: 16] <= round_clamp(lane_acc[k*80+40 +: 40], delay_three[DEPTH-1]);
+            wr_data[(half*LANES + k)*32 +: 16]      <= round_clamp(lane_acc[k*80 +: 40], delay_three[DEPTH-1]);
+            word_live[half*LANES + k]               <= now_live[k];
+          end
+        end
       end
       wr_subband <= delay_sub[DEPTH-1];
       wr_row     <= delay_row[DEPTH-1];
