@@ -6,6 +6,11 @@ EQUIVALENCE  := eqcheck
 SIMULATOR    := poppy
 export OPENROAD_EXE
 
+# Options of the place-and-route tool that the clock tree and routing stages use
+CTS_SKEW_OPTION    := -max_skew
+NET_LAYERS_COMMAND := set_net_routing -layers
+export CTS_SKEW_OPTION NET_LAYERS_COMMAND
+
 LANES         ?= 4
 BUILD         ?= build
 SYNTH_DIR     ?= $(BUILD)/synth
