@@ -177,11 +177,25 @@ def rebuild():
     assert run.rebuilds()[before:] == [6, 9], run.rebuilds()[before:]
     run.check(6)
     run.check(9)
+    run.write(lambda_addr(6), 0x0600)
+    run.idle()
+    assert run.rebuilds()[before:] == [6, 9, 6], run.rebuilds()[before:]
+    run.check(6)
 
     for u in (5, 6, 7):
         run.send(gm.JOIN, u, run.channels())
     run.send(gm.REPORT, 0, run.channels())
     run.send(gm.LEAVE, 2)
+    run.check_all()
+    run.status(0)
+
+    # Count-limit phases at LIMIT = 32, subband s is due at event 2s
+    run.write(LIMIT, 32)
+    run.idle()
+    before = len(run.rebuilds())
+    for u in (1, 3, 5, 6, 7, 0, 1, 3, 5, 6, 7, 0, 1, 3, 5, 6):
+        run.send(gm.REPORT, u, run.channels())
+    assert run.rebuilds()[before:] == list(range(1, 9)), run.rebuilds()[before:]
     run.check_all()
     run.status(0)
 
@@ -356,7 +370,10 @@ next beat, so the results do not depend on cycle timing.
        writes of LIMIT = 15 and ``LAMBDA_3`` = 0. A FLOOR above the pivot of
        a weak user discards its join and its report on every subband, and so
        does a report of a zero channel. New values of ``LAMBDA_6`` and
-       ``CHEXP_9`` each queue a rebuild. At the end every ``LAMBDA_s`` is set
+       ``CHEXP_9`` each queue a rebuild, and so does a second ``LAMBDA_6``
+       write that changes bit 9 alone. LIMIT = 32 then restarts the phase,
+       and 16 reports make subbands 1 to 8 due at events 2 to 16, each
+       checked after a different history. At the end every ``LAMBDA_s`` is set
        to 4 and user 3 reports user 0's channel, so the rebuild pivot falls
        below lambda and is raised. STATUS is read and cleared after each step.
    * - workload
