@@ -1195,6 +1195,29 @@ module giu_tb;
   task automatic apb_reset_release();
     #(8.0 * PCLK_HALF_NS);
     presetn = 1'b1;
+    fork
+      check_pready_release();
+    join_none
+  endtask
+
+  // apb_pready rises at the third pclk edge after release
+  // A release in the same time step as a pclk edge is skipped, because the
+  // order of the two events there is a simulator race.
+  realtime pclk_rise_time = 0.0;
+  always @(posedge pclk)
+    pclk_rise_time = $realtime;
+
+  task automatic check_pready_release();
+    if ($realtime - pclk_rise_time < 0.01)
+      return;
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      if (presetn !== 1'b1)
+        return;
+      if ((apb_pready === 1'b1) != (edge_count == 3))
+        fail($sformatf("apb_pready is %b after pclk edge %0d of %0d after presetn rose", apb_pready, edge_count, 3));
+    end
   endtask
 
   // Power-on reset of both domains
