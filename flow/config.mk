@@ -67,15 +67,12 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree and repair
-# Port budgets follow the built tree, so the constraints are read again after it and repaired there.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
-# Margins in ps, the unit of the kit
+# Repair margins in ps, the unit of the kit
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
-export PRE_CTS_TCL = $(DESIGN_DIR)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/padding.tcl
+
+# Clock tree, routing and finishing
+include $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))/config_route.mk
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -1,7 +1,139 @@
-# Timing repair after the clock tree
+# After the tree: memory clock buffers on the register tree, then timing repair
+
+# Register clock pins, flops and memories alike
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+    dict set pins [sta::sta_to_db_pin $pin] 1
+  }
+  return $pins
+}
+
+# Nets below a clock net, through buffers and inverters only, that reach register clock pins. Each
+# entry is the net, its driver and the count of inverters above it. Clock gates and the clock mux
+# end the walk, because the nets behind them carry another clock or a gated one.
+proc leaf_nets {net inversions register_pins} {
+  set found {}
+  set is_leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[dict exists $register_pins $iterm]} {
+      set is_leaf 1
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      continue
+    }
+    set below [expr {$inversions + [get_property $cell is_inverter]}]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[leaf_nets [$output getNet] $below $register_pins]
+      }
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$is_leaf && $driver ne "NULL"} {
+    lappend found [list $net [$driver getInst] $inversions]
+  }
+  return $found
+}
+
+# Whether the net into a leaf buffer drives other buffers only, so that a buffer added on it sits at
+# the same level of the tree as the leaf buffer
+proc feeds_buffers_only {buffer register_pins} {
+  foreach iterm [$buffer getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[dict exists $register_pins $load]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Memory clock pins
+# Each memory gets a buffer of its own beside its clock pins, fed from the input net of the nearest
+# leaf buffer whose input net feeds buffers only, so the memory is clocked at the registers' latency.
+# A memory hung on a leaf net directly stretched that net by up to 70 um and slowed the edges of
+# every register on it to 120 ps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set register_pins [register_clock_pins]
+set memory_pins {}
+foreach entry $::memory_clock_pins {
+  lassign $entry iterm net_name
+  dict lappend memory_pins [$iterm getInst] $entry
+}
+
+set report [open $::env(REPORTS_DIR)/memory_clocks.rpt w]
+set index 0
+dict for {memory entries} $memory_pins {
+  lassign [lindex $entries 0] first_pin net_name
+  set pin_box [$first_pin getBBox]
+  set best_leaf ""
+  set best_distance -1
+  foreach leaf [leaf_nets [$block findNet $net_name] 0 $register_pins] {
+    lassign $leaf net driver inversions
+    if {$inversions % 2 || ![feeds_buffers_only $driver $register_pins]} {
+      continue
+    }
+    set driver_box [$driver getBBox]
+    set distance [expr {abs([$driver_box xCenter] - [$pin_box xCenter]) + abs([$driver_box yCenter] - [$pin_box yCenter])}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_leaf $driver
+      set best_distance $distance
+    }
+  }
+
+  if {$best_leaf eq ""} {
+    foreach entry $entries {
+      [lindex $entry 0] connect [$block findNet [lindex $entry 1]]
+    }
+    puts $report "[$memory getName] [lindex $entries 0 1] no leaf buffer"
+    continue
+  }
+  set feed_net ""
+  foreach iterm [$best_leaf getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set feed_net [$iterm getNet]
+      set input_name [[$iterm getMTerm] getName]
+    }
+    if {[$iterm isOutputSignal]} {
+      set output_name [[$iterm getMTerm] getName]
+    }
+  }
+
+  # The clock pins of a memory load 25 fF each, several times a register's, so the buffer is the
+  # strong cell of the leaf buffer's threshold voltage.
+  set master_name [regsub {^BUF[^_]*} [[$best_leaf getMaster] getName] BUFx12f]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clkbuf_memory_$index]
+  set memory_net [odb::dbNet_create $block clknet_memory_$index]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm $input_name] connect $feed_net
+  [$buffer findITerm $output_name] connect $memory_net
+  foreach entry $entries {
+    [lindex $entry 0] connect $memory_net
+  }
+  $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+  $buffer setPlacementStatus PLACED
+  puts $report [format "%s clkbuf_memory_%d %s fed from %s, leaf buffer %s at %.1f um" [$memory getName] $index \
+    $master_name [$feed_net getName] [$best_leaf getName] [expr {double($best_distance) / $dbu}]]
+  incr index
+}
+close $report
+detailed_placement
+utl::info FLW 951 "Memory clock buffers beside [dict size $memory_pins] memories."
+
+# Timing repair
 # The port budgets count from the mean arrival of the built tree, so the constraints are read again
 # before repair. The flow has dropped SDC_FILE by now, so the path comes under our own name.
-
 set ::clock_tree_built 1
 source $::env(GIU_FLOW_SDC)
 estimate_parasitics -placement

@@ -1,0 +1,20 @@
+# Layout settings of giu from the clock tree on, by stage of the flow
+# They live apart from config.mk so that a change here restarts the flow at the clock tree.
+
+# Wire parasitics
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/wire_rc.tcl
+
+# Clock tree
+# Port budgets follow the built tree, so the constraints are read again after it and repaired there.
+# The tree builder's skew bound is an option of its own, named in the tools' make include as
+# CTS_SKEW_OPTION. Without it the tree is built with the flow's stock arguments.
+export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_MAX_SKEW = 25
+export CTS_ARGS = $(if $(CTS_SKEW_OPTION),-sink_clustering_enable -repair_clock_nets $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW))
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+export GIU_CLOCK_LAYERS = M5-M6
+export GIU_LAYER_ADJUSTMENT = 0.25
