@@ -66,3 +66,21 @@ measure the figure.
      - -
      - -
      - 45% of the core
+   * - `First routing <route_first.rst>`_, memories on leaf nets
+     - 740d099 with earlier hooks
+     - GDS
+     - -
+     - -
+     - -
+     - 1,603 tracks on 1,264 edges
+     - 961
+     - -
+   * - `Memory clock buffers and per-net clock layers <route_first.rst>`_
+     - 740d099, RTL 2080267
+     - GDS
+     - +18.0 (global-route parasitics)
+     - 0
+     - +19.9
+     - 1,537 tracks on 1,173 edges
+     - 964
+     - 38,149 um2, 47% of the core
