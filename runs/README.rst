@@ -67,7 +67,7 @@ measure the figure.
      - -
      - 45% of the core
    * - `First routing <route_first.rst>`_, memories on leaf nets
-     - 740d099 with earlier hooks
+     - working tree before 740d099
      - GDS
      - -
      - -
