@@ -1,6 +1,7 @@
 # Build of giu: synthesis, floorplan, placement and the checks that CI runs
 
 include tools/tools.mk
+include scripts/checks.mk
 
 ROOT        := $(abspath .)
 FLOW_WORK   := $(ROOT)/$(BUILD)/flow
@@ -135,10 +136,11 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb
 cts: $(RESULTS)/4_cts.odb
 
 # Routing
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/config_route.mk flow/global_route.tcl flow/clock_layers.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/config_route.mk flow/global_route.tcl flow/clock_layers.tcl \
+                         flow/clock_trunks.tcl
 	$(call flow_stage,5_1_grt)
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/trunk_reroute.tcl flow/clock_trunks.tcl
 	$(call flow_stage,5_2_route)
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
@@ -200,13 +202,23 @@ clock-report-bad: $(RESULTS)/6_final.def
 	! CORNER=typical BREAK_CLOCK=tests/cases/clock_weak_leaf.tcl $(CLOCK_REPORT) > $(FLOW_WORK)/clock_report_bad.log 2>&1
 	grep -q "CLOCK FAIL slew" $(FLOW_WORK)/clock_report_bad.log
 
-signoff:
-	@echo "make $@: not part of the flow yet" >&2
-	@false
+# Sign-off: the whole flow to GDS, the sign-off command, then the checks that it does not make.
+# Each own check runs even when an earlier one failed, and the target fails if any did.
+FINAL_NETLIST := $(RESULTS)/6_final.v
+
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/giu.toml || status=1; \
+	for check in check-floorplan check-route clock-report check-xstate; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
 
 # Continuous integration
 ci:
-	signoff run signoff/giu.toml --only lock,design,bench
+	signoff run signoff/giu.toml --only lock,design,bench,mutants
 	$(MAKE) place
 	$(MAKE) eqcheck-place
 	$(MAKE) early

@@ -18,3 +18,6 @@ export CTS_ARGS = $(if $(CTS_SKEW_OPTION),-sink_clustering_enable -repair_clock_
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export GIU_CLOCK_LAYERS = M5-M6
 export GIU_LAYER_ADJUSTMENT = 0.25
+
+# Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/trunk_reroute.tcl
