@@ -76,11 +76,11 @@ measure the figure.
      - 961
      - -
    * - `Memory clock buffers and per-net clock layers <route_first.rst>`_
-     - 740d099, RTL 2080267
+     - 8027413, RTL 2080267
      - GDS
      - +18.0 (global-route parasitics)
      - 0
      - +19.9
      - 1,537 tracks on 1,173 edges
-     - 964
+     - 973
      - 38,149 um2, 47% of the core

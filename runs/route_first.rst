@@ -4,7 +4,7 @@ First clock tree and routing
 The placed block was taken through the clock tree, global and detailed
 routing, fill, the final database and the GDS for the first time. The runs
 used ``BUILD=build/pnr``, and the last one started from synthesis of the RTL at
-commit 2080267 with the flow of commit 740d099. Every stage took under a
+commit 2080267 with the flow of the commit that adds this record. Every stage took under a
 minute on seven threads, detailed routing 23 s.
 
 Clock tree
@@ -86,7 +86,10 @@ the router counts a clock gate's clock pin as a register's, while our rule and
 the timer do not. The flow now finds the trunks by a walk from the clock ports
 (211 nets in the last run) and gives every one the M5 to M6 range by name as
 well. The check then found 0, 4 and 1 pieces off the two layers in three
-routes, each a jog under 0.4 um.
+routes, each a jog under 0.4 um on a lower layer. After detailed routing the
+flow now strips the wires of any trunk with such a jog and routes it again.
+In the last run one trunk (``clknet_leaf_82_clk``, a 0.32 um jog on M3) was
+routed again and came back on M5 and M6.
 
 Global routing
 --------------
@@ -130,11 +133,11 @@ channels, or move the second mux level north of the row.
 Detailed routing
 ----------------
 
-964 markers remain, in two places only.
+973 markers remain, in two places only.
 
 * 300 at the precoder pins. The router counts the notch of the die as an
   obstruction, and every ``pc_*`` pin touches the notch edge (DRT-9950).
-* 664 at the M4 pins of the two staging register files, 77 of them shorts to
+* 673 at the M4 pins of the two staging register files, 78 of them shorts to
   the macro's own supply stripes. Those stripes start 0.048 um from the pin
   edge while the macro's M4 obstruction starts at 0.1 um, and a third of the
   pins share a y band with a stripe, so the router has no clean way into them.
@@ -175,9 +178,9 @@ Total negative slack is 0 at both corners in both stages.
 Checks
 ------
 
-``make check-route`` found every clock trunk on M5 and M6 but one 0.32 um M3
-jog on ``clknet_leaf_82_clk``, no block metal on the 1,380 reserved M7 tracks,
-and the free site on both sides of all 21,706 padded cells. Its three broken
+``make check-route`` passed: all 211 clock trunks (13,690 um of wire) lie on
+M5 and M6, no block metal stands on the 1,380 reserved M7 tracks, and all
+21,706 padded cells keep their free site on both sides. Its three broken
 copies (``make check-route-bad``) each fail their own part. ``make
 clock-report`` passed at all three corners, and its broken copy failed.
 
