@@ -4,7 +4,7 @@ First clock tree and routing
 The placed block was taken through the clock tree, global and detailed
 routing, fill, the final database and the GDS for the first time. The runs
 used ``BUILD=build/pnr``, and the last one started from synthesis of the RTL at
-commit 2080267 with the flow of the commit that adds this record. Every stage took under a
+commit 2080267 with the flow of commit 8027413. Every stage took under a
 minute on seven threads, detailed routing 23 s.
 
 Clock tree
