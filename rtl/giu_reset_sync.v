@@ -38,7 +38,19 @@ module giu_reset_sync (
   end
 
   // Scan controls the reset directly from the port
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // The bypass is one AO22 cell, so synthesis cannot fold the raw reset into the logic behind
+  // it, and with test_mode low the raw reset reaches nothing but the two chains.
+  wire functional_mode;
+
+  assign functional_mode = ~test_mode;
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (rst_n_in),
+    .A2 (test_mode),
+    .B1 (stage2),
+    .B2 (functional_mode),
+    .Y  (rst_n_out)
+  );
 
   // The ready copy has no scan bypass, because it gates only the ready ports and a bypass
   // would put the raw reset on their timed paths.

@@ -43,6 +43,50 @@ from = ["rst_n", "presetn"]
 modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizers are bypassed and every flop runs on clk"
 
+# Handshakes between the core and APB domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.config_ack", "u_apb.config_request", "u_apb.status_ack", "u_apb.status_request"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_state"]
+to = ["u_apb.u_core_need_sync.stage1"]
+reason = "the core's need for a configuration resend, a level held until the resend ends"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.stage2"]
+reason = "the synchronized APB reset, seen by the core through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.send_kind", "u_apb.send_index", "u_apb.send_data"]
+to = ["u_apb.item_kind", "u_apb.item_index", "u_apb.item_data"]
+reason = "configuration items held stable while their request toggle crosses, captured when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.status_hold"]
+to = ["u_apb.status_flags"]
+reason = "the flag backlog held stable while the status request crosses, taken when the synchronized request changes"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.apb_prdata*", "u_apb.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan chain outputs, static in functional mode where scan_en holds every flop on its data input"
+
+# Inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB accesses are word aligned and every register is 16 bits wide or less, so these bits are ignored as the interface specification states"
+
 # Scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
