@@ -52,7 +52,7 @@ module giu_apb (
   reg  [5:0]   send_index;
   reg  [15:0]  send_data;
   reg          config_ack;
-  wire         core_need;
+  reg          core_need;
   reg          status_request;
   reg  [4:0]   status_hold;
   reg          status_ack;
@@ -448,7 +448,14 @@ module giu_apb (
     end
   end
 
-  assign core_need = (core_state != CORE_VALID);
+  // The need level crosses to pclk from a register of its own, so no state change can glitch it
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      core_need <= 1'b1;
+    else
+      core_need <= (core_state != CORE_VALID);
+  end
+
   assign cfg_valid = (core_state == CORE_VALID) & apb_running;
 
   assign cfg_lambda = core_lambda;
