@@ -324,3 +324,21 @@ specification to say so, and two were not taken.
      - Already handled. The core's copy is cleared by a core reset and
        while the core sees an APB reset. The reset table now says so.
      - Run ``reset_apb`` (STATUS and ``sts_irq`` after ``presetn``)
+
+Found by the tests
+------------------
+
+Two weaknesses were found while the testbench was extended, after the
+reviews. Neither is fixed, and both stay open.
+
+A rebuild of a subband whose users have exactly equal channels, at
+``LAMBDA_s`` of 1 or 3, raises its pivot to lambda and then commits an
+inverse that is meaningless: the model and the RTL agree bit for bit, but the
+relative error against the direct inverse reaches about 1e12 (subband 12 at
+``LAMBDA_s = 1``, subband 15 at 3). The same one exponent per copy that limits
+users 40 dB apart (second review, case 4) is the cause. No stream of the
+testbench holds this case, because it would fail the design as it stands.
+
+A flip in the very cycle in which the last write of its job is presented to
+the inverse bank is not caught by any run: a mutant of the bank that allows it
+passes every run of the testbench.

@@ -84,3 +84,21 @@ measure the figure.
      - 1,537 tracks on 1,173 edges
      - 973
      - 38,149 um2, 47% of the core
+   * - `First sign-off run <signoff_first.rst>`_
+     - 2080267, flow 8027413
+     - sign-off
+     - +28.3 (extracted)
+     - 0
+     - +10.8 func, -36.0 shift
+     - -
+     - 6 DRC, 78 shorts
+     - 14,845 um2 of cells
+   * - `Second sign-off run <signoff_first.rst>`_
+     - 6de845a
+     - sign-off
+     - +36.6 (extracted)
+     - 0
+     - +8.2 func, -70.6 shift
+     - -
+     - 3 DRC, 661 router markers, 79 shorts
+     - 15,434 um2 of cells
