@@ -26,7 +26,7 @@ define flow_stage
 endef
 
 .PHONY: all synth floorplan place timing-place check-floorplan check-floorplan-bad early ci
-.PHONY: cts route final gds signoff precoder-pins
+.PHONY: cts route final gds signoff precoder-pins handoff
 .PHONY: check-route check-route-bad clock-report clock-report-bad
 
 all: place
@@ -215,6 +215,26 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status
+
+# Hand-off views of the routed block: GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by
+# mode. The SPEF comes from the sign-off run's extraction, so that run must have happened first.
+HANDOFF := $(BUILD)/handoff
+SIGNOFF_OUT := $(BUILD)/signoff/giu
+
+handoff: $(RESULTS)/6_final.gds
+	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "make handoff: run the sign-off first, for its SPEF" >&2; exit 1; }
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/giu.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/giu.v
+	cp constraints/giu_common.sdc constraints/giu_func.sdc constraints/giu_shift.sdc constraints/giu_capture.sdc $(HANDOFF)/
+	cp doc/precoder_pins.csv $(HANDOFF)/
+	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/giu_$$corner.spef; done
+	for corner in slow typical fast; do \
+	  CORNER=$$corner RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_DIR=$(HANDOFF) \
+	    VIEWS_SDC=constraints/giu_views.sdc SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/write_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	ls -l $(HANDOFF)
 
 # Continuous integration
 ci:

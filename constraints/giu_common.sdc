@@ -53,7 +53,9 @@ if {$giu_mode eq "func"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists giu_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers

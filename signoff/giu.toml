@@ -51,9 +51,8 @@ reason = "request and acknowledge toggles of the configuration and status handsh
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.core_state"]
-to = ["u_apb.u_core_need_sync.stage1"]
-reason = "the core's need for a configuration resend, a level held until the resend ends"
+from = ["u_apb.core_need"]
+reason = "the core's need for a configuration resend, a registered level held until the resend ends"
 
 [[crossing]]
 scheme = "reset"
