@@ -238,7 +238,7 @@ handoff: $(RESULTS)/6_final.gds
 
 # Continuous integration
 ci:
-	signoff run signoff/giu.toml --only lock,design,bench,mutants
+	signoff run signoff/giu.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) eqcheck-place
 	$(MAKE) early
