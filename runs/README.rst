@@ -102,3 +102,12 @@ measure the figure.
      - -
      - 3 DRC, 661 router markers, 79 shorts
      - 15,434 um2 of cells
+   * - `Third sign-off run <signoff_first.rst>`_
+     - 6cbe7f6
+     - sign-off
+     - +11.0 (extracted)
+     - 0
+     - +9.5 func, -48.3 shift
+     - -
+     - 2 DRC, 656 router markers
+     - 15,312 um2 of cells

@@ -61,6 +61,16 @@ can glitch. It now leaves from a register of its own (commit 6cbe7f6).
    * - Router markers, shorts, DRC markers
      - 661, 79, 3
 
+Third run
+---------
+
+The third run (commit 6cbe7f6) kept every other result and recorded its
+figures in ``runs/signoff.csv``. Its one failing crossing was a naming matter:
+the entry still named the state register, not the new need register. With the
+entry corrected (commit f8bd25d), the crossings check alone passed on the same
+layout. Setup slack at SS fell to +11.0 ps, hold at FF is +9.5 ps, IR drop
+1.92%, power 129.3 mW.
+
 What fails
 ----------
 
