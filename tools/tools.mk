@@ -86,13 +86,13 @@ endef
 space := $(subst ,, )
 comma := ,
 
-.PHONY: eqcheck-synth eqcheck-place
-eqcheck-synth: $(SYNTH_NETLIST)
+.PHONY: equivalence-synth equivalence-place
+equivalence-synth: $(SYNTH_NETLIST)
 	$(call equivalence_job,$(SYNTH_DIR)/equiv,$(SYNTH_NETLIST),)
 
 # The placed netlist carries the stitched chains, so scan_out is compared on neither side.
 PLACED_NETLIST ?= $(BUILD)/flow/results/3_place.v
-eqcheck-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+equivalence-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	mkdir -p $(CHECK_DIR)
 	tclsh scripts/drop_output.tcl $(PLACED_NETLIST) scan_out $(CHECK_DIR)/placed_without_scan.v
 	$(call equivalence_job,$(CHECK_DIR)/equiv_place,$(CHECK_DIR)/placed_without_scan.v,--remove-port scan_out)
