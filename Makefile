@@ -240,7 +240,7 @@ handoff: $(RESULTS)/6_final.gds
 ci:
 	signoff run signoff/giu.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
-	$(MAKE) eqcheck-place
+	$(MAKE) equivalence-place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
