@@ -974,10 +974,20 @@ synthesis) would still be far from the estimate. The first synthesis, with
 At 52% utilization the L needs
 ``(23,034 + 12,161) / 0.52 = 67,680 um^2`` of core. The L is 5/6 of its
 bounding box, so the box is about 81,200 um^2, or 349 x 233 um at 1.5 : 1.
-The floorplan script derives the outline from the synthesized area with this
-formula. It adds the core margin and grows the L in steps of four rows until
-the core holds the cells and each arm holds a macro row, so the outline
-follows the cell area as the RTL changes. For the current netlist it gives:
+We rounded that up to whole steps. The height is a multiple of two rows
+(0.54 um) and the width a multiple of the site (0.054 um). With the 1.08 um
+core margin on every edge, 235.44 um (872 rows) is the smallest height whose
+L holds the cells and macros at 52% or less, and the width is
+``1.5 x 235.44 = 353.16`` um. The notch is a third of the width by half the
+height, 117.72 x 117.72 um.
+
+These sizes were fixed at RTL freeze and are written into the flow settings
+as the die width and height. The floorplan script no longer sizes the L from
+the netlist. It checks that the fixed L still holds the synthesized cells and
+macros at 52% or less and that the upper arm holds a macro row, and stops
+with an error otherwise, so a later netlist change cannot grow the die by a
+row step. The bounding box is ``353.16 x 235.44 = 83,148 um^2``, inside the
+specification's outline limit of 83,150 um^2.
 
 .. list-table:: Outline
    :header-rows: 1

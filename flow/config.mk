@@ -31,6 +31,8 @@ export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
 export PRECODER_ORDER_TCL = $(DESIGN_DIR)/precoder_order.tcl
 export SCAN_SWAP_TCL ?= $(DESIGN_DIR)/scan_swap.tcl
+export GIU_DIE_WIDTH_UM = 353.16
+export GIU_DIE_HEIGHT_UM = 235.44
 export GIU_UTILIZATION = 0.52
 export GIU_CORE_MARGIN = 1.08
 

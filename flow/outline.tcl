@@ -1,4 +1,4 @@
-# L outline of giu, sized from the synthesized cell area
+# L outline of giu
 # The box is 1.5 times as wide as tall, and its upper-right corner (a third of the width by half the
 # height) is left to the precoder. The die is that L, and the core is the L set in by the margin.
 
@@ -31,20 +31,27 @@ source $::env(DESIGN_DIR)/geometry.tcl
 set row_length [bank_row_length]
 set notch_clearance [lindex $::env(MACRO_PLACE_HALO) 0]
 
-# Smallest L that holds the cells at the target utilization and a macro row in each arm
-set needed_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows 4
-while {1} {
-  incr rows 4
-  set height [expr {$rows * $row_height}]
-  set width [expr {round(1.5 * $height / $site_width) * $site_width}]
-  set notch_width [expr {round($width / 3.0 / $site_width) * $site_width}]
-  set notch_height [expr {$height / 2.0}]
-  set core_l_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_width * $notch_height}]
-  set arm_length [expr {$width - $notch_width - 2 * $margin - $notch_clearance}]
-  if {$core_l_area >= $needed_area && $arm_length >= $row_length} {
-    break
+# Fixed outline
+# The size was derived once from the frozen netlist (see the plan's floorplan section) and is now held,
+# so that a netlist change cannot grow the die by a row step. A netlist that no longer fits is an error.
+set width $::env(GIU_DIE_WIDTH_UM)
+set height $::env(GIU_DIE_HEIGHT_UM)
+foreach {size step name} [list $width $site_width width $height [expr {2 * $row_height}] height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    utl::error FLW 903 "The die $name of $size um is not a multiple of $step um."
   }
+}
+set notch_width [expr {round($width / 3.0 / $site_width) * $site_width}]
+set notch_height [expr {$height / 2.0}]
+set core_l_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_width * $notch_height}]
+set arm_length [expr {$width - $notch_width - 2 * $margin - $notch_clearance}]
+if {$arm_length < $row_length} {
+  utl::error FLW 904 [format "The upper arm of %.2f um cannot hold a macro row of %.2f um." $arm_length $row_length]
+}
+set starting [expr {($cell_area + $macro_area) / $core_l_area}]
+if {$starting > $utilization + 0.001} {
+  utl::error FLW 905 [format "The netlist needs %.1f%% of the fixed L, above the %.0f%% target." \
+    [expr {100 * $starting}] [expr {100 * $utilization}]]
 }
 
 set notch_x [expr {$width - $notch_width}]

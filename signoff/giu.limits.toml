@@ -84,3 +84,9 @@ max = 6000
 [[goal]]
 figure = "macro_area_um2"
 min = 23033
+
+# Outline at RTL freeze: the L whose core holds the frozen netlist's cells and
+# the 18 macros at 52% starting utilization, 353.16 x 235.44 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 83150
