@@ -1,57 +1,102 @@
-# Picture of a placed or routed layout for the README (run with klayout -zz -r)
+# Picture of a placed or routed layout, with cells coloured by unit (run with klayout -zz -r)
 import os
+import re
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 lef_dir = os.path.join(platform, "lef")
-lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-lefs += sorted(os.path.join(lef_dir, name) for name in os.listdir(lef_dir)
-               if name.startswith("asap7sc7p5t_28_") and name.endswith("_1x_220121a.lef"))
+lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
+        if name.startswith("asap7sc7p5t_28_") and name.endswith("_1x_220121a.lef")]
 lefs += [os.path.join(lef_dir, "fakeram_256x128.lef"), os.path.join(lef_dir, "fakeregfile_128x64.lef")]
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_labels = False
-options.lefdef_config.produce_lef_labels = False
-
-layout = pya.Layout()
-layout.read(os.environ["LAYOUT_DEF"], options)
-top = layout.top_cell()
-
-# Macro sizes from their abstracts, since the reader keeps them as empty cells
+# Master sizes
 sizes = {}
-for lef in lefs[-2:]:
-    name = os.path.basename(lef)[:-4]
+for lef in lefs:
+    master = None
     for line in open(lef):
         words = line.split()
-        if words[:1] == ["SIZE"]:
-            sizes[name] = (float(words[1]), float(words[3]))
+        if words[:1] == ["MACRO"]:
+            master = words[1]
+        elif words[:1] == ["SIZE"] and master:
+            sizes[master] = (float(words[1]), float(words[3]))
 
-# Instance outlines, with macros on a layer of their own
-cells = layout.layer(1000, 0)
-macros = layout.layer(1001, 0)
-die = layout.layer(1002, 0)
-for instance in top.each_inst():
-    name = instance.cell.name
-    if name in sizes:
-        width, height = sizes[name]
-        outline = pya.DBox(0, 0, width, height).to_itype(layout.dbu)
-        top.shapes(macros).insert(outline.transformed(instance.trans))
-    else:
-        top.shapes(cells).insert(instance.bbox())
-top.shapes(die).insert(top.bbox())
+# Units, by the first match of the instance name
+units = [
+    ("lanes", r"u_core\.gen_lane", 0xd62728),
+    ("reduce and reciprocal", r"u_core\.u_(reduce|recip)\.", 0xff7f0e),
+    ("vector registers", r"u_core\.u_vector\.", 0x2ca02c),
+    ("sequencer and drift monitor", r"u_core\.(u_seq|u_drift)\.", 0x9467bd),
+    ("inverse bank", r"u_inv_bank\.", 0x17becf),
+    ("channel bank, staging and ingress", r"u_(chan_bank|staging|ingress)\.", 0x8c564b),
+    ("APB", r"u_apb", 0xe377c2),
+]
+macro_colours = {"u_inv_bank": 0x0b5563, "u_chan_bank": 0x1f3a60, "u_staging": 0x202020}
+other_colour = 0xc8c8c8
+skipped = re.compile(r"^(FILLER|TAP|PHY_|DECAP)")
+
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("giu")
+layers = {name: layout.layer(index, 0) for index, (name, _, _) in enumerate(units)}
+other = layout.layer(100, 0)
+macro_layers = {prefix: layout.layer(200 + index, 0) for index, prefix in enumerate(macro_colours)}
+die = layout.layer(300, 0)
+
+# Die outline and components from the DEF
+scale = 1000.0
+in_components = False
+component = ""
+for line in open(os.environ["LAYOUT_DEF"]):
+    if line.startswith("UNITS DISTANCE MICRONS"):
+        scale = float(line.split()[3])
+    elif line.startswith("DIEAREA"):
+        points = [(float(x) / scale, float(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)]
+        if len(points) == 2:
+            (x0, y0), (x1, y1) = points
+            points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+        top.shapes(die).insert(pya.DPolygon([pya.DPoint(x, y) for x, y in points]))
+    elif line.startswith("COMPONENTS"):
+        in_components = True
+    elif line.startswith("END COMPONENTS"):
+        break
+    elif in_components:
+        component += line
+        if not line.rstrip().endswith(";"):
+            continue
+        words = component.split()
+        component = ""
+        match = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(words))
+        if len(words) < 3 or not match or skipped.match(words[2]):
+            continue
+        name = words[1].replace("\\", "")
+        master = words[2]
+        width, height = sizes[master]
+        if match.group(3) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x, y = float(match.group(1)) / scale, float(match.group(2)) / scale
+        box = pya.DBox(x, y, x + width, y + height)
+        if master.startswith("fake"):
+            prefix = name.split(".")[0]
+            top.shapes(macro_layers.get(prefix, macro_layers["u_staging"])).insert(box)
+            continue
+        layer = other
+        for unit, pattern, _ in units:
+            if re.match(pattern, name):
+                layer = layers[unit]
+                break
+        top.shapes(layer).insert(box)
 
 view = pya.LayoutView()
 view.show_layout(layout, False)
-view.min_hier_levels = 0
 view.max_hier_levels = 1
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.set_config("ghost-cells-visible", "false")
 view.clear_layers()
-for layer, fill, frame in ((die, 0xffffff, 0x808080), (cells, 0x8fc48a, 0x8fc48a), (macros, 0x3d6aa8, 0x1d3a68)):
+styles = [(die, 0xffffff, 0x404040), (other, other_colour, other_colour)]
+styles += [(layers[unit], colour, colour) for unit, _, colour in units]
+styles += [(macro_layers[prefix], colour, colour) for prefix, colour in macro_colours.items()]
+for layer, fill, frame in styles:
     props = pya.LayerPropertiesNode()
     props.source_layer_index = layer
     props.fill_color = fill
