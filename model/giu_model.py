@@ -110,7 +110,7 @@ def recip(mant24, exp):
 
 def recip_diag(mant, exp):
     length = bitlen(mant)
-    return recip(mant << (24 - length), exp + length - 24)
+    return recip(align(mant, 24 - length), exp + length - 24)
 
 
 class Copy:
@@ -121,6 +121,7 @@ class Copy:
         self.mask = 0
         self.exp = 0
         self.lmax = 0
+        self.diagonal = [0] * USERS
 
     def clear(self):
         self.mask = 0
@@ -380,7 +381,7 @@ class Giu:
             band.pending = True
             return
         y = band.other
-        y.mant, y.mask, y.exp, y.lmax = result
+        y.mant, y.mask, y.exp, y.lmax, y.diagonal = result
         band.pointer ^= 1
         self.steps[s] += 1
         self.commits.append(s)
@@ -391,7 +392,7 @@ class Giu:
         y.clear()
         for u in users_of(band.mask):
             result = self.join_step(s, y, y.mask, u, band.chan[u], band.chan, rebuild=True)
-            y.mant, y.mask, y.exp, y.lmax = result
+            y.mant, y.mask, y.exp, y.lmax, y.diagonal = result
         band.pointer ^= 1
         band.pending = False
         self.steps[s] = len(users_of(band.mask))
@@ -479,6 +480,8 @@ class Giu:
 
         a_in = x.visible()
         out = [[(0, 0)] * USERS for _ in range(USERS)]
+        diagonal = [0] * USERS
+        wide = "wide_diagonal" in self.variant
         lmax = 0
         for i in users_of(new_mask):
             for k in users_of(new_mask):
@@ -496,7 +499,9 @@ class Giu:
                         v = neg(conj(border.mant[k]))
                         acc = (align(v[0], border.exp - low), align(v[1], border.exp - low))
                 else:
-                    if addend:
+                    if addend and wide and i == k:
+                        acc = (align(x.diagonal[i], ex - 16 - low), 0)
+                    elif addend:
                         v = a_in[i][k]
                         acc = (align(v[0], ex - low), align(v[1], ex - low))
                     if minus:
@@ -511,9 +516,13 @@ class Giu:
                         acc = cadd(acc, (align(v[0], e - low), align(v[1], e - low)))
                 check_acc(acc)
                 m = (clamp16(round_shift(acc[0], shift)), clamp16(round_shift(acc[1], shift)))
+                if wide and i == k:
+                    limit = (1 << 31) - 1
+                    diagonal[i] = min(max(round_shift(acc[0], shift - 16), -limit), limit)
+                    m = (clamp16(round_shift(diagonal[i], 16)), 0)
                 out[i][k] = m
                 lmax = max(lmax, cbitlen(m))
-        return out, new_mask, new_exp, lmax
+        return out, new_mask, new_exp, lmax, diagonal
 
     def join_step(self, s, x, mask, j, h, chan, rebuild):
         users = [u for u in users_of(mask) if u != j]
@@ -530,10 +539,13 @@ class Giu:
     def _row(self, x, j):
         a = x.visible()
         vec = [conj(a[j][k]) for k in range(USERS)]
-        diag = a[j][j][0]
+        if "wide_diagonal" in self.variant:
+            diag, exp = x.diagonal[j], x.exp - 16
+        else:
+            diag, exp = a[j][j][0], x.exp
         if diag <= 0:
             return None
-        return vec, recip_diag(diag, x.exp)
+        return vec, recip_diag(diag, exp)
 
     def report(self, s, x, j, h, chan):
         mask = x.mask
