@@ -36,7 +36,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=join_leave", "+test=precoder", "+test=rebuild", "+test=errors",
                  "+test=reset_core", "+test=reset_apb", "+test=reset_both", "+test=reset_sweep",
-                 "+test=config_change"],
+                 "+test=config_change", "+test=strong_weak", "+test=equal_rebuild"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",

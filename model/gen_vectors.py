@@ -2,6 +2,7 @@
 """Write the testbench command streams and expected results into tb/vectors/."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -291,11 +292,109 @@ def errors():
     return run
 
 
+# Range of the error bound, from the specification (Grotto-GIU
+# specification, Range of the error bound)
+POWER_RANGE = 511
+
+
+def power(h):
+    return sum(re * re + im * im for re, im in h)
+
+
+def edge_lambda(powers):
+    """Smallest LAMBDA_s whose lambda_s is at least the largest power over POWER_RANGE."""
+    return math.ceil(max(powers) / (POWER_RANGE * 65536.0))
+
+
+def correlated(rng, reference, ratio_db, rho):
+    """Channels ratio_db below the reference with correlation rho in every subband."""
+    chan = []
+    for h in reference:
+        href = [complex(re, im) for re, im in h]
+        noise = [complex(rng.gauss(0.0, 1.0), rng.gauss(0.0, 1.0)) for _ in href]
+        href_norm = math.sqrt(sum(abs(z) ** 2 for z in href))
+        overlap = sum(a.conjugate() * b for a, b in zip(href, noise)) / href_norm ** 2
+        noise = [b - overlap * a for a, b in zip(href, noise)]
+        noise_norm = math.sqrt(sum(abs(z) ** 2 for z in noise))
+        gain = href_norm * 10.0 ** (-ratio_db / 20.0)
+        mixed = [gain * (rho * a / href_norm + math.sqrt(1.0 - rho * rho) * b / noise_norm)
+                 for a, b in zip(href, noise)]
+        chan.append([(max(-32767, min(32767, round(z.real))), max(-32767, min(32767, round(z.imag))))
+                     for z in mixed])
+    return chan
+
+
+def strong_weak():
+    run = Run("strong_weak", 505)
+
+    # Subbands 0 to 5 and 12 to 15 at the edge of the range, 6 to 11 at the reset lambda
+    spread = range(12)
+    equal = range(12, 16)
+    strong = run.channels()
+    weak = correlated(run.rng, strong, 40.0, 0.7)
+    weak = [strong[s] if s in equal else weak[s] for s in range(gm.SUBBANDS)]
+    second = correlated(run.rng, weak, -40.0, 0.7)
+    second = [weak[s] if s in equal else second[s] for s in range(gm.SUBBANDS)]
+    third = correlated(run.rng, weak, -40.0, 0.7)
+    third = [weak[s] if s in equal else third[s] for s in range(gm.SUBBANDS)]
+    lambdas = []
+    for s in range(gm.SUBBANDS):
+        if 6 <= s < 12:
+            lambdas.append(gm.LAMBDA_RESET)
+        else:
+            lambdas.append(edge_lambda([power(c[s]) for c in (strong, weak, second, third)]))
+        run.write(lambda_addr(s), lambdas[s] + 1)
+    run.idle()
+
+    # Join both, report and leave the strong user, join it again
+    run.send(gm.JOIN, 0, strong)
+    run.send(gm.JOIN, 1, weak)
+    run.check_all()
+    run.send(gm.REPORT, 0, second)
+    run.check_all()
+    run.send(gm.LEAVE, 0)
+    run.check_all()
+    run.send(gm.JOIN, 0, third)
+    run.check_all()
+
+    # Rebuild every subband at the final lambda
+    for s in range(gm.SUBBANDS):
+        run.write(lambda_addr(s), lambdas[s])
+    run.idle()
+    run.check_all()
+    assert all(band.mask == 0x3 for band in run.model.subbands)
+    assert all(s in spread or weak[s] == strong[s] for s in range(gm.SUBBANDS))
+    run.lambdas = lambdas
+    return run
+
+
+def equal_rebuild():
+    run = Run("equal_rebuild", 602)
+
+    # Users 0 and 3 have equal channels, user 4 is 27 dB below the others
+    chans = [run.channels(scale=2.0 ** 8 if u == 4 else 2.0 ** 12.5) for u in range(8)]
+    chans[3] = chans[0]
+    for u in range(8):
+        run.send(gm.JOIN, u, chans[u])
+    run.check_all()
+    run.status(0)
+
+    # Rebuild at LAMBDA_s = 1 in subbands 0 to 7 and 3 in 8 to 15
+    for s in range(gm.SUBBANDS):
+        run.write(lambda_addr(s), 1 if s < 8 else 3)
+    run.idle()
+    run.check_all()
+    run.status(gm.PIVOT_RAISED)
+    return run
+
+
 RUNS = {
     "join_leave": join_leave,
     "rebuild": rebuild,
     "workload": workload,
     "errors": errors,
+    "strong_weak": strong_weak,
+    "equal_rebuild": equal_rebuild,
 }
 
 
@@ -385,6 +484,20 @@ next beat, so the results do not depend on cycle timing.
        inside a message, a missing ``rpt_last``, a beat where a header is
        expected, a join of an active user and a leave of an inactive user,
        each followed by a STATUS read, then valid events and checks.
+   * - strong_weak
+     - Two users 40 dB apart with correlation 0.7. User 0 (strong) joins,
+       user 1 joins, user 0 reports, leaves and joins again, and every
+       subband is then rebuilt at its final ``LAMBDA_s``. Subbands 0 to 5
+       and 12 to 15 sit at the edge of the range of the error bound
+       (``LAMBDA_s`` the smallest value with lambda_s at least the strongest
+       channel power over 511), and 6 to 11 at the reset lambda. In 12 to 15
+       both users have exactly equal channels. All subbands are checked
+       after each event and after the rebuild.
+   * - equal_rebuild
+     - Eight users join, of which users 0 and 3 have exactly equal channels
+       and user 4 is 27 dB below the others. Every subband is then rebuilt
+       at ``LAMBDA_s = 1`` (subbands 0 to 7) or 3 (8 to 15), outside the
+       range of the error bound, and checked.
 """
 
 

@@ -1042,8 +1042,8 @@ module giu_tb;
       worst_allowed = allowed;
     end
     if (relative > allowed)
-      fail($sformatf("subband %0d differs from the direct inverse: relative error %.3e, allowed %.3e (condition %.3e, users 0x%04x)",
-                     s, relative, allowed, kappa, mask));
+      direct_miss($sformatf("subband %0d differs from the direct inverse: relative error %.3e, allowed %.3e (condition %.3e, users 0x%04x)",
+                            s, relative, allowed, kappa, mask), relative / allowed);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1840,6 +1840,36 @@ module giu_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Runs at the limits of the number range
+  //--------------------------------------------------------------------------
+
+  // These runs go on after a check that misses the direct inverse and fail at
+  // the end, so one run reports every subband. Bit-exact differences from the
+  // model still fail at once.
+  bit  range_run = 1'b0;
+  int  range_misses = 0;
+  real range_worst = 0.0;
+
+  task automatic direct_miss(input string reason, input real ratio);
+    if (!range_run)
+      fail(reason);
+    note({"direct-inverse miss: ", reason});
+    range_misses++;
+    if (ratio > range_worst)
+      range_worst = ratio;
+  endtask
+
+  task automatic test_range(input string name);
+    range_run = 1'b1;
+    run_stream(name);
+    note($sformatf("%s: worst relative error against the direct inverse %.3e (allowed %.3e)",
+                   name, worst_error, worst_allowed));
+    if (range_misses != 0)
+      fail($sformatf("%0d of %0d checks outside the tolerance of the direct inverse, worst %.3e times the tolerance",
+                     range_misses, checks_done, range_worst));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
 
@@ -1885,6 +1915,8 @@ module giu_tb;
       "reset_both":  test_reset_both();
       "reset_sweep": test_reset_sweep();
       "config_change": test_config_change();
+      "strong_weak": test_range("strong_weak");
+      "equal_rebuild": test_range("equal_rebuild");
       default:       fail({"unknown test ", test_name});
     endcase
 
