@@ -127,7 +127,7 @@ Second review
 
 The fixed plan was reviewed again by working the same kind of cases through
 the micro-architecture. Five cases are fixed in the specification, and case
-4 is still open.
+4 is settled as a stated range of the error bound.
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +165,20 @@ the micro-architecture. Five cases are fixed in the specification, and case
      - With users 40 dB apart, the diagonal entry ``a_jj`` of the strong
        user keeps only a few bits, so its leave or report corrupts the
        others.
-     - Open. Keeping the diagonal as a 32-bit real value in the word's Q
-       half was suggested and is not built. Measured on the model: with the
-       reset lambda the Frobenius error is 0.5%, within the tolerance, but the
-       strong users' block is up to 24% off. With ``LAMBDA_s = 1`` the strong
-       block keeps 0 to 2 bits and the result is meaningless. A per-user
-       exponent, or a lower bound on lambda against the channel power, would
-       be needed.
-     - The model's self-test (users 40 dB apart, kept as a listed miss)
+     - Not fixed in the design. The specification states the range of the
+       error bound: ``lambda_s`` at least the strongest channel power over
+       511, or a user spread of at most ``2^9`` against the smallest
+       eigenvalue of G. Users 40 dB apart need the first. Inside the range
+       the Frobenius bound holds, but the strong user's own entries can be
+       off by up to 70% at its edge. Keeping the diagonal as a 32-bit real
+       value in the word's Q half was tried on the model only. It removes the
+       overflow at ``LAMBDA_s = 1`` but leaves the result meaningless, and is
+       not built.
+     - Runs strong_weak (two users 40 dB apart with correlation 0.7, a
+       report and a leave of the strong user, at the edge and at the reset
+       lambda) and equal_rebuild (outside the range, a listed miss). The
+       model's self-test (``test_range_edge``, and users 40 dB apart at
+       ``LAMBDA_s = 1`` as a listed miss)
    * - 5
      - An APB reset alone could leave a corrupt or stale configuration in
        the core.
@@ -329,15 +335,17 @@ Found by the tests
 ------------------
 
 Two weaknesses were found while the testbench was extended, after the
-reviews. Neither is fixed, and both stay open.
+reviews. Neither is fixed in the design.
 
 A rebuild of a subband whose users have exactly equal channels, at
 ``LAMBDA_s`` of 1 or 3, raises its pivot to lambda and then commits an
-inverse that is meaningless: the model and the RTL agree bit for bit, but the
-relative error against the direct inverse reaches about 1e12 (subband 12 at
-``LAMBDA_s = 1``, subband 15 at 3). The same one exponent per copy that limits
-users 40 dB apart (second review, case 4) is the cause. No stream of the
-testbench holds this case, because it would fail the design as it stands.
+inverse that is meaningless. The model and the RTL agree bit for bit, but the
+relative error against the direct inverse reaches about 1e13. The same one
+exponent per copy that limits users 40 dB apart (second review, case 4) is the
+cause, and both lie outside the range of the error bound that the
+specification now states. Run equal_rebuild holds the case and fails, 4 of 32
+checks outside the tolerance and worst 2.7e13 against 267 allowed, and it
+stays in the testbench as a listed miss.
 
 A flip in the very cycle in which the last write of its job is presented to
 the inverse bank is not caught by any run: a mutant of the bank that allows it

@@ -387,12 +387,72 @@ report correction, or bounds the products with a by 31 instead of
 ``LX + 16``, fails the check at once, and the self-test keeps those as
 expected failures.
 
-Users 40 dB apart are a known limit of one exponent per copy (see the design
-review page, second review case 4). With the reset lambda the Frobenius
-error is 0.5% and passes, but the strong users' block alone is up to 24% off,
-which the Frobenius norm hides. With ``LAMBDA_s = 1`` the weak users' diagonal
-is about ``2^13`` above the strong users', the strong block keeps 0 to 2 bits,
-pivots go negative and the result is meaningless.
+Range of the error bound
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivation above assumes that every diagonal entry of a copy, and every
+pivot, keeps some bits of its own, because a leave or report divides by
+``a_jj`` and a join by sigma. One exponent per copy puts the largest mantissa
+at 10 to 13 bits, so an entry ``2^m`` below the largest keeps only
+``10 - m`` bits in the worst case.
+
+The spread inside a copy follows from the channels and lambda. With
+``P_j = |h_j|^2`` the channel power of user j, ``P_max`` the largest of them
+and mu the smallest eigenvalue of G, the largest entry of A is at most
+``1/mu`` and a diagonal entry is at least ``1/(P_j + lambda_s)``. Their
+ratio is at most
+
+``R = (P_max + lambda_s) / mu``
+
+and mu is never below lambda_s. A pivot is ``1/a_jj`` of the new inverse, so
+``d / sigma`` is at most R as well, and an error of ``2^-10`` in b moves sigma
+by up to ``2^-10 R`` of itself. One bit kept at the worst storage therefore
+needs ``R <= 2^9``, which gives the range over which the bound holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Range
+   * - lambda_s against the strongest channel power
+     - ``lambda_s >= P_max / 511`` (27 dB below), whatever the user spread
+       and correlation, exactly equal channels included.
+   * - User power spread, where lambda_s is smaller
+     - ``(P_max + lambda_s) / mu <= 2^9``. For two users with correlation
+       rho, mu is about ``(1 - rho^2) P_min + lambda_s``, so their powers may
+       differ by ``2^9 (1 - rho^2)``, which is 24 dB at rho = 0.7.
+
+P_max and lambda_s are both at scale ``2^(2 CHEXP_s)``, so the first row reads
+``LAMBDA_s >= P_max / (511 x 2^16)`` with P_max summed over the squared
+mantissas. Channels whose components have an rms of ``2^12.5`` have
+``P = 2^31`` and need ``LAMBDA_s >= 65``. The reset value 0x0100 puts
+lambda_s at ``P / 128`` for them, inside the range. Users 40 dB apart with
+correlation 0.7 lie outside the second row, so they need the first.
+
+Inside the range the bound is met, but near its edge G can be nearly singular,
+kappa exceeds 500 and the right-hand side passes 1, so the check then rules
+out only a failed inverse. The Frobenius ratio also hides the small entries.
+In the model on the stream of run strong_weak, two users 40 dB apart at the
+edge stay within 1.1% in that ratio, while the strong user's own entry is off
+by up to 70%.
+
+The testbench run strong_weak holds the edge: two users 40 dB apart with
+correlation 0.7, and two users with exactly equal channels, each at the
+smallest ``LAMBDA_s`` in range, through joins, a report, a leave and a
+rebuild. Its worst check is 0.770 against 0.956 allowed, on the equal
+channels. The model's self-test (``test_range_edge``) holds 16 users, 8 of
+them 40 dB down and two with equal channels, at the edge, with a worst error
+of 0.32 against 15.8 allowed.
+
+Outside the range the bound fails. The testbench run equal_rebuild rebuilds
+eight users, two with exactly equal channels and one 27 dB down, at
+``LAMBDA_s`` of 1 and 3 (``P_max / lambda_s`` about ``2^15`` and ``2^13.4``)
+and misses in 4 of 16 subbands, by up to 2.7e13 against 267 allowed. It stays
+in the testbench as a listed miss. The last step of run rebuild, equal
+channels rebuilt at ``LAMBDA_s = 4`` (about ``2^13``), still passes. The
+derived ``2^9`` lies below the first miss because the copies keep 13 bits in
+practice, not the 10 that the range assumes.
 
 
 Units

@@ -259,6 +259,68 @@ def test_users_40_db_apart_small_lambda():
     return checker
 
 
+def edge_lambdas(model, users):
+    """Smallest LAMBDA_s of each subband with lambda_s at least P_max / 511."""
+    lambdas = []
+    for band in model.subbands:
+        strongest = max(sum(re * re + im * im for re, im in band.chan[u]) for u in users)
+        lambdas.append(int(np.ceil(strongest / (511 * 65536.0))))
+    return lambdas
+
+
+def test_range_edge():
+    # Users 40 dB apart, users 0 and 3 with equal channels, at the edge of the range
+    rng = random.Random(21)
+    model = gm.Giu()
+    checker = Checker()
+    chans = [random_channels(rng, scale=2.0 ** 12.5 / (100.0 if u >= 8 else 1.0)) for u in range(gm.USERS)]
+    chans[3] = chans[0]
+    for u in range(gm.USERS):
+        send(model, gm.JOIN, u, chans[u])
+    for s, value in enumerate(edge_lambdas(model, range(gm.USERS))):
+        model.apb_write(0x100 + 4 * s, value)
+    model.idle()
+    checker.all_subbands(model, "edge rebuild")
+    for u in (0, 8, 3):
+        send(model, gm.REPORT, u, chans[u])
+        checker.all_subbands(model, "edge report %d" % u)
+    for u in (0, 9):
+        send(model, gm.LEAVE, u)
+        checker.all_subbands(model, "edge leave %d" % u)
+    return checker
+
+
+def test_wide_diagonal_users_40_db_apart_small_lambda():
+    rng = random.Random(17)
+    model = gm.Giu(variant={"wide_diagonal"})
+    for s in range(gm.SUBBANDS):
+        model.apb_write(0x100 + 4 * s, 1)
+    model.idle()
+    for u in range(8):
+        send(model, gm.JOIN, u, random_channels(rng))
+    for u in range(8, 16):
+        send(model, gm.JOIN, u, random_channels(rng, scale=2.0 ** 12.5 / 100.0))
+    checker = Checker()
+    checker.all_subbands(model, "wide diagonal, 40 dB, LAMBDA 1")
+    return checker
+
+
+def test_wide_diagonal_equal_rebuild():
+    # Users 0 and 3 with equal channels and user 4 27 dB down, rebuilt at LAMBDA 1
+    rng = random.Random(700)
+    model = gm.Giu(variant={"wide_diagonal"})
+    chans = [random_channels(rng, scale=2.0 ** 8 if u == 4 else 2.0 ** 12.5) for u in range(8)]
+    chans[3] = chans[0]
+    for u in range(8):
+        send(model, gm.JOIN, u, chans[u])
+    for s in range(gm.SUBBANDS):
+        model.apb_write(0x100 + 4 * s, 1)
+    model.idle()
+    checker = Checker()
+    checker.all_subbands(model, "wide diagonal, equal channels at LAMBDA 1")
+    return checker
+
+
 # Framing, registers and event errors
 
 def test_ingress_rules():
@@ -359,13 +421,20 @@ def replay(name, folder):
     return worst
 
 
+VECTORS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "vectors")
+
+
 def test_vectors():
-    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "vectors")
-    for name in ("join_leave", "rebuild", "workload", "errors"):
+    folder = VECTORS
+    for name in ("join_leave", "rebuild", "workload", "errors", "strong_weak"):
         ratio, case = replay(name, folder)
         s, error, limit, kappa, commits = case
         print("info test_vectors %s: worst %.3e of tolerance %.3e at subband %d (kappa %.1f, %d commits)" % (
             name, error, limit, s, kappa, commits))
+
+
+def test_vectors_equal_rebuild():
+    replay("equal_rebuild", VECTORS)
 
 
 # Expected failure
@@ -411,7 +480,11 @@ def test_literal_product_bound_fails():
     raise AssertionError("the direct-inverse check passed the literal product bound")
 
 
-EXPECTED_MISSES = {"test_users_40_db_apart_small_lambda"}
+EXPECTED_MISSES = {
+    "test_users_40_db_apart_small_lambda",
+    "test_vectors_equal_rebuild",
+    "test_wide_diagonal_equal_rebuild",
+}
 
 TESTS = [
     test_helpers,
@@ -425,9 +498,13 @@ TESTS = [
     test_report_keeps_user,
     test_users_40_db_apart,
     test_users_40_db_apart_small_lambda,
+    test_range_edge,
+    test_wide_diagonal_users_40_db_apart_small_lambda,
+    test_wide_diagonal_equal_rebuild,
     test_ingress_rules,
     test_registers,
     test_vectors,
+    test_vectors_equal_rebuild,
     test_border_removed_fails,
     test_correction_removed_fails,
     test_literal_product_bound_fails,
