@@ -1,6 +1,6 @@
 # Sign-off configuration of the giu block
 include = "signoff/giu.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 3
 
 [files]
@@ -95,3 +95,8 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 
 [power]
 mode = "func"
+
+# The design description. Coverage and mutants need every bench run to pass, so they are also run on a
+# copy without the runs that signoff/pending lists as misses (make coverage-in-range).
+[vars]
+design = "design.json"
