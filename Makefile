@@ -49,7 +49,7 @@ $(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) flow/giu.sdc constraints/giu_common.sdc
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_FILES)
 	$(call flow_stage,2_1_floorplan)
 
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/channels.tcl
 	$(call flow_stage,2_2_floorplan_macro)
 
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb

@@ -44,6 +44,10 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# Read mux bands beside the macro rows, in um
+export GIU_INVERSE_BAND_UM = 20
+export GIU_CHANNEL_BAND_UM = 12
+
 # Power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/tracks.tcl

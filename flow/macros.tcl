@@ -73,3 +73,5 @@ place_macro -macro_name [[lindex $staging_macros 1] getName] \
 foreach inst [concat $channel_macros $inverse_macros $staging_macros] {
   $inst setPlacementStatus FIRM
 }
+
+source $::env(DESIGN_DIR)/channels.tcl

@@ -1,0 +1,133 @@
+# Placement regions around the macro rows
+# Over a macro row M6 is the only horizontal layer open to signals, so the regions keep the wires
+# between the channels of a row off the macros. Each bank's read mux stands in a band on the core
+# side of its row, where every horizontal layer is free, and the inverse row's channels hold their
+# pair stages and nothing else.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+
+proc plain_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+
+# Cells whose names match a pattern
+proc cells_named {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Region whose box holds its members, and no other cell
+proc fence {name box members} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  lassign $box x0 y0 x1 y1
+  utl::info FLW 970 [format "Region %s: %d cells on %.0f%% of its box." $name [llength $members] \
+    [expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}]]
+}
+
+# Macros of a bank, west to east
+proc bank_macros {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend found [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+# Read mux of a bank: the logic from the macros' read pins up to the first registers, and those
+# registers
+proc read_mux {macros} {
+  set members {}
+  set frontier {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [info exists seen($inst)]} {
+          continue
+        }
+        set seen($inst) 1
+        lappend members $inst
+        if {[[$inst getMaster] isSequential]} {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $members
+}
+
+set inverse_macros [bank_macros {^u_inv_bank\.}]
+set channel_macros [bank_macros {^u_chan_bank\.}]
+
+# Inverse pair stages
+# Each channel of the inverse row holds its own pair's stage registers, so that the write bus
+# reaches a pair down its channel, and no core logic, whose wires would cross the macros.
+set row_bottom [[[lindex $inverse_macros 0] getBBox] yMin]
+set row_top [[[lindex $inverse_macros 0] getBBox] yMax]
+set pair 0
+foreach {west east} $inverse_macros {
+  set members [cells_named "^u_inv_bank\\.gen_pair\\\[$pair\\\]\\."]
+  set channel_box [list [expr {[[$west getBBox] xMax] + $halo}] $row_bottom \
+    [expr {[[$east getBBox] xMin] - $halo}] $row_top]
+  fence inverse_pair_$pair $channel_box $members
+  incr pair
+}
+
+# Inverse read mux
+# The mux and the registers that it feeds (the precoder response and the vector unit's capture)
+# stand north of the row, from the second pair east, beside the precoder pins. Each macro's read
+# data leaves its channel northward on the vertical layers. The synthesized mux groups macros of
+# different pairs in its first gates, so a first level inside the channels would still send much of
+# the read data across the row.
+set band_bottom [expr {$row_top + $halo}]
+set band_top [expr {$band_bottom + round($::env(GIU_INVERSE_BAND_UM) * $dbu)}]
+set band_box [list [[[lindex $inverse_macros 2] getBBox] xMin] $band_bottom \
+  [[[lindex $inverse_macros end] getBBox] xMax] $band_top]
+fence inverse_read $band_box [read_mux $inverse_macros]
+
+# Channel read mux
+# The same holds for the channel row, whose band runs south of it over the whole row.
+set band_top [expr {[[[lindex $channel_macros 0] getBBox] yMin] - $halo}]
+set band_bottom [expr {$band_top - round($::env(GIU_CHANNEL_BAND_UM) * $dbu)}]
+set band_box [list [[[lindex $channel_macros 0] getBBox] xMin] $band_bottom \
+  [[[lindex $channel_macros end] getBBox] xMax] $band_top]
+fence channel_read $band_box [read_mux $channel_macros]
+
+# Staging channel
+# The staging pair's channel holds the staging logic alone, for the same reason as the inverse row's.
+set staging_macros [bank_macros {^u_staging\.}]
+lassign $staging_macros west east
+set channel_box [list [expr {[[$west getBBox] xMax] + $halo}] [[$west getBBox] yMin] \
+  [expr {[[$east getBBox] xMin] - $halo}] [[$west getBBox] yMax]]
+fence staging $channel_box [cells_named {^u_staging\.}]
