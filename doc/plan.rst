@@ -1026,10 +1026,15 @@ and the core margin.
    * - Inverse macros
      - One row of eight along the south edge of the lower arm, from a third
        of the width to the east edge, under the notch.
-   * - Bank mux, first level
-     - In each pair's channel, next to the macro pins.
+   * - Read muxes and their registers
+     - In a band on the core side of each row: 20 um tall north of the
+       inverse row, from the second pair to the east end, and 12 um tall
+       south of the channel row, along its whole length.
+   * - Inverse pair stages
+     - Each in its own pair's channel, which holds no other cell.
    * - Staging pair
-     - Near the west edge at mid height, beside the report pins.
+     - Near the west edge at mid height, beside the report pins. Its channel
+       holds the staging logic and no other cell.
    * - Lanes, vectors, reduce, reciprocal
      - At the inner corner of the L, where the buses of both rows meet.
    * - Sequencer, drift monitor, APB
@@ -1039,6 +1044,17 @@ The fakeram pins all lie on one long edge, so a pair shares its channel for
 the address, data and read buses, and the row's ends carry no pins. The
 longest path is a read from the channel macro at the far end of the upper arm
 to the lanes at the inner corner, which the one-cycle read budget covers.
+
+Over a macro row M6 is the only horizontal layer open to signals, so wires
+between the channels of a row should run beside the row, not over it. The
+synthesized 8:1 read muxes combine macros of different pairs in their first
+gates (macros 0, 2 and 3, 1, 6 and 7, and 4 and 5 in most bits), so a mux
+inside the channels sends much of the read data across the row. Each read mux
+and the registers that it feeds therefore stand in a band beside the row, and
+every macro's read data leaves its channel on the vertical layers. Placement
+regions hold the bands and the channels to these cells. The runs that led to
+this arrangement are in the run record "Global-route overflow over the inverse
+row".
 
 Pins
 ~~~~

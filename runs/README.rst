@@ -111,3 +111,21 @@ measure the figure.
      - -
      - 2 DRC, 656 router markers
      - 15,312 um2 of cells
+   * - `Inverse-row overflow, baseline <inverse_row_overflow.rst>`_
+     - 251c661
+     - global route
+     - -8.0
+     - -0.01
+     - +23.5
+     - 1,497 tracks on 1,240 edges
+     - -
+     - -
+   * - `Read mux bands and channel regions <inverse_row_overflow.rst>`_
+     - dac7816
+     - global route
+     - +17.4
+     - 0
+     - +20.3
+     - 135 tracks on 126 edges
+     - -
+     - -
