@@ -1840,6 +1840,97 @@ module giu_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Flips behind a held write
+  //--------------------------------------------------------------------------
+
+  // With one user, every subband's update writes a single word, row 0 group 0.
+  // Reads of subband 0's new copy in every cycle keep subband 4's write in the
+  // queue, because the precoder wins the macro, so subband 4 must not flip.
+  // Subband 5's write, to the other macro of the same pair, waits behind it.
+  // Subband 5's word is then read in every cycle around its flip, and a later
+  // session of the same copy must agree with each of those reads.
+  int held_cycles = 0;
+  int held_reads_after_flip = 0;
+
+  task automatic pc_single_reads(input int s, input int count);
+    clk_align();
+    pc_req_valid = 1'b1;
+    pc_req_subband = s[3:0];
+    pc_req_row = 4'd0;
+    pc_req_col = 2'd0;
+    pc_req_last = 1'b1;
+    for (int k = 0; k < count; k++) begin
+      clk_step();
+      if (!pc_accepted)
+        fail("a one-request session was refused");
+    end
+    pc_req_valid = 1'b0;
+    pc_req_last = 1'b0;
+  endtask
+
+  task automatic flip_after_held_write();
+    int commits_before [16];
+    int slot;
+    int waited;
+    bit sent;
+
+    for (int s = 0; s < 16; s++)
+      commits_before[s] = commit_count[s];
+    if (user_mask != 0 || commit_count[0] % 2 != 0 || commit_count[4] % 2 != 0)
+      fail("the held-write phase needs the reset state");
+    pc_acquire();
+    build_channel(4096, 16383);
+    sent = 1'b0;
+    fork
+      begin
+        send_message(KIND_JOIN, 0, -1);
+        sent = 1'b1;
+      end
+    join_none
+
+    // Hold subband 4's write with reads of subband 0's new copy
+    waited = 0;
+    while (commit_count[0] == commits_before[0]) begin
+      clk_step();
+      if (++waited > 20000)
+        fail("subband 0 did not commit the join");
+    end
+    while (commit_count[3] == commits_before[3] || held_cycles < 1000) begin
+      pc_single_reads(0, 1);
+      held_cycles++;
+      if (commit_count[4] != commits_before[4])
+        fail("subband 4 flipped while the precoder held its write in the queue");
+      if (held_cycles > 20000)
+        fail("subband 3 did not commit the join");
+    end
+
+    // Subband 5's word in every cycle around its flip
+    waited = 0;
+    while (commit_count[5] == commits_before[5] || waited < 16) begin
+      pc_single_reads(5, 1);
+      if (commit_count[5] != commits_before[5])
+        held_reads_after_flip++;
+      if (++waited > 1000)
+        fail("subband 5 did not commit after the held write was released");
+    end
+    pc_busy = 1'b0;
+    while (!sent)
+      clk_step();
+    wait_idle();
+    pc_read_subband(5, slot);
+    check_direct(5, slot, user_mask & 32'hFFFF);
+    note($sformatf("held write: subband 4 held for %0d cycles, %0d reads of subband 5 after its flip",
+                   held_cycles, held_reads_after_flip));
+
+    // Back to the reset state, with an even number of flips on every subband
+    send_message(KIND_LEAVE, 0, -1);
+    wait_idle();
+    core_reset_assert(1'b0);
+    core_reset_release();
+    clk_wait(4);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
 
@@ -1873,6 +1964,7 @@ module giu_tb;
         stream_name = "join_leave";
       end
       "precoder": begin
+        flip_after_held_write();
         hammer = 1'b1;
         stream_name = "join_leave";
       end
