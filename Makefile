@@ -27,7 +27,7 @@ endef
 
 .PHONY: all synth floorplan place timing-place check-floorplan check-floorplan-bad early ci
 .PHONY: cts route final gds signoff precoder-pins handoff
-.PHONY: check-route check-route-bad clock-report clock-report-bad
+.PHONY: check-route check-route-bad clock-report clock-report-bad prove-staging-read prove-staging-read-bad
 
 all: place
 
@@ -245,3 +245,21 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 	tclsh scripts/precoder_pins.tcl | diff - doc/precoder_pins.csv
+
+# Proof that the sequencer captures staging read data only after a cycle with the read enabled,
+# so a read enable held high changes no captured word. The bad case must give a counterexample.
+PROOF_WORK := $(BUILD)/formal
+
+prove-staging-read:
+	rm -rf $(PROOF_WORK)/staging && mkdir -p $(PROOF_WORK)/staging
+	cp rtl/giu_seq.v tests/formal/staging_read_check.sv tests/formal/staging_read.sby $(PROOF_WORK)/staging/
+	cd $(PROOF_WORK)/staging && sby -f staging_read.sby > sby.log 2>&1
+	grep -q "DONE (PASS" $(PROOF_WORK)/staging/sby.log
+
+prove-staging-read-bad:
+	rm -rf $(PROOF_WORK)/staging_bad && mkdir -p $(PROOF_WORK)/staging_bad
+	sed -f tests/cases/staging_capture_unread.sed rtl/giu_seq.v > $(PROOF_WORK)/staging_bad/giu_seq.v
+	! cmp -s rtl/giu_seq.v $(PROOF_WORK)/staging_bad/giu_seq.v
+	cp tests/formal/staging_read_check.sv tests/formal/staging_read.sby $(PROOF_WORK)/staging_bad/
+	! (cd $(PROOF_WORK)/staging_bad && sby -f staging_read.sby > sby.log 2>&1)
+	grep -q "DONE (FAIL" $(PROOF_WORK)/staging_bad/sby.log
