@@ -219,10 +219,11 @@ specification to say so, and two were not taken.
        only after the job's last write has left the datapath and been
        presented to the bank. The bank flips only when no write of the
        subband is queued or presented in that cycle and no session is open.
-     - Run precoder, inverse bank unit test. A flip in the very cycle in
-       which the last write is presented is not caught by any run: a
-       hand-made mutant that allows it survives the precoder, join_leave and
-       workload runs.
+     - Run precoder (a single-word update held in the queue by precoder
+       reads, and the next subband's word read in every cycle around its
+       flip), inverse bank unit test. The bank's own check of a write
+       presented in the cycle of the flip cannot be seen at the ports (see
+       Found by the tests).
    * - 2
      - The 6,000-cycle target is met only as a mean. The report that
        carries a count-limit rebuild takes about 7,800 cycles.
@@ -328,8 +329,8 @@ specification to say so, and two were not taken.
 Found by the tests
 ------------------
 
-Two weaknesses were found while the testbench was extended, after the
-reviews. Neither is fixed, and both stay open.
+One weakness was found while the testbench was extended, after the
+reviews. It is not fixed and stays open.
 
 A rebuild of a subband whose users have exactly equal channels, at
 ``LAMBDA_s`` of 1 or 3, raises its pivot to lambda and then commits an
@@ -339,6 +340,75 @@ relative error against the direct inverse reaches about 1e12 (subband 12 at
 users 40 dB apart (second review, case 4) is the cause. No stream of the
 testbench holds this case, because it would fail the design as it stands.
 
-A flip in the very cycle in which the last write of its job is presented to
-the inverse bank is not caught by any run: a mutant of the bank that allows it
-passes every run of the testbench.
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The table lists every mutant that outlived the testbench, with the sign-off
+draw number where the sign-off command drew it (mutant check of
+``signoff run signoff/giu.toml --only lock,design,bench,coverage,mutants``),
+and what was done about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Mutant
+     - Status
+     - Reason, and the test that answers it
+   * - Inverse bank: a write presented in the cycle of a flip no longer
+       holds the flip (made by hand)
+     - Cannot be seen at the ports
+     - The sequencer asks for the flip two cycles after the job's last write
+       is presented (one cycle for LMAX, one for the commit register), the
+       bank registers the request, and the next job on the subband waits for
+       the flip. No write of a subband is therefore presented while its flip
+       is pending, and the check in the bank is a second guard. A probe of
+       that condition found no such cycle in any of the ten runs.
+   * - Inverse bank: the head register of the write queue left out of the
+       pending-write flags (made by hand)
+     - Caught
+     - It passed every run before the held-write part of run precoder was
+       added. There, subband 5 flips while its only write waits in the head
+       register behind subband 4's held write, the write then lands in the
+       wrong copy, and the session after the flip fails the direct-inverse
+       check.
+   * - Draw 14, read enable of the upper staging register file stuck at 1
+     - Equivalent
+     - The staging read data is captured only in the cycle after a read was
+       enabled (``make prove-staging-read``, proved by induction on the
+       sequencer, with the failing case ``make prove-staging-read-bad``), and
+       nothing else uses it. The write port is unchanged, so both versions
+       capture the same word from the same contents. This holds with
+       ``scan_en`` low, as sign-off holds it.
+   * - Draw 23, bit 9 of the pivot's d alignment shift stuck at 1
+     - Not reached
+     - The shift is used only when q's bit length passes d's turning point,
+       that is when q is at least as long as d in the common scale. Only
+       nearly equal channels give such a q. By our reading of the RTL the
+       pivot ``d - q`` is then at or below zero in both versions (the alignment under the mutant gives
+       ``d = 0``), so the pass is discarded or the rebuild raises the pivot
+       to lambda either way. A difference needs a rounding borderline, which
+       only the numerical runs with equal channels can come near.
+   * - Draw 28, bit length 12 of the B vector's OR gives 13 in ``exp_b``
+     - Not reached
+     - The leading bit of the largest raw entry of b must sit at bit 11, about
+       19 bits below the usual scale. That needs a user almost orthogonal to
+       the others, or users far apart in power, with the leading bit placed
+       by the model. This is a case for the numerical runs (users 40 dB
+       apart, edge of range), not for the streams of this testbench.
+   * - Draw 94, ``sts_irq`` reset value in the core's flag copy inverted
+     - Open
+     - ``sts_irq`` is never sampled while the core is in reset or sees the
+       APB reset. A check that it is low from the second ``clk`` edge of a
+       reset would catch it.
+   * - Draw 98, ``ajj_bad`` stuck at 0
+     - Open
+     - No run gives a report or leave that finds the diagonal entry of j at
+       or below zero (coverage lists the branch as not taken). Only an
+       inverse far off its direct value gets there.
+   * - Draw 103, ``exp_r`` also loaded by the tagged reciprocal
+     - Open
+     - Not yet examined.
+   * - Draw 110, case match of ``U_UPD`` stuck at 1 in ``u_read``
+     - Open
+     - Not yet examined.
