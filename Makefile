@@ -137,7 +137,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Routing
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/config_route.mk flow/global_route.tcl flow/clock_layers.tcl \
-                         flow/clock_trunks.tcl
+                         flow/clock_trunks.tcl flow/staging_access.tcl
 	$(call flow_stage,5_1_grt)
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/trunk_reroute.tcl flow/clock_trunks.tcl

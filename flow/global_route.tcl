@@ -1,4 +1,4 @@
-# Before global routing: padding, routing layers and the clock trunks
+# Before global routing: padding, routing layers, the clock trunks and the staging pins
 
 source $::env(DESIGN_DIR)/padding.tcl
 
@@ -8,3 +8,6 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 # Clock trunks
 source $::env(DESIGN_DIR)/clock_layers.tcl
+
+# Staging register files
+source $::env(DESIGN_DIR)/staging_access.tcl
