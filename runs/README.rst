@@ -111,3 +111,12 @@ measure the figure.
      - -
      - 2 DRC, 656 router markers
      - 15,312 um2 of cells
+   * - `Staging pin access <staging_pins.rst>`_
+     - 5ddf9bb
+     - GDS, sign-off routing, drc and lvs
+     - -
+     - -
+     - -
+     - 1,497 tracks on 1,240 edges
+     - 0 DRC, 0 router markers, 0 shorts
+     - -

@@ -35,7 +35,7 @@ verdict of that run is SIGNOFF FAIL, and every miss is listed under Status.
 | Planned size | 50,000 cells (estimate), 100,000 ceiling | 78,687 cells synthesized, 101,989 placed with scan, hold and repair cells | sign-off size |
 | RTL coverage | 90% lines and branches | 98.0% and 96.5% | sign-off coverage |
 | Mutants caught | 85% all, 70% control | 90% and 80% | sign-off mutants |
-| DRC, LVS, router | clean | 2 DRC markers, 2 LVS shorts, 656 router markers, all at the staging register files (open) | sign-off |
+| DRC, LVS, router | clean | 0 DRC markers, 0 LVS shorts, 0 router markers | sign-off checks routing, drc and lvs on commit 5ddf9bb (run record "Staging register file pins") |
 
 
 ## Status
@@ -47,13 +47,11 @@ Closed: the specification and its three reviews, the bit-exact model, the RTL, t
 constraints by mode, the flow to GDS with the L floorplan and the product's routing rules, and the
 sign-off checks of function, logic, timing in the functional mode, power, IR drop, clocks and
 electrical rules. The crossings check passes on the configuration of commit f8bd25d (a rerun of that
-check alone on the same layout).
+check alone on the same layout). Routing, DRC and LVS pass on the layout of commit 5ddf9bb, where the
+router enters the staging register files' pins on M4 alone (a run of those three checks only).
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Routing, DRC and LVS: every marker and short lies on the pins of the two staging register files,
-  whose abstract leaves M4 supply metal uncovered next to the pins (`runs/signoff_first.rst`). A
-  corrected abstract or another memory for the staging buffer is needed.
 - Hold and reset removal in the shift and capture modes (-34.3 ps and -48.3 ps at SS), because the
   flow repairs hold in the functional mode only.
 - Users 40 dB apart, and exactly equal channels at the smallest lambda values, give inverses far from
