@@ -129,3 +129,12 @@ measure the figure.
      - 135 tracks on 126 edges
      - -
      - -
+   * - `Staging pin access <staging_pins.rst>`_
+     - 5ddf9bb
+     - GDS, sign-off routing, drc and lvs
+     - -
+     - -
+     - -
+     - 1,497 tracks on 1,240 edges
+     - 0 DRC, 0 router markers, 0 shorts
+     - -
