@@ -38,7 +38,7 @@ set width $::env(GIU_DIE_WIDTH_UM)
 set height $::env(GIU_DIE_HEIGHT_UM)
 foreach {size step name} [list $width $site_width width $height [expr {2 * $row_height}] height] {
   if {abs($size / $step - round($size / $step)) > 1e-6} {
-    utl::error FLW 903 "The die $name of $size um is not a multiple of $step um."
+    utl::error FLW 906 "The die $name of $size um is not a multiple of $step um."
   }
 }
 set notch_width [expr {round($width / 3.0 / $site_width) * $site_width}]
@@ -46,7 +46,7 @@ set notch_height [expr {$height / 2.0}]
 set core_l_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_width * $notch_height}]
 set arm_length [expr {$width - $notch_width - 2 * $margin - $notch_clearance}]
 if {$arm_length < $row_length} {
-  utl::error FLW 904 [format "The upper arm of %.2f um cannot hold a macro row of %.2f um." $arm_length $row_length]
+  utl::error FLW 907 [format "The upper arm of %.2f um cannot hold a macro row of %.2f um." $arm_length $row_length]
 }
 set starting [expr {($cell_area + $macro_area) / $core_l_area}]
 if {$starting > $utilization + 0.001} {

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$pin_left >= $obstruction_left} {
-    utl::error FLW 970 "[$inst getName]: its M4 pins do not lie west of its M4 obstruction."
+    utl::error FLW 972 "[$inst getName]: its M4 pins do not lie west of its M4 obstruction."
   }
 
   # Blockage in the design's frame
@@ -46,6 +46,6 @@ foreach inst [$block getInsts] {
   $band init $pin_left 0 $obstruction_left [$master getHeight]
   [$inst getTransform] apply $band
   odb::dbObstruction_create $block $cut_layer [$band xMin] [$band yMin] [$band xMax] [$band yMax]
-  utl::info FLW 971 [format "%s: %s blocked at x %.3f to %.3f um over its pins." [$inst getName] \
+  utl::info FLW 973 [format "%s: %s blocked at x %.3f to %.3f um over its pins." [$inst getName] \
     [$cut_layer getName] [expr {double([$band xMin]) / $dbu}] [expr {double([$band xMax]) / $dbu}]]
 }
