@@ -124,7 +124,8 @@ precoder-pins:
 	tclsh scripts/precoder_pins.tcl > doc/precoder_pins.csv
 
 # Clock tree
-CTS_FILES := flow/config_route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/wire_rc.tcl flow/padding.tcl
+CTS_FILES := flow/config_route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/wire_rc.tcl flow/padding.tcl \
+             flow/hold_modes.tcl flow/modes.tcl $(wildcard constraints/*.sdc)
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.gate $(CTS_FILES)
 	$(call flow_stage,4_1_cts)

@@ -14,6 +14,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 25
 export CTS_ARGS = $(if $(CTS_SKEW_OPTION),-sink_clustering_enable -repair_clock_nets $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW))
 
+# Test modes
+# Hold is repaired in the shift and capture modes too, after the tree.
+export GIU_TEST_MODE_SDCS = $(abspath $(DESIGN_DIR)/../constraints/giu_shift.sdc) \
+                            $(abspath $(DESIGN_DIR)/../constraints/giu_capture.sdc)
+
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export GIU_CLOCK_LAYERS = M5-M6

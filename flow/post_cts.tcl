@@ -139,3 +139,6 @@ source $::env(GIU_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# Hold in every mode
+source $::env(DESIGN_DIR)/hold_modes.tcl
