@@ -26,7 +26,7 @@ define flow_stage
 endef
 
 .PHONY: all synth floorplan place timing-place check-floorplan check-floorplan-bad early ci
-.PHONY: cts route final gds signoff precoder-pins handoff
+.PHONY: cts route eco final gds signoff precoder-pins handoff
 .PHONY: check-route check-route-bad clock-report clock-report-bad
 
 all: place
@@ -147,8 +147,20 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/trunk_reroute.tcl flow/clo
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
 	$(call flow_stage,5_3_fillcell)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
-	$(FLOW) do-5_route do-5_route.sdc
+# Post-route ECO on the routed and filled database: repair in every mode at both corners, incremental
+# routing of the changed nets and fill. The final stage takes its database as 5_route.
+ECO_FILES := flow/config_route.mk flow/eco.tcl flow/modes.tcl flow/global_route.tcl flow/clock_layers.tcl \
+             flow/clock_trunks.tcl flow/trunk_reroute.tcl flow/padding.tcl $(wildcard constraints/*.sdc)
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_FILES)
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	STAGE=5_4_eco RESULTS_DIR=$(RESULTS) $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl
+
+eco: $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(FLOW) do-5_route.sdc
 	STAGE=5_route RESULTS_DIR=$(RESULTS) $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl
 
 route: $(RESULTS)/5_route.odb

@@ -15,7 +15,7 @@ export CTS_MAX_SKEW = 25
 export CTS_ARGS = $(if $(CTS_SKEW_OPTION),-sink_clustering_enable -repair_clock_nets $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW))
 
 # Test modes
-# Hold is repaired in the shift and capture modes too, after the tree.
+# Hold is repaired in the shift and capture modes too, after the tree and again in the ECO stage.
 export GIU_TEST_MODE_SDCS = $(abspath $(DESIGN_DIR)/../constraints/giu_shift.sdc) \
                             $(abspath $(DESIGN_DIR)/../constraints/giu_capture.sdc)
 
@@ -26,3 +26,7 @@ export GIU_LAYER_ADJUSTMENT = 0.25
 
 # Detailed routing
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/trunk_reroute.tcl
+
+# Post-route ECO
+# The ECO repairs against the sign-off constraints of every mode, not the flow's.
+export GIU_FUNC_SDC = $(abspath $(DESIGN_DIR)/../constraints/giu_func.sdc)

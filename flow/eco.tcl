@@ -1,0 +1,117 @@
+# Post-route ECO: repair in every mode at both corners, then route the changed nets and fill again
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(DESIGN_DIR)/modes.tcl
+read_modes $::env(GIU_FUNC_SDC)
+set block [ord::get_db_block]
+
+# Parasitics
+# Extraction refuses a layout with shorts (RCX-0577). While the staging register files' pins short to
+# their own supply stripes, the ECO repairs with estimates from the global routes instead. ASAP7 has
+# one set of extraction rules, so one extraction serves every scene.
+proc read_parasitics {spef} {
+  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+    utl::warn FLW 971 "Extraction refused the layout ($message), so timing uses global-route estimates."
+    estimate_parasitics -global_routing
+    return "global-route estimates"
+  }
+  write_spef $spef
+  read_spef $spef
+  return "extracted parasitics"
+}
+
+set parasitics [read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef]
+report_mode_slack "Routed layout, $parasitics"
+
+# Routing settings
+# Padding, the layer ranges and the clock trunks' own range are settings of the session, so the
+# global routing hook sets them again before anything is placed or routed.
+source $::env(DESIGN_DIR)/global_route.tcl
+remove_fillers
+
+# State before the edits
+set masters {}
+set locations {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Legalization
+# Cells that the repairs left as they were are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Changed nets
+# A net loses its wires when one of its pins belongs to a new, resized or moved cell, or when its
+# pins are not the ones it had.
+set changed_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+      [dict get $locations $name] eq [$inst getLocation]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $net]} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne $pins} {
+    dict set touched $net 1
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 972 "ECO: $changed_cells new, resized or moved cells, [dict size $touched] nets routed again."
+
+# Routing
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+source $::env(DESIGN_DIR)/trunk_reroute.tcl
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set parasitics [read_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef]
+report_mode_slack "After the ECO, $parasitics"
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
