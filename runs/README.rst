@@ -111,3 +111,21 @@ measure the figure.
      - -
      - 2 DRC, 656 router markers
      - 15,312 um2 of cells
+   * - `Hold in the test modes <test_mode_hold.rst>`_, repair at the tree without kept buffers, with the ECO
+     - working tree before ebc648d
+     - sign-off timing
+     - +11.7 (extracted)
+     - 0
+     - +9.1 func, +9.1 shift
+     - 1,756 tracks on 1,417 edges
+     - 980 router markers
+     - -
+   * - `Post-route ECO stage <eco_stage.rst>`_
+     - 79cc302
+     - sign-off timing
+     - +14.1 (extracted)
+     - 0
+     - +10.9 func, +10.9 shift
+     - 1,765 tracks on 1,423 edges
+     - 972 router markers
+     - 38,646 um2, 47% of the core
