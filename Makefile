@@ -167,9 +167,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
 route: $(RESULTS)/5_route.odb
 
 # Final database, netlist and the DEF that sign-off reads
-# Extraction refuses a layout with shorts (RCX-0577) and then leaves no final DEF. While the staging
-# register files' pins short to their own supply stripes, the final report times the layout with
-# parasitics from global routing, and sign-off extracts the DEF on its own.
+# Extraction refuses a layout with shorts (RCX-0577) and then leaves no final DEF, so the final report
+# times the layout with parasitics from global routing. Sign-off extracts the DEF on its own, and the
+# ECO stage extracts before and after its repairs.
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
 	$(FLOW) do-finish RCX_RULES=
 

@@ -7,12 +7,12 @@ read_modes $::env(GIU_FUNC_SDC)
 set block [ord::get_db_block]
 
 # Parasitics
-# Extraction refuses a layout with shorts (RCX-0577). While the staging register files' pins short to
-# their own supply stripes, the ECO repairs with estimates from the global routes instead. ASAP7 has
-# one set of extraction rules, so one extraction serves every scene.
+# Extraction refuses a layout with shorts (RCX-0577). On such a layout the ECO repairs with estimates
+# from the global routes instead, and says so in the log. ASAP7 has one set of extraction rules, so
+# one extraction serves every scene.
 proc read_parasitics {spef} {
   if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
-    utl::warn FLW 971 "Extraction refused the layout ($message), so timing uses global-route estimates."
+    utl::warn FLW 980 "Extraction refused the layout ($message), so timing uses global-route estimates."
     estimate_parasitics -global_routing
     return "global-route estimates"
   }
@@ -100,7 +100,7 @@ foreach net [dict keys $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 972 "ECO: $changed_cells new, resized or moved cells, [dict size $touched] nets routed again."
+utl::info FLW 981 "ECO: $changed_cells new, resized or moved cells, [dict size $touched] nets routed again."
 
 # Routing
 global_route -end_incremental

@@ -22,7 +22,7 @@ proc read_modes {func_sdc} {
 proc report_mode_slack {label} {
   foreach scene [sta::scenes] {
     set name [$scene name]
-    utl::info FLW 970 [format "%s, scene %s: setup %.1f ps, hold %.1f ps" $label $name \
+    utl::info FLW 982 [format "%s, scene %s: setup %.1f ps, hold %.1f ps" $label $name \
       [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
   }
 }
