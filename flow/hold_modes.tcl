@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 if {[llength $added]} {
   set_dont_touch [get_cells $added]
 }
-utl::info FLW 973 "Hold buffers for the test modes, kept by the later repairs: [llength $added]."
+utl::info FLW 983 "Hold buffers for the test modes, kept by the later repairs: [llength $added]."
 
 detailed_placement
 estimate_parasitics -placement
