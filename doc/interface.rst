@@ -628,11 +628,13 @@ clock must keep running while its reset is asserted.
    * - Ports during reset
      - ``rpt_ready`` and ``pc_req_ready`` low from the instant ``rst_n``
        falls. ``pc_rsp_valid``, ``sts_commit`` and ``sts_busy`` low from the
-       first ``clk`` edge. APB works normally.
+       first ``clk`` edge, and ``sts_irq`` from the second, because it is
+       registered from the core's copy of the flags. APB works normally.
      - ``apb_pready`` low from the instant ``presetn`` falls, so no APB
        access completes, not even one already in its access phase.
-       ``rpt_ready`` falls within 3 ``clk`` cycles, when the core sees the
-       APB reset. ``pc_req_ready`` stays high and precoder reads go on.
+       ``rpt_ready`` and ``sts_irq`` fall within 3 ``clk`` cycles, when the
+       core sees the APB reset. ``pc_req_ready`` stays high and precoder
+       reads go on.
    * - State lost
      - Every user (accepted masks and copy masks cleared, so the precoder
        reads zeros), the event queue, the message in progress, responses in

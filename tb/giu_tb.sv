@@ -299,6 +299,13 @@ module giu_tb;
   always @(posedge clk)
     reset_edge = !rst_n;
 
+  // sts_irq through each reset
+  // Reset inputs are counted at the falling clk edge, away from the rising
+  // edge, so a sample count of n means at least n - 1 rising edges in reset.
+  int  core_reset_samples = 0;
+  int  apb_reset_samples = 0;
+  bit  irq_held_low = 1'b0;
+
   always @(posedge clk)
     if (!finished)
       cycle++;
@@ -328,6 +335,18 @@ module giu_tb;
     // Reset behaviour
     if (!rst_n && (rpt_ready !== 1'b0 || pc_req_ready !== 1'b0))
       fail("rpt_ready or pc_req_ready is high while rst_n is asserted");
+    core_reset_samples = rst_n ? 0 : core_reset_samples + 1;
+    apb_reset_samples = presetn ? 0 : apb_reset_samples + 1;
+    if (core_reset_samples >= 3 && sts_irq !== 1'b0)
+      fail("sts_irq is not low from the second clk edge of a core reset");
+    if (apb_reset_samples >= 4 && sts_irq !== 1'b0)
+      fail("sts_irq is not low 3 clk cycles after presetn fell");
+    if (core_reset_samples >= 3)
+      irq_held_low = 1'b1;
+    else if (rst_n && rpt_ready === 1'b1)
+      irq_held_low = 1'b0;
+    if (irq_held_low && rst_n && sts_irq !== 1'b0)
+      fail("sts_irq rose after a core reset before rpt_ready, although the core's copy of the flags was cleared");
     if (reset_edge) begin
       if (pc_rsp_valid !== 1'b0 || sts_commit !== 1'b0 || sts_busy !== 1'b0)
         fail("pc_rsp_valid, sts_commit or sts_busy is high after a clk edge in reset");
