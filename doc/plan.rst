@@ -440,17 +440,27 @@ by up to 70%.
 The testbench run strong_weak holds the edge: two users 40 dB apart with
 correlation 0.7, and two users with exactly equal channels, each at the
 smallest ``LAMBDA_s`` in range, through joins, a report, a leave and a
-rebuild. Its worst check is 0.770 against 0.956 allowed, on the equal
-channels. The model's self-test (``test_range_edge``) holds 16 users, 8 of
-them 40 dB down and two with equal channels, at the edge, with a worst error
+rebuild. It goes on with three more reports of the strong user, which leave
+its diagonal entry at 0 or 1 on the edge subbands, so that its leave is
+discarded on subband 5, and ends with three users with exactly equal
+channels rebuilt at the edge. Its worst check is 0.99 against 2.45 allowed,
+on the equal channels. The model's self-test (``test_range_edge``) holds 16
+users, 8 of them 40 dB down and two with equal channels, at the edge, with a worst error
 of 0.32 against 15.8 allowed.
+
+Four users with exactly equal channels, rebuilt at the smallest
+``LAMBDA_s`` in range, break the bound although they lie inside the first
+row. The range was derived from the largest channel power, while four equal
+channels give G a largest eigenvalue of about ``4 P_max``. In run
+equal_rebuild this case misses on subband 14 (1.3e3 against 190 allowed).
+It stays open, with the run as a listed miss.
 
 Outside the range the bound fails. The testbench run equal_rebuild rebuilds
 eight users, two with exactly equal channels and one 27 dB down, at
 ``LAMBDA_s`` of 1 and 3 (``P_max / lambda_s`` about ``2^15`` and ``2^13.4``)
 and misses in 4 of 16 subbands, by up to 2.7e13 against 267 allowed. It stays
-in the testbench as a listed miss. The last step of run rebuild, equal
-channels rebuilt at ``LAMBDA_s = 4`` (about ``2^13``), still passes. The
+in the testbench as a listed miss, with the four equal users above. The last
+step of run rebuild, equal channels rebuilt at ``LAMBDA_s = 4`` (about ``2^13``), still passes. The
 derived ``2^9`` lies below the first miss because the copies keep 13 bits in
 practice, not the 10 that the range assumes.
 

@@ -324,6 +324,31 @@ def correlated(rng, reference, ratio_db, rho):
     return chan
 
 
+def in_range(h, lam):
+    return power(h) <= POWER_RANGE * 65536 * lam
+
+
+# Subband and Gram ratio g_1 / g_0 that give a join's raw b a largest entry
+# of bit length 12, against the copy that three reports leave there
+TINY_B_SUBBAND = 5
+TINY_B_RATIO = 0.86 / 166
+
+
+def gram_ratio_channel(band, ratio):
+    """Channel in the span of users 0 and 1 whose Gram column is (1, ratio) up to scale, at user 0's power."""
+    h0 = [complex(re, im) for re, im in band.chan[0]]
+    h1 = [complex(re, im) for re, im in band.chan[1]]
+    m00 = sum(abs(z) ** 2 for z in h0)
+    m11 = sum(abs(z) ** 2 for z in h1)
+    m01 = sum(a.conjugate() * b for a, b in zip(h0, h1))
+    det = m00 * m11 - abs(m01) ** 2
+    a = (m11 - m01 * ratio) / det
+    b = (m00 * ratio - m01.conjugate()) / det
+    h = [a * x + b * y for x, y in zip(h0, h1)]
+    gain = math.sqrt(m00 / sum(abs(z) ** 2 for z in h))
+    return [(round((gain * z).real), round((gain * z).imag)) for z in h]
+
+
 def strong_weak():
     run = Run("strong_weak", 505)
 
@@ -365,6 +390,41 @@ def strong_weak():
     assert all(band.mask == 0x3 for band in run.model.subbands)
     assert all(s in spread or weak[s] == strong[s] for s in range(gm.SUBBANDS))
     run.lambdas = lambdas
+
+    # Three more reports of the strong user leave its diagonal entry at 0 or 1
+    # on the edge subbands, because each report's exponent follows 1 / a_jj.
+    for _ in range(3):
+        stronger = correlated(run.rng, weak, -40.0, 0.7)
+        stronger = [strong[s] if s in equal else stronger[s] for s in range(gm.SUBBANDS)]
+        assert all(in_range(stronger[s], lambdas[s]) for s in range(gm.SUBBANDS))
+        run.send(gm.REPORT, 0, stronger)
+    run.check_all()
+    copy = run.model.subbands[TINY_B_SUBBAND].active
+    assert copy.mant[0][0] == (0, 0) and copy.mant[0][1] == (-1, 0), "the copy to craft the join against moved"
+
+    # A join whose b is 2^-19 of its usual size on one subband, then the
+    # strong user's leave, which finds a_jj at 0 there and is discarded
+    third = run.channels()
+    third = [h if in_range(h, lambdas[s]) else list(weak[s]) for s, h in enumerate(third)]
+    third[TINY_B_SUBBAND] = gram_ratio_channel(run.model.subbands[TINY_B_SUBBAND], TINY_B_RATIO)
+    assert in_range(third[TINY_B_SUBBAND], lambdas[TINY_B_SUBBAND])
+    run.send(gm.JOIN, 2, third)
+    run.check_all()
+    discards = len(run.discards())
+    run.send(gm.LEAVE, 0)
+    assert (TINY_B_SUBBAND, gm.LEAVE, 0, False) in run.discards()[discards:], run.discards()[discards:]
+    run.check_all()
+
+    # Three users with exactly equal channels, rebuilt at the edge of the range
+    same = run.channels()
+    run.send(gm.REPORT, 1, same)
+    run.send(gm.REPORT, 2, same)
+    run.send(gm.JOIN, 3, same)
+    for s in range(gm.SUBBANDS):
+        run.write(lambda_addr(s), edge_lambda([power(same[s])]))
+    run.idle()
+    run.check_all()
+    assert all(band.mask == 0xE for band in run.model.subbands)
     return run
 
 
@@ -385,6 +445,22 @@ def equal_rebuild():
     run.idle()
     run.check_all()
     run.status(gm.PIVOT_RAISED)
+
+    # Four users with exactly equal channels, rebuilt at the edge of the range
+    for u in range(8):
+        run.send(gm.LEAVE, u)
+    same = run.channels()
+    edge = [edge_lambda([power(same[s])]) for s in range(gm.SUBBANDS)]
+    for s in range(gm.SUBBANDS):
+        run.write(lambda_addr(s), edge[s] + 1)
+    run.idle()
+    for u in range(4):
+        run.send(gm.JOIN, u, same)
+    for s in range(gm.SUBBANDS):
+        run.write(lambda_addr(s), edge[s])
+    run.idle()
+    run.check_all()
+    assert all(band.mask == 0xF for band in run.model.subbands)
     return run
 
 
@@ -492,12 +568,21 @@ next beat, so the results do not depend on cycle timing.
        (``LAMBDA_s`` the smallest value with lambda_s at least the strongest
        channel power over 511), and 6 to 11 at the reset lambda. In 12 to 15
        both users have exactly equal channels. All subbands are checked
-       after each event and after the rebuild.
+       after each event and after the rebuild. The strong user then reports
+       three more times, which leaves its diagonal entry at 0 or 1 on the
+       edge subbands. User 2 joins with a channel in the span of users 0 and
+       1 whose Gram column makes the largest raw entry of b 12 bits long on
+       subband 5, and the strong user's leave finds its diagonal entry at 0
+       there and is discarded. At the end users 1 to 3 have exactly equal
+       channels and every subband is rebuilt at the edge of the range for
+       them, where a rebuild step on subband 13 meets a q longer than d.
    * - equal_rebuild
      - Eight users join, of which users 0 and 3 have exactly equal channels
        and user 4 is 27 dB below the others. Every subband is then rebuilt
        at ``LAMBDA_s = 1`` (subbands 0 to 7) or 3 (8 to 15), outside the
-       range of the error bound, and checked.
+       range of the error bound, and checked. All users then leave, four
+       users join with exactly equal channels, and every subband is rebuilt
+       at the edge of the range for them and checked.
 """
 
 
