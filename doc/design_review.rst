@@ -335,8 +335,8 @@ specification to say so, and two were not taken.
 Found by the tests
 ------------------
 
-One weakness was found while the testbench was extended, after the
-reviews. It is not fixed and stays open.
+Two weaknesses were found while the testbench was extended, after the
+reviews. Neither is fixed, and both stay open.
 
 A rebuild of a subband whose users have exactly equal channels, at
 ``LAMBDA_s`` of 1 or 3, raises its pivot to lambda and then commits an
@@ -344,17 +344,30 @@ inverse that is meaningless. The model and the RTL agree bit for bit, but the
 relative error against the direct inverse reaches about 1e13. The same one
 exponent per copy that limits users 40 dB apart (second review, case 4) is the
 cause, and both lie outside the range of the error bound that the
-specification now states. Run equal_rebuild holds the case and fails, 4 of 32
-checks outside the tolerance and worst 2.7e13 against 267 allowed, and it
-stays in the testbench as a listed miss.
+specification now states.
+
+Four users with exactly equal channels, rebuilt at the smallest
+``LAMBDA_s`` in that range, miss the direct inverse too, although the range
+is meant to include equal channels. The range counts the largest channel
+power, and four equal channels put about four times that power into one
+eigenvalue of G, so the cancellation in b grows with the number of equal
+users. Three such users pass. Run equal_rebuild holds both cases and fails, 5
+of 48 checks outside the tolerance (worst 2.7e13 against 267 allowed, and
+1.3e3 against 190 for the four equal users), and it stays in the testbench
+as a listed miss.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The table lists every mutant that outlived the testbench, with the sign-off
-draw number where the sign-off command drew it (mutant check of
-``signoff run signoff/giu.toml --only lock,design,bench,coverage,mutants``),
-and what was done about it.
+draw number where the sign-off command drew it, and what was done about it.
+The draw numbers and the final state come from ``make coverage-in-range``
+at commit d2a7873 (the sign-off command's coverage and mutant checks on the
+bench without the listed miss equal_rebuild, because a failing run stops both
+checks). That run caught 29 of 30 mutants over all modules and 18 of 20 in
+control logic, and left draws 14, 103 and 110. Each drawn mutant below was
+also made by hand in a copy of the RTL, and the new check was seen to fail on
+it and to pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -389,34 +402,56 @@ and what was done about it.
        capture the same word from the same contents. This holds with
        ``scan_en`` low, as sign-off holds it.
    * - Draw 23, bit 9 of the pivot's d alignment shift stuck at 1
-     - Not reached
-     - The shift is used only when q's bit length passes d's turning point,
-       that is when q is at least as long as d in the common scale. Only
-       nearly equal channels give such a q. By our reading of the RTL the
-       pivot ``d - q`` is then at or below zero in both versions (the alignment under the mutant gives
-       ``d = 0``), so the pass is discarded or the rebuild raises the pivot
-       to lambda either way. A difference needs a rounding borderline, which
-       only the numerical runs with equal channels can come near.
+     - Caught
+     - The shift is used only when q is longer than d in the common scale,
+       which needs q above d. The mutant then aligns lambda to zero as well
+       as d, so a rebuild that raises its pivot raises it to zero. Only
+       nearly equal channels give such a q. Run strong_weak now ends with
+       three users with exactly equal channels rebuilt at the edge of the
+       range, where a rebuild step on subband 13 meets such a q, and the
+       mutant fails the bit-exact check of subband 13 (exponent 0xDD
+       against 0xDE).
    * - Draw 28, bit length 12 of the B vector's OR gives 13 in ``exp_b``
-     - Not reached
-     - The leading bit of the largest raw entry of b must sit at bit 11, about
-       19 bits below the usual scale. That needs a user almost orthogonal to
-       the others, or users far apart in power, with the leading bit placed
-       by the model. This is a case for the numerical runs (users 40 dB
-       apart, edge of range), not for the streams of this testbench.
+     - Caught
+     - The largest raw entry of b must be 12 bits long, about 15 bits
+       below the usual size. Three more reports of the strong user in run
+       strong_weak leave a copy on subband 5 whose strong-user entries are 0
+       and -1, and user 2 then joins with a channel in the span of users 0
+       and 1 whose Gram column cancels against that copy to a 12-bit b
+       (``gram_ratio_channel`` in the vector generator). The mutant doubles b
+       and fails the bit-exact check of subband 5.
    * - Draw 94, ``sts_irq`` reset value in the core's flag copy inverted
-     - Open
-     - ``sts_irq`` is never sampled while the core is in reset or sees the
-       APB reset. A check that it is low from the second ``clk`` edge of a
-       reset would catch it.
+     - Caught
+     - A port check in every run holds ``sts_irq`` low from the second
+       ``clk`` edge of a core reset, from the third ``clk`` edge after
+       ``presetn`` falls, and after a core reset until ``rpt_ready`` rises.
+       The mutant fails every run in the power-on reset. With the core reset
+       part switched off, the APB part fails it as well.
    * - Draw 98, ``ajj_bad`` stuck at 0
-     - Open
-     - No run gives a report or leave that finds the diagonal entry of j at
-       or below zero (coverage lists the branch as not taken). Only an
-       inverse far off its direct value gets there.
+     - Caught
+     - After the three reports in run strong_weak, the strong user's leave
+       finds its diagonal entry at 0 on subband 5, inside the range, and is
+       discarded. The mutant never discards, waits for a reciprocal of a_jj
+       that is never started, and the run fails when the block stays busy.
    * - Draw 103, ``exp_r`` also loaded by the tagged reciprocal
-     - Open
-     - Not yet examined.
+     - Cannot be seen at the ports
+     - ``exp_r`` is read only in three phases of a join, report or rebuild
+       step (the c normalization, the bound and the corner shift), all after
+       that step's own r has arrived. A report's ``1/a_jj`` always arrives
+       before its pivot is formed, because t needs it, and the next job's
+       ``1/a_jj`` comes only after the update slot has left those phases. A
+       leave passes the same phases with a stale ``exp_r``, but neither its
+       bound nor its lanes use the corner. A probe in a copy of the RTL that
+       flags a read of ``exp_r`` by a join, report or rebuild step after a
+       ``1/a_jj`` result found none in the twelve runs (it flags leaves when
+       they are not left out), and the mutant gives the same cycle counts as
+       the RTL in every run.
    * - Draw 110, case match of ``U_UPD`` stuck at 1 in ``u_read``
-     - Open
-     - Not yet examined.
+     - Cannot be seen at the ports, except in timing
+     - The mutant reads the inverse bank in the b, q, cp and c phases as
+       well, and captures words that no lane uses. Those reads wait for the
+       precoder, so the block is slower: the workload figure rises from
+       5,663 to 5,665 cycles and run precoder from 200,427 to 209,382
+       cycles, while every result is the same. The specification bounds
+       only the mean throughput, which both meet, so no check from it can
+       tell the two apart.

@@ -33,8 +33,8 @@ verdict of that run is SIGNOFF FAIL, and every miss is listed under Status.
 | Full scan, eight chains | 8 balanced | 8 chains of 2,344 or 2,345 flops, shift simulation passes | `make check-scan-shift` on the routed netlist |
 | Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off goal |
 | Planned size | 50,000 cells (estimate), 100,000 ceiling | 78,687 cells synthesized, 101,989 placed with scan, hold and repair cells | sign-off size |
-| RTL coverage | 90% lines and branches | 98.0% and 96.5% | sign-off coverage |
-| Mutants caught | 85% all, 70% control | 90% and 80% | sign-off mutants |
+| RTL coverage | 90% lines and branches | 98.3% and 96.7% | sign-off coverage on the bench without its listed miss (`make coverage-in-range`, commit d2a7873) |
+| Mutants caught | 85% all, 70% control | 97% and 90% | sign-off mutants on the same bench (`make coverage-in-range`, commit d2a7873) |
 | DRC, LVS, router | clean | 2 DRC markers, 2 LVS shorts, 656 router markers, all at the staging register files (open) | sign-off |
 
 
@@ -57,7 +57,8 @@ Open, each listed with its figure in `signoff/pending`:
 - Hold and reset removal in the shift and capture modes (-34.3 ps and -48.3 ps at SS), because the
   flow repairs hold in the functional mode only.
 - Users 40 dB apart, and exactly equal channels at the smallest lambda values, give inverses far from
-  the direct inverse (`doc/design_review.rst`, sections on the second review and on the tests).
+  the direct inverse. Four users with exactly equal channels miss even at the edge of the stated range
+  of the error bound (`doc/design_review.rst`, sections on the second review and on the tests).
 - Global routing still overflows 1,537 tracks on M6 over the inverse row, which the detailed router
   resolves at this size.
 
