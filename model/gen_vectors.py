@@ -402,7 +402,7 @@ def strong_weak():
     copy = run.model.subbands[TINY_B_SUBBAND].active
     assert copy.mant[0][0] == (0, 0) and copy.mant[0][1] == (-1, 0), "the copy to craft the join against moved"
 
-    # A join whose b is 2^-19 of its usual size on one subband, then the
+    # A join whose raw b is about 2^-15 of its usual size on one subband, then the
     # strong user's leave, which finds a_jj at 0 there and is discarded
     third = run.channels()
     third = [h if in_range(h, lambdas[s]) else list(weak[s]) for s, h in enumerate(third)]
