@@ -18,6 +18,8 @@ export CTS_ARGS = $(if $(CTS_SKEW_OPTION),-sink_clustering_enable -repair_clock_
 # Hold is repaired in the shift and capture modes too, after the tree and again in the ECO stage.
 export GIU_TEST_MODE_SDCS = $(abspath $(DESIGN_DIR)/../constraints/giu_shift.sdc) \
                             $(abspath $(DESIGN_DIR)/../constraints/giu_capture.sdc)
+# Hold buffers leave this much setup slack in ps, for the sign-off derates that the flow leaves out.
+export GIU_HOLD_SETUP_MARGIN = 10
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl

@@ -14,7 +14,7 @@ set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(GIU_HOLD_SETUP_MARGIN)
 
 # The later stages repair under the flow constraints alone, where these buffers serve no check, and
 # setup repair after global routing took them out again. They are kept from then on.
