@@ -217,12 +217,14 @@ clock-report-bad: $(RESULTS)/6_final.def
 	grep -q "CLOCK FAIL slew" $(FLOW_WORK)/clock_report_bad.log
 
 # Sign-off: the whole flow to GDS, the sign-off command, then the checks that it does not make.
+# SIGNOFF_ARGS passes options to the command, such as --record for the run that renews runs/signoff.csv.
 # Each own check runs even when an earlier one failed, and the target fails if any did.
 FINAL_NETLIST := $(RESULTS)/6_final.v
+SIGNOFF_ARGS  ?=
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/giu.toml || status=1; \
+	signoff run signoff/giu.toml $(SIGNOFF_ARGS) || status=1; \
 	for check in check-floorplan check-route clock-report check-xstate; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
