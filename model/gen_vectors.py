@@ -7,6 +7,8 @@ import os
 import random
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import giu_model as gm  # noqa: E402
 
@@ -293,17 +295,35 @@ def errors():
 
 
 # Range of the error bound, from the specification (Grotto-GIU
-# specification, Range of the error bound)
-POWER_RANGE = 511
+# specification, Range of the error bound): lambda_s at least the largest
+# eigenvalue of H^H H over EIGEN_RANGE
+EIGEN_RANGE = 3
+
+# The earlier, too wide range of lambda_s at least P_max / 511, kept for the
+# stimulus that reaches the arithmetic's corners outside the range
+OLD_POWER_RANGE = 511
 
 
 def power(h):
     return sum(re * re + im * im for re, im in h)
 
 
-def edge_lambda(powers):
-    """Smallest LAMBDA_s whose lambda_s is at least the largest power over POWER_RANGE."""
-    return math.ceil(max(powers) / (POWER_RANGE * 65536.0))
+def largest_eigenvalue(channels):
+    h = np.array([[complex(re, im) for re, im in chan] for chan in channels])
+    return float(np.linalg.eigvalsh(h.conj() @ h.T)[-1])
+
+
+def edge_lambda(user_sets):
+    """Smallest LAMBDA_s whose lambda_s is at least the largest eigenvalue of H^H H over EIGEN_RANGE for every set."""
+    top = max(largest_eigenvalue(channels) for channels in user_sets)
+    value = math.ceil(top / (EIGEN_RANGE * 65536.0))
+    assert value <= 0xFFFF, value
+    return value
+
+
+def old_edge_lambda(powers):
+    """Smallest LAMBDA_s whose lambda_s is at least the largest power over OLD_POWER_RANGE."""
+    return math.ceil(max(powers) / (OLD_POWER_RANGE * 65536.0))
 
 
 def correlated(rng, reference, ratio_db, rho):
@@ -324,8 +344,8 @@ def correlated(rng, reference, ratio_db, rho):
     return chan
 
 
-def in_range(h, lam):
-    return power(h) <= POWER_RANGE * 65536 * lam
+def within_old_edge(h, lam):
+    return power(h) <= OLD_POWER_RANGE * 65536 * lam
 
 
 # Subband and Gram ratio g_1 / g_0 that give a join's raw b a largest entry
@@ -367,7 +387,7 @@ def strong_weak():
         if 6 <= s < 12:
             lambdas.append(gm.LAMBDA_RESET)
         else:
-            lambdas.append(edge_lambda([power(c[s]) for c in (strong, weak, second, third)]))
+            lambdas.append(edge_lambda([(c[s], weak[s]) for c in (strong, second, third)]))
         run.write(lambda_addr(s), lambdas[s] + 1)
     run.idle()
 
@@ -389,14 +409,21 @@ def strong_weak():
     run.check_all()
     assert all(band.mask == 0x3 for band in run.model.subbands)
     assert all(s in spread or weak[s] == strong[s] for s in range(gm.SUBBANDS))
-    run.lambdas = lambdas
+
+    # The rest of the run sits at the earlier edge of P_max / 511, outside the
+    # range, where the copies reach the corners of the arithmetic below.
+    for s in range(gm.SUBBANDS):
+        if not 6 <= s < 12:
+            lambdas[s] = old_edge_lambda([power(c[s]) for c in (strong, weak, second, third)])
+            run.write(lambda_addr(s), lambdas[s])
+    run.idle()
 
     # Three more reports of the strong user leave its diagonal entry at 0 or 1
     # on the edge subbands, because each report's exponent follows 1 / a_jj.
     for _ in range(3):
         stronger = correlated(run.rng, weak, -40.0, 0.7)
         stronger = [strong[s] if s in equal else stronger[s] for s in range(gm.SUBBANDS)]
-        assert all(in_range(stronger[s], lambdas[s]) for s in range(gm.SUBBANDS))
+        assert all(within_old_edge(stronger[s], lambdas[s]) for s in range(gm.SUBBANDS))
         run.send(gm.REPORT, 0, stronger)
     run.check_all()
     copy = run.model.subbands[TINY_B_SUBBAND].active
@@ -405,9 +432,9 @@ def strong_weak():
     # A join whose raw b is about 2^-15 of its usual size on one subband, then the
     # strong user's leave, which finds a_jj at 0 there and is discarded
     third = run.channels()
-    third = [h if in_range(h, lambdas[s]) else list(weak[s]) for s, h in enumerate(third)]
+    third = [h if within_old_edge(h, lambdas[s]) else list(weak[s]) for s, h in enumerate(third)]
     third[TINY_B_SUBBAND] = gram_ratio_channel(run.model.subbands[TINY_B_SUBBAND], TINY_B_RATIO)
-    assert in_range(third[TINY_B_SUBBAND], lambdas[TINY_B_SUBBAND])
+    assert within_old_edge(third[TINY_B_SUBBAND], lambdas[TINY_B_SUBBAND])
     run.send(gm.JOIN, 2, third)
     run.check_all()
     discards = len(run.discards())
@@ -415,13 +442,13 @@ def strong_weak():
     assert (TINY_B_SUBBAND, gm.LEAVE, 0, False) in run.discards()[discards:], run.discards()[discards:]
     run.check_all()
 
-    # Three users with exactly equal channels, rebuilt at the edge of the range
+    # Three users with exactly equal channels, rebuilt at the earlier edge
     same = run.channels()
     run.send(gm.REPORT, 1, same)
     run.send(gm.REPORT, 2, same)
     run.send(gm.JOIN, 3, same)
     for s in range(gm.SUBBANDS):
-        run.write(lambda_addr(s), edge_lambda([power(same[s])]))
+        run.write(lambda_addr(s), old_edge_lambda([power(same[s])]))
     run.idle()
     run.check_all()
     assert all(band.mask == 0xE for band in run.model.subbands)
@@ -446,11 +473,11 @@ def equal_rebuild():
     run.check_all()
     run.status(gm.PIVOT_RAISED)
 
-    # Four users with exactly equal channels, rebuilt at the edge of the range
+    # Four users with exactly equal channels, rebuilt at the earlier edge
     for u in range(8):
         run.send(gm.LEAVE, u)
     same = run.channels()
-    edge = [edge_lambda([power(same[s])]) for s in range(gm.SUBBANDS)]
+    edge = [old_edge_lambda([power(same[s])]) for s in range(gm.SUBBANDS)]
     for s in range(gm.SUBBANDS):
         run.write(lambda_addr(s), edge[s] + 1)
     run.idle()
