@@ -260,7 +260,7 @@ def test_users_40_db_apart_small_lambda():
 
 
 def edge_lambdas(model, users):
-    """Smallest LAMBDA_s of each subband with lambda_s at least P_max / 511."""
+    """Smallest LAMBDA_s of each subband with lambda_s at least P_max / 511, the earlier edge."""
     lambdas = []
     for band in model.subbands:
         strongest = max(sum(re * re + im * im for re, im in band.chan[u]) for u in users)
@@ -269,7 +269,8 @@ def edge_lambdas(model, users):
 
 
 def test_range_edge():
-    # Users 40 dB apart, users 0 and 3 with equal channels, at the edge of the range
+    # Users 40 dB apart, users 0 and 3 with equal channels, at the earlier edge,
+    # outside the range, where the check passes only because kappa is large
     rng = random.Random(21)
     model = gm.Giu()
     checker = Checker()
@@ -288,6 +289,89 @@ def test_range_edge():
         send(model, gm.LEAVE, u)
         checker.all_subbands(model, "edge leave %d" % u)
     return checker
+
+
+# Range of the error bound: lambda_s at least the largest eigenvalue of H^H H over 3
+EIGEN_RANGE = 3
+
+
+def range_lambdas(chans):
+    lambdas = []
+    for s in range(gm.SUBBANDS):
+        h = np.array([[complex(*chan[s][n]) for chan in chans] for n in range(gm.ANTENNAS)])
+        top = np.linalg.eigvalsh(h.conj().T @ h)[-1]
+        lambdas.append(int(np.ceil(top / (EIGEN_RANGE * 65536.0))))
+    assert max(lambdas) <= 0xFFFF
+    return lambdas
+
+
+def correlated_channels(rng, users, rho):
+    """Channels with correlation rho between any two users, from one shared part."""
+    shared = random_channels(rng, scale=2.0 ** 11)
+    chans = []
+    for _ in range(users):
+        own = random_channels(rng, scale=2.0 ** 11)
+        chans.append([[(round(np.sqrt(rho) * a[0] + np.sqrt(1.0 - rho) * b[0]),
+                        round(np.sqrt(rho) * a[1] + np.sqrt(1.0 - rho) * b[1]))
+                       for a, b in zip(hs, ho)] for hs, ho in zip(shared, own)])
+    return chans
+
+
+def edge_events(chans, lambdas, checker, label, rebuild=True):
+    """Joins, a rebuild, reports of the same channels and leaves, at the given LAMBDA_s."""
+    model = gm.Giu()
+    for s in range(gm.SUBBANDS):
+        model.apb_write(0x100 + 4 * s, lambdas[s] + (1 if rebuild else 0))
+    model.idle()
+    users = range(len(chans))
+    for u in users:
+        send(model, gm.JOIN, u, chans[u])
+        checker.all_subbands(model, "%s join %d" % (label, u))
+    if rebuild:
+        for s in range(gm.SUBBANDS):
+            model.apb_write(0x100 + 4 * s, lambdas[s])
+        model.idle()
+        checker.all_subbands(model, "%s rebuild" % label)
+    for u in users[:4]:
+        send(model, gm.REPORT, u, chans[u])
+        checker.all_subbands(model, "%s report %d" % (label, u))
+    for u in users[:3]:
+        send(model, gm.LEAVE, u)
+        checker.all_subbands(model, "%s leave %d" % (label, u))
+    return model
+
+
+def test_range_sweep():
+    # 2 to 16 users with exactly equal channels, and with correlation 0.99, at the edge
+    worst = Checker()
+    for users in range(2, gm.USERS + 1):
+        rng = random.Random(800 + users)
+        same = random_channels(rng, scale=2.0 ** 11)
+        for rebuild in (True, False):
+            checker = Checker()
+            edge_events([same] * users, range_lambdas([same] * users), checker,
+                        "%d equal users" % users, rebuild)
+            if checker.worst > worst.worst:
+                worst = checker
+        checker = Checker()
+        chans = correlated_channels(rng, users, 0.99)
+        edge_events(chans, range_lambdas(chans), checker, "%d users at correlation 0.99" % users)
+        if checker.worst > worst.worst:
+            worst = checker
+    return worst
+
+
+def test_four_equal_users_old_edge_fails():
+    # The earlier range, lambda_s at least P_max / 511, let four equal users in
+    rng = random.Random(804)
+    same = random_channels(rng, scale=2.0 ** 11)
+    power = [sum(re * re + im * im for re, im in same[s]) for s in range(gm.SUBBANDS)]
+    lambdas = [int(np.ceil(p / (511 * 65536.0))) for p in power]
+    try:
+        edge_events([same] * 4, lambdas, Checker(), "4 equal users at P_max / 511")
+    except AssertionError:
+        return
+    raise AssertionError("four equal users at the earlier edge met the bound")
 
 
 def test_wide_diagonal_users_40_db_apart_small_lambda():
@@ -377,6 +461,17 @@ def test_registers():
 
 # Committed vectors
 
+def condition_number(model, s):
+    """2-norm condition number of G, the quantity that the range of the error bound limits."""
+    band = model.subbands[s]
+    users = gm.users_of(band.active.mask)
+    if not users:
+        return 1.0
+    h = np.array([[complex(*band.chan[u][n]) for u in users] for n in range(gm.ANTENNAS)])
+    eigenvalues = np.linalg.eigvalsh(h.conj().T @ h) + model.lam[s] * 65536.0
+    return eigenvalues[-1] / eigenvalues[0]
+
+
 def replay(name, folder):
     """Run a command stream through a fresh model as the testbench would see it."""
     with open(os.path.join(folder, name + ".cmd.hex")) as stream:
@@ -388,6 +483,7 @@ def replay(name, folder):
     commits = [0] * gm.SUBBANDS
     worst_kappa = [1.0] * gm.SUBBANDS
     worst = (0.0, None)
+    checks = []
     for word in commands:
         op, aux, data = word >> 136, (word >> 128) & 0xFF, word & ((1 << 128) - 1)
         if op == 0x01:
@@ -408,6 +504,7 @@ def replay(name, folder):
             assert error <= limit, "%s subband %d: %.3e above %.3e" % (name, s, error, limit)
             if error / limit > worst[0]:
                 worst = (error / limit, (s, error, limit, worst_kappa[s], commits[s]))
+            checks.append((error, limit, condition_number(model, s)))
         elif op == 0x05:
             break
         elif op == 0x06:
@@ -418,7 +515,7 @@ def replay(name, folder):
         else:
             raise AssertionError("%s: opcode %02x" % (name, op))
     assert op == 0x05 and position == len(expected), name
-    return worst
+    return worst, checks
 
 
 VECTORS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "vectors")
@@ -427,10 +524,18 @@ VECTORS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "
 def test_vectors():
     folder = VECTORS
     for name in ("join_leave", "rebuild", "workload", "errors", "strong_weak"):
-        ratio, case = replay(name, folder)
+        (ratio, case), checks = replay(name, folder)
         s, error, limit, kappa, commits = case
-        print("info test_vectors %s: worst %.3e of tolerance %.3e at subband %d (kappa %.1f, %d commits)" % (
-            name, error, limit, s, kappa, commits))
+        print("info test_vectors %s: worst %.3e of tolerance %.3e at subband %d (kappa %.1f, %d commits), "
+              "largest kappa_2 %.1f" % (name, error, limit, s, kappa, commits, max(c[2] for c in checks)))
+
+    # The first five checks of every subband in run strong_weak, the part at the edge of the range
+    (_, _), checks = replay("strong_weak", folder)
+    edge = [c for n, c in enumerate(checks[:80]) if not 6 <= n % 16 < 12]
+    error, limit, _ = max(edge, key=lambda c: c[0] / c[1])
+    print("info test_vectors strong_weak at the edge: worst %.3e of tolerance %.3e, largest kappa_2 %.2f" % (
+        error, limit, max(c[2] for c in edge)))
+    assert max(c[2] for c in edge) <= 4.0 + 1e-9
 
 
 def test_vectors_equal_rebuild():
@@ -499,6 +604,8 @@ TESTS = [
     test_users_40_db_apart,
     test_users_40_db_apart_small_lambda,
     test_range_edge,
+    test_range_sweep,
+    test_four_equal_users_old_edge_fails,
     test_wide_diagonal_users_40_db_apart_small_lambda,
     test_wide_diagonal_equal_rebuild,
     test_ingress_rules,
