@@ -166,19 +166,20 @@ the micro-architecture. Five cases are fixed in the specification, and case
        user keeps only a few bits, so its leave or report corrupts the
        others.
      - Not fixed in the design. The specification states the range of the
-       error bound: ``lambda_s`` at least the strongest channel power over
-       511, or a user spread of at most ``2^9`` against the smallest
-       eigenvalue of G. Users 40 dB apart need the first. Inside the range
-       the Frobenius bound holds, but the strong user's own entries can be
-       off by up to 70% at its edge. Keeping the diagonal as a 32-bit real
-       value in the word's Q half was tried on the model only. It removes the
-       overflow at ``LAMBDA_s = 1`` but leaves the result meaningless, and is
-       not built.
+       error bound: the 2-norm condition number of G at most 4, which holds
+       when ``lambda_s`` is at least a third of the sum of the users'
+       channel powers. Users 40 dB apart lie inside it only at such a
+       lambda. Outside the range the Frobenius bound can still hold, but the
+       strong user's own entries can be off by up to 70% at the earlier
+       edge of ``P_max / 511``. Keeping the diagonal as a 32-bit real value in
+       the word's Q half was tried on the model only. It removes the overflow
+       at ``LAMBDA_s = 1`` but leaves the result meaningless, and is not
+       built.
      - Runs strong_weak (two users 40 dB apart with correlation 0.7, a
        report and a leave of the strong user, at the edge and at the reset
        lambda) and equal_rebuild (outside the range, a listed miss). The
-       model's self-test (``test_range_edge``, and users 40 dB apart at
-       ``LAMBDA_s = 1`` as a listed miss)
+       model's self-test (``test_range_sweep`` at the edge, and users 40 dB
+       apart at ``LAMBDA_s = 1`` as a listed miss)
    * - 5
      - An APB reset alone could leave a corrupt or stale configuration in
        the core.
@@ -336,25 +337,28 @@ Found by the tests
 ------------------
 
 Two weaknesses were found while the testbench was extended, after the
-reviews. Neither is fixed, and both stay open.
+reviews. Neither is fixed in the design.
 
 A rebuild of a subband whose users have exactly equal channels, at
 ``LAMBDA_s`` of 1 or 3, raises its pivot to lambda and then commits an
 inverse that is meaningless. The model and the RTL agree bit for bit, but the
 relative error against the direct inverse reaches about 1e13. The same one
 exponent per copy that limits users 40 dB apart (second review, case 4) is the
-cause, and both lie outside the range of the error bound that the
-specification now states.
+cause, and both lie outside the range of the error bound.
 
-Four users with exactly equal channels, rebuilt at the smallest
-``LAMBDA_s`` in that range, miss the direct inverse too, although the range
-is meant to include equal channels. The range counts the largest channel
-power, and four equal channels put about four times that power into one
-eigenvalue of G, so the cancellation in b grows with the number of equal
-users. Three such users pass. Run equal_rebuild holds both cases and fails, 5
-of 48 checks outside the tolerance (worst 2.7e13 against 267 allowed, and
-1.3e3 against 190 for the four equal users), and it stays in the testbench
-as a listed miss.
+Four users with exactly equal channels, rebuilt at ``lambda_s = P_max / 511``,
+miss the direct inverse too, although the range that the specification
+stated then was meant to include equal channels. That range was wrong. It
+counted the largest channel power, while four equal channels put about four
+times that power into one eigenvalue of G, and it let the pivot's error grow
+with the condition number, where the cancellation in ``b = A g`` makes it grow
+with its square. The specification now states the range as a 2-norm
+condition number of G of at most 4, and the four equal users lie outside it
+by a factor of about 680 in ``LAMBDA_s``. Run equal_rebuild holds both cases
+and fails, 5 of 48 checks outside the tolerance (worst 2.7e13 against 267
+allowed, and 1.3e3 against 190 for the four equal users), and it stays in
+the testbench as a listed miss. Run strong_weak holds the corrected edge and
+passes.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -407,10 +411,10 @@ it and to pass on the RTL.
        which needs q above d. The mutant then aligns lambda to zero as well
        as d, so a rebuild that raises its pivot raises it to zero. Only
        nearly equal channels give such a q. Run strong_weak now ends with
-       three users with exactly equal channels rebuilt at the edge of the
-       range, where a rebuild step on subband 13 meets such a q, and the
-       mutant fails the bit-exact check of subband 13 (exponent 0xDD
-       against 0xDE).
+       three users with exactly equal channels rebuilt at the earlier edge
+       of ``P_max / 511``, outside the range, where a rebuild step on
+       subband 13 meets such a q, and the mutant fails the bit-exact check
+       of subband 13 (exponent 0xDD against 0xDE).
    * - Draw 28, bit length 12 of the B vector's OR gives 13 in ``exp_b``
      - Caught
      - The largest raw entry of b must be 12 bits long, about 15 bits
@@ -430,7 +434,7 @@ it and to pass on the RTL.
    * - Draw 98, ``ajj_bad`` stuck at 0
      - Caught
      - After the three reports in run strong_weak, the strong user's leave
-       finds its diagonal entry at 0 on subband 5, inside the range, and is
+       finds its diagonal entry at 0 on subband 5, at the earlier edge, and is
        discarded. The mutant never discards, waits for a reciprocal of a_jj
        that is never started, and the run fails when the block stays busy.
    * - Draw 103, ``exp_r`` also loaded by the tagged reciprocal

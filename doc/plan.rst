@@ -390,80 +390,147 @@ expected failures.
 Range of the error bound
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivation above assumes that every diagonal entry of a copy, and every
-pivot, keeps some bits of its own, because a leave or report divides by
-``a_jj`` and a join by sigma. One exponent per copy puts the largest mantissa
-at 10 to 13 bits, so an entry ``2^m`` below the largest keeps only
-``10 - m`` bits in the worst case.
+The derivation above assumes that every pivot keeps most of its bits,
+because a join divides by sigma and a leave or report by ``a_jj``. One
+exponent per copy puts the largest mantissa at L bits, 10 to 13, so every
+entry of A is held to half an ulp of that largest entry, which is at most
+``1/mu``, with mu the smallest eigenvalue of G.
 
-The spread inside a copy follows from the channels and lambda. With
-``P_j = |h_j|^2`` the channel power of user j, ``P_max`` the largest of them
-and mu the smallest eigenvalue of G, the largest entry of A is at most
-``1/mu`` and a diagonal entry is at least ``1/(P_j + lambda_s)``. Their
-ratio is at most
+The pivot loses bits twice when the new channel lies close to the span of
+the channels already in the copy. Then g points along the eigenvector of G
+with the largest eigenvalue, where A is smallest, and ``b = A g`` cancels. Its
+error is that of the largest entries, while b itself is smaller by the 2-norm
+condition number ``kappa_2 = lambda_max(G) / mu``. The pivot
+``sigma = d - g^H b`` then cancels again, by ``q / sigma``, which is below
+``d / sigma`` and so below kappa_2 as well. The relative error of the pivot is
+therefore about
 
-``R = (P_max + lambda_s) / mu``
+``2^-(L+1) kappa_2^2``
 
-and mu is never below lambda_s. A pivot is ``1/a_jj`` of the new inverse, so
-``d / sigma`` is at most R as well, and an error of ``2^-10`` in b moves sigma
-by up to ``2^-10 R`` of itself. One bit kept at the worst storage therefore
-needs ``R <= 2^9``, which gives the range over which the bound holds:
+against the ``(1 + kappa) 2^-12`` that the bound grants a step. At the 13 bits
+that a join leaves, the two meet at a kappa_2 of about 4.8, and we take the
+range as
+
+``kappa_2 = (lambda_max(H^H H) + lambda_s) / mu <= 4``
+
+A report can leave the copy with as few as 9 bits, which the factor
+``k + 1`` of the bound covers, as the sweep below shows.
+
+Since mu is never below lambda_s, the range holds whenever lambda_s is at
+least a third of the largest eigenvalue of ``H^H H``. That eigenvalue is at
+most the sum of the users' channel powers ``P_j = |h_j|^2`` (the trace of
+``H^H H``), which the integrator knows:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Condition
+   * - Known quantity
      - Range
-   * - lambda_s against the strongest channel power
-     - ``lambda_s >= P_max / 511`` (27 dB below), whatever the user spread
-       and correlation, exactly equal channels included.
-   * - User power spread, where lambda_s is smaller
-     - ``(P_max + lambda_s) / mu <= 2^9``. For two users with correlation
-       rho, mu is about ``(1 - rho^2) P_min + lambda_s``, so their powers may
-       differ by ``2^9 (1 - rho^2)``, which is 24 dB at rho = 0.7.
+   * - Channel powers of the users on the subband
+     - ``lambda_s >= (P_1 + ... + P_k) / 3``, whatever their spread and
+       correlation, exactly equal channels included.
+   * - Largest eigenvalue of ``H^H H``
+     - ``lambda_s >= lambda_max(H^H H) / 3``
+   * - Smallest eigenvalue mu of G, where lambda_s is smaller
+     - ``(lambda_max(H^H H) + lambda_s) / mu <= 4``
 
-P_max and lambda_s are both at scale ``2^(2 CHEXP_s)``, so the first row reads
-``LAMBDA_s >= P_max / (511 x 2^16)`` with P_max summed over the squared
-mantissas. Channels whose components have an rms of ``2^12.5`` have
-``P = 2^31`` and need ``LAMBDA_s >= 65``. The reset value 0x0100 puts
-lambda_s at ``P / 128`` for them, inside the range. Users 40 dB apart with
-correlation 0.7 lie outside the second row, so they need the first.
+The powers and lambda_s are all at scale ``2^(2 CHEXP_s)``, so the first row
+reads ``LAMBDA_s >= (P_1 + ... + P_k) / (3 x 2^16)`` with each P summed over
+the squared mantissas. For example, one user whose components have an rms
+of ``2^12.5`` has ``P = 2^31`` and needs ``LAMBDA_s >= 10923``, and k users with
+exactly equal channels of that power need k times as much, so at most five of
+them fit below the largest ``LAMBDA_s``.
 
-Inside the range the bound is met, but near its edge G can be nearly singular,
-kappa exceeds 500 and the right-hand side passes 1, so the check then rules
-out only a failed inverse. The Frobenius ratio also hides the small entries.
-In the model on the stream of run strong_weak, two users 40 dB apart at the
-edge stay within 1.1% in that ratio, while the strong user's own entry is off
-by up to 70%.
+An earlier version of this section stated the range as
+``lambda_s >= P_max / 511``, whatever the user spread and correlation,
+exactly equal channels included. That statement was wrong. It was derived
+from the largest single channel power, while k equal channels give G a
+largest eigenvalue of about ``k P_max``, and it let b carry the relative error
+of the copy, so the pivot's error grew with the condition number instead of
+its square. Four users with exactly equal channels rebuilt at that edge
+showed it, missing the direct inverse on subband 14 of run equal_rebuild
+(1.3e3 against 190 allowed).
 
-The testbench run strong_weak holds the edge: two users 40 dB apart with
-correlation 0.7, and two users with exactly equal channels, each at the
-smallest ``LAMBDA_s`` in range, through joins, a report, a leave and a
-rebuild. It goes on with three more reports of the strong user, which leave
-its diagonal entry at 0 or 1 on the edge subbands, so that its leave is
-discarded on subband 5, and ends with three users with exactly equal
-channels rebuilt at the edge. Its worst check is 0.99 against 2.45 allowed,
-on the equal channels. The model's self-test (``test_range_edge``) holds 16
-users, 8 of them 40 dB down and two with equal channels, at the edge, with a worst error
-of 0.32 against 15.8 allowed.
+The model's self-test (``test_range_sweep``) holds the corrected edge. For
+each k from 2 to 16 it takes k users with exactly equal channels, and k
+users with correlation 0.99 between any two, at the smallest ``LAMBDA_s`` in
+range on each of the 16 subbands. The users join, every subband is rebuilt
+(for equal channels also once without the rebuild), four users report their
+own channels again and three leave, and the check runs after every event. Its
+worst error is 7.7e-3 against 1.7e-2 allowed, for four equal users after a
+report (kappa 7.6, 7 steps), so the edge holds with a margin of about two.
+The same events for four equal users at the earlier edge fail
+the check, and the self-test keeps that as an expected failure.
 
-Four users with exactly equal channels, rebuilt at the smallest
-``LAMBDA_s`` in range, break the bound although they lie inside the first
-row. The range was derived from the largest channel power, while four equal
-channels give G a largest eigenvalue of about ``4 P_max``. In run
-equal_rebuild this case misses on subband 14 (1.3e3 against 190 allowed).
-It stays open, with the run as a listed miss.
+The condition is sufficient, not necessary. Random channels are nearly
+orthogonal, so g does not point along the largest eigenvalue of G and b does
+not cancel, and their error grows with kappa_2 alone. The reset value 0x0100
+puts lambda_s at ``P / 128`` for one user of the example above, far outside
+the range with 16 users, yet the runs at that lambda pass:
 
-Outside the range the bound fails. The testbench run equal_rebuild rebuilds
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 26 40
+
+   * - Run
+     - Largest kappa_2
+     - Worst error against the direct inverse
+     - Range
+   * - join_leave
+     - 27
+     - 2.7e-4 of 1.5e-3 allowed
+     - Outside with 8 and 16 random users at the reset lambda (kappa_2 of
+       6 to 27), inside with one or two.
+   * - workload
+     - 24
+     - 2.6e-2 of 0.56 allowed
+     - Outside, 16 random users at ``LAMBDA_s`` of 0xC0 to 0x228.
+   * - rebuild
+     - 25,000
+     - 2.6e-4 of 7.5e-3 allowed
+     - Outside. Random users give a kappa_2 up to 210, and the last step
+       rebuilds six users at ``LAMBDA_s = 4``, two of them with exactly
+       equal channels.
+       Those checks pass only because kappa is large enough to put the
+       bound above 1 (0.85 against 167 allowed).
+   * - errors
+     - 2.8
+     - 1.1e-3 of 8.7e-3 allowed
+     - Inside, with at most three users at a time.
+
+The worst errors are those of ``python3 model/test_model.py``, which replays
+every run's vectors through the model with the testbench's bound.
+
+Near the edge G is badly conditioned only by a factor of 4, so the bound stays
+well below 1 and the check is meaningful. Outside the range, where kappa
+exceeds 500, the right-hand side passes 1 and the check rules out only a
+failed inverse. The Frobenius ratio also hides the small entries. In the
+model on the stream of run strong_weak, two users 40 dB apart at the earlier
+edge stay within 1.1% in that ratio, while the strong user's own entry is
+off by up to 70%.
+
+The testbench run strong_weak holds the edge on subbands 0 to 5 and 12 to
+15: two users 40 dB apart with correlation 0.7, and two users with exactly
+equal channels, at the smallest ``LAMBDA_s`` in range, through joins, a report,
+a leave and a rebuild. Its worst check there is 1.1e-3 against 6.4e-3
+allowed in the model's replay of the vectors. The run then rebuilds those subbands at the earlier edge of
+``P_max / 511``, outside the range, because the corners of the arithmetic
+that the rest of the run reaches occur only there. Three more reports of
+the strong user leave its diagonal entry at 0 or 1, so that its leave is
+discarded on subband 5, and the run ends with three users with exactly
+equal channels rebuilt at that edge. Those checks pass only because the
+bound lies above 1 there. The testbench reports a worst check of 0.99
+against 2.69 allowed for the whole run, on the equal channels (sign-off
+bench check at commit dee675a).
+
+Outside the range the bound can fail. The testbench run equal_rebuild rebuilds
 eight users, two with exactly equal channels and one 27 dB down, at
-``LAMBDA_s`` of 1 and 3 (``P_max / lambda_s`` about ``2^15`` and ``2^13.4``)
-and misses in 4 of 16 subbands, by up to 2.7e13 against 267 allowed. It stays
-in the testbench as a listed miss, with the four equal users above. The last
-step of run rebuild, equal channels rebuilt at ``LAMBDA_s = 4`` (about ``2^13``), still passes. The
-derived ``2^9`` lies below the first miss because the copies keep 13 bits in
-practice, not the 10 that the range assumes.
-
+``LAMBDA_s`` of 1 and 3 and misses in 4 of 16 subbands, by up to 2.7e13
+against 267 allowed. It then rebuilds four users with exactly equal channels
+at the earlier edge of ``P_max / 511``, a kappa_2 of about 2,000, and misses
+on subband 14 (1.3e3 against 190 allowed). It stays in the testbench as a
+listed miss.
 
 Units
 -----

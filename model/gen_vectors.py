@@ -592,24 +592,30 @@ next beat, so the results do not depend on cycle timing.
        user 1 joins, user 0 reports, leaves and joins again, and every
        subband is then rebuilt at its final ``LAMBDA_s``. Subbands 0 to 5
        and 12 to 15 sit at the edge of the range of the error bound
-       (``LAMBDA_s`` the smallest value with lambda_s at least the strongest
-       channel power over 511), and 6 to 11 at the reset lambda. In 12 to 15
-       both users have exactly equal channels. All subbands are checked
-       after each event and after the rebuild. The strong user then reports
-       three more times, which leaves its diagonal entry at 0 or 1 on the
-       edge subbands. User 2 joins with a channel in the span of users 0 and
-       1 whose Gram column makes the largest raw entry of b 12 bits long on
-       subband 5, and the strong user's leave finds its diagonal entry at 0
-       there and is discarded. At the end users 1 to 3 have exactly equal
-       channels and every subband is rebuilt at the edge of the range for
-       them, where a rebuild step on subband 13 meets a q longer than d.
+       (``LAMBDA_s`` the smallest value with lambda_s at least the largest
+       eigenvalue of ``H^H H`` over 3, for every pair of channels that the
+       run gives the two users), and 6 to 11 at the reset lambda. In 12 to
+       15 both users have exactly equal channels. All subbands are checked
+       after each event and after the rebuild. The edge subbands are then
+       rebuilt at the earlier edge of the strongest channel power over 511,
+       outside the range, and the rest of the run stays there. The strong
+       user reports three more times, which leaves its diagonal entry at 0
+       or 1 on those subbands. User 2 joins with a channel in the span of
+       users 0 and 1 whose Gram column makes the largest raw entry of b 12
+       bits long on subband 5, and the strong user's leave finds its
+       diagonal entry at 0 there and is discarded. At the end users 1 to 3
+       have exactly equal channels and every subband is rebuilt at the
+       earlier edge for them, where a rebuild step on subband 13 meets a q
+       longer than d.
    * - equal_rebuild
      - Eight users join, of which users 0 and 3 have exactly equal channels
        and user 4 is 27 dB below the others. Every subband is then rebuilt
        at ``LAMBDA_s = 1`` (subbands 0 to 7) or 3 (8 to 15), outside the
        range of the error bound, and checked. All users then leave, four
        users join with exactly equal channels, and every subband is rebuilt
-       at the edge of the range for them and checked.
+       at the earlier edge of their channel power over 511 and checked. That
+       edge lies outside the range too, by a factor of about 680 in
+       ``LAMBDA_s``.
 """
 
 
