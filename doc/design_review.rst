@@ -366,7 +366,7 @@ Surviving mutants
 The table lists every mutant that outlived the testbench, with the sign-off
 draw number where the sign-off command drew it, and what was done about it.
 The draw numbers and the final state come from ``make coverage-in-range``
-at commit d2a7873 (the sign-off command's coverage and mutant checks on the
+at commit dee675a (the sign-off command's coverage and mutant checks on the
 bench without the listed miss equal_rebuild, because a failing run stops both
 checks). That run caught 29 of 30 mutants over all modules and 18 of 20 in
 control logic, and left draws 14, 103 and 110. Each drawn mutant below was

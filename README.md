@@ -33,8 +33,8 @@ verdict of that run is SIGNOFF FAIL, and every miss is listed under Status.
 | Full scan, eight chains | 8 balanced | 8 chains of 2,344 or 2,345 flops, shift simulation passes | `make check-scan-shift` on the routed netlist |
 | Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off goal |
 | Planned size | 50,000 cells (estimate), 100,000 ceiling | 78,687 cells synthesized, 101,989 placed with scan, hold and repair cells | sign-off size |
-| RTL coverage | 90% lines and branches | 98.3% and 96.7% | sign-off coverage on the bench without its listed miss (`make coverage-in-range`, commit d2a7873) |
-| Mutants caught | 85% all, 70% control | 97% and 90% | sign-off mutants on the same bench (`make coverage-in-range`, commit d2a7873) |
+| RTL coverage | 90% lines and branches | 98.3% and 96.7% | sign-off coverage on the bench without its listed miss (`make coverage-in-range`, commit dee675a) |
+| Mutants caught | 85% all, 70% control | 97% and 90% | sign-off mutants on the same bench (`make coverage-in-range`, commit dee675a) |
 | DRC, LVS, router | clean | 0 DRC markers, 0 LVS shorts, 0 router markers | sign-off checks routing, drc and lvs on commit 5ddf9bb (run record "Staging register file pins") |
 
 
