@@ -392,7 +392,8 @@ Range of the error bound
 
 The derivation above assumes that every pivot keeps most of its bits,
 because a join divides by sigma and a leave or report by ``a_jj``. One
-exponent per copy puts the largest mantissa at L bits, 10 to 13, so every
+exponent per copy puts the largest mantissa at L bits, 10 to 13 after a
+join, so every
 entry of A is held to half an ulp of that largest entry, which is at most
 ``1/mu``, with mu the smallest eigenvalue of G.
 
