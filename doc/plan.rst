@@ -392,8 +392,7 @@ Range of the error bound
 
 The derivation above assumes that every pivot keeps most of its bits,
 because a join divides by sigma and a leave or report by ``a_jj``. One
-exponent per copy puts the largest mantissa at L bits, 10 to 13 after a
-join, so every
+exponent per copy puts the largest mantissa at L bits, 10 to 13, so every
 entry of A is held to half an ulp of that largest entry, which is at most
 ``1/mu``, with mu the smallest eigenvalue of G.
 
@@ -414,8 +413,8 @@ range as
 
 ``kappa_2 = (lambda_max(H^H H) + lambda_s) / mu <= 4``
 
-A report can leave the copy with as few as 9 bits, which the factor
-``k + 1`` of the bound covers, as the sweep below shows.
+A report of nearly equal channels leaves the copy with as few as 10 bits
+in the sweep below, and the factor ``k + 1`` of the bound covers that.
 
 Since mu is never below lambda_s, the range holds whenever lambda_s is at
 least a third of the largest eigenvalue of ``H^H H``. That eigenvalue is at
