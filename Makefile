@@ -26,7 +26,7 @@ define flow_stage
 endef
 
 .PHONY: all synth floorplan place timing-place check-floorplan check-floorplan-bad early ci
-.PHONY: cts route final gds signoff precoder-pins handoff
+.PHONY: cts route final gds signoff precoder-pins handoff handoff-check handoff-check-bad
 .PHONY: check-route check-route-bad clock-report clock-report-bad
 
 all: place
@@ -217,24 +217,96 @@ signoff: $(RESULTS)/6_final.gds
 	exit $$status
 
 # Hand-off views of the routed block: GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by
-# mode. The SPEF comes from the sign-off run's extraction, so that run must have happened first.
-HANDOFF := $(BUILD)/handoff
-SIGNOFF_OUT := $(BUILD)/signoff/giu
+# mode. They are written from the final database and from the sign-off run's extraction, which must
+# both exist already. The target checks for them and does not rebuild the layout.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CHECK   := $(HANDOFF)/check
+SIGNOFF_OUT     := $(BUILD)/signoff/giu
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift capture
+TIMER           ?= sta
+LEF_READER      ?= openroad
+GDS_READER      ?= klayout
+TECH_LEF        := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-handoff: $(RESULTS)/6_final.gds
-	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "make handoff: run the sign-off first, for its SPEF" >&2; exit 1; }
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+HANDOFF_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef)
+HANDOFF_VIEWS = giu.gds giu.lef giu.v giu_common.sdc precoder_pins.csv $(foreach mode,$(HANDOFF_MODES),giu_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),giu_$(corner).lib giu_$(corner).spef)
+HANDOFF_SETTINGS = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DESIGN_DIR=flow \
+  HANDOFF_SCRIPTS=scripts VIEWS_DIR=$(HANDOFF) VIEWS_SDC=constraints/giu_views.sdc
+
+handoff:
+	@for file in $(HANDOFF_INPUTS); do \
+	  test -s $$file || { echo "make handoff: $$file is missing or empty (make gds, then the sign-off run)" >&2; exit 1; }; \
+	done
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/giu.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/giu.v
-	cp constraints/giu_common.sdc constraints/giu_func.sdc constraints/giu_shift.sdc constraints/giu_capture.sdc $(HANDOFF)/
+	cp constraints/giu_common.sdc $(foreach mode,$(HANDOFF_MODES),constraints/giu_$(mode).sdc) $(HANDOFF)/
 	cp doc/precoder_pins.csv $(HANDOFF)/
-	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/giu_$$corner.spef; done
-	for corner in slow typical fast; do \
-	  CORNER=$$corner RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_DIR=$(HANDOFF) \
-	    VIEWS_SDC=constraints/giu_views.sdc SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
-	    $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/write_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/giu_$$corner.spef; done
+	$(HANDOFF_SETTINGS) $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/write_lef.tcl \
+	  > $(HANDOFF)/logs/lef.log 2>&1
+	for corner in $(HANDOFF_CORNERS); do \
+	  CORNER=$$corner SPEF_DIR=$(SIGNOFF_OUT)/parasitics $(HANDOFF_SETTINGS) \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/write_views.tcl \
+	    > $(HANDOFF)/logs/liberty_$$corner.log 2>&1 || exit 1; \
+	done
+	@for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF)/$$view || { echo "make handoff: view $$view is missing or empty" >&2; exit 1; }; \
 	done
 	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-check
+
+# Each view read back by the tool that uses it: the LEF with the technology LEF, the GDS, the netlist
+# with each corner's SPEF and each mode's SDC, and each corner's Liberty as one cell in a wrapper. Every
+# read-back runs even when an earlier one failed, and the target fails if any did.
+CHECK_VIEWS ?= $(HANDOFF)
+HANDOFF_CHECK_SETTINGS = VIEWS_DIR=$(CHECK_VIEWS) CHECK_DIR=$(HANDOFF_CHECK) NETLIST=$(HANDOFF)/giu.v \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_SDC=constraints/giu_views.sdc
+LEF_CHECK = TECH_LEF=$(TECH_LEF) ROUTED_DEF=$(RESULTS)/6_final.def PRECODER_PINS=doc/precoder_pins.csv \
+  $(HANDOFF_CHECK_SETTINGS) \
+  $(LEF_READER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_lef.tcl
+MODEL_CHECK = $(HANDOFF_CHECK_SETTINGS) $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_model.tcl
+
+handoff-check:
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	status=0; \
+	$(LEF_CHECK) > $(HANDOFF_CHECK)/lef.log 2>&1 || status=1; \
+	grep -h -e "^lef:" -e "^HANDOFF" $(HANDOFF_CHECK)/lef.log; \
+	$(GDS_READER) -b -r scripts/handoff_gds.py -rd gds=$(HANDOFF)/giu.gds -rd lef=$(HANDOFF)/giu.lef \
+	  > $(HANDOFF_CHECK)/gds.log 2>&1 || status=1; \
+	grep -h -e "^gds:" -e "^HANDOFF" $(HANDOFF_CHECK)/gds.log; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    CORNER=$$corner MODE=$$mode $(HANDOFF_CHECK_SETTINGS) \
+	      $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_netlist.tcl \
+	      > $(HANDOFF_CHECK)/netlist_$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -h -e "^netlist" -e "^HANDOFF" $(HANDOFF_CHECK)/netlist_$${corner}_$$mode.log; \
+	  done; \
+	  CORNER=$$corner $(MODEL_CHECK) > $(HANDOFF_CHECK)/model_$$corner.log 2>&1 || status=1; \
+	  grep -h -e "^model" -e "^HANDOFF" $(HANDOFF_CHECK)/model_$$corner.log; \
+	done; \
+	for log in $(HANDOFF_CHECK)/*.log; do \
+	  grep -q "^HANDOFF PASS" $$log || { echo "make handoff-check: no pass in $$log" >&2; status=1; }; \
+	done; \
+	exit $$status
+
+# A LEF without one pin, a Liberty without its cell and an empty Liberty must each fail their read-back.
+handoff-check-bad: CHECK_VIEWS = $(HANDOFF_CHECK)/bad
+handoff-check-bad:
+	rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
+	sed -f tests/cases/lef_pin_missing.sed $(HANDOFF)/giu.lef > $(HANDOFF_CHECK)/bad/giu.lef
+	! $(LEF_CHECK) > $(HANDOFF_CHECK)/bad/lef.log 2>&1
+	grep "HANDOFF FAIL lef: port pc_req_last of the netlist has no pin" $(HANDOFF_CHECK)/bad/lef.log
+	sed -f tests/cases/liberty_no_cell.sed $(HANDOFF)/giu_SS.lib > $(HANDOFF_CHECK)/bad/giu_SS.lib
+	! CORNER=SS $(MODEL_CHECK) > $(HANDOFF_CHECK)/bad/model_SS.log 2>&1
+	grep "HANDOFF FAIL model SS: no cell giu" $(HANDOFF_CHECK)/bad/model_SS.log
+	: > $(HANDOFF_CHECK)/bad/giu_TT.lib
+	! CORNER=TT $(MODEL_CHECK) > $(HANDOFF_CHECK)/bad/model_TT.log 2>&1
+	grep "HANDOFF FAIL model TT: .* is missing or empty" $(HANDOFF_CHECK)/bad/model_TT.log
 
 # Continuous integration
 ci:

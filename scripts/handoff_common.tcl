@@ -1,0 +1,51 @@
+# Shared by the read-backs of the hand-off views
+
+proc fail {message} {
+  puts "HANDOFF FAIL $message"
+  exit 1
+}
+
+# Ports of the block netlist's top module, as {name direction} for every bit
+proc netlist_ports {netlist} {
+  set file [open $netlist]
+  set ports {}
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*module\s+giu\M} $line]} {
+      set inside 1
+      continue
+    }
+    if {!$inside} {
+      continue
+    }
+    if {[regexp {^\s*(wire|endmodule)\M} $line] || [regexp {^\s*\w+\s+\S+\s*\(} $line]} {
+      break
+    }
+    if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $line -> direction high low name]} {
+      if {$high eq ""} {
+        lappend ports [list $name $direction]
+      } else {
+        for {set bit $low} {$bit <= $high} {incr bit} {
+          lappend ports [list "$name\[$bit\]" $direction]
+        }
+      }
+    }
+  }
+  close $file
+  if {![llength $ports]} {
+    fail "netlist: no ports of giu in $netlist"
+  }
+  return $ports
+}
+
+# Liberty of the standard cells at one corner (SS, TT or FF) and the memories' typical views
+proc read_corner_libraries {platform corner} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      # Some groups ship two releases at one corner. The first, which the flow and sign-off read, is taken.
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+}

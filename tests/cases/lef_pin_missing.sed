@@ -1,0 +1,2 @@
+# Hand-off LEF without the pin pc_req_last
+/^    PIN pc_req_last$/,/^    END pc_req_last$/d

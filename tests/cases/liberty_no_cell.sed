@@ -1,0 +1,3 @@
+# Hand-off Liberty whose library has lost the block's cell
+/^  cell ("giu") {/,$c\
+}
