@@ -91,6 +91,10 @@ set memory_inputs [get_pins -of_objects $memory_cells -filter "direction == inpu
 foreach side {max min} {
   foreach {what option pins} [list "out of a memory" -through $memory_outputs "into a memory" -to $memory_inputs] {
     set worst [lindex [find_timing_paths $option $pins -path_delay $side -sort_by_slack] 0]
+    if {$worst eq ""} {
+      puts "$label: no $side path $what"
+      continue
+    }
     puts [format "$label: worst %s path %s, to %s, %.1f ps (estimate)" $side $what \
       [get_full_name [[$worst path] pin]] [sta::time_sta_ui [$worst slack]]]
   }
