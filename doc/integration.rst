@@ -1,22 +1,170 @@
 Grotto-GIU integration notes
 ============================
 
-The updater is one hard block, ``giu``, placed four times in the SoC, once
-per 100 MHz carrier. It is an L-shaped block whose upper-right corner, a third
-of the width by half the height, is left to the precoder. With the current
-netlist the L is 353.16 x 235.44 um and the notch 117.72 x 117.72 um. The
-outline is sized from the synthesized cell area, so these figures move with
-the netlist until the RTL is frozen. This page lists what
-the chip must provide and what it can rely on at the block's boundary. The
-ports and registers themselves are specified in the interface page, and the
-outline and grid are derived in the plan.
+The updater is one flat hard block, ``giu``, placed four times in the SoC,
+once per 100 MHz carrier. It runs its core at 1.1 GHz on ``clk`` and its
+configuration port on a 250 MHz APB clock, ``pclk``, holds 18 SRAM macros,
+and fills an L whose upper-right corner is left to the precoder. This page
+lists what the chip must provide and what it can rely on at the block's
+boundary. The ports and registers themselves are specified in the interface
+page (Grotto-GIU ports and registers), and the outline, pins and power grid
+are derived in the specification's Floorplan section.
+
+The figures below come from the routed layout of commit 6cbe7f6 and from
+the third sign-off run on that commit, unless a figure names the hand-off
+run (run record Hand-off views).
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+database and the sign-off run's extraction, and then reads each one back
+(``make handoff-check``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - View
+     - Contents
+   * - ``giu.gds``
+     - The block's layout. The kit's memories have no layout of their own,
+       so ``fakeram_256x128`` and ``fakeregfile_128x64`` are empty cells
+       that the chip's GDS merge must fill.
+   * - ``giu.lef``
+     - Abstract: the L outline, every signal pin, the M9 supply pins, the
+       obstructions and the open reserved M7 tracks.
+   * - ``giu_SS.lib``, ``giu_TT.lib``, ``giu_FF.lib``
+     - Timing models in the func mode, one cell ``giu`` each, written in a
+       session of their own from the views' constraints.
+   * - ``giu.v``
+     - Final netlist, with the stitched scan chains.
+   * - ``giu_SS.spef``, ``giu_TT.spef``, ``giu_FF.spef``
+     - Parasitics of the sign-off run. The kit has one set of extraction
+       rules, so the three files hold the same extraction.
+   * - ``giu_func.sdc``, ``giu_shift.sdc``, ``giu_capture.sdc``
+     - Constraints by mode, with ``giu_common.sdc``, which they source.
+   * - ``precoder_pins.csv``
+     - The precoder pins, one a row, in the order of the table below.
+
+The SDC files source the sign-off command's SDC helper (``sdc.tcl``) for
+``at_mean_arrival``, which puts each port budget on the register nearest the
+mean clock arrival. A chip flow that reads them needs that helper too.
+
+The Liberty cell's area (37,877 um^2) is the area of the block's cells and
+macros. The footprint is the L in the LEF, 69,290 um^2.
+
+
+Outline
+-------
+
+The block is an L in a 353.16 x 235.44 um box. The notch of 117.72 x 117.72
+um at the upper right belongs to the precoder and contains nothing of the
+block on any layer.
+
+.. list-table:: Outline in block coordinates (um)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Corner
+     - Coordinates
+   * - Lower left, lower right
+     - (0, 0), (353.16, 0)
+   * - Notch, outer corners
+     - (353.16, 117.72), (235.44, 235.44)
+   * - Notch, inner corner
+     - (235.44, 117.72)
+   * - Upper left
+     - (0, 235.44)
+
+The LEF gives the bounding box as its ``SIZE``. The kit's technology LEF has
+no overlap layer, so the notch is described by the obstructions, which cover
+the L alone. A placer that treats the block as its box will refuse the
+precoder in the notch, so the precoder is placed by hand with the block.
+
+The block may be placed in R0 or MX (``SYMMETRY X``). Its M7 grid starts
+at x = 0.016 um with a 0.064 um pitch, and a mirror about the y axis would
+move it off the chip's grid.
+
+
+Pins
+----
+
+Signal pins are 24 nm wide on M4 (west edge and the notch's vertical edge)
+or M5 (south edge and the notch's lower edge). They reach 84 nm into the
+block on the west and south edges and 200 nm on the notch's edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 12 40
+
+   * - Interface
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``rpt_*``
+     - West
+     - M4
+     - y = 94.28 to 121.16
+   * - ``pc_rsp_*``
+     - Notch, lower edge
+     - M5
+     - x = 237.47 to 315.80
+   * - ``pc_req_*``
+     - Notch, vertical edge
+     - M4
+     - y = 119.72 to 126.64
+   * - ``apb_*``, ``sts_*``, ``scan_*``, ``test_mode``, ``clk``, ``pclk``,
+       ``rst_n``, ``presetn``
+     - South
+     - M5
+     - x = 5.00 to 127.31
+
+Along the west and south edges the pin placer has chosen the order, which
+the LEF gives pin by pin. The precoder port has a fixed order.
+
+Precoder pin order
+~~~~~~~~~~~~~~~~~~
+
+The precoder pins run from the notch's inner corner (235.44, 117.72) along
+its two edges, one every 0.576 um (12 tracks of M4 or M5). Each pin lies on
+the first track at or past its nominal offset, so it is at most one track
+(0.048 um) further. The hand-off's ``precoder_pins.csv`` lists every pin with
+its offset, and the read-back of the LEF checks each placed pin against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 10 44
+
+   * - Edge
+     - Direction from the corner
+     - Layer
+     - Pins in order
+   * - Lower edge, y = 117.72
+     - Eastward, first pin at x = 237.468, pitch 0.576 um, last at
+       x = 315.804
+     - M5
+     - ``pc_rsp_valid``, ``pc_rsp_exp[7]`` down to ``pc_rsp_exp[0]``,
+       ``pc_rsp_data[0]`` up to ``pc_rsp_data[127]`` (137 pins)
+   * - Vertical edge, x = 235.44
+     - Northward, first pin at y = 119.724, pitch 0.576 um, last at
+       y = 126.636
+     - M4
+     - ``pc_req_valid``, ``pc_req_ready``, ``pc_req_subband[3:0]``,
+       ``pc_req_row[3:0]``, ``pc_req_col[1:0]``, ``pc_req_last``, each bus
+       from its top bit down (13 pins)
+
+The precoder's own pins should face these at the same pitch, responses on
+its south side and requests on its west side, so that each net is a straight
+wire across the gap.
+
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 28 58
+   :widths: 12 20 68
 
    * - Port
      - Frequency
@@ -27,54 +175,91 @@ Clocks
        and capture clock.
    * - ``pclk``
      - 250 MHz (4.0 ns)
-     - APB clock, asynchronous to ``clk``. Not used in test mode, where
-       the APB domain runs on ``clk``.
+     - APB clock, asynchronous to ``clk``. Unused in test mode, where the
+       APB domain runs on ``clk``.
 
-Both clocks must run while their resets are asserted. The port budgets
-below count from the mean arrival of ``clk`` (or ``pclk``) at the block's
-port registers, so the chip tree should be balanced to that mean arrival. The
-block's insertion delay is known once the block has been routed, and comes
-with its timing views.
+The two clocks have no phase relation. Every signal between them passes a
+two-flop synchronizer or is held stable under a request and acknowledge
+handshake, so the chip needs no constraint between them beyond declaring them
+asynchronous. Both clocks must run while their resets are asserted.
+
+The timing models carry the block's own clock tree as insertion delays from
+the clock pin to the registers. With a sharp clock at the pin they are:
+
+.. list-table:: Insertion delay from the Liberty models (hand-off run, ps)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Corner
+     - Least
+     - Most
+     - Minimum period
+   * - ``clk``
+     - SS / TT / FF
+     - 304 / 222 / 174
+     - 355 / 268 / 217
+     - 888 / 628 / 527
+   * - ``pclk``
+     - SS / TT / FF
+     - 120 / 85 / 65
+     - 133 / 97 / 76
+     - 1,382 / 926 / 678
+
+The chip's tree should deliver ``clk`` to the block's pin early by about the
+mean of that insertion delay, so that the block's port registers see the
+clock with the chip's registers.
+
 
 Resets
 ------
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
-asynchronously and released through synchronizers inside the block. They
-need no order between them.
+asynchronously and released through synchronizers inside the block. Either
+may be asserted alone or with the other, in any order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 14 18 68
 
    * - Reset
      - Minimum length
-     - Effect
+     - What it clears
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - Clears the users, queues and pending work of the core.
-       ``rpt_ready`` and ``pc_req_ready`` fall at once. ``pc_req_ready``
-       rises three ``clk`` edges after release, and ``rpt_ready`` once the
-       configuration has been resent from the APB side.
+     - Every user (the precoder reads zeros until users join again), the
+       event queue, the message in progress, responses in flight, pending
+       rebuilds, the event counter and the core's copy of the configuration
+       and flags. The APB registers and STATUS are kept.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - Returns the APB registers to their reset values and clears the
-       core's copy of the flags. ``apb_pready`` falls at once. The core
-       keeps its users and the precoder goes on reading, but ``rpt_ready``
-       is low and no new work starts until the reset values have been
-       resent.
+     - Every APB register, STATUS included, the core's copy of the flags and
+       any configuration value in transfer. Users, inverses and pending work
+       in the core are kept, and the precoder goes on reading.
 
-After a core reset alone the programmed values are resent by the block
-itself, but every user must join again. After an APB reset the resend carries
+``rpt_ready`` and ``pc_req_ready`` fall at once with ``rst_n``, and
+``apb_pready`` with ``presetn``. After release ``pc_req_ready`` rises at the
+third ``clk`` edge and ``apb_pready`` at the third ``pclk`` edge.
+``rpt_ready`` stays low after either reset until the APB side has sent the
+whole configuration to the core again. After an APB reset that resend carries
 the reset values, so software must program the configuration again.
-``test_mode`` must be tied low in normal operation.
 
-Port timing
------------
+The clear of ``apb_pready`` by ``presetn`` is not timed, because the 2.0 ns
+APB output budget cannot fit inside the one-period bound on ``presetn``, and
+the APB master is in reset at that moment as well. The timing models carry
+the recovery of each reset (a setup arc to ``clk`` or ``pclk``) but no arc
+from a reset to a ready output.
 
-The budget is the time that the chip may spend outside the block, in the
-func mode at the slow corner. Every port is characterized with a
-BUFx2_ASAP7_75t_R driver and 5 fF of load.
+
+Port budgets
+------------
+
+The budget is the time that the chip may spend outside the block in the func
+mode at the slow corner. It counts from the mean arrival of ``clk`` (or
+``pclk``) at the block's port registers. Sign-off drives every input with
+BUFx2_ASAP7_75t_R and loads every output with 5 fF. The timing models are
+written without that driver, because the model would count the driving
+cell into every arc, and the chip's own drivers and wires take its place.
 
 .. list-table::
    :header-rows: 1
@@ -109,64 +294,126 @@ BUFx2_ASAP7_75t_R driver and 5 fF of load.
      - 3.0 ns
      - At the 10 ns scan clock.
 
-Every output comes from a register, apart from ``rpt_ready`` and
-``pc_req_ready``, which are also gated by a synchronized copy of ``rst_n``,
-and ``apb_pready``, which is also gated by a synchronized copy of
-``presetn``. Each copy clears at once with its reset port. The fall of
-``apb_pready`` with ``presetn`` is not timed, because the 2.0 ns APB output
-budget cannot fit inside the one-period bound on ``presetn``, and the APB
-master is in reset at that moment as well.
+Every output comes from a register, apart from the three ready outputs, each
+of which is also gated by a synchronized copy of its reset. The inputs
+``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are ignored by the block and
+have no timing arc.
 
-Pins
-----
+The worst port of the block at the slow corner is ``rpt_valid``, with
++11.8 ps of setup slack inside its 500 ps budget (hand-off run). No port's
+worst path passes a memory at any corner, so the port arcs of the models do
+not rest on the memories' typical-only views. Paths out of and into the
+memories do, although the constraints derate the memories by 10% either way,
+so their figures are estimates. The closest of them is the hold of the write
+data into an inverse macro at FF, +9.5 ps, which is also the block's worst
+func hold.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - Interface
-     - Edge
-   * - ``rpt_*``
-     - West edge, at mid height
-   * - ``pc_rsp_*``
-     - The notch's horizontal edge, above the inverse macro row
-   * - ``pc_req_*``
-     - The notch's vertical edge
-   * - APB, status, test, clocks, resets
-     - South edge, west of the inverse macro row
-
-Precoder pin order
-~~~~~~~~~~~~~~~~~~
-
-.. The table below is generated by the floorplan script from the placed
-   pins and replaces this note.
-
-The order of the precoder pins along the two notch edges is generated by
-the floorplan script from the placed block. That table goes in this section,
-and until it has been generated no order is promised.
-
-Power and routing over the block
---------------------------------
-
-The supply pins are the block's M9 straps, 1.6 um wide, a VSS and VDD
-pair every 6.9 um across the whole L. The block's own static drop is held to
-2.5% of the supply, measured from those pins. The chip's drop in its own grid
-comes on top, so the chip must share out its limit accordingly. The plan's
-strap term assumes that the chip feeds each M9 strap at points no more than
-50 um apart along it.
-
-Inside the block, signals use M1 to M7. The supply uses the M1 and M2 rails
-and the M9 straps, joined by via stacks. M8 carries no straps and no
-signals, only the via stacks under the M9 straps. Every fourth M7 track is
-kept free of all block metal, the power grid's via stacks included, across
-the whole block for chip nets crossing the baseband. The notch contains
-nothing of the block.
 
 Test
 ----
 
-``test_mode`` high puts the APB domain on ``clk``, bypasses the reset
-synchronizers (but not the reset copies that gate the ready outputs) and lets
-``scan_en`` enable every clock gate. There are eight
-scan chains from ``scan_in[k]`` to ``scan_out[k]``, balanced within one flop,
-shifted at 100 MHz.
+``test_mode`` must be tied low in normal operation. With it high, the APB
+domain runs on ``clk``, the reset synchronizers are bypassed (but not the
+reset copies that gate the ready outputs), and ``scan_en`` enables every
+clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Use
+   * - func
+     - 0
+     - 0
+     - Normal operation, 1.1 GHz and 250 MHz.
+   * - shift
+     - 1
+     - 1
+     - Scan shift at 100 MHz on ``clk``.
+   * - capture
+     - 1
+     - 0
+     - One capture clock at 100 MHz on ``clk``.
+
+There are eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``, of
+2,344 or 2,345 flops each. Every flop is a rising-edge flop on the one test
+clock, so the chains need no lockup latches. A shift simulation of the routed
+netlist passes through every chain.
+
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 1.6 um wide, a VSS and VDD pair
+every 6.9 um across the whole L (51 straps of each net). The chip connects to
+them from above and must feed each strap at points no more than 50 um apart
+along it, which is what the block's own drop budget assumes.
+
+The block's static drop is held to 2.5% of the supply on each rail, measured
+from those pins. The sign-off run measured 1.92% (13.5 mV) with 129.3 mW of
+workload power, of which the memories were estimated at 2.0 mW for each
+256x128 macro and 0.8 mW for each 128x64 macro, because their views carry no
+power. The drops of the chip's grid and the block's add, so the chip must
+share out its own limit with the block's 2.5%.
+
+
+Routing over the block
+----------------------
+
+Inside the block, signals use M1 to M7. The supply uses the M1 and M2 rails
+and the M9 straps, joined by via stacks through M3 to M8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Layer
+     - Open to the chip over the L
+   * - M1 to M6, M8
+     - Nothing. The LEF closes the whole L, apart from a keep-out of one
+       track around each pin.
+   * - M7
+     - Every fourth track, from x = 0.016 um at a pitch of 0.256 um (1,380
+       tracks). Each is open for a wire on the track with the layer's
+       spacing on either side, over the whole height of the L at that x.
+   * - M9
+     - The space between the supply straps. The block has no other metal
+       on M9.
+
+The reserved M7 tracks are the chip's own tracks for nets that cross the
+baseband. The block's routing, its power grid's via stacks included, keeps
+off them, and the routing check of the layout confirms that all 1,380 are
+free of block metal.
+
+
+Open sign-off items
+-------------------
+
+The block is not signed off. These items stand open after the third
+sign-off run, on commit 6cbe7f6, and may change with later runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Item
+     - Figure and cause
+   * - Routing
+     - 656 router markers and their shorts, all on the pins of the two
+       staging register files, whose abstract leaves supply metal next to
+       the pins uncovered.
+   * - DRC
+     - 2 via spacing markers (V4.S.1-2-3) on the same pins.
+   * - LVS
+     - 2 supply shorts, the router's shorts on the same pins.
+   * - Slack
+     - Shift and capture modes only, at SS: removal -48.3 ps (``presetn``
+       to the APB ready copy) and hold -34.3 ps (``scan_in`` to the first
+       flop of a chain). The flow repairs hold in the func mode only.
+
+The func mode meets setup and hold at every corner, with +11.0 ps of setup
+slack at SS and +9.5 ps of hold slack at FF in the sign-off run. The hold
+figure ends on a memory's write data, so it is an estimate.
