@@ -39,11 +39,29 @@ proc netlist_ports {netlist} {
 }
 
 # Liberty of the standard cells at one corner (SS, TT or FF) and the memories' typical views
-proc read_corner_libraries {platform corner} {
+# With a folder for copies, the clock gates' arcs lose their condition on ENA and SE. The timer passes
+# no clock edge through an arc whose condition is held true by a constant, so in the shift mode, where
+# scan_en holds SE at 1, every gated register would be left untimed.
+proc read_corner_libraries {platform corner {copies ""}} {
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       # Some groups ship two releases at one corner. The first, which the flow and sign-off read, is taken.
-      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+      set library [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+      if {$group eq "SEQ" && $copies ne ""} {
+        set source [open $library]
+        set copy [open $copies/[file tail $library] w]
+        set previous ""
+        while {[gets $source line] >= 0} {
+          if {!([string match {*timing_type : combinational*} $previous] && [string match {*when : "(ENA) + (!ENA \* SE)";*} $line])} {
+            puts $copy $line
+          }
+          set previous $line
+        }
+        close $source
+        close $copy
+        set library $copies/[file tail $library]
+      }
+      read_liberty $library
     }
   }
   read_liberty $platform/lib/NLDM/fakeram_256x128.lib

@@ -9,7 +9,9 @@ set label "netlist $corner $mode"
 
 # The kit's own Liberty warnings, and the clk and pclk pair, which is asynchronous by design
 suppress_msg 1212 1010
-read_corner_libraries $::env(PLATFORM_DIR) $corner
+set copies $::env(CHECK_DIR)/liberty_${corner}_$mode
+file mkdir $copies
+read_corner_libraries $::env(PLATFORM_DIR) $corner $copies
 foreach view [list giu.v giu_$corner.spef giu_$mode.sdc] {
   if {![file exists $views/$view] || [file size $views/$view] == 0} {
     fail "$label: $views/$view is missing or empty"
