@@ -184,9 +184,10 @@ handshake, so the chip needs no constraint between them beyond declaring them
 asynchronous. Both clocks must run while their resets are asserted.
 
 The timing models carry the block's own clock tree as insertion delays from
-the clock pin to the registers. With a sharp clock at the pin they are:
+the clock pin to the registers, and the shortest period that the block meets
+inside. With a sharp clock at the pin they are:
 
-.. list-table:: Insertion delay from the Liberty models (hand-off run, ps)
+.. list-table:: Clock figures of the Liberty models (hand-off run, ps)
    :header-rows: 1
    :widths: 20 20 20 20 20
 

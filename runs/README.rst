@@ -111,3 +111,12 @@ measure the figure.
      - -
      - 2 DRC, 656 router markers
      - 15,312 um2 of cells
+   * - `Hand-off views <handoff.rst>`_, read back in the timer
+     - 6cbe7f6 (layout)
+     - hand-off
+     - +11.8 (extracted)
+     - 0
+     - +9.5 func (estimate), -49.3 shift
+     - -
+     - -
+     - 69,290 um2 L in the LEF

@@ -1,0 +1,201 @@
+Hand-off views
+==============
+
+We wrote the hand-off views of the routed block with ``make handoff``, which
+reads each one back with ``make handoff-check``. The layout is the final
+database of commit 6cbe7f6, and the parasitics are those of the third sign-off
+run on that commit. Both were copied into this build's ``flow/results`` and
+``signoff/giu``, so the target read them through its usual ``RESULTS`` and
+``SIGNOFF_OUT`` folders. Nothing was rebuilt and no sign-off run was made.
+Every tool ran on two threads.
+
+Cause and fix
+-------------
+
+The earlier target had only ever written the typical Liberty, and it took the
+LEF from the layout tool's abstract writer. That writer either closes every
+layer over the whole bounding box, or writes M7 as two rectangles across the
+whole box. Both close the notch and all 1,380 reserved M7 tracks, and the
+first covers the M9 supply pins too. The LEF is now written from the
+database by our own script: an obstruction of the L on M1 to M8 with a
+keep-out of one track around each pin, M7 open for a wire and its spacing on
+every fourth track, and the M9 straps as the supply pins.
+
+The Liberty models are written once a corner, each in a session of its own.
+At the fast corner the kit ships two releases of one cell group, and the
+earlier script read both. Each group now reads the first release, which is
+the one that the flow and sign-off read.
+
+The read-back took three runs. The first stopped on the shift mode, because
+no functional path leaves a memory in that mode and the script took the
+missing path for a path. It now reports that there is none.
+The second failed the shift mode at SS on unconstrained endpoints, and we
+stopped it there:
+
+.. code-block:: text
+
+   Warning: There are 14201 unconstrained endpoints.
+     pc_rsp_data[0]
+   HANDOFF FAIL netlist SS shift: unconstrained endpoints
+
+The kit gives the clock gates' clock arcs a condition on ``ENA`` and ``SE``.
+The timer passes no clock edge through such an arc while a constant holds the
+condition true, and in the shift mode ``scan_en`` holds ``SE`` at 1, so every
+register behind a gate was unclocked. The read-back now reads run-time copies
+of the sequential libraries without that condition on the gates' clock arcs,
+as sign-off does, and the third run times the shift mode in full. A last
+``make handoff`` from an empty hand-off folder then wrote every view again
+and passed every read-back with the same figures.
+
+Read-back
+---------
+
+The LEF is read with the kit's technology LEF in openroad and checked against
+the netlist's ports, the routed DEF and the precoder pin table. The GDS is read
+in KLayout. The netlist is read in sta with each corner's SPEF and each mode's
+SDC, nine sessions in all. Each Liberty model is read in sta as the one cell of
+a wrapper with the block's ports, timed with the views' constraints and
+compared port by port with the netlist at the same corner. Writing the views
+took about two minutes, and the read-back 24 minutes on two threads, nearly
+all of it in the nine netlist sessions.
+
+.. code-block:: text
+
+   lef: macro giu, class BLOCK, 353.16 x 235.44 um, L of 69290.0 um2 with the notch 117.72 x 117.72 um open
+   lef: 392 signal pins, one for every netlist port, on the edge of the L (M5 247, M4 145)
+   lef: 150 precoder pins in the table's order, each within one track of its offset
+   lef: VDD on M9, 51 straps, 9898 um of strap
+   lef: M7 closed over 43305.0 um2, 62.5% of the L
+   lef: 1380 reserved M7 tracks open, every fourth from x = 0.016 um at a pitch of 0.256 um
+   gds: top cell giu, 353.160 x 235.440 um, 434 cells, 42 layers
+   gds: no shape in the notch
+   gds: 16 instances of fakeram_256x128, empty
+   netlist SS func: every loaded driver has parasitics (78 without, none of them loaded)
+   netlist SS func: worst setup slack 11.8 ps, total negative 0.0 ps, worst hold slack 26.4 ps
+   netlist SS func: no unconstrained endpoint
+   netlist SS func: 736 port checks written, 0 ports with a memory on their worst path
+   netlist FF func: worst min path into a memory, to u_inv_bank.gen_macro[6].u_sram.u_macro/wd_in[43], 9.5 ps (estimate)
+   model SS: 392 pins, all ports of the netlist
+   model SS: max worst port slack 62.9 ps at rpt_first (netlist 12.3 ps), model minus netlist -4.5 to 679.9 ps
+   model SS: 736 port checks compared
+
+.. list-table:: Netlist, SPEF and SDC read back in sta (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup, func
+     - Hold, func
+     - Hold, shift
+     - Hold, capture
+     - Into a memory, setup / hold (estimate)
+     - Out of a memory, setup / hold (estimate)
+   * - SS
+     - +11.8
+     - +26.4
+     - -49.3
+     - -49.3
+     - +155.4 / +88.9
+     - +168.2 / +157.3
+   * - TT
+     - +115.3
+     - +22.0
+     - -39.0
+     - -39.0
+     - +354.1 / +40.4
+     - +303.8 / +169.3
+   * - FF
+     - +173.4
+     - +9.5
+     - -28.5
+     - -28.5
+     - +462.2 / +9.5
+     - +381.7 / +173.6
+
+The func figures agree with the sign-off run to within 1 ps (+11.0, +114.8
+and +172.6 ps of setup there, and +9.5 ps of hold at FF).
+The worst hold path at FF ends on a write-data pin of an inverse macro, so
+the block's func hold figure rests on the memories' typical-only view and is
+an estimate, as are all the memory columns. No port's worst path passes a
+memory at any corner. The shift and capture misses are the open removal and
+hold items of the sign-off run. The worst of them is the removal of
+``presetn`` at the APB ready copy (``u_apb_reset_sync.ready_stage1``), which
+sign-off reads as -48.3 ps at SS. In the shift mode the timer also times
+the scan flops' data inputs (the worst setup path ends on a D pin), so the
+shift figures equal the capture figures.
+
+.. list-table:: Liberty models read back in a wrapper (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup port, model (netlist)
+     - Worst hold port, model (netlist)
+     - Model minus netlist
+     - Minimum period of ``clk``
+   * - SS
+     - +62.9 at ``rpt_first`` (+12.3)
+     - +67.0 at ``apb_pwdata[0]`` (+53.0)
+     - -4.8 to +679.9
+     - 887.5
+   * - TT
+     - +155.8 at ``rpt_valid`` (+115.3)
+     - +43.0 at ``apb_pwdata[0]`` (+32.7)
+     - -2.6 to +502.1
+     - 628.4
+   * - FF
+     - +207.3 at ``rpt_valid`` (+173.4)
+     - +28.2 at ``apb_pwdata[0]`` (+19.6)
+     - -1.3 to +393.2
+     - 527.3
+
+Every port that the netlist times has an arc in each model. The slacks do not
+match one for one, and we only list them. The model stands for the tree by
+one insertion delay a clock, where the netlist has each register's own, and
+it cannot follow the bounds that ignore clock latency. The largest
+differences are on ``rst_n``, ``presetn`` and ``scan_in[0]``, whose paths end
+under such bounds. The model writer's own timer also reads the SS func
+setup 7 ps better than sta (+19.0 against +11.8 ps on the same path), and the
+models carry its figures.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Before
+     - After
+   * - Liberty
+     - typical tried only, both fast releases read
+     - SS, TT and FF, one session each, read back in a wrapper
+   * - LEF
+     - layout tool's abstract, notch and reserved tracks closed
+     - L with the notch open, 1,380 reserved tracks open, M9 supply pins
+   * - Netlist, SPEF, SDC
+     - copied, not read
+     - read in nine corner and mode sessions
+   * - GDS
+     - copied, not read
+     - read, outline and notch checked
+   * - Failing cases
+     - none
+     - a LEF without ``pc_req_last``, a Liberty without its cell and an
+       empty Liberty each fail (``make handoff-check-bad``)
+
+.. code-block:: text
+
+   HANDOFF FAIL lef: port pc_req_last of the netlist has no pin
+   HANDOFF FAIL model SS: no cell giu in library giu_SS
+   HANDOFF FAIL model TT: build/handoff/check/bad/giu_TT.lib is missing or empty
+
+What was not checked
+--------------------
+
+No chip exists yet, so no view was placed or routed in a top. The LEF
+carries no antenna figures. The SDC files source the sign-off command's SDC
+helper, which a chip flow must also have. The three SPEF files hold one
+extraction, because the kit has one set of extraction rules. The Liberty
+cell's area is that of the block's cells and macros, and the models carry no
+power figures that were checked. The open sign-off items (routing, DRC and
+LVS at the staging register files, and the shift and capture misses) stand as
+they were.
