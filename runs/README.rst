@@ -156,3 +156,12 @@ measure the figure.
      - 1,765 tracks on 1,423 edges
      - 972 router markers
      - 38,646 um2, 47% of the core
+   * - `Hand-off views <handoff.rst>`_, read back in the timer
+     - 6cbe7f6 (layout)
+     - hand-off
+     - +11.8 (extracted)
+     - 0
+     - +9.5 func (estimate), -49.3 shift
+     - -
+     - -
+     - 69,290 um2 L in the LEF
