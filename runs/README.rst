@@ -129,3 +129,12 @@ measure the figure.
      - 135 tracks on 126 edges
      - -
      - -
+   * - `Memory and corner supply stacks, staging pair under the report pins <overflow_zero.rst>`_, seeds 1, 2, 3
+     - d64fb05
+     - global route
+     - -15.9, +16.3, +7.3
+     - -0.03, 0, 0
+     - +19.8, +18.7, +19.5
+     - 135, 11 and 15 tracks
+     - -
+     - -
