@@ -125,11 +125,9 @@ set band_box [list [[[lindex $channel_macros 0] getBBox] xMin] $band_bottom \
 fence channel_read $band_box [read_mux $channel_macros]
 
 # Staging channel
-# The staging pair's channel holds the staging logic and the report data registers, which drive
-# its write pins, and no other cell, for the same reason as the inverse row's. The registers then
-# take the report pins' wires in at the channel's north end, over no macro.
+# The staging pair's channel holds the staging logic alone, for the same reason as the inverse row's.
 set staging_macros [bank_macros {^u_staging\.}]
 lassign $staging_macros west east
 set channel_box [list [expr {[[$west getBBox] xMax] + $halo}] [[$west getBBox] yMin] \
   [expr {[[$east getBBox] xMin] - $halo}] [[$west getBBox] yMax]]
-fence staging $channel_box [concat [cells_named {^u_staging\.}] [cells_named {^u_ingress\.beat_data}]]
+fence staging $channel_box [cells_named {^u_staging\.}]

@@ -50,7 +50,7 @@ export GIU_CHANNEL_BAND_UM = 12
 
 # Power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
-export POST_PDN_TCL = $(DESIGN_DIR)/supply_stacks.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/tracks.tcl
 
 # Routing layers
 # Signals stay on M1 to M7, and every fourth M7 track is blocked right after the power grid.

@@ -2,7 +2,7 @@
 # The channel row runs along the north edge of the upper-left arm and the inverse row along the
 # south edge of the lower arm, flush east under the notch. Each row is four mirrored pairs whose
 # pins face each other across a channel, where the first level of the bank mux sits. The staging
-# pair stands near the west edge, just under the report pins.
+# pair stands near the west edge at mid height, beside the report pins.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,16 +60,12 @@ place_row $channel_macros $margin [expr {$height - $margin - $bank_height - $tra
 place_row $inverse_macros [expr {$width - $margin - [bank_row_length]}] $margin MY R0
 
 # Staging pair
-# It stands in from the west edge so that the report registers and taps fit between, with its top
-# just under the span of the report pins. The report data then reaches the channel from its north
-# end, where every layer is free, and not across the west macro, over which M6 is the only
-# horizontal layer.
+# It stands in from the west edge so that the report registers and taps fit between.
 set staging_master [[lindex $staging_macros 0] getMaster]
 set staging_width [expr {double([$staging_master getWidth]) / $dbu}]
 set staging_height [expr {double([$staging_master getHeight]) / $dbu}]
 set staging_x [expr {$margin + 20}]
-set report_pins_bottom [expr {$height / 2 - 30}]
-set staging_y [expr {$report_pins_bottom - [lindex $::env(MACRO_PLACE_HALO) 1] - $staging_height}]
+set staging_y [expr {$height / 2 - $staging_height / 2}]
 place_macro -macro_name [[lindex $staging_macros 0] getName] -location [list $staging_x $staging_y] -orientation MY
 place_macro -macro_name [[lindex $staging_macros 1] getName] \
   -location [list [expr {$staging_x + $staging_width + $channel}] $staging_y] -orientation R0

@@ -38,8 +38,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
 # Memories
-# The M4 supply pins of every macro join the M9 straps that cross it. After the grid, each stripe
-# of a 256x128 memory keeps one of its stacks (flow/supply_stacks.tcl).
+# The M4 supply pins of every macro join the M9 straps that cross it.
 define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeregfile_128x64} -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid memories -layers {M4 M9} -max_columns 1

@@ -378,3 +378,19 @@ run on the new floorplan. The flow's make rule for the power grid lists
 ``flow/pdn.tcl`` and ``flow/tracks.tcl`` but not ``flow/supply_stacks.tcl``,
 so a change to that file alone does not rebuild the grid. The floorplan table
 of the plan still places the staging pair at mid height.
+
+Not kept in the flow
+--------------------
+
+The flow keeps the read bands and channel regions of the earlier record, and
+none of the changes above. With the flow's own placement (seed 1) variant f
+gives the same 135 tracks as before and a setup miss of -15.9 ps at placement,
+so it is no better where the layout is built, and the IR drop of the thinned
+stacks was only estimated, never checked by sign-off. The changes stay in the
+history of this record (commits 16d6cd7 to a42e99e) and were taken out of the
+flow in the commit that follows them.
+
+The overflow therefore stays open. The layouts behind the sign-off runs start
+detailed routing from a global route with 128 to 135 tracks of overflow, all
+within the router's layer reserve, and route without a marker that sign-off
+counts. It is listed in signoff/pending.
