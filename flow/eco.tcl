@@ -56,6 +56,13 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(GIU_HOLD_SETUP_MARGIN)
 repair_design
 
+# Test-mode select
+# Every mode holds test_mode constant, so repair passes over its nets, which still carry slew to the
+# reset bypasses and the clock mux across the die. Its case value is lifted for one more repair.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 # Legalization
 # Cells that the repairs left as they were are locked, so that only new and resized cells move.
 set locked {}
