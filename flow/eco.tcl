@@ -1,7 +1,7 @@
 # Post-route ECO: repair in every mode at both corners, then route the changed nets and fill again
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(DESIGN_DIR)/modes.tcl
 read_modes $::env(GIU_FUNC_SDC)
 set block [ord::get_db_block]
