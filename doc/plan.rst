@@ -1228,6 +1228,14 @@ master with six or more signal pins gets one site of padding on each side,
 applied before global placement and kept through legalization. The masters
 are found by query of the libraries.
 
+The staging register files need one rule of their own. Their abstract
+starts the M4 supply stripes 0.048 um from the pin edge, 0.024 um past the
+pins, but its M4 obstruction only at 0.1 um. A pin entered by a via from M5
+gets an M4 pad and a minimum-area patch that reach into that band and onto
+the stripes. V4 is therefore blocked over the pins and the band of both
+register files, so that every pin is entered on M4 from the channel. The run
+record "Staging register file pins" gives the arithmetic.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1323,3 +1331,28 @@ term depends on the share of the layer given to power (46% of M9 here) and
 not on the pitch itself. Sign-off feeds the block over its whole M9 pins,
 which leaves this term out, so the chip's feed spacing is a condition on
 integration.
+
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Setup is repaired at placement under the flow constraints, which leave
+``scan_en`` free so that the shift paths get hold repair. After the clock tree
+the constraints are read again, because the port budgets follow the built
+tree, and setup is repaired once more. Hold is then repaired in all three
+modes at once, each at the slow and the fast corner, with a margin of 20 ps.
+The test modes need this of their own: ``test_mode`` moves the APB domain onto
+``clk`` behind the clock mux, about 40 ps later than the mean arrival that
+the port budgets count from, and in the functional mode the scan inputs into
+that domain and the resets are crossings without a hold check. Every hold
+buffer keeps 10 ps of setup slack, which the 5% sign-off derates need, and the
+buffers added for the test modes are kept by the later repairs.
+
+The routed and filled layout then goes through an ECO stage. It extracts the
+parasitics, repairs slew, load, setup and hold in every mode at both corners,
+legalizes the new and resized cells with all others locked, routes again the
+nets whose pins changed, and fills the layout again. ``test_mode`` is
+constant in every mode, so its nets get one more slew repair with the case
+value lifted. The final database, the GDS and the sign-off run all take the
+ECO's result.
+
