@@ -393,28 +393,32 @@ free of block metal.
 Open sign-off items
 -------------------
 
-The block is not signed off. These items stand open after the third
-sign-off run, on commit 6cbe7f6, and may change with later runs.
+The block is not signed off. The fifth sign-off run, ``make signoff`` on
+commit d8b4258 from a clean checkout, ended SIGNOFF OPEN with these items
+open. None of them concerns the block's boundary.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 22 78
 
    * - Item
      - Figure and cause
-   * - Routing
-     - 656 router markers and their shorts, all on the pins of the two
-       staging register files, whose abstract leaves supply metal next to
-       the pins uncovered.
-   * - DRC
-     - 2 via spacing markers (V4.S.1-2-3) on the same pins.
-   * - LVS
-     - 2 supply shorts, the router's shorts on the same pins.
-   * - Slack
-     - Shift and capture modes only, at SS: removal -48.3 ps (``presetn``
-       to the APB ready copy) and hold -34.3 ps (``scan_in`` to the first
-       flop of a chain). The flow repairs hold in the func mode only.
+   * - Bench run ``equal_rebuild``
+     - A rebuild of exactly equal channels outside the range of the error
+       bound misses the direct inverse, by up to 2.7e13 against 267
+       allowed. The chip's software must keep ``LAMBDA_s`` within the range
+       that the specification states (Range of the error bound).
+   * - Coverage and mutants
+     - Stopped on the whole bench by that run, and measured on the other
+       eleven runs instead: 98.3% of lines, 96.7% of branches, 97% and 90%
+       of mutants.
+   * - Clock trunk layers
+     - One 0.27 um M2 jumper on a clock net between a clock buffer and the
+       clock gate beside it, found by the project's own routing check.
+   * - Global-route overflow
+     - 133 tracks before detailed routing, resolved by the detailed router.
 
-The func mode meets setup and hold at every corner, with +11.0 ps of setup
-slack at SS and +9.5 ps of hold slack at FF in the sign-off run. The hold
-figure ends on a memory's write data, so it is an estimate.
+The func mode meets setup and hold at every corner in that run, with +3.6 ps
+of setup slack at SS and +16.3 ps of hold slack at FF, and the shift and
+capture modes meet hold and removal. Hold figures that end on a memory pin
+rest on the memories' typical-only views and are estimates.

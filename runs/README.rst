@@ -174,3 +174,21 @@ measure the figure.
      - 135, 11 and 15 tracks
      - -
      - -
+   * - `Fourth sign-off run <signoff_closure.rst>`_, integration
+     - 94cda1b
+     - sign-off
+     - -1.4 (extracted)
+     - -0.001
+     - +17.2 every mode
+     - 126 tracks on 117 edges
+     - 0 DRC, 0 router violations
+     - -
+   * - `Fifth sign-off run <signoff_closure.rst>`_, clean checkout
+     - d8b4258
+     - sign-off
+     - +3.6 (extracted)
+     - 0
+     - +16.3 every mode
+     - 133 tracks on 127 edges
+     - 0 DRC, 0 router violations
+     - 15,631 um2 of cells

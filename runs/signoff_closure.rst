@@ -1,0 +1,123 @@
+Closure sign-off runs
+=====================
+
+After the staging pin access, the read-mux bands, the hold repair in every
+mode and the ECO stage were merged, the block went through the whole sign-off
+run twice more. The fourth run was an integration run on the main build, and
+the fifth is the run that ``make signoff`` makes from a clean checkout.
+
+Fourth run
+----------
+
+The fourth run read the layout of commit 94cda1b, built with ``make gds`` on
+six threads. Its bench, coverage and mutant checks ran while the testbench
+vectors changed underneath, so only its layout checks count. Those ended
+with two failures and everything else passing, routing, DRC and LVS
+included.
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 6 pins over; worst hold36677/Y 0.4972 ns (at most 0.32), hold35002/Y 0.4045 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.001384 ns (at least 0), scan_in[0] to u_apb.apb_prdata[11]$_SDFFE_PP0P_/SI
+
+The ECO stage had set no dont-use list, so its hold repair used the
+platform's weak ``HB1xp67`` cells, 9,000 of them. Six drove macro pins over
+wires of up to 60 um (``hold36677`` drives the write enable of inverse macro
+5). The setup miss was the scan input into the APB domain, whose func-mode
+crossing bound of 909 ps was eaten by six hold buffers that the shift mode
+needs. The flow's own timing saw both paths as met, because it leaves out the
+sign-off derates.
+
+The ECO now bars the platform's weak cells as every flow stage does, repairs
+slew and load again after its hold buffers, and both hold repairs keep 10 ps
+of setup slack. A check of slack and electrical on that layout (build
+``build/int``, commit 49f0357's scripts) then passed slack in every mode at
+every corner, with setup +3.5 ps and hold +16.3 ps, but found four pins over
+the slew limit: the select pins of the reset bypass cells and the APB clock
+mux, 367 ps at ``u_core_reset_sync.u_bypass/B2``. They hang on the inverter
+of ``test_mode``, 100 um away. Every mode holds ``test_mode`` constant by
+case analysis, so repair passes over its nets. The ECO now lifts that case
+value for one more slew repair, which buffered the net, and the electrical
+check passed, 19 of 19 items.
+
+A first ``make signoff`` from a clean checkout stopped at the ECO stage,
+because the stage loaded ``5_route.sdc``, which only a later stage writes.
+It now loads the global route's constraints, and reads every mode's own
+constraints after that in any case.
+
+Fifth run
+---------
+
+The fifth run is ``make signoff SIGNOFF_ARGS="--record -j 10"`` on commit
+d8b4258, from a fresh clone with an empty build folder, on eight flow threads.
+It took 41 minutes, seven of them for the flow from synthesis to GDS. The
+sign-off command ended SIGNOFF OPEN: 24 checks pass, and bench, coverage,
+mutants and gatesim are open only on the listed miss ``equal_rebuild``.
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed, 994 s
+   PASS  electrical   19 of 19 items passed, 985 s
+   PASS  routing      6 of 6 items passed, 1743 s
+   PASS  drc          3 of 3 items passed, 1954 s
+   SIGNOFF OPEN giu (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+
+Of the own checks, the floorplan, clock report, four-state, SLVT and scan shift
+checks pass, and the routing check fails on one wire.
+
+.. code-block:: text
+
+   ROUTE FAIL clock: trunk clknet_leaf_46_clk has a wire on M2 at (31.824 37.098) (32.094 37.116)
+
+That wire is an M2 jumper from the output pin of ``clkbuf_leaf_46_clk`` to the
+clock pin of the clock gate ``u_core.u_vector.gen_raw[1].u_icg_g``, which was
+placed 0.25 um beside it. The net drives clock gates and a leaf buffer, so it
+counts as a trunk. Both rerouting rounds after detailed routing gave the
+jumper back, and it stays open.
+
+.. list-table:: Fourth and fifth runs (func mode unless named, ps)
+   :header-rows: 1
+
+   * - Figure
+     - Third run, 6cbe7f6
+     - Fourth run, 94cda1b
+     - Fifth run, d8b4258
+   * - Setup at SS
+     - +11.0
+     - -1.4
+     - +3.6
+   * - Hold at FF, every mode
+     - +9.5 func, -34.3 shift
+     - +17.2
+     - +16.3
+   * - Removal, shift and capture
+     - -48.3
+     - met
+     - met
+   * - Slew over the limit
+     - 0 pins
+     - 6 pins
+     - 0 pins
+   * - Router violations, DRC markers, LVS
+     - 656, 2, 2 shorts
+     - 0, 0, clean
+     - 0, 0, clean
+   * - Clock-pin slew, sign-off (typical)
+     - 28.4
+     - -
+     - 56.9
+   * - IR drop
+     - 1.92%
+     - 1.92%
+     - 1.92%
+   * - Placed cells
+     - 101,989
+     - -
+     - 104,955
+
+The clock-pin slew rose from 28.4 to 56.9 ps, close to the 60 ps limit. The
+worst pin in our own report is a flop of the inverse bank's pair stages, which
+the channel regions now hold in the inverse row's channels, far from the tree's
+centre. Setup at SS is positive by only 3.6 ps, and the hold buffers of the
+test modes, which keep 10 ps of setup in the flow's own view, are the reason
+for most of the fall from +11.0 ps.

@@ -7,66 +7,78 @@ Each subband's inverse is published as one of two copies, which the precoder rea
 next one is built. The block is one flat level, `giu`, in ASAP7 at 1.1 GHz, with 18 SRAM macros
 inside an L-shaped outline whose upper-right corner is left to the precoder.
 
-![Routed layout of giu](doc/img/giu_routed.png)
+![Routed layout of giu, cells coloured by unit](doc/img/giu_routed.png)
 
-The picture shows the routed block of commit 6cbe7f6: the channel macros along the north
-edge of the upper arm, the inverse macros along the south edge under the notch, the staging pair
-on the west side, and the standard-cell rows in green. It is drawn by `scripts/layout_picture.py`.
+The picture shows the routed block of commit d8b4258, drawn by `scripts/layout_picture.py`. The
+channel macros (dark blue) stand along the north edge of the upper arm, the inverse macros (dark
+teal) along the south edge under the notch, and the staging pair (black) on the west side. Cells are
+coloured by unit: lanes red, reduce and reciprocal orange, vector registers green, sequencer and
+drift monitor purple, inverse bank cyan, channel bank, staging and ingress brown, APB pink, and
+clock, repair and hold buffers grey. The notch at the upper right is left to the precoder.
 
 ## Targets and results
 
-Figures come from the sign-off run of commit 6cbe7f6 (`signoff run signoff/giu.toml`, recorded
-in `runs/signoff.csv`), unless the row names another run. The design is **not signed off**: the
-verdict of that run is SIGNOFF FAIL, and every miss is listed under Status.
+Figures come from `make signoff` on commit d8b4258 from a clean checkout with an empty build folder
+(sign-off run 5, recorded in `runs/signoff.csv`, record `runs/signoff_closure.rst`), unless the row
+names another run. The design is **not signed off**: that run ends SIGNOFF OPEN, and the open items
+are listed under Status.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps | +11.0 ps slack (TT +114.8, FF +172.6) | sign-off, func mode |
-| Hold at FF, 8 ps uncertainty | >= 0 | +9.5 ps func; -34.3 ps shift and capture (open) | sign-off |
-| APB clock 250 MHz, asynchronous | 4.0 ns | met; crossings listed and checked | sign-off |
-| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload` |
-| Static IR drop per rail | 2.5% | 1.92% (13.5 mV) | sign-off, 129.3 mW workload power |
-| SLVT share of cells | 32% | 7.3% of the final netlist | `make check-slvt` on the routed netlist |
-| Starting utilization of the L | 52% | 51.7% (54.9% placed) | `make check-floorplan` |
-| Clock trunks on M5 and M6, reserved M7 tracks, padding | held after routing | 281 trunk nets, 0 wires off M5/M6; 1,380 tracks free of block metal; 21,527 padded cells keep their sites | `make check-route` |
-| Clock-pin slew at typical | 60 ps | 44.1 ps (skew 39.7 ps, own report); sign-off 28.4 ps | `make clock-report`, sign-off |
-| Full scan, eight chains | 8 balanced | 8 chains of 2,344 or 2,345 flops, shift simulation passes | `make check-scan-shift` on the routed netlist |
-| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off goal |
-| Planned size | 50,000 cells (estimate), 100,000 ceiling | 78,687 cells synthesized, 101,989 placed with scan, hold and repair cells | sign-off size |
-| RTL coverage | 90% lines and branches | 98.3% and 96.7% | sign-off coverage on the bench without its listed miss (`make coverage-in-range`, commit dee675a) |
-| Mutants caught | 85% all, 70% control | 97% and 90% | sign-off mutants on the same bench (`make coverage-in-range`, commit dee675a) |
-| DRC, LVS, router | clean | 0 DRC markers, 0 LVS shorts, 0 router markers | sign-off checks routing, drc and lvs on commit 5ddf9bb (run record "Staging register file pins") |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps | +3.6 ps slack in func (TT +122.8, FF +177.1) | sign-off run 5 |
+| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +16.3 ps in func, shift and capture (SS +33.2) | sign-off run 5 |
+| Shift and capture setup | 10 ns shift clock | +5.74 ns at SS | sign-off run 5 |
+| APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,254 crossings listed and checked | sign-off run 5 |
+| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 5 |
+| Static IR drop per rail | 2.5% | 1.92% (13.5 mV) | sign-off run 5, 130.5 mW workload power (95.3 mW in the macros) |
+| SLVT share of cells | 32% | 8.1% of the final netlist | `make check-slvt` in run 5 |
+| Outline | L of 83,150 um2 bounding box, 1.5 : 1 | 353.16 x 235.44 um (83,148 um2), notch 117.72 x 117.72 um | sign-off goal in run 5 |
+| Starting utilization of the L | 52% | 51.6% (54.5% placed) | `make check-floorplan` in run 5 |
+| Clock trunks on M5 and M6 | held after routing | 482 trunk nets, 1 wire of 0.27 um off M5 and M6 (open) | `make check-route` in run 5 |
+| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 21,883 padded cells keep their sites | `make check-route` in run 5 |
+| Clock-pin slew at typical | 60 ps | 56.9 ps (sign-off); own report 53.9 ps, skew 40.8 ps | sign-off run 5, `make clock-report` |
+| Full scan, eight chains | 8 balanced | 8 chains of 2,345 flops, shift simulation passes | `make check-scan-shift` in run 5 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off run 5 |
+| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 5 |
+| Planned size | 50,000 cells (estimate), 100,000 ceiling | 78,687 cells synthesized, 104,955 placed with scan, hold and repair cells | sign-off run 5 |
+| RTL coverage | 90% lines and branches | 98.3% and 96.7% | `make coverage-in-range`, commit dee675a |
+| Mutants caught | 85% all, 70% control | 97% and 90% | `make coverage-in-range`, commit dee675a |
 
+Coverage and mutants cannot run on the whole bench while its listed miss fails, so they are measured
+by the sign-off command on the bench without that run (`make coverage-in-range`).
 
 ## Status
 
-The RTL is frozen at commit 6cbe7f6. Later RTL changes need a reason from a report, a review or a
-failing test, written in the commit.
+The RTL is frozen at commit 6cbe7f6 and has not changed since. The outline is fixed at the size
+above.
 
-Closed: the specification and its three reviews, the bit-exact model, the RTL, the testbench, the
-constraints by mode, the flow to GDS with the L floorplan and the product's routing rules, and the
-sign-off checks of function, logic, timing in the functional mode, power, IR drop, clocks and
-electrical rules. The crossings check passes on the configuration of commit f8bd25d (a rerun of that
-check alone on the same layout). Routing, DRC and LVS pass on the layout of commit 5ddf9bb, where the
-router enters the staging register files' pins on M4 alone (a run of those three checks only).
+Closed in run 5: function on RTL and both netlists, equivalence, crossings, timing in all three modes
+at every corner with extracted parasitics, electrical rules, clocks, power and IR drop, placement,
+routing, DRC and LVS. The hand-off views are written and read back at every corner
+(`make handoff`, `runs/handoff.rst`).
 
-Open, each listed with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending`:
 
-- Hold and reset removal in the shift and capture modes (-34.3 ps and -48.3 ps at SS), because the
-  flow repairs hold in the functional mode only.
-- Users 40 dB apart, and exactly equal channels at the smallest lambda values, give inverses far from
-  the direct inverse. Four users with exactly equal channels miss even at the edge of the stated range
-  of the error bound (`doc/design_review.rst`, sections on the second review and on the tests).
-- Global routing still overflows 1,537 tracks on M6 over the inverse row, which the detailed router
-  resolves at this size.
-
+- Run `equal_rebuild` fails: a rebuild of exactly equal channels outside the range of the error bound
+  misses the direct inverse (2.7e13 against 267 allowed). The specification states that range as a
+  2-norm condition number of G of at most 4, which normal operation at the reset lambda lies outside;
+  the runs there pass (`doc/plan.rst`, Range of the error bound).
+- Because that run fails, the sign-off command's coverage and mutant checks stop on the whole bench
+  (rows starting with `tool:`). Their figures above come from the same checks on the other eleven
+  runs. Three mutants survive: one proved equivalent, one that cannot be seen at the ports and one
+  that only costs cycles (`doc/design_review.rst`, Surviving mutants).
+- One clock trunk keeps a 0.27 um M2 jumper between a clock buffer and the clock gate beside it.
+- Global routing overflows by 133 tracks before detailed routing, which the detailed router
+  resolves without a marker that sign-off counts (`runs/overflow_zero.rst`).
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through placement, the equivalence check of the placed netlist, the early sign-off run, the floorplan check and its failing case, and the precoder pin table |
-| `make signoff` | synthesis, layout to GDS, the whole sign-off run and the project's own checks |
+| `make ci` | the test command: sign-off's lock, design and bench checks, coverage and mutants on the bench without its listed miss, the flow through placement, the equivalence check of the placed netlist, the early sign-off run, the floorplan check and its failing case, and the precoder pin table |
+| `make signoff` | synthesis, layout to GDS with the ECO stage, the whole sign-off run and the project's own checks |
+| `make handoff`, `make handoff-check` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their read-back |
+| `make coverage-in-range` | sign-off coverage and mutants on the bench without the runs listed as misses |
 | `make synth`, `make place`, `make route`, `make gds` | the flow by stage, with a database and DEF after each stage under `build/flow/results` |
 | `make timing-place` | placed timing at the slow corner |
 | `make check-floorplan`, `make check-route`, `make clock-report` | the floorplan, routing and clock checks of the layout |
