@@ -243,10 +243,9 @@ def test_users_40_db_apart():
     return checker
 
 
-def test_users_40_db_apart_small_lambda():
-    # The same spread with LAMBDA = 1, so the weak users set the condition number.
+def users_40_db_apart_small_lambda(variant, label):
     rng = random.Random(17)
-    model = gm.Giu()
+    model = gm.Giu(variant=variant)
     for s in range(gm.SUBBANDS):
         model.apb_write(0x100 + 4 * s, 1)
     model.idle()
@@ -255,8 +254,13 @@ def test_users_40_db_apart_small_lambda():
     for u in range(8, 16):
         send(model, gm.JOIN, u, random_channels(rng, scale=2.0 ** 12.5 / 100.0))
     checker = Checker()
-    checker.all_subbands(model, "40 dB, LAMBDA 1")
+    checker.all_subbands(model, label)
     return checker
+
+
+def test_users_40_db_apart_small_lambda():
+    # The same spread with LAMBDA = 1, so the weak users set the condition number.
+    return users_40_db_apart_small_lambda(set(), "40 dB, LAMBDA 1")
 
 
 def edge_lambdas(model, users):
@@ -375,18 +379,7 @@ def test_four_equal_users_old_edge_fails():
 
 
 def test_wide_diagonal_users_40_db_apart_small_lambda():
-    rng = random.Random(17)
-    model = gm.Giu(variant={"wide_diagonal"})
-    for s in range(gm.SUBBANDS):
-        model.apb_write(0x100 + 4 * s, 1)
-    model.idle()
-    for u in range(8):
-        send(model, gm.JOIN, u, random_channels(rng))
-    for u in range(8, 16):
-        send(model, gm.JOIN, u, random_channels(rng, scale=2.0 ** 12.5 / 100.0))
-    checker = Checker()
-    checker.all_subbands(model, "wide diagonal, 40 dB, LAMBDA 1")
-    return checker
+    return users_40_db_apart_small_lambda({"wide_diagonal"}, "wide diagonal, 40 dB, LAMBDA 1")
 
 
 def test_wide_diagonal_equal_rebuild():
