@@ -198,4 +198,46 @@ extraction, because the kit has one set of extraction rules. The Liberty
 cell's area is that of the block's cells and macros, and the models carry no
 power figures that were checked. The open sign-off items (routing, DRC and
 LVS at the staging register files, and the shift and capture misses) stand as
-they were.
+they were on commit 6cbe7f6. Those items are closed on the release layout
+below.
+
+Release views
+-------------
+
+For the release the views were written again by ``make handoff`` in the
+clean checkout of commit d8b4258, from the layout and extraction of its
+``make signoff`` run (the fifth sign-off run). All fourteen read-backs passed
+(23 minutes on two threads, while the release run went on beside them).
+
+.. list-table:: Read-back of the release views, netlist with each corner's SPEF (ps)
+   :header-rows: 1
+
+   * - Corner
+     - func setup
+     - func hold
+     - shift and capture hold
+   * - SS
+     - +3.5
+     - +33.2
+     - +33.2
+   * - TT
+     - +122.8
+     - +30.4
+     - +30.4
+   * - FF
+     - +177.2
+     - +16.3 (estimate)
+     - +16.3 (estimate)
+
+These agree with the sign-off run to within 0.1 ps. The FF hold path ends on
+a write-data pin of an inverse macro, so it rests on the macro's typical-only
+view. The LEF has the same outline, 392 pins, 51 straps for each supply and
+1,380 open reserved tracks as before. Each Liberty model has the block's 392
+pins and an area of 38,196.8 um2.
+
+.. code-block:: text
+
+   netlist SS func: worst setup slack 3.5 ps, total negative 0.0 ps, worst hold slack 33.2 ps
+   model SS: max worst port slack 84.2 ps at rpt_valid (netlist 14.0 ps), model minus netlist -4.7 to 800.5 ps
+   lef: 1380 reserved M7 tracks open, every fourth from x = 0.016 um at a pitch of 0.256 um
+
