@@ -71,6 +71,22 @@ Open, each with its figure in `signoff/pending`:
 - Global routing overflows by 133 tracks before detailed routing, which the detailed router
   resolves without a marker that sign-off counts (`runs/overflow_zero.rst`).
 
+## Release 1.0
+
+Release 1.0 is commit d8b4258, the layout of sign-off run 5. From a fresh clone with an empty build
+folder these three commands were run in turn:
+
+| command | verdict | time |
+|---|---|---|
+| `make signoff SIGNOFF_ARGS="--record -j 10"` | SIGNOFF OPEN (24 checks pass; bench, coverage, mutants and gatesim open on the listed miss); own checks pass except `make check-route` (1 trunk wire off M5 and M6) | 41 min |
+| `make handoff` | every view written, all 14 read-backs pass (`runs/handoff.rst`) | 23 min |
+| `signoff run signoff/giu.toml --release -j 10` | SIGNOFF FAIL: 25 checks pass, the record included; bench and gatesim fail and coverage and mutants cannot run, all on run `equal_rebuild` | 32 min |
+
+The release bars fail because a release allows no open item, and run `equal_rebuild` is one. The
+views in `build/handoff` of that checkout are handed over from this layout all the same. The release
+run started while the hand-off read-back was still going, and wrote its own folder. The open items are
+the four listed under Status.
+
 ## Using the repository
 
 | command | what it does |
