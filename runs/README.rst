@@ -192,3 +192,12 @@ measure the figure.
      - 133 tracks on 127 edges
      - 0 DRC, 0 router violations
      - 15,631 um2 of cells
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit 5b24bb2, with an empty HOME and no
+other run on the machine, passed in 12 min 36 s (50 min of CPU time). About
+6 minutes of that are the sign-off command's coverage and mutant checks on the
+bench without its listed miss, and most of the rest is the flow through
+placement and the equivalence check of the placed netlist.
