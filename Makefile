@@ -1,7 +1,9 @@
 # Build of giu: synthesis, floorplan, placement and the checks that CI runs
 
+include scripts/stamps.mk
 include tools/tools.mk
 include scripts/checks.mk
+.DEFAULT_GOAL := all
 
 ROOT        := $(abspath .)
 FLOW_WORK   := $(ROOT)/$(BUILD)/flow
@@ -41,22 +43,22 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_FILES := flow/outline.tcl flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/precoder_order.tcl flow/scan_swap.tcl
 
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) flow/giu.sdc constraints/giu_common.sdc flow/config.mk
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call stamped,flow/giu.sdc constraints/giu_common.sdc flow/config.mk)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp flow/giu.sdc $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_FILES)
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(call stamped,$(FLOORPLAN_FILES))
 	$(call flow_stage,2_1_floorplan)
 
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/channels.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(call stamped,flow/macros.tcl flow/channels.tcl)
 	$(call flow_stage,2_2_floorplan_macro)
 
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
 	$(call flow_stage,2_3_floorplan_tapcell)
 
-$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/tracks.tcl
+$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(call stamped,flow/pdn.tcl flow/tracks.tcl)
 	$(call flow_stage,2_4_floorplan_pdn)
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
@@ -65,7 +67,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement
-$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb flow/padding.tcl flow/scan_stitch.tcl
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb $(call stamped,flow/padding.tcl flow/scan_stitch.tcl)
 	$(call flow_stage,3_1_place_gp_skip_io)
 
 $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
@@ -91,7 +93,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_6_place_repair_timing.odb
 
 # The placed design must carry no constraint that matches nothing, no unconstrained endpoint, no
 # illegal macro and no unconnected supply pin.
-$(RESULTS)/3_place.gate: $(RESULTS)/3_place.odb flow/place_gate.tcl flow/giu.sdc $(wildcard constraints/*.sdc)
+$(RESULTS)/3_place.gate: $(RESULTS)/3_place.odb $(call stamped,flow/place_gate.tcl flow/giu.sdc $(wildcard constraints/*.sdc))
 	RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DESIGN_DIR=flow GIU_FLOW_SDC=flow/giu.sdc \
 	  $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) flow/place_gate.tcl
 	touch $@
@@ -126,9 +128,10 @@ precoder-pins:
 
 # Clock tree
 CTS_FILES := flow/config_route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/wire_rc.tcl flow/padding.tcl \
-             flow/hold_modes.tcl flow/modes.tcl $(wildcard constraints/*.sdc)
+             flow/clock_trunks.tcl flow/hold_modes.tcl flow/modes.tcl \
+             $(wildcard constraints/*.sdc)
 
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.gate $(CTS_FILES)
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.gate $(call stamped,$(CTS_FILES))
 	$(call flow_stage,4_1_cts)
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb
@@ -138,11 +141,13 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/4_1_cts.odb
 cts: $(RESULTS)/4_cts.odb
 
 # Routing
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/config_route.mk flow/global_route.tcl flow/clock_layers.tcl \
-                         flow/clock_trunks.tcl flow/staging_access.tcl
+GRT_FILES := flow/config_route.mk flow/global_route.tcl flow/clock_layers.tcl flow/clock_trunks.tcl \
+             flow/staging_access.tcl
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call stamped,$(GRT_FILES))
 	$(call flow_stage,5_1_grt)
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb flow/trunk_reroute.tcl flow/clock_trunks.tcl
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call stamped,flow/trunk_reroute.tcl flow/clock_trunks.tcl)
 	$(call flow_stage,5_2_route)
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
@@ -153,7 +158,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_2_route.odb
 ECO_FILES := flow/config_route.mk flow/eco.tcl flow/modes.tcl flow/global_route.tcl flow/clock_layers.tcl \
              flow/clock_trunks.tcl flow/trunk_reroute.tcl flow/padding.tcl $(wildcard constraints/*.sdc)
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_FILES)
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(call stamped,$(ECO_FILES))
 	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	STAGE=5_4_eco RESULTS_DIR=$(RESULTS) $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl
 
