@@ -39,7 +39,8 @@ $(SYNTH_DIR)/settings: FORCE
 	@mkdir -p $(@D)
 	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
 
-$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(SYNTH_DIR)/settings
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(call stamped,$(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)) \
+                              $(SYNTH_DIR)/settings
 	rm -rf $(SYNTH_DIR)/stages
 	date +%s.%N > $(SYNTH_DIR)/started
 	set -o pipefail; $(SYNTHESIS) tools/synth.tcl $(SYNTH_SETTINGS) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
