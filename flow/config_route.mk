@@ -13,6 +13,9 @@ export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 25
 export CTS_ARGS = $(if $(CTS_SKEW_OPTION),-sink_clustering_enable -repair_clock_nets $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW))
+# Two gcells of 0.57 um, so that the router has only trunk guides between a tree cell and the cell
+# that it drives on a trunk
+export GIU_TRUNK_PIN_GAP_UM = 1.2
 
 # Test modes
 # Hold is repaired in the shift and capture modes too, after the tree and again in the ECO stage.

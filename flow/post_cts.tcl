@@ -131,6 +131,9 @@ close $report
 detailed_placement
 utl::info FLW 951 "Memory clock buffers beside [dict size $memory_pins] memories."
 
+# Trunk pins
+source $::env(DESIGN_DIR)/trunk_spacing.tcl
+
 # Timing repair
 # The port budgets count from the mean arrival of the built tree, so the constraints are read again
 # before repair. The flow has dropped SDC_FILE by now, so the path comes under our own name.
