@@ -192,6 +192,15 @@ measure the figure.
      - 133 tracks on 127 edges
      - 0 DRC, 0 router violations
      - 15,631 um2 of cells
+   * - `Trunk pins kept apart <trunk_jumper.rst>`_, integration sign-off run
+     - cac50f7
+     - sign-off
+     - +7.1 (extracted)
+     - 0
+     - +18.3 every mode
+     - 160 tracks on 155 edges
+     - 0 DRC, 0 router violations, 0 trunk wires off M5 and M6
+     - 15,586 um2 of cells
 
 Continuous integration
 ----------------------
