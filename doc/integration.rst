@@ -393,8 +393,8 @@ free of block metal.
 Open sign-off items
 -------------------
 
-The block is not signed off. The fifth sign-off run, ``make signoff`` on
-commit d8b4258 from a clean checkout, ended SIGNOFF OPEN with these items
+The block is not signed off. The sixth sign-off run, ``make signoff`` on
+commit d749efd from a clean checkout, ended SIGNOFF OPEN with these items
 open. None of them concerns the block's boundary.
 
 .. list-table::
@@ -412,13 +412,10 @@ open. None of them concerns the block's boundary.
      - Stopped on the whole bench by that run, and measured on the other
        eleven runs instead: 98.3% of lines, 96.7% of branches, 97% and 90%
        of mutants.
-   * - Clock trunk layers
-     - One 0.27 um M2 jumper on a clock net between a clock buffer and the
-       clock gate beside it, found by the project's own routing check.
    * - Global-route overflow
-     - 133 tracks before detailed routing, resolved by the detailed router.
+     - 160 tracks before detailed routing, resolved by the detailed router.
 
-The func mode meets setup and hold at every corner in that run, with +3.6 ps
-of setup slack at SS and +16.3 ps of hold slack at FF, and the shift and
+The func mode meets setup and hold at every corner in that run, with +7.1 ps
+of setup slack at SS and +18.3 ps of hold slack at FF, and the shift and
 capture modes meet hold and removal. Hold figures that end on a memory pin
 rest on the memories' typical-only views and are estimates.

@@ -201,6 +201,15 @@ measure the figure.
      - 160 tracks on 155 edges
      - 0 DRC, 0 router violations, 0 trunk wires off M5 and M6
      - 15,586 um2 of cells
+   * - `Sixth sign-off run <signoff_closure.rst>`_, clean checkout
+     - d749efd
+     - sign-off
+     - +7.1 (extracted)
+     - 0
+     - +18.3 every mode
+     - 160 tracks on 155 edges
+     - 0 DRC, 0 router violations, 0 trunk wires off M5 and M6
+     - 15,586 um2 of cells
 
 Continuous integration
 ----------------------

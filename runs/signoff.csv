@@ -1,15 +1,15 @@
 name,figure,value
 giu,bench_report_cycles,5663
-giu,cell_area_um2,15631.4
+giu,cell_area_um2,15586.1
 giu,core_area_um2,81881.3
 giu,die_area_um2,83148
 giu,excepted_endpoints,226
 giu,exceptions,13
-giu,hold_slack_ns,0.01628
+giu,hold_slack_ns,0.018347
 giu,max_delays_ns,0.909
 giu,period_ns,0.909
-giu,power_mw,130.519
-giu,setup_slack_ns,0.003596
+giu,power_mw,130.427
+giu,setup_slack_ns,0.007147
 giu,synth_cells,78687
 giu,timed_endpoints,120224
-giu,wire_length_um,1.1248e+06
+giu,wire_length_um,1.12891e+06

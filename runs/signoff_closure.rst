@@ -121,3 +121,75 @@ the channel regions now hold in the inverse row's channels, far from the tree's
 centre. Setup at SS is positive by only 3.6 ps, and the hold buffers of the
 test modes, which keep 10 ps of setup in the flow's own view, are the reason
 for most of the fall from +11.0 ps.
+
+Sixth run
+---------
+
+The sixth run is ``make signoff SIGNOFF_ARGS="--record -j 10"`` on commit
+d749efd, from a fresh clone with an empty build folder, which took 35 min 31 s.
+The flow now keeps the clock tree's cells apart where a trunk joins two
+adjacent pins (run record Clock trunk jumper between adjacent tree cells). The
+layout and every figure equal those of the integration run on commit cac50f7
+in the main build folder, so the flow repeats exactly at ``NUM_CORES=8``.
+
+.. code-block:: text
+
+   OPEN  bench        15 of 16 items passed, 157 s
+   OPEN  coverage     1 of 2 items passed, 234 s
+   OPEN  mutants      0 of 1 items passed, 574 s
+   PASS  slack        69 of 69 items passed, 760 s
+   OPEN  gatesim      22 of 24 items passed, 1112 s
+   PASS  routing      6 of 6 items passed, 1513 s
+   PASS  clocks       18 of 18 items passed, 1562 s
+   PASS  drc          3 of 3 items passed, 1685 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN giu (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; ...
+   Floorplan check passed.
+   Route checks passed: clock trunks, reserved tracks and padding.
+   XSTATE PASS: control outputs known from reset on, over 2000 cycles
+   SLVT PASS: 8308 of 105092 cells (7.9%), limit 32%, 0 physical cells left out
+   SCAN PASS: 8 chains shift 256 bits each
+
+The four open checks all stop on the listed miss ``equal_rebuild``, as in the
+fifth run. The record check is not applicable in a recording run; it passed
+16 of 16 items against the fifth run's figures in the integration run.
+
+.. list-table:: Fifth and sixth runs (ps unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - Fifth run, d8b4258
+     - Sixth run, d749efd
+   * - Setup at SS, func (TT, FF)
+     - +3.6 (+122.8, +177.1)
+     - +7.1 (+128.1, +180.0)
+   * - Hold at FF, every mode (SS)
+     - +16.3 (+33.2)
+     - +18.3 (+40.2)
+   * - Clock-pin slew, sign-off (typical)
+     - 56.9
+     - 45.7
+   * - Clock skew, sign-off
+     - 40.6
+     - 39.5
+   * - Trunk wires off M5 and M6 (``make check-route``)
+     - 1
+     - 0
+   * - First global route's overflow
+     - 133 tracks on 127 edges
+     - 160 tracks on 155 edges
+   * - IR drop
+     - 1.92% (13.5 mV)
+     - 1.92% (13.5 mV)
+   * - Power
+     - 130.5 mW
+     - 130.4 mW
+   * - Placed cells, cell area
+     - 104,955, 15,631 um2
+     - 105,092, 15,586 um2
+
+The clock-pin slew fell back from 56.9 to 45.7 ps. We did not trace that to a
+single cause: the moved tree cells and the repairs after them both change the
+loads of the leaf nets. Setup gained 3.5 ps. The overflow of the first global
+route rose by 27 tracks and stays open (signoff/pending); detailed routing
+again leaves no marker.

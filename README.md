@@ -9,7 +9,7 @@ inside an L-shaped outline whose upper-right corner is left to the precoder.
 
 ![Routed layout of giu, cells coloured by unit](doc/img/giu_routed.png)
 
-The picture shows the routed block of commit d8b4258, drawn by `scripts/layout_picture.py`. The
+The picture shows the routed block of commit d749efd, drawn by `scripts/layout_picture.py`. The
 channel macros (dark blue) stand along the north edge of the upper arm, the inverse macros (dark
 teal) along the south edge under the notch, and the staging pair (black) on the west side. Cells are
 coloured by unit: lanes red, reduce and reciprocal orange, vector registers green, sequencer and
@@ -18,31 +18,31 @@ clock, repair and hold buffers grey. The notch at the upper right is left to the
 
 ## Targets and results
 
-Figures come from `make signoff` on commit d8b4258 from a clean checkout with an empty build folder
-(sign-off run 5, recorded in `runs/signoff.csv`, record `runs/signoff_closure.rst`), unless the row
+Figures come from `make signoff` on commit d749efd from a clean checkout with an empty build folder
+(sign-off run 6, recorded in `runs/signoff.csv`, record `runs/signoff_closure.rst`), unless the row
 names another run. The design is **not signed off**: that run ends SIGNOFF OPEN, and the open items
 are listed under Status.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps | +3.6 ps slack in func (TT +122.8, FF +177.1) | sign-off run 5 |
-| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +16.3 ps in func, shift and capture (SS +33.2) | sign-off run 5 |
-| Shift and capture setup | 10 ns shift clock | +5.74 ns at SS | sign-off run 5 |
-| APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,254 crossings listed and checked | sign-off run 5 |
-| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 5 |
-| Static IR drop per rail | 2.5% | 1.92% (13.5 mV) | sign-off run 5, 130.5 mW workload power (95.3 mW in the macros) |
-| SLVT share of cells | 32% | 8.1% of the final netlist | `make check-slvt` in run 5 |
-| Outline | L of 83,150 um2 bounding box, 1.5 : 1 | 353.16 x 235.44 um (83,148 um2), notch 117.72 x 117.72 um | sign-off goal in run 5 |
-| Starting utilization of the L | 52% | 51.6% (54.5% placed) | `make check-floorplan` in run 5 |
-| Clock trunks on M5 and M6 | held after routing | 482 trunk nets, 1 wire of 0.27 um off M5 and M6 (open) | `make check-route` in run 5 |
-| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 21,883 padded cells keep their sites | `make check-route` in run 5 |
-| Clock-pin slew at typical | 60 ps | 56.9 ps (sign-off); own report 53.9 ps, skew 40.8 ps | sign-off run 5, `make clock-report` |
-| Full scan, eight chains | 8 balanced | 8 chains of 2,345 flops, shift simulation passes | `make check-scan-shift` in run 5 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off run 5 |
-| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 5 |
-| Planned size | 50,000 cells (estimate), 100,000 ceiling | 78,687 cells synthesized, 104,955 placed with scan, hold and repair cells | sign-off run 5 |
-| RTL coverage | 90% lines and branches | 98.3% and 96.7% | `make coverage-in-range`, commit dee675a |
-| Mutants caught | 85% all, 70% control | 97% and 90% | `make coverage-in-range`, commit dee675a |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps | +7.1 ps slack in func (TT +128.1, FF +180.0) | sign-off run 6 |
+| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +18.3 ps in func, shift and capture (SS +40.2) | sign-off run 6 |
+| Shift and capture setup | 10 ns shift clock | +5.74 ns at SS | sign-off run 6 |
+| APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,254 crossings listed and checked | sign-off run 6 |
+| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 6 |
+| Static IR drop per rail | 2.5% | 1.92% (13.5 mV) | sign-off run 6, 130.4 mW workload power (95.3 mW in the macros) |
+| SLVT share of cells | 32% | 7.9% of the final netlist | `make check-slvt` in run 6 |
+| Outline | L of 83,150 um2 bounding box, 1.5 : 1 | 353.16 x 235.44 um (83,148 um2), notch 117.72 x 117.72 um | sign-off goal in run 6 |
+| Starting utilization of the L | 52% | 51.6% (54.5% placed) | `make check-floorplan` in run 6 |
+| Clock trunks on M5 and M6 | held after routing | 482 trunk nets, no wire off M5 and M6 | `make check-route` in run 6 |
+| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 21,917 padded cells keep their sites | `make check-route` in run 6 |
+| Clock-pin slew at typical | 60 ps | 45.7 ps (sign-off); own report 46.7 ps, skew 42.4 ps | sign-off run 6, `make clock-report` |
+| Full scan, eight chains | 8 balanced | 8 chains of 2,345 flops, shift simulation passes | `make check-scan-shift` in run 6 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off run 6 |
+| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 6 |
+| Planned size | 50,000 cells (estimate), 100,000 ceiling | 78,687 cells synthesized, 105,092 placed with scan, hold and repair cells | sign-off run 6 |
+| RTL coverage | 90% lines and branches | 98.3% and 96.7% | `make coverage-in-range`, commit 593c7d9 |
+| Mutants caught | 85% all, 70% control | 97% and 90% | `make coverage-in-range`, commit 593c7d9 |
 
 Coverage and mutants cannot run on the whole bench while its listed miss fails, so they are measured
 by the sign-off command on the bench without that run (`make coverage-in-range`).
@@ -52,9 +52,10 @@ by the sign-off command on the bench without that run (`make coverage-in-range`)
 The RTL is frozen at commit 6cbe7f6 and has not changed since. The outline is fixed at the size
 above.
 
-Closed in run 5: function on RTL and both netlists, equivalence, crossings, timing in all three modes
+Closed in run 6: function on RTL and both netlists, equivalence, crossings, timing in all three modes
 at every corner with extracted parasitics, electrical rules, clocks, power and IR drop, placement,
-routing, DRC and LVS. The hand-off views are written and read back at every corner
+routing, DRC and LVS, and every check of our own, the clock trunks on M5 and M6 included
+(`runs/trunk_jumper.rst`). The hand-off views are written and read back at every corner
 (`make handoff`, `runs/handoff.rst`).
 
 Open, each with its figure in `signoff/pending`:
@@ -67,8 +68,7 @@ Open, each with its figure in `signoff/pending`:
   (rows starting with `tool:`). Their figures above come from the same checks on the other eleven
   runs. Three mutants survive: one proved equivalent, one that cannot be seen at the ports and one
   that only costs cycles (`doc/design_review.rst`, Surviving mutants).
-- One clock trunk keeps a 0.27 um M2 jumper between a clock buffer and the clock gate beside it.
-- Global routing overflows by 133 tracks before detailed routing, which the detailed router
+- Global routing overflows by 160 tracks before detailed routing, which the detailed router
   resolves without a marker that sign-off counts (`runs/overflow_zero.rst`).
 
 ## Release 1.0
@@ -84,8 +84,9 @@ folder these three commands were run in turn:
 
 The release bars fail because a release allows no open item, and run `equal_rebuild` is one. The
 views in `build/handoff` of that checkout are handed over from this layout all the same. The release
-run started while the hand-off read-back was still going, and wrote its own folder. The open items are
-the four listed under Status.
+run started while the hand-off read-back was still going, and wrote its own folder. The open items of
+release 1.0 were the three listed under Status and the clock trunk jumper, which commit cac50f7 closed
+after the release.
 
 ## Using the repository
 
