@@ -241,3 +241,44 @@ pins and an area of 38,196.8 um2.
    model SS: max worst port slack 84.2 ps at rpt_valid (netlist 14.0 ps), model minus netlist -4.7 to 800.5 ps
    lef: 1380 reserved M7 tracks open, every fourth from x = 0.016 um at a pitch of 0.256 um
 
+
+Views of the sixth sign-off run
+-------------------------------
+
+After the trunk fix the views were written again by ``make handoff`` in the
+clean checkout of commit d749efd, from the layout and extraction of its
+``make signoff`` run (the sixth sign-off run). All fourteen read-backs passed
+(16 min 53 s on two threads). These views replace those of release 1.0 for a
+chip that takes the later layout.
+
+.. list-table:: Read-back of the views of run 6, netlist with each corner's SPEF (ps)
+   :header-rows: 1
+
+   * - Corner
+     - func setup
+     - func hold
+     - shift and capture hold
+   * - SS
+     - +7.7
+     - +40.2
+     - +40.2
+   * - TT
+     - +126.5
+     - +30.4
+     - +30.4
+   * - FF
+     - +180.8
+     - +18.3 (estimate)
+     - +18.3 (estimate)
+
+Sign-off read +7.1, +128.1 and +180.0 ps of func setup and +18.3 ps of hold
+at FF on the same layout, so the read-back agrees to within 1.6 ps. The LEF
+again has 392 pins, 51 straps of each supply and 1,380 open reserved tracks.
+Each Liberty model has an area of 38,151.5 um2.
+
+.. code-block:: text
+
+   netlist SS func: worst setup slack 7.7 ps, total negative 0.0 ps, worst hold slack 40.2 ps
+   model SS: max worst port slack 88.8 ps at rpt_last (netlist 25.8 ps), model minus netlist -4.4 to 800.1 ps
+   model FF: min worst port slack 55.9 ps at scan_out[3] (netlist 54.5 ps), model minus netlist -0.0 to 42.0 ps
+   lef: 392 signal pins, one for every netlist port, on the edge of the L (M5 247, M4 145)
