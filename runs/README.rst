@@ -214,8 +214,9 @@ measure the figure.
 Continuous integration
 ----------------------
 
-``.ci/run`` on a fresh clone of commit 5b24bb2, with an empty HOME and no
-other run on the machine, passed in 12 min 36 s (50 min of CPU time). About
-6 minutes of that are the sign-off command's coverage and mutant checks on the
-bench without its listed miss, and most of the rest is the flow through
+``.ci/run`` on a fresh clone of commit 0665011, with an empty HOME and one
+other flow run of four threads on the machine, passed in 10 min 42 s (44 min
+of CPU time). An earlier run on commit 5b24bb2, with no other run beside it,
+took 12 min 36 s. Most of the time goes to the sign-off command's coverage and
+mutant checks on the bench without its listed miss, the flow through
 placement and the equivalence check of the placed netlist.
