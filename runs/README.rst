@@ -192,6 +192,15 @@ measure the figure.
      - 133 tracks on 127 edges
      - 0 DRC, 0 router violations
      - 15,631 um2 of cells
+   * - `Write-side cells in the inverse pair regions <overflow_notch.rst>`_, seeds 1, 2, 3
+     - 2cf6611
+     - global route
+     - +24.6, +20.3, +6.8
+     - 0, 0, 0
+     - +9.0, +19.7, +20.9 (ideal clocks)
+     - 38, 76 and 328 tracks
+     - -
+     - -
 
 Continuous integration
 ----------------------

@@ -1,0 +1,247 @@
+Global-route overflow at the notch corner
+=========================================
+
+The first global route after the clock tree still overflowed by 133 tracks on
+127 gcell edges at the flow's own placement, as the record "Global-route
+overflow after the read bands" left it. We traced the nets of each spot again,
+this time including the cells that sit between them. One cause turned out to
+lie in the channel regions themselves, and fixing it takes the overflow to 38
+tracks at the flow's seed with better setup slack. Zero is not reached.
+
+All runs used ``NUM_CORES=4``, the synthesis of commit 2d26a1b and the flow
+through the first global route (``5_1_grt.odb``). Overflow and the tightest
+area are its GRT-9010 and GRT-9011 lines. Timing is ``make timing-place`` at
+the slow corner with placement parasitics. Seed 1 is the flow's own placement.
+For seeds 2 and 3 we passed ``-random_seed`` to global placement through
+``GLOBAL_PLACEMENT_ARGS`` and changed nothing else. Gcells are counted from
+the congestion report, by place: over the west staging macro (x < 100 um,
+y = 95 to 140 um), over the inverse row (y < 87 um), at the notch corner
+(x > 230 um, y = 85 to 118 um) and elsewhere.
+
+Cause
+-----
+
+The baseline reproduced the earlier figure exactly.
+
+.. code-block:: text
+
+   [INFO GRT-9010] 127 gcell edges exceed the adjusted capacity by 133 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (280.4, 110.6) (282.7, 112.9) um: 101% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+Over the inverse row, 39 of the nets in the hot gcells were the write bus from
+the head register. The stage registers of pairs 2 and 3 stood in the top 10 um
+of their channels (y = 74 to 85 um, against 40 to 85 um for pairs 0 and 1), so
+the bus between the two channels crossed macros 5 and 6 at their tops.
+
+At the notch corner, a cut at x = 281.8 um between y = 104 and 117 um (a strap
+column) is crossed by about 880 global-route segments. 301 of them belong to
+the copy mask, 219 to other gates of the inverse bank and 155 to the stage
+registers of pair 2. That pair's stage lies in its channel, 30 um further south.
+Its registers drive the write data pins through inverters from their QN outputs
+(128 a pair, with one write enable gate). ``flow/channels.tcl`` fenced the
+registers, matched by name, but not these inverters, and since a region keeps
+out every cell that is not its own, the inverters could not stand in the
+channel. They stood in the row between the macros and the read band and in the
+strip north of the band (y = 85 to 109 um). Each write bit then ran from the
+channel up across the band and back down, and the inverters and their hold
+buffers took room in the 9.5 um strip that also holds the copy state.
+
+.. code-block:: text
+
+   pair 1: 80 netlist loads, y 85 86 109
+   pair 2: 48 netlist loads, y 86 108 109
+   pair 3: 41 netlist loads, y 85 107 109
+
+Repair at placement had replaced some of them by buffers of its own, and some
+of those stood in the channels.
+
+Over the west staging macro the cause is the one of the earlier record. The
+report data registers stand between the report pins and the macro and reach
+the write pins in the staging channel across it, where M6 is the only
+horizontal layer.
+
+Fix
+---
+
+Each inverse pair's region now also holds the cells that its stage registers
+drive and that drive macro pins alone. The search is a forward walk from the
+registers, by connection, as for the read mux. It finds 129 cells a pair, 128
+inverters (``INVx1``) and one ``OAI21x1``.
+
+.. code-block:: text
+
+   [INFO FLW-0970] Region inverse_pair_2: 267 cells on 4% of its box.
+   [INFO GRT-9010] 38 gcell edges exceed the adjusted capacity by 38 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (230.3, 119.7) (232.6, 122.0) um: 101% of what detailed routing can fill; 0.0% of the die is above 100%.
+
+At seed 1 the inverse row and the core are clear, three gcells stay over the
+staging macro and 31 at the notch corner. These lie in the strap columns at
+x = 237 to 254 um, in the strip where the copy state stands.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Seed
+     - Overflow (tracks)
+     - Gcells: staging, inverse row, corner, elsewhere
+     - Tightest area
+     - WNS at placement (ps)
+   * - Baseline
+     - commit 2d26a1b
+     - 1
+     - 133 on 127 edges
+     - 40, 21, 49, 15
+     - 101%
+     - +17.4
+   * - r1
+     - copy state (mask, exponent and LMAX registers, the bank's gates of
+       their read muxes and their write logic, 3,522 cells) fenced under the
+       notch east of pair 2's channel, band 12 um tall there, report data
+       registers in the staging channel
+     - 1
+     - 4,738 on 3,587 edges
+     - 89, 654, 1508, 22
+     - 121%
+     - -124.7 (TNS -2.85 ns)
+   * - r2
+     - report data registers in the staging channel
+     - 1
+     - 336 on 304 edges
+     - 104, 26, 20, 148
+     - 107%
+     - -59.2 (TNS -2.76 ns)
+   * - r3
+     - routability target of global placement 0.9 instead of 1.0
+     - 1
+     - 44 on 44 edges
+     - 16, 0, 24, 1
+     - 100%
+     - +19.6
+   * - r4a (kept)
+     - pair regions hold their write-side cells
+     - 1
+     - 38 on 38 edges
+     - 3, 0, 31, 0
+     - 101%
+     - +24.6
+   * - r4b
+     - r4a and r3 together
+     - 1
+     - 110 on 109 edges
+     - 11, 1, 86, 2
+     - 97%
+     - +17.3
+   * - r5b
+     - r4b, and repair buffers after the tree join the region of the cells
+       that they serve
+     - 1
+     - 114 on 114 edges
+     - 12, 0, 90, 1
+     - 98%
+     - +17.3 (placement of r4b)
+   * - r5a
+     - r4a and the repair buffers as in r5b
+     - 1
+     - 43 on 43 edges
+     - 7, 0, 29, 3
+     - 100%
+     - +24.6 (placement of r4a)
+
+The copy state of r1 was meant to give the notch corner a compact block in
+place of the 100 um of strip that it spread over. It failed because the
+status read mux of the copy state was synthesized into the sequencer's cells
+(358 of the copy registers' loads lie outside the bank), so every register
+still had a wire to the sequencer in the west, and the block's west edge
+overflowed over 40 um. Global placement also moved the lanes and the vector
+unit, and timing failed on paths far from the change. The report data
+registers in the staging channel (r2) moved the crossing of the staging macro
+from the registers' wires to the report pins' wires, and the vector unit moved
+beside the staging pair.
+
+The routability target (r3) did not change the placer's own estimate (the top
+1% of gcells stayed at 1.27 to 1.28 times capacity in both runs), and with the
+write-side fix it gave 110 tracks instead of 38, so we did not keep it.
+
+In r5b the hold buffers of the inverse write pins left the strip (1,231 of
+them stood there in r4b, 404 after the change, most of them on other nets),
+yet the overflow at the corner stayed the same. The same change on the kept
+placement (r5a) gave 43 tracks against 38, so it is not kept either. After the
+tree it read -9.4 ps of setup at the slow corner (r5a) and -2.1 ps (r5b),
+against -36.2 ps for the baseline, before the later repairs.
+
+Results
+-------
+
+.. list-table:: Before and after, func mode, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Baseline, seed 1
+     - Kept (r4a), seed 1
+     - Kept, seed 2
+     - Kept, seed 3
+   * - Global-route overflow (tracks)
+     - 133 on 127 edges
+     - 38 on 38 edges
+     - 76 on 76 edges
+     - 328 on 273 edges
+   * - Gcells: staging, inverse row, corner, elsewhere
+     - 40, 21, 49, 15
+     - 3, 0, 31, 0
+     - 37, 0, 31, 5
+     - 173, 21, 60, 16
+   * - Tightest area
+     - 101%
+     - 101%
+     - 101%
+     - 98%
+   * - Worst setup slack at placement
+     - +17.4 ps
+     - +24.6 ps
+     - +20.3 ps
+     - +6.8 ps
+   * - Total negative slack at placement
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Worst hold slack, ideal clocks
+     - +20.3 ps
+     - +9.0 ps
+     - +19.7 ps
+     - +20.9 ps
+   * - Setup after the tree, slow corner, before hold repair
+     - -36.2 ps
+     - not read
+     - +3.1 ps
+     - +1.6 ps
+
+At seed 2 the kept change gave 76 tracks, against 42 for the baseline of the
+earlier record at the same seed (its commit, with 135 tracks at seed 1), and at
+seed 3 it gave 328 tracks, 173 gcells of them in the box of the west staging macro,
+where nothing was changed. The earlier record has no baseline figure for seed
+3. The change is kept for what it does at the flow's own placement and for its
+cause, which holds in every seed, but it does not make the overflow
+independent of the placement.
+
+What failed or went unchecked
+-----------------------------
+
+Zero overflow is not reached. What is left at seed 1 lies at the notch corner,
+in the strap columns of the strip between the read band and the notch, where
+the copy state spreads along 100 um, and over the west staging macro. Both
+places moved from run to run with changes far from them, as in the earlier
+records, so each figure here holds for its run and seed only.
+
+The floorplan check passed on the placements of seeds 2 and 3. The placement
+of seed 1 was overwritten before we ran it there. The hold slack at placement
+fell from +20.3 to +9.0 ps with ideal clocks at seed 1. Hold is repaired
+after the tree, and we did not trace which path this is. Detailed routing, the clock
+tree's own timing beyond the line above and sign-off were not run on the new
+placement. The overflow entry in signoff/pending stays as it is, since it
+names the sign-off run's figure.
