@@ -1,5 +1,6 @@
 # Build of giu: synthesis, floorplan, placement and the checks that CI runs
 
+include scripts/locations.mk
 include scripts/stamps.mk
 include tools/tools.mk
 include scripts/checks.mk
