@@ -54,7 +54,7 @@ above.
 
 Closed in run 7: function on RTL and both netlists, equivalence, crossings, timing in all three modes
 at every corner with extracted parasitics, electrical rules, clocks, power and IR drop, placement,
-routing, DRC and LVS, and every check of our own, the clock trunks on M5 and M6 included
+routing, DRC and LVS, and every check of the project's own, the clock trunks on M5 and M6 included
 (record: Clock trunk jumper between adjacent tree cells). The hand-off views are written and read
 back at every corner (`make handoff`; record: Hand-off views).
 
@@ -65,7 +65,7 @@ Open, each with its figure in `signoff/pending`:
   2-norm condition number of G of at most 4, which normal operation at the reset lambda lies outside;
   the runs there pass (Grotto-GIU specification, Range of the error bound).
 - Because that run fails, the sign-off command's coverage and mutant checks stop on the whole bench
-  (rows starting with `tool:`). Their figures above come from the same checks on the other eleven
+  (rows `giu:coverage:run` and `giu:mutants:run`, listed as consequences of that miss). Their figures above come from the same checks on the other eleven
   runs. Three mutants survive: one proved equivalent, one that cannot be seen at the ports and one
   that only costs cycles (Grotto-GIU design review, Surviving mutants).
 - Global routing overflows by 30 tracks on 30 gcell edges before detailed routing (160 in run 6),
