@@ -199,7 +199,7 @@ input, so each ready falls in the same instant as its reset input.
      - Scan chain outputs.
 
 A transfer on a valid and ready pair takes place at a rising clock edge at
-which both are high. We count cycles between such edges, so "3 cycles after
+which both are high. Cycles are counted between such edges, so "3 cycles after
 acceptance" means that the response is sampled at the third rising edge after
 the one that accepted the request. No ready output depends on the other
 inputs in the same cycle, because each is a register gated only by its reset.

@@ -408,8 +408,8 @@ therefore about
 ``2^-(L+1) kappa_2^2``
 
 against the ``(1 + kappa) 2^-12`` that the bound grants a step. At the 13 bits
-that a join leaves, the two meet at a kappa_2 of about 4.8, and we take the
-range as
+that a join leaves, the two meet at a kappa_2 of about 4.8, and the range is
+taken as
 
 ``kappa_2 = (lambda_max(H^H H) + lambda_s) / mu <= 4``
 
@@ -824,7 +824,7 @@ requirement asks for a report every 6,000 cycles, sustained, and
 that contains a count-limit rebuild. By the table, the report that carries
 the rebuild takes its 16 passes plus the rebuild, ``5,440 + 2,356 = 7,796``
 cycles at four lanes (14,752 at two). No order of the work can bring that one
-report under 6,000, because its lane work alone is larger. We keep this as a
+report under 6,000, because its lane work alone is larger. This is kept as a
 known property of the design, not a miss.
 
 The measured figures are a little above the table, because of the fill and
@@ -1111,7 +1111,7 @@ synthesis) would still be far from the estimate. The first synthesis, with
 At 52% utilization the L needs
 ``(23,034 + 12,161) / 0.52 = 67,680 um^2`` of core. The L is 5/6 of its
 bounding box, so the box is about 81,200 um^2, or 349 x 233 um at 1.5 : 1.
-We rounded that up to whole steps. The height is a multiple of two rows
+That was rounded up to whole steps. The height is a multiple of two rows
 (0.54 um) and the width a multiple of the site (0.054 um). With the 1.08 um
 core margin on every edge, 235.44 um (872 rows) is the smallest height whose
 L holds the cells and macros at 52% or less, and the width is
@@ -1148,8 +1148,8 @@ Within a pair the pin edges face each other across a channel, and the backs
 of neighbouring pairs stand 2 um apart, so a row is ``8 x 16.72 + 4 c + 6``
 um long for a channel width c. Both rows must fit in two thirds of the width
 (the upper-left arm and the part of the lower arm under the notch). At the
-current size that is 235.4 um, which allows a channel of up to 23 um. We use
-channels of 20 um and rows of 219.8 um, which leaves room for the macro halos
+current size that is 235.4 um, which allows a channel of up to 23 um. The floorplan
+uses channels of 20 um and rows of 219.8 um, which leaves room for the macro halos
 and the core margin.
 
 .. list-table:: Placement
@@ -1284,7 +1284,7 @@ that feeds the segment:
 
 ``dV = 0.54 J (15.2 P^2 / 8 + 98 P)``
 
-We give this path 60% of the budget (10.5 mV) and keep the rest for the
+This path is given 60% of the budget (10.5 mV), and the rest is kept for the
 straps and the chip's own feed.
 
 .. list-table:: Strap pitch against the cell current it carries

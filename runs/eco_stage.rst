@@ -41,7 +41,7 @@ short to their own supply stripes:
    [WARNING FLW-0971] Extraction refused the layout (RCX-0577), so timing uses global-route estimates.
 
 The ECO therefore repaired with global-route estimates. In a trial outside the
-flow we kept the extraction despite those faults, and the ECO's own layout then
+flow the extraction was kept despite those faults, and the ECO's own layout then
 read +10.4 ps of setup at the slow corner and +11.8 ps of hold at the fast one,
 against +13.9 ps and +20.0 ps with the estimates. Hold at the fast corner thus
 reads about 8 ps better in the estimates than extracted, and the sign-off's own

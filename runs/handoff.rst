@@ -1,8 +1,8 @@
 Hand-off views
 ==============
 
-We wrote the hand-off views of the routed block with ``make handoff``, which
-reads each one back with ``make handoff-check``. The layout is the final
+The hand-off views of the routed block were written with ``make handoff``,
+which reads each one back with ``make handoff-check``. The layout is the final
 database of commit 6cbe7f6, and the parasitics are those of the third sign-off
 run on that commit. Both were copied into this build's ``flow/results`` and
 ``signoff/giu``, so the target read them through its usual ``RESULTS`` and
@@ -17,7 +17,7 @@ LEF from the layout tool's abstract writer. That writer either closes every
 layer over the whole bounding box, or writes M7 as two rectangles across the
 whole box. Both close the notch and all 1,380 reserved M7 tracks, and the
 first covers the M9 supply pins too. The LEF is now written from the
-database by our own script: an obstruction of the L on M1 to M8 with a
+database by the project's own script: an obstruction of the L on M1 to M8 with a
 keep-out of one track around each pin, M7 open for a wire and its spacing on
 every fourth track, and the M9 straps as the supply pins.
 
@@ -29,8 +29,8 @@ the one that the flow and sign-off read.
 The read-back took three runs. The first stopped on the shift mode, because
 no functional path leaves a memory in that mode and the script took the
 missing path for a path. It now reports that there is none.
-The second failed the shift mode at SS on unconstrained endpoints, and we
-stopped it there:
+The second failed the shift mode at SS on unconstrained endpoints, and was
+stopped there:
 
 .. code-block:: text
 
@@ -148,7 +148,7 @@ shift figures equal the capture figures.
      - 527.3
 
 Every port that the netlist times has an arc in each model. The slacks do not
-match one for one, and we only list them. The model stands for the tree by
+match one for one, and they are only listed. The model stands for the tree by
 one insertion delay a clock, where the netlist has each register's own, and
 it cannot follow the bounds that ignore clock latency. The largest
 differences are on ``rst_n``, ``presetn`` and ``scan_in[0]``, whose paths end

@@ -16,7 +16,7 @@ GRT-9010 and GRT-9011 lines, after the clock tree.
 The congested spot
 ------------------
 
-We measured the baseline again on commit 251c661. It gave the same figures as
+The baseline was measured again on commit 251c661. It gave the same figures as
 the layout in the main build.
 
 .. code-block:: text
@@ -31,8 +31,8 @@ the macro's M4 supply pins take M6 tracks, so these columns are where M6
 capacity is lowest. The tightest area is the clump of read-mux cells at the
 bottom of the third channel from the west.
 
-We counted the nets of the global route that cross each macro on M6 and traced
-each back through buffers to its driver.
+The nets of the global route that cross each macro on M6 were counted, and
+each was traced back through buffers to its driver.
 
 .. list-table:: Nets crossing the inverse macros on M6, baseline global route
    :header-rows: 1
@@ -231,6 +231,6 @@ and not read in time.
 
 The runs differ widely from one placement to the next. The 12 um band gave 806
 and 1,982 tracks and -48.6 ps in two runs that differed only in the staging
-region, so the kept figures rest on one run, and we did not repeat them with
+region, so the kept figures rest on one run, and they were not repeated with
 other seeds. Detailed routing, the clock-tree timing and sign-off were not run
 on the new placement.

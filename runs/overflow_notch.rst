@@ -3,8 +3,8 @@ Global-route overflow at the notch corner
 
 The first global route after the clock tree still overflowed by 133 tracks on
 127 gcell edges at the flow's own placement, as the record "Global-route
-overflow after the read bands" left it. We traced the nets of each spot again,
-this time including the cells that sit between them. One cause turned out to
+overflow after the read bands" left it. The nets of each spot were traced
+again, this time including the cells that sit between them. One cause turned out to
 lie in the channel regions themselves, and fixing it takes the overflow to 38
 tracks at the flow's seed with better setup slack, and to 30 tracks in the full
 flow of the seventh sign-off run. Zero is not reached.
@@ -13,8 +13,8 @@ All runs used ``NUM_CORES=4``, the synthesis of commit 2d26a1b and the flow
 through the first global route (``5_1_grt.odb``). Overflow and the tightest
 area are its GRT-9010 and GRT-9011 lines. Timing is ``make timing-place`` at
 the slow corner with placement parasitics. Seed 1 is the flow's own placement.
-For seeds 2 and 3 we passed ``-random_seed`` to global placement through
-``GLOBAL_PLACEMENT_ARGS`` and changed nothing else. Gcells are counted from
+For seeds 2 and 3, ``-random_seed`` was passed to global placement through
+``GLOBAL_PLACEMENT_ARGS`` and nothing else was changed. Gcells are counted from
 the congestion report, by place: over the west staging macro (x < 100 um,
 y = 95 to 140 um), over the inverse row (y < 87 um), at the notch corner
 (x > 230 um, y = 85 to 118 um) and elsewhere.
@@ -166,7 +166,7 @@ beside the staging pair.
 
 The routability target (r3) did not change the placer's own estimate (the top
 1% of gcells stayed at 1.27 to 1.28 times capacity in both runs), and with the
-write-side fix it gave 110 tracks instead of 38, so we did not keep it.
+write-side fix it gave 110 tracks instead of 38, so it was not kept.
 
 In r5b the hold buffers of the inverse write pins left the strip (1,231 of
 them stood there in r4b, 404 after the change, most of them on other nets),
@@ -234,7 +234,7 @@ back.
 Full flow on the trunk spacing commit
 -------------------------------------
 
-We then ran the whole flow, ``make NUM_CORES=8 gds`` with the ECO stage, with
+The whole flow, ``make NUM_CORES=8 gds`` with the ECO stage, was then run with
 the change of r4a on top of commit cac50f7 (the clock trunk spacing, the
 commit of the sixth sign-off run's flow). Figures are the flow's own log lines
 (GRT-9010, the tree stage's worst path and FLW-0982 with extracted parasitics,
@@ -351,9 +351,10 @@ the strip. Their demand is wires that pass through, and a cap on cell density
 there was therefore not tried.
 
 The floorplan check passed on the placements of seeds 2 and 3. The placement
-of seed 1 was overwritten before we ran it there. The hold slack at placement
-fell from +20.3 to +9.0 ps with ideal clocks at seed 1. Hold is repaired
-after the tree, and we did not trace which path this is. Detailed routing, the clock
+of seed 1 was overwritten before the check was run on it. The hold slack at
+placement fell from +20.3 to +9.0 ps with ideal clocks at seed 1. Hold is
+repaired after the tree, and the path behind this figure was not traced.
+Detailed routing, the clock
 tree's own timing beyond the line above and sign-off were not run on the new
 placement in the runs of the table above; the full flow and the seventh
 sign-off run did run on it. The overflow row in signoff/pending names the

@@ -3,7 +3,7 @@ Global-route overflow after the read bands
 
 The read bands and channel regions of the run record "Global-route overflow
 over the inverse row" left 135 tracks of overflow on 126 gcell edges in the
-first global route. We traced the nets in each remaining spot to find its
+first global route. The nets in each remaining spot were traced to find its
 cause. Three causes are addressed here, two in the power grid's via stacks and
 one in the floorplan of the staging pair. The overflow falls to 11 and 15 tracks in two placements
 of three, but not to zero, and in the third the core itself overflows by
@@ -14,17 +14,17 @@ netlist as commit dac7816) and the flow through the first global route
 (``5_1_grt.odb``). Overflow and the tightest area are its GRT-9010 and
 GRT-9011 lines. Timing is ``flow/place_timing.tcl`` on ``3_place.odb``, the
 script behind ``make timing-place``, at the slow corner with placement
-parasitics. For seeds 2 and 3 we passed ``-random_seed`` to global placement
-through ``GLOBAL_PLACEMENT_ARGS`` and changed nothing else. The flow is
+parasitics. For seeds 2 and 3, ``-random_seed`` was passed to global placement
+through ``GLOBAL_PLACEMENT_ARGS`` and nothing else was changed. The flow is
 deterministic: the baseline gave the same 135 tracks as the run on commit
 dac7816.
 
 The remaining spots
 -------------------
 
-We sorted the gcells of the baseline's congestion report by place and traced
-every net in them back through buffers to its driver, as in the earlier
-record.
+The gcells of the baseline's congestion report were sorted by place, and
+every net in them was traced back through buffers to its driver, as in the
+earlier record.
 
 .. list-table:: Gcells over capacity in the baseline global route
    :header-rows: 1
@@ -73,8 +73,8 @@ Their wires run along the strip and overfill M6 in the strap columns there.
 Supply stacks and the static drop
 ---------------------------------
 
-Before changing any stack we estimated the static drop with the kit's layer
-and via resistances and the M9 straps held at the supply along their whole
+Before any stack was changed, the static drop was estimated with the kit's
+layer and via resistances and the M9 straps held at the supply along their whole
 length, as the sign-off run feeds them. With memory power only, at the memory
 powers of the last sign-off run (5.1 mW a 256x128 macro, 6.8 mW a staging
 macro), the estimate gives 13.5 mV of VSS drop at the staging macro
@@ -102,11 +102,11 @@ keeps every stripe joined. The 256x128 macros stay far from the 2.5% limit
 (17.5 mV) either way. The staging macros carry the block's worst drop, so
 they keep every stack.
 
-For the rails we added cell power from the timer, at a switching activity
+For the rails, cell power from the timer was added, at a switching activity
 that gives about three times the cell power of the sign-off run. Keeping every other rail stack across the whole block
 raised the worst VDD drop of the cells by two thirds (15.8 to 26.3 mV on the
 baseline), which at the 11.1 mV that sign-off measured at the cells would
-pass the limit, so we did not do that. Thinning them only in the box of the
+pass the limit, so that was not done. Thinning them only in the box of the
 notch corner, on the clock tree of run s1, left the block's worst drop where it was (25.2 mV VDD and
 22.2 mV VSS in this estimate), and raised the worst VSS drop inside the box
 from 13.9 to 19.4 mV.
@@ -272,18 +272,18 @@ data registers stood west of the macro at the height of its write pins, and
 the staging macro kept at most 4 gcells in every seed. Fencing them together with the
 logic that they feed (e2) did the same, but timing-driven placement then lost
 50 to 150 ps in the reciprocal, reduce, sequencer and lane paths in both
-seeds. We did not find why, and the registers alone kept timing.
+seeds. The reason was not found, and the registers alone kept timing.
 
 The notch corner moved from 10 to 115 gcells between seeds without any change
-of ours there, and the corner's rail stacks cut it to 10 to 12 gcells in f1 to
+made there, and the corner's rail stacks cut it to 10 to 12 gcells in f1 to
 f3 and 1 to 16 in g1 to g3. Padding the inverse bank's control cells spread them, but the overflow
 rose in the west half. A region for the copy state in the neck west of the
-notch would have held 4,262 cells at 75% of its box, so we stopped that run
+notch would have held 4,262 cells at 75% of its box, so that run was stopped
 at the floorplan. The copy state in the inverse band (e1) overfilled the band.
 
 q1 and f1 with seed 1, and g2 with seed 2, put the vector unit and the reduce unit in the
 middle of the lower arm, and 80 to 113 gcells overflowed there, none of them
-near a spot that we changed. Both f and g keep timing in two seeds of three. We kept f, because its miss
+near a spot that was changed. Both f and g keep timing in two seeds of three. Variant f was kept, because its miss
 is smaller (-15.9 against -43.7 ps) and it passes the floorplan check in all
 three. In g3 the scan
 chain check stopped at a ``CKINVDCx16`` that repair at placement had put on a
@@ -368,10 +368,10 @@ of global routing on every edge ("all have free tracks"), at the notch corner
 and, in one placement of three, in the core under the vector unit. The corner depends on where global placement puts the copy
 state, so a compact place for it that does not crowd the lanes out of the
 neck is the next step, or a lower band under the notch from the third pair
-east. The variance between seeds is as large as any of our changes, so every
+east. The variance between seeds is as large as any of the changes tried here, so every
 figure here should be read with the seed beside it.
 
-The IR figures above are our own estimate, not a sign-off run, and the rail
+The IR figures above are the project's own estimate, not a sign-off run, and the rail
 thinning at the notch corner must be confirmed by the sign-off IR check on a
 routed layout. The clock tree timing, detailed routing and sign-off were not
 run on the new floorplan. The flow's make rule for the power grid lists

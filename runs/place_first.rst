@@ -42,8 +42,8 @@ With straps on M8 as well as M9, the grid builder stopped with
 ``[ERROR PDN-0179] Unable to repair all channels`` and listed every stretch
 of rail between two M8 straps. It needs the first strap layer above the rails
 to cross them, and M8 runs parallel to them. Every M9 strap is a block pin fed
-along its whole length, so an M8 mesh would carry next to no current, and we
-left M8 without straps.
+along its whole length, so an M8 mesh would carry next to no current, and M8
+was left without straps.
 
 With the reserved M7 tracks closed in the floorplan step, the memory grids
 stayed empty (``PDN-0232 ... does not contain any shapes or vias``), and the

@@ -20,7 +20,7 @@ were not touched, such as the lane multipliers, so a 20 to 40 ps gain on one
 path could not be told from the placement's own spread. Those changes were not
 kept.
 
-We then added the flow's setup repair after detailed placement, with
+The flow's setup repair was then added after detailed placement, with
 parasitics estimated from placement, at both corners, before the clock tree.
 It resized 6,850 instances (4,099 of them to a faster threshold voltage),
 inserted 1,248 buffers and removed 834, and added 223 hold buffers at the fast

@@ -82,8 +82,8 @@ The router holds the clock nets that reach no register clock pin to the clock
 layer range (``set_routing_layers -clock M5-M6``). The first route still had
 167 trunk wires off M5 and M6 (71 on M7, 42 on M3, 37 on M4, 17 on M2, the
 longest 43 um). All of them were on the 44 nets that drive only clock gates:
-the router counts a clock gate's clock pin as a register's, while our rule and
-the timer do not. The flow now finds the trunks by a walk from the clock ports
+the router counts a clock gate's clock pin as a register's, while the specification's
+rule and the timer do not. The flow now finds the trunks by a walk from the clock ports
 (211 nets in the last run) and gives every one the M5 to M6 range by name as
 well. The check then found 0, 4 and 1 pieces off the two layers in three
 routes, each a jog under 0.4 um on a lower layer. After detailed routing the

@@ -116,7 +116,7 @@ jumper back, and it stays open.
      - 104,955
 
 The clock-pin slew rose from 28.4 to 56.9 ps, close to the 60 ps limit. The
-worst pin in our own report is a flop of the inverse bank's pair stages, which
+worst pin in the project's own report is a flop of the inverse bank's pair stages, which
 the channel regions now hold in the inverse row's channels, far from the tree's
 centre. Setup at SS is positive by only 3.6 ps, and the hold buffers of the
 test modes, which keep 10 ps of setup in the flow's own view, are the reason
@@ -188,7 +188,7 @@ fifth run. The record check is not applicable in a recording run; it passed
      - 104,955, 15,631 um2
      - 105,092, 15,586 um2
 
-The clock-pin slew fell back from 56.9 to 45.7 ps. We did not trace that to a
+The clock-pin slew fell back from 56.9 to 45.7 ps. That was not traced to a
 single cause: the moved tree cells and the repairs after them both change the
 loads of the leaf nets. Setup gained 3.5 ps. The overflow of the first global
 route rose by 27 tracks and stays open (signoff/pending); detailed routing

@@ -5,9 +5,10 @@ The staging buffer is two ``fakeregfile_128x64`` macros on the west side of
 the block (``u_staging.u_low`` turned MY, ``u_staging.u_high`` R0), whose M4
 pins face each other across a 20 um channel. In the third sign-off run
 (commit 6cbe7f6) every router marker, both DRC markers and both LVS shorts
-lay on these pins. We found the cause, blocked V4 over the pins in the routing
-stage, built the layout to GDS again and ran the sign-off checks routing, drc
-and lvs on it (commit 5ddf9bb, ``--only routing,drc,lvs``). All three
+lay on these pins. The cause was found, V4 was blocked over the pins in the
+routing stage, and the layout was built to GDS again. The sign-off checks
+routing, drc and lvs were then run on it (commit 5ddf9bb,
+``--only routing,drc,lvs``). All three
 checks found nothing.
 
 .. code-block:: text
@@ -160,7 +161,7 @@ nothing, so it was not kept. The one marker left in the box is a corner
 spacing between two signal wires in the channel, which the sign-off check did
 not report.
 
-We did not try turning or mirroring the macros, because the stripes turn with
+Turning or mirroring the macros was not tried, because the stripes turn with
 the pins and the distances above stay the same. The pins already lie on M4
 tracks (every third one), and the 2 um halo keeps cells off the pin edge.
 
@@ -211,7 +212,7 @@ Results
      - 26 s
 
 The router's count and time in the first column come from a rebuild of commit
-251c661 in our own build folder, whose count equals that of the third run's
+251c661 in a build folder of its own, whose count equals that of the third run's
 layout.
 
 ``make check-route`` passed on the new layout (447 clock trunks, 0 wires off

@@ -1,7 +1,7 @@
 First synthesis at two and four lanes
 =====================================
 
-We synthesized the whole RTL at commit 493ffb3, the first commit that holds
+The whole RTL was synthesized at commit 493ffb3, the first commit that holds
 every unit, once with ``LANES = 4`` and once with ``LANES = 2``
 (``make synth LANES=...``). Both runs read the slow-corner libraries (SS,
 0.63 V, 100 C) in RVT, LVT and SLVT, the functional constraints at 909 ps,
@@ -132,8 +132,8 @@ Against the plan
 Neither setting comes near the estimate of 50,000 cells. Two lanes are
 nearer by count but still 56% over, and they halve the throughput, so the
 workload would take about 12,000 cycles a report against the 6,000 that the
-limits hold at four lanes. We recommend ``LANES = 4`` and a planned size of
-about 98,000 cells and 13,600 um2 of standard cells. Nothing was added or
+limits hold at four lanes. The recommendation is ``LANES = 4`` and a planned
+size of about 98,000 cells and 13,600 um2 of standard cells. Nothing was added or
 removed to move the count.
 
 The outline follows from that area. At 52% utilization the L needs
@@ -233,7 +233,7 @@ selected operands in the lane would take 20 to 30 ps off both.
 
 ``report_checks`` (``worst_paths.txt``) times the same netlist with ideal
 clocks and unbuffered wires. It puts the lanes' partial products at about
--330 ps, almost all of it in unbuffered fan-outs, so we read it for the order
+-330 ps, almost all of it in unbuffered fan-outs, so it is read for the order
 of the endpoints only.
 
 What failed or went unchecked

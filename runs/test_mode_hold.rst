@@ -12,9 +12,9 @@ corner.
 Failing paths
 -------------
 
-We rebuilt the block from synthesis with ``make gds`` at commit 251c661 and ran
-``signoff run signoff/giu.toml --only slack,electrical`` on it (the baseline run
-below). It gave exactly the figures of the third sign-off run:
+The block was rebuilt from synthesis with ``make gds`` at commit 251c661, and
+``signoff run signoff/giu.toml --only slack,electrical`` was run on it (the
+baseline run below). It gave exactly the figures of the third sign-off run:
 
 .. code-block:: text
 

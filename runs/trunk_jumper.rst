@@ -4,9 +4,9 @@ Clock trunk jumper between adjacent tree cells
 The fifth sign-off run (commit d8b4258) left one clock trunk wire off M5 and
 M6, which ``make check-route`` failed. The flow's own remedies, the trunks'
 layer range and two rounds of rerouting after detailed routing, had given the
-same wire back each time. We found the cause in the placement of the tree,
-moved the tree cells that cause it after the tree is built, and built the
-layout again from the tree (commit cac50f7, ``NUM_CORES=8``).
+same wire back each time. The cause was found in the placement of the tree.
+The tree cells that cause it were moved after the tree is built, and the
+layout was built again from the tree (commit cac50f7, ``NUM_CORES=8``).
 
 The wire
 --------
@@ -28,10 +28,10 @@ nearer pin box, past the 0.2 um that the check allows for a via stack's
 landing. Routing the net again gives the same guides and the same wire, which
 is why both rounds of rerouting failed.
 
-We measured how far each lower-layer piece of every trunk reaches beyond the
-nearest pin of its net on that layout. The jumper was the only piece past
-0.2 um. The three next farthest, 126 to 150 nm, are M4 pieces, which we did
-not trace further.
+How far each lower-layer piece of every trunk reaches beyond the nearest pin
+of its net was measured on that layout. The jumper was the only piece past
+0.2 um. The three next farthest, 126 to 150 nm, are M4 pieces, which were
+not traced further.
 
 .. list-table:: Lower-layer pieces of the 482 trunks, by reach beyond the nearest pin
    :header-rows: 1
@@ -130,8 +130,8 @@ What was not checked
 The sign-off figures of commit cac50f7 come from ``make signoff
 SIGNOFF_ARGS="-j 10"`` in the main build folder, which was rebuilt from the
 tree on (SIGNOFF OPEN, the same four open items as run 5, and every own check
-passing). That is an integration run, not one from a clean checkout. We did
-not separate what the move itself costs in skew and latency from the rest of
+passing). That is an integration run, not one from a clean checkout. What
+the move itself costs in skew and latency was not separated from the rest of
 the rebuilt tree. A trunk piece that lands more than 0.2 um from a narrow pin is
 still possible without any pair of adjacent pins: the farthest on the new
 layout reaches 198 nm (``clknet_1_0_0_clk``, an M4 landing on the input pin of
