@@ -259,6 +259,13 @@ measure the figure.
 Continuous integration
 ----------------------
 
+``env -i HOME= .ci/run`` on a fresh clone of commit 27bf6a7, in an empty
+environment (no PATH, FLOW_HOME or other variable set) and with other
+analysis sessions beside it, passed in 13 min 33 s (55 min of
+CPU time). The tool and kit locations that the environment does not give
+come from ``scripts/locations.mk``; before that commit the same command
+stopped in synthesis, because FLOW_HOME was unset.
+
 ``.ci/run`` on a fresh clone of commit aafc0f8, with HOME set empty and no
 other run on the machine, passed in 11 min 48 s (47 min of CPU time). On
 commit 19992c7, with a flow run of eight threads beside it, it passed in
