@@ -255,6 +255,15 @@ measure the figure.
      - -
      - -
      - 38,450.9 um2 in each Liberty model
+   * - `Flow timer against sign-off <flow_signoff.rst>`_, final layout of the seventh run
+     - 6bd8863
+     - timing sessions on the final layout
+     - +6.6 (flow, ECO stage), +28.2 (sign-off)
+     - 0
+     - +20.0 flow, +7.5 sign-off (shift and capture at FF)
+     - -
+     - -
+     - -
 
 Continuous integration
 ----------------------
