@@ -29,7 +29,7 @@ endef
 
 .PHONY: all synth floorplan place timing-place check-floorplan check-floorplan-bad early ci
 .PHONY: cts route eco final gds signoff precoder-pins handoff handoff-check handoff-check-bad
-.PHONY: check-route check-route-bad clock-report clock-report-bad coverage-in-range
+.PHONY: check-route check-route-bad clock-report clock-report-bad coverage-in-range check-scan-view-bad
 .PHONY: prove-staging-read prove-staging-read-bad
 
 all: place
@@ -220,6 +220,24 @@ clock-report: $(RESULTS)/6_final.def
 clock-report-bad: $(RESULTS)/6_final.def
 	! CORNER=typical BREAK_CLOCK=tests/cases/clock_weak_leaf.tcl $(CLOCK_REPORT) > $(FLOW_WORK)/clock_report_bad.log 2>&1
 	grep -q "CLOCK FAIL slew" $(FLOW_WORK)/clock_report_bad.log
+
+# Scan chains of a stage's database, traced from scan_in to scan_out, as DEF scan chains and as a chain
+# list with the inversion at every flop. The scan shift simulation reads the list of the netlist's stage.
+SCAN_VIEW_WRITER = $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/scan_view.tcl
+
+$(CHECK_DIR)/scan_%/giu_scan_chains.txt: $(RESULTS)/%.odb scripts/scan_view.tcl
+	mkdir -p $(@D)
+	SCAN_ODB=$< SCAN_VIEW_DIR=$(@D) $(SCAN_VIEW_WRITER) > $(@D)/scan_view.log 2>&1; status=$$?; \
+	  grep -e "^chain" -e "^SCAN VIEW" $(@D)/scan_view.log; exit $$status
+
+# A flop output that feeds two scan inputs, and a scan input that feeds none, must fail the trace.
+check-scan-view-bad: $(ROUTED_ODB)
+	rm -rf $(CHECK_DIR)/scan_view_bad && mkdir -p $(CHECK_DIR)/scan_view_bad
+	! BREAK_SCAN=tests/cases/scan_view_branch.tcl SCAN_ODB=$(ROUTED_ODB) SCAN_VIEW_DIR=$(CHECK_DIR)/scan_view_bad \
+	  $(SCAN_VIEW_WRITER) > $(CHECK_DIR)/scan_view_bad.log 2>&1
+	grep "SCAN VIEW FAIL: chain 0: .* branches to" $(CHECK_DIR)/scan_view_bad.log
+	grep "SCAN VIEW FAIL: chain 7: port scan_in\[7\] reaches no scan input" $(CHECK_DIR)/scan_view_bad.log
+	test ! -e $(CHECK_DIR)/scan_view_bad/giu_scan_chains.txt
 
 # Sign-off: the whole flow to GDS, the sign-off command, then the checks that it does not make.
 # SIGNOFF_ARGS passes options to the command, such as --record for the run that renews runs/signoff.csv.

@@ -6,6 +6,7 @@ module scan_shift_tb;
   localparam CHAINS = 8;
   localparam HISTORY = 65536;
   localparam FLUSH = 256;
+  localparam CHECKS = 16;
   localparam PERIOD = 10.0;
 
   reg clk = 1'b0;
@@ -51,42 +52,28 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
-  // Expected chain lengths from the stitching report
+  // Chains of the scan view
+  // The include holds the tasks load_view, which sets each chain's length and the inversion from
+  // scan_in to scan_out, and check_flops, which calls check_flop once for every flop of the view in
+  // shift order. It is written from the view by scripts/scan_view_tb.tcl.
   integer length [0:CHAINS-1];
+  reg out_inversion [0:CHAINS-1];
   integer longest;
   integer chain;
-  initial begin
-    longest = 0;
-    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      length[chain] = 0;
-    end
-    if (!$value$plusargs("length0=%d", length[0]) || !$value$plusargs("length1=%d", length[1])
-        || !$value$plusargs("length2=%d", length[2]) || !$value$plusargs("length3=%d", length[3])
-        || !$value$plusargs("length4=%d", length[4]) || !$value$plusargs("length5=%d", length[5])
-        || !$value$plusargs("length6=%d", length[6]) || !$value$plusargs("length7=%d", length[7])) begin
-      $error("SCAN FAIL: a chain length is missing from the plusargs");
-      $finish;
-    end
-    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      if (length[chain] < 1 || length[chain] + FLUSH >= HISTORY) begin
-        $error("SCAN FAIL: chain %0d has an unusable length %0d", chain, length[chain]);
-        $finish;
-      end
-      if (length[chain] > longest) begin
-        longest = length[chain];
-      end
-    end
-  end
 
   // Pattern
   // Each chain gets its own LFSR sequence, so a chain that is cut, crossed with another, too long or too
-  // short shows as a mismatch. A chain of SDFH flops inverts once per flop, so a bit comes out inverted
-  // when the chain length is odd.
+  // short shows as a mismatch at scan_out, and a flop in another place of the chain than the view
+  // gives holds a wrong bit.
   reg [31:0] lfsr [0:CHAINS-1];
   reg [CHAINS-1:0] history [0:HISTORY-1];
   integer shifts;
   integer errors [0:CHAINS-1];
+  integer flop_errors [0:CHAINS-1];
+  integer flops_seen [0:CHAINS-1];
+  integer reported;
   integer failed;
+  integer total;
   reg expected;
 
   task next_pattern;
@@ -99,12 +86,58 @@ module scan_shift_tb;
     end
   endtask
 
+  // After a shift, the flop at position k holds the bit that was on scan_in k shifts before the last
+  // one, inverted where the view gives an inversion at its SI pin. QN shows the complement of that state.
+  task check_flop;
+    input integer flop_chain;
+    input integer position;
+    input inversion;
+    input qn;
+    reg state;
+    begin
+      flops_seen[flop_chain] = flops_seen[flop_chain] + 1;
+      state = history[shifts - 1 - position][flop_chain] ^ inversion;
+      if (qn !== !state) begin
+        if (reported < 10) begin
+          $display("chain %0d position %0d: shift %0d, QN is %b, expected %b", flop_chain, position, shifts, qn,
+                   !state);
+          reported = reported + 1;
+        end
+        flop_errors[flop_chain] = flop_errors[flop_chain] + 1;
+      end
+    end
+  endtask
+
+  `include "scan_view.vh"
+
+  initial begin
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      length[chain] = 0;
+      out_inversion[chain] = 1'bx;
+    end
+    load_view;
+    longest = 0;
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      if (length[chain] < 1 || length[chain] + FLUSH + CHECKS >= HISTORY || out_inversion[chain] === 1'bx) begin
+        $error("SCAN FAIL: chain %0d has an unusable length %0d or no output inversion in the view", chain,
+               length[chain]);
+        $finish;
+      end
+      if (length[chain] > longest) begin
+        longest = length[chain];
+      end
+    end
+  end
+
   initial begin
     #1;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       lfsr[chain] = 32'h1234_5677 + 32'h0101_0101 * chain;
       errors[chain] = 0;
+      flop_errors[chain] = 0;
+      flops_seen[chain] = 0;
     end
+    reported = 0;
     shifts = 0;
     next_pattern;
 
@@ -112,9 +145,15 @@ module scan_shift_tb;
       @(posedge clk);
       shifts = shifts + 1;
       @(negedge clk);
+
+      // Once every chain is full, the state of each flop, for a few shifts
+      if (shifts >= longest && shifts < longest + CHECKS) begin
+        check_flops;
+      end
+
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         if (shifts >= length[chain]) begin
-          expected = history[shifts - length[chain]][chain] ^ length[chain][0];
+          expected = history[shifts - length[chain]][chain] ^ out_inversion[chain];
           if (scan_out[chain] !== expected) begin
             if (errors[chain] == 0) begin
               $display("chain %0d: shift %0d gives %b, expected %b", chain, shifts, scan_out[chain], expected);
@@ -127,16 +166,20 @@ module scan_shift_tb;
     end
 
     failed = 0;
+    total = 0;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      $display("chain %0d length %0d mismatches %0d", chain, length[chain], errors[chain]);
-      if (errors[chain] != 0) begin
+      $display("chain %0d length %0d mismatches %0d at scan_out, %0d in %0d flop states", chain, length[chain],
+               errors[chain], flop_errors[chain], flops_seen[chain]);
+      if (errors[chain] != 0 || flop_errors[chain] != 0 || flops_seen[chain] != length[chain] * CHECKS) begin
         failed = failed + 1;
       end
+      total = total + length[chain];
     end
     if (failed != 0) begin
-      $error("SCAN FAIL: %0d of %0d chains do not shift", failed, CHAINS);
+      $error("SCAN FAIL: %0d of %0d chains do not shift as the view gives", failed, CHAINS);
     end else begin
-      $display("SCAN PASS: %0d chains shift %0d bits each", CHAINS, FLUSH);
+      $display("SCAN PASS: %0d chains shift %0d bits each, the states of %0d flops match the view at %0d shifts",
+               CHAINS, FLUSH, total, CHECKS);
     end
     $finish;
   end
