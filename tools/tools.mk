@@ -110,21 +110,39 @@ $(CHECK_DIR)/cells_%.v: $(CELL_MODELS)
 NETLIST_MODELS = $(MACRO_MODELS) $(CELL_MODELS) $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
 
 # Scan shift
+# The testbench takes every chain's length, order and inversions from the scan view of the netlist's
+# stage, through an include made from the view's chain list.
 SCAN_NETLIST ?= $(PLACED_NETLIST)
-SCAN_REPORT  ?= $(BUILD)/flow/reports/scan_chains.rpt
-scan_lengths = $(shell awk '/^chain/ {printf "+length%d=%d ", $$2, $$4}' $(1))
+SCAN_VIEW    ?= $(CHECK_DIR)/scan_$(basename $(notdir $(SCAN_NETLIST)))/giu_scan_chains.txt
+SCAN_INPUTS  := $(SCAN_NETLIST) $(SCAN_VIEW) $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
 
-.PHONY: check-scan-shift check-scan-shift-bad
-check-scan-shift: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
-	$(SIMULATOR) sim --top scan_shift_tb -nospecify --seed 1 scripts/scan_shift_tb.v $(SCAN_NETLIST) \
-	  $(NETLIST_MODELS) $(call scan_lengths,$(SCAN_REPORT))
+# Arguments: folder of the include, netlist
+scan_shift = $(SIMULATOR) sim --top scan_shift_tb -nospecify --seed 1 +incdir+$(1) scripts/scan_shift_tb.v $(2) \
+  $(NETLIST_MODELS)
 
-check-scan-shift-bad: $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECK_DIR)/cells_L.v $(CHECK_DIR)/cells_SL.v
-	sed -f tests/cases/scan_chain_cut.sed $(SCAN_NETLIST) > $(CHECK_DIR)/scan_chain_cut.v
-	! $(SIMULATOR) sim --top scan_shift_tb -nospecify --seed 1 scripts/scan_shift_tb.v \
-	  $(CHECK_DIR)/scan_chain_cut.v $(NETLIST_MODELS) $(call scan_lengths,$(SCAN_REPORT)) \
-	  > $(CHECK_DIR)/scan_chain_cut.log 2>&1
+.PHONY: scan-view check-scan-shift check-scan-shift-bad
+scan-view: $(SCAN_VIEW)
+
+check-scan-shift: $(SCAN_INPUTS)
+	mkdir -p $(CHECK_DIR)/scan_include
+	tclsh scripts/scan_view_tb.tcl $(SCAN_VIEW) $(CHECK_DIR)/scan_include/scan_view.vh
+	$(call scan_shift,$(CHECK_DIR)/scan_include,$(SCAN_NETLIST))
+
+# A view with two flops of chain 2 swapped, and a netlist with chain 3 cut at its input, must each fail.
+check-scan-shift-bad: $(SCAN_INPUTS)
+	rm -rf $(CHECK_DIR)/scan_swapped $(CHECK_DIR)/scan_cut && mkdir -p $(CHECK_DIR)/scan_swapped $(CHECK_DIR)/scan_cut
+	sed -f tests/cases/scan_view_swapped.sed $(SCAN_VIEW) > $(CHECK_DIR)/scan_swapped/giu_scan_chains.txt
+	! cmp -s $(SCAN_VIEW) $(CHECK_DIR)/scan_swapped/giu_scan_chains.txt
+	tclsh scripts/scan_view_tb.tcl $(CHECK_DIR)/scan_swapped/giu_scan_chains.txt $(CHECK_DIR)/scan_swapped/scan_view.vh
+	! $(call scan_shift,$(CHECK_DIR)/scan_swapped,$(SCAN_NETLIST)) > $(CHECK_DIR)/scan_swapped.log 2>&1
+	grep "SCAN FAIL" $(CHECK_DIR)/scan_swapped.log
+	grep -c "^chain 2 position 10[01]:" $(CHECK_DIR)/scan_swapped.log
+	sed -f tests/cases/scan_chain_cut.sed $(SCAN_NETLIST) > $(CHECK_DIR)/scan_cut/giu.v
+	! cmp -s $(SCAN_NETLIST) $(CHECK_DIR)/scan_cut/giu.v
+	tclsh scripts/scan_view_tb.tcl $(SCAN_VIEW) $(CHECK_DIR)/scan_cut/scan_view.vh
+	! $(call scan_shift,$(CHECK_DIR)/scan_cut,$(CHECK_DIR)/scan_cut/giu.v) > $(CHECK_DIR)/scan_chain_cut.log 2>&1
 	grep "SCAN FAIL" $(CHECK_DIR)/scan_chain_cut.log
+	grep "^chain 3: shift" $(CHECK_DIR)/scan_chain_cut.log
 
 # Four-state reset check of the RTL
 XSTATE_KIT = $(addprefix -v ,$(CELL_MODELS))
