@@ -272,7 +272,7 @@ TECH_LEF        := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef)
 HANDOFF_VIEWS = giu.gds giu.lef giu.v giu_common.sdc precoder_pins.csv $(foreach mode,$(HANDOFF_MODES),giu_$(mode).sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),giu_$(corner).lib giu_$(corner).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),giu_$(corner).lib giu_$(corner).spef) giu_scan.def giu_scan_chains.txt
 HANDOFF_SETTINGS = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DESIGN_DIR=flow \
   HANDOFF_SCRIPTS=scripts VIEWS_DIR=$(HANDOFF) VIEWS_SDC=constraints/giu_views.sdc
 
@@ -285,6 +285,7 @@ handoff:
 	cp $(RESULTS)/6_final.v $(HANDOFF)/giu.v
 	cp constraints/giu_common.sdc $(foreach mode,$(HANDOFF_MODES),constraints/giu_$(mode).sdc) $(HANDOFF)/
 	cp doc/precoder_pins.csv $(HANDOFF)/
+	SCAN_ODB=$(RESULTS)/6_final.odb SCAN_VIEW_DIR=$(HANDOFF) $(SCAN_VIEW_WRITER) > $(HANDOFF)/logs/scan_view.log 2>&1
 	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/giu_$$corner.spef; done
 	$(HANDOFF_SETTINGS) $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/write_lef.tcl \
 	  > $(HANDOFF)/logs/lef.log 2>&1
@@ -299,9 +300,10 @@ handoff:
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-check
 
-# Each view read back by the tool that uses it: the LEF with the technology LEF, the GDS, the netlist
-# with each corner's SPEF and each mode's SDC, and each corner's Liberty as one cell in a wrapper. Every
-# read-back runs even when an earlier one failed, and the target fails if any did.
+# Each view read back by the tool that uses it: the LEF with the technology LEF, the GDS, the scan chains
+# on the routed DEF, the netlist with each corner's SPEF and each mode's SDC, and each corner's Liberty
+# as one cell in a wrapper. Every read-back runs even when an earlier one failed, and the target fails if
+# any did.
 CHECK_VIEWS ?= $(HANDOFF)
 HANDOFF_CHECK_SETTINGS = VIEWS_DIR=$(CHECK_VIEWS) CHECK_DIR=$(HANDOFF_CHECK) NETLIST=$(HANDOFF)/giu.v \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_SDC=constraints/giu_views.sdc
@@ -309,6 +311,8 @@ LEF_CHECK = TECH_LEF=$(TECH_LEF) ROUTED_DEF=$(RESULTS)/6_final.def PRECODER_PINS
   $(HANDOFF_CHECK_SETTINGS) \
   $(LEF_READER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_lef.tcl
 MODEL_CHECK = $(HANDOFF_CHECK_SETTINGS) $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_model.tcl
+SCAN_CHECK = TECH_LEF=$(TECH_LEF) ROUTED_DEF=$(RESULTS)/6_final.def $(HANDOFF_CHECK_SETTINGS) \
+  $(LEF_READER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_scan.tcl
 
 handoff-check:
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
@@ -318,6 +322,8 @@ handoff-check:
 	$(GDS_READER) -b -r scripts/handoff_gds.py -rd gds=$(HANDOFF)/giu.gds -rd lef=$(HANDOFF)/giu.lef \
 	  > $(HANDOFF_CHECK)/gds.log 2>&1 || status=1; \
 	grep -h -e "^gds:" -e "^HANDOFF" $(HANDOFF_CHECK)/gds.log; \
+	$(SCAN_CHECK) > $(HANDOFF_CHECK)/scan.log 2>&1 || status=1; \
+	grep -h -e "^scan:" -e "^HANDOFF" $(HANDOFF_CHECK)/scan.log; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
 	    CORNER=$$corner MODE=$$mode $(HANDOFF_CHECK_SETTINGS) \
@@ -333,7 +339,8 @@ handoff-check:
 	done; \
 	exit $$status
 
-# A LEF without one pin, a Liberty without its cell and an empty Liberty must each fail their read-back.
+# A LEF without one pin, a Liberty without its cell, an empty Liberty and a chain list with two flops
+# swapped must each fail their read-back.
 handoff-check-bad: CHECK_VIEWS = $(HANDOFF_CHECK)/bad
 handoff-check-bad:
 	rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
@@ -346,6 +353,10 @@ handoff-check-bad:
 	: > $(HANDOFF_CHECK)/bad/giu_TT.lib
 	! CORNER=TT $(MODEL_CHECK) > $(HANDOFF_CHECK)/bad/model_TT.log 2>&1
 	grep "HANDOFF FAIL model TT: .* is missing or empty" $(HANDOFF_CHECK)/bad/model_TT.log
+	cp $(HANDOFF)/giu_scan.def $(HANDOFF_CHECK)/bad/
+	sed -f tests/cases/scan_view_swapped.sed $(HANDOFF)/giu_scan_chains.txt > $(HANDOFF_CHECK)/bad/giu_scan_chains.txt
+	! $(SCAN_CHECK) > $(HANDOFF_CHECK)/bad/scan.log 2>&1
+	grep "HANDOFF FAIL scan: chain_2 holds another order" $(HANDOFF_CHECK)/bad/scan.log
 
 # Coverage and mutants on the bench without the runs that signoff/pending lists as misses, which stop
 # those two checks while they fail

@@ -46,6 +46,12 @@ database and the sign-off run's extraction, and then reads each one back
      - Constraints by mode, with ``giu_common.sdc``, which they source.
    * - ``precoder_pins.csv``
      - The precoder pins, one a row, in the order of the table below.
+   * - ``giu_scan.def``
+     - The eight scan chains as a DEF ``SCANCHAINS`` section, traced in the
+       final database (Scan chains below).
+   * - ``giu_scan_chains.txt``
+     - The same chains as a list with the inversion at every flop, for the
+       chip's ATPG.
 
 The SDC files source the sign-off command's SDC helper (``sdc.tcl``) for
 ``at_mean_arrival``, which puts each port budget on the register nearest the
@@ -339,10 +345,86 @@ clock gate.
      - 0
      - One capture clock at 100 MHz on ``clk``.
 
-There are eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``, of
-2,344 or 2,345 flops each. Every flop is a rising-edge flop on the one test
-clock, so the chains need no lockup latches. A shift simulation of the routed
-netlist passes through every chain.
+Scan chains
+~~~~~~~~~~~
+
+The block has eight scan chains, each from ``scan_in[k]`` to ``scan_out[k]``.
+The ports lie on the south edge with ``scan_en``, ``test_mode`` and ``clk``.
+Every flop of a chain is a scan flop (SDFH) on the rising edge of ``clk``,
+so the chains need no lockup latches. Shift runs at 100 MHz (10 ns) with
+``test_mode`` and ``scan_en`` high. ``scan_en`` is active high and reaches
+the SE pin of every scan flop through buffers alone. Capture takes one
+``clk`` edge with ``scan_en`` low and ``test_mode`` still high. The eight
+flops of the two reset synchronizers have an asynchronous set and reset and
+no scan twin, so they are on no chain.
+
+.. list-table:: Scan chains of the final layout of sign-off run 7
+   :header-rows: 1
+   :widths: 12 18 18 14 38
+
+   * - Chain
+     - Input
+     - Output
+     - Flops
+     - Inversion from input to output
+   * - 0 to 7
+     - ``scan_in[k]``
+     - ``scan_out[k]``
+     - 2,345 each
+     - 1 on every chain
+
+The scan flops have only the inverting output QN, so each stage of a chain
+inverts. The paths between stages also hold buffers and inverters from the
+flow's repair steps. In run 7 every stage holds an even number of
+inverters, so the flop at position p (0 nearest ``scan_in``) holds the bit
+at ``scan_in`` inverted when p is odd. The chain list gives the inversion of
+every flop, and a chip's ATPG should take it from there, since a later layout
+can differ.
+
+After L shifts into a chain of length L, the flop at position p holds the
+bit applied before shift L - p (counting shifts from 1), inverted where its
+inversion is 1. A bit applied at ``scan_in`` appears at ``scan_out`` L shifts
+later, inverted where the chain's output inversion is 1.
+
+``giu_scan.def`` is a DEF 5.8 ``SCANCHAINS`` section with one entry
+``chain_k`` a chain. Each chain is a partition of its own, starts at ``PIN
+scan_in[k]``, lists its flops in shift order as ``ORDERED`` with ``( IN SI
+) ( OUT QN )`` and stops at ``PIN scan_out[k]``. DEF has no field for
+polarity, so the inversion stands in the chain list alone.
+``giu_scan_chains.txt`` holds one entry a line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Line
+     - Meaning
+   * - ``chains 8``
+     - Number of chains.
+   * - ``shift_clock clk rising period_ns 10.0``
+     - Shift clock port, active edge and period.
+   * - ``scan_enable scan_en active_high``
+     - Scan enable port and its active level.
+   * - ``test_mode test_mode shift 1 capture 1 function 0``
+     - Level of ``test_mode`` in each mode.
+   * - ``chain k scan_in P scan_out Q length L out_inversion I``
+     - One a chain, ahead of its flops. ``I`` is 1 where a bit comes out at
+       ``Q`` inverted.
+   * - ``flop k p I NAME``
+     - One a flop, in shift order from ``p`` = 0. ``I`` is 1 where the flop
+       stores the bit at ``scan_in`` inverted. ``NAME`` is the instance in
+       ``giu.v``, an escaped identifier there, without its backslash and
+       closing space.
+
+Both files are traced from the final database by ``scripts/scan_view.tcl``
+(``make handoff``, or ``make scan-view``), which fails if a chain cannot be
+traced from its input to its own output, if a stage reaches two scan inputs,
+or if a scan flop is left on no chain. The shift simulation of the routed
+netlist (``make check-scan-shift``) reads the chain list, shifts a pattern
+through every chain, and compares the state of every flop and every
+``scan_out`` bit with it. The hand-off's read-back reads ``giu_scan.def`` in
+OpenROAD on the routed DEF, writes the chains again and compares them with
+the chain list (run record Scan chain view).
 
 
 Power
