@@ -255,6 +255,15 @@ measure the figure.
      - -
      - -
      - 38,450.9 um2 in each Liberty model
+   * - `Scan chain view of the seventh run <scan_view.rst>`_, traced in the final database
+     - 6bd8863
+     - hand-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8 chains of 2,345 flops
 
 Continuous integration
 ----------------------
