@@ -30,7 +30,7 @@ endef
 
 .PHONY: all synth floorplan place timing-place check-floorplan check-floorplan-bad early ci
 .PHONY: cts route eco final gds signoff precoder-pins handoff handoff-check handoff-check-bad
-.PHONY: check-route check-route-bad clock-report clock-report-bad coverage-in-range
+.PHONY: check-route check-route-bad clock-report clock-report-bad coverage-in-range check-scan-view-bad
 .PHONY: prove-staging-read prove-staging-read-bad
 
 all: place
@@ -222,6 +222,24 @@ clock-report-bad: $(RESULTS)/6_final.def
 	! CORNER=typical BREAK_CLOCK=tests/cases/clock_weak_leaf.tcl $(CLOCK_REPORT) > $(FLOW_WORK)/clock_report_bad.log 2>&1
 	grep -q "CLOCK FAIL slew" $(FLOW_WORK)/clock_report_bad.log
 
+# Scan chains of a stage's database, traced from scan_in to scan_out, as DEF scan chains and as a chain
+# list with the inversion at every flop. The scan shift simulation reads the list of the netlist's stage.
+SCAN_VIEW_WRITER = $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/scan_view.tcl
+
+$(CHECK_DIR)/scan_%/giu_scan_chains.txt: $(RESULTS)/%.odb scripts/scan_view.tcl
+	mkdir -p $(@D)
+	SCAN_ODB=$< SCAN_VIEW_DIR=$(@D) $(SCAN_VIEW_WRITER) > $(@D)/scan_view.log 2>&1; status=$$?; \
+	  grep -e "^chain" -e "^SCAN VIEW" $(@D)/scan_view.log; exit $$status
+
+# A flop output that feeds two scan inputs, and a scan input that feeds none, must fail the trace.
+check-scan-view-bad: $(ROUTED_ODB)
+	rm -rf $(CHECK_DIR)/scan_view_bad && mkdir -p $(CHECK_DIR)/scan_view_bad
+	! BREAK_SCAN=tests/cases/scan_view_branch.tcl SCAN_ODB=$(ROUTED_ODB) SCAN_VIEW_DIR=$(CHECK_DIR)/scan_view_bad \
+	  $(SCAN_VIEW_WRITER) > $(CHECK_DIR)/scan_view_bad.log 2>&1
+	grep "SCAN VIEW FAIL: chain 0: .* branches to" $(CHECK_DIR)/scan_view_bad.log
+	grep "SCAN VIEW FAIL: chain 7: port scan_in\[7\] reaches no scan input" $(CHECK_DIR)/scan_view_bad.log
+	test ! -e $(CHECK_DIR)/scan_view_bad/giu_scan_chains.txt
+
 # Sign-off: the whole flow to GDS, the sign-off command, then the checks that it does not make.
 # SIGNOFF_ARGS passes options to the command, such as --record for the run that renews runs/signoff.csv.
 # Each own check runs even when an earlier one failed, and the target fails if any did.
@@ -255,7 +273,7 @@ TECH_LEF        := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef)
 HANDOFF_VIEWS = giu.gds giu.lef giu.v giu_common.sdc precoder_pins.csv $(foreach mode,$(HANDOFF_MODES),giu_$(mode).sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),giu_$(corner).lib giu_$(corner).spef)
+  $(foreach corner,$(HANDOFF_CORNERS),giu_$(corner).lib giu_$(corner).spef) giu_scan.def giu_scan_chains.txt
 HANDOFF_SETTINGS = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DESIGN_DIR=flow \
   HANDOFF_SCRIPTS=scripts VIEWS_DIR=$(HANDOFF) VIEWS_SDC=constraints/giu_views.sdc
 
@@ -268,6 +286,7 @@ handoff:
 	cp $(RESULTS)/6_final.v $(HANDOFF)/giu.v
 	cp constraints/giu_common.sdc $(foreach mode,$(HANDOFF_MODES),constraints/giu_$(mode).sdc) $(HANDOFF)/
 	cp doc/precoder_pins.csv $(HANDOFF)/
+	SCAN_ODB=$(RESULTS)/6_final.odb SCAN_VIEW_DIR=$(HANDOFF) $(SCAN_VIEW_WRITER) > $(HANDOFF)/logs/scan_view.log 2>&1
 	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/giu_$$corner.spef; done
 	$(HANDOFF_SETTINGS) $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/write_lef.tcl \
 	  > $(HANDOFF)/logs/lef.log 2>&1
@@ -282,9 +301,10 @@ handoff:
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-check
 
-# Each view read back by the tool that uses it: the LEF with the technology LEF, the GDS, the netlist
-# with each corner's SPEF and each mode's SDC, and each corner's Liberty as one cell in a wrapper. Every
-# read-back runs even when an earlier one failed, and the target fails if any did.
+# Each view read back by the tool that uses it: the LEF with the technology LEF, the GDS, the scan chains
+# on the routed DEF, the netlist with each corner's SPEF and each mode's SDC, and each corner's Liberty
+# as one cell in a wrapper. Every read-back runs even when an earlier one failed, and the target fails if
+# any did.
 CHECK_VIEWS ?= $(HANDOFF)
 HANDOFF_CHECK_SETTINGS = VIEWS_DIR=$(CHECK_VIEWS) CHECK_DIR=$(HANDOFF_CHECK) NETLIST=$(HANDOFF)/giu.v \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_SDC=constraints/giu_views.sdc
@@ -292,6 +312,8 @@ LEF_CHECK = TECH_LEF=$(TECH_LEF) ROUTED_DEF=$(RESULTS)/6_final.def PRECODER_PINS
   $(HANDOFF_CHECK_SETTINGS) \
   $(LEF_READER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_lef.tcl
 MODEL_CHECK = $(HANDOFF_CHECK_SETTINGS) $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_model.tcl
+SCAN_CHECK = TECH_LEF=$(TECH_LEF) ROUTED_DEF=$(RESULTS)/6_final.def $(HANDOFF_CHECK_SETTINGS) \
+  $(LEF_READER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_scan.tcl
 
 handoff-check:
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
@@ -301,6 +323,8 @@ handoff-check:
 	$(GDS_READER) -b -r scripts/handoff_gds.py -rd gds=$(HANDOFF)/giu.gds -rd lef=$(HANDOFF)/giu.lef \
 	  > $(HANDOFF_CHECK)/gds.log 2>&1 || status=1; \
 	grep -h -e "^gds:" -e "^HANDOFF" $(HANDOFF_CHECK)/gds.log; \
+	$(SCAN_CHECK) > $(HANDOFF_CHECK)/scan.log 2>&1 || status=1; \
+	grep -h -e "^scan:" -e "^HANDOFF" $(HANDOFF_CHECK)/scan.log; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
 	    CORNER=$$corner MODE=$$mode $(HANDOFF_CHECK_SETTINGS) \
@@ -316,7 +340,8 @@ handoff-check:
 	done; \
 	exit $$status
 
-# A LEF without one pin, a Liberty without its cell and an empty Liberty must each fail their read-back.
+# A LEF without one pin, a Liberty without its cell, an empty Liberty and a chain list with two flops
+# swapped must each fail their read-back.
 handoff-check-bad: CHECK_VIEWS = $(HANDOFF_CHECK)/bad
 handoff-check-bad:
 	rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
@@ -329,6 +354,10 @@ handoff-check-bad:
 	: > $(HANDOFF_CHECK)/bad/giu_TT.lib
 	! CORNER=TT $(MODEL_CHECK) > $(HANDOFF_CHECK)/bad/model_TT.log 2>&1
 	grep "HANDOFF FAIL model TT: .* is missing or empty" $(HANDOFF_CHECK)/bad/model_TT.log
+	cp $(HANDOFF)/giu_scan.def $(HANDOFF_CHECK)/bad/
+	sed -f tests/cases/scan_view_swapped.sed $(HANDOFF)/giu_scan_chains.txt > $(HANDOFF_CHECK)/bad/giu_scan_chains.txt
+	! $(SCAN_CHECK) > $(HANDOFF_CHECK)/bad/scan.log 2>&1
+	grep "HANDOFF FAIL scan: chain_2 holds another order" $(HANDOFF_CHECK)/bad/scan.log
 
 # Coverage and mutants on the bench without the runs that signoff/pending lists as misses, which stop
 # those two checks while they fail
