@@ -255,6 +255,15 @@ measure the figure.
      - -
      - -
      - 38,450.9 um2 in each Liberty model
+   * - `RTL check of the seventh run's layout <rtl_equivalence.rst>`_, patience 10 and 100,000 random cycles
+     - 6bd8863
+     - sign-off rtl check alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 747 of 18,768 registers on random runs in each setting
 
 Continuous integration
 ----------------------
