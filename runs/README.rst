@@ -267,12 +267,16 @@ measure the figure.
    * - `Scan chain view of the seventh run <scan_view.rst>`_, traced in the final database
      - 6bd8863
      - hand-off
+   * - `RTL check of the seventh run's layout <rtl_equivalence.rst>`_, patience 10 and 100,000 random cycles
+     - 6bd8863
+     - sign-off rtl check alone
      - -
      - -
      - -
      - -
      - -
      - 8 chains of 2,345 flops
+     - 747 of 18,768 registers on random runs in each setting
 
 Continuous integration
 ----------------------
