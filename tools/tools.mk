@@ -98,6 +98,27 @@ equivalence-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	tclsh scripts/drop_output.tcl $(PLACED_NETLIST) scan_out $(CHECK_DIR)/placed_without_scan.v
 	$(call equivalence_job,$(CHECK_DIR)/equiv_place,$(CHECK_DIR)/placed_without_scan.v,--remove-port scan_out)
 
+# The final netlist, with its repair and hold buffers, proved equal to the RTL in full. The sign-off
+# command's own check of the synthesized netlist leaves some product bits to random cycles.
+FINAL_EQ_NETLIST ?= $(BUILD)/flow/results/6_final.v
+FINAL_EQ_DIR     ?= $(CHECK_DIR)/equiv_final
+
+.PHONY: equivalence-final equivalence-final-bad
+equivalence-final: $(FINAL_EQ_NETLIST) $(SYNTH_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	tclsh scripts/drop_output.tcl $(FINAL_EQ_NETLIST) scan_out $(FINAL_EQ_DIR)_without_scan.v
+	$(call equivalence_job,$(FINAL_EQ_DIR),$(FINAL_EQ_DIR)_without_scan.v,--remove-port scan_out)
+
+# A final netlist with one lane product bit held at 0 must fail the proof. The checker gives no
+# counterexample for it and ends undecided (exit 2) after about 14 minutes, which counts as a failure.
+equivalence-final-bad: $(FINAL_EQ_NETLIST) $(SYNTH_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	sed -f tests/cases/product_bit_stuck.sed $(FINAL_EQ_NETLIST) > $(CHECK_DIR)/final_product_stuck.v
+	! cmp -s $(FINAL_EQ_NETLIST) $(CHECK_DIR)/final_product_stuck.v
+	! $(MAKE) --no-print-directory equivalence-final FINAL_EQ_NETLIST=$(CHECK_DIR)/final_product_stuck.v \
+	  FINAL_EQ_DIR=$(CHECK_DIR)/equiv_final_bad > $(CHECK_DIR)/equiv_final_bad.log 2>&1
+	grep -E "Verdict: .*\(exit [12]\)" $(CHECK_DIR)/equiv_final_bad.log
+
 # Cell models for netlist simulation
 # The kit ships Verilog for RVT only. The LVT and SLVT cells compute the same functions, so their models
 # are the RVT ones under the other names, made in the build folder at run time.
