@@ -254,6 +254,7 @@ signoff: $(RESULTS)/6_final.gds
 	done; \
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory equivalence-final FINAL_EQ_NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status
 
 # Hand-off views of the routed block: GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by
