@@ -290,7 +290,7 @@ HANDOFF_CHECK_SETTINGS = VIEWS_DIR=$(CHECK_VIEWS) CHECK_DIR=$(HANDOFF_CHECK) NET
 LEF_CHECK = TECH_LEF=$(TECH_LEF) ROUTED_DEF=$(RESULTS)/6_final.def PRECODER_PINS=doc/precoder_pins.csv \
   $(HANDOFF_CHECK_SETTINGS) \
   $(LEF_READER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_lef.tcl
-MODEL_CHECK = $(HANDOFF_CHECK_SETTINGS) $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_model.tcl
+MODEL_CHECK = ROUTED_DEF=$(RESULTS)/6_final.def $(HANDOFF_CHECK_SETTINGS) $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_model.tcl
 
 handoff-check:
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
@@ -315,7 +315,8 @@ handoff-check:
 	done; \
 	exit $$status
 
-# A LEF without one pin, a Liberty without its cell and an empty Liberty must each fail their read-back.
+# A LEF without one pin, a Liberty without its cell, an empty Liberty and a Liberty whose area is not the
+# footprint must each fail their read-back.
 handoff-check-bad: CHECK_VIEWS = $(HANDOFF_CHECK)/bad
 handoff-check-bad:
 	rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
@@ -328,6 +329,9 @@ handoff-check-bad:
 	: > $(HANDOFF_CHECK)/bad/giu_TT.lib
 	! CORNER=TT $(MODEL_CHECK) > $(HANDOFF_CHECK)/bad/model_TT.log 2>&1
 	grep "HANDOFF FAIL model TT: .* is missing or empty" $(HANDOFF_CHECK)/bad/model_TT.log
+	sed -f tests/cases/liberty_area_cells.sed $(HANDOFF)/giu_FF.lib > $(HANDOFF_CHECK)/bad/giu_FF.lib
+	! CORNER=FF $(MODEL_CHECK) > $(HANDOFF_CHECK)/bad/model_FF.log 2>&1
+	grep "HANDOFF FAIL model FF: area 38450.946 um2 is not the footprint of the L" $(HANDOFF_CHECK)/bad/model_FF.log
 
 # Coverage and mutants on the bench without the runs that signoff/pending lists as misses, which stop
 # those two checks while they fail

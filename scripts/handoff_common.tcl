@@ -67,3 +67,39 @@ proc read_corner_libraries {platform corner {copies ""}} {
   read_liberty $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 }
+
+# Area of the die outline in the DEF, a rectangle or a rectilinear polygon, in um2
+proc def_footprint {def} {
+  set file [open $def]
+  set units ""
+  set points {}
+  while {[gets $file line] >= 0} {
+    regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $line -> units
+    if {[regexp {^\s*DIEAREA\M(.*)$} $line -> text]} {
+      while {![string match *\;* $text] && [gets $file more] >= 0} {
+        append text " " $more
+      }
+      set points [regexp -all -inline {\(\s*-?\d+\s+-?\d+\s*\)} $text]
+      break
+    }
+  }
+  close $file
+  if {$units eq "" || [llength $points] < 2} {
+    fail "footprint: no UNITS and DIEAREA in $def"
+  }
+  set corners [lmap point $points { string trim $point "() " }]
+  if {[llength $corners] == 2} {
+    lassign [concat {*}$corners] x0 y0 x1 y1
+    set corners [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1] [list $x1 $y0]]
+  }
+
+  # Shoelace sum, exact in database units
+  set twice 0
+  set count [llength $corners]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $corners $i] x0 y0
+    lassign [lindex $corners [expr {($i + 1) % $count}]] x1 y1
+    incr twice [expr {$x0 * $y1 - $x1 * $y0}]
+  }
+  expr {abs($twice) / 2.0 / $units / $units}
+}

@@ -18,7 +18,14 @@ set cell [get_lib_cells -quiet giu_$corner/giu]
 if {$cell eq ""} {
   fail "model $corner: no cell giu in library giu_$corner"
 }
-puts [format "model %s: cell giu, area %.1f um2" $corner [get_property $cell area]]
+
+# Area against the footprint of the DEF's die outline
+set area [get_property $cell area]
+set footprint [def_footprint $::env(ROUTED_DEF)]
+if {abs($area - $footprint) > 0.001} {
+  fail [format "model %s: area %.3f um2 is not the footprint of the L, %.3f um2" $corner $area $footprint]
+}
+puts [format "model %s: cell giu, area %.3f um2, the footprint of the L" $corner $area]
 
 # Wrapper with the block's own ports, wired straight to the cell
 set ports [netlist_ports $::env(NETLIST)]
