@@ -333,6 +333,27 @@ handoff-check-bad:
 	! CORNER=FF $(MODEL_CHECK) > $(HANDOFF_CHECK)/bad/model_FF.log 2>&1
 	grep "HANDOFF FAIL model FF: area 38450.946 um2 is not the footprint of the L" $(HANDOFF_CHECK)/bad/model_FF.log
 
+# Each corner's model against the flat netlist with that corner's SPEF, port group by port group, under
+# the views' constraints with every budget against the clock at its port. It reports and does not judge;
+# a session that cannot run fails. About two minutes a corner.
+CORRELATE_DIR := $(HANDOFF)/correlate
+CORRELATE = CORRELATE_DIR=$(CORRELATE_DIR) VIEWS_DIR=$(HANDOFF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  VIEWS_SDC=constraints/giu_views.sdc $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_correlate.tcl
+
+.PHONY: handoff-correlate
+handoff-correlate:
+	rm -rf $(CORRELATE_DIR) && mkdir -p $(CORRELATE_DIR)
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for side in netlist model; do \
+	    CORNER=$$corner SIDE=$$side $(CORRELATE) > $(CORRELATE_DIR)/$${side}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^HANDOFF" $(CORRELATE_DIR)/$${side}_$$corner.log || { echo "make handoff-correlate: no verdict in $${side}_$$corner.log" >&2; status=1; }; \
+	  done; \
+	done; \
+	grep -h "^correlation " $(foreach corner,$(HANDOFF_CORNERS),$(CORRELATE_DIR)/model_$(corner).log) | awk '!seen[$$0]++'; \
+	grep -h "^correlate .* largest difference" $(foreach corner,$(HANDOFF_CORNERS),$(CORRELATE_DIR)/model_$(corner).log); \
+	exit $$status
+
 # Coverage and mutants on the bench without the runs that signoff/pending lists as misses, which stop
 # those two checks while they fail
 IN_RANGE := $(BUILD)/in_range

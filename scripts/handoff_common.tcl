@@ -103,3 +103,32 @@ proc def_footprint {def} {
   }
   expr {abs($twice) / 2.0 / $units / $units}
 }
+
+# Verilog of a wrapper with the block's ports, wired straight to one instance of the model cell giu
+proc write_wrapper {netlist wrapper_file} {
+  set names {}
+  foreach port [netlist_ports $netlist] {
+    lassign $port name direction
+    regsub {\[\d+\]$} $name {} bus
+    if {$bus ni $names} {
+      lappend names $bus
+    }
+  }
+  set wrapper [open $wrapper_file w]
+  puts $wrapper "module giu_wrapper ([join $names {, }]);"
+  set header [open $netlist]
+  set inside 0
+  while {[gets $header line] >= 0} {
+    if {[regexp {^\s*module\s+giu\M} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*(input|output|inout)\M} $line]} {
+      puts $wrapper $line
+    } elseif {$inside && [regexp {^\s*wire\M} $line]} {
+      break
+    }
+  }
+  close $header
+  puts $wrapper "  giu u_giu ([join [lmap bus $names { format ".%s(%s)" $bus $bus }] {, }]);"
+  puts $wrapper "endmodule"
+  close $wrapper
+}

@@ -29,31 +29,7 @@ puts [format "model %s: cell giu, area %.3f um2, the footprint of the L" $corner
 
 # Wrapper with the block's own ports, wired straight to the cell
 set ports [netlist_ports $::env(NETLIST)]
-set names {}
-foreach port $ports {
-  lassign $port name direction
-  regsub {\[\d+\]$} $name {} bus
-  if {$bus ni $names} {
-    lappend names $bus
-  }
-}
-set wrapper [open $work/giu_wrapper.v w]
-puts $wrapper "module giu_wrapper ([join $names {, }]);"
-set header [open $::env(NETLIST)]
-set inside 0
-while {[gets $header line] >= 0} {
-  if {[regexp {^\s*module\s+giu\M} $line]} {
-    set inside 1
-  } elseif {$inside && [regexp {^\s*(input|output|inout)\M} $line]} {
-    puts $wrapper $line
-  } elseif {$inside && [regexp {^\s*wire\M} $line]} {
-    break
-  }
-}
-close $header
-puts $wrapper "  giu u_giu ([join [lmap bus $names { format ".%s(%s)" $bus $bus }] {, }]);"
-puts $wrapper "endmodule"
-close $wrapper
+write_wrapper $::env(NETLIST) $work/giu_wrapper.v
 read_verilog $work/giu_wrapper.v
 if {![link_design giu_wrapper]} {
   fail "model $corner: the wrapper does not link against the model"
@@ -73,7 +49,9 @@ foreach port $ports {
 puts "model $corner: [llength $ports] pins, all ports of the netlist"
 
 # Constraints
-# The clocks are ideal at the wrapper's ports, because the model carries the block's own clock tree.
+# The clocks are ideal at the wrapper's ports. The timer then takes the model's clock tree delay off
+# its arcs (the least insertion delay at setup, the most at hold), so each budget counts from the
+# clock at the block's registers, as the netlist's counts from one register's clock pin.
 source $::env(VIEWS_SDC)
 
 # Port slack against the flat netlist
