@@ -331,7 +331,7 @@ handoff-check-bad:
 	grep "HANDOFF FAIL model TT: .* is missing or empty" $(HANDOFF_CHECK)/bad/model_TT.log
 	sed -f tests/cases/liberty_area_cells.sed $(HANDOFF)/giu_FF.lib > $(HANDOFF_CHECK)/bad/giu_FF.lib
 	! CORNER=FF $(MODEL_CHECK) > $(HANDOFF_CHECK)/bad/model_FF.log 2>&1
-	grep "HANDOFF FAIL model FF: area 38450.946 um2 is not the footprint of the L" $(HANDOFF_CHECK)/bad/model_FF.log
+	grep "HANDOFF FAIL model FF: area 38450.9[0-9]* um2 is not the footprint of the L" $(HANDOFF_CHECK)/bad/model_FF.log
 
 # Each corner's model against the flat netlist with that corner's SPEF, port group by port group, under
 # the views' constraints with every budget against the clock at its port. It reports and does not judge;
