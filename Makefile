@@ -335,7 +335,7 @@ handoff-check-bad:
 
 # Each corner's model against the flat netlist with that corner's SPEF, port group by port group, under
 # the views' constraints with every budget against the clock at its port. It reports and does not judge;
-# a session that cannot run fails. About two minutes a corner.
+# a session that cannot run fails. About three minutes a corner on two threads.
 CORRELATE_DIR := $(HANDOFF)/correlate
 CORRELATE = CORRELATE_DIR=$(CORRELATE_DIR) VIEWS_DIR=$(HANDOFF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   VIEWS_SDC=constraints/giu_views.sdc $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_correlate.tcl

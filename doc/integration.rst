@@ -51,8 +51,34 @@ The SDC files source the sign-off command's SDC helper (``sdc.tcl``) for
 ``at_mean_arrival``, which puts each port budget on the register nearest the
 mean clock arrival. A chip flow that reads them needs that helper too.
 
-The Liberty cell's area (37,877 um^2) is the area of the block's cells and
-macros. The footprint is the L in the LEF, 69,290 um^2.
+Timing models
+~~~~~~~~~~~~~
+
+The area of each Liberty cell is the block's footprint, 69,289.992 um^2,
+which is the L of the die outline (the 353.16 x 235.44 um box less the
+117.72 x 117.72 um notch). The timer that writes the models would give the
+area of the cells and macros (38,450.9 um^2 in sign-off run 7), so the view
+writer sets the footprint from the final DEF, and the model read-back fails
+on any other figure. A floorplan that counts the block by its box gets
+83,148.0 um^2 instead, which includes the precoder's notch.
+
+The models carry the block's clock tree in their arcs, so the chip must time
+them with its clocks propagated to the block's clock pins. With an ideal
+clock the timer takes the model's clock tree delay off each arc, as if the
+ideal edge already stood at the block's registers, and at SS the outputs
+then read 350 to 420 ps early. The models' delay arcs carry no on-chip
+variation, so the chip's 5% cell derate must apply to the block's instance
+as to any cell. Their setup and hold arcs already hold the block's own
+derates.
+
+Under those two conditions the models agree with flat timing of the netlist
+and its SPEF. For every port group (``rpt_*``, ``pc_*``, ``sts_*`` and
+``apb_*``) at SS, TT and FF, the worst setup and hold slack of the model lie
+within 5 ps of the netlist's (``make handoff-correlate``, run record Hand-off
+views, section Liberty footprint and correlation). Port by port the model
+reads hold up to 22.6 ps worse than the netlist and never more than 0.7 ps
+better. The largest of these was traced to the timer that writes the models,
+which shortens the early delay of a cell whose inputs switch together.
 
 
 Outline

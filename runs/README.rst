@@ -255,6 +255,15 @@ measure the figure.
      - -
      - -
      - 38,450.9 um2 in each Liberty model
+   * - `Liberty footprint and correlation <handoff.rst>`_, views of the seventh run written again
+     - ed79b6a (layout of 6bd8863)
+     - hand-off
+     - +26.7 (extracted)
+     - 0
+     - +15.5 func, +7.4 shift and capture
+     - -
+     - -
+     - 69,289.992 um2 footprint in each Liberty model
 
 Continuous integration
 ----------------------

@@ -1,8 +1,8 @@
 Hand-off views
 ==============
 
-We wrote the hand-off views of the routed block with ``make handoff``, which
-reads each one back with ``make handoff-check``. The layout is the final
+The hand-off views of the routed block were written with ``make handoff``,
+which reads each one back with ``make handoff-check``. The layout is the final
 database of commit 6cbe7f6, and the parasitics are those of the third sign-off
 run on that commit. Both were copied into this build's ``flow/results`` and
 ``signoff/giu``, so the target read them through its usual ``RESULTS`` and
@@ -17,7 +17,7 @@ LEF from the layout tool's abstract writer. That writer either closes every
 layer over the whole bounding box, or writes M7 as two rectangles across the
 whole box. Both close the notch and all 1,380 reserved M7 tracks, and the
 first covers the M9 supply pins too. The LEF is now written from the
-database by our own script: an obstruction of the L on M1 to M8 with a
+database by the project's own script: an obstruction of the L on M1 to M8 with a
 keep-out of one track around each pin, M7 open for a wire and its spacing on
 every fourth track, and the M9 straps as the supply pins.
 
@@ -29,8 +29,8 @@ the one that the flow and sign-off read.
 The read-back took three runs. The first stopped on the shift mode, because
 no functional path leaves a memory in that mode and the script took the
 missing path for a path. It now reports that there is none.
-The second failed the shift mode at SS on unconstrained endpoints, and we
-stopped it there:
+The second failed the shift mode at SS on unconstrained endpoints, and was
+stopped there:
 
 .. code-block:: text
 
@@ -148,7 +148,7 @@ shift figures equal the capture figures.
      - 527.3
 
 Every port that the netlist times has an arc in each model. The slacks do not
-match one for one, and we only list them. The model stands for the tree by
+match one for one, and are only listed. The model stands for the tree by
 one insertion delay a clock, where the netlist has each register's own, and
 it cannot follow the bounds that ignore clock latency. The largest
 differences are on ``rst_n``, ``presetn`` and ``scan_in[0]``, whose paths end
@@ -324,3 +324,245 @@ each supply and 1,380 open reserved tracks. Each Liberty model has an area of
    model SS: max worst port slack 92.6 ps at rpt_valid (netlist 26.7 ps), model minus netlist -1.9 to 818.6 ps
    model FF: min worst port slack 47.3 ps at pc_req_row[0] (netlist 28.5 ps), model minus netlist 1.6 to 43.2 ps
    lef: 392 signal pins, one for every netlist port, on the edge of the L (M5 247, M4 145)
+
+Liberty footprint and correlation
+---------------------------------
+
+The Liberty views of sign-off run 7 were written again by ``make handoff`` on
+commit ed79b6a, in a copy of that run's build (the layout of commit 6bd8863
+and its extraction). Nothing was rebuilt. All fifteen read-backs passed in
+19 min 51 s on two threads, and ``make handoff-check-bad`` on commit 17e44d9
+saw all four broken views fail. ``make handoff-correlate`` on commit 17e44d9
+then took 9 min 24 s on two threads.
+
+Footprint
+~~~~~~~~~
+
+The timer that writes the models gives the cell the area of the block's
+cells and macros, 38,450.9 um2 in run 7. A chip's floorplan and area reports
+take a block's Liberty area as its footprint, so the block counted at 55% of
+its real size. The view writer now replaces the area after the model is
+written with the area of the die outline in the final DEF, by the shoelace
+sum over its six corners in database units. The model read-back compares the
+cell's area with the same DEF and fails on a difference above 0.001 um2. A
+model with the cells' area is the new bad case.
+
+.. code-block:: text
+
+   liberty SS: area 69289.992 um2, the footprint of the L
+   model SS: cell giu, area 69289.992 um2, the footprint of the L
+   HANDOFF FAIL model FF: area 38450.945 um2 is not the footprint of the L, 69289.992 um2
+
+Correlation
+~~~~~~~~~~~
+
+Each model was timed in a wrapper and compared with the flat netlist and the
+same corner's SPEF, port group by port group, at the func budgets. The views'
+SDC counts each budget from one register's clock pin (``-reference_pin``),
+which a model has no pin for. Both sides therefore read the views' SDC
+without the built-tree flag, so that every budget counts from the clock at
+its port, with the func clocks, uncertainties, 5% derates, case analysis,
+exceptions and 5 fF output loads, and no driving cell. Both sides propagate
+the clocks.
+
+The first comparison, at SS, kept the model's clocks ideal, as the model
+read-back does, and missed by up to 420 ps. With an ideal clock the timer
+reports a macro clock tree delay and takes the model's clock tree delay off
+each arc, as if the ideal edge stood at the block's registers. At an input
+it takes the least insertion delay for setup and the most for hold, and at
+an output the most from the late arc and the least from the early one.
+
+.. code-block:: text
+
+   rpt_ready (SS, setup)   model, ideal clocks +191.5 ps   model, propagated -228.2 ps   netlist -228.2 ps
+   rpt_valid (SS, setup)   model, ideal clocks  +92.6 ps   model, propagated +441.9 ps   netlist +442.7 ps
+
+With the clocks propagated, every group agrees to within 5 ps:
+
+.. list-table:: Worst port slack of each group, model against flat netlist (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Ports
+     - Setup, model
+     - Setup, netlist
+     - Difference
+     - Hold, model
+     - Hold, netlist
+     - Difference
+   * - SS
+     - ``rpt_*``
+     - -228.2
+     - -228.2
+     - -0.0
+     - -301.0
+     - -301.1
+     - +0.1
+   * - SS
+     - ``pc_*``
+     - -235.6
+     - -235.2
+     - -0.4
+     - -337.0
+     - -336.6
+     - -0.4
+   * - SS
+     - ``sts_*``
+     - -220.0
+     - -220.0
+     - +0.0
+     - +510.5
+     - +510.9
+     - -0.4
+   * - SS
+     - ``apb_*``
+     - +1326.6
+     - +1327.0
+     - -0.4
+     - -35.9
+     - -33.1
+     - -2.9
+   * - TT
+     - ``rpt_*``
+     - -54.2
+     - -53.8
+     - -0.4
+     - -227.6
+     - -227.5
+     - -0.0
+   * - TT
+     - ``pc_*``
+     - -23.2
+     - -22.8
+     - -0.5
+     - -247.9
+     - -247.1
+     - -0.7
+   * - TT
+     - ``sts_*``
+     - -37.3
+     - -36.9
+     - -0.4
+     - +364.7
+     - +364.9
+     - -0.3
+   * - TT
+     - ``apb_*``
+     - +1547.0
+     - +1547.2
+     - -0.2
+     - -31.2
+     - -26.7
+     - -4.6
+   * - FF
+     - ``rpt_*``
+     - +46.8
+     - +47.0
+     - -0.2
+     - -188.1
+     - -188.1
+     - -0.0
+   * - FF
+     - ``pc_*``
+     - +95.3
+     - +95.5
+     - -0.2
+     - -197.1
+     - -196.9
+     - -0.2
+   * - FF
+     - ``sts_*``
+     - +66.6
+     - +66.7
+     - -0.1
+     - +276.1
+     - +276.3
+     - -0.2
+   * - FF
+     - ``apb_*``
+     - +1663.8
+     - +1664.0
+     - -0.1
+     - -31.5
+     - -30.1
+     - -1.3
+
+The negative figures follow from the constraint set and are no fault of the
+block. A budget that counts from the clock at the port leaves out the
+block's insertion delay of 349 to 420 ps at SS, which the outputs spend and
+the inputs' hold checks must wait for. The project's own budgets count from
+the registers' mean clock arrival, and sign-off meets them.
+
+The delay arcs of the models carry no derate. The clock-to-output arc of
+``rpt_ready`` at SS is 578.3 ps in the model, and the wrapper's 5% late
+derate makes it 607.25 ps, against an arrival of 607.23 ps in the netlist.
+The setup and hold arcs of the inputs already hold the block's derates,
+since the inputs agree although the wrapper's cell derate does not act on a
+check. A chip that times the block's cell without its 5% derate would read
+the outputs 5% of their delay optimistic (about 29 ps at ``rpt_ready``).
+
+Port by port, setup agrees to within 2.3 ps at every corner. Sixteen hold
+checks differ by more than 5 ps (ten at SS, three at TT and three at FF),
+and in each the model is the more pessimistic. The model is never more
+than 0.7 ps optimistic. The largest is the hold of ``pc_req_subband[0]`` at
+SS, -270.0 ps in the model against -247.4 ps in the netlist. The model
+writer's own timer, on the same database and SPEF with the same
+constraints, reads that port at -270.04 ps, as the model does, so the model
+carries its writer's figure faithfully. That figure is a falling input into
+``u_inv_bank.pc_a_subband[0]``, with 179.65 ps of arrival in the writer's
+timer against 202.62 ps in the netlist's. The rising input on the same path
+(14.5 ps apart) was compared stage by stage. The two timers part at one
+cell, ``u_inv_bank._13140_`` (OA222x2), whose inputs A2 and C1 both hang on
+the port's buffered net. Its early delay from C1 is 39.08 ps in the writer's
+timer and 53.18 ps in the netlist's, at the same input slew and load. The
+only line in which the two timers' delay reports for that arc differ is the
+writer's adjustment for inputs that switch together, -16.92 ps on one of the
+arc's conditional tables, and the netlist's timer makes no such adjustment.
+
+.. code-block:: text
+
+   model writer's timer
+            119.54    6.43   68.43 ^ u_inv_bank._13140_/C1 (OA222x2_ASAP7_75t_R)
+      0.57   12.57   39.08  107.51 ^ u_inv_bank._13140_/Y (OA222x2_ASAP7_75t_R)
+   Inputs that switch together: delay -16.92, slew -3.84
+
+   netlist's timer
+            119.62    6.43   68.44 ^ u_inv_bank._13140_/C1 (OA222x2_ASAP7_75t_R)
+      0.57   13.65   53.18  121.62 ^ u_inv_bank._13140_/Y (OA222x2_ASAP7_75t_R)
+
+The next largest, ``apb_pwdata[11]`` at SS (-10.4 ps), was followed only as
+far as the writer's worst hold path, which ends at
+``u_apb.lambda_value[155]`` with 133.9 ps of arrival, where the netlist's
+ends at ``u_apb.lambda_value[251]`` with 146.8 ps. The cause of the other
+fourteen, and the falling input of ``pc_req_subband[0]`` stage by stage, were
+not traced. The netlist side was also timed once with the
+Arnoldi delay calculation, which moved ``pc_req_subband[0]`` 7 to 9 ps toward
+the model and left 13 ps between them, so the delay calculation alone does
+not explain it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Liberty area
+     - 38,450.9 um2, cells and macros
+     - 69,289.992 um2, the L of the DEF's die outline, checked by the read-back
+   * - Failing cases
+     - three
+     - four, with a Liberty that gives the cells' area
+   * - Model against netlist
+     - listed against the project's budgets, model minus netlist -1.9 to
+       818.6 ps at SS
+     - one constraint set on both sides, every group within 4.6 ps
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The correlation covers the func mode and the ``rpt_*``, ``pc_*``, ``sts_*``
+and ``apb_*`` ports only, not the scan ports or the resets. It reports and
+has no limit, so it has no bad case. The chip side was only imitated by a
+wrapper in the same timer, with zero-length nets at the pins and no driving
+cell. Fourteen of the sixteen hold differences above 5 ps were not traced to
+their cell. The models still carry no checked power figures.
