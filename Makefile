@@ -312,7 +312,7 @@ HANDOFF_CHECK_SETTINGS = VIEWS_DIR=$(CHECK_VIEWS) CHECK_DIR=$(HANDOFF_CHECK) NET
 LEF_CHECK = TECH_LEF=$(TECH_LEF) ROUTED_DEF=$(RESULTS)/6_final.def PRECODER_PINS=doc/precoder_pins.csv \
   $(HANDOFF_CHECK_SETTINGS) \
   $(LEF_READER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_lef.tcl
-MODEL_CHECK = $(HANDOFF_CHECK_SETTINGS) $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_model.tcl
+MODEL_CHECK = ROUTED_DEF=$(RESULTS)/6_final.def $(HANDOFF_CHECK_SETTINGS) $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_model.tcl
 SCAN_CHECK = TECH_LEF=$(TECH_LEF) ROUTED_DEF=$(RESULTS)/6_final.def $(HANDOFF_CHECK_SETTINGS) \
   $(LEF_READER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_scan.tcl
 
@@ -341,8 +341,8 @@ handoff-check:
 	done; \
 	exit $$status
 
-# A LEF without one pin, a Liberty without its cell, an empty Liberty and a chain list with two flops
-# swapped must each fail their read-back.
+# A LEF without one pin, a Liberty without its cell, an empty Liberty, a Liberty whose area is not the
+# footprint and a chain list with two flops swapped must each fail their read-back.
 handoff-check-bad: CHECK_VIEWS = $(HANDOFF_CHECK)/bad
 handoff-check-bad:
 	rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
@@ -355,10 +355,34 @@ handoff-check-bad:
 	: > $(HANDOFF_CHECK)/bad/giu_TT.lib
 	! CORNER=TT $(MODEL_CHECK) > $(HANDOFF_CHECK)/bad/model_TT.log 2>&1
 	grep "HANDOFF FAIL model TT: .* is missing or empty" $(HANDOFF_CHECK)/bad/model_TT.log
+	sed -f tests/cases/liberty_area_cells.sed $(HANDOFF)/giu_FF.lib > $(HANDOFF_CHECK)/bad/giu_FF.lib
+	! CORNER=FF $(MODEL_CHECK) > $(HANDOFF_CHECK)/bad/model_FF.log 2>&1
+	grep "HANDOFF FAIL model FF: area 38450.9[0-9]* um2 is not the footprint of the L" $(HANDOFF_CHECK)/bad/model_FF.log
 	cp $(HANDOFF)/giu_scan.def $(HANDOFF_CHECK)/bad/
 	sed -f tests/cases/scan_view_swapped.sed $(HANDOFF)/giu_scan_chains.txt > $(HANDOFF_CHECK)/bad/giu_scan_chains.txt
 	! $(SCAN_CHECK) > $(HANDOFF_CHECK)/bad/scan.log 2>&1
 	grep "HANDOFF FAIL scan: chain_2 holds another order" $(HANDOFF_CHECK)/bad/scan.log
+
+# Each corner's model against the flat netlist with that corner's SPEF, port group by port group, under
+# the views' constraints with every budget against the clock at its port. It reports and does not judge;
+# a session that cannot run fails. About three minutes a corner on two threads.
+CORRELATE_DIR := $(HANDOFF)/correlate
+CORRELATE = CORRELATE_DIR=$(CORRELATE_DIR) VIEWS_DIR=$(HANDOFF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  VIEWS_SDC=constraints/giu_views.sdc $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_correlate.tcl
+
+.PHONY: handoff-correlate
+handoff-correlate:
+	rm -rf $(CORRELATE_DIR) && mkdir -p $(CORRELATE_DIR)
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  for side in netlist model; do \
+	    CORNER=$$corner SIDE=$$side $(CORRELATE) > $(CORRELATE_DIR)/$${side}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^HANDOFF" $(CORRELATE_DIR)/$${side}_$$corner.log || { echo "make handoff-correlate: no verdict in $${side}_$$corner.log" >&2; status=1; }; \
+	  done; \
+	done; \
+	grep -h "^correlation " $(foreach corner,$(HANDOFF_CORNERS),$(CORRELATE_DIR)/model_$(corner).log) | awk '!seen[$$0]++'; \
+	grep -h "^correlate .* largest difference" $(foreach corner,$(HANDOFF_CORNERS),$(CORRELATE_DIR)/model_$(corner).log); \
+	exit $$status
 
 # Coverage and mutants on the bench without the runs that signoff/pending lists as misses, which stop
 # those two checks while they fail

@@ -267,6 +267,12 @@ measure the figure.
    * - `Scan chain view of the seventh run <scan_view.rst>`_, traced in the final database
      - 6bd8863
      - hand-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 8 chains of 2,345 flops
    * - `RTL check of the seventh run's layout <rtl_equivalence.rst>`_, patience 10 and 100,000 random cycles
      - 6bd8863
      - sign-off rtl check alone
@@ -275,8 +281,16 @@ measure the figure.
      - -
      - -
      - -
-     - 8 chains of 2,345 flops
      - 747 of 18,768 registers on random runs in each setting
+   * - `Liberty footprint and correlation <handoff.rst>`_, views of the seventh run written again
+     - ed79b6a (layout of 6bd8863)
+     - hand-off
+     - +26.7 (extracted)
+     - 0
+     - +15.5 func, +7.4 shift and capture
+     - -
+     - -
+     - 69,289.992 um2 footprint in each Liberty model
 
 Continuous integration
 ----------------------

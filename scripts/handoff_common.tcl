@@ -67,3 +67,68 @@ proc read_corner_libraries {platform corner {copies ""}} {
   read_liberty $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 }
+
+# Area of the die outline in the DEF, a rectangle or a rectilinear polygon, in um2
+proc def_footprint {def} {
+  set file [open $def]
+  set units ""
+  set points {}
+  while {[gets $file line] >= 0} {
+    regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $line -> units
+    if {[regexp {^\s*DIEAREA\M(.*)$} $line -> text]} {
+      while {![string match *\;* $text] && [gets $file more] >= 0} {
+        append text " " $more
+      }
+      set points [regexp -all -inline {\(\s*-?\d+\s+-?\d+\s*\)} $text]
+      break
+    }
+  }
+  close $file
+  if {$units eq "" || [llength $points] < 2} {
+    fail "footprint: no UNITS and DIEAREA in $def"
+  }
+  set corners [lmap point $points { string trim $point "() " }]
+  if {[llength $corners] == 2} {
+    lassign [concat {*}$corners] x0 y0 x1 y1
+    set corners [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1] [list $x1 $y0]]
+  }
+
+  # Shoelace sum, exact in database units
+  set twice 0
+  set count [llength $corners]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $corners $i] x0 y0
+    lassign [lindex $corners [expr {($i + 1) % $count}]] x1 y1
+    incr twice [expr {$x0 * $y1 - $x1 * $y0}]
+  }
+  expr {abs($twice) / 2.0 / $units / $units}
+}
+
+# Verilog of a wrapper with the block's ports, wired straight to one instance of the model cell giu
+proc write_wrapper {netlist wrapper_file} {
+  set names {}
+  foreach port [netlist_ports $netlist] {
+    lassign $port name direction
+    regsub {\[\d+\]$} $name {} bus
+    if {$bus ni $names} {
+      lappend names $bus
+    }
+  }
+  set wrapper [open $wrapper_file w]
+  puts $wrapper "module giu_wrapper ([join $names {, }]);"
+  set header [open $netlist]
+  set inside 0
+  while {[gets $header line] >= 0} {
+    if {[regexp {^\s*module\s+giu\M} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*(input|output|inout)\M} $line]} {
+      puts $wrapper $line
+    } elseif {$inside && [regexp {^\s*wire\M} $line]} {
+      break
+    }
+  }
+  close $header
+  puts $wrapper "  giu u_giu ([join [lmap bus $names { format ".%s(%s)" $bus $bus }] {, }]);"
+  puts $wrapper "endmodule"
+  close $wrapper
+}
