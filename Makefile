@@ -250,13 +250,21 @@ TIMER           ?= sta
 LEF_READER      ?= openroad
 GDS_READER      ?= klayout
 TECH_LEF        := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+SDC_WRITER      ?= openroad
 
 HANDOFF_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef)
-HANDOFF_VIEWS = giu.gds giu.lef giu.v giu_common.sdc precoder_pins.csv $(foreach mode,$(HANDOFF_MODES),giu_$(mode).sdc) \
+HANDOFF_VIEWS = giu.gds giu.lef giu.v precoder_pins.csv $(foreach mode,$(HANDOFF_MODES),giu_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),giu_$(corner).lib giu_$(corner).spef)
 HANDOFF_SETTINGS = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DESIGN_DIR=flow \
   HANDOFF_SCRIPTS=scripts VIEWS_DIR=$(HANDOFF) VIEWS_SDC=constraints/giu_views.sdc
+
+# Each mode's SDC is written with every budget and exception resolved, from one session that holds
+# all corners. The memories are left out of the mean clock arrival only where their LEF is read, which
+# sta cannot do, so openroad writes it. The modes run side by side on one thread each.
+SDC_WORK     = $(BUILD)/handoff_sdc
+SDC_SETTINGS = CORNERS="$(HANDOFF_CORNERS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NETLIST=$(HANDOFF)/giu.v \
+  SPEF_DIR=$(SIGNOFF_OUT)/parasitics VIEWS_DIR=$(HANDOFF) WORK_DIR=$(SDC_WORK)
 
 handoff:
 	@for file in $(HANDOFF_INPUTS); do \
@@ -265,9 +273,18 @@ handoff:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/giu.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/giu.v
-	cp constraints/giu_common.sdc $(foreach mode,$(HANDOFF_MODES),constraints/giu_$(mode).sdc) $(HANDOFF)/
 	cp doc/precoder_pins.csv $(HANDOFF)/
 	for corner in $(HANDOFF_CORNERS); do cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF)/giu_$$corner.spef; done
+	rm -rf $(SDC_WORK) && mkdir -p $(SDC_WORK)
+	status=0; pids=; \
+	for mode in $(HANDOFF_MODES); do \
+	  MODE=$$mode MODE_SDC=constraints/giu_$$mode.sdc $(SDC_SETTINGS) \
+	    $(SDC_WRITER) -no_splash -no_init -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -e "^sdc" -e "^HANDOFF" $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/logs/sdc_$(mode).log); \
+	exit $$status
 	$(HANDOFF_SETTINGS) $(OPENROAD_EXE) -exit -no_init -threads $(HANDOFF_THREADS) flow/write_lef.tcl \
 	  > $(HANDOFF)/logs/lef.log 2>&1
 	for corner in $(HANDOFF_CORNERS); do \
@@ -291,6 +308,8 @@ LEF_CHECK = TECH_LEF=$(TECH_LEF) ROUTED_DEF=$(RESULTS)/6_final.def PRECODER_PINS
   $(HANDOFF_CHECK_SETTINGS) \
   $(LEF_READER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_lef.tcl
 MODEL_CHECK = $(HANDOFF_CHECK_SETTINGS) $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_model.tcl
+SDC_CHECK = $(HANDOFF_CHECK_SETTINGS) SIGNOFF_DIR=$(SIGNOFF_OUT) \
+  $(TIMER) -no_splash -no_init -threads 1 -exit scripts/handoff_sdc_check.tcl
 
 handoff-check:
 	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
@@ -310,12 +329,22 @@ handoff-check:
 	  CORNER=$$corner $(MODEL_CHECK) > $(HANDOFF_CHECK)/model_$$corner.log 2>&1 || status=1; \
 	  grep -h -e "^model" -e "^HANDOFF" $(HANDOFF_CHECK)/model_$$corner.log; \
 	done; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  pids=; \
+	  for mode in $(HANDOFF_MODES); do \
+	    CORNER=$$corner MODE=$$mode $(SDC_CHECK) > $(HANDOFF_CHECK)/sdc_$${corner}_$$mode.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for mode in $(HANDOFF_MODES); do grep -h -e "^sdc" -e "^HANDOFF" $(HANDOFF_CHECK)/sdc_$${corner}_$$mode.log; done; \
+	done; \
 	for log in $(HANDOFF_CHECK)/*.log; do \
 	  grep -q "^HANDOFF PASS" $$log || { echo "make handoff-check: no pass in $$log" >&2; status=1; }; \
 	done; \
 	exit $$status
 
-# A LEF without one pin, a Liberty without its cell and an empty Liberty must each fail their read-back.
+# A LEF without one pin, a Liberty without its cell, an empty Liberty and an SDC that sources a file
+# must each fail their read-back.
 handoff-check-bad: CHECK_VIEWS = $(HANDOFF_CHECK)/bad
 handoff-check-bad:
 	rm -rf $(HANDOFF_CHECK)/bad && mkdir -p $(HANDOFF_CHECK)/bad
@@ -328,6 +357,11 @@ handoff-check-bad:
 	: > $(HANDOFF_CHECK)/bad/giu_TT.lib
 	! CORNER=TT $(MODEL_CHECK) > $(HANDOFF_CHECK)/bad/model_TT.log 2>&1
 	grep "HANDOFF FAIL model TT: .* is missing or empty" $(HANDOFF_CHECK)/bad/model_TT.log
+	ln -s $(abspath $(HANDOFF))/giu.v $(abspath $(HANDOFF))/giu_SS.spef $(HANDOFF_CHECK)/bad/
+	sed -f tests/cases/sdc_sources_common.sed $(HANDOFF)/giu_func.sdc > $(HANDOFF_CHECK)/bad/giu_func.sdc
+	! CORNER=SS MODE=func $(SDC_CHECK) > $(HANDOFF_CHECK)/bad/sdc_SS_func.log 2>&1
+	grep "HANDOFF FAIL sdc SS func: line [0-9]* reads another file (source giu_common.sdc)" \
+	  $(HANDOFF_CHECK)/bad/sdc_SS_func.log
 
 # Coverage and mutants on the bench without the runs that signoff/pending lists as misses, which stop
 # those two checks while they fail

@@ -38,11 +38,13 @@ proc netlist_ports {netlist} {
   return $ports
 }
 
-# Liberty of the standard cells at one corner (SS, TT or FF) and the memories' typical views
+# Liberty of the standard cells at one corner (SS, TT or FF) and the memories' typical views, with
+# by_corner into the timer's corner of that name
 # With a folder for copies, the clock gates' arcs lose their condition on ENA and SE. The timer passes
 # no clock edge through an arc whose condition is held true by a constant, so in the shift mode, where
 # scan_en holds SE at 1, every gated register would be left untimed.
-proc read_corner_libraries {platform corner {copies ""}} {
+proc read_corner_libraries {platform corner {copies ""} {by_corner 0}} {
+  set options [expr {$by_corner ? [list -corner $corner] : {}}]
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       # Some groups ship two releases at one corner. The first, which the flow and sign-off read, is taken.
@@ -61,9 +63,9 @@ proc read_corner_libraries {platform corner {copies ""}} {
         close $copy
         set library $copies/[file tail $library]
       }
-      read_liberty $library
+      read_liberty {*}$options $library
     }
   }
-  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty {*}$options $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty {*}$options $platform/lib/NLDM/fakeregfile_128x64.lib
 }
