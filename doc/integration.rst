@@ -43,13 +43,31 @@ database and the sign-off run's extraction, and then reads each one back
      - Parasitics of the sign-off run. The kit has one set of extraction
        rules, so the three files hold the same extraction.
    * - ``giu_func.sdc``, ``giu_shift.sdc``, ``giu_capture.sdc``
-     - Constraints by mode, with ``giu_common.sdc``, which they source.
+     - Constraints by mode, each complete in itself.
    * - ``precoder_pins.csv``
      - The precoder pins, one a row, in the order of the table below.
 
-The SDC files source the sign-off command's SDC helper (``sdc.tcl``) for
-``at_mean_arrival``, which puts each port budget on the register nearest the
-mean clock arrival. A chip flow that reads them needs that helper too.
+Each SDC file is written by ``write_sdc`` from the project's constraints of
+its mode on the final netlist, so it sources no other file and holds no Tcl
+procedure or condition. Clocks, uncertainty, derates, case analysis, drivers,
+loads, port budgets and exceptions are all given as values. Times are in ps
+and capacitances in fF, the units of the kit's Liberty, and the file states
+them with ``set_units -time ps -capacitance fF`` after its header. A timer
+that works in other units must convert the file, or set its command units to
+ps and fF before reading it.
+
+Each port budget names the register clock pin that it counts from
+(``-clock clk -reference_pin [get_pins {...}]``). The pin is that of the
+register nearest the mean clock arrival at SS, TT and FF at once, found in
+one timer session that holds all three corners. For ``clk`` it is
+``u_core.u_vector.gen_raw[4].g_entry[56]$_DFF_P_/CLK`` in every mode, and for
+``pclk`` in the func mode ``u_apb.ctrl[2]$_SDFFE_PP0P_/CLK``. The header of
+each file gives the pin's distance from each corner's mean, which is at most
+0.63 ps. Sign-off times one corner at a time and so counts each corner's
+budgets from that corner's own nearest register, whose early or late arrival
+can differ from the chosen one's by up to 1.6 ps (SS func). The read-back of
+the files against sign-off is in the run record (Hand-off views, Standalone
+constraints).
 
 The Liberty cell's area (37,877 um^2) is the area of the block's cells and
 macros. The footprint is the L in the LEF, 69,290 um^2.

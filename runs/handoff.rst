@@ -324,3 +324,145 @@ each supply and 1,380 open reserved tracks. Each Liberty model has an area of
    model SS: max worst port slack 92.6 ps at rpt_valid (netlist 26.7 ps), model minus netlist -1.9 to 818.6 ps
    model FF: min worst port slack 47.3 ps at pc_req_row[0] (netlist 28.5 ps), model minus netlist 1.6 to 43.2 ps
    lef: 392 signal pins, one for every netlist port, on the edge of the L (M5 247, M4 145)
+
+Standalone constraints
+----------------------
+
+Before commit 043a9b9 the hand-off SDC of each mode was a copy of the mode's
+constraints, which source ``giu_common.sdc``, which in turn sources the
+sign-off command's SDC helper for ``at_mean_arrival``. A chip flow has no such
+helper. ``make handoff`` now writes each mode's SDC with ``write_sdc``
+(``scripts/handoff_sdc.tcl``) from a timer session that holds the final
+netlist, the LEF of the kit and the SS, TT and FF Liberty and parasitics at
+once, and that sources the project's mode constraints. The result holds only
+values: clocks, uncertainty, derates, case analysis, drivers, loads, 776
+(func) or 780 (shift, capture) port budgets each with its clock and reference
+pin, and the exceptions. A header names the source and states the units, and
+``set_units -time ps -capacitance fF`` follows it. The project's constraints
+were not changed, and ``giu_common.sdc`` left the views.
+
+The helper picks the register nearest the mean clock arrival, and with three
+corners loaded the one nearest at every corner. Sign-off times one corner a
+session, so its reference register differs by corner (three different ones
+for ``clk`` in each mode). The session runs in openroad, because the helper
+leaves the memories out of the mean only where their LEF is loaded. In sta a
+single-corner func session at SS picked a different register for ``clk``
+(``gen_bank[3].g1_group[51]``) from sign-off's, which is why the earlier
+read-backs differed from sign-off by up to 1.5 ps. With the LEF loaded,
+openroad picked sign-off's own SS registers. Sign-off's resolved SS and FF
+func constraints, read with the netlist in sta as a trial, gave sign-off's
+slacks to 0.01 ps and its endpoint counts exactly, so the netlist session
+itself adds no difference.
+
+.. code-block:: text
+
+   sdc func: pclk budgets count from u_apb.ctrl[2]$_SDFFE_PP0P_/CLK, SS -0.63, TT +0.14, FF +0.61 ps from the mean
+   sdc func: clk budgets count from u_core.u_vector.gen_raw[4].g_entry[56]$_DFF_P_/CLK, SS -0.17, TT -0.16, FF +0.09 ps from the mean
+   sdc shift: clk budgets count from u_core.u_vector.gen_raw[4].g_entry[56]$_DFF_P_/CLK, SS -0.13, TT -0.18, FF +0.02 ps from the mean
+
+``make handoff-check`` reads each mode's SDC in sta with the netlist and each
+corner's SPEF (``scripts/handoff_sdc_check.tcl``), nine sessions. It fails a
+file that reads another file or holds Tcl, or that does not state ps and fF,
+and it fails where the helper was loaded. It compares the worst setup and
+hold slack with the sign-off figures of that mode and corner in the
+report, and fails where a figure is missing. The report has no endpoint
+count by mode and corner, so the endpoints are taken from sign-off's slack
+table of each session (``sta.tsv``, one row a path group and endpoint) and
+counted once each. A slack passes within 1 ps of sign-off, or within 1 ps
+and the difference between the early or late clock arrival at the file's
+reference pin and at sign-off's pin of that corner, which the check measures
+and prints. Every endpoint of sign-off must be timed, and no other.
+
+.. code-block:: text
+
+   sdc SS func: clk budgets count from u_core.u_vector.gen_raw[4].g_entry[56]$_DFF_P_/CLK, sign-off's from u_core.u_vector.gen_hbuf[5].hbuf_word_reg[44]$_DFF_P_/CLK, 1.61 ps apart (early -1.61, late +1.26)
+   sdc SS func: worst setup slack 26.91 ps, sign-off 28.16 ps, difference -1.26 ps
+   sdc SS func: worst setup slack differs from sign-off by more than 1 ps, within the 1.61 ps between the reference pins
+   sdc SS func: setup endpoints 40076, sign-off 40076, 0 lost, 0 added
+
+.. list-table:: Standalone SDC read back with each corner's SPEF against sign-off run 7 (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, sign-off / hand-off
+     - Hold, sign-off / hand-off
+     - Endpoints setup / hold, both
+   * - func
+     - SS
+     - +28.16 / +26.91
+     - +44.05 / +44.05
+     - 40,076 / 40,008
+   * - func
+     - TT
+     - +128.37 / +128.18
+     - +29.82 / +29.82
+     - 40,076 / 40,008
+   * - func
+     - FF
+     - +181.20 / +180.42
+     - +16.58 / +15.99
+     - 40,076 / 40,008
+   * - shift
+     - SS
+     - +5909.35 / +5908.71
+     - +31.47 / +30.57
+     - 40,074 / 40,074
+   * - shift
+     - TT
+     - +6255.13 / +6254.40
+     - +15.41 / +14.31
+     - 40,074 / 40,074
+   * - shift
+     - FF
+     - +6436.34 / +6435.65
+     - +7.52 / +6.87
+     - 40,074 / 40,074
+   * - capture
+     - SS
+     - +5909.35 / +5908.71
+     - +31.47 / +30.57
+     - 40,074 / 40,074
+   * - capture
+     - TT
+     - +6255.13 / +6254.40
+     - +15.41 / +14.31
+     - 40,074 / 40,074
+   * - capture
+     - FF
+     - +6436.34 / +6435.65
+     - +7.52 / +6.87
+     - 40,074 / 40,074
+
+Every worst path of the table starts or ends at a port, so each difference is
+the cost of the single reference register. Three differ by more than 1 ps:
+func setup at SS (-1.26 ps, the late arrival of ``clk`` at the chosen
+register is 1.26 ps later than at sign-off's) and shift and capture hold at
+TT (-1.10 ps, its early arrival 1.10 ps earlier). The chosen registers lie
+within 0.63 ps of each corner's mean midway between early and late, but
+their early and late arrivals spread differently under the 5% derates. Every
+hand-off slack lies below sign-off's, so the files are the more pessimistic.
+Taking one of sign-off's registers instead would have cost up to 2.0 ps
+(func) or 7.1 ps (shift and capture, the SS register at FF) of midway arrival
+at the other corners, by sign-off's own latency tables.
+
+The run was ``make handoff HANDOFF_THREADS=3`` on commit 043a9b9 in a copy of
+sign-off run 7's build. It wrote every view and passed all 23 read-backs in
+28 min 11 s, of which writing the three SDC files, side by side on one thread
+each, took about 6 min (4.7 GB each), and each SDC read-back about 85 s
+(1.8 GB). The netlist read-backs now read the standalone files too and give
+the same slacks (``netlist SS func: worst setup slack 26.9 ps``). ``make
+handoff-check-bad`` adds an SDC that still sources ``giu_common.sdc``, and
+all four of its cases failed as they must (under a second):
+
+.. code-block:: text
+
+   HANDOFF FAIL sdc SS func: line 8 reads another file (source giu_common.sdc)
+
+Not checked: the files were read only by sta, not by a chip flow's own timer
+or by one that works in ns. The pass on a slack difference beyond 1 ps rests
+on the measured distance between two reference registers, not on a second
+timing with sign-off's pins. The Liberty models are still written from the
+views' constraints with the helper, as before. The budgets of a later layout
+will count from other registers, so the files must be written again from each
+new layout.
