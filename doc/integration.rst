@@ -10,9 +10,9 @@ boundary. The ports and registers themselves are specified in the interface
 page (Grotto-GIU ports and registers), and the outline, pins and power grid
 are derived in the specification's Floorplan section.
 
-The figures below come from the routed layout of commit 6cbe7f6 and from
-the third sign-off run on that commit, unless a figure names the hand-off
-run (run record Hand-off views).
+The figures below come from the routed layout of commit 6bd8863 and from
+sign-off run 7 on that commit, which the release 1.1 run repeated from a
+clean checkout, unless a figure names another run.
 
 Views
 -----
@@ -351,13 +351,24 @@ of which is also gated by a synchronized copy of its reset. The inputs
 have no timing arc.
 
 The worst port of the block at the slow corner is ``rpt_valid``, with
-+11.8 ps of setup slack inside its 500 ps budget (hand-off run). No port's
-worst path passes a memory at any corner, so the port arcs of the models do
-not rest on the memories' typical-only views. Paths out of and into the
-memories do, although the constraints derate the memories by 10% either way,
-so their figures are estimates. The closest of them is the hold of the write
-data into an inverse macro at FF, +9.5 ps, which is also the block's worst
-func hold.
++28.2 ps of setup slack inside its 500 ps budget, which is also the block's
+worst func setup. The worst func hold at FF, +16.6 ps, is also a port path,
+from ``rpt_first`` into ``u_ingress.entry_count[7]``. Paths out of and into
+the memories rest on the memories' typical-only views, which the constraints
+derate by 10% either way, so their figures are estimates. Whether a port's
+worst path passes a memory was not checked on this layout.
+
+In the shift and capture modes the thinnest port margins at FF are the hold
+of ``scan_in[0]`` into the scan input of ``u_apb.apb_prdata[9]``, +7.5 ps, and
+the removal of ``rst_n`` at ``u_apb_reset_sync.ready_stage1``, +13.9 ps. Both
+count from the early arrival of the budgets' reference register, 15.7 ps
+before the mean clock arrival at FF, with the 0 ps minimum input delay. A
+chip that meets that 0 ps budget keeps both. A chip that drives either port
+straight from a register of its own, with no clock-to-output or wire delay,
+fails hold on ``scan_in[0]`` when that register's clock arrives more than
+12.7 ps before the block's mean arrival, and removal on ``rst_n`` beyond
+19.4 ps. Any real clock-to-output delay adds to both figures (run record Flow
+timer against sign-off, Chip port timing).
 
 
 Test
@@ -480,7 +491,7 @@ them from above and must feed each strap at points no more than 50 um apart
 along it, which is what the block's own drop budget assumes.
 
 The block's static drop is held to 2.5% of the supply on each rail, measured
-from those pins. The sign-off run measured 1.92% (13.5 mV) with 129.3 mW of
+from those pins. Sign-off run 7 measured 1.92% (13.5 mV) with 131.1 mW of
 workload power, of which the memories were estimated at 2.0 mW for each
 256x128 macro and 0.8 mW for each 128x64 macro, because their views carry no
 power. The drops of the chip's grid and the block's add, so the chip must
@@ -540,6 +551,11 @@ open. None of them concerns the block's boundary.
        of mutants.
    * - Global-route overflow
      - 30 tracks before detailed routing, resolved by the detailed router.
+   * - Equivalence of 747 register bits
+     - The sign-off command's check of the synthesized netlist against the
+       RTL leaves 747 product and sum bits of the lanes, the reciprocal and
+       the reduction to random cycles. The project's own equivalence check
+       proves the final netlist equal to the RTL in full.
 
 The func mode meets setup and hold at every corner in that run, with +28.2 ps
 of setup slack at SS and +16.6 ps of hold slack at FF, and the shift and
