@@ -291,6 +291,15 @@ measure the figure.
      - -
      - -
      - 69,289.992 um2 footprint in each Liberty model
+   * - `Release 1.1 run <signoff_closure.rst>`_, fresh clone, and its `views <handoff.rst>`__
+     - 37c1ff2 (layout of 6bd8863)
+     - sign-off and hand-off
+     - +28.2 (extracted)
+     - 0
+     - +7.5 (func +16.6)
+     - -
+     - 0 DRC, 0 router violations, 0 trunk wires off M5 and M6
+     - 15,886 um2 of cells, every recorded figure equal to the seventh run's
 
 Continuous integration
 ----------------------

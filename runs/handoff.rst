@@ -709,3 +709,52 @@ timing with sign-off's pins. The Liberty models are still written from the
 views' constraints with the helper, as before. The budgets of a later layout
 will count from other registers, so the files must be written again from each
 new layout.
+
+
+Release 1.1 views
+-----------------
+
+For release 1.1 the views were written again by ``make handoff`` in a fresh
+clone of commit 37c1ff2, from the layout and extraction of its ``make
+signoff`` run, which gave every figure of sign-off run 7 again (record check
+16 of 16). All 27 read-back checks passed in 51 min 45 s on two threads,
+while the release run of the sign-off command went on beside them. ``make
+handoff-check-bad`` then failed each of its six broken views, as it must, in
+25 s.
+
+.. list-table:: Read-back of the release 1.1 views, netlist with each corner's SPEF and the standalone SDC (ps)
+   :header-rows: 1
+
+   * - Corner
+     - func setup
+     - func hold
+     - shift and capture hold
+   * - SS
+     - +26.9
+     - +44.1
+     - +30.6
+   * - TT
+     - +128.2
+     - +29.8
+     - +14.3
+   * - FF
+     - +180.4
+     - +16.0
+     - +6.9
+
+The SDC read-backs gave the figures of the table in Standalone constraints
+to 0.01 ps, with every endpoint of sign-off timed and no other. Each Liberty
+model has 392 pins and the area of the L, 69,289.992 um2. The LEF has 392
+pins, 51 straps of each supply and 1,380 open reserved tracks, and the scan
+view's eight chains of 2,345 flops each read back in the chain list's order.
+
+.. code-block:: text
+
+   sdc FF shift: worst hold slack 6.87 ps, sign-off 7.52 ps, difference -0.65 ps
+   sdc FF shift: setup endpoints 40074, sign-off 40074, 0 lost, 0 added
+   model FF: min worst port slack 47.3 ps at pc_req_row[0] (netlist 29.0 ps), model minus netlist 2.1 to 42.7 ps
+   HANDOFF FAIL sdc SS func: line 8 reads another file (source giu_common.sdc)
+   HANDOFF FAIL scan: chain_2 holds another order of flops in the DEF than in the chain list
+
+Not run for the release: ``make handoff-correlate``, whose table (Liberty
+footprint and correlation) was made on the same layout.

@@ -282,3 +282,43 @@ not traced. The clock skew figure rose by 5.8 ps and
 stays inside the port skew limit (28.3 ps against 45.5 ps at SS). The first
 global route's overflow fell to 30 tracks and stays open (signoff/pending);
 detailed routing again leaves no marker that sign-off counts.
+
+Release 1.1 run
+---------------
+
+Release 1.1 is commit 37c1ff2. In a fresh clone of it with an empty build
+folder, ``make signoff SIGNOFF_ARGS="-j 10"`` built the layout and ran the
+sign-off command and every own check in 55 min 57 s, of which the sign-off
+command took 44 min 23 s. The commit changes no input of the flow since the
+seventh run, and the record check compared every figure with the seventh
+run's and found them equal, so ``--record`` was not given. ``signoff run
+signoff/giu.toml --release -j 10 --out build/signoff/release`` then applied
+the release bars to the same layout in 54 min 14 s, beside ``make handoff``
+(record: Hand-off views, Release 1.1 views).
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN giu (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; ...
+   Floorplan check passed.
+   Route checks passed: clock trunks, reserved tracks and padding.
+   XSTATE PASS: control outputs known from reset on, over 2000 cycles
+   SLVT PASS: 12610 of 106074 cells (11.9%), limit 32%, 0 physical cells left out
+   SCAN VIEW PASS: 8 chains, 18760 of 18760 scan flops, SE from scan_en
+   SCAN PASS: 8 chains shift 256 bits each, the states of 18760 flops match the view at 16 shifts
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+   release run:
+   ERROR coverage     1 of 2 items passed, 266 s
+   FAIL  bench        15 of 16 items passed, 276 s
+   ERROR mutants      0 of 1 items passed, 1287 s
+   FAIL  gatesim      22 of 24 items passed, 1864 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL giu (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; ...
+
+Under the release bars the four open checks fail, every one on run
+``equal_rebuild``: the bench and the gate-level runs miss the direct inverse,
+and coverage and mutants cannot run while that run fails. Every other check
+passes, as in the ``make signoff`` run. The sign-off command was version
+1.6d. The clock report gave the skew and insertion of the seventh run (clk at
+typical 313.8 to 361.2 ps, skew 47.5 ps).

@@ -20,7 +20,8 @@ clock, repair and hold buffers grey. The notch at the upper right is left to the
 
 Figures come from `make signoff` on commit 6bd8863 from a clean checkout with an empty build folder
 (sign-off run 7, recorded in `runs/signoff.csv`; record: Closure sign-off runs, Seventh run), unless the row
-names another run. The design is **not signed off**: that run ends SIGNOFF OPEN, and the open items
+names another run. The release 1.1 run of `make signoff` on commit 37c1ff2, from a fresh clone, gave
+the same figures (its record check passes 16 of 16). The design is **not signed off**: that run ends SIGNOFF OPEN, and the open items
 are listed under Status.
 
 | target | limit | measured | run |
@@ -55,8 +56,12 @@ above.
 Closed in run 7: function on RTL and both netlists, equivalence, crossings, timing in all three modes
 at every corner with extracted parasitics, electrical rules, clocks, power and IR drop, placement,
 routing, DRC and LVS, and every check of the project's own, the clock trunks on M5 and M6 included
-(record: Clock trunk jumper between adjacent tree cells). The hand-off views are written and read
-back at every corner (`make handoff`; record: Hand-off views).
+(record: Clock trunk jumper between adjacent tree cells). The final netlist is proved equal to the
+RTL by the project's equivalence job (`make equivalence-final`, in `make signoff`). The hand-off
+views are written and read back at every corner with nothing of the project's beside them
+(`make handoff`; record: Hand-off views). Each mode's SDC stands alone, the scan chains are written
+as a DEF `SCANCHAINS` section and a chain list from the final database, and each Liberty model
+carries the area of the L.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -72,6 +77,68 @@ Open, each with its figure in `signoff/pending`:
   which the detailed router resolves without a marker that sign-off counts (records: Global-route
   overflow over the inverse row, Global-route overflow after the read bands, Global-route overflow
   at the notch corner).
+- The sign-off rtl check proves the next state of 18,021 of the 18,768 registers and leaves 747 to
+  its random runs, which find no difference (row `rtl_random_points`). All 747 are arithmetic: 560
+  bits of the lanes' partial products, 86 of the reciprocal's multiplies, 76 of the lanes' product
+  sums and 25 of the sum across lanes. Synthesis builds them as adder trees that share almost no
+  internal signals with the check's own mapping of the RTL, so their upper bits exceed its fixed
+  solver budget, and no setting of the configuration changes the count. The project's equivalence
+  job proves the final netlist equal to the RTL in full (record: Registers that the RTL check does
+  not prove).
+
+Known weaknesses, not items of the pending list:
+
+- The ECO stage reads its constraints before extraction, so its port budgets count from a reference
+  register that launches 18.8 ps late in the extracted layout. The flow's last figure reads func
+  setup at SS as +6.6 ps where sign-off reads +28.2 ps, and on port paths the flow can read up to
+  10.5 ps above sign-off, which the ECO's 10 ps setup margin only just covers, so the margin is
+  kept (record: Flow timer against sign-off). Reading the constraints after extraction would
+  change the layout and has not been done.
+- The hand-off SDC counts every port budget from one reference register for all corners, where
+  sign-off picks one a corner, so its slacks differ from sign-off's by up to 1.61 ps at SS (record:
+  Hand-off views, Standalone constraints).
+- The Liberty models agree with the flat netlist within 5 ps for every port group only when both
+  sides propagate their clocks under the chip's 5% derates. Port by port the models are up to
+  22.6 ps pessimistic in hold (record: Hand-off views, Liberty footprint and correlation).
+- No ATPG tool has read the scan view, and only the open timer has read the hand-off SDC. The
+  scan view's own read-back and the shift simulation check it against the netlist.
+- The failing case of the project's final-netlist equivalence job ends with no answer (exit 2)
+  rather than a counterexample. It counts as a failure, but it does not show that the job would find
+  that fault.
+
+## Release 1.1
+
+Release 1.1 is commit 37c1ff2, which builds the layout of sign-off run 7 (commit 6bd8863) again. From
+a fresh clone with an empty build folder these commands were run in turn:
+
+| command | verdict | time |
+|---|---|---|
+| `make signoff SIGNOFF_ARGS="-j 10"` | SIGNOFF OPEN (25 checks pass; bench, coverage, mutants and gatesim open on the listed miss). The record check passes 16 of 16, so no figure moved from run 7 and `--record` was not needed. Every own check passes, and the equivalence job proves the final netlist equal to the RTL | 56 min (the sign-off command 44) |
+| `make handoff` | every view written, all 27 read-back checks pass: each mode's SDC at each corner within 1 ps of sign-off, or within the distance between the two reference registers where it differs by more (1.26 ps at SS func setup, 1.10 ps at TT shift and capture hold), with no endpoint lost (record: Hand-off views, Release 1.1 views) | 52 min, with the release run beside it |
+| `make handoff-check-bad` | each of the six broken views fails its read-back | 25 s |
+| `signoff run signoff/giu.toml --release -j 10 --out build/signoff/release` | SIGNOFF FAIL: 25 checks pass, the record included; bench and gatesim fail and coverage and mutants cannot run, all on run `equal_rebuild` | 54 min |
+
+The release bars fail on the listed miss alone, as in release 1.0, because a release allows no open
+item. The views in `build/handoff` of that checkout are handed over all the same. The release run
+wrote its own folder, so the hand-off read its extraction from the `make signoff` run.
+
+Changes since release 1.0:
+
+- The clock trunk jumper is closed: no trunk wire leaves M5 and M6.
+- Global-route overflow before detailed routing fell from 133 tracks to 30.
+- Func setup at SS rose from +3.6 to +28.2 ps, with hold at +7.5 ps or more in every mode.
+- Each mode's hand-off SDC stands alone, with every value resolved, and is read back at every
+  corner in a timer session without the sign-off command's helper.
+- The scan chains are a hand-off view (DEF `SCANCHAINS` and a chain list with the inversion of
+  every stage), and the scan shift simulation takes its expected order from that view.
+- Each Liberty model gives the area of the L, 69,289.992 um2, and the models are correlated with the
+  flat netlist port group by port group.
+- `make signoff` also proves the final netlist equal to the RTL in the project's equivalence job.
+- Every tool and kit location has a default in one place, and CI passes in an empty environment.
+
+Still open in release 1.1: run `equal_rebuild` and the coverage, mutant and gate-level rows that
+follow from it, the global-route overflow of 30 tracks, and the 747 register bits that the sign-off
+rtl check leaves to random runs (Status above).
 
 ## Release 1.0
 
@@ -96,13 +163,17 @@ after the release.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design and bench checks, coverage and mutants on the bench without its listed miss, the flow through placement, the equivalence check of the placed netlist, the early sign-off run, the floorplan check and its failing case, and the precoder pin table |
 | `make signoff` | synthesis, layout to GDS with the ECO stage, the whole sign-off run and the project's own checks |
-| `make handoff`, `make handoff-check` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their read-back |
+| `make handoff`, `make handoff-check` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains) and their read-back, each without the sign-off command's helpers |
+| `make handoff-correlate` | each corner's Liberty model against the flat netlist with that corner's SPEF, port group by port group (about 10 minutes) |
+| `make scan-view` | the scan chain view, traced in the final database |
+| `make equivalence-final` | the final netlist against the RTL in the equivalence job, scan outputs left out and `scan_en` held low |
 | `make coverage-in-range` | sign-off coverage and mutants on the bench without the runs listed as misses |
 | `make synth`, `make place`, `make route`, `make gds` | the flow by stage, with a database and DEF after each stage under `build/flow/results` |
 | `make timing-place` | placed timing at the slow corner |
 | `make check-floorplan`, `make check-route`, `make clock-report` | the floorplan, routing and clock checks of the layout |
 | `make check-scan-shift`, `make check-slvt`, `make check-xstate` | the scan shift simulation, the SLVT share and the four-state reset simulation |
 | `python3 model/test_model.py` | the reference model's own test against a direct inverse |
+| `make handoff-check-bad`, `make equivalence-final-bad`, `make check-*-bad` | each project check on a broken input, which it must fail |
 
 `build/` should be a link to a folder outside the checkout. The tools that run each step, and
 their versions, are listed in the tools' notes (Tools, in `tools/`).
