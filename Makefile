@@ -421,9 +421,17 @@ handoff-correlate:
 # Coverage and mutants on the bench without the runs that signoff/pending lists as misses, which stop
 # those two checks while they fail
 IN_RANGE := $(BUILD)/in_range
+IN_RANGE_ROOT := $(IN_RANGE)/root
+IN_RANGE_LINKS := constraints doc flow model models rtl scripts tb tests tools
 
+# The run starts in a project root of its own. Its pending list leaves out the coverage and mutant
+# rows, because with the misses left out nothing may stay open in those two checks, and the sign-off
+# command fails a pending row under which nothing fails.
 coverage-in-range:
-	mkdir -p $(IN_RANGE)
+	rm -rf $(IN_RANGE) && mkdir -p $(IN_RANGE_ROOT)/signoff
+	for entry in $(IN_RANGE_LINKS); do ln -s $(CURDIR)/$$entry $(IN_RANGE_ROOT)/$$entry; done
+	ln -s $(CURDIR)/signoff/giu.toml $(CURDIR)/signoff/giu.limits.toml $(IN_RANGE_ROOT)/signoff/
+	grep -v -e "^giu:coverage:" -e "^giu:mutants:" signoff/pending > $(IN_RANGE_ROOT)/signoff/pending
 	python3 -c 'import json, re, sys; \
 	  misses = re.findall(r"^giu:bench:run/(\S+)", open("signoff/pending").read(), re.M); \
 	  design = json.load(open("design.json")); \
@@ -431,9 +439,9 @@ coverage-in-range:
 	  kept = [run for run in runs if run.lstrip("+").replace(" +", ",") not in misses]; \
 	  print("bench runs left out:", ", ".join(sorted(set(runs) - set(kept))) or "none"); \
 	  design["bench"]["plusargs"] = kept; \
-	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(IN_RANGE)/design.json
-	signoff run signoff/giu.toml -D design=$(IN_RANGE)/design.json --only coverage,mutants -j $(NUM_CORES) \
-	  --out $(BUILD)/signoff/in_range
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $(IN_RANGE_ROOT)/design.json
+	cd $(IN_RANGE_ROOT) && signoff run signoff/giu.toml --only coverage,mutants -j $(NUM_CORES) \
+	  --out $(abspath $(BUILD))/signoff/in_range
 
 # Continuous integration
 ci:

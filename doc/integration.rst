@@ -11,8 +11,9 @@ page (Grotto-GIU ports and registers), and the outline, pins and power grid
 are derived in the specification's Floorplan section.
 
 The figures below come from the routed layout of commit 6bd8863 and from
-sign-off run 7 on that commit, which the release 1.1 run repeated from a
-clean checkout, unless a figure names another run.
+sign-off run 7 on that commit, unless a figure names another run. The
+release 1.1 run on commit 37c1ff2, from a fresh clone, built the layout anew
+and gave every recorded figure again, and its views are the ones handed over.
 
 Views
 -----

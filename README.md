@@ -58,7 +58,7 @@ at every corner with extracted parasitics, electrical rules, clocks, power and I
 routing, DRC and LVS, and every check of the project's own, the clock trunks on M5 and M6 included
 (record: Clock trunk jumper between adjacent tree cells). The final netlist is proved equal to the
 RTL by the project's equivalence job (`make equivalence-final`, in `make signoff`). The hand-off
-views are written and read back at every corner with nothing of the project's beside them
+views are written and read back at every corner, and no view sources a file outside the view set
 (`make handoff`; record: Hand-off views). Each mode's SDC stands alone, the scan chains are written
 as a DEF `SCANCHAINS` section and a chain list from the final database, and each Liberty model
 carries the area of the L.
