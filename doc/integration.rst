@@ -12,7 +12,7 @@ are derived in the specification's Floorplan section.
 
 The figures below come from the routed layout of commit 6bd8863 and from
 sign-off run 7 on that commit, unless a figure names another run. The
-release 1.1 run on commit 37c1ff2, from a fresh clone, built the layout anew
+release 1.1 run on commit eb75b83, from a fresh clone, built the layout anew
 and gave every recorded figure again, and its views are the ones handed over.
 
 Views

@@ -292,7 +292,7 @@ measure the figure.
      - -
      - 69,289.992 um2 footprint in each Liberty model
    * - `Release 1.1 run <signoff_closure.rst>`_, fresh clone, and its `views <handoff.rst>`__
-     - 37c1ff2 (layout of 6bd8863)
+     - eb75b83 (layout of 6bd8863)
      - sign-off and hand-off
      - +28.2 (extracted)
      - 0
@@ -303,6 +303,18 @@ measure the figure.
 
 Continuous integration
 ----------------------
+
+``env -i HOME= .ci/run`` on a fresh clone of commit e70d23c, on an
+otherwise idle machine, passed in 12 min 1 s. That commit runs the
+coverage and mutant step on six cores beside the layout steps. On commit
+eb75b83, with the steps in series, the same command passed in 18 min 20 s,
+close to the 20-minute limit; the early sign-off run and the mutant check
+took 6 to 7 minutes each with sign-off command 1.6d. On commit 977214e it
+failed in the coverage and mutant step, because the coverage and mutant rows
+of the pending list, reworded in commit aa69a1d, were no longer 'tool:'
+rows, and the sign-off command fails a row under which nothing fails (record
+Closure sign-off runs, Release 1.1 run). No CI run had been made between
+those two commits.
 
 ``env -i HOME= .ci/run`` on a fresh clone of commit 27bf6a7, in an empty
 environment (no PATH, FLOW_HOME or other variable set) and with other

@@ -715,12 +715,13 @@ Release 1.1 views
 -----------------
 
 For release 1.1 the views were written again by ``make handoff`` in a fresh
-clone of commit 37c1ff2, from the layout and extraction of its ``make
+clone of commit eb75b83, from the layout and extraction of its ``make
 signoff`` run, which gave every figure of sign-off run 7 again (record check
-16 of 16). All 27 read-back checks passed in 51 min 45 s on two threads,
+16 of 16). All 27 read-back checks passed in 48 min 26 s on two threads,
 while the release run of the sign-off command went on beside them. ``make
 handoff-check-bad`` then failed each of its six broken views, as it must, in
-25 s.
+23 s. A first release attempt on commit 37c1ff2 had written the same SDC,
+Liberty and scan files and read them back with the same figures.
 
 .. list-table:: Read-back of the release 1.1 views, netlist with each corner's SPEF and the standalone SDC (ps)
    :header-rows: 1

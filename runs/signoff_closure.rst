@@ -286,15 +286,24 @@ detailed routing again leaves no marker that sign-off counts.
 Release 1.1 run
 ---------------
 
-Release 1.1 is commit 37c1ff2. In a fresh clone of it with an empty build
+Release 1.1 is commit eb75b83. In a fresh clone of it with an empty build
 folder, ``make signoff SIGNOFF_ARGS="-j 10"`` built the layout and ran the
-sign-off command and every own check in 55 min 57 s, of which the sign-off
-command took 44 min 23 s. The commit changes no input of the flow since the
+sign-off command and every own check in 58 min 10 s, of which the sign-off
+command took 46 min 18 s. The commit changes no input of the flow since the
 seventh run, and the record check compared every figure with the seventh
 run's and found them equal, so ``--record`` was not given. ``signoff run
 signoff/giu.toml --release -j 10 --out build/signoff/release`` then applied
-the release bars to the same layout in 54 min 14 s, beside ``make handoff``
+the release bars to the same layout in 49 min 2 s, beside ``make handoff``
 (record: Hand-off views, Release 1.1 views).
+
+The same sequence had run on commit 37c1ff2 (56 min, 52 min beside the hand-off
+and 54 min). It gave the same verdicts and the same final netlist and DEF
+(dates aside). CI then failed on that commit: its coverage and mutant run on
+the bench without ``equal_rebuild`` stopped on ``pending/run: nothing fails
+under the pending row giu:coverage:run: remove the row``, and the same for
+the mutant row, because those rows no longer began with ``tool:``. Commit
+eb75b83 gives that run a pending list without the two rows, and the release
+was made again from it.
 
 .. code-block:: text
 
@@ -309,16 +318,20 @@ the release bars to the same layout in 54 min 14 s, beside ``make handoff``
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
 
    release run:
-   ERROR coverage     1 of 2 items passed, 266 s
-   FAIL  bench        15 of 16 items passed, 276 s
-   ERROR mutants      0 of 1 items passed, 1287 s
-   FAIL  gatesim      22 of 24 items passed, 1864 s
+   ERROR coverage     1 of 2 items passed, 308 s
+   FAIL  bench        15 of 16 items passed, 302 s
+   ERROR mutants      0 of 1 items passed, 504 s
+   FAIL  gatesim      22 of 24 items passed, 1901 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF FAIL giu (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; ...
 
 Under the release bars the four open checks fail, every one on run
 ``equal_rebuild``: the bench and the gate-level runs miss the direct inverse,
 and coverage and mutants cannot run while that run fails. Every other check
-passes, as in the ``make signoff`` run. The sign-off command was version
-1.6d. The clock report gave the skew and insertion of the seventh run (clk at
-typical 313.8 to 361.2 ps, skew 47.5 ps).
+passes, as in the ``make signoff`` run. The broken-input cases of the
+project's layout, clock, scan, SLVT and reset checks (``check-route-bad``,
+``clock-report-bad``, ``check-scan-view-bad``, ``check-scan-shift-bad``,
+``check-slvt-bad``, ``check-xstate-bad``) each failed as they must on the
+release layout. The sign-off command was version 1.6d. The clock report gave
+the skew and insertion of the seventh run (clk at typical 313.8 to 361.2 ps,
+skew 47.5 ps).

@@ -20,7 +20,7 @@ clock, repair and hold buffers grey. The notch at the upper right is left to the
 
 Figures come from `make signoff` on commit 6bd8863 from a clean checkout with an empty build folder
 (sign-off run 7, recorded in `runs/signoff.csv`; record: Closure sign-off runs, Seventh run), unless the row
-names another run. The release 1.1 run of `make signoff` on commit 37c1ff2, from a fresh clone, gave
+names another run. The release 1.1 run of `make signoff` on commit eb75b83, from a fresh clone, gave
 the same figures (its record check passes 16 of 16). The design is **not signed off**: that run ends SIGNOFF OPEN, and the open items
 are listed under Status.
 
@@ -108,19 +108,25 @@ Known weaknesses, not items of the pending list:
 
 ## Release 1.1
 
-Release 1.1 is commit 37c1ff2, which builds the layout of sign-off run 7 (commit 6bd8863) again. From
+Release 1.1 is commit eb75b83, which builds the layout of sign-off run 7 (commit 6bd8863) again. From
 a fresh clone with an empty build folder these commands were run in turn:
 
 | command | verdict | time |
 |---|---|---|
-| `make signoff SIGNOFF_ARGS="-j 10"` | SIGNOFF OPEN (25 checks pass; bench, coverage, mutants and gatesim open on the listed miss). The record check passes 16 of 16, so no figure moved from run 7 and `--record` was not needed. Every own check passes, and the equivalence job proves the final netlist equal to the RTL | 56 min (the sign-off command 44) |
-| `make handoff` | every view written, all 27 read-back checks pass: each mode's SDC at each corner within 1 ps of sign-off, or within the distance between the two reference registers where it differs by more (1.26 ps at SS func setup, 1.10 ps at TT shift and capture hold), with no endpoint lost (record: Hand-off views, Release 1.1 views) | 52 min, with the release run beside it |
-| `make handoff-check-bad` | each of the six broken views fails its read-back | 25 s |
-| `signoff run signoff/giu.toml --release -j 10 --out build/signoff/release` | SIGNOFF FAIL: 25 checks pass, the record included; bench and gatesim fail and coverage and mutants cannot run, all on run `equal_rebuild` | 54 min |
+| `make signoff SIGNOFF_ARGS="-j 10"` | SIGNOFF OPEN (25 checks pass; bench, coverage, mutants and gatesim open on the listed miss). The record check passes 16 of 16, so no figure moved from run 7 and `--record` was not needed. Every own check passes, and the equivalence job proves the final netlist equal to the RTL | 58 min (the sign-off command 46) |
+| `make handoff` | every view written, all 27 read-back checks pass: each mode's SDC at each corner within 1 ps of sign-off, or within the distance between the two reference registers where it differs by more (1.26 ps at SS func setup, 1.10 ps at TT shift and capture hold), with no endpoint lost (record: Hand-off views, Release 1.1 views) | 48 min, with the release run beside it |
+| `make handoff-check-bad` and the other `check-*-bad` cases | each of the six broken views fails its read-back, and each of the six layout, clock, scan, SLVT and reset checks fails its broken input | 2 min |
+| `signoff run signoff/giu.toml --release -j 10 --out build/signoff/release` | SIGNOFF FAIL: 25 checks pass, the record included; bench and gatesim fail and coverage and mutants cannot run, all on run `equal_rebuild` | 49 min |
 
 The release bars fail on the listed miss alone, as in release 1.0, because a release allows no open
 item. The views in `build/handoff` of that checkout are handed over all the same. The release run
 wrote its own folder, so the hand-off read its extraction from the `make signoff` run.
+
+The same sequence ran first on commit 37c1ff2 with the same results, the same final
+netlist and DEF (dates aside) and the same SDC, Liberty and scan views. CI failed on that commit in its coverage and mutant step, because the sign-off
+command fails a pending row under which nothing fails, and the reworded coverage and mutant rows
+were then no longer 'tool:' rows. Commit eb75b83 runs that step with a pending list of its own, and
+the release was made again from it (record: Closure sign-off runs, Release 1.1 run).
 
 Changes since release 1.0:
 
