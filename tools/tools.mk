@@ -103,14 +103,13 @@ equivalence-place: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 FINAL_EQ_NETLIST ?= $(BUILD)/flow/results/6_final.v
 FINAL_EQ_DIR     ?= $(CHECK_DIR)/equiv_final
 
-.PHONY: equivalence-final equivalence-final-bad
+.PHONY: equivalence-final equivalence-final-bad equivalence-final-bad-control
 equivalence-final: $(FINAL_EQ_NETLIST) $(SYNTH_NETLIST)
 	mkdir -p $(CHECK_DIR)
 	tclsh scripts/drop_output.tcl $(FINAL_EQ_NETLIST) scan_out $(FINAL_EQ_DIR)_without_scan.v
 	$(call equivalence_job,$(FINAL_EQ_DIR),$(FINAL_EQ_DIR)_without_scan.v,--remove-port scan_out)
 
-# A final netlist with one lane product bit held at 0 must fail the proof. The checker gives no
-# counterexample for it and ends undecided (exit 2) after about 14 minutes, which counts as a failure.
+# A lane product bit held at 0 is never passed, but ends undecided (exit 2) with no register relation found
 equivalence-final-bad: $(FINAL_EQ_NETLIST) $(SYNTH_NETLIST)
 	mkdir -p $(CHECK_DIR)
 	sed -f tests/cases/product_bit_stuck.sed $(FINAL_EQ_NETLIST) > $(CHECK_DIR)/final_product_stuck.v
@@ -118,6 +117,17 @@ equivalence-final-bad: $(FINAL_EQ_NETLIST) $(SYNTH_NETLIST)
 	! $(MAKE) --no-print-directory equivalence-final FINAL_EQ_NETLIST=$(CHECK_DIR)/final_product_stuck.v \
 	  FINAL_EQ_DIR=$(CHECK_DIR)/equiv_final_bad > $(CHECK_DIR)/equiv_final_bad.log 2>&1
 	grep -E "Verdict: .*\(exit [12]\)" $(CHECK_DIR)/equiv_final_bad.log
+
+# An inverted sts_busy output must be disproved with a counterexample at that port (exit 1)
+equivalence-final-bad-control: $(FINAL_EQ_NETLIST) $(SYNTH_NETLIST)
+	mkdir -p $(CHECK_DIR)
+	sed -f tests/cases/busy_output_inverted.sed $(FINAL_EQ_NETLIST) > $(CHECK_DIR)/final_busy_inverted.v
+	! cmp -s $(FINAL_EQ_NETLIST) $(CHECK_DIR)/final_busy_inverted.v
+	! $(MAKE) --no-print-directory equivalence-final FINAL_EQ_NETLIST=$(CHECK_DIR)/final_busy_inverted.v \
+	  FINAL_EQ_DIR=$(CHECK_DIR)/equiv_final_bad_control > $(CHECK_DIR)/equiv_final_bad_control.log 2>&1
+	grep "Verdict: NOT-EQUIVALENT (exit 1)" $(CHECK_DIR)/equiv_final_bad_control.log
+	grep "equivalence-final] Error 1$$" $(CHECK_DIR)/equiv_final_bad_control.log
+	grep "Found difference for PO: sts_busy " $(CHECK_DIR)/equiv_final_bad_control/equivalence.log
 
 # Cell models for netlist simulation
 # The kit ships Verilog for RVT only. The LVT and SLVT cells compute the same functions, so their models
