@@ -240,6 +240,43 @@ check-scan-view-bad: $(ROUTED_ODB)
 	grep "SCAN VIEW FAIL: chain 7: port scan_in\[7\] reaches no scan input" $(CHECK_DIR)/scan_view_bad.log
 	test ! -e $(CHECK_DIR)/scan_view_bad/giu_scan_chains.txt
 
+# Placed cells, cell area and workload power of the routed layout by class, from the sign-off run's
+# power by instance. The registers' clock pin share comes from a power session of our own on the routed
+# DEF with that run's typical parasitics and workload activity, about 15 minutes on two threads.
+POWER_TSV       ?= $(BUILD)/signoff/giu/power/instances.tsv
+SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/giu
+ROUTED_DEF      ?= $(ROUTED_ODB:.odb=.def)
+POWER_TIMER     ?= openroad
+CLOCK_PIN_POWER  = $(FLOW_WORK)/reports/register_clock_power.tsv
+CELL_CLASSES     = PLATFORM_DIR=$(ASAP7_DIR) ROUTED_ODB=$(ROUTED_ODB) CLOCK_PIN_POWER=$(CLOCK_PIN_POWER) \
+  SIGNOFF_REPORT=$(SIGNOFF_RUN_DIR)/report.json $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/cell_classes.tcl
+
+.PHONY: cell-classes cell-classes-bad
+$(CLOCK_PIN_POWER): $(ROUTED_DEF) $(SIGNOFF_RUN_DIR)/parasitics/TT.spef $(SIGNOFF_RUN_DIR)/activity/activity.tcl \
+                    scripts/register_clock_power.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(ASAP7_DIR) ROUTED_DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_RUN_DIR)/parasitics/TT.spef \
+	  ACTIVITY=$(SIGNOFF_RUN_DIR)/activity/activity.tcl OUT=$@ \
+	  $(POWER_TIMER) -no_splash -no_init -threads 2 -exit scripts/register_clock_power.tcl > $@.log 2>&1; \
+	  status=$$?; grep "^CLOCK PIN POWER" $@.log; exit $$status
+
+cell-classes: $(CLOCK_PIN_POWER)
+	POWER_TSV=$(POWER_TSV) OUT=$(FLOW_WORK)/reports/cell_classes.csv $(CELL_CLASSES) \
+	  > $(FLOW_WORK)/reports/cell_classes.log 2>&1; status=$$?; \
+	  grep -v -e "^read " -e "^generated" -e "^\[" $(FLOW_WORK)/reports/cell_classes.log \
+	  > $(FLOW_WORK)/reports/cell_classes.rpt; \
+	  cat $(FLOW_WORK)/reports/cell_classes.rpt; exit $$status
+
+# A power list without the row of one register must fail.
+cell-classes-bad: $(CLOCK_PIN_POWER)
+	rm -rf $(FLOW_WORK)/cell_classes_bad && mkdir -p $(FLOW_WORK)/cell_classes_bad
+	sed -f tests/cases/power_row_missing.sed $(POWER_TSV) > $(FLOW_WORK)/cell_classes_bad/instances.tsv
+	! cmp -s $(POWER_TSV) $(FLOW_WORK)/cell_classes_bad/instances.tsv
+	! POWER_TSV=$(FLOW_WORK)/cell_classes_bad/instances.tsv OUT=$(FLOW_WORK)/cell_classes_bad/cell_classes.csv \
+	  $(CELL_CLASSES) > $(FLOW_WORK)/cell_classes_bad/cell_classes.log 2>&1
+	grep -F 'CLASSES FAIL: instance u_apb.apb_prdata[0]$$_SDFFE_PP0P_ (' $(FLOW_WORK)/cell_classes_bad/cell_classes.log
+	test ! -e $(FLOW_WORK)/cell_classes_bad/cell_classes.csv
+
 # Sign-off: the whole flow to GDS, the sign-off command, then the checks that it does not make.
 # SIGNOFF_ARGS passes options to the command, such as --record for the run that renews runs/signoff.csv.
 # Each own check runs even when an earlier one failed, and the target fails if any did.
@@ -416,6 +453,52 @@ handoff-correlate:
 	done; \
 	grep -h "^correlation " $(foreach corner,$(HANDOFF_CORNERS),$(CORRELATE_DIR)/model_$(corner).log) | awk '!seen[$$0]++'; \
 	grep -h "^correlate .* largest difference" $(foreach corner,$(HANDOFF_CORNERS),$(CORRELATE_DIR)/model_$(corner).log); \
+	exit $$status
+
+# Hold at FF in every mode on one routed layout: the ECO stage's view as it reads today (both corners, the
+# three modes, constraints before its own SPEF), the same with the constraints read after that SPEF, and
+# sign-off's view (one corner and mode, sign-off's SPEF and flop libraries) in openroad. The sign-off run
+# must exist already. The sign-off views run on one thread beside the others and take most of the
+# 20 minutes.
+FLOW_SIGNOFF_LAYOUT  ?= $(RESULTS)/5_4_eco.odb
+FLOW_SIGNOFF_SPEF    ?= $(RESULTS)/5_4_eco_after.spef
+FLOW_SIGNOFF_DIR     ?= $(BUILD)/signoff/giu
+FLOW_SIGNOFF_TIMER   ?= openroad
+FLOW_SIGNOFF_THREADS ?= 2
+FLOW_SIGNOFF_MODES   := func shift capture
+FLOW_SIGNOFF_OUT     := $(FLOW_WORK)/reports/flow_signoff_hold
+FLOW_SIGNOFF_INPUTS   = $(FLOW_SIGNOFF_LAYOUT) $(FLOW_SIGNOFF_SPEF) $(FLOW_SIGNOFF_DIR)/layout/final.odb \
+  $(FLOW_SIGNOFF_DIR)/parasitics/FF.spef
+FLOW_SIGNOFF_ECO      = PLATFORM_DIR=$(ASAP7_DIR) SIDE=min REPORT_CORNER=fast SLACK_BELOW=60 CORNERS="slow fast" \
+  TEST_MODES=1 LAYOUT=$(FLOW_SIGNOFF_LAYOUT) SPEF=$(FLOW_SIGNOFF_SPEF) \
+  $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_SIGNOFF_THREADS) scripts/flow_signoff.tcl
+FLOW_SIGNOFF_VIEW     = PLATFORM_DIR=$(ASAP7_DIR) SIDE=min SLACK_BELOW=60 CORNERS=fast SPEF_FIRST=1 \
+  LAYOUT=$(FLOW_SIGNOFF_DIR)/layout/final.odb SPEF=$(FLOW_SIGNOFF_DIR)/parasitics/FF.spef \
+  SEQ_DIR=$(FLOW_SIGNOFF_DIR)/liberty$(ASAP7_DIR)/lib/NLDM \
+  $(FLOW_SIGNOFF_TIMER) -exit -no_init -threads 1 scripts/flow_signoff.tcl
+
+.PHONY: flow-signoff-hold
+flow-signoff-hold:
+	@for file in $(FLOW_SIGNOFF_INPUTS); do \
+	  test -s $$file || { echo "make flow-signoff-hold: $$file is missing or empty" >&2; exit 1; }; \
+	done
+	rm -rf $(FLOW_SIGNOFF_OUT) && mkdir -p $(FLOW_SIGNOFF_OUT)
+	status=0; \
+	( failed=0; \
+	  for mode in $(FLOW_SIGNOFF_MODES); do \
+	    MODE=$$mode OUTPUT=$(FLOW_SIGNOFF_OUT)/signoff_$$mode $(FLOW_SIGNOFF_VIEW) \
+	      > $(FLOW_SIGNOFF_OUT)/signoff_$$mode.log 2>&1 || failed=1; \
+	  done; exit $$failed ) & signoff_pid=$$!; \
+	for mode in $(FLOW_SIGNOFF_MODES); do \
+	  MODE=$$mode OUTPUT=$(FLOW_SIGNOFF_OUT)/eco_$$mode $(FLOW_SIGNOFF_ECO) \
+	    > $(FLOW_SIGNOFF_OUT)/eco_$$mode.log 2>&1 || status=1; \
+	  MODE=$$mode SPEF_FIRST=1 OUTPUT=$(FLOW_SIGNOFF_OUT)/eco_after_$$mode $(FLOW_SIGNOFF_ECO) \
+	    > $(FLOW_SIGNOFF_OUT)/eco_after_$$mode.log 2>&1 || status=1; \
+	done; \
+	wait $$signoff_pid || status=1; \
+	for log in $(FLOW_SIGNOFF_OUT)/*.log; do \
+	  grep -H "^worst_min" $$log || { echo "make flow-signoff-hold: no slack in $$log" >&2; status=1; }; \
+	done; \
 	exit $$status
 
 # Coverage and mutants on the bench without the runs that signoff/pending lists as misses, which stop

@@ -6,7 +6,17 @@ set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
 set test_modes [expr {[info exists ::env(TEST_MODES)] && $::env(TEST_MODES)}]
 set spef_first [expr {[info exists ::env(SPEF_FIRST)] && $::env(SPEF_FIRST)}]
 set side [expr {[info exists ::env(SIDE)] ? $::env(SIDE) : "max"}]
-set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/giu_func.sdc"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+
+# With TEST_MODES the functional constraints come first and bring the test modes along, so MODE only
+# picks the scene to report. Otherwise MODE names the one set of constraints.
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set sdc $::env(SDC)
+} elseif {$test_modes} {
+  set sdc constraints/giu_func.sdc
+} else {
+  set sdc constraints/giu_$mode.sdc
+}
 
 # Libraries
 # SEQ_DIR, where given, holds other copies of the flop libraries (the sign-off command's own, for one).
@@ -89,10 +99,15 @@ if {$spread} {
 read_parasitics
 
 # Reference pins and mean arrivals
-# SCENE names the scene to report where several are loaded, such as shift_fast; the first corner's otherwise.
-set first_scene [expr {[llength $corners] > 1 ? [lindex $corners 0] : ""}]
+# SCENE names the scene to report where several are loaded, such as shift_fast. Otherwise REPORT_CORNER
+# (the first corner by default) and MODE pick it: the functional scenes carry the corner's name, and a
+# test mode's scenes the mode's name before it, as in the ECO stage.
+set report_corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : [lindex $corners 0]}]
+set first_scene ""
 if {[info exists ::env(SCENE)] && $::env(SCENE) ne ""} {
   set first_scene $::env(SCENE)
+} elseif {[llength $corners] > 1} {
+  set first_scene [expr {$test_modes && $mode ne "func" ? "${mode}_$report_corner" : $report_corner}]
 }
 write_sdc -no_timestamp -digits 4 $::env(OUTPUT).sdc
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
@@ -107,6 +122,14 @@ set worst_option [expr {$first_scene eq "" ? {} : [list -scene $first_scene]}]
 puts [format "worst_%s %.2f" $side [worst_slack -$side {*}$worst_option]]
 report_checks -path_delay $side {*}$scene_option -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format end -digits 2 > $::env(OUTPUT).top.rpt
+report_checks -path_delay $side {*}$scene_option -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 2 > $::env(OUTPUT).top_paths.rpt
+
+# Every endpoint below SLACK_BELOW ps, for matching the views endpoint by endpoint
+if {[info exists ::env(SLACK_BELOW)] && $::env(SLACK_BELOW) ne ""} {
+  report_checks -path_delay $side {*}$scene_option -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $::env(SLACK_BELOW) -sort_by_slack -format end -digits 3 > $::env(OUTPUT).below.rpt
+}
 
 # Slack at the listed endpoints
 if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
