@@ -68,7 +68,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement
-$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb $(call stamped,flow/padding.tcl flow/scan_stitch.tcl)
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb $(call stamped,flow/padding.tcl flow/scan_stitch.tcl flow/scan_order.tcl)
 	$(call flow_stage,3_1_place_gp_skip_io)
 
 $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
@@ -128,7 +128,7 @@ precoder-pins:
 	tclsh scripts/precoder_pins.tcl > doc/precoder_pins.csv
 
 # Clock tree
-CTS_FILES := flow/config_route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/wire_rc.tcl flow/padding.tcl \
+CTS_FILES := flow/config_route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/wire_rc.tcl flow/padding.tcl \
              flow/clock_trunks.tcl flow/trunk_spacing.tcl flow/hold_modes.tcl flow/modes.tcl \
              $(wildcard constraints/*.sdc)
 

@@ -1011,9 +1011,21 @@ In test mode (``test_mode`` high) ``giu_clock_mux`` puts the APB domain on
 ``clk``, the reset synchronizers are bypassed except for their ready copies,
 and every clock gate is a
 ``giu_icg`` (ICGx1_ASAP7_75t_R) whose test enable is ``scan_en``. Scan flops
-are swapped in after the floorplan and stitched by location into eight chains
-balanced within one flop. One clock in test mode means the chains need no
-lockup latches.
+are swapped in after the floorplan and stitched into eight chains of 2,345
+flops. One clock in test mode means the chains need no lockup latches.
+
+The chain order follows the clock network. A walk down the clock from
+``clk`` takes the flops below each clock gate, and once the tree is built
+the flops below each leaf buffer, one after the other, and passes between
+groups in order of distance. The walk is cut into eight equal parts, and each
+part goes to the pair of test pins that keeps its end wires shortest. Two
+neighbours on one leaf buffer share their clock edge, so the shift between
+them needs no hold buffer. The order is set twice. After the first global
+placement only the clock gates are known, and ordering by gate lets placement
+keep each gate's flops together. After the tree the chains are stitched
+again by leaf buffer, since the tree builder forms its clusters from the
+placement and only the built tree shows them. No chain ends on the first
+stage of a synchronizer.
 
 
 Constraints
@@ -1340,7 +1352,7 @@ Setup is repaired at placement under the flow constraints, which leave
 ``scan_en`` free so that the shift paths get hold repair. After the clock tree
 the constraints are read again, because the port budgets follow the built
 tree, and setup is repaired once more. Hold is then repaired in all three
-modes at once, each at the slow and the fast corner, with a margin of 20 ps.
+modes at once, each at the slow and the fast corner, with a margin of 10 ps.
 The test modes need this of their own: ``test_mode`` moves the APB domain onto
 ``clk`` behind the clock mux, about 40 ps later than the mean arrival that
 the port budgets count from, and in the functional mode the scan inputs into
@@ -1348,8 +1360,28 @@ that domain and the resets are crossings without a hold check. Every hold
 buffer keeps 10 ps of setup slack, which the 5% sign-off derates need, and the
 buffers added for the test modes are kept by the later repairs.
 
+The hold margin comes from the flow's own timing against the sign-off
+command's on one routed layout (record: Area and power recovery, Hold margin).
+Timed the way the ECO stage now reads it, the flow's view of hold at FF stood
+at most 3.2 ps above sign-off's over the ten worst endpoints of each side in
+every mode, and at most 5.5 ps over every endpoint that sign-off reads below
+40 ps. The choice of the port budgets' reference register can move a port
+path by about 3 ps more. A margin of 10 ps covers both and leaves about 2 ps
+for a later layout. Before the ECO read its constraints after extraction, its
+view of port paths stood 12 to 14 ps above sign-off's, and the margin was
+20 ps.
+
+The tree builder clusters at most 30 registers on a leaf buffer. A leaf
+buffer whose registers all lie in one channel region joins that region at
+their centre, because the builder places no cell in a region that it does
+not belong to. Each memory is clocked by a buffer of its own beside its clock
+pins, fed from the input net of the nearest leaf buffer of its clock that the
+tree builder placed.
+
 The routed and filled layout then goes through an ECO stage. It extracts the
-parasitics, repairs slew, load, setup and hold in every mode at both corners,
+parasitics, reads the constraints of every mode, so that the port budgets
+count from the same reference register as at sign-off, and repairs slew, load,
+setup to a margin of 22 ps and hold to 10 ps in every mode at both corners,
 legalizes the new and resized cells with all others locked, routes again the
 nets whose pins changed, and fills the layout again. ``test_mode`` is
 constant in every mode, so its nets get one more slew repair with the case

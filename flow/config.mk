@@ -74,7 +74,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Repair margins in ps, the unit of the kit
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree, routing and finishing

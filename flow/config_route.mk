@@ -12,7 +12,11 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 25
-export CTS_ARGS = $(if $(CTS_SKEW_OPTION),-sink_clustering_enable -repair_clock_nets $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW))
+# Leaf clusters of at most 30 registers. With the chains ordered by clock gate the registers of one
+# gate sit closer together, and unbounded clusters grew to 58 registers on one leaf buffer.
+export CTS_CLUSTER_SIZE = 30
+export CTS_ARGS = $(if $(CTS_SKEW_OPTION),-sink_clustering_enable -repair_clock_nets $(CTS_SKEW_OPTION) $(CTS_MAX_SKEW) \
+                    -sink_clustering_size $(CTS_CLUSTER_SIZE))
 # Two gcells of 0.57 um, so that the router has only trunk guides between a tree cell and the cell
 # that it drives on a trunk
 export GIU_TRUNK_PIN_GAP_UM = 1.2
@@ -21,15 +25,18 @@ export GIU_TRUNK_PIN_GAP_UM = 1.2
 # Hold is repaired in the shift and capture modes too, after the tree and again in the ECO stage.
 export GIU_TEST_MODE_SDCS = $(abspath $(DESIGN_DIR)/../constraints/giu_shift.sdc) \
                             $(abspath $(DESIGN_DIR)/../constraints/giu_capture.sdc)
-# Hold buffers leave this much setup slack in ps, and the ECO stage repairs setup to this margin, since
-# the sign-off command reads setup below the flow's own extracted figure.
+# Hold buffers leave 10 ps of setup slack. The ECO stage repairs setup to 22 ps, so that sign-off keeps
+# 20 ps where the flow reads up to 2 ps above it, and hold to 10 ps, the flow's largest reading above
+# sign-off at FF with a guard (Grotto-GIU specification, Timing closure).
 export GIU_HOLD_SETUP_MARGIN = 10
-export GIU_ECO_SETUP_MARGIN = 10
+export GIU_ECO_SETUP_MARGIN = 22
+export GIU_ECO_HOLD_MARGIN = 10
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export GIU_CLOCK_LAYERS = M5-M6
 export GIU_LAYER_ADJUSTMENT = 0.25
+export GIU_M6_ADJUSTMENT = 0.15
 
 # Detailed routing
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/trunk_reroute.tcl

@@ -3,7 +3,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(DESIGN_DIR)/modes.tcl
-read_modes $::env(GIU_FUNC_SDC)
 set block [ord::get_db_block]
 
 # Parasitics
@@ -14,15 +13,30 @@ proc read_parasitics {spef} {
   if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
     utl::warn FLW 980 "Extraction refused the layout ($message), so timing uses global-route estimates."
     estimate_parasitics -global_routing
-    return "global-route estimates"
+    return ""
   }
   write_spef $spef
   read_spef $spef
-  return "extracted parasitics"
+  return $spef
 }
 
-set parasitics [read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef]
-report_mode_slack "Routed layout, $parasitics"
+proc parasitics_label {spef} {
+  return [expr {$spef eq "" ? "global-route estimates" : "extracted parasitics"}]
+}
+
+# Constraints after the parasitics
+# The port budgets count from the register nearest the mean clock arrival, and that register is
+# chosen when the constraints are read. Read on the extracted layout, as the sign-off command reads
+# them, the choice is the same as sign-off's. The test modes' scenes exist only from here on, so the
+# parasitics are read once more.
+set spef [read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef]
+read_modes $::env(GIU_FUNC_SDC)
+if {$spef eq ""} {
+  estimate_parasitics -global_routing
+} else {
+  read_spef $spef
+}
+report_mode_slack "Routed layout, [parasitics_label $spef]"
 
 # Routing settings
 # Padding, the layer ranges and the clock trunks' own range are settings of the session, so the
@@ -54,7 +68,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GIU_ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(GIU_HOLD_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(GIU_ECO_HOLD_MARGIN) -setup_margin $::env(GIU_HOLD_SETUP_MARGIN)
 repair_design
 
 # Test-mode select
@@ -125,6 +139,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-set parasitics [read_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef]
-report_mode_slack "After the ECO, $parasitics"
+set spef [read_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef]
+report_mode_slack "After the ECO, [parasitics_label $spef]"
 write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -58,21 +58,60 @@ proc feeds_buffers_only {buffer register_pins} {
   return 1
 }
 
+# Leaf buffers of fenced registers
+# A region holds its members and no other cell, so the tree builder places the leaf buffers of the
+# registers in a channel region outside it, up to 60 um from them, where the long leaf net slowed the
+# clock edge past the 60 ps limit. Such a buffer joins its registers' region, at their centre.
+set block [ord::get_db_block]
+set register_pins [register_clock_pins]
+set leaf_sinks [dict create]
+dict for {iterm unused} $register_pins {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    dict lappend leaf_sinks $net [$iterm getInst]
+  }
+}
+set joined 0
+dict for {net sinks} $leaf_sinks {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set groups [lsort -unique [lmap sink $sinks {$sink getGroup}]]
+  if {[llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
+    continue
+  }
+  set buffer [$driver getInst]
+  [lindex $groups 0] addInst $buffer
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set box [$sink getBBox]
+    incr x [$box xCenter]
+    incr y [$box yCenter]
+  }
+  $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  incr joined
+}
+utl::info FLW 953 "Leaf clock buffers moved into their registers' region: $joined."
+
 # Memory clock pins
 # Each memory gets a buffer of its own beside its clock pins, fed from the input net of the nearest
 # leaf buffer whose input net feeds buffers only, so the memory is clocked at the registers' latency.
 # A memory hung on a leaf net directly stretched that net by up to 70 um and slowed the edges of
 # every register on it to 120 ps.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set register_pins [register_clock_pins]
 set memory_pins {}
 foreach entry $::memory_clock_pins {
   lassign $entry iterm net_name
   dict lappend memory_pins [$iterm getInst] $entry
 }
 
+# A memory buffer that is already placed is no leaf buffer. Taken as one, it put six memories of the
+# inverse row on a single feed net, whose edge then reached the last of them at 190 ps.
 set report [open $::env(REPORTS_DIR)/memory_clocks.rpt w]
+set memory_buffers [dict create]
 set index 0
 dict for {memory entries} $memory_pins {
   lassign [lindex $entries 0] first_pin net_name
@@ -81,7 +120,7 @@ dict for {memory entries} $memory_pins {
   set best_distance -1
   foreach leaf [leaf_nets [$block findNet $net_name] 0 $register_pins] {
     lassign $leaf net driver inversions
-    if {$inversions % 2 || ![feeds_buffers_only $driver $register_pins]} {
+    if {$inversions % 2 || [dict exists $memory_buffers $driver] || ![feeds_buffers_only $driver $register_pins]} {
       continue
     }
     set driver_box [$driver getBBox]
@@ -123,6 +162,7 @@ dict for {memory entries} $memory_pins {
   }
   $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
   $buffer setPlacementStatus PLACED
+  dict set memory_buffers $buffer 1
   puts $report [format "%s clkbuf_memory_%d %s fed from %s, leaf buffer %s at %.1f um" [$memory getName] $index \
     $master_name [$feed_net getName] [$best_leaf getName] [expr {double($best_distance) / $dbu}]]
   incr index
@@ -133,6 +173,19 @@ utl::info FLW 951 "Memory clock buffers beside [dict size $memory_pins] memories
 
 # Trunk pins
 source $::env(DESIGN_DIR)/trunk_spacing.tcl
+
+# Scan chains along the built tree
+# Flops on one leaf net share their clock edge, so a shift between them needs no hold buffer. The
+# order from placement knew only the clock gates, so the chains are stitched again by the tree.
+source $::env(DESIGN_DIR)/scan_order.tcl
+set chains [scan_chains $block [clock_order $block [scan_flops $block]] [scan_chain_count $block]]
+stitch_chains $block $chains
+set removed [remove_dangling_buffers $block]
+write_chain_report $::env(REPORTS_DIR)/scan_chains.rpt $chains
+set crossings [chain_crossings $chains]
+utl::info FLW 952 "Scan chains along the tree: neighbours on one leaf net [dict get $crossings same_net],\
+  under one clock gate [dict get $crossings same_gate], apart [dict get $crossings other];\
+  $removed buffers of the old order removed."
 
 # Timing repair
 # The port budgets count from the mean arrival of the built tree, so the constraints are read again
