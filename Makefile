@@ -231,6 +231,12 @@ $(CHECK_DIR)/scan_%/giu_scan_chains.txt: $(RESULTS)/%.odb scripts/scan_view.tcl
 	SCAN_ODB=$< SCAN_VIEW_DIR=$(@D) $(SCAN_VIEW_WRITER) > $(@D)/scan_view.log 2>&1; status=$$?; \
 	  grep -e "^chain" -e "^SCAN VIEW" $(@D)/scan_view.log; exit $$status
 
+# Shifts of the routed chains by what the two flops' clock pins share, with the cells on their paths
+.PHONY: scan-groups
+scan-groups: $(ROUTED_ODB)
+	set -o pipefail; SCAN_ODB=$(ROUTED_ODB) $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/scan_groups.tcl \
+	  | grep "^SCAN GROUPS"
+
 # A flop output that feeds two scan inputs, and a scan input that feeds none, must fail the trace.
 check-scan-view-bad: $(ROUTED_ODB)
 	rm -rf $(CHECK_DIR)/scan_view_bad && mkdir -p $(CHECK_DIR)/scan_view_bad
