@@ -71,13 +71,6 @@ from = ["u_apb.status_hold"]
 to = ["u_apb.status_flags"]
 reason = "the flag backlog held stable while the status request crosses, taken when the synchronized request changes"
 
-[[crossing]]
-scheme = "other"
-from = ["u_apb.apb_prdata*", "u_apb.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan chain outputs, static in functional mode where scan_en holds every flop on its data input"
-
 # Inputs that the specification ignores
 [[allow]]
 what = "unread_input"
