@@ -10,10 +10,9 @@ boundary. The ports and registers themselves are specified in the interface
 page (Grotto-GIU ports and registers), and the outline, pins and power grid
 are derived in the specification's Floorplan section.
 
-The figures below come from the routed layout of commit 6bd8863 and from
-sign-off run 7 on that commit, unless a figure names another run. The
-release 1.1 run on commit eb75b83, from a fresh clone, built the layout anew
-and gave every recorded figure again, and its views are the ones handed over.
+The figures below come from release 1.2, sign-off run 8 of commit c91d256
+built from a fresh clone, unless a figure names another run. Its views are
+the ones handed over.
 
 Views
 -----
@@ -238,7 +237,7 @@ The timing models carry the block's own clock tree as insertion delays from
 the clock pin to the registers, and the shortest period that the block meets
 inside. With a sharp clock at the pin they are:
 
-.. list-table:: Clock figures of the Liberty models (views of sign-off run 7, rising edge, ps)
+.. list-table:: Clock figures of the Liberty models (views of sign-off run 8, rising edge, ps)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -249,14 +248,14 @@ inside. With a sharp clock at the pin they are:
      - Minimum period
    * - ``clk``
      - SS / TT / FF
-     - 349 / 256 / 199
-     - 420 / 306 / 244
-     - 875 / 634 / 504
+     - 300 / 219 / 173
+     - 399 / 306 / 251
+     - 860 / 623 / 502
    * - ``pclk``
      - SS / TT / FF
-     - 121 / 85 / 64
-     - 141 / 103 / 81
-     - 1,386 / 931 / 679
+     - 105 / 74 / 57
+     - 128 / 94 / 75
+     - 1,365 / 913 / 666
 
 The chip's tree should deliver ``clk`` to the block's pin early by about the
 mean of that insertion delay, so that the block's port registers see the
@@ -351,26 +350,24 @@ of which is also gated by a synchronized copy of its reset. The inputs
 ``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are ignored by the block and
 have no timing arc.
 
-The worst port of the block at the slow corner is ``rpt_valid``, with
-+28.2 ps of setup slack inside its 500 ps budget, which is also the block's
-worst func setup. The worst func hold at FF, +16.6 ps, is also a port path,
-from ``rpt_first`` into ``u_ingress.entry_count[7]``. Paths out of and into
-the memories rest on the memories' typical-only views, which the constraints
-derate by 10% either way, so their figures are estimates. Whether a port's
-worst path passes a memory was not checked on this layout.
+The worst ports of the block at the slow corner are ``rpt_data[*]``, with
++40.4 ps of setup slack inside their 500 ps budget (``rpt_data[23]`` into
+``u_ingress.beat_data[23]``), which is also the block's worst func setup.
+The worst func hold at FF, +10.5 ps, is internal, from
+``u_inv_bank.gen_pair[2].pair_wd_q[10]`` into the write data of an inverse
+memory. Paths out of and into the memories rest on the memories'
+typical-only views, which the constraints derate by 10% either way, so their
+figures are estimates.
 
 In the shift and capture modes the thinnest port margins at FF are the hold
-of ``scan_in[0]`` into the scan input of ``u_apb.apb_prdata[9]``, +7.5 ps, and
-the removal of ``rst_n`` at ``u_apb_reset_sync.ready_stage1``, +13.9 ps. Both
-count from the early arrival of the budgets' reference register, 15.7 ps
-before the mean clock arrival at FF, with the 0 ps minimum input delay. A
-chip that meets that 0 ps budget keeps both. A chip that drives either port
-straight from a register of its own, with no clock-to-output or wire delay,
-fails hold on ``scan_in[0]`` when that register's clock arrives more than
-12.7 ps before the block's mean arrival, and removal on ``rst_n`` beyond
-19.4 ps. Any real clock-to-output delay adds to both figures (run record Flow
-timer against sign-off, Chip port timing).
-
+of ``scan_in[0]`` into the scan input of ``u_core.u_seq.accepted[204]``,
++27.0 ps, and the removal of ``presetn`` at ``u_apb_reset_sync.ready_stage2``,
++32.4 ps (``rst_n`` +33.4 ps). Both count from the early arrival of the
+budgets' reference register with the 0 ps minimum input delay, so a chip
+that meets that 0 ps budget keeps both. How far a chip register driving these
+ports straight may run ahead of the block's clock was worked out for run 7
+(run record Flow timer against sign-off, Chip port timing) and was not
+worked out again for run 8.
 
 Test
 ----
@@ -414,7 +411,7 @@ the SE pin of every scan flop through buffers alone. Capture takes one
 flops of the two reset synchronizers have an asynchronous set and reset and
 no scan twin, so they are on no chain.
 
-.. list-table:: Scan chains of the final layout of sign-off run 7
+.. list-table:: Scan chains of the final layout of sign-off run 8
    :header-rows: 1
    :widths: 12 18 18 14 38
 
@@ -429,9 +426,17 @@ no scan twin, so they are on no chain.
      - 2,345 each
      - 1 on every chain
 
+The chain order follows the block's clock tree: the flops below one leaf
+buffer of the tree follow each other, the leaf buffers below one clock gate
+come together, and a chain passes from one gate's flops to the next in order
+of distance. So a shift crosses between clock branches only where the order
+moves on to the next group, and the chains hold almost no hold buffers. The
+order is not sorted by hierarchy or by name, and a later layout will have
+another one, so the chain list is the reference.
+
 The scan flops have only the inverting output QN, so each stage of a chain
 inverts. The paths between stages also hold buffers and inverters from the
-flow's repair steps. In run 7 every stage holds an even number of
+flow's repair steps. In sign-off run 8 every stage holds an even number of
 inverters, so the flop at position p (0 nearest ``scan_in``) holds the bit
 at ``scan_in`` inverted when p is odd. The chain list gives the inversion of
 every flop, and a chip's ATPG should take it from there, since a later layout
@@ -492,10 +497,10 @@ them from above and must feed each strap at points no more than 50 um apart
 along it, which is what the block's own drop budget assumes.
 
 The block's static drop is held to 2.5% of the supply on each rail, measured
-from those pins. Sign-off run 7 measured 1.92% (13.5 mV) with 131.1 mW of
-workload power, of which the memories were estimated at 2.0 mW for each
-256x128 macro and 0.8 mW for each 128x64 macro, because their views carry no
-power. The drops of the chip's grid and the block's add, so the chip must
+from those pins. Sign-off run 8 measured 1.92% (13.5 mV) with 130.6 mW of
+workload power. The memories draw 95.3 mW of it, with an estimate of 2.0 mW
+for each 256x128 macro and 0.8 mW for each 128x64 macro on top of their
+views, and the cells 35.3 mW, of which the clock network takes 6.2 mW. The drops of the chip's grid and the block's add, so the chip must
 share out its own limit with the block's 2.5%.
 
 
@@ -531,9 +536,9 @@ free of block metal.
 Open sign-off items
 -------------------
 
-The block is not signed off. The seventh sign-off run, ``make signoff`` on
-commit 6bd8863 from a clean checkout, ended SIGNOFF OPEN with these items
-open. None of them concerns the block's boundary.
+The block is not signed off. Sign-off run 8, ``make signoff`` on commit
+c91d256 from a fresh clone, ended SIGNOFF OPEN with these items open. None
+of them concerns the block's boundary.
 
 .. list-table::
    :header-rows: 1
@@ -551,15 +556,18 @@ open. None of them concerns the block's boundary.
        eleven runs instead: 98.3% of lines, 96.7% of branches, 97% and 90%
        of mutants.
    * - Global-route overflow
-     - 30 tracks before detailed routing, resolved by the detailed router.
-   * - Equivalence of 747 register bits
+     - 85 tracks before detailed routing, resolved by the detailed router.
+   * - Equivalence of 1,201 register bits
      - The sign-off command's check of the synthesized netlist against the
-       RTL leaves 747 product and sum bits of the lanes, the reciprocal and
-       the reduction to random cycles. The project's own equivalence check
-       proves the final netlist equal to the RTL in full.
+       RTL leaves 1,201 register bits, most of them product and sum bits of
+       the lanes, the reciprocal and the reduction, to random cycles. The
+       project's own equivalence check proves the final netlist equal to the
+       RTL in full.
+   * - Workload power
+     - 130.6 mW against the 129.3 mW that release 1.2 aimed at.
 
-The func mode meets setup and hold at every corner in that run, with +28.2 ps
-of setup slack at SS and +16.6 ps of hold slack at FF, and the shift and
-capture modes meet hold and removal (+7.5 ps of hold and +13.9 ps of removal
+The func mode meets setup and hold at every corner in that run, with +40.4 ps
+of setup slack at SS and +10.5 ps of hold slack at FF, and the shift and
+capture modes meet hold and removal (+10.5 ps of hold and +32.4 ps of removal
 at FF). Hold figures that end on a memory pin rest on the memories'
 typical-only views and are estimates.

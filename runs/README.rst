@@ -300,6 +300,24 @@ measure the figure.
      - -
      - 0 DRC, 0 router violations, 0 trunk wires off M5 and M6
      - 15,886 um2 of cells, every recorded figure equal to the seventh run's
+   * - `Area and power recovery <area_power.rst>`_, trials 1 to 8 in the working tree
+     - 910a1c6 to 83ad0d9
+     - final layout of each trial
+     - +40.4 (sign-off, trial 8)
+     - 0
+     - +10.5 (trial 8, every mode at FF)
+     - 232 to 256 tracks (trials 1 to 5), 96 and 85 (trials 6 and 8)
+     - -
+     - 92,298 cells in trial 8
+   * - `Release 1.2 run <area_power.rst>`_, fresh clone, sign-off run 8
+     - c91d256
+     - sign-off and hand-off
+     - +40.4 (extracted)
+     - 0
+     - +10.5 (func, shift and capture)
+     - 85 tracks
+     - 0 DRC, 0 router violations, 0 trunk wires off M5 and M6
+     - 92,298 cells, 14,782 um2, 130.6 mW
 
 Continuous integration
 ----------------------

@@ -540,3 +540,12 @@ were not timed in the script's sessions. Which arc of ``AO32x1`` the two timers
 take differently was not traced. The earlier stages, which repair under
 ``flow/giu.sdc``, were only checked through the sign-off session with those
 constraints, not in their own views.
+
+Since release 1.2
+-----------------
+
+From commit 83ad0d9 on the ECO stage reads its constraints after its own
+extraction. On the layout of sign-off run 8 the flow's view reads func setup
+at SS 2.5 to 6.1 ps below sign-off over the ten worst endpoints of each side,
+port paths included, and hold at FF at most 2.24 ps above it. The setup margin
+is now 22 ps and the hold margin 10 ps (record Area and power recovery).

@@ -183,3 +183,20 @@ whose bits agree at all 16 would pass, which the pattern makes unlikely
 (about one chance in 65,536 for a pair). The trace knows buffers and inverters
 by their master names. A chain through any other cell fails the trace rather
 than being followed. The whole sign-off run was not made.
+
+Release 1.2
+-----------
+
+From release 1.2 (sign-off run 8, commit c91d256) the chains follow the clock
+network rather than strips of the die (record Area and power recovery, Scan-path
+buffers). The view, the shift simulation and the hand-off read-back take the
+new order from the database as before, and all three passed in that run. The
+eight chains now hold 244 buffers and 96 inverters between stages, against
+14,310 and 928 in run 7, and each chain's output inversion is still 1.
+
+.. code-block:: text
+
+   chain 0: scan_in[0] to scan_out[0], 2345 flops, 1172 of them inverted at SI, scan_out inversion 1, 11 buffers and 10 inverters on the path
+   chain 2: scan_in[2] to scan_out[2], 2345 flops, 1172 of them inverted at SI, scan_out inversion 1, 61 buffers and 22 inverters on the path
+   SCAN VIEW PASS: 8 chains, 18760 of 18760 scan flops, SE from scan_en
+   SCAN PASS: 8 chains shift 256 bits each, the states of 18760 flops match the view at 16 shifts
