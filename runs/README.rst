@@ -322,6 +322,10 @@ measure the figure.
 Continuous integration
 ----------------------
 
+``env -i HOME= .ci/run`` on a fresh clone of commit 9b267d3, the release 1.2
+records, passed in 9 min 38 s with no other run on the machine. Later commits
+change only documents.
+
 ``env -i HOME= .ci/run`` on a fresh clone of commit e70d23c, on an
 otherwise idle machine, passed in 12 min 1 s. That commit runs the
 coverage and mutant step on six cores beside the layout steps. On commit

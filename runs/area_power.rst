@@ -533,6 +533,10 @@ these commands were run, the hand-off and the release run side by side:
    * - ``make handoff-check-bad`` and the six ``check-*-bad`` cases
      - every broken view and input fails as it must
      - 2 min
+   * - ``make equivalence-final-bad-control``
+     - the inverted ``sts_busy`` output of the final netlist ends NOT-EQUIVALENT
+       (exit 1) with a difference found at ``sts_busy``, so the target passes
+     - 2 min 40 s
    * - ``signoff run signoff/giu.toml --release -j 10 --out build/signoff/release``
      - SIGNOFF FAIL: 25 checks pass; bench and gatesim fail and coverage and
        mutants cannot run, all on run ``equal_rebuild``

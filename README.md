@@ -157,7 +157,8 @@ Changes since release 1.1 (record: Area and power recovery):
 Still open in release 1.2: run `equal_rebuild` and the rows that follow from it, the global-route
 overflow of 85 tracks, the 1,201 register bits that the sign-off rtl check leaves to random runs, the
 workload power of 130.6 mW, and the wider clock spread (Status above). Release 1.1 stays buildable
-from commit eb75b83.
+from commit eb75b83. CI (`env -i HOME= .ci/run` on a fresh clone of commit 9b267d3) passed in 9 min
+38 s.
 
 ## Release 1.1
 
