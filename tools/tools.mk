@@ -8,8 +8,11 @@ export OPENROAD_EXE
 
 # Options of the place-and-route tool that the clock tree and routing stages use
 CTS_SKEW_OPTION    := -max_skew
+CLOCK_REBALANCE    ?= repair_clock_tree -no_timing -rounds 4
 NET_LAYERS_COMMAND := set_net_routing -layers
-export CTS_SKEW_OPTION NET_LAYERS_COMMAND
+ESTIMATE_RULES     := $(abspath tools/estimates.tcl)
+export CTS_SKEW_OPTION CLOCK_REBALANCE NET_LAYERS_COMMAND
+export GIU_ESTIMATE_RULES := $(ESTIMATE_RULES)
 
 LANES         ?= 4
 BUILD         ?= build
