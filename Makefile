@@ -13,14 +13,19 @@ NUM_CORES   ?= 8
 
 # The platform bars the scan flops and clock gates, which the layout needs, and its list can only be
 # replaced from the command line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*
+# The weak xp cells stay barred, as the platform has them, but for its four hold delay cells (HB*xp67):
+# a hold buffer of those gives two to four times the delay of the smallest plain buffer.
+FLOW_XP_CELLS := $(shell zcat -f $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib* | \
+                   sed -n 's/^ *cell *. *"*\([A-Za-z0-9]*xp[0-9]*\)_ASAP7.*/\1/p' | grep -v '^HB' | sort -u)
+FLOW_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) DFFHQx4_* DFFLQ* DHL* DLL*
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   RESULTS_DIR=$(RESULTS) LOG_DIR=$(FLOW_WORK)/logs REPORTS_DIR=$(FLOW_WORK)/reports \
   OBJECTS_DIR=$(FLOW_WORK)/objects OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_SKEW_OPTION='$(CTS_SKEW_OPTION)' \
-  NET_LAYERS_COMMAND='$(NET_LAYERS_COMMAND)'
+  NET_LAYERS_COMMAND='$(NET_LAYERS_COMMAND)' GIU_CLOCK_STAGES=$(FLOW_WORK)/clock_stages \
+  GIU_CLOCK_REBALANCE='$(CLOCK_REBALANCE)'
 
 # A stage's database, then its DEF
 define flow_stage
@@ -44,7 +49,8 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_FILES := flow/outline.tcl flow/geometry.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/precoder_order.tcl flow/scan_swap.tcl
 
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call stamped,flow/giu.sdc constraints/giu_common.sdc flow/config.mk)
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call stamped,flow/giu.sdc constraints/giu_common.sdc flow/config.mk \
+                         flow/wire_rc.tcl tools/estimates.tcl)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp flow/giu.sdc $(RESULTS)/1_2_yosys.sdc
@@ -118,7 +124,9 @@ check-floorplan-bad: $(RESULTS)/3_place.gate
 	! PLACED_ODB=$(RESULTS)/3_place.odb \
 	  BREAK_FLOORPLAN=tests/cases/floorplan_broken.tcl \
 	  $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_WORK)/check_floorplan_bad.log 2>&1
-	grep -q "FLOORPLAN FAIL" $(FLOW_WORK)/check_floorplan_bad.log
+	grep -q "FLOORPLAN FAIL: inverse pair" $(FLOW_WORK)/check_floorplan_bad.log
+	grep -q "FLOORPLAN FAIL: staging file u_staging.u_high.u_macro has its pins on the west side" \
+	  $(FLOW_WORK)/check_floorplan_bad.log
 
 early: $(RESULTS)/3_place.gate
 	signoff run signoff/giu.toml --early $(RESULTS)/3_place.def
@@ -128,7 +136,7 @@ precoder-pins:
 	tclsh scripts/precoder_pins.tcl > doc/precoder_pins.csv
 
 # Clock tree
-CTS_FILES := flow/config_route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/wire_rc.tcl flow/padding.tcl \
+CTS_FILES := tools/tools.mk flow/config_route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/wire_rc.tcl flow/padding.tcl \
              flow/clock_trunks.tcl flow/trunk_spacing.tcl flow/hold_modes.tcl flow/modes.tcl \
              $(wildcard constraints/*.sdc)
 
@@ -222,6 +230,34 @@ clock-report-bad: $(RESULTS)/6_final.def
 	! CORNER=typical BREAK_CLOCK=tests/cases/clock_weak_leaf.tcl $(CLOCK_REPORT) > $(FLOW_WORK)/clock_report_bad.log 2>&1
 	grep -q "CLOCK FAIL slew" $(FLOW_WORK)/clock_report_bad.log
 
+# Register clock arrivals at SS in func, by branch class, at each step after the tree: the databases
+# that the clock tree stage writes after each of its edits, the routed database after the trunk
+# reroute with estimates from its global routes, and the final layout with the sign-off run's
+# parasitics
+CLOCK_STAGES  := $(FLOW_WORK)/clock_stages
+SIGNOFF_SS_SPEF = $(BUILD)/signoff/giu/parasitics/SS.spef
+CLOCK_BALANCE = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DESIGN_DIR=flow \
+  $(OPENROAD_EXE) -exit -no_init -threads 2 scripts/clock_balance.tcl
+
+.PHONY: clock-balance
+clock-balance: $(RESULTS)/6_final.def
+	@test -s $(SIGNOFF_SS_SPEF) || { echo "make clock-balance: $(SIGNOFF_SS_SPEF) is missing (the sign-off run)" >&2; exit 1; }
+	@ls $(CLOCK_STAGES)/*.odb > /dev/null || { echo "make clock-balance: no databases in $(CLOCK_STAGES)" >&2; exit 1; }
+	set -o pipefail; status=0; \
+	for odb in $(sort $(wildcard $(CLOCK_STAGES)/*.odb)); do \
+	  CLOCK_ODB=$$odb STAGE=cts_$$(basename $$odb .odb) PARASITICS=placement $(CLOCK_BALANCE) || status=1; \
+	done > $(FLOW_WORK)/reports/clock_balance.log 2>&1; \
+	CLOCK_ODB=$(RESULTS)/5_2_route.odb STAGE=routed PARASITICS=global_routing $(CLOCK_BALANCE) \
+	  >> $(FLOW_WORK)/reports/clock_balance.log 2>&1 || status=1; \
+	CLOCK_ODB=$(RESULTS)/6_final.odb STAGE=final PARASITICS=$(SIGNOFF_SS_SPEF) $(CLOCK_BALANCE) \
+	  >> $(FLOW_WORK)/reports/clock_balance.log 2>&1 || status=1; \
+	grep -e "^BALANCE" -e "^MEMORY" $(FLOW_WORK)/reports/clock_balance.log | awk '!/^BALANCE stage/ || !seen++' \
+	  > $(FLOW_WORK)/reports/clock_balance.rpt; \
+	cat $(FLOW_WORK)/reports/clock_balance.rpt; \
+	test $$(grep -c "^BALANCE .*: .* clock pins on no clock" $(FLOW_WORK)/reports/clock_balance.rpt) -eq \
+	  $$(( $(words $(wildcard $(CLOCK_STAGES)/*.odb)) + 2 )) || status=1; \
+	exit $$status
+
 # Scan chains of a stage's database, traced from scan_in to scan_out, as DEF scan chains and as a chain
 # list with the inversion at every flop. The scan shift simulation reads the list of the netlist's stage.
 SCAN_VIEW_WRITER = $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/scan_view.tcl
@@ -248,7 +284,8 @@ check-scan-view-bad: $(ROUTED_ODB)
 
 # Placed cells, cell area and workload power of the routed layout by class, from the sign-off run's
 # power by instance. The registers' clock pin share comes from a power session of our own on the routed
-# DEF with that run's typical parasitics and workload activity, about 15 minutes on two threads.
+# DEF with that run's typical parasitics and workload activity, about 15 minutes on two threads. The
+# clock gating table by unit follows from the same activity and clock pin share, in under 3 minutes.
 POWER_TSV       ?= $(BUILD)/signoff/giu/power/instances.tsv
 SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/giu
 ROUTED_DEF      ?= $(ROUTED_ODB:.odb=.def)
@@ -256,8 +293,10 @@ POWER_TIMER     ?= openroad
 CLOCK_PIN_POWER  = $(FLOW_WORK)/reports/register_clock_power.tsv
 CELL_CLASSES     = PLATFORM_DIR=$(ASAP7_DIR) ROUTED_ODB=$(ROUTED_ODB) CLOCK_PIN_POWER=$(CLOCK_PIN_POWER) \
   SIGNOFF_REPORT=$(SIGNOFF_RUN_DIR)/report.json $(OPENROAD_EXE) -exit -no_init -threads 1 scripts/cell_classes.tcl
+CLOCK_GATING     = PLATFORM_DIR=$(ASAP7_DIR) ROUTED_DEF=$(ROUTED_DEF) CLOCK_PIN_POWER=$(CLOCK_PIN_POWER) \
+  $(POWER_TIMER) -no_splash -no_init -threads 1 -exit scripts/clock_gating.tcl
 
-.PHONY: cell-classes cell-classes-bad
+.PHONY: cell-classes cell-classes-bad clock-gating-bad
 $(CLOCK_PIN_POWER): $(ROUTED_DEF) $(SIGNOFF_RUN_DIR)/parasitics/TT.spef $(SIGNOFF_RUN_DIR)/activity/activity.tcl \
                     scripts/register_clock_power.tcl
 	mkdir -p $(@D)
@@ -266,14 +305,19 @@ $(CLOCK_PIN_POWER): $(ROUTED_DEF) $(SIGNOFF_RUN_DIR)/parasitics/TT.spef $(SIGNOF
 	  $(POWER_TIMER) -no_splash -no_init -threads 2 -exit scripts/register_clock_power.tcl > $@.log 2>&1; \
 	  status=$$?; grep "^CLOCK PIN POWER" $@.log; exit $$status
 
+# Both reports are written even when the first fails.
 cell-classes: $(CLOCK_PIN_POWER)
 	POWER_TSV=$(POWER_TSV) OUT=$(FLOW_WORK)/reports/cell_classes.csv $(CELL_CLASSES) \
 	  > $(FLOW_WORK)/reports/cell_classes.log 2>&1; status=$$?; \
 	  grep -v -e "^read " -e "^generated" -e "^\[" $(FLOW_WORK)/reports/cell_classes.log \
 	  > $(FLOW_WORK)/reports/cell_classes.rpt; \
-	  cat $(FLOW_WORK)/reports/cell_classes.rpt; exit $$status
+	  cat $(FLOW_WORK)/reports/cell_classes.rpt; \
+	  ACTIVITY=$(SIGNOFF_RUN_DIR)/activity/activity.tcl OUT=$(FLOW_WORK)/reports/clock_gating.csv $(CLOCK_GATING) \
+	  > $(FLOW_WORK)/reports/clock_gating.log 2>&1 || status=1; \
+	  grep -v -e "^\[" $(FLOW_WORK)/reports/clock_gating.log > $(FLOW_WORK)/reports/clock_gating.rpt; \
+	  cat $(FLOW_WORK)/reports/clock_gating.rpt; exit $$status
 
-# A power list without the row of one register must fail.
+# A power list without the row of one register must fail, and so must a hold buffer that drives nothing.
 cell-classes-bad: $(CLOCK_PIN_POWER)
 	rm -rf $(FLOW_WORK)/cell_classes_bad && mkdir -p $(FLOW_WORK)/cell_classes_bad
 	sed -f tests/cases/power_row_missing.sed $(POWER_TSV) > $(FLOW_WORK)/cell_classes_bad/instances.tsv
@@ -282,6 +326,25 @@ cell-classes-bad: $(CLOCK_PIN_POWER)
 	  $(CELL_CLASSES) > $(FLOW_WORK)/cell_classes_bad/cell_classes.log 2>&1
 	grep -F 'CLASSES FAIL: instance u_apb.apb_prdata[0]$$_SDFFE_PP0P_ (' $(FLOW_WORK)/cell_classes_bad/cell_classes.log
 	test ! -e $(FLOW_WORK)/cell_classes_bad/cell_classes.csv
+	! BREAK_CLASSES=tests/cases/hold_chain_open.tcl POWER_TSV=$(POWER_TSV) \
+	  OUT=$(FLOW_WORK)/cell_classes_bad/hold_chain_open.csv $(CELL_CLASSES) \
+	  > $(FLOW_WORK)/cell_classes_bad/hold_chain_open.log 2>&1
+	grep "^broken: hold[0-9]* drives nothing" $(FLOW_WORK)/cell_classes_bad/hold_chain_open.log
+	grep "CLASSES FAIL: the hold-buffer loads through buffers count [0-9]* of the [0-9]* hold buffers, first hold" \
+	  $(FLOW_WORK)/cell_classes_bad/hold_chain_open.log
+	test ! -e $(FLOW_WORK)/cell_classes_bad/hold_chain_open.csv
+
+# A workload activity without the clock pin of one gated register must fail the clock gating table.
+clock-gating-bad: $(CLOCK_PIN_POWER)
+	rm -rf $(FLOW_WORK)/clock_gating_bad && mkdir -p $(FLOW_WORK)/clock_gating_bad
+	sed -f tests/cases/clock_pin_activity_missing.sed $(SIGNOFF_RUN_DIR)/activity/activity.tcl \
+	  > $(FLOW_WORK)/clock_gating_bad/activity.tcl
+	! cmp -s $(SIGNOFF_RUN_DIR)/activity/activity.tcl $(FLOW_WORK)/clock_gating_bad/activity.tcl
+	! ACTIVITY=$(FLOW_WORK)/clock_gating_bad/activity.tcl OUT=$(FLOW_WORK)/clock_gating_bad/clock_gating.csv \
+	  $(CLOCK_GATING) > $(FLOW_WORK)/clock_gating_bad/clock_gating.log 2>&1
+	grep -F 'CLOCK GATING FAIL: register clock pin u_inv_bank.queue[1][76]$$_DFFE_PP_.CLK has no activity' \
+	  $(FLOW_WORK)/clock_gating_bad/clock_gating.log
+	test ! -e $(FLOW_WORK)/clock_gating_bad/clock_gating.csv
 
 # Sign-off: the whole flow to GDS, the sign-off command, then the checks that it does not make.
 # SIGNOFF_ARGS passes options to the command, such as --record for the run that renews runs/signoff.csv.

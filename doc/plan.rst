@@ -547,7 +547,7 @@ Units
      - Report stream, header decode and framing, staging writes,
        back-pressure, event queue of four.
    * - ``giu_staging``
-     - The two 128x64 1R1W macros side by side as one 128-entry by 128-bit
+     - The two 128x64 1R1W macros, stacked, as one 128-entry by 128-bit
        report buffer.
    * - ``giu_chan_bank``
      - Eight channel macros, new-channel writes, 8:1 read mux of 128 bits.
@@ -1182,12 +1182,26 @@ and the core margin.
    * - Inverse pair stages
      - Each in its own pair's channel, which holds no other cell.
    * - Staging pair
-     - Near the west edge at mid height, beside the report pins. Its channel
+     - Stacked against the west edge just below the channel row's read band,
+       both with their pins on the east side. A 4 um strip along the pin edge
        holds the staging logic and no other cell.
    * - Lanes, vectors, reduce, reciprocal
      - At the inner corner of the L, where the buses of both rows meet.
    * - Sequencer, drift monitor, APB
      - The south-west region.
+
+The staging pair carries the report data from the report registers into
+the files and out again to the vector registers. Side by side, with their
+pins facing across one channel, every write bit from the report registers at
+the west edge crossed the west file and every read bit crossed the east file,
+on M6, the only horizontal layer over them. Stacked one above the other with
+both pin edges east, the files face the one channel that the report registers
+and the vector registers both reach, and no data bit crosses a file. The
+upper file is turned upside down, so the address and enable pins, which both
+files share, meet at the middle of the stack. The report pins sit on the west
+edge in the 30 um below the stack, so their wires reach the report registers
+around it. Their 500 ps input budget covers the longer wires easily (record
+Staging pair and clock balance).
 
 The fakeram pins all lie on one long edge, so a pair shares its channel for
 the address, data and read buses, and the row's ends carry no pins. The
@@ -1215,7 +1229,7 @@ Pins
    * - Interface
      - Edge
    * - ``rpt_*``
-     - West edge, mid height
+     - West edge, the 30 um just below the staging stack
    * - ``pc_rsp_*``
      - The notch's horizontal edge, above the inverse row
    * - ``pc_req_*``
@@ -1245,7 +1259,8 @@ starts the M4 supply stripes 0.048 um from the pin edge, 0.024 um past the
 pins, but its M4 obstruction only at 0.1 um. A pin entered by a via from M5
 gets an M4 pad and a minimum-area patch that reach into that band and onto
 the stripes. V4 is therefore blocked over the pins and the band of both
-register files, so that every pin is entered on M4 from the channel. The run
+register files, so that every pin is entered on M4 from the channel east of
+the stack. The run
 record "Staging register file pins" gives the arithmetic.
 
 Power grid

@@ -173,10 +173,13 @@ set band_box [list [[[lindex $channel_macros 0] getBBox] xMin] $band_bottom \
   [[[lindex $channel_macros end] getBBox] xMax] $band_top]
 fence channel_read $band_box [read_mux $channel_macros]
 
-# Staging channel
-# The staging pair's channel holds the staging logic alone, for the same reason as the inverse row's.
+# Staging strip
+# The strip along the staging stack's pin edge holds the staging logic alone (the write mask ties and
+# the write data inverters), so that the pins stay reachable from the channel on M4.
 set staging_macros [bank_macros {^u_staging\.}]
-lassign $staging_macros west east
-set channel_box [list [expr {[[$west getBBox] xMax] + $halo}] [[$west getBBox] yMin] \
-  [expr {[[$east getBBox] xMin] - $halo}] [[$west getBBox] yMax]]
-fence staging $channel_box [cells_named {^u_staging\.}]
+set stack_east [tcl::mathfunc::max {*}[lmap macro $staging_macros {[$macro getBBox] xMax}]]
+set stack_bottom [tcl::mathfunc::min {*}[lmap macro $staging_macros {[$macro getBBox] yMin}]]
+set stack_top [tcl::mathfunc::max {*}[lmap macro $staging_macros {[$macro getBBox] yMax}]]
+set strip_west [expr {$stack_east + $halo}]
+set strip_box [list $strip_west $stack_bottom [expr {$strip_west + round($::env(GIU_STAGING_STRIP_UM) * $dbu)}] $stack_top]
+fence staging $strip_box [cells_named {^u_staging\.}]

@@ -40,6 +40,8 @@ export GIU_CORE_MARGIN = 1.08
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export GIU_CHANNEL_UM = 20
 export GIU_PAIR_GAP_UM = 2
+export GIU_STAGING_GAP_UM = 2
+export GIU_REPORT_PINS_UM = 30
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -47,6 +49,7 @@ export MACRO_ROWS_HALO_Y = 2
 # Read mux bands beside the macro rows, in um
 export GIU_INVERSE_BAND_UM = 20
 export GIU_CHANNEL_BAND_UM = 12
+export GIU_STAGING_STRIP_UM = 4
 
 # Power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl

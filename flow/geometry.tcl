@@ -31,3 +31,18 @@ proc notch_corner {} {
   }
   list $corner_x $corner_y
 }
+
+# Staging stack against the west edge, below the channel row's read band: the lower file's and the
+# upper file's y and the stack's top, in um
+proc staging_stack {} {
+  set db [ord::get_db]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set bank_height [expr {double([[$db findMaster fakeram_256x128] getHeight]) / $dbu}]
+  set file_height [expr {double([[$db findMaster fakeregfile_128x64] getHeight]) / $dbu}]
+  set height [expr {double([[[ord::get_db_block] getDieArea] yMax]) / $dbu}]
+  set halo [lindex $::env(MACRO_PLACE_HALO) 1]
+  set channel_row_y [expr {$height - $::env(GIU_CORE_MARGIN) - $bank_height - 0.048}]
+  set top [expr {$channel_row_y - $halo - $::env(GIU_CHANNEL_BAND_UM) - $halo}]
+  set upper [expr {$top - $file_height}]
+  list [expr {$upper - $::env(GIU_STAGING_GAP_UM) - $file_height}] $upper $top
+}

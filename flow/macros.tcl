@@ -2,7 +2,7 @@
 # The channel row runs along the north edge of the upper-left arm and the inverse row along the
 # south edge of the lower arm, flush east under the notch. Each row is four mirrored pairs whose
 # pins face each other across a channel, where the first level of the bank mux sits. The staging
-# pair stands near the west edge at mid height, beside the report pins.
+# pair stands stacked against the west edge, just below the channel row's read band.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,15 +60,14 @@ place_row $channel_macros $margin [expr {$height - $margin - $bank_height - $tra
 place_row $inverse_macros [expr {$width - $margin - [bank_row_length]}] $margin MY R0
 
 # Staging pair
-# It stands in from the west edge so that the report registers and taps fit between.
-set staging_master [[lindex $staging_macros 0] getMaster]
-set staging_width [expr {double([$staging_master getWidth]) / $dbu}]
-set staging_height [expr {double([$staging_master getHeight]) / $dbu}]
-set staging_x [expr {$margin + 20}]
-set staging_y [expr {$height / 2 - $staging_height / 2}]
-place_macro -macro_name [[lindex $staging_macros 0] getName] -location [list $staging_x $staging_y] -orientation MY
-place_macro -macro_name [[lindex $staging_macros 1] getName] \
-  -location [list [expr {$staging_x + $staging_width + $channel}] $staging_y] -orientation R0
+# The two files stand one above the other against the west edge, both with their pins on the east
+# side toward one channel. The report registers and the vector registers both reach that channel, so
+# neither the write data nor the read data crosses a file, and the report pins lie on the west edge
+# below the stack. The upper file is turned upside down, so that the address and enable pins, which
+# both files share, meet in the middle of the stack.
+lassign [staging_stack] lower_y upper_y
+place_macro -macro_name [[lindex $staging_macros 0] getName] -location [list $margin $lower_y] -orientation MY
+place_macro -macro_name [[lindex $staging_macros 1] getName] -location [list $margin $upper_y] -orientation R180
 
 foreach inst [concat $channel_macros $inverse_macros $staging_macros] {
   $inst setPlacementStatus FIRM

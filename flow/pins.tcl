@@ -45,9 +45,11 @@ foreach pin $precoder_requests {
   set offset [expr {$offset + $precoder_pitch}]
 }
 
-# Reports on the west edge at mid height, beside the staging buffer
-set middle [expr {$height / 2}]
-set_io_pin_constraint -pin_names {rpt_*} -region left:[expr {$middle - 30}]-[expr {$middle + 20}]
+# Reports on the west edge just below the staging stack, so that their wires reach the report
+# registers east of the stack without crossing it
+set stack_bottom [lindex [staging_stack] 0]
+set report_top [expr {$stack_bottom - $::env(GIU_STAGING_GAP_UM)}]
+set_io_pin_constraint -pin_names {rpt_*} -region left:[expr {$report_top - $::env(GIU_REPORT_PINS_UM)}]-$report_top
 
 # APB, status, test, clocks and resets on the south edge, west of the inverse row
 set row_start [expr {$width - $::env(GIU_CORE_MARGIN) - [bank_row_length]}]

@@ -1,5 +1,14 @@
 # After the tree: memory clock buffers on the register tree, then timing repair
 
+# Database of each step for the clock balance table, where GIU_CLOCK_STAGES names a folder
+proc clock_stage {name} {
+  if {[info exists ::env(GIU_CLOCK_STAGES)] && $::env(GIU_CLOCK_STAGES) ne ""} {
+    file mkdir $::env(GIU_CLOCK_STAGES)
+    write_db $::env(GIU_CLOCK_STAGES)/$name.odb
+  }
+}
+clock_stage 1_tree
+
 # Register clock pins, flops and memories alike
 proc register_clock_pins {} {
   set pins {}
@@ -95,6 +104,7 @@ dict for {net sinks} $leaf_sinks {
   incr joined
 }
 utl::info FLW 953 "Leaf clock buffers moved into their registers' region: $joined."
+clock_stage 2_fenced_leaves
 
 # Memory clock pins
 # Each memory gets a buffer of its own beside its clock pins, fed from the input net of the nearest
@@ -170,9 +180,11 @@ dict for {memory entries} $memory_pins {
 close $report
 detailed_placement
 utl::info FLW 951 "Memory clock buffers beside [dict size $memory_pins] memories."
+clock_stage 3_memory_buffers
 
 # Trunk pins
 source $::env(DESIGN_DIR)/trunk_spacing.tcl
+clock_stage 4_trunk_pins
 
 # Scan chains along the built tree
 # Flops on one leaf net share their clock edge, so a shift between them needs no hold buffer. The
@@ -186,6 +198,18 @@ set crossings [chain_crossings $chains]
 utl::info FLW 952 "Scan chains along the tree: neighbours on one leaf net [dict get $crossings same_net],\
   under one clock gate [dict get $crossings same_gate], apart [dict get $crossings other];\
   $removed buffers of the old order removed."
+clock_stage 5_scan_restitch
+
+# Tree balanced again after the edits
+# The memory buffers load the feed nets of leaf buffers that the tree builder had already balanced,
+# and the fenced leaf buffers and trunk cells move after it, which spread the register arrivals by
+# a further 10 to 15 ps. The command comes from the tools' make include.
+if {$::env(GIU_CLOCK_REBALANCE) ne ""} {
+  estimate_parasitics -placement
+  {*}$::env(GIU_CLOCK_REBALANCE)
+  detailed_placement
+  clock_stage 6_rebalance
+}
 
 # Timing repair
 # The port budgets count from the mean arrival of the built tree, so the constraints are read again
@@ -195,6 +219,8 @@ source $::env(GIU_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+clock_stage 7_repair
 
 # Hold in every mode
 source $::env(DESIGN_DIR)/hold_modes.tcl
+clock_stage 8_hold

@@ -31,6 +31,9 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(ROUTED_ODB)
+if {[info exists ::env(BREAK_CLASSES)]} {
+  source $::env(BREAK_CLASSES)
+}
 set ::clock_tree_built 1
 read_sdc constraints/giu_func.sdc
 
@@ -256,6 +259,7 @@ proc add {class key value} {
 }
 
 set registers [dict create]
+set hold_buffers [dict create]
 set origins [dict create]
 set scan_kinds [dict create buffer 0 inverter 0]
 foreach inst [$block getInsts] {
@@ -323,9 +327,13 @@ foreach inst [$block getInsts] {
       dict incr scan_kinds [cell_kind $inst]
     }
   }
-  add $class area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  add $class area $area
   foreach key {internal switching leakage total} {
     add $class $key [set $key]
+  }
+  if {[regexp $hold_pattern $name]} {
+    dict set hold_buffers $inst [list $class $area $internal $switching $leakage $total]
   }
 
   # Threshold voltage of the placed cells
@@ -343,6 +351,117 @@ foreach inst [$block getInsts] {
 if {[dict size $power]} {
   fail "[dict size $power] rows of $::env(POWER_TSV) name no instance of the layout,\
     first [lindex [dict keys $power] 0]"
+}
+
+# Hold buffers by what their chains drive
+# The walk goes on through every buffer, hold or not, to the first load of any other kind. Clock gate
+# inputs and register pins other than D and SI (reset, scan enable) count as other register inputs.
+# A buffer whose chain reaches several kinds counts once, under the first of them in this order,
+# because a memory, register or port input is the end point that hold repair delays for.
+# Many hold buffers feed a pair of inverters from setup repair, which the walk takes as logic. A second
+# walk passes inverters too.
+set load_kinds {
+  memory "memory inputs"
+  data "register D pins"
+  scan_input "register SI pins"
+  port "output ports"
+  control "other register inputs"
+  logic "logic inputs"
+}
+
+proc load_kind {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return memory
+  }
+  set kind [master_kind $master]
+  if {$kind in {buffer inverter none}} {
+    return $kind
+  }
+  set sta_inst [sta::db_to_sta_inst $inst]
+  if {[get_property $sta_inst is_sequential] || [get_property $sta_inst is_clock_gate]} {
+    switch -- [[$iterm getMTerm] getName] {
+      D {return data}
+      SI {return scan_input}
+      default {return control}
+    }
+  }
+  return logic
+}
+
+# Kinds of load that a hold buffer's chain reaches, in the order of load_kinds
+proc chain_kinds {inst passed} {
+  set kinds [dict create]
+  set pending [list [signal_pin $inst OUTPUT]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending output]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [dict exists $seen [$output getNet]]} {
+      continue
+    }
+    set net [$output getNet]
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        dict set kinds port 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set kind [load_kind $iterm]
+      if {$kind in $passed} {
+        lappend pending [signal_pin [$iterm getInst] OUTPUT]
+      } elseif {$kind eq "inverter"} {
+        dict set kinds logic 1
+      } elseif {$kind ne "none"} {
+        dict set kinds $kind 1
+      }
+    }
+  }
+  set ordered {}
+  foreach kind [dict keys $::load_kinds] {
+    if {[dict exists $kinds $kind]} {
+      lappend ordered $kind
+    }
+  }
+  return $ordered
+}
+
+foreach walk {buffers inverters} {
+  foreach group {all other} {
+    foreach kind [dict keys $load_kinds] {
+      dict set hold_loads $walk $group $kind [dict create cells 0 area 0.0 internal 0.0 switching 0.0 leakage 0.0 \
+        total 0.0]
+    }
+  }
+  dict set hold_mixes $walk [dict create]
+}
+set hold_left_out {}
+dict for {inst hold_figures} $hold_buffers {
+  set groups [expr {[lindex $hold_figures 0] eq "hold" ? {all other} : {all}}]
+  foreach walk {buffers inverters} passed {buffer {buffer inverter}} {
+    set ordered [chain_kinds $inst $passed]
+    if {![llength $ordered]} {
+      lappend hold_left_out [verilog_name [$inst getName]]
+      continue
+    }
+    if {[llength $ordered] > 1} {
+      set mix [join $ordered +]
+      set count [expr {[dict exists $hold_mixes $walk $mix] ? [dict get $hold_mixes $walk $mix] + 1 : 1}]
+      dict set hold_mixes $walk $mix $count
+    }
+    foreach group $groups {
+      set counts [dict get $hold_loads $walk $group [lindex $ordered 0]]
+      dict incr counts cells
+      foreach key {area internal switching leakage total} value [lrange $hold_figures 1 end] {
+        dict set counts $key [expr {[dict get $counts $key] + $value}]
+      }
+      dict set hold_loads $walk $group [lindex $ordered 0] $counts
+    }
+  }
 }
 
 # Register clock pin share
@@ -527,6 +646,61 @@ foreach {vt label} {SL SLVT L LVT R RVT} {
   lappend csv_rows [join [list "\"$label cells\"" [dict get $values cells] "" "" "" [format %.4f [expr {$leakage * 1e3}]] "" ""] ,]
   lappend csv_rows [join [list "\"$label cells outside the clock network\"" "" "" "" "" \
     [format %.4f [expr {$other_leakage * 1e3}]] "" ""] ,]
+}
+
+# Hold buffers by load
+puts ""
+puts "Hold buffers by what their chains drive, each counted once under the first kind in this order that its chain"
+puts "reaches through buffers"
+puts [format "%-44s %7s %10s %9s %9s %9s %9s %7s" hold_buffers cells area_um2 int_mW switch_mW leak_mW total_mW share_%]
+set hold_other [expr {int([dict get $figures hold cells])}]
+set hold_expected [dict create all $hold_named other $hold_other]
+foreach {group title} {all "all hold buffers" other "class 5 hold buffers"} {
+  set sums [dict create cells 0 area 0.0 internal 0.0 switching 0.0 leakage 0.0 total 0.0]
+  dict for {kind label} $load_kinds {
+    set counts [dict get $hold_loads buffers $group $kind]
+    row "$title to $label" {*}[dict values $counts]
+    dict for {key value} $counts {
+      dict set sums $key [expr {[dict get $sums $key] + $value}]
+    }
+  }
+  row "$title, every kind" {*}[dict values $sums]
+}
+
+puts ""
+puts "The same with the walk passing inverters as well"
+puts [format "%-44s %7s %7s" hold_buffers all class_5]
+set sums {0 0}
+dict for {kind label} $load_kinds {
+  set counts [lmap group {all other} {dict get $hold_loads inverters $group $kind cells}]
+  puts [format "%-44s %7d %7d" "past inverters to $label" {*}$counts]
+  foreach group {all other} title {"all hold buffers" "class 5 hold buffers"} count $counts {
+    lappend csv_rows [join [list "\"$title past inverters to $label\"" $count "" "" "" "" "" ""] ,]
+  }
+  set sums [lmap sum $sums count $counts {expr {$sum + $count}}]
+}
+puts [format "%-44s %7d %7d" "past inverters, every kind" {*}$sums]
+foreach walk {buffers inverters} title {"through buffers" "past inverters too"} {
+  set entries {}
+  foreach {mix count} [lsort -stride 2 -index 1 -integer -decreasing [dict get $hold_mixes $walk]] {
+    lappend entries "$mix $count"
+  }
+  puts "hold buffers whose chain reaches several kinds $title: [join $entries {, }]"
+}
+
+# Every hold buffer must be counted once in each walk
+foreach walk {buffers inverters} {
+  dict for {group expected} $hold_expected {
+    set counted 0
+    foreach kind [dict keys $load_kinds] {
+      incr counted [dict get $hold_loads $walk $group $kind cells]
+    }
+    if {$counted != $expected} {
+      set first [expr {[llength $hold_left_out] ? ", first [lindex $hold_left_out 0], which reaches no load" : ""}]
+      set title [expr {$group eq "all" ? "hold buffers" : "class 5 hold buffers"}]
+      fail "the hold-buffer loads through $walk count $counted of the $expected $title$first"
+    }
+  }
 }
 
 # Notes

@@ -30,8 +30,9 @@ while {[gets $config line] >= 0} {
   }
 }
 close $config
-foreach name {GIU_UTILIZATION GIU_CORE_MARGIN GIU_CHANNEL_UM GIU_PAIR_GAP_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-              PRE_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL} {
+foreach name {GIU_UTILIZATION GIU_CORE_MARGIN GIU_CHANNEL_UM GIU_PAIR_GAP_UM GIU_STAGING_GAP_UM GIU_REPORT_PINS_UM
+              GIU_CHANNEL_BAND_UM MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_PLACE_TCL
+              PRE_DETAIL_PLACE_TCL PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL} {
   if {![info exists setting($name)]} {
     fail "flow/config.mk does not set $name"
     set setting($name) 0
@@ -154,7 +155,12 @@ foreach layer [$tech getLayers] {
 
 # Pins by interface
 source flow/precoder_order.tcl
-set middle [expr {[$die yMax] / 2}]
+set stack_bottom [$die yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set stack_bottom [expr {min($stack_bottom, [[$inst getBBox] yMin])}]
+  }
+}
 set inverse_west [$die xMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {inv} [$inst getName]]} {
@@ -193,8 +199,9 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   switch -glob -- $name {
     rpt_* {
-      set side [expr {[$box xMin] == [$die xMin] && abs($y - $middle) < 40 * $dbu}]
-      set where "on the west edge at mid height"
+      set reach [expr {round(($setting(GIU_STAGING_GAP_UM) + $setting(GIU_REPORT_PINS_UM) + 1) * $dbu)}]
+      set side [expr {[$box xMin] == [$die xMin] && [$box yMax] < $stack_bottom && $stack_bottom - $y < $reach}]
+      set where "on the west edge just below the staging stack"
     }
     pc_rsp_* {
       set side [expr {[$box yMax] == $notch_y && $x > $notch_x}]
@@ -256,7 +263,7 @@ proc row_of {pattern master} {
   lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
 }
 set core [$block getCoreArea]
-foreach {row pattern master count} {channel chan fakeram_256x128 8 inverse inv fakeram_256x128 8 staging {low|high} fakeregfile_128x64 2} {
+foreach {row pattern master count} {channel chan fakeram_256x128 8 inverse inv fakeram_256x128 8} {
   set macros [row_of $pattern $master]
   if {[llength $macros] != $count} {
     fail "$row row has [llength $macros] macros, not $count"
@@ -271,7 +278,7 @@ foreach {row pattern master count} {channel chan fakeram_256x128 8 inverse inv f
     if {abs($channel - $setting(GIU_CHANNEL_UM)) > 1.0} {
       fail [format "$row pair channel is %.2f um, not %s" $channel $setting(GIU_CHANNEL_UM)]
     }
-    if {$previous ne "" && $row ne "staging"} {
+    if {$previous ne ""} {
       set gap [um [expr {[[$west getBBox] xMin] - [[$previous getBBox] xMax]}]]
       if {abs($gap - $setting(GIU_PAIR_GAP_UM)) > 0.5} {
         fail [format "$row pair backs stand %.2f um apart, not %s" $gap $setting(GIU_PAIR_GAP_UM)]
@@ -285,6 +292,35 @@ foreach {row pattern master count} {channel chan fakeram_256x128 8 inverse inv f
   if {$row eq "inverse" && (abs([[[lindex $macros 0] getBBox] yMin] - [$core yMin]) > $dbu
                             || abs([[[lindex $macros end] getBBox] xMax] - [$core xMax]) > $dbu)} {
     fail "inverse row is not on the south edge flush east"
+  }
+}
+
+# Staging stack
+# The two files stand one above the other against the west edge, both with their pins on the east
+# side, below the channel row's read band.
+set staging [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? $inst : [continue]}}]]
+if {[llength $staging] != 2} {
+  fail "staging stack has [llength $staging] files, not 2"
+} else {
+  lassign $staging lower upper
+  foreach inst $staging {
+    if {![pins_east $inst]} {
+      fail "staging file [$inst getName] has its pins on the west side ([$inst getOrient])"
+    }
+    if {[[$inst getBBox] xMin] != [$core xMin]} {
+      fail [format "staging file %s stands %.2f um off the core's west edge" [$inst getName] \
+        [um [expr {[[$inst getBBox] xMin] - [$core xMin]}]]]
+    }
+  }
+  set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+  if {abs($gap - $setting(GIU_STAGING_GAP_UM)) > 0.5} {
+    fail [format "staging files stand %.2f um apart, not %s" $gap $setting(GIU_STAGING_GAP_UM)]
+  }
+  set band_bottom [expr {[[[lindex [row_of chan fakeram_256x128] 0] getBBox] yMin]
+    - round(([lindex $setting(MACRO_PLACE_HALO) 1] + $setting(GIU_CHANNEL_BAND_UM)) * $dbu)}]
+  if {[[$upper getBBox] yMax] > $band_bottom} {
+    fail "staging stack reaches into the channel row's read band"
   }
 }
 

@@ -1,5 +1,6 @@
 # A broken placement for the floorplan check: one inverse macro turned with its pins to the west
-# edge of its pair, and one standard cell moved into the notch
+# edge of its pair, the upper staging file turned with its pins to the west edge, and one standard
+# cell moved into the notch
 set block [ord::get_db_block]
 
 foreach inst [$block getInsts] {
@@ -9,6 +10,10 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+set staging [$block findInst u_staging.u_high.u_macro]
+$staging setPlacementStatus PLACED
+$staging setOrient R0
 
 set die [$block getDieArea]
 foreach inst [$block getInsts] {
