@@ -202,10 +202,11 @@ foreach start $starts {
 # Names that the repairs give their cells
 # Hold repair names its buffers hold<N>. Setup repair names its buffers and inverters rebuffer<N>, and
 # the gates and inverters of the logic that it rebuilds remap<N>. Only the inverters among these count
-# as repair cells. Design repair names slew buffers load_slew<N>, and the port buffers are input<N> and
-# output<N>. Synthesis names a cell after its register or _<N>_, inside the hierarchy.
+# as repair cells. Design repair names slew buffers load_slew<N> and long-wire buffers wire<N>, and the
+# port buffers are input<N> and output<N>. Synthesis names a cell after its register or _<N>_, inside
+# the hierarchy.
 set hold_pattern {^hold[0-9]+$}
-set repair_pattern {^(rebuffer|remap|load_slew|input|output)[0-9]+$}
+set repair_pattern {^(rebuffer|remap|load_slew|wire|input|output)[0-9]+$}
 set synthesis_pattern {(^|\.)_[0-9]+_$}
 set hold_named 0
 set hold_on_scan 0
