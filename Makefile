@@ -119,7 +119,9 @@ check-floorplan: $(RESULTS)/3_place.gate
 	PLACED_ODB=$(RESULTS)/3_place.odb \
 	  $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl
 
-# A placement with a macro turned the wrong way and a cell in the notch must fail the check.
+# A placement with a macro turned the wrong way and a cell in the notch must fail the check, and so must
+# a staging stack with its files' orientations swapped, raised to the read band and with report pins
+# beside it and far below it.
 check-floorplan-bad: $(RESULTS)/3_place.gate
 	! PLACED_ODB=$(RESULTS)/3_place.odb \
 	  BREAK_FLOORPLAN=tests/cases/floorplan_broken.tcl \
@@ -127,6 +129,13 @@ check-floorplan-bad: $(RESULTS)/3_place.gate
 	grep -q "FLOORPLAN FAIL: inverse pair" $(FLOW_WORK)/check_floorplan_bad.log
 	grep -q "FLOORPLAN FAIL: staging file u_staging.u_high.u_macro has its pins on the west side" \
 	  $(FLOW_WORK)/check_floorplan_bad.log
+	! PLACED_ODB=$(RESULTS)/3_place.odb \
+	  BREAK_FLOORPLAN=tests/cases/staging_stack_broken.tcl \
+	  $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_WORK)/check_floorplan_stack.log 2>&1
+	grep -q "FLOORPLAN FAIL: staging file u_staging.u_low.u_macro is turned R180, not MY" $(FLOW_WORK)/check_floorplan_stack.log
+	grep -q "FLOORPLAN FAIL: staging stack ends .* below the channel row.s read band" $(FLOW_WORK)/check_floorplan_stack.log
+	grep -q "FLOORPLAN FAIL: pin rpt_data\[0\] is not on the west edge" $(FLOW_WORK)/check_floorplan_stack.log
+	grep -q "FLOORPLAN FAIL: pin rpt_data\[1\] is not on the west edge" $(FLOW_WORK)/check_floorplan_stack.log
 
 early: $(RESULTS)/3_place.gate
 	signoff run signoff/giu.toml --early $(RESULTS)/3_place.def

@@ -333,6 +333,56 @@ specification to say so, and two were not taken.
        while the core sees an APB reset. The reset table now says so.
      - Run ``reset_apb`` (STATUS and ``sts_irq`` after ``presetn``)
 
+Review of the stacked staging pair
+----------------------------------
+
+Release 1.3 moved the staging register files from side by side at mid height
+to a stack against the west edge, and the report pins below it, which
+changes the plan's placement of the pair. The change was reviewed by working
+cases through the layout of sign-off run 9: pin count and pitch, the report
+ports' budget, routing and the power grid over the files, the staging access
+rule and the floorplan check. Three findings came with a failing case, none
+of them serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The floorplan check passed a stack with the two files' orientations
+       swapped (the enable pins 65 um apart), raised to within 0.084 um of
+       the channel read band, and with one report pin 0.14 um below the
+       stack and one 32.8 um below it.
+     - minor
+     - The check holds the lower file to MY and the upper to R180, the
+       stack's top to one halo below the band within 0.1 um, and the report
+       pins to their 30 um region within one track.
+     - ``make check-floorplan-bad`` (case ``staging_stack_broken``)
+   * - 2
+     - The specification said that the address and enable pins of the two
+       files meet at the middle of the stack. The address pins stand 26.4 um
+       apart with the write mask pins between them; only the enable and
+       clock pins meet, 5.5 um apart.
+     - minor
+     - Text corrected. The address paths keep over 280 ps of setup slack,
+       and no other pair of orientations brings them closer.
+     - Sign-off run 9, setup at SS
+   * - 3
+     - The specification said that the report ports' 500 ps budget covers
+       the longer wires easily. The worst report path, ``rpt_valid`` into
+       ``u_ingress.ready_q``, keeps +26.9 ps and is the block's worst setup
+       path (+51.5 ps in run 8); its wires are 1.3 to 6.3 um and cost under
+       2 ps, and its logic and capture clock set the margin.
+     - minor
+     - Text corrected with the figures. More margin would need the RTL,
+       which is frozen.
+     - Sign-off run 9, setup at SS
+
 Found by the tests
 ------------------
 

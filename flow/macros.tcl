@@ -63,7 +63,7 @@ place_row $inverse_macros [expr {$width - $margin - [bank_row_length]}] $margin 
 # The two files stand one above the other against the west edge, both with their pins on the east
 # side toward one channel. The report registers and the vector registers both reach that channel, so
 # neither the write data nor the read data crosses a file, and the report pins lie on the west edge
-# below the stack. The upper file is turned upside down, so that the address and enable pins, which
+# below the stack. The upper file is turned upside down, so that the enable and clock pins, which
 # both files share, meet in the middle of the stack.
 lassign [staging_stack] lower_y upper_y
 place_macro -macro_name [[lindex $staging_macros 0] getName] -location [list $margin $lower_y] -orientation MY

@@ -199,9 +199,12 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   switch -glob -- $name {
     rpt_* {
-      set reach [expr {round(($setting(GIU_STAGING_GAP_UM) + $setting(GIU_REPORT_PINS_UM) + 1) * $dbu)}]
-      set side [expr {[$box xMin] == [$die xMin] && [$box yMax] < $stack_bottom && $stack_bottom - $y < $reach}]
-      set where "on the west edge just below the staging stack"
+      # The placer puts a pin on the first track inside its region, so one M4 pitch is allowed.
+      set region_top [expr {$stack_bottom - round($setting(GIU_STAGING_GAP_UM) * $dbu)}]
+      set region_bottom [expr {$region_top - round($setting(GIU_REPORT_PINS_UM) * $dbu)}]
+      set pitch [[$tech findLayer $setting(PIN_LAYER_HORIZONTAL)] getPitch]
+      set side [expr {[$box xMin] == [$die xMin] && $y >= $region_bottom - $pitch && $y <= $region_top + $pitch}]
+      set where "on the west edge in the 30 um that end 2 um below the staging stack"
     }
     pc_rsp_* {
       set side [expr {[$box yMax] == $notch_y && $x > $notch_x}]
@@ -304,9 +307,11 @@ if {[llength $staging] != 2} {
   fail "staging stack has [llength $staging] files, not 2"
 } else {
   lassign $staging lower upper
-  foreach inst $staging {
+  foreach inst $staging orient {MY R180} {
     if {![pins_east $inst]} {
       fail "staging file [$inst getName] has its pins on the west side ([$inst getOrient])"
+    } elseif {[$inst getOrient] ne $orient} {
+      fail "staging file [$inst getName] is turned [$inst getOrient], not $orient, so the shared enable pins do not meet"
     }
     if {[[$inst getBBox] xMin] != [$core xMin]} {
       fail [format "staging file %s stands %.2f um off the core's west edge" [$inst getName] \
@@ -319,8 +324,12 @@ if {[llength $staging] != 2} {
   }
   set band_bottom [expr {[[[lindex [row_of chan fakeram_256x128] 0] getBBox] yMin]
     - round(([lindex $setting(MACRO_PLACE_HALO) 1] + $setting(GIU_CHANNEL_BAND_UM)) * $dbu)}]
-  if {[[$upper getBBox] yMax] > $band_bottom} {
-    fail "staging stack reaches into the channel row's read band"
+  # The macro placer snaps the files by up to half a row, so the stack may reach 0.1 um into the halo.
+  set halo [expr {round([lindex $setting(MACRO_PLACE_HALO) 1] * $dbu)}]
+  set top_gap [expr {$band_bottom - [[$upper getBBox] yMax]}]
+  if {$top_gap < $halo - round(0.1 * $dbu) || $top_gap > $halo + round(0.1 * $dbu)} {
+    fail [format "staging stack ends %.3f um below the channel row's read band, not one halo of %.1f um" \
+      [um $top_gap] [um $halo]]
   }
 }
 
