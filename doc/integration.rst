@@ -10,7 +10,7 @@ boundary. The ports and registers themselves are specified in the interface
 page (Grotto-GIU ports and registers), and the outline, pins and power grid
 are derived in the specification's Floorplan section.
 
-The figures below come from release 1.2, sign-off run 8 of commit c91d256
+The figures below come from release 1.3, sign-off run 9 of commit cf3d4d6
 built from a fresh clone, unless a figure names another run. Its views are
 the ones handed over.
 
@@ -153,9 +153,9 @@ block on the west and south edges and 200 nm on the notch's edges.
      - Layer
      - Span (um)
    * - ``rpt_*``
-     - West
+     - West, below the staging stack
      - M4
-     - y = 94.28 to 121.16
+     - y = 50.51 to 63.08
    * - ``pc_rsp_*``
      - Notch, lower edge
      - M5
@@ -168,7 +168,7 @@ block on the west and south edges and 200 nm on the notch's edges.
        ``rst_n``, ``presetn``
      - South
      - M5
-     - x = 5.00 to 127.31
+     - x = 5.10 to 127.31
 
 Along the west and south edges the pin placer has chosen the order, which
 the LEF gives pin by pin. The precoder port has a fixed order.
@@ -237,7 +237,7 @@ The timing models carry the block's own clock tree as insertion delays from
 the clock pin to the registers, and the shortest period that the block meets
 inside. With a sharp clock at the pin they are:
 
-.. list-table:: Clock figures of the Liberty models (views of sign-off run 8, rising edge, ps)
+.. list-table:: Clock figures of the Liberty models (views of sign-off run 9, rising edge, ps)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -248,14 +248,18 @@ inside. With a sharp clock at the pin they are:
      - Minimum period
    * - ``clk``
      - SS / TT / FF
-     - 300 / 219 / 173
-     - 399 / 306 / 251
-     - 860 / 623 / 502
+     - 303 / 226 / 178
+     - 357 / 264 / 216
+     - 876 / 633 / 507
    * - ``pclk``
      - SS / TT / FF
-     - 105 / 74 / 57
-     - 128 / 94 / 75
-     - 1,365 / 913 / 666
+     - 137 / 97 / 75
+     - 155 / 109 / 84
+     - 1,412 / 947 / 692
+
+The least and most insertion delays are the models' clock tree paths at the
+sharpest clock edge of their tables. The spread between them fell from
+99 ps at SS in release 1.2 to 54 ps, with the clock tree of release 1.3.
 
 The chip's tree should deliver ``clk`` to the block's pin early by about the
 mean of that insertion delay, so that the block's port registers see the
@@ -350,24 +354,24 @@ of which is also gated by a synchronized copy of its reset. The inputs
 ``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are ignored by the block and
 have no timing arc.
 
-The worst ports of the block at the slow corner are ``rpt_data[*]``, with
-+40.4 ps of setup slack inside their 500 ps budget (``rpt_data[23]`` into
-``u_ingress.beat_data[23]``), which is also the block's worst func setup.
-The worst func hold at FF, +10.5 ps, is internal, from
-``u_inv_bank.gen_pair[2].pair_wd_q[10]`` into the write data of an inverse
-memory. Paths out of and into the memories rest on the memories'
+The worst port of the block at the slow corner is ``rpt_valid``, with
++26.9 ps of setup slack inside its 500 ps budget (into
+``u_ingress.ready_q``), which is also the block's worst func setup. The
+report pins now sit below the staging stack, 50 to 63 um up the west edge.
+The worst func hold at FF, +12.0 ps, is internal, from
+``u_core.gen_lane[2].u_lane.x[11]`` into the scan input of its neighbour. Paths out of and into the memories rest on the memories'
 typical-only views, which the constraints derate by 10% either way, so their
 figures are estimates.
 
-In the shift and capture modes the thinnest port margins at FF are the hold
-of ``scan_in[0]`` into the scan input of ``u_core.u_seq.accepted[204]``,
-+27.0 ps, and the removal of ``presetn`` at ``u_apb_reset_sync.ready_stage2``,
-+32.4 ps (``rst_n`` +33.4 ps). Both count from the early arrival of the
-budgets' reference register with the 0 ps minimum input delay, so a chip
-that meets that 0 ps budget keeps both. How far a chip register driving these
-ports straight may run ahead of the block's clock was worked out for run 7
-(run record Flow timer against sign-off, Chip port timing) and was not
-worked out again for run 8.
+In the shift and capture modes the thinnest port margin at FF is the removal
+of ``presetn`` at ``u_apb_reset_sync.ready_stage1``, +31.9 ps. It counts from
+the early arrival of the budgets' reference register with the 0 ps minimum
+input delay, so a chip that meets that 0 ps budget keeps it. The hold of the
+``scan_in`` ports was not among the ten worst paths that sign-off run 9
+reports and was not read out. How far a chip register driving these ports
+straight may run ahead of the block's clock was worked out for run 7 (run
+record Flow timer against sign-off, Chip port timing) and was not worked out
+again for runs 8 and 9.
 
 Test
 ----
@@ -411,7 +415,7 @@ the SE pin of every scan flop through buffers alone. Capture takes one
 flops of the two reset synchronizers have an asynchronous set and reset and
 no scan twin, so they are on no chain.
 
-.. list-table:: Scan chains of the final layout of sign-off run 8
+.. list-table:: Scan chains of the final layout of sign-off run 9
    :header-rows: 1
    :widths: 12 18 18 14 38
 
@@ -436,7 +440,7 @@ another one, so the chain list is the reference.
 
 The scan flops have only the inverting output QN, so each stage of a chain
 inverts. The paths between stages also hold buffers and inverters from the
-flow's repair steps. In sign-off run 8 every stage holds an even number of
+flow's repair steps. In sign-off run 9 every stage holds an even number of
 inverters, so the flop at position p (0 nearest ``scan_in``) holds the bit
 at ``scan_in`` inverted when p is odd. The chain list gives the inversion of
 every flop, and a chip's ATPG should take it from there, since a later layout
@@ -497,10 +501,10 @@ them from above and must feed each strap at points no more than 50 um apart
 along it, which is what the block's own drop budget assumes.
 
 The block's static drop is held to 2.5% of the supply on each rail, measured
-from those pins. Sign-off run 8 measured 1.92% (13.5 mV) with 130.6 mW of
+from those pins. Sign-off run 9 measured 1.93% (13.5 mV) with 129.5 mW of
 workload power. The memories draw 95.3 mW of it, with an estimate of 2.0 mW
 for each 256x128 macro and 0.8 mW for each 128x64 macro on top of their
-views, and the cells 35.3 mW, of which the clock network takes 6.2 mW. The drops of the chip's grid and the block's add, so the chip must
+views, and the cells 34.2 mW, of which the clock network takes 5.6 mW. The drops of the chip's grid and the block's add, so the chip must
 share out its own limit with the block's 2.5%.
 
 
@@ -536,8 +540,8 @@ free of block metal.
 Open sign-off items
 -------------------
 
-The block is not signed off. Sign-off run 8, ``make signoff`` on commit
-c91d256 from a fresh clone, ended SIGNOFF OPEN with these items open. None
+The block is not signed off. Sign-off run 9, ``make signoff`` on commit
+cf3d4d6 from a fresh clone, ended SIGNOFF OPEN with these items open. None
 of them concerns the block's boundary.
 
 .. list-table::
@@ -556,18 +560,19 @@ of them concerns the block's boundary.
        eleven runs instead: 98.3% of lines, 96.7% of branches, 97% and 90%
        of mutants.
    * - Global-route overflow
-     - 85 tracks before detailed routing, resolved by the detailed router.
-   * - Equivalence of 1,201 register bits
+     - 33 tracks before detailed routing, resolved by the detailed router.
+   * - Equivalence of 1,193 register bits
      - The sign-off command's check of the synthesized netlist against the
-       RTL leaves 1,201 register bits, most of them product and sum bits of
+       RTL leaves 1,193 register bits, most of them product and sum bits of
        the lanes, the reciprocal and the reduction, to random cycles. The
        project's own equivalence check proves the final netlist equal to the
        RTL in full.
    * - Workload power
-     - 130.6 mW against the 129.3 mW that release 1.2 aimed at.
+     - 129.5 mW against the 129.3 mW that release 1.2 aimed at, bounded by
+       the registers that the RTL does not gate.
 
-The func mode meets setup and hold at every corner in that run, with +40.4 ps
-of setup slack at SS and +10.5 ps of hold slack at FF, and the shift and
-capture modes meet hold and removal (+10.5 ps of hold and +32.4 ps of removal
+The func mode meets setup and hold at every corner in that run, with +26.9 ps
+of setup slack at SS and +12.0 ps of hold slack at FF, and the shift and
+capture modes meet hold and removal (+12.0 ps of hold and +31.9 ps of removal
 at FF). Hold figures that end on a memory pin rest on the memories'
 typical-only views and are estimates.

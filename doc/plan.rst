@@ -1197,11 +1197,15 @@ the west edge crossed the west file and every read bit crossed the east file,
 on M6, the only horizontal layer over them. Stacked one above the other with
 both pin edges east, the files face the one channel that the report registers
 and the vector registers both reach, and no data bit crosses a file. The
-upper file is turned upside down, so the address and enable pins, which both
-files share, meet at the middle of the stack. The report pins sit on the west
-edge in the 30 um below the stack, so their wires reach the report registers
-around it. Their 500 ps input budget covers the longer wires easily (record
-Staging pair and clock balance).
+upper file is turned upside down, so the enable and clock pins, which both
+files share, meet at the middle of the stack (5.5 um apart). The address pins
+lie 26 um apart, with the write mask pins of each file between them, and
+have over 280 ps of setup slack. The report pins sit on the west edge in the
+30 um that end 2 um below the stack, so their wires reach the report
+registers around it. Those wires are short (1.3 to 6.3 um), and the worst
+report path, ``rpt_valid`` into the ingress ready register, keeps +26.9 ps of
+its 500 ps budget at SS, limited by its logic and not by the wires (record
+Clock tree balance, Staging pair).
 
 The fakeram pins all lie on one long edge, so a pair shares its channel for
 the address, data and read buses, and the row's ends carry no pins. The
@@ -1391,7 +1395,17 @@ buffer whose registers all lie in one channel region joins that region at
 their centre, because the builder places no cell in a region that it does
 not belong to. Each memory is clocked by a buffer of its own beside its clock
 pins, fed from the input net of the nearest leaf buffer of its clock that the
-tree builder placed.
+tree builder placed. These edits come after the tree was balanced, and the
+memory buffers alone widened the register arrivals by 13 to 23 ps on the
+layouts that were measured, so the tree is evened out once more after them,
+before setup and hold repair. Every stage estimates wires from the
+platform's extraction rules, because estimates from the layer values put
+the clock arrivals of a routed layout 6.7 ps (one standard deviation) from
+the sign-off extraction, and the tree balanced on them widened by 12 ps once
+routed (record: Clock tree balance).
+
+Hold is repaired with the kit's hold delay cells as well as buffers. The
+other weak cells of the library stay barred, as the platform has them.
 
 The routed and filled layout then goes through an ECO stage. It extracts the
 parasitics, reads the constraints of every mode, so that the port budgets

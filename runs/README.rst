@@ -318,9 +318,31 @@ measure the figure.
      - 85 tracks
      - 0 DRC, 0 router violations, 0 trunk wires off M5 and M6
      - 92,298 cells, 14,782 um2, 130.6 mW
+   * - `Clock tree balance <clock_balance.rst>`_, trials 1 to 10 in the working tree
+     - f0dc822 to ac39b02
+     - final layout of each trial
+     - +20.7 to +26.1 (flow, after the ECO)
+     - -
+     - +8.1 to +12.6 (flow, FF)
+     - 3 to 39 tracks
+     - -
+     - 2,230 to 3,793 hold buffers
+   * - `Release 1.3 run <clock_balance.rst>`_, fresh clone, sign-off run 9
+     - cf3d4d6
+     - sign-off and hand-off
+     - +26.9 (extracted)
+     - 0
+     - +12.0 (func, shift and capture)
+     - 33 tracks
+     - 0 DRC, 0 router violations, 0 trunk wires off M5 and M6
+     - 88,283 cells, 14,332 um2, 129.5 mW
 
 Continuous integration
 ----------------------
+
+``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
+of commit ac39b02, with the first release 1.3 build beside it, passed in
+13 min 31 s (78 min of CPU time).
 
 ``env -i HOME= .ci/run`` on a fresh clone of commit 9b267d3, the release 1.2
 records, passed in 9 min 38 s with no other run on the machine. Later commits

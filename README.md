@@ -9,43 +9,45 @@ inside an L-shaped outline whose upper-right corner is left to the precoder.
 
 ![Routed layout of giu, cells coloured by unit](doc/img/giu_routed.png)
 
-The picture shows the routed block of release 1.2 (commit c91d256, sign-off run 8), drawn by
+The picture shows the routed block of release 1.3 (commit cf3d4d6, sign-off run 9), drawn by
 `scripts/layout_picture.py`. The channel macros (dark blue) stand along the north edge of the upper
 arm, the inverse macros (dark teal) along the south edge under the notch, and the staging pair
-(black) on the west side. Cells are coloured by unit: lanes red, reduce and reciprocal orange,
-vector registers green, sequencer and drift monitor purple, inverse bank cyan, channel bank, staging
-and ingress brown, APB pink, and clock, repair and hold buffers grey. The notch at the upper right
-is left to the precoder.
+(black) stacked against the west edge. Cells are coloured by unit: lanes red, reduce and reciprocal
+orange, vector registers green, sequencer and drift monitor purple, inverse bank cyan, channel bank,
+staging and ingress brown, APB pink, and clock, repair and hold buffers grey. The notch at the upper
+right is left to the precoder.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_ARGS="--record -j 10"` on commit c91d256 from a fresh clone
-with an empty build folder (sign-off run 8, release 1.2, recorded in `runs/signoff.csv`; record:
-Area and power recovery), unless the row names another run. The design is **not signed off**: that
-run ends SIGNOFF OPEN, and the open items are listed under Status.
+Figures come from `make signoff SIGNOFF_ARGS="--record -j 10"` on commit cf3d4d6 from a fresh clone
+with an empty build folder (sign-off run 9, release 1.3, recorded in `runs/signoff.csv`; record:
+Clock tree balance), unless the row names another run. The design is **not signed off**: that run
+ends SIGNOFF OPEN, and the open items are listed under Status.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps | +40.4 ps slack in func (TT +137.4, FF +182.6) | sign-off run 8 |
-| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +10.5 ps in func, shift and capture (func at SS +24.1); removal +32.4 ps | sign-off run 8 |
-| Shift and capture setup | 10 ns shift clock | +5.80 ns at SS | sign-off run 8 |
-| APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,252 crossings listed and checked | sign-off run 8 |
-| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 8 |
-| Static IR drop per rail | 2.5% | 1.92% (13.5 mV) | sign-off run 8, 130.6 mW workload power (95.3 mW in the macros) |
-| Workload power, release 1.2 target | 129.3 mW | 130.6 mW, **missed** (cells outside the memories 35.3 mW against 34.0) | sign-off run 8 |
-| Scan-path buffers and inverters, release 1.2 target | 2,000 | 340 (run 7: 15,238) | `make scan-view` in run 8 |
-| Placed cells, release 1.2 target | 95,000 | 92,298 (run 7: 106,074) | sign-off run 8 |
-| Global-route overflow after the tree | 0 | 85 tracks, **missed** (run 7: 30) | first global route of run 8 |
-| SLVT share of cells | 32% | 8.8% of the final netlist (8,102 of 92,298) | `make check-slvt` in run 8 |
-| Outline | L of 83,150 um2 bounding box, 1.5 : 1 | 353.16 x 235.44 um (83,148 um2), notch 117.72 x 117.72 um | sign-off goal in run 8 |
-| Starting utilization of the L | 52% | 51.6% (55.4% placed) | `make check-floorplan` in run 8 |
-| Clock trunks on M5 and M6 | held after routing | 272 trunk nets, no wire off M5 and M6 | `make check-route` in run 8 |
-| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 21,816 padded cells keep their sites | `make check-route` in run 8 |
-| Clock-pin slew at typical | 60 ps | 34.6 ps (sign-off); own report 49.2 ps, skew 79.8 ps with the memories; sign-off clock skew 66.3 ps (run 7: 45.3), port-register skew 36.4 ps of the 45.5 ps allowed at SS | sign-off run 8, `make clock-report` |
-| Full scan, eight chains | 8 balanced | 8 chains of 2,345 flops along the clock tree, shift simulation passes | `make check-scan-shift` in run 8 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off run 8 |
-| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 8 |
-| Planned size | 50,000 cells (estimate), 100,000 ceiling | 78,687 cells synthesized, 92,298 placed with scan, hold and repair cells | sign-off run 8 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps | +26.9 ps slack in func (TT +120.4, FF +170.9) | sign-off run 9 |
+| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +12.0 ps in func, shift and capture (func at SS +25.0); removal +31.9 ps | sign-off run 9 |
+| Shift and capture setup | 10 ns shift clock | +5.86 ns at SS | sign-off run 9 |
+| APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,252 crossings listed and checked | sign-off run 9 |
+| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 9 |
+| Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 9, 129.5 mW workload power (95.3 mW in the macros) |
+| Workload power, release 1.2 target | 129.3 mW | 129.5 mW, **missed** (cells outside the memories 34.2 mW against 34.0) | sign-off run 9 |
+| Clock skew at SS, release 1.3 target | 35 ps | 27.9 ps (run 8: 66.3) | sign-off run 9 |
+| Hold buffers outside the scan paths, release 1.3 target | 2,500 | 1,613 (run 8: 4,093) | `make cell-classes` in run 9 |
+| Scan-path buffers and inverters, release 1.2 target | 2,000 | 224 (run 8: 340) | `make cell-classes` in run 9 |
+| Placed cells, release 1.2 target | 95,000 | 88,283 (run 8: 92,298) | sign-off run 9 |
+| Global-route overflow after the tree | 0 | 33 tracks, **missed** (run 8: 85) | first global route of run 9 |
+| SLVT share of cells | 32% | 9.3% of the final netlist (8,195 of 88,283) | `make check-slvt` in run 9 |
+| Outline | L of 83,150 um2 bounding box, 1.5 : 1 | 353.16 x 235.44 um (83,148 um2), notch 117.72 x 117.72 um | sign-off goal in run 9 |
+| Starting utilization of the L | 52% | 51.6% (54.7% placed) | `make check-floorplan` in run 9 |
+| Clock trunks on M5 and M6 | held after routing | 192 trunk nets, no wire off M5 and M6 | `make check-route` in run 9 |
+| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 21,746 padded cells keep their sites | `make check-route` in run 9 |
+| Clock-pin slew at typical | 60 ps | 37.2 ps (sign-off); own report 42.1 ps at a staging clock pin; port-register skew 9.8 ps of the 45.5 ps allowed at SS | sign-off run 9, `make clock-report` |
+| Full scan, eight chains | 8 balanced | 8 chains of 2,345 flops along the clock tree, shift simulation passes | `make check-scan-shift` in run 9 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off run 9 |
+| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 9 |
+| Planned size | 50,000 cells (estimate), 100,000 ceiling | 78,687 cells synthesized, 88,283 placed with scan, hold and repair cells | sign-off run 9 |
 | RTL coverage | 90% lines and branches | 98.3% and 96.7% | `make coverage-in-range`, commit 593c7d9 |
 | Mutants caught | 85% all, 70% control | 97% and 90% | `make coverage-in-range`, commit 593c7d9 |
 
@@ -57,7 +59,7 @@ by the sign-off command on the bench without that run (`make coverage-in-range`)
 The RTL is frozen at commit 6cbe7f6 and has not changed since. The outline is fixed at the size
 above.
 
-Closed in run 8 (release 1.2): function on RTL and both netlists, equivalence, crossings, timing in all three modes
+Closed in run 9 (release 1.3): function on RTL and both netlists, equivalence, crossings, timing in all three modes
 at every corner with extracted parasitics, electrical rules, clocks, power and IR drop, placement,
 routing, DRC and LVS, and every check of the project's own, the clock trunks on M5 and M6 included
 (record: Clock trunk jumper between adjacent tree cells). The final netlist is proved equal to the
@@ -77,43 +79,100 @@ Open, each with its figure in `signoff/pending`:
   (rows `giu:coverage:run` and `giu:mutants:run`, listed as consequences of that miss). Their figures above come from the same checks on the other eleven
   runs. Three mutants survive: one proved equivalent, one that cannot be seen at the ports and one
   that only costs cycles (Grotto-GIU design review, Surviving mutants).
-- Global routing overflows by 85 tracks before detailed routing (30 in run 7), 67 of them on M6
-  over the staging register files, which the 256 data bits of the staging pair cross. The detailed
-  router resolves them without a marker that sign-off counts (row `global_route_overflow`; record:
-  Area and power recovery, Global-route overflow).
-- The sign-off rtl check proves the next state of 17,567 of the 18,768 registers and leaves 1,201 to
-  its random runs, which find no difference (row `rtl_random_points`). 1,070 of them are arithmetic:
-  656 bits of the lanes' partial products, 245 of the lanes' product sums, 93 of the reciprocal's
-  multiplies and 76 of the sum across lanes; 131 are reduce, vector, sequencer, drift and
-  inverse-bank registers. The release 1.1 run had left 1,198 on the same layout as run 7, not the 747
-  recorded for run 7, which was not traced. Synthesis builds the arithmetic as adder trees that share
-  almost no internal signals with the check's own mapping of the RTL, so their upper bits exceed its
-  fixed solver budget. The project's equivalence job proves the final netlist equal to the RTL in
-  full (record: Registers that the RTL check does not prove).
-- Workload power is 130.6 mW against the release 1.2 target of 129.3 mW (row `workload_power`). The
-  cells outside the memories fell from 35.9 to 35.3 mW, 1.6% where 5% was asked (record: Area and
-  power recovery, Results).
+- Global routing overflows by 33 tracks before detailed routing (85 in run 8), 12 of them at the
+  notch's inner corner, where the inverse bank's copy state stands on both sides of the corner, and 12
+  east of the staging stack below the channel row's read band. The stacked staging pair took the
+  overflow over the register files to none. The detailed router resolves the rest without a marker
+  that sign-off counts (row `global_route_overflow`; record: Clock tree balance, Remaining overflow).
+- The sign-off rtl check proves the next state of 17,575 of the 18,768 registers and leaves 1,193 to
+  its random runs, which find no difference (row `rtl_random_points`). In run 8, 1,070 of its 1,201 were
+  arithmetic: bits of the lanes' partial products and product sums, the reciprocal's multiplies and the
+  sum across lanes. Synthesis builds the arithmetic as adder trees that share almost no internal signals
+  with the check's own mapping of the RTL, so their upper bits exceed its fixed solver budget. The
+  project's equivalence job proves the final netlist equal to the RTL in full (record: Registers that
+  the RTL check does not prove).
+- Workload power is 129.5 mW against the release 1.2 target of 129.3 mW (row `workload_power`). The
+  cells outside the memories draw 34.2 mW. The RTL's clock gates stop 55% of the register clock-pin
+  edges on `clk` under the workload, but the lanes, reduce, sequencer, drift monitor and reciprocal
+  have no clock gate, and their 6,715 registers take 8.6 of the 10.5 mW that the register clock pins
+  draw (`make cell-classes`, clock gating table). The RTL is frozen.
 
 Known weaknesses, not items of the pending list:
 
-- The register clock arrivals of run 8 spread over 66.3 ps at SS (45.3 ps in run 7), twice as wide
-  as run 7's in the gated and the free branches alike, against the tree builder's 25 ps bound, and the
-  far memories of the inverse row are clocked up to 58 ps after the mean. The cause of the spread was
-  not found. It leaves about 3,400 hold buffers on functional paths (record: Area and power recovery,
-  Clock tree).
-- The Liberty models of release 1.2 were not correlated again with the flat netlist
-  (`make handoff-correlate`); the figures below come from the release 1.1 views.
+- The staging register files are the latest clock pins, 22 ps after the registers' mean at SS, and the
+  edge at their read clock pins is 60.7 ps at SS (the limit of 60 ps holds at TT, where it is 42.1 ps).
+- In the release build the tree stage's second balancing round was undone, since it widened the tree
+  by its own measure. The release's clock skew comes from the tree builder working with estimates from
+  the extraction rules (record: Clock tree balance).
+- Setup at SS fell from +40.4 to +26.9 ps. The ECO repairs setup to a 22 ps margin and no further.
 - The hand-off SDC counts every port budget from one reference register for all corners, where
   sign-off picks one a corner, so its slacks differ from sign-off's by up to 1.61 ps at SS (record:
   Hand-off views, Standalone constraints).
-- The Liberty models agree with the flat netlist within 5 ps for every port group only when both
-  sides propagate their clocks under the chip's 5% derates. Port by port the models are up to
-  22.6 ps pessimistic in hold (record: Hand-off views, Liberty footprint and correlation).
+- The Liberty models of release 1.3 agree with the flat netlist within 0.7 ps in setup for every port
+  group, and are up to 11.9 ps pessimistic in hold (`rpt_*` at SS) and up to 20.7 ps port by port
+  (`pc_req_subband[1]` at SS), with both sides propagating their clocks under the chip's 5% derates
+  (`make handoff-correlate`; record: Hand-off views, Liberty footprint and correlation).
 - No ATPG tool has read the scan view, and only the open timer has read the hand-off SDC. The
   scan view's own read-back and the shift simulation check it against the netlist.
 - The stuck product bit, the failing case of the project's final-netlist equivalence job for a fault deep
   in the datapath, ends with no answer (exit 2) rather than a counterexample. An inverted `sts_busy`
   output is disproved with a counterexample at that port (`make equivalence-final-bad-control`).
+
+## Release 1.3
+
+Release 1.3 is commit cf3d4d6, sign-off run 9. From a fresh clone with an empty build folder these
+commands were run, the hand-off and the release bars side by side:
+
+| command | verdict | time |
+|---|---|---|
+| `make signoff SIGNOFF_ARGS="--record -j 10"` | SIGNOFF OPEN (24 checks pass; bench, coverage, mutants and gatesim open on the listed miss); figures recorded in `runs/signoff.csv`; every own check passes, and the equivalence job proves the final netlist equal to the RTL | 56 min (the sign-off command 45) |
+| `make handoff` | every view written, and all 24 read-back checks pass; the standalone SDC reads func setup at SS 0.14 ps from sign-off's | 42 min |
+| `signoff run signoff/giu.toml --release -j 10 --out build/signoff/release` | SIGNOFF FAIL: 25 checks pass; bench and gatesim fail and coverage and mutants cannot run, all on run `equal_rebuild` | 47 min |
+| `make handoff-correlate` | every corner's model against the flat netlist: port groups within 0.7 ps in setup and 11.9 ps in hold (the models pessimistic); port by port up to 20.7 ps in hold at `pc_req_subband[1]`, SS | 9 min |
+| `make handoff-check-bad` and the `check-*-bad` cases, `make cell-classes-bad`, `make clock-gating-bad` | every broken view and input fails | 4 min |
+| `make clock-balance` | the table of the record Clock tree balance | 2 min |
+| `make cell-classes` (with the fix of commit 57a7836) | classes reconcile with every sign-off figure; hold-buffer loads and clock gating by unit | 14 min for the register clock-pin power, 2 min for the rest |
+
+A first build, of commit ac39b02, failed the sign-off electrical check on eight `scan_out` ports with
+no buffer: with the hold delay cells freed, hold repair had turned those port buffers into delay
+cells, which the scan restitch after the tree did not follow. Commit cf3d4d6 fixes the restitch. A
+second build of cf3d4d6 stopped when the disk filled during its sign-off run, and the release was
+built once more from a fresh clone. `make cell-classes` stopped on release 1.3's layout at one
+long-wire repair buffer whose name it did not know; commit 57a7836 adds the name, and the figures
+come from that script on the release layout.
+
+| figure | target | run 8 | run 9 |
+|---|---|---|---|
+| clock skew at SS (sign-off) | at most 35 ps | 66.3 ps | 27.9 ps |
+| hold buffers outside the scan paths | at most 2,500 | 4,093 | 1,613 |
+| global-route overflow after the tree | none | 85 tracks | 33 tracks, **missed** |
+| workload power | at most 129.3 mW | 130.6 mW | 129.5 mW, **missed** |
+| scan-path buffers and inverters | at most 2,000 | 340 | 224 |
+| placed cells | at most 95,000 | 92,298 | 88,283 |
+| setup, func at SS | at least +20 ps | +40.4 ps | +26.9 ps |
+| hold at FF, func / shift / capture | above 0 | +10.5 / +10.5 / +10.5 ps | +12.0 / +12.0 / +12.0 ps |
+| removal at FF | above 0 | +32.4 ps | +31.9 ps |
+| clock-pin slew at TT | at most 60 ps | 34.6 ps | 37.2 ps |
+
+Other figures that moved: cell area 14,782 to 14,332 um2, clock network power 6.2 to 5.6 mW, far
+inverse memories from +56 to +9 ps of the registers' mean arrival, the staging files from +52 to
++22 ps, SLVT 8.8% to 9.3%, IR drop 1.92% to 1.93%.
+
+Changes since release 1.2 (record: Clock tree balance):
+
+- The staging pair stands stacked against the west edge with both pin edges east, and the report pins
+  below it, so no data bit crosses a register file. The floorplan check holds the arrangement.
+- Every stage estimates wires from the platform's extraction rules, where the estimates had put the
+  clock arrivals 26 ps late and 6.7 ps apart from the sign-off extraction, and the tree stage evens
+  the tree out again after its edits.
+- Hold repair may use the kit's hold delay cells.
+- `make clock-balance` tables the register clock arrivals after each step of the tree stage, after
+  routing and at sign-off; `make cell-classes` adds the hold-buffer loads and the clock gating by unit.
+
+Still open in release 1.3: run `equal_rebuild` and the rows that follow from it, the global-route
+overflow of 33 tracks, the 1,193 register bits that the sign-off rtl check leaves to random runs, and
+the workload power of 129.5 mW (Status above). Release 1.2 stays buildable from commit c91d256.
+CI_LINE
 
 ## Release 1.2
 
@@ -227,7 +286,8 @@ after the release.
 | `make handoff-correlate` | each corner's Liberty model against the flat netlist with that corner's SPEF, port group by port group (about 10 minutes) |
 | `make scan-view` | the scan chain view, traced in the final database |
 | `make scan-groups` | the shifts of the final chains by what their flops' clock pins share, with the cells on each shift path |
-| `make cell-classes` | placed cells, area and workload power of the final layout by class, from the sign-off run's power (about 15 minutes) |
+| `make cell-classes` | placed cells, area and workload power of the final layout by class, from the sign-off run's power, with the hold buffers by what they drive and the clock gating by unit (about 15 minutes) |
+| `make clock-balance` | the register clock arrivals at SS by branch class after each step of the tree stage, after routing and at sign-off (about 2 minutes) |
 | `make flow-signoff-hold` | hold at FF in every mode in the ECO stage's view against sign-off's, on the final layout (about 20 minutes) |
 | `make equivalence-final` | the final netlist against the RTL in the equivalence job, scan outputs left out and `scan_en` held low |
 | `make coverage-in-range` | sign-off coverage and mutants on the bench without the runs listed as misses |
@@ -236,7 +296,7 @@ after the release.
 | `make check-floorplan`, `make check-route`, `make clock-report` | the floorplan, routing and clock checks of the layout |
 | `make check-scan-shift`, `make check-slvt`, `make check-xstate` | the scan shift simulation, the SLVT share and the four-state reset simulation |
 | `python3 model/test_model.py` | the reference model's own test against a direct inverse |
-| `make handoff-check-bad`, `make equivalence-final-bad`, `make equivalence-final-bad-control`, `make check-*-bad`, `make cell-classes-bad` | each project check on a broken input, which it must fail |
+| `make handoff-check-bad`, `make equivalence-final-bad`, `make equivalence-final-bad-control`, `make check-*-bad`, `make cell-classes-bad`, `make clock-gating-bad` | each project check on a broken input, which it must fail |
 
 `build/` should be a link to a folder outside the checkout. The tools that run each step, and
 their versions, are listed in the tools' notes (Tools, in `tools/`).
