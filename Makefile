@@ -307,7 +307,7 @@ CLOCK_GATING     = PLATFORM_DIR=$(ASAP7_DIR) ROUTED_DEF=$(ROUTED_DEF) CLOCK_PIN_
 
 .PHONY: cell-classes cell-classes-bad clock-gating-bad
 $(CLOCK_PIN_POWER): $(ROUTED_DEF) $(SIGNOFF_RUN_DIR)/parasitics/TT.spef $(SIGNOFF_RUN_DIR)/activity/activity.tcl \
-                    scripts/register_clock_power.tcl
+                    scripts/register_clock_power.tcl scripts/typical_layout.tcl
 	mkdir -p $(@D)
 	PLATFORM_DIR=$(ASAP7_DIR) ROUTED_DEF=$(ROUTED_DEF) SPEF=$(SIGNOFF_RUN_DIR)/parasitics/TT.spef \
 	  ACTIVITY=$(SIGNOFF_RUN_DIR)/activity/activity.tcl OUT=$@ \
