@@ -341,8 +341,10 @@ Continuous integration
 ----------------------
 
 ``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
-of commit ac39b02, with the first release 1.3 build beside it, passed in
-13 min 31 s (78 min of CPU time).
+of commit f74d4d6, the last code change of release 1.3's records, passed in
+9 min 40 s (67 min of CPU time) with no other run on the machine. On commit
+ac39b02, with the first release 1.3 build beside it, it passed in 13 min
+31 s (78 min of CPU time).
 
 ``env -i HOME= .ci/run`` on a fresh clone of commit 9b267d3, the release 1.2
 records, passed in 9 min 38 s with no other run on the machine. Later commits

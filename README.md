@@ -172,7 +172,8 @@ Changes since release 1.2 (record: Clock tree balance):
 Still open in release 1.3: run `equal_rebuild` and the rows that follow from it, the global-route
 overflow of 33 tracks, the 1,193 register bits that the sign-off rtl check leaves to random runs, and
 the workload power of 129.5 mW (Status above). Release 1.2 stays buildable from commit c91d256.
-CI_LINE
+CI (`env -i HOME= .ci/run` on a fresh clone of commit f74d4d6, the last code change) passed in 9 min
+40 s, the new failing case of the floorplan check included.
 
 ## Release 1.2
 
