@@ -4,15 +4,15 @@ Grotto-GIU specification
 The Gram-inverse tracking updater (``giu``) serves one 100 MHz carrier of
 the massive-MIMO radio: 32 antenna ports, up to 16 users and 16 subbands. For
 every subband it holds the regularized inverse Gram matrix of the active
-users, and it keeps that inverse current by rank-one steps whenever a user
-joins, leaves or reports a new channel, instead of factoring the matrix again.
+users. Whenever a user joins, leaves or reports a new channel, we bring that
+inverse up to date by rank-one steps instead of factoring the matrix again.
 The precoder reads the inverses directly from the block. The block is one flat
-level, closed in the ASAP7 PDK at 1.1 GHz inside an L-shaped outline.
+level, and we close it in the ASAP7 PDK at 1.1 GHz inside an L-shaped outline.
 
 What is seen at the ports and registers is specified in the specification's
-interface page (Grotto-GIU ports and registers). This page covers the function
-and its exact arithmetic, the units, memories, throughput, clocking and the
-floorplan. Chip integration is covered in the integration notes.
+interface page (Grotto-GIU ports and registers), and what the chip needs from
+the block is in the integration notes. Here we describe the function and its
+exact arithmetic, the units, memories, throughput, clocking and the floorplan.
 
 .. list-table:: Main targets
    :header-rows: 1
@@ -43,8 +43,8 @@ Function
 
 For subband s, H is the 32 x 16 matrix of the active users' channels,
 ``G = H^H H + lambda_s I`` and ``A = G^-1``. Rows and columns of inactive
-user slots are zero. The block keeps A for each subband and changes it as
-follows.
+user slots are zero. We keep A for each subband and change it in the four
+ways below.
 
 Join
    User j with channel h joins in five steps:
@@ -56,43 +56,45 @@ Join
    4. Reciprocal ``r = 1 / sigma``.
    5. Update ``A' = A + r b' b'^H`` with ``b' = b - e_j``.
 
-   Because A has a zero row and column j, ``b_j = 0``, and the one update
-   writes the whole border: ``A'[i,j] = -r b_i``, ``A'[j,i] = -r conj(b_i)``
-   and ``A'[j,j] = r``. In exact arithmetic sigma is never below lambda_s,
-   whatever h is.
+   Because A has a zero row and column j, ``b_j = 0``. The one update then
+   writes the whole border as well (``A'[i,j] = -r b_i``,
+   ``A'[j,i] = -r conj(b_i)`` and ``A'[j,j] = r``), and the new row and
+   column need no step of their own. In exact arithmetic sigma is never
+   below lambda_s, whatever h is.
 
 Leave
    With ``a = A[:,j]``, the downdate is ``A' = A - a a^H / a_jj``, and row and
    column j are cleared.
 
 Report
-   A new channel of an active user j is a leave followed by a join, done as
-   one pass without storing the intermediate inverse. With ``g_j = 0`` the
-   product becomes ``b = A g - a (a^H g) / a_jj``, which has ``b_j = 0``, and
-   the update is the rank-2 step ``A'' = A - c' a^H + r b' b'^H`` with
-   ``c' = a / a_jj``. Row and column j of ``A - c' a^H`` are zero in exact
-   arithmetic, so the border is written from ``r b' b'^H`` alone and no
-   rounding of the downdate leaks into it.
+   A new channel of an active user j is a leave followed by a join. We do
+   both in one pass and never store the inverse in between. With
+   ``g_j = 0`` the product becomes ``b = A g - a (a^H g) / a_jj``, which
+   has ``b_j = 0``, and the update is the rank-2 step
+   ``A'' = A - c' a^H + r b' b'^H`` with ``c' = a / a_jj``. Row and column j
+   of ``A - c' a^H`` are zero in exact arithmetic. We write the border from
+   ``r b' b'^H`` alone, and no rounding of the downdate leaks into it.
 
 Rebuild
    A rebuild clears the other copy of the subband and joins the accepted
    users one at a time, in increasing index, from the stored channels. Each
    step is a join in place in that copy. A rebuild never applies the floor.
-   It raises a pivot below lambda_s to lambda_s and flags it, so a floor
-   programmed above lambda_s costs rebuilds but never locks a subband.
+   Instead it raises a pivot below lambda_s to lambda_s and flags it. A floor
+   programmed above lambda_s therefore costs rebuilds, but it can never lock
+   a subband.
 
-Each pass reads the active copy X of its subband and writes the other copy
-Y, and then flips the subband's pointer so that Y becomes active. Rebuilds are
-queued by a pivot below the floor, by a changed lambda_s or channel exponent,
-and by an expired update count. The outcomes at the ports, event by event, are
-in the interface page.
+Each pass reads the active copy X of its subband, writes the other copy Y,
+and then flips the subband's pointer so that Y becomes active. We queue a
+rebuild when a pivot falls below the floor, when lambda_s or the channel
+exponent changes, and when the update count expires. The interface page
+gives the outcomes at the ports, event by event.
 
 
 Arithmetic
 ----------
 
-The datapath and the reference model follow the rules below literally, so
-they agree bit for bit. The model in turn is checked against a
+The datapath and the reference model both follow the rules below to the
+letter, and they agree bit for bit. We check the model in turn against a
 double-precision inverse of the stored channels (see Accuracy).
 
 Formats
@@ -105,6 +107,10 @@ copy of a subband's inverse has its own exponent E (8 bits, clamped to -128 to
 component written to it (0 to 15). Internal exponents are 10-bit signed.
 lambda_s is ``LAMBDA_s << 16`` and the floor ``FLOOR << 16``, both at scale
 ``2^(2 CHEXP_s)``.
+
+For example, with ``CHEXP_s = -14`` a channel mantissa of 16384 stands for
+1.0, and the reset ``LAMBDA_s`` of 0x0100 puts lambda_s at
+``2^24 x 2^-28 = 0.0625``.
 
 The functions used below are:
 
@@ -132,8 +138,11 @@ The functions used below are:
        ``clamp16(round_shift(raw, k))`` and the exponent is ``S + k``. A
        negative k is an exact left shift.
 
-A normalized vector counts as having a bound L of 15 below, also when it
-normalized from all zeros (its exponent is then the input scale).
+For example, a raw vector whose largest component has a bit length of 20
+normalizes with ``k = 5``. Every component is shifted right by five bits with
+rounding, and the exponent becomes ``S + 5``. In the sums below, a normalized
+vector always counts as having a bound L of 15, even when it was normalized
+from all zeros (its exponent is then the input scale).
 
 Gram column
 ~~~~~~~~~~~
@@ -152,8 +161,8 @@ Row j (report and leave)
 
 ``a_k = conj(A_X[j,k])`` for k = 0 to 15, masked by X's mask, at exponent
 EX without renormalizing. ``a_jj`` is the I mantissa of ``A_X[j,j]``, and its
-Q half is ignored. If ``a_jj`` is 0 or less the pass is discarded. Otherwise
-``ia = recip_diag(a_jj, EX)`` is started at once.
+Q half is ignored. If ``a_jj`` is 0 or less, we discard the pass. Otherwise
+we start ``ia = recip_diag(a_jj, EX)`` at once.
 
 Product
 ~~~~~~~
@@ -186,9 +195,9 @@ operand:
 * ``vf = align(FLOOR << 16, Sd - Sc)`` and
   ``vl = align(LAMBDA_s << 16, Sd - Sc)``.
 
-A pass is discarded when sig is 0 or less, or below vf. A rebuild step
+We discard a pass when sig is 0 or less, or below vf. A rebuild step
 replaces a sig below vl by vl and sets PIVOT_RAISED. Then sig is normalized to
-24 bits by truncation: with ``Ls = bitlen(sig)``, ``M = sig >> (Ls - 24)`` if
+24 bits by truncation. With ``Ls = bitlen(sig)``, ``M = sig >> (Ls - 24)`` if
 Ls is 24 or more and ``sig << (24 - Ls)`` otherwise, at exponent
 ``e_sig = Sc + Ls - 24``, and ``r = recip(M, e_sig)``.
 
@@ -250,14 +259,13 @@ Every term of an aligned sum has an exponent and a bound:
      - 15
 
 ``T`` is the largest exponent plus bound over every term kind that can
-occur in the phase. A memory term is left out when X's LMAX is 0, from the sum
-as well as from T, because such a copy holds nothing but 0 and -1. There is
-one exception: a join, report or rebuild step whose copy X holds no user
-other than j takes T from the corner alone (``e_r + 15``), because the zero vectors
-of an empty copy would otherwise set the bound and shift r away. The
-accumulator scale is
-``S = T - 30``, and each term enters the 40-bit lane accumulator as
-``align(term, exponent - S)``.
+occur in the phase. We leave a memory term out when X's LMAX is 0, from the
+sum as well as from T, because such a copy holds nothing but 0 and -1. A
+join, report or rebuild step whose copy X holds no user other than j is the
+one exception. It takes T from the corner alone (``e_r + 15``), because the
+zero vectors of an empty copy would otherwise set the bound and shift r
+away. The accumulator scale is ``S = T - 30``, and each term enters the
+40-bit lane accumulator as ``align(term, exponent - S)``.
 
 The update writes copy Y. For entry (i, k), with n the number of terms of
 an interior entry:
@@ -286,13 +294,14 @@ an interior entry:
 The bound T of the update counts the interior, border and corner terms
 together, and a leave counts its memory and product terms even when the new
 mask is empty. The new exponent is ``E' = T + n - 15``, and each mantissa is
-``clamp16(round_shift(acc, 15 + n))``. Only the stored exponent is clamped to
--128 to 127, a limit that the configuration in range never reaches (see the
-interface page, Number formats). LMAX of Y is the
-largest bit length written. Rows of users in the new mask are written, in the
-column groups that hold a user of the new mask. Entries of inactive columns in
-a written word are left as the datapath makes them, because the read path
-masks them.
+``clamp16(round_shift(acc, 15 + n))``. For a join (n = 2), for example, the
+exponent is ``T - 13`` and each mantissa is the accumulator shifted right by
+17 bits with rounding. Only the stored exponent is clamped to -128 to 127, a
+limit that the configuration in range never reaches (see the interface page,
+Number formats). LMAX of Y is the largest bit length written. We write the
+rows of users in the new mask, in the column groups that hold a user of the
+new mask. Entries of inactive columns in a written word are left as the
+datapath makes them, because the read path masks them.
 
 Since every term is below ``2^(T-S) = 2^30`` after alignment, the sum of n
 terms shifted right by ``15 + n`` stays within about ``2^14``. That is why a
@@ -306,7 +315,7 @@ one user after each step's update.
 Accuracy
 ~~~~~~~~
 
-Every committed inverse is compared with a double-precision inverse of
+We compare every committed inverse with a double-precision inverse of
 ``G = H^H H + lambda_s I``, built from the stored channels of the copy's
 users. The check is
 
@@ -314,10 +323,12 @@ users. The check is
 
 where kappa is the largest Frobenius condition number
 ``||G||_F ||G^-1||_F`` of the subband since its last rebuild, and k the number
-of steps since the copy was last cleared. A testbench, which cannot see
-rebuilds, takes k as the number of commits of the subband since reset and
-kappa as the largest value it has computed since reset. Both are upper bounds,
-so its limit is never tighter.
+of steps since the copy was last cleared. With kappa of 1 and k of 1, for
+example, the limit is ``4 x 2^-12``, or 9.8e-4, the tolerance of the first
+case in the table below. A testbench, which cannot see rebuilds, takes k as
+the number of commits of the subband since reset and kappa as the largest
+value it has computed since reset. Both are upper bounds, so its limit is
+never tighter.
 
 The three factors come from the arithmetic:
 
@@ -408,8 +419,8 @@ therefore about
 ``2^-(L+1) kappa_2^2``
 
 against the ``(1 + kappa) 2^-12`` that the bound grants a step. At the 13 bits
-that a join leaves, the two meet at a kappa_2 of about 4.8, and the range is
-taken as
+that a join leaves, the two meet at a kappa_2 of about 4.8, and we take the
+range as
 
 ``kappa_2 = (lambda_max(H^H H) + lambda_s) / mu <= 4``
 
@@ -444,13 +455,13 @@ them fit below the largest ``LAMBDA_s``.
 
 An earlier version of this section stated the range as
 ``lambda_s >= P_max / 511``, whatever the user spread and correlation,
-exactly equal channels included. That statement was wrong. It was derived
-from the largest single channel power, while k equal channels give G a
-largest eigenvalue of about ``k P_max``, and it let b carry the relative error
-of the copy, so the pivot's error grew with the condition number instead of
-its square. Four users with exactly equal channels rebuilt at that edge
-showed it, missing the direct inverse on subband 14 of run equal_rebuild
-(1.3e3 against 190 allowed).
+exactly equal channels included. That statement was wrong. We had derived
+it from the largest single channel power, while k equal channels give G a
+largest eigenvalue of about ``k P_max``. We had also let b carry the relative
+error of the copy, so the pivot's error grew with the condition number
+instead of its square. Four users with exactly equal channels rebuilt at
+that edge showed the fault by missing the direct inverse on subband 14 of run
+equal_rebuild (1.3e3 against 190 allowed).
 
 The model's self-test (``test_range_sweep``) holds the corrected edge. For
 each k from 2 to 16 it takes k users with exactly equal channels, and k
@@ -529,7 +540,7 @@ eight users, two with exactly equal channels and one 27 dB down, at
 ``LAMBDA_s`` of 1 and 3 and misses in 4 of 16 subbands, by up to 2.7e13
 against 267 allowed. It then rebuilds four users with exactly equal channels
 at the earlier edge of ``P_max / 511``, a kappa_2 of about 2,000, and misses
-on subband 14 (1.3e3 against 190 allowed). It stays in the testbench as a
+on subband 14 (1.3e3 against 190 allowed). We keep it in the testbench as a
 listed miss.
 
 Units
@@ -580,7 +591,7 @@ Units
        (fakeregfile_128x64), ``giu_icg``, ``giu_sync``, ``giu_reset_sync``,
        ``giu_clock_mux``.
 
-Every function in the RTL is declared ``automatic``. Static function locals
+We declare every function in the RTL ``automatic``. Static function locals
 are shared between calls, and front ends read them as registers with
 conflicting drivers.
 
@@ -591,7 +602,7 @@ Sequencing
 Flight slots
 ~~~~~~~~~~~~
 
-Work is cut into jobs. A job is one subband pass of an event, or one step
+We cut the work into jobs. A job is one subband pass of an event, or one step
 of a rebuild. Two jobs are in flight, in order, in two slots:
 
 * The Gram slot (G) reads the staging buffer and the channel macros, writes
@@ -599,11 +610,13 @@ of a rebuild. Two jobs are in flight, in order, in two slots:
 * The update slot (U) reads and writes the inverse macros and does
   everything from the product to the update and commit.
 
-Job n is in U while job n + 1 is in G. The G slot owns the channel macros and
-the staging buffer, and the U slot owns the inverse bank, so the two never
-meet on a macro and need no scoreboard. G keeps g and d double-buffered and
-runs at most one job ahead. Both slots issue into the same lanes, U first
-when it has an operation ready and G otherwise, and results carry a slot tag.
+Job n is in U while job n + 1 is in G. During a report, for example, U can
+update subband 3 while G forms the Gram column of subband 4. The G slot owns
+the channel macros and the staging buffer, and the U slot owns the inverse
+bank, so the two never meet on a macro and need no scoreboard. G keeps g and d
+double-buffered and runs at most one job ahead. Both slots issue into the same
+lanes, U first when it has an operation ready and G otherwise, and results
+carry a slot tag.
 
 Job order
 ~~~~~~~~~
@@ -620,15 +633,16 @@ and, for a rebuild step after the first, no write of the subband remains in
 the lanes, the write pipeline or the write queue.
 
 A job commits only after its last write has left the datapath and been
-presented to the inverse bank. Only then is LMAX of Y known, because the last
-word holds the corner entry, which is usually the largest. U then sets Y's
-mask, exponent and LMAX and asks for a flip, and goes on with the next job.
-The inverse bank flips when no write of that subband is queued or presented
-in that cycle and no precoder session on it is open. A write of a job
-therefore never lands behind its flip, and a precoder request accepted in the
-cycle of the flip reads the last word as written. Issuing the last write to
-the lanes is not enough, because the word still needs about six cycles of
-multiply, alignment, accumulate and rounding before it reaches the bank.
+presented to the inverse bank. Issuing the last write to the lanes is not
+enough, because the word still needs about six cycles of multiply,
+alignment, accumulate and rounding before it reaches the bank. LMAX of Y is
+known only then, because the last word holds the corner entry, which is
+usually the largest. U then sets Y's mask, exponent and LMAX, asks for a
+flip and goes on with the next job. The inverse bank flips when no write of
+that subband is queued or presented in that cycle and no precoder session on
+it is open. A write of a job therefore never lands behind its flip, and a
+precoder request accepted in the cycle of the flip reads the last word as
+written.
 
 A discarded pass writes nothing and does not flip. The channel stays
 written and the accepted mask keeps the change, and a rebuild of the subband
@@ -640,12 +654,13 @@ Drift monitor
 
 One event counter is shared by all subbands. It counts from 0 and wraps to
 0 on reaching LIMIT, and is stepped when G takes an event, including a leave
-that finds no work. A new LIMIT value in the core restarts it at 0. Subband s falls due
-when the counter equals ``(s x LIMIT) >> 4`` after the step, so with the reset
-value of 256 one subband falls due every 16 events, and rebuilds never move
-the phases. A rebuild also becomes pending on a discard and on a new
-``LAMBDA_s`` or ``CHEXP_s``. The monitor holds one pending bit a subband and
-releases one rebuild at a time.
+that finds no work. A new LIMIT value in the core restarts it at 0. Subband s
+falls due when the counter equals ``(s x LIMIT) >> 4`` after the step. With
+the reset value of 256, for example, subband 1 falls due at a count of 16,
+subband 15 at 240 and subband 0 when the counter wraps. One subband falls due
+every 16 events, and rebuilds never move the phases. A rebuild also becomes
+pending on a discard and on a new ``LAMBDA_s`` or ``CHEXP_s``. The monitor
+holds one pending bit a subband and releases one rebuild at a time.
 
 The pending bit is cleared when G starts the rebuild's first step, and that
 step samples ``LAMBDA_s`` and ``CHEXP_s`` once for all the steps. A change
@@ -682,23 +697,27 @@ Memories
      - Entry ``subband x 8 + group``. Macro 0 holds the low 64 bits and
        macro 1 the high.
 
+For example, group 5 of user 3 on subband 10 is in channel macro 2 at
+address ``128 + 24 + 5 = 157``. Row 2, column group 3 of copy 1 of subband 6
+is in inverse macro 6 at address ``64 + 8 + 3 = 75``.
+
 Entry k of a word sits in bits 32k + 31 to 32k, with I in the upper half.
 A read issued in one cycle returns data in the next, where the wire and the
 8:1 bank mux also fit, and lands in a register at the end of that cycle.
 The macros are written a whole word at a time.
 
-A macro holds four subbands of one copy, so the precoder can read the very
-macro that the updater reads or writes for another subband. The precoder
-always wins. An updater read is granted only in a cycle when the precoder
-does not use that macro, and updater writes wait in an 8-entry queue in
+Because a macro holds four subbands of one copy, the precoder can read the
+very macro that the updater reads or writes for another subband. The precoder
+always wins. We grant an updater read only in a cycle when the precoder does
+not use that macro, and updater writes wait in an 8-entry queue in
 ``giu_inv_bank`` that drains into free cycles. The sequencer issues an
 operation that will produce a write only while the writes in flight plus the
 queue stay within eight.
 
 A precoder request samples the subband's pointer, mask and exponent when it
 is accepted, and the read path masks every entry whose row or column user is
-outside that mask. Memory is therefore never cleared, and nothing unknown
-leaves the block after reset.
+outside that mask. We therefore never need to clear the memories, and nothing
+unknown leaves the block after reset.
 
 The staging buffer holds one report. Subband s of it is released once the
 pass on s has read its eight words, so the next report streams in behind the
@@ -753,11 +772,13 @@ A rebuild is cheaper than 16 joins (4,224 cycles at four lanes), because
 each step skips the rows and column groups of users not yet joined. Step k
 (k users already joined, in index order) costs ``8k + 8`` cycles of Gram
 column, ``k ceil(k/4)`` of product and ``ceil(k/4)`` each of pivot and scale.
-Its update covers ``(k+1) ceil((k+1)/4)`` words and works in place. It reads
-and writes copy Y, which sits in one single-port macro, so every word takes
-two port cycles, where a join reads X from one macro and writes Y to another.
-At two lanes a word takes two lane cycles anyway, so the in-place update
-costs nothing extra there.
+Its update covers ``(k+1) ceil((k+1)/4)`` words and works in place. Step 4,
+for example, with four users already joined, costs 40 cycles of Gram column,
+4 of product and 1 each of pivot and scale, and its update covers 10 words.
+The update reads and writes copy Y, which sits in one single-port macro, so
+every word takes two port cycles, where a join reads X from one macro and
+writes Y to another. At two lanes a word takes two lane cycles anyway, and
+the in-place update costs nothing extra there.
 
 .. list-table:: Rebuild of 16 users
    :header-rows: 1
@@ -808,15 +829,16 @@ costs nothing extra there.
      - 413 (26 a subband)
      - 878
 
-The rebuild share holds because the count phases are staggered: with the
-reset limit of 256, one subband falls due every 16 events. Each pass has six
-dependent steps (g, A g, ``a^H g``, b, sigma, r), and each waits out the lane
-latency of about five cycles plus up to 11 for the reciprocal. That is about
-40 idle cycles a subband, more than the 26 left, which is why two jobs are in
-flight: the next job's 128-cycle Gram column fills the current job's waits.
-Drains between rebuild steps are not in the table and come out of the same
-allowance. The figure is measured by the workload run of the testbench, as
-the interface page defines it.
+The rebuild share holds because the count phases are staggered. With the reset
+limit of 256, one subband falls due every 16 events, and each report carries a
+sixteenth of the 2,356-cycle rebuild, the 147 cycles in the table. Each pass
+has six dependent steps (g, A g, ``a^H g``, b, sigma, r), and each waits out
+the lane latency of about five cycles plus up to 11 for the reciprocal. That
+is about 40 idle cycles a subband, more than the 26 left, and it is the reason
+we keep two jobs in flight. The next job's 128-cycle Gram column fills the
+current job's waits. Drains between rebuild steps are not in the table and
+come out of the same allowance. The figure is measured by the workload run of
+the testbench, as the interface page defines it.
 
 The target is met as a mean, and a single report can take longer. The
 requirement asks for a report every 6,000 cycles, sustained, and
@@ -824,8 +846,8 @@ requirement asks for a report every 6,000 cycles, sustained, and
 that contains a count-limit rebuild. By the table, the report that carries
 the rebuild takes its 16 passes plus the rebuild, ``5,440 + 2,356 = 7,796``
 cycles at four lanes (14,752 at two). No order of the work can bring that one
-report under 6,000, because its lane work alone is larger. This is kept as a
-known property of the design, not a miss.
+report under 6,000, because its lane work alone is larger. We keep this as a
+known property of the design, not as a miss.
 
 The measured figures are a little above the table, because of the fill and
 the drains between rebuild steps:
@@ -858,7 +880,7 @@ precoder reads a full subband every 1,000 cycles, and one count-limit rebuild
 falls inside the window. Its figure is the mean of the 23 intervals between
 final commits, 337 cycles below the target.
 
-Three lanes are not offered. A word holds four entries, so three lanes
+We do not offer three lanes. A word holds four entries, so three lanes
 would take two cycles a word, the rate of two lanes. A gearbox that holds
 the leftover entry between beats would avoid that, but it adds a mux stage
 on the lane operand path, which is already among the slowest paths of the
@@ -936,7 +958,7 @@ drives the lane operand muxes, at the end of cycle 11.
 
 The delays are estimates against the 909 ps period less 30 ps of
 uncertainty and the register overhead, and placed timing of the two units
-replaces them. The chain uses all 11 cycles, so a stage cannot be added
+replaces them. The chain uses all 11 cycles, and we cannot add a stage
 without moving work out of the pivot path. ``1/a_jj`` enters at cycle 6 and
 yields to a pivot in the same cycle by waiting one cycle, which never delays
 the pivot.
@@ -974,12 +996,12 @@ Clocks, resets and test
 
 Each reset is asserted asynchronously and released through
 ``giu_reset_sync`` after two edges of its clock. ASAP7 scan flops have no
-reset pin, so every other register takes a synchronous reset from the
-synchronized signal, and only control state is reset.
+reset pin. Every other register therefore takes a synchronous reset from the
+synchronized signal, and we reset only control state.
 
 Each ready output is its registered ready ANDed with a ready copy of the
 synchronized reset. The copy is a second two-flop chain in ``giu_reset_sync``
-on the same raw reset, and its only loads are the ready ANDs, which keeps the
+on the same raw reset, and its only loads are the ready ANDs. This keeps the
 ports off the reset net's buffer tree. ``rpt_ready`` and ``pc_req_ready`` take
 the core copy, and ``apb_pready`` the APB copy. A copy clears at once with its
 reset port, so each ready falls in the same instant as its reset and not at
@@ -989,15 +1011,14 @@ copies have no scan bypass, because a bypass would put the raw reset on the
 ready ports' timed paths. ``pc_req_ready`` depends on the core reset alone,
 so the precoder keeps reading through an APB reset.
 
-Configuration crosses from ``pclk`` to ``clk`` one register at a time,
-held stable under a request and acknowledge toggle pair through ``giu_sync``.
-The core applies a value four cycles after it arrives and drops it if an APB
-reset was seen meanwhile, because such a reset may have changed the held data
-while it was sampled. After either reset the whole configuration is sent
-again, and no job starts until that has completed. The core asks for the
-resend with a level that stays high from its reset until a full resend has
-completed, so the APB side sees the request however short the core reset
-was.
+Configuration crosses from ``pclk`` to ``clk`` one register at a time, held
+stable under a request and acknowledge toggle pair through ``giu_sync``. The
+core applies a value four cycles after it arrives and drops it if an APB reset
+was seen meanwhile, because such a reset may have changed the held data while
+it was sampled. After either reset we send the whole configuration again, and
+no job starts until that resend has completed. The core asks for the resend
+with a level that stays high from its reset until a full resend has completed,
+so the APB side sees the request however short the core reset was.
 
 Flag events cross back the same way, as one request and acknowledge
 handshake whose held data is the five-bit backlog of flags raised since the
@@ -1009,20 +1030,20 @@ them by name.
 
 In test mode (``test_mode`` high) ``giu_clock_mux`` puts the APB domain on
 ``clk``, the reset synchronizers are bypassed except for their ready copies,
-and every clock gate is a
-``giu_icg`` (ICGx1_ASAP7_75t_R) whose test enable is ``scan_en``. Scan flops
-are swapped in after the floorplan and stitched into eight chains of 2,345
-flops. One clock in test mode means the chains need no lockup latches.
+and every clock gate is a ``giu_icg`` (ICGx1_ASAP7_75t_R) whose test enable is
+``scan_en``. We swap the scan flops in after the floorplan and stitch them
+into eight chains of 2,345 flops. Because test mode has a single clock, the
+chains need no lockup latches.
 
-The chain order follows the clock network. A walk down the clock from
-``clk`` takes the flops below each clock gate, and once the tree is built
-the flops below each leaf buffer, one after the other, and passes between
+The chain order follows the clock network. We walk down the clock from
+``clk`` and take the flops below each clock gate (and, once the tree is
+built, the flops below each leaf buffer) one after the other, passing between
 groups in order of distance. The walk is cut into eight equal parts, and each
 part goes to the pair of test pins that keeps its end wires shortest. Two
 neighbours on one leaf buffer share their clock edge, so the shift between
-them needs no hold buffer. The order is set twice. After the first global
+them needs no hold buffer. We set the order twice. After the first global
 placement only the clock gates are known, and ordering by gate lets placement
-keep each gate's flops together. After the tree the chains are stitched
+keep each gate's flops together. After the tree we stitch the chains
 again by leaf buffer, since the tree builder forms its clusters from the
 placement and only the built tree shows them. No chain ends on the first
 stage of a synchronizer.
@@ -1088,15 +1109,15 @@ from the mean clock arrival at the port registers.
      - static in func, kept timed
 
 Paths between ``clk`` and ``pclk`` and from the asynchronous resets are
-bounded by a maximum delay of one core period without clock latency, and
-have no hold check. The one arc left untimed is the clear of the APB ready
-copy (``set_disable_timing`` from its reset pin to its output). Through that
-arc ``apb_pready`` falls with ``presetn``, and the 2.0 ns APB output budget
-cannot fit inside the one-period bound on ``presetn``. The fall is not a timed
-event, since the APB master is being reset as well, and the release of the
-copy is still timed from ``pclk``. The clear of the core ready copy stays
-timed under the bound on ``rst_n``. Every exception carries its reason in the
-constraint file, and there are no other false paths.
+bounded by a maximum delay of one core period without clock latency, and have
+no hold check. We leave one arc untimed, the clear of the APB ready copy
+(``set_disable_timing`` from its reset pin to its output). Through that arc
+``apb_pready`` falls with ``presetn``, and the 2.0 ns APB output budget cannot
+fit inside the one-period bound on ``presetn``. The fall is not a timed event,
+since the APB master is being reset as well, and the release of the copy is
+still timed from ``pclk``. The clear of the core ready copy stays timed under
+the bound on ``rst_n``. Every exception carries its reason in the constraint
+file, and there are no other false paths.
 
 
 Floorplan
@@ -1113,8 +1134,8 @@ vector registers and the normalizer) is the largest unit at 18,052 cells and
 the setup repair in the run table used the synthesis of commit 765f56b,
 which had 77,720 cells and 12,009 um^2.
 
-The early estimate of 50,000 cells was too low, and the plan's size is
-corrected here rather than the design. Nothing was added to the RTL or cut
+The early estimate of 50,000 cells was too low, and we corrected the plan's
+size here rather than the design. We added nothing to the RTL and cut nothing
 from it to move the count. LANES stays at 4, because the throughput target is
 stated at four lanes, and two lanes (about 78,000 cells at the first
 synthesis) would still be far from the estimate. The first synthesis, with
@@ -1123,15 +1144,15 @@ synthesis) would still be far from the estimate. The first synthesis, with
 At 52% utilization the L needs
 ``(23,034 + 12,161) / 0.52 = 67,680 um^2`` of core. The L is 5/6 of its
 bounding box, so the box is about 81,200 um^2, or 349 x 233 um at 1.5 : 1.
-That was rounded up to whole steps. The height is a multiple of two rows
+We rounded that up to whole steps. The height is a multiple of two rows
 (0.54 um) and the width a multiple of the site (0.054 um). With the 1.08 um
 core margin on every edge, 235.44 um (872 rows) is the smallest height whose
 L holds the cells and macros at 52% or less, and the width is
 ``1.5 x 235.44 = 353.16`` um. The notch is a third of the width by half the
 height, 117.72 x 117.72 um.
 
-These sizes were fixed at RTL freeze and are written into the flow settings
-as the die width and height. The floorplan script no longer sizes the L from
+We fixed these sizes at RTL freeze, and the flow settings give them as the
+die width and height. The floorplan script no longer sizes the L from
 the netlist. It checks that the fixed L still holds the synthesized cells and
 macros at 52% or less and that the upper arm holds a macro row, and stops
 with an error otherwise, so a later netlist change cannot grow the die by a
@@ -1156,13 +1177,13 @@ specification's outline limit of 83,150 um^2.
      - 54.9%
 
 The macro rows set a second lower bound. Each row is four mirrored pairs.
-Within a pair the pin edges face each other across a channel, and the backs
-of neighbouring pairs stand 2 um apart, so a row is ``8 x 16.72 + 4 c + 6``
-um long for a channel width c. Both rows must fit in two thirds of the width
-(the upper-left arm and the part of the lower arm under the notch). At the
-current size that is 235.4 um, which allows a channel of up to 23 um. The floorplan
-uses channels of 20 um and rows of 219.8 um, which leaves room for the macro halos
-and the core margin.
+Within a pair the pin edges face each other across a channel, and the backs of
+neighbouring pairs stand 2 um apart, so a row is ``8 x 16.72 + 4 c + 6`` um
+long for a channel width c. Both rows must fit in two thirds of the width (the
+upper-left arm and the part of the lower arm under the notch). At the current
+size that is 235.4 um, which allows a channel of up to 23 um. We use channels
+of 20 um, which gives rows of 219.8 um and leaves room for the macro halos and
+the core margin.
 
 .. list-table:: Placement
    :header-rows: 1
@@ -1190,22 +1211,22 @@ and the core margin.
    * - Sequencer, drift monitor, APB
      - The south-west region.
 
-The staging pair carries the report data from the report registers into
-the files and out again to the vector registers. Side by side, with their
-pins facing across one channel, every write bit from the report registers at
-the west edge crossed the west file and every read bit crossed the east file,
-on M6, the only horizontal layer over them. Stacked one above the other with
-both pin edges east, the files face the one channel that the report registers
-and the vector registers both reach, and no data bit crosses a file. The
-upper file is turned upside down, so the enable and clock pins, which both
-files share, meet at the middle of the stack (5.5 um apart). The address pins
-lie 26 um apart, with the write mask pins of each file between them, and
-have over 280 ps of setup slack. The report pins sit on the west edge in the
-30 um that end 2 um below the stack, so their wires reach the report
-registers around it. Those wires are short (1.3 to 6.3 um), and the worst
-report path, ``rpt_valid`` into the ingress ready register, keeps +26.9 ps of
-its 500 ps budget at SS, limited by its logic and not by the wires (record
-Clock tree balance, Staging pair).
+The staging pair carries the report data from the report registers into the
+files and out again to the vector registers. When the files stood side by
+side, with their pins facing across one channel, every write bit from the
+report registers at the west edge crossed the west file and every read bit
+crossed the east file, on M6, the only horizontal layer over them. We now
+stack them one above the other with both pin edges east. The files then face
+the one channel that the report registers and the vector registers both reach,
+and no data bit crosses a file. The upper file is turned upside down, so the
+enable and clock pins, which both files share, meet at the middle of the stack
+(5.5 um apart). The address pins lie 26 um apart, with the write mask pins of
+each file between them, and have over 280 ps of setup slack. The report pins
+sit on the west edge in the 30 um that end 2 um below the stack, so their
+wires reach the report registers around it. Those wires are short
+(1.3 to 6.3 um), and the worst report path, ``rpt_valid`` into the ingress
+ready register, keeps +26.9 ps of its 500 ps budget at SS. Its logic limits
+it, not the wires (record Clock tree balance, Staging pair).
 
 The fakeram pins all lie on one long edge, so a pair shares its channel for
 the address, data and read buses, and the row's ends carry no pins. The
@@ -1215,13 +1236,13 @@ to the lanes at the inner corner, which the one-cycle read budget covers.
 Over a macro row M6 is the only horizontal layer open to signals, so wires
 between the channels of a row should run beside the row, not over it. The
 synthesized 8:1 read muxes combine macros of different pairs in their first
-gates (macros 0, 2 and 3, 1, 6 and 7, and 4 and 5 in most bits), so a mux
-inside the channels sends much of the read data across the row. Each read mux
-and the registers that it feeds therefore stand in a band beside the row, and
-every macro's read data leaves its channel on the vertical layers. Placement
-regions hold the bands and the channels to these cells. The runs that led to
-this arrangement are in the run record "Global-route overflow over the inverse
-row".
+gates (macros 0, 2 and 3, 1, 6 and 7, and 4 and 5 in most bits), and a mux
+inside the channels would send much of the read data across the row. We
+therefore put each read mux and the registers that it feeds in a band beside
+the row, and every macro's read data leaves its channel on the vertical
+layers. Placement regions hold the bands and the channels to these cells. The
+runs that led to this arrangement are in the run record "Global-route overflow
+over the inverse row".
 
 Pins
 ~~~~
@@ -1262,10 +1283,9 @@ The staging register files need one rule of their own. Their abstract
 starts the M4 supply stripes 0.048 um from the pin edge, 0.024 um past the
 pins, but its M4 obstruction only at 0.1 um. A pin entered by a via from M5
 gets an M4 pad and a minimum-area patch that reach into that band and onto
-the stripes. V4 is therefore blocked over the pins and the band of both
+the stripes. We therefore block V4 over the pins and the band of both
 register files, so that every pin is entered on M4 from the channel east of
-the stack. The run
-record "Staging register file pins" gives the arithmetic.
+the stack. The run record "Staging register file pins" gives the arithmetic.
 
 Power grid
 ~~~~~~~~~~
@@ -1277,7 +1297,7 @@ These M9 straps are the block's supply pins. Single-cut via stacks join them
 to the rails wherever they cross, and to the M4 supply pins of the SRAMs.
 M3 to M7 carry no supply metal apart from these via stacks.
 
-M8 carries no straps, although the requirement allows power on it. The grid
+We put no straps on M8, although the requirement allows power there. The grid
 builder needs the first strap layer above the rails to cross them, and with
 straps on M8, which runs parallel to the rails, it stops with PDN-0179. An M8
 mesh would also carry next to no current, because every M9 strap is fed
@@ -1293,14 +1313,13 @@ the 1 um that long M9 wires need between them. The same pitch crosses every
 the channel rails and the first-level bank mux on them are fed without a
 strap of their own.
 
-Over a macro the grid drops its stacks where the M4 supply pins meet a
-strap, wherever that is, and for some outline sizes such a stack lands on a
-reserved track. After the grid is built, every supply stack whose M7 shape
-lies on a reserved track is therefore taken out whole, from its M4 landing up
-to the strap, and the pin keeps the stacks of its other straps. At the
-current outline this takes out 3,032 shapes, and the grid stays connected.
-The floorplan check confirms that no supply metal is left on a reserved
-track.
+Over a macro the grid drops its stacks where the M4 supply pins meet a strap,
+wherever that is, and for some outline sizes such a stack lands on a reserved
+track. After the grid is built, we therefore take out every supply stack whose
+M7 shape lies on a reserved track. The whole stack goes, from its M4 landing
+up to the strap, and the pin keeps the stacks of its other straps. At the
+current outline this takes out 3,032 shapes, and the grid stays connected. The
+floorplan check confirms that no supply metal is left on a reserved track.
 
 The budget is 2.5% of the typical supply of 0.70 V, 17.5 mV on each rail.
 The platform's extraction rules give 31.3 ohm/um for an 18 nm M1 rail and
@@ -1315,7 +1334,7 @@ that feeds the segment:
 
 ``dV = 0.54 J (15.2 P^2 / 8 + 98 P)``
 
-This path is given 60% of the budget (10.5 mV), and the rest is kept for the
+We give this path 60% of the budget (10.5 mV) and keep the rest for the
 straps and the chip's own feed.
 
 .. list-table:: Strap pitch against the cell current it carries
@@ -1367,17 +1386,18 @@ integration.
 Timing closure
 ~~~~~~~~~~~~~~
 
-Setup is repaired at placement under the flow constraints, which leave
-``scan_en`` free so that the shift paths get hold repair. After the clock tree
-the constraints are read again, because the port budgets follow the built
-tree, and setup is repaired once more. Hold is then repaired in all three
+We repair setup at placement under the flow constraints, which leave
+``scan_en`` free so that the shift paths get hold repair. After the clock
+tree we read the constraints again, because the port budgets follow the
+built tree, and repair setup once more. Hold is then repaired in all three
 modes at once, each at the slow and the fast corner, with a margin of 10 ps.
-The test modes need this of their own: ``test_mode`` moves the APB domain onto
-``clk`` behind the clock mux, about 40 ps later than the mean arrival that
-the port budgets count from, and in the functional mode the scan inputs into
-that domain and the resets are crossings without a hold check. Every hold
-buffer keeps 10 ps of setup slack, which the 5% sign-off derates need, and the
-buffers added for the test modes are kept by the later repairs.
+The test modes need this repair in their own right. In them ``test_mode``
+moves the APB domain onto ``clk`` behind the clock mux, about 40 ps later
+than the mean arrival that the port budgets count from, and in the
+functional mode the scan inputs into that domain and the resets are
+crossings without a hold check. Every hold buffer keeps 10 ps of setup
+slack, which the 5% sign-off derates need, and the later repairs keep the
+buffers added for the test modes.
 
 The hold margin comes from the flow's own timing against the sign-off
 command's on one routed layout (record: Area and power recovery, Hold margin).
@@ -1393,13 +1413,13 @@ view of port paths stood 12 to 14 ps above sign-off's, and the margin was
 The tree builder clusters at most 30 registers on a leaf buffer. A leaf
 buffer whose registers all lie in one channel region joins that region at
 their centre, because the builder places no cell in a region that it does
-not belong to. Each memory is clocked by a buffer of its own beside its clock
-pins, fed from the input net of the nearest leaf buffer of its clock that the
-tree builder placed. These edits come after the tree was balanced, and the
-memory buffers alone widened the register arrivals by 13 to 23 ps on the
-layouts that were measured, so the tree is evened out once more after them,
+not belong to. We clock each memory from a buffer of its own beside its
+clock pins, fed from the input net of the nearest leaf buffer of its clock
+that the tree builder placed. These edits come after the tree was balanced.
+The memory buffers alone widened the register arrivals by 13 to 23 ps on the
+layouts that were measured, so we even out the tree once more after them,
 before setup and hold repair. Every stage estimates wires from the
-platform's extraction rules, because estimates from the layer values put
+platform's extraction rules. Estimates from the layer values put
 the clock arrivals of a routed layout 6.7 ps (one standard deviation) from
 the sign-off extraction, and the tree balanced on them widened by 12 ps once
 routed (record: Clock tree balance).
