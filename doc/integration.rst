@@ -4,8 +4,8 @@ Grotto-GIU integration notes
 The updater is one flat hard block, ``giu``, placed four times in the SoC,
 once per 100 MHz carrier. It runs its core at 1.1 GHz on ``clk`` and its
 configuration port on a 250 MHz APB clock, ``pclk``, holds 18 SRAM macros,
-and fills an L whose upper-right corner is left to the precoder. This page
-lists what the chip must provide and what it can rely on at the block's
+and fills an L whose upper-right corner is left to the precoder. Here we
+list what the chip must provide and what it can rely on at the block's
 boundary. The ports and registers themselves are specified in the interface
 page (Grotto-GIU ports and registers), and the outline, pins and power grid
 are derived in the specification's Floorplan section.
@@ -53,7 +53,7 @@ database and the sign-off run's extraction, and then reads each one back
      - The same chains as a list with the inversion at every flop, for the
        chip's ATPG.
 
-Each SDC file is written by ``write_sdc`` from the project's constraints of
+We write each SDC file with ``write_sdc`` from the project's constraints of
 its mode on the final netlist, so it sources no other file and holds no Tcl
 procedure or condition. Clocks, uncertainty, derates, case analysis, drivers,
 loads, port budgets and exceptions are all given as values. Times are in ps
@@ -63,9 +63,9 @@ that works in other units must convert the file, or set its command units to
 ps and fF before reading it.
 
 Each port budget names the register clock pin that it counts from
-(``-clock clk -reference_pin [get_pins {...}]``). The pin is that of the
-register nearest the mean clock arrival at SS, TT and FF at once, found in
-one timer session that holds all three corners. For ``clk`` it is
+(``-clock clk -reference_pin [get_pins {...}]``). We take the pin of the
+register nearest the mean clock arrival at SS, TT and FF at once, and find it
+in one timer session that holds all three corners. For ``clk`` it is
 ``u_core.u_vector.gen_raw[4].g_entry[56]$_DFF_P_/CLK`` in every mode, and for
 ``pclk`` in the func mode ``u_apb.ctrl[2]$_SDFFE_PP0P_/CLK``. The header of
 each file gives the pin's distance from each corner's mean, which is at most
@@ -81,10 +81,10 @@ Timing models
 The area of each Liberty cell is the block's footprint, 69,289.992 um^2,
 which is the L of the die outline (the 353.16 x 235.44 um box less the
 117.72 x 117.72 um notch). The timer that writes the models would give the
-area of the cells and macros (38,450.9 um^2 in sign-off run 7), so the view
-writer sets the footprint from the final DEF, and the model read-back fails
-on any other figure. A floorplan that counts the block by its box gets
-83,148.0 um^2 instead, which includes the precoder's notch.
+area of the cells and macros (38,450.9 um^2 in sign-off run 7). Our view
+writer therefore sets the footprint from the final DEF, and the model
+read-back fails on any other figure. A floorplan that counts the block by its
+box gets 83,148.0 um^2 instead, which includes the precoder's notch.
 
 The models carry the block's clock tree in their arcs, so the chip must time
 them with its clocks propagated to the block's clock pins. With an ideal
@@ -170,8 +170,8 @@ block on the west and south edges and 200 nm on the notch's edges.
      - M5
      - x = 5.10 to 127.31
 
-Along the west and south edges the pin placer has chosen the order, which
-the LEF gives pin by pin. The precoder port has a fixed order.
+Along the west and south edges we let the pin placer choose the order, and
+the LEF gives it pin by pin. The precoder port has the fixed order below.
 
 Precoder pin order
 ~~~~~~~~~~~~~~~~~~
@@ -203,6 +203,9 @@ its offset, and the read-back of the LEF checks each placed pin against it.
      - ``pc_req_valid``, ``pc_req_ready``, ``pc_req_subband[3:0]``,
        ``pc_req_row[3:0]``, ``pc_req_col[1:0]``, ``pc_req_last``, each bus
        from its top bit down (13 pins)
+
+For example, ``pc_rsp_data[0]`` is the tenth pin of the lower edge, at
+x = 237.468 + 9 x 0.576 = 242.652 um.
 
 The precoder's own pins should face these at the same pitch, responses on
 its south side and requests on its west side, so that each net is a straight
@@ -312,9 +315,9 @@ Port budgets
 The budget is the time that the chip may spend outside the block in the func
 mode at the slow corner. It counts from the mean arrival of ``clk`` (or
 ``pclk``) at the block's port registers. Sign-off drives every input with
-BUFx2_ASAP7_75t_R and loads every output with 5 fF. The timing models are
-written without that driver, because the model would count the driving
-cell into every arc, and the chip's own drivers and wires take its place.
+BUFx2_ASAP7_75t_R and loads every output with 5 fF. We write the timing
+models without that driver, because the model would count the driving cell
+into every arc, and the chip's own drivers and wires take its place.
 
 .. list-table::
    :header-rows: 1
@@ -430,12 +433,12 @@ no scan twin, so they are on no chain.
      - 2,345 each
      - 1 on every chain
 
-The chain order follows the block's clock tree: the flops below one leaf
+The chain order follows the block's clock tree. The flops below one leaf
 buffer of the tree follow each other, the leaf buffers below one clock gate
 come together, and a chain passes from one gate's flops to the next in order
-of distance. So a shift crosses between clock branches only where the order
-moves on to the next group, and the chains hold almost no hold buffers. The
-order is not sorted by hierarchy or by name, and a later layout will have
+of distance. A shift therefore crosses between clock branches only where the
+order moves on to the next group, and the chains hold almost no hold buffers.
+The order is not sorted by hierarchy or by name, and a later layout will have
 another one, so the chain list is the reference.
 
 The scan flops have only the inverting output QN, so each stage of a chain
@@ -449,7 +452,9 @@ can differ.
 After L shifts into a chain of length L, the flop at position p holds the
 bit applied before shift L - p (counting shifts from 1), inverted where its
 inversion is 1. A bit applied at ``scan_in`` appears at ``scan_out`` L shifts
-later, inverted where the chain's output inversion is 1.
+later, inverted where the chain's output inversion is 1. In a chain of 2,345
+flops, for example, the first bit shifted in ends at position 2,344, next to
+``scan_out``, and the last bit at position 0.
 
 ``giu_scan.def`` is a DEF 5.8 ``SCANCHAINS`` section with one entry
 ``chain_k`` a chain. Each chain is a partition of its own, starts at ``PIN
@@ -481,10 +486,10 @@ polarity, so the inversion stands in the chain list alone.
        ``giu.v``, an escaped identifier there, without its backslash and
        closing space.
 
-Both files are traced from the final database by ``scripts/scan_view.tcl``
-(``make handoff``, or ``make scan-view``), which fails if a chain cannot be
-traced from its input to its own output, if a stage reaches two scan inputs,
-or if a scan flop is left on no chain. The shift simulation of the routed
+We trace both files from the final database with ``scripts/scan_view.tcl``
+(``make handoff``, or ``make scan-view``). The script fails if a chain cannot
+be traced from its input to its own output, if a stage reaches two scan
+inputs, or if a scan flop is left on no chain. The shift simulation of the routed
 netlist (``make check-scan-shift``) reads the chain list, shifts a pattern
 through every chain, and compares the state of every flop and every
 ``scan_out`` bit with it. The hand-off's read-back reads ``giu_scan.def`` in
@@ -532,8 +537,8 @@ and the M9 straps, joined by via stacks through M3 to M8.
        on M9.
 
 The reserved M7 tracks are the chip's own tracks for nets that cross the
-baseband. The block's routing, its power grid's via stacks included, keeps
-off them, and the routing check of the layout confirms that all 1,380 are
+baseband. We keep the block's routing off them, the power grid's via stacks
+included, and the routing check of the layout confirms that all 1,380 are
 free of block metal.
 
 
