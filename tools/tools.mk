@@ -192,5 +192,11 @@ check-xstate-bad:
 	  > $(CHECK_DIR)/xstate_bad.log 2>&1
 	grep "XSTATE FAIL" $(CHECK_DIR)/xstate_bad.log
 
+# Port trace of one bench run, with the testbench of the working tree
+# Arguments: folder of an RTL version (its source list in design/sources.f), run name
+trace_run = $(SIMULATOR) sim --top giu_trace_tb --seed 1 --threads 1 --build-threads 1 \
+  -F $(1)/design/sources.f $(addprefix -v ,$(CELL_MODELS)) scripts/giu_trace_tb.sv tb/giu_tb.sv \
+  +test=$(2) +trace=$(1)/$(2).trace
+
 .PHONY: FORCE
 FORCE:
