@@ -1,0 +1,252 @@
+# Port traces of two RTL versions, run by run
+# Usage: tclsh trace_compare.tcl REFERENCE_FOLDER OTHER_FOLDER RUN..., each folder holding design/ and
+# RUN.trace, RUN.log and RUN.status of every run
+
+if {[llength $argv] < 3} {
+  puts stderr "usage: tclsh trace_compare.tcl REFERENCE_FOLDER OTHER_FOLDER RUN..."
+  exit 2
+}
+set folders [lrange $argv 0 1]
+set runs [lrange $argv 2 end]
+
+proc label {folder} {
+  return [file tail [file normalize $folder]]
+}
+
+# Output ports of the top module, from its ANSI port list
+proc rtl_outputs {folder top} {
+  foreach path [lsort [glob -nocomplain -directory [file join $folder design rtl] *.v]] {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices "(?w)^\\s*module\\s+$top\\M" $text module] ||
+        ![regexp -indices -start [lindex $module 1] {(?w)^\s*\);} $text close]} {
+      continue
+    }
+    set header [string range $text [lindex $module 1]+1 [lindex $close 0]-1]
+    regsub -all {//[^\n]*} $header {} header
+    set outputs {}
+    set direction ""
+    foreach item [split $header ,] {
+      regexp {\m(input|output|inout)\M(.*)$} $item -> direction item
+      regsub -all {\m(wire|reg|logic|signed)\M} $item {} item
+      regsub -all {\[[^\]]*\]} $item {} item
+      set name [string trim $item]
+      if {$direction eq "output" && [regexp {^\w+$} $name]} {
+        lappend outputs $name
+      }
+    }
+    return $outputs
+  }
+  return {}
+}
+
+# Checks of one version's run
+# Returns a dictionary with the trace lines by clock, the end line and the bench verdict, or an error
+# message that names what is missing.
+proc load_run {folder run} {
+  set name [label $folder]
+  set status_path [file join $folder $run.status]
+  set log_path [file join $folder $run.log]
+  set trace_path [file join $folder $run.trace]
+
+  if {![file exists $status_path]} {
+    return -code error "no simulator status on the $name RTL ($status_path)"
+  }
+  set channel [open $status_path]
+  set status [string trim [read $channel]]
+  close $channel
+  if {$status eq "124"} {
+    return -code error "the simulator timed out on the $name RTL (see $log_path)"
+  }
+  if {$status ne "0"} {
+    return -code error "the simulator failed on the $name RTL with exit status '$status' (see $log_path)"
+  }
+
+  set verdict ""
+  if {[file exists $log_path]} {
+    set channel [open $log_path]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^BENCH (PASS|FAIL)} $line]} {
+        if {$verdict ne ""} {
+          close $channel
+          return -code error "two bench verdicts on the $name RTL (see $log_path)"
+        }
+        set verdict $line
+      }
+    }
+    close $channel
+  }
+  if {$verdict eq ""} {
+    return -code error "the run did not finish on the $name RTL: no bench verdict in $log_path"
+  }
+
+  if {![file exists $trace_path] || [file size $trace_path] == 0} {
+    return -code error "the trace of the $name RTL is missing or empty ($trace_path)"
+  }
+  set channel [open $trace_path]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+
+  set header [lindex $lines 0]
+  if {![regexp {^ports (.+)$} $header -> ports]} {
+    return -code error "the trace of the $name RTL has no port list ($trace_path)"
+  }
+  set width [llength $ports]
+  set streams [dict create clk {} pclk {}]
+  set end ""
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    if {$end ne ""} {
+      return -code error "line $number of $trace_path follows the end line"
+    }
+    set words [split $line " "]
+    set kind [lindex $words 0]
+    if {$kind eq "end" && [regexp {^end (\d+) (\d+) ([0-9.]+)$} $line -> clk_end pclk_end time]} {
+      set end [dict create clk $clk_end pclk $pclk_end time $time]
+    } elseif {($kind eq "clk" || $kind eq "pclk") && [llength $words] == $width + 3 &&
+              [string is digit -strict [lindex $words 1]] &&
+              [string is double -strict [lindex $words 2]]} {
+      dict lappend streams $kind [list [lindex $words 1] [lindex $words 2] [lrange $words 3 end]]
+    } else {
+      return -code error "line $number of $trace_path is not a trace line: [string range $line 0 80]"
+    }
+  }
+  if {$end eq ""} {
+    return -code error "the run did not finish on the $name RTL: the trace has no end line ($trace_path)"
+  }
+
+  set outputs [rtl_outputs $folder giu]
+  if {[llength $outputs] == 0} {
+    return -code error "no output ports found for module giu in [file join $folder design rtl]"
+  }
+  if {[lsort $outputs] ne [lsort $ports]} {
+    return -code error "the trace lists the ports '$ports', but the $name RTL has the outputs '$outputs'"
+  }
+
+  return [dict create ports $ports streams $streams end $end verdict $verdict]
+}
+
+# First difference of one clock's lines
+# A line is written only where a value changed, so a line in one trace without its partner in the
+# other is compared with the other's values from its previous line. Returns {} or
+# {cycle time ports reference_values other_values ended}, where ended names the side whose run had
+# already ended, if any.
+proc first_difference {ports reference other end_reference end_other} {
+  set count_reference [llength $reference]
+  set count_other [llength $other]
+  set previous_reference {}
+  set previous_other {}
+  for {set index 0} {$index < max($count_reference, $count_other)} {incr index} {
+    set line_reference [lindex $reference $index]
+    set line_other [lindex $other $index]
+    if {$line_reference eq $line_other} {
+      set previous_reference [lindex $line_reference 2]
+      set previous_other [lindex $line_other 2]
+      continue
+    }
+    if {$line_reference ne "" && ($line_other eq "" || [lindex $line_reference 0] < [lindex $line_other 0])} {
+      lassign $line_reference cycle time values_reference
+      set values_other $previous_other
+      if {$cycle > $end_other} {
+        return [list [expr {$end_other + 1}] $time {} {} {} other]
+      }
+    } elseif {$line_reference eq "" || [lindex $line_other 0] < [lindex $line_reference 0]} {
+      lassign $line_other cycle time values_other
+      set values_reference $previous_reference
+      if {$cycle > $end_reference} {
+        return [list [expr {$end_reference + 1}] $time {} {} {} reference]
+      }
+    } else {
+      lassign $line_reference cycle time values_reference
+      set values_other [lindex $line_other 2]
+    }
+    set differing {}
+    set shown_reference {}
+    set shown_other {}
+    foreach port $ports value_reference $values_reference value_other $values_other {
+      if {$value_reference ne $value_other} {
+        lappend differing $port
+        lappend shown_reference $value_reference
+        lappend shown_other $value_other
+      }
+    }
+    return [list $cycle $time $differing $shown_reference $shown_other {}]
+  }
+  return {}
+}
+
+# Runs
+lassign $folders reference_folder other_folder
+set reference_name [label $reference_folder]
+set other_name [label $other_folder]
+set failed 0
+
+foreach run $runs {
+  set problems {}
+  if {[catch {load_run $reference_folder $run} reference]} {
+    lappend problems $reference
+  }
+  if {[catch {load_run $other_folder $run} other]} {
+    lappend problems $other
+  }
+  if {[llength $problems] > 0} {
+    puts "TRACE FAIL $run: [join $problems {, and }]"
+    incr failed
+    continue
+  }
+
+  set ports [dict get $reference ports]
+  if {$ports ne [dict get $other ports]} {
+    puts "TRACE FAIL $run: the two traces list different ports"
+    incr failed
+    continue
+  }
+
+  # Earliest difference of the two clocks, by time
+  set found {}
+  foreach clock {clk pclk} {
+    set difference [first_difference $ports \
+      [dict get $reference streams $clock] [dict get $other streams $clock] \
+      [dict get $reference end $clock] [dict get $other end $clock]]
+    if {$difference ne "" && ($found eq "" || [lindex $difference 1] < [lindex $found 2])} {
+      set found [linsert $difference 0 $clock]
+    }
+  }
+
+  if {$found ne ""} {
+    lassign $found clock cycle time differing values_reference values_other ended
+    if {$ended ne ""} {
+      set ended_name [expr {$ended eq "reference" ? $reference_name : $other_name}]
+      puts "TRACE FAIL $run: first difference at $clock cycle $cycle, after the run on the $ended_name RTL ended"
+    } else {
+      set port_list [join $differing ", "]
+      puts "TRACE FAIL $run: first difference at $clock cycle $cycle ($time ns), port $port_list"
+      foreach port $differing value_reference $values_reference value_other $values_other {
+        puts "  $port: $reference_name $value_reference, $other_name $value_other"
+      }
+    }
+    incr failed
+  } elseif {[dict get $reference end clk] != [dict get $other end clk] ||
+            [dict get $reference end pclk] != [dict get $other end pclk]} {
+    puts "TRACE FAIL $run: the run ends at clk cycle [dict get $reference end clk] on the $reference_name RTL\
+          and [dict get $other end clk] on the $other_name RTL"
+    incr failed
+  } elseif {[dict get $reference verdict] ne [dict get $other verdict]} {
+    puts "TRACE FAIL $run: bench verdicts differ ($reference_name '[dict get $reference verdict]',\
+          $other_name '[dict get $other verdict]')"
+    incr failed
+  } else {
+    set clk_lines [llength [dict get $reference streams clk]]
+    set pclk_lines [llength [dict get $reference streams pclk]]
+    puts "TRACE PASS $run: $clk_lines clk and $pclk_lines pclk lines alike up to clk cycle\
+          [dict get $reference end clk], bench verdict on both: [dict get $reference verdict]"
+  }
+}
+
+if {$failed > 0} {
+  puts "TRACE FAIL: $failed of [llength $runs] runs differ or did not run ($reference_name against $other_name)"
+  exit 1
+}
+puts "TRACE PASS: all [llength $runs] runs alike ($reference_name against $other_name)"
