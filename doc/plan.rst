@@ -1049,6 +1049,296 @@ placement and only the built tree shows them. No chain ends on the first
 stage of a synchronizer.
 
 
+Clock gating
+------------
+
+Almost every register on ``clk`` sits behind a clock gate. Each gate is a
+``giu_icg`` (ICGx1_ASAP7_75t_R) whose test enable is ``scan_en``, so in shift
+and capture every flop is clocked as before, and whose functional enable comes
+from registers through a few levels of logic. The gate's clock arrives ahead
+of its registers' clock, so we keep its enable shallow, and no enable comes
+from a port except the precoder request (B3 below).
+
+We build each enable by one of two rules. A group that loads under a
+condition today gets that condition, or a wider one made of the same
+registers, as its enable, and it keeps the condition as a data enable behind
+the gate, so it holds exactly the values it holds without the gate. A group
+that loads in every cycle (a pipeline register without a valid) gets the
+valid of the beat it carries. Its contents then differ from an ungated copy
+only in cycles in which no reader takes them, and for each such group the
+reader and its qualifier are named below. A register with a synchronous reset
+must be clocked while the reset is asserted, so its group's enable includes
+``!core_rst_n``. The core reset lasts at least four cycles, and every gated
+register with a reset sees at least four edges of it.
+
+Four kinds of register stay on the free clock: the synchronizers and reset
+synchronizers, the handshake state of the configuration and status crossings,
+the valid and step registers that the enables are made from, and a few small
+groups that load in nearly every cycle of the workload, where a gate would
+cost more than it saves.
+
+Lanes
+~~~~~
+
+A beat is issued into all four lanes at once. We add ``op_valid`` to the
+sequencer's issued-beat registers (set on ``u_issue`` or ``g_issue``, cleared
+otherwise and by reset) and a five-bit ``stage_valid`` shift register with a
+synchronous reset in each lane, so each stage knows whether it holds a beat.
+An idle beat (lane word zero) adds zero to the slot accumulator today and
+changes only ``last_slot``, so stages that hold no beat need no clock.
+
+.. list-table:: Gates of one lane (13 a lane, 52 in all)
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Gate
+     - Registers
+     - Enable
+   * - A main
+     - ``x_way y_way z_way x_keep y_keep z_keep s1_first s1_slot s1_sign
+       s1_shift_p s1_shift_z y_other``
+     - ``op_valid``
+   * - A x
+     - ``x_other``
+     - the lane word's ``p_en`` and ``x_src != X_MEM``
+   * - A z
+     - ``z_other``
+     - the lane word's ``z_src == Z_VEC``
+   * - B, C, D, E main
+     - ``x y sel_*``, the partial products and ``s2_*``, ``prod_* s3_*``,
+       ``term_* s4_first s4_slot`` (without the addend fields)
+     - ``stage_valid[1]`` to ``stage_valid[4]``
+   * - B, C, D, E first
+     - the addend path: ``z sel_shift_z``, ``s2_z s2_shift_z``,
+       ``s3_z s3_shift_z``, ``addend_re addend_im``
+     - ``stage_valid[k]`` and that stage's ``first``
+   * - F slot 0, F slot 1
+     - ``acc_re[0] acc_im[0]``, ``acc_re[1] acc_im[1]``
+     - ``stage_valid[5]`` and ``s4_slot`` equal to the slot
+   * - none
+     - ``last_slot``, ``stage_valid``
+     - free clock
+
+The reduce unit takes ``acc`` in exactly one cycle of a beat, six cycles
+after the beat stands in the issued-beat registers, and only when the tag's
+valid has reached the end of its delay line. In that cycle ``last_slot``
+names the beat's slot, as it does today. The addend registers feed the
+accumulator only on a ``first`` beat, and a ``first`` beat always loads them.
+Each slot accumulator is written only in the cycles in which it changes
+today, so both accumulators hold today's values in every cycle. The
+accumulate itself stays a one-cycle add.
+
+Reduce
+~~~~~~
+
+.. list-table:: Gates of the reduce unit (16)
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Gate
+     - Registers
+     - Enable
+   * - delay stage 0 to 5
+     - ``delay_*[d]`` (29 bits a stage)
+     - ``tag_valid``, then ``delay_valid[d-1]``
+   * - result tag
+     - ``res_slot res_kind res_dest res_index res_buf res_zero_j``
+     - ``now_valid``
+   * - dot result
+     - ``res_dot``
+     - ``now_valid`` and ``now_kind == KIND_DOT``
+   * - lane results
+     - ``res_lane``
+     - ``now_valid`` and ``now_kind == KIND_ELEM``
+   * - write word
+     - ``wr_data word_live wr_subband wr_row wr_col``
+     - ``write_now``
+   * - copy LMAX
+     - ``lmax_or lmax_value``
+     - ``wr_valid || !core_rst_n``
+   * - pivot precompute, P1 to P4
+     - ``limit_d offset_dq limit_q turn``; ``shift_d shift_q p1_q p1_draw``;
+       ``aligned_* scale_c``; ``sig p3_scale_c``; ``pivot_mant pivot_exp``
+     - ``pivot_acc``, ``q_now``, ``p1_valid``, ``p2_valid``, ``p3_valid``
+
+A result's readers in the vector unit, the sequencer and the pivot front end
+all qualify it with ``res_valid``. The kind gates rest on the sequencer's
+pairing of kind and destination: a dot result goes only to GD, GRAW, URAW, S
+or Q, an element result only to URAW or T, and an update result to no
+destination. An assertion in ``giu_reduce`` holds it. The valid pipeline,
+``wr_valid``, ``word_last``, ``lmax_done`` and the pivot control bits
+(``p1_valid`` to ``pivot_valid``, ``pivot_drop``, ``pivot_raised``) stay on
+the free clock. The pivot still reaches the reciprocal in the same cycles,
+so the scale factor keeps its 11-cycle deadline.
+
+Reciprocal and drift monitor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reciprocal stage has its own gate on the valid of the stage before it
+(``s1`` on ``pivot_valid || ajj_valid || held_valid``, the output registers
+on ``s5_valid``), and the held operand keeps its own load condition. The
+valid bits stay on the free clock.
+
+The drift monitor has two gates. The count group (``target``,
+``limit_seen``, ``phase``, ``phase_next``, ``match_next``) is enabled when
+the phase may move (a core reset, a new ``LIMIT`` or a taken event) and for
+the two cycles after, which a two-bit ``phase_moved`` register covers,
+because ``phase_next`` and ``match_next`` follow the phase one and two cycles
+later. ``rb_pending`` is enabled by a reset, a pending rebuild, a rebuild
+request, a discarded pass or a taken event. Both gates keep every register
+at today's value in every cycle.
+
+Sequencer
+~~~~~~~~~
+
+.. list-table:: Gates of the sequencer (17)
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Gate
+     - Registers
+     - Enable (each with ``!core_rst_n`` where the group has a reset)
+   * - accept 0 to 3
+     - ``accepted``, 64 bits for each four subbands
+     - a job may be picked (``cfg_valid``, Gram slot free) while the event
+       is at one of those subbands
+   * - event
+     - ``ev_active ev_flagged ev_kind ev_user ev_p flag_event_error``
+     - an event may be taken or advanced, or the error flag is set
+   * - rebuild
+     - ``rb_active rb_s rb_rem rb_joined rb_lambda rb_scale``
+     - a job may be picked while a rebuild is active or pending
+   * - Gram job
+     - ``g_kind g_s g_j g_users g_buf g_first g_last g_scale g_start*``
+     - a job may be picked while an event or rebuild is active, or
+       ``g_start`` is set
+   * - Gram count
+     - ``g_inflight``
+     - a Gram word ends or a Gram result returns
+   * - channel write
+     - ``cw_*``, ``stg_release stg_release_subband op_hbuf_word
+       op_hbuf_src``
+     - the Gram slot is in its d phase, a channel write is in flight, or a
+       release is set
+   * - Gram tail
+     - ``t_*``, ``g_norm_req g_norm_buf g_norm_scale``
+     - ``t_valid``, or the Gram slot issues its final word
+   * - handoff
+     - ``h_*``
+     - a job may be handed to the update slot, or the slot starts
+   * - update phase
+     - ``u_kind u_s u_jr u_bufr u_last u_mx u_exr u_lx``, the shifts and
+       scales
+     - ``u_state`` in ``U_START``, ``U_BCS`` or ``U_SET1`` to ``U_SET3``
+   * - update normalize
+     - ``u_norm_req u_norm_dest u_norm_scale``
+     - ``u_state`` in one of the four wait states, or ``u_norm_req``
+   * - update walk
+     - ``w_row w_rem w_grp w_gmask w_half w_term w_two``
+     - ``u_state`` in a state that walks or starts a walk
+   * - update control
+     - ``u_state u_wait u_inflight wr_inflight``, the step flags and the
+       discard pulses
+     - the update slot is active or a result, write or flag arrives
+   * - commit
+     - ``c_*``, ``set_y_*``, ``flip_valid flip_subband ys_* flip_recent*``
+     - the update slot commits, a commit is pending or has just been sent
+   * - tag fields
+     - ``tag_*`` except ``tag_valid``
+     - a tagged beat is issued
+
+The Gram walker (``g_busy g_phase_d g_word g_half g_user g_rem``), the
+issued-beat valids (``op_lane``, ``op_valid``, ``op_cap_*``, ``op_arow_we``,
+``op_ajj_check``, ``op_hbuf_we``, ``tag_valid``), the operand selects
+(``op_slot op_mem_src op_vp_* op_vz_group op_sx_* op_sy_sel
+op_arow_group``), ``quiet``, ``flag_pivot_raised`` and ``sts_busy`` stay on
+the free clock. They load in more than 90% of the workload's cycles, and the
+walker's exact enable (``g_issue``) is too deep to reach a gate in time.
+
+Vector unit, APB, ingress and inverse bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Further gates (16)
+   :header-rows: 1
+   :widths: 10 46 44
+
+   * - Gate
+     - Registers
+     - Enable
+   * - V1
+     - ``arow_group_d hbuf_word_d hbuf_src_d ajj_value aj_mant aj_exp``
+     - ``arow_we``, ``hbuf_we``, ``ajj_check_d`` or ``ajj_seen``
+   * - V2
+     - ``gn_buf gn_scale gn_k g_exp0 g_exp1 gn_group gn_shifted``
+     - ``g_norm_req`` or ``gn_active``
+   * - V3
+     - ``g_live g_or``
+     - a GRAW result, the last normalizer step, or reset
+   * - V4
+     - ``un_dest un_scale un_k exp_b exp_c exp_cp un_group un_shifted``
+     - ``u_norm_req`` or ``un_active``
+   * - V5
+     - ``u_live u_or``
+     - a URAW result, the last normalizer step, ``u_raw_clear``, or reset
+   * - V6
+     - ``d_lambda0/1 d_scale0/1 d_value0/1``
+     - ``g_start``, or a result for GD
+   * - V7
+     - ``sn_*``, ``exp_s exp_t s_mant t_mant``
+     - a result for S or T, or ``sn_valid`` to ``sn_valid3``
+   * - V8
+     - ``r_mant exp_r ia_mant exp_ia``
+     - ``recip_valid``
+   * - A1
+     - ``item_kind item_index item_data``
+     - a new configuration item arrives (request toggle seen, none pending)
+   * - A2
+     - ``cfg_rebuild_req``
+     - a register item is applied, a request is pending, or reset
+   * - I1
+     - ``entry_count after_last beat_first beat_last beat_entry``
+     - ``ready_q`` or reset
+   * - I2
+     - ``mode message_kind message_user queue write_pointer read_pointer
+       count free``
+     - a beat, a staging release, a queued event, or reset
+   * - B1
+     - ``pointer flip_pending sts_commit sts_commit_subband``
+     - a flip pending or arriving, a commit pulse, or reset
+   * - B2
+     - ``queue_* head_valid pair_valid_q wr_pending``
+     - a write arriving or queued, or reset
+   * - B3
+     - ``session_open session_subband pc_a_*``
+     - a precoder request accepted, or reset
+   * - B4
+     - ``pc_b_macro pc_b_enables pc_b_exp``
+     - ``pc_a_valid``
+
+B3 is the one gate whose enable starts at a port (``pc_req_valid``, 320 ps
+into the cycle). The ingress beat fields take ``ready_q`` rather than the
+accept, so ``rpt_valid`` (500 ps) reaches no gate. Left on the free clock
+are the synchronizers (six on ``clk`` in ``giu_apb``, four in the core reset
+synchronizer), the APB handshake state (``core_state``, ``core_need``,
+``core_fresh``, ``start_pending``, ``item_pending``, ``item_age``, ``dirty``,
+``guard``, ``send_data``, ``status_request``, ``status_hold``), the flag
+path (``core_flags``, ``flag_backlog``, ``status_flags``, ``sts_irq``), the
+ready and valid flops of the ingress and inverse bank, the two ingress error
+pulses, ``upd_b_macro upd_b_enables`` (their only enable is a deep decode in
+the sequencer, true in a third of the cycles), the channel bank's
+``read_macro`` (enabled in 90% of the cycles) and the vector unit's valid,
+step and done flops that the enables above are made from.
+
+Count
+~~~~~
+
+With these gates 271 of the 18,256 registers on ``clk`` of release 1.3 stay
+on the free clock, and the 23 new valid registers join them, 294 in all
+(1.6%). ``make cell-classes``
+counts the registers behind a gate by unit on the final layout, and the
+target is at least 90% of the registers on ``clk``.
+
+
 Constraints
 -----------
 

@@ -1,0 +1,145 @@
+Clock gating throughout the datapath
+====================================
+
+Release 1.3 gated 10,241 of the 18,256 registers on ``clk``. Under the
+workload its gates stopped 55.0% of the register clock-pin edges on ``clk``,
+and the lanes, reduce, reciprocal, sequencer and drift monitor, which have no
+gate, drew 8.6 of the 10.5 mW at the register clock pins (``make
+cell-classes`` on release 1.3, clock gating table). This record covers the
+gating plan, its predictions, and the release that carries it.
+
+Plan and prediction
+-------------------
+
+We read the load condition of every ungated group from the RTL of release
+1.3 and measured the duty of each proposed enable over the whole workload run
+of the testbench (``+test=workload``, 178,513 cycles, reset included), with a
+monitor module beside the testbench. The monitor also kept a shadow copy of
+each group that loaded only when the proposed enable was true, and compared
+it with the real registers in every cycle (in every cycle in which a reader
+takes the group, for the groups that load in every cycle today). All twelve
+testbench runs gave no difference, and a planted wrong enable gave hundreds.
+The predicted saving of a group is its register clock-pin power in release
+1.3 (``make cell-classes``, the register clock-pin table) times one less its
+enable's duty. A gate's own clock pin is taken as two flops, about 2.6 uW.
+
+.. list-table:: Prediction by unit (release 1.3 registers on ``clk``)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Ungated in 1.3
+     - To gate
+     - Left ungated
+     - New gates
+     - Main duties
+     - Clock-pin mW in 1.3
+     - Predicted saving mW
+   * - lanes (4)
+     - 3,724
+     - 3,724
+     - 3,720
+     - 4
+     - 52
+     - beat 93.7%, first 31.2%, slot 0 38.4%, slot 1 55.3%
+     - 4.761
+     - 1.545
+   * - reciprocal
+     - 351
+     - 351
+     - 344
+     - 7
+     - 7
+     - 0.6%
+     - 0.470
+     - 0.458
+   * - drift monitor
+     - 336
+     - 336
+     - 336
+     - 0
+     - 2
+     - 0.08%, 0.8%
+     - 0.449
+     - 0.448
+   * - reduce
+     - 1,229
+     - 1,229
+     - 1,213
+     - 16
+     - 16
+     - tag 31.2%, write 18.0%, pivot 0.4%
+     - 1.535
+     - 1.381
+   * - sequencer
+     - 1,075
+     - 1,075
+     - 912
+     - 163
+     - 17
+     - 0.7% to 86.1%
+     - 1.402
+     - 1.088
+   * - vector unit
+     - 8,063
+     - 1,023
+     - 1,000
+     - 23
+     - 8
+     - 0.6% to 8.8%
+     - 1.448
+     - 1.218
+   * - APB (``clk`` side)
+     - 465
+     - 76
+     - 40
+     - 36
+     - 2
+     - 0.03%
+     - 0.102
+     - 0.053
+   * - ingress
+     - 205
+     - 77
+     - 73
+     - 4
+     - 2
+     - 7.0%, 3.3%
+     - 0.102
+     - 0.088
+   * - inverse bank
+     - 2,801
+     - 117
+     - 106
+     - 11
+     - 4
+     - 1.2% to 33.6%
+     - 0.234
+     - 0.118
+   * - channel bank, core reset synchronizer
+     - 7
+     - 7
+     - 0
+     - 7
+     - 0
+     -
+     - 0.009
+     - 0
+   * - all
+     - 18,256
+     - 8,015
+     - 7,744
+     - 271
+     - 110
+     -
+     - 10.512
+     - 6.397
+
+The 110 gates cost about 0.28 mW at two flops each, and the 23 new valid
+registers about 0.03 mW, so the net prediction is about 6.1 mW of the
+10.5 mW at the register clock pins. The lanes issue a beat in 93.7% of the
+workload's cycles, so a plain valid gate would save only 0.30 mW there. Most
+of their saving comes from the addend path, which loads only on a ``first``
+beat, from one gate for each slot's accumulator, and from the operand
+registers that a lane word selects. The clock tree below the gates, which the
+register table does not count, saves more on top.
