@@ -383,6 +383,103 @@ of them serious.
        which is frozen.
      - Sign-off run 9, setup at SS
 
+Review of the clock gating plan
+-------------------------------
+
+Release 1.4 gates almost every register on ``clk``, which changes the plan's
+clocking. Before the RTL was changed, the plan (the specification's Clock
+gating section and the analyses behind the record Clock gating throughout the
+datapath) was reviewed against the requirements and the specification alone.
+The cases worked through were a reset of each domain alone and both together
+in mid-traffic, scan shift and capture, the enables' setup at SS against the
+gates' earlier clock, the one-cycle complex accumulate, the scale factor's
+11-cycle deadline, the two flight slots, the drift monitor's counts, unknown
+control outputs after reset, and the count and the power arithmetic. Ten
+findings came with a failing case, one of them major.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - ``u_wait`` in the sequencer has no reset, and the first ``U_ABORT``
+       after power-up compares it with 10 before it was ever loaded. A
+       four-state run of the netlist then gets an unknown ``u_state``, and
+       with the plan an unknown enable of the update control gate. In
+       silicon the first abort's length depends on the power-up value.
+     - major
+     - ``u_wait`` resets to 10. An abort with nothing in flight then ends at
+       once and one with beats in flight waits ten cycles after they retire,
+       which is what the release's four-state RTL simulation shows, so the
+       port traces stay those of release 1.3. Clearing it on entry instead
+       would lengthen every abort and change the ports.
+     - ``make trace-compare``, ``make check-xstate``
+   * - 2
+     - No bench run resets the core while ``lmax_or`` holds bits, so a gate
+       without the reset term passes every run, and the stale bits would
+       raise LMAX of the next copy on that subband.
+     - minor
+     - The copy LMAX gate keeps ``!core_rst_n``. A run that resets the core
+       in the write phase of an update is added.
+     - ``make enable-faults``; the added run
+   * - 3
+     - The reciprocal's held operand is loaded in no bench run, so its gate
+       held at 0 passes every run.
+     - minor
+     - The gate keeps the RTL's own load condition. The path is not removed,
+       since the RTL changes only by its gates in this release.
+     - listed as a survivor of ``make enable-faults``
+   * - 4
+     - The plan said that every flop is clocked as before in shift and
+       capture. In capture each gate follows its functional enable.
+     - minor
+     - Text corrected.
+     - ``make check-scan-shift``
+   * - 5
+     - The plan said that only B3 takes an enable from a port. The existing
+       ingress data gate takes ``rpt_valid`` through the accept.
+     - minor
+     - Text corrected. Both paths are timed at SS by sign-off.
+     - Sign-off setup at SS
+   * - 6
+     - The sequencer table gave the Gram tail and tag field enables in words
+       that read as the issue decode, which arrives too late for a gate. The
+       Gram walker was said to load in more than 90% of the cycles (it
+       changes in 39%), and the APB list named registers of the APB side and
+       left out ``config_ack``.
+     - minor
+     - Text corrected with the enables that the RTL uses.
+     - Sign-off setup at SS
+   * - 7
+     - ``g_inflight`` had a gate of its own for five flops. The tree builder
+       may leave so small a clock without a leaf buffer, which sign-off's
+       clock checks fail.
+     - minor
+     - ``g_inflight`` stays on the free clock (109 gates).
+     - Sign-off clock checks
+   * - 8
+     - The 23 new scan flops change the chain length from 2,345.
+     - note
+     - Text and chain figures updated from the layout.
+     - ``make check-scan-shift``
+   * - 9
+     - Every widened enable is a mutant that no test can catch.
+     - note
+     - Each gate's enable held at 1 is listed as a power-only survivor.
+     - ``make enable-faults``
+   * - 10
+     - No trial held all the gates at once, and the sequencer and vector
+       enables were checked only by a monitor on the release RTL.
+     - minor
+     - The gated RTL is compared as one design.
+     - ``make trace-compare``, ``make check-xstate``, ``make
+       check-scan-shift``, sign-off gatesim
+
 Found by the tests
 ------------------
 

@@ -1053,11 +1053,14 @@ Clock gating
 ------------
 
 Almost every register on ``clk`` sits behind a clock gate. Each gate is a
-``giu_icg`` (ICGx1_ASAP7_75t_R) whose test enable is ``scan_en``, so in shift
-and capture every flop is clocked as before, and whose functional enable comes
-from registers through a few levels of logic. The gate's clock arrives ahead
-of its registers' clock, so we keep its enable shallow, and no enable comes
-from a port except the precoder request (B3 below).
+``giu_icg`` (ICGx1_ASAP7_75t_R) whose test enable is ``scan_en``. In shift
+every flop is clocked. In capture each gate follows its functional enable,
+whose sources are all scan flops, so a pattern must load the enable's
+registers as well as the group. The functional enable comes from registers
+through a few levels of logic. The gate's clock arrives ahead of its
+registers' clock, so we keep the enable shallow. Two enables start at a port:
+the ingress data gate takes ``rpt_valid`` (500 ps into the cycle) through the
+accept, and B3 below takes ``pc_req_valid`` (320 ps).
 
 We build each enable by one of two rules. A group that loads under a
 condition today gets that condition, or a wider one made of the same
@@ -1068,7 +1071,9 @@ valid of the beat it carries. Its contents then differ from an ungated copy
 only in cycles in which no reader takes them, and for each such group the
 reader and its qualifier are named below. A register with a synchronous reset
 must be clocked while the reset is asserted, so its group's enable includes
-``!core_rst_n``. The core reset lasts at least four cycles, and every gated
+``!core_rst_n``. Every gate only saves power: with its enable held at 1 the
+block behaves as it does without the gate, because each group keeps its own
+load condition behind the gate. The core reset lasts at least four cycles, and every gated
 register with a reset sees at least four edges of it.
 
 Four kinds of register stay on the free clock: the synchronizers and reset
@@ -1191,7 +1196,7 @@ at today's value in every cycle.
 Sequencer
 ~~~~~~~~~
 
-.. list-table:: Gates of the sequencer (17)
+.. list-table:: Gates of the sequencer (16)
    :header-rows: 1
    :widths: 18 44 38
 
@@ -1212,9 +1217,6 @@ Sequencer
      - ``g_kind g_s g_j g_users g_buf g_first g_last g_scale g_start*``
      - a job may be picked while an event or rebuild is active, or
        ``g_start`` is set
-   * - Gram count
-     - ``g_inflight``
-     - a Gram word ends or a Gram result returns
    * - channel write
      - ``cw_*``, ``stg_release stg_release_subband op_hbuf_word
        op_hbuf_src``
@@ -1222,7 +1224,7 @@ Sequencer
        release is set
    * - Gram tail
      - ``t_*``, ``g_norm_req g_norm_buf g_norm_scale``
-     - ``t_valid``, or the Gram slot issues its final word
+     - ``t_valid``, or ``g_busy`` and ``g_final``
    * - handoff
      - ``h_*``
      - a job may be handed to the update slot, or the slot starts
@@ -1245,15 +1247,18 @@ Sequencer
      - the update slot commits, a commit is pending or has just been sent
    * - tag fields
      - ``tag_*`` except ``tag_valid``
-     - a tagged beat is issued
+     - ``g_busy`` and ``g_word_end``, or ``u_tag``
 
-The Gram walker (``g_busy g_phase_d g_word g_half g_user g_rem``), the
-issued-beat valids (``op_lane``, ``op_valid``, ``op_cap_*``, ``op_arow_we``,
-``op_ajj_check``, ``op_hbuf_we``, ``tag_valid``), the operand selects
-(``op_slot op_mem_src op_vp_* op_vz_group op_sx_* op_sy_sel
-op_arow_group``), ``quiet``, ``flag_pivot_raised`` and ``sts_busy`` stay on
-the free clock. They load in more than 90% of the workload's cycles, and the
-walker's exact enable (``g_issue``) is too deep to reach a gate in time.
+The issued-beat valids (``op_lane``, ``op_valid``, ``op_cap_*``,
+``op_arow_we``, ``op_ajj_check``, ``op_hbuf_we``, ``tag_valid``) and the
+operand selects (``op_slot op_mem_src op_vp_* op_vz_group op_sx_* op_sy_sel
+op_arow_group``) load on every issued beat and in the cycle after the last,
+which is more than 90% of the workload's cycles. The Gram walker (``g_busy
+g_phase_d g_word g_half g_user g_rem``) changes in 39% of the cycles, but its
+exact enable, the issue decode, arrives too late for a gate at SS, and its
+shallow enables are true in more than 90%. ``g_inflight`` has only five flops,
+too few for a leaf buffer of its own. ``quiet``, ``flag_pivot_raised`` and
+``sts_busy`` load in every cycle. All of these stay on the free clock.
 
 Vector unit, APB, ingress and inverse bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1315,14 +1320,13 @@ Vector unit, APB, ingress and inverse bank
      - ``pc_b_macro pc_b_enables pc_b_exp``
      - ``pc_a_valid``
 
-B3 is the one gate whose enable starts at a port (``pc_req_valid``, 320 ps
-into the cycle). The ingress beat fields take ``ready_q`` rather than the
-accept, so ``rpt_valid`` (500 ps) reaches no gate. Left on the free clock
+The ingress beat fields take ``ready_q`` rather than the accept, so
+``rpt_valid`` reaches no new gate. Left on the free clock
 are the synchronizers (six on ``clk`` in ``giu_apb``, four in the core reset
-synchronizer), the APB handshake state (``core_state``, ``core_need``,
-``core_fresh``, ``start_pending``, ``item_pending``, ``item_age``, ``dirty``,
-``guard``, ``send_data``, ``status_request``, ``status_hold``), the flag
-path (``core_flags``, ``flag_backlog``, ``status_flags``, ``sts_irq``), the
+synchronizer), the APB handshake state on ``clk`` (``config_ack``, ``item_pending``,
+``item_age``, ``core_state``, ``core_fresh``, ``core_need``,
+``status_request``, ``flag_backlog``, ``guard``, ``status_hold``), the flag
+path (``core_flags``, ``sts_irq``), the
 ready and valid flops of the ingress and inverse bank, the two ingress error
 pulses, ``upd_b_macro upd_b_enables`` (their only enable is a deep decode in
 the sequencer, true in a third of the cycles), the channel bank's
@@ -1332,9 +1336,9 @@ step and done flops that the enables above are made from.
 Count
 ~~~~~
 
-With these gates 271 of the 18,256 registers on ``clk`` of release 1.3 stay
-on the free clock, and the 23 new valid registers join them, 294 in all
-(1.6%). ``make cell-classes``
+With these 109 gates 276 of the 18,256 registers on ``clk`` of release 1.3
+stay on the free clock, and the 23 new valid registers join them, 299 of
+18,279 in all (1.6%). ``make cell-classes``
 counts the registers behind a gate by unit on the final layout, and the
 target is at least 90% of the registers on ``clk``.
 

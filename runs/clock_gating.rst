@@ -74,12 +74,12 @@ enable's duty. A gate's own clock pin is taken as two flops, about 2.6 uW.
    * - sequencer
      - 1,075
      - 1,075
-     - 912
-     - 163
-     - 17
+     - 907
+     - 168
+     - 16
      - 0.7% to 86.1%
      - 1.402
-     - 1.088
+     - 1.082
    * - vector unit
      - 8,063
      - 1,023
@@ -128,14 +128,14 @@ enable's duty. A gate's own clock pin is taken as two flops, about 2.6 uW.
    * - all
      - 18,256
      - 8,015
-     - 7,744
-     - 271
-     - 110
+     - 7,739
+     - 276
+     - 109
      -
      - 10.512
-     - 6.397
+     - 6.391
 
-The 110 gates cost about 0.28 mW at two flops each, and the 23 new valid
+The 109 gates cost about 0.28 mW at two flops each, and the 23 new valid
 registers about 0.03 mW, so the net prediction is about 6.1 mW of the
 10.5 mW at the register clock pins. The lanes issue a beat in 93.7% of the
 workload's cycles, so a plain valid gate would save only 0.30 mW there. Most
