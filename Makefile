@@ -305,6 +305,9 @@ CELL_CLASSES     = PLATFORM_DIR=$(ASAP7_DIR) ROUTED_ODB=$(ROUTED_ODB) CLOCK_PIN_
 CLOCK_GATING     = PLATFORM_DIR=$(ASAP7_DIR) ROUTED_DEF=$(ROUTED_DEF) CLOCK_PIN_POWER=$(CLOCK_PIN_POWER) \
   $(POWER_TIMER) -no_splash -no_init -threads 1 -exit scripts/clock_gating.tcl
 
+# The clocking target asks for clock gating throughout, which we hold to 90% of the registers on clk.
+GATED_SHARE_MIN := 90
+
 .PHONY: cell-classes cell-classes-bad clock-gating-bad
 $(CLOCK_PIN_POWER): $(ROUTED_DEF) $(SIGNOFF_RUN_DIR)/parasitics/TT.spef $(SIGNOFF_RUN_DIR)/activity/activity.tcl \
                     scripts/register_clock_power.tcl scripts/typical_layout.tcl
@@ -324,6 +327,8 @@ cell-classes: $(CLOCK_PIN_POWER)
 	  ACTIVITY=$(SIGNOFF_RUN_DIR)/activity/activity.tcl OUT=$(FLOW_WORK)/reports/clock_gating.csv $(CLOCK_GATING) \
 	  > $(FLOW_WORK)/reports/clock_gating.log 2>&1 || status=1; \
 	  grep -v -e "^\[" $(FLOW_WORK)/reports/clock_gating.log > $(FLOW_WORK)/reports/clock_gating.rpt; \
+	  tclsh scripts/gated_share.tcl $(FLOW_WORK)/reports/clock_gating.csv $(GATED_SHARE_MIN) \
+	  >> $(FLOW_WORK)/reports/clock_gating.rpt || status=1; \
 	  cat $(FLOW_WORK)/reports/clock_gating.rpt; exit $$status
 
 # A power list without the row of one register must fail, and so must a hold buffer that drives nothing.
@@ -343,7 +348,8 @@ cell-classes-bad: $(CLOCK_PIN_POWER)
 	  $(FLOW_WORK)/cell_classes_bad/hold_chain_open.log
 	test ! -e $(FLOW_WORK)/cell_classes_bad/hold_chain_open.csv
 
-# A workload activity without the clock pin of one gated register must fail the clock gating table.
+# A workload activity without the clock pin of one gated register must fail the clock gating table, and a
+# table with too few registers behind a gate must fail the share.
 clock-gating-bad: $(CLOCK_PIN_POWER)
 	rm -rf $(FLOW_WORK)/clock_gating_bad && mkdir -p $(FLOW_WORK)/clock_gating_bad
 	sed -f tests/cases/clock_pin_activity_missing.sed $(SIGNOFF_RUN_DIR)/activity/activity.tcl \
@@ -354,6 +360,11 @@ clock-gating-bad: $(CLOCK_PIN_POWER)
 	grep -F 'CLOCK GATING FAIL: register clock pin u_inv_bank.queue[1][76]$$_DFFE_PP_.CLK has no activity' \
 	  $(FLOW_WORK)/clock_gating_bad/clock_gating.log
 	test ! -e $(FLOW_WORK)/clock_gating_bad/clock_gating.csv
+	sed -f tests/cases/gated_share_low.sed $(FLOW_WORK)/reports/clock_gating.csv > $(FLOW_WORK)/clock_gating_bad/share.csv
+	! cmp -s $(FLOW_WORK)/reports/clock_gating.csv $(FLOW_WORK)/clock_gating_bad/share.csv
+	! tclsh scripts/gated_share.tcl $(FLOW_WORK)/clock_gating_bad/share.csv $(GATED_SHARE_MIN) \
+	  > $(FLOW_WORK)/clock_gating_bad/share.log 2>&1
+	grep "^GATED SHARE FAIL: 9000 of [0-9]* registers on clk behind a clock gate" $(FLOW_WORK)/clock_gating_bad/share.log
 
 # Sign-off: the whole flow to GDS, the sign-off command, then the checks that it does not make.
 # SIGNOFF_ARGS passes options to the command, such as --record for the run that renews runs/signoff.csv.

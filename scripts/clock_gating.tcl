@@ -191,10 +191,11 @@ proc row {clock label figures free} {
   dict with figures {
     set edges [expr {$transitions / ($registers * $free)}]
     set gated_stopped [expr {$gated ? [format %.2f [expr {(1 - $gated_transitions / ($gated * $free)) * 100}]] : ""}]
-    set fields [list $registers $gated [format %.2f [expr {$edges * 100}]] [format %.2f [expr {(1 - $edges) * 100}]] \
+    set fields [list $registers $gated [format %.2f [expr {100.0 * $gated / $registers}]] \
+      [format %.2f [expr {$edges * 100}]] [format %.2f [expr {(1 - $edges) * 100}]] \
       $gated_stopped [format %.4f [expr {$power * 1e3}]]]
   }
-  puts [format "%-28s %9s %7s %8s %10s %16s %13s" $label {*}$fields]
+  puts [format "%-28s %9s %7s %8s %8s %10s %16s %13s" $label {*}$fields]
   lappend ::csv_rows [join [concat [list $clock "\"$label\""] $fields] ,]
 }
 
@@ -204,7 +205,7 @@ set block_power 0.0
 puts "Clock gating of $::env(ROUTED_DEF) under the workload activity of $::env(ACTIVITY)"
 puts "edges_%: clock pin edges as a share of the registers' count times the clock port's edges"
 puts "stopped_%: 100 less edges_%, the share that the clock gates stop; gated_stopped_%: the same for the gated"
-puts "registers alone"
+puts "registers alone; gated_%: the registers behind a clock gate as a share of the unit's"
 foreach clock $clock_names {
   set free [dict get $free_running $clock]
   if {![dict exists $units $clock]} {
@@ -212,8 +213,8 @@ foreach clock $clock_names {
   }
   puts ""
   puts [format "%s: %.6g transitions a second at the port" $clock $free]
-  puts [format "%-28s %9s %7s %8s %10s %16s %13s" unit registers gated edges_% stopped_% gated_stopped_% \
-    clock_pin_mW]
+  puts [format "%-28s %9s %7s %8s %8s %10s %16s %13s" unit registers gated gated_% edges_% stopped_% \
+    gated_stopped_% clock_pin_mW]
   set total [dict create registers 0 gated 0 transitions 0.0 gated_transitions 0.0 power 0.0]
   foreach unit [lsort -dictionary [dict keys [dict get $units $clock]]] {
     set figures [dict get $units $clock $unit]
@@ -228,7 +229,7 @@ foreach clock $clock_names {
 }
 
 set output [open $::env(OUT).part w]
-puts $output "clock,unit,registers,gated_registers,edges_pct,stopped_pct,gated_stopped_pct,clock_pin_mw"
+puts $output "clock,unit,registers,gated_registers,gated_pct,edges_pct,stopped_pct,gated_stopped_pct,clock_pin_mw"
 puts $output [join $csv_rows \n]
 close $output
 file rename -force $::env(OUT).part $::env(OUT)
