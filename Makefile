@@ -260,7 +260,7 @@ clock-balance: $(RESULTS)/6_final.def
 	  >> $(FLOW_WORK)/reports/clock_balance.log 2>&1 || status=1; \
 	CLOCK_ODB=$(RESULTS)/6_final.odb STAGE=final PARASITICS=$(SIGNOFF_SS_SPEF) $(CLOCK_BALANCE) \
 	  >> $(FLOW_WORK)/reports/clock_balance.log 2>&1 || status=1; \
-	grep -e "^BALANCE" -e "^MEMORY" $(FLOW_WORK)/reports/clock_balance.log | awk '!/^BALANCE stage/ || !seen++' \
+	grep -e "^BALANCE" -e "^MEMORY" -e "^GATES" $(FLOW_WORK)/reports/clock_balance.log | awk '!/^BALANCE stage/ || !seen++' \
 	  > $(FLOW_WORK)/reports/clock_balance.rpt; \
 	cat $(FLOW_WORK)/reports/clock_balance.rpt; \
 	test $$(grep -c "^BALANCE .*: .* clock pins on no clock" $(FLOW_WORK)/reports/clock_balance.rpt) -eq \

@@ -154,3 +154,80 @@ dict for {clock by_class} $arrivals {
   }
 }
 puts "BALANCE $stage: $unclocked clock pins on no clock or off the network"
+
+# Clock gates against the registers below them
+# For each gate, the registers that its output reaches through buffers and inverters, the distance
+# from the gate to their centre, and their arrivals. Distances are in um.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc below_gate {net} {
+  set registers {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [sta::db_to_sta_inst $inst]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return $registers
+}
+
+set gate_rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![get_property [sta::db_to_sta_inst $inst] is_clock_gate]} {
+    continue
+  }
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set registers [below_gate $output]
+  if {![llength $registers]} {
+    puts "GATES $stage: [$inst getName] drives no register"
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set sum_x 0.0
+  set sum_y 0.0
+  set arrivals {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend arrivals [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+  }
+  set count [llength $registers]
+  set distance [expr {(abs($sum_x / $count - $gate_x) + abs($sum_y / $count - $gate_y)) / $dbu}]
+  set arrivals [lsort -real $arrivals]
+  lappend gate_rows [list $distance $count [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] [$inst getName]]
+}
+
+if {[llength $gate_rows]} {
+  set by_distance [lsort -real -index 0 $gate_rows]
+  set gates [llength $by_distance]
+  set median [lindex $by_distance [expr {$gates / 2}] 0]
+  set p90 [lindex $by_distance [expr {int(ceil(0.9 * ($gates - 1)))}] 0]
+  set widest [lindex [lsort -real -index 2 $gate_rows] end]
+  puts [format "GATES %-28s %4d gates, gate to its registers' centre: median %.1f um, p90 %.1f um, most %.1f um (%s,\
+    %d registers); widest spread below one gate %.1f ps (%s)" $stage $gates $median $p90 [lindex $by_distance end 0] \
+    [lindex $by_distance end 3] [lindex $by_distance end 1] [lindex $widest 2] [lindex $widest 3]]
+}
