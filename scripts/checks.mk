@@ -91,3 +91,26 @@ trace-compare-bad:
 	grep -q "^TRACE FAIL [a-z_]*: first difference at clk cycle [0-9]* ([0-9.]* ns), port sts_busy$$" \
 	  $(TRACE_DIR)/bad/compare.txt
 	! grep "^TRACE FAIL [a-z_]*: " $(TRACE_DIR)/bad/compare.txt | grep -v "port sts_busy$$"
+
+# Reduce unit testbench
+UNIT_JOBS ?= 2
+export UNIT_JOBS
+
+.PHONY: unit-reduce unit-reduce-bad
+unit-reduce:
+	BUILD_DIR=$(abspath $(BUILD))/core-unit tests/unit/run_core.sh reduce_tb
+
+# Without the reset of lmax_or, the bits of the job cut by the core reset must raise the LMAX of
+# the next job, and the testbench must fail on that value alone.
+LMAX_RESET_LOST := $(abspath $(CHECK_DIR))/lmax_reset_lost
+
+unit-reduce-bad:
+	rm -rf $(LMAX_RESET_LOST) && mkdir -p $(LMAX_RESET_LOST)
+	cp -r rtl $(LMAX_RESET_LOST)/rtl
+	sed -f tests/cases/lmax_reset_lost.sed rtl/giu_reduce.v > $(LMAX_RESET_LOST)/rtl/giu_reduce.v
+	! cmp -s rtl/giu_reduce.v $(LMAX_RESET_LOST)/rtl/giu_reduce.v
+	! RTL_DIR=$(LMAX_RESET_LOST)/rtl BUILD_DIR=$(LMAX_RESET_LOST)/build tests/unit/run_core.sh reduce_tb \
+	  > $(LMAX_RESET_LOST)/run.log 2>&1
+	cat $(LMAX_RESET_LOST)/run.log
+	grep -q "^FAIL lmax_value [0-9]*, want [0-9]* (job after the core reset)$$" $(LMAX_RESET_LOST)/run.log
+	test $$(grep -c "^FAIL" $(LMAX_RESET_LOST)/run.log) -eq 3

@@ -1,18 +1,26 @@
 #!/bin/sh
-# Builds and runs the compute core's unit testbenches; exits nonzero on any failure
+# Builds and runs the compute core's unit testbenches, or those named; exits nonzero on any failure
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/core-unit}
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
+jobs=${UNIT_JOBS:-4}
+names=" $* "
+ran=" "
 status=0
 
 run_test() {
   name=$1
   shift
+  case $names in
+    "  " | *" $name "*) ;;
+    *) return ;;
+  esac
+  ran="$ran$name "
   mkdir -p "$build/$name"
   if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-      -j 4 --top-module "$name" -Mdir "$build/$name" \
+      -j "$jobs" --top-module "$name" -Mdir "$build/$name" \
       "$root/tests/unit/$name.sv" "$@" > "$build/$name/build.log" 2>&1; then
     echo "FAIL $name (build, see $build/$name/build.log)"
     status=1
@@ -30,5 +38,13 @@ run_test() {
 
 run_test recip_tb "$rtl/giu_recip.v"
 run_test lane_tb "$rtl/giu_lane.v"
+run_test reduce_tb "$rtl/giu_reduce.v"
+
+for name in "$@"; do
+  case $ran in
+    *" $name "*) ;;
+    *) echo "FAIL $name (no such testbench)"; status=1 ;;
+  esac
+done
 
 exit $status
