@@ -194,9 +194,15 @@ check-xstate-bad:
 
 # Port trace of one bench run, with the testbench of the working tree
 # Arguments: folder of an RTL version (its source list in design/sources.f), run name
-trace_run = $(SIMULATOR) sim --top giu_trace_tb --seed 1 --threads 1 --build-threads 1 \
+trace_run = $(SIMULATOR) sim --top giu_trace_tb --seed 1 --threads 1 --build-threads 1 $(TRACE_RUN_OPTIONS) \
   -F $(1)/design/sources.f $(addprefix -v ,$(CELL_MODELS)) scripts/giu_trace_tb.sv tb/giu_tb.sv \
   +test=$(2) +trace=$(1)/$(2).trace
+TRACE_RUN_OPTIONS ?=
+
+# A line of the simulator's own report of $error, $fatal or a failed assertion, as a regular expression,
+# and the option that ends a run at its first such report
+SIMULATOR_ERROR_LINE := ^(ERROR|FATAL):
+SIMULATOR_FIRST_ERROR_ENDS := --stop-after-errors 1
 
 .PHONY: FORCE
 FORCE:
