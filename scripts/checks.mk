@@ -114,3 +114,66 @@ unit-reduce-bad:
 	cat $(LMAX_RESET_LOST)/run.log
 	grep -q "^FAIL lmax_value [0-9]*, want [0-9]* (job after the core reset)$$" $(LMAX_RESET_LOST)/run.log
 	test $$(grep -c "^FAIL" $(LMAX_RESET_LOST)/run.log) -eq 3
+
+# Enable faults of the clock gates
+# For every instance text of giu_icg in rtl/*.v, one copy of the RTL holds its enable at 1 and another at
+# 0, and both go through the bench runs with the port trace. Held on, the ports must match the
+# unmodified RTL in every run. Held off, some run that passes on the unmodified RTL must fail or hang.
+# A planted case (ENABLE_FAULT_PLANT, a sed script for rtl/giu.v) and a list of FILE:INSTANCE
+# (ENABLE_FAULT_GATES) narrow the run down for the failing cases. A run ends at the first error that the
+# simulator reports, because a broken copy can repeat an assertion every cycle for 300,000 cycles.
+ENABLE_FAULT_DIR     ?= $(BUILD)/enable_faults
+ENABLE_FAULT_JOBS    ?= 8
+ENABLE_FAULT_SECONDS ?= 120
+ENABLE_FAULT_GATES   ?=
+ENABLE_FAULT_PLANT   ?=
+
+.PHONY: enable-faults enable-fault-copies enable-faults-bad
+enable-faults: TRACE_DIR = $(ENABLE_FAULT_DIR)
+enable-faults:
+	rm -rf $(TRACE_DIR) && mkdir -p $(TRACE_DIR)
+	$(trace_run_list)
+	$(call trace_working_tree,$(TRACE_DIR)/unmodified)
+	$(if $(ENABLE_FAULT_PLANT),sed -f $(ENABLE_FAULT_PLANT) rtl/giu.v > $(TRACE_DIR)/unmodified/design/rtl/giu.v)
+	$(if $(ENABLE_FAULT_PLANT),! cmp -s rtl/giu.v $(TRACE_DIR)/unmodified/design/rtl/giu.v)
+	python3 scripts/enable_faults.py copies $(TRACE_DIR) $(ENABLE_FAULT_GATES)
+	$(MAKE) --no-print-directory -j $(ENABLE_FAULT_JOBS) enable-fault-copies TRACE_DIR=$(TRACE_DIR) \
+	  TRACE_SECONDS=$(ENABLE_FAULT_SECONDS) TRACE_RUN_OPTIONS='$(SIMULATOR_FIRST_ERROR_ENDS)' \
+	  TRACE_RUNS="$$(cat $(TRACE_DIR)/runs.txt)" ENABLE_FAULT_COPIES="$$(cat $(TRACE_DIR)/copies.txt)"
+	python3 scripts/enable_faults.py table --error-line '$(SIMULATOR_ERROR_LINE)' \
+	  --seconds $(ENABLE_FAULT_SECONDS) $(TRACE_DIR) $$(cat $(TRACE_DIR)/runs.txt)
+
+# The jobs go to copies. Once the unmodified RTL has run them all, each copy makes its runs one after
+# another, the shortest first, and stops as soon as its verdict is settled (ENABLE_FAULT_EVERY_RUN=1
+# runs them all). A caught fault therefore has its ports compared only in the runs up to the one that
+# caught it. A run's trace is deleted as soon as it is compared.
+ENABLE_FAULT_EVERY_RUN ?=
+
+enable-fault-copies: $(foreach copy,$(ENABLE_FAULT_COPIES),$(TRACE_DIR)/$(copy)/result.json)
+
+$(TRACE_DIR)/%/result.json: $(foreach run,$(TRACE_RUNS),$(TRACE_DIR)/unmodified/$(run).status)
+	python3 scripts/enable_faults.py copy --make '$(MAKE) --no-print-directory' \
+	  --error-line '$(SIMULATOR_ERROR_LINE)' --seconds $(TRACE_SECONDS) $(if $(ENABLE_FAULT_EVERY_RUN),--every-run) \
+	  $(TRACE_DIR) $* $(TRACE_RUNS)
+
+# Two gates planted on the top must be reported exactly as the table in tests/cases gives them: one
+# that changes the ports when held on and survives held off, one whose held-off fault survives with
+# the ports unchanged. A third gate, with its ports connected by position, must stop the copies.
+ENABLE_FAULT_BAD_DIR := $(BUILD)/enable_faults_bad
+
+enable-faults-bad:
+	rm -rf $(ENABLE_FAULT_BAD_DIR) && mkdir -p $(ENABLE_FAULT_BAD_DIR)
+	! $(MAKE) --no-print-directory enable-faults ENABLE_FAULT_DIR=$(ENABLE_FAULT_BAD_DIR)/planted \
+	  ENABLE_FAULT_PLANT=tests/cases/enable_planted.sed \
+	  ENABLE_FAULT_GATES="giu.v:u_parity_icg giu.v:u_first_word_icg" > $(ENABLE_FAULT_BAD_DIR)/planted.log 2>&1
+	tail -n 4 $(ENABLE_FAULT_BAD_DIR)/planted.log
+	cut -d, -f1,3- $(ENABLE_FAULT_BAD_DIR)/planted/faults.csv | diff tests/cases/enable_planted.csv -
+	grep -q "^ENABLE FAULTS FAIL: 2 instance texts, held on 1 equal and 1 different, held off 0 caught and 2 survived, 0 not run" \
+	  $(ENABLE_FAULT_BAD_DIR)/planted.log
+	grep -q "^Survivors: giu.v:[0-9]* u_parity_icg (ports differ), giu.v:[0-9]* u_first_word_icg$$" \
+	  $(ENABLE_FAULT_BAD_DIR)/planted.log
+	! $(MAKE) --no-print-directory enable-faults ENABLE_FAULT_DIR=$(ENABLE_FAULT_BAD_DIR)/by_position \
+	  ENABLE_FAULT_PLANT=tests/cases/enable_by_position.sed > $(ENABLE_FAULT_BAD_DIR)/by_position.log 2>&1
+	grep "^ENABLE FAULTS FAIL: .*/giu.v:[0-9]*: cannot read the giu_icg instance: ports are connected by position$$" \
+	  $(ENABLE_FAULT_BAD_DIR)/by_position.log
+	test ! -e $(ENABLE_FAULT_BAD_DIR)/by_position/copies.txt

@@ -1,9 +1,17 @@
 # Port traces of two RTL versions, run by run
-# Usage: tclsh trace_compare.tcl REFERENCE_FOLDER OTHER_FOLDER RUN..., each folder holding design/ and
-# RUN.trace, RUN.log and RUN.status of every run
+# Usage: tclsh trace_compare.tcl [-ports] REFERENCE_FOLDER OTHER_FOLDER RUN..., each folder holding
+# design/ and RUN.trace, RUN.log and RUN.status of every run
 
+# With -ports the port values alone are compared, over the cycles that both runs reached. The
+# simulator's status and the bench verdict are not required then, so a run that failed or was cut off
+# by a time-out still shows whether its ports had already departed from the reference.
+set ports_only 0
+if {[lindex $argv 0] eq "-ports"} {
+  set ports_only 1
+  set argv [lrange $argv 1 end]
+}
 if {[llength $argv] < 3} {
-  puts stderr "usage: tclsh trace_compare.tcl REFERENCE_FOLDER OTHER_FOLDER RUN..."
+  puts stderr "usage: tclsh trace_compare.tcl \[-ports\] REFERENCE_FOLDER OTHER_FOLDER RUN..."
   exit 2
 }
 set folders [lrange $argv 0 1]
@@ -45,6 +53,7 @@ proc rtl_outputs {folder top} {
 # Returns a dictionary with the trace lines by clock, the end line and the bench verdict, or an error
 # message that names what is missing.
 proc load_run {folder run} {
+  global ports_only
   set name [label $folder]
   set status_path [file join $folder $run.status]
   set log_path [file join $folder $run.log]
@@ -56,10 +65,10 @@ proc load_run {folder run} {
   set channel [open $status_path]
   set status [string trim [read $channel]]
   close $channel
-  if {$status eq "124"} {
+  if {$status eq "124" && !$ports_only} {
     return -code error "the simulator timed out on the $name RTL (see $log_path)"
   }
-  if {$status ne "0"} {
+  if {$status ne "0" && !$ports_only} {
     return -code error "the simulator failed on the $name RTL with exit status '$status' (see $log_path)"
   }
 
@@ -77,7 +86,7 @@ proc load_run {folder run} {
     }
     close $channel
   }
-  if {$verdict eq ""} {
+  if {$verdict eq "" && !$ports_only} {
     return -code error "the run did not finish on the $name RTL: no bench verdict in $log_path"
   }
 
@@ -96,6 +105,10 @@ proc load_run {folder run} {
   set streams [dict create clk {} pclk {}]
   set end ""
   set number 1
+  if {$ports_only && [llength $lines] > 1 && ![string match "end *" [lindex $lines end]]} {
+    # A run cut off by a time-out may stop in the middle of its last line
+    set lines [lrange $lines 0 end-1]
+  }
   foreach line [lrange $lines 1 end] {
     incr number
     if {$end ne ""} {
@@ -111,6 +124,16 @@ proc load_run {folder run} {
       dict lappend streams $kind [list [lindex $words 1] [lindex $words 2] [lrange $words 3 end]]
     } else {
       return -code error "line $number of $trace_path is not a trace line: [string range $line 0 80]"
+    }
+  }
+  if {$end eq "" && $ports_only} {
+    # An unfinished run counts as far as its last line
+    set end [dict create clk 0 pclk 0 time ""]
+    foreach clock {clk pclk} {
+      set stream [dict get $streams $clock]
+      if {[llength $stream] > 0} {
+        dict set end $clock [lindex $stream end 0]
+      }
     }
   }
   if {$end eq ""} {
@@ -177,6 +200,18 @@ proc first_difference {ports reference other end_reference end_other} {
   return {}
 }
 
+# Lines of a stream up to a cycle
+proc lines_through {stream cycle} {
+  set count 0
+  foreach line $stream {
+    if {[lindex $line 0] > $cycle} {
+      break
+    }
+    incr count
+  }
+  return [lrange $stream 0 [expr {$count - 1}]]
+}
+
 # Runs
 lassign $folders reference_folder other_folder
 set reference_name [label $reference_folder]
@@ -207,9 +242,17 @@ foreach run $runs {
   # Earliest difference of the two clocks, by time
   set found {}
   foreach clock {clk pclk} {
-    set difference [first_difference $ports \
-      [dict get $reference streams $clock] [dict get $other streams $clock] \
-      [dict get $reference end $clock] [dict get $other end $clock]]
+    set stream_reference [dict get $reference streams $clock]
+    set stream_other [dict get $other streams $clock]
+    set end_reference [dict get $reference end $clock]
+    set end_other [dict get $other end $clock]
+    if {$ports_only} {
+      set end_reference [expr {min($end_reference, $end_other)}]
+      set end_other $end_reference
+      set stream_reference [lines_through $stream_reference $end_reference]
+      set stream_other [lines_through $stream_other $end_other]
+    }
+    set difference [first_difference $ports $stream_reference $stream_other $end_reference $end_other]
     if {$difference ne "" && ($found eq "" || [lindex $difference 1] < [lindex $found 2])} {
       set found [linsert $difference 0 $clock]
     }
@@ -228,6 +271,9 @@ foreach run $runs {
       }
     }
     incr failed
+  } elseif {$ports_only} {
+    set common_end [expr {min([dict get $reference end clk], [dict get $other end clk])}]
+    puts "TRACE PASS $run: ports alike up to clk cycle $common_end, as far as both runs reached"
   } elseif {[dict get $reference end clk] != [dict get $other end clk] ||
             [dict get $reference end pclk] != [dict get $other end pclk]} {
     puts "TRACE FAIL $run: the run ends at clk cycle [dict get $reference end clk] on the $reference_name RTL\
