@@ -117,8 +117,9 @@ unit-reduce-bad:
 
 # Enable faults of the clock gates
 # For every instance text of giu_icg in rtl/*.v, one copy of the RTL holds its enable at 1 and another at
-# 0, and both go through the bench runs with the port trace. Held on, the ports must match the
-# unmodified RTL in every run. Held off, some run that passes on the unmodified RTL must fail or hang.
+# 0, and both go through the bench runs with the port trace. Held on, a gate that only saves power
+# gives the unmodified ports in every run, and one that is also its group's load enable must be caught
+# like a held-off fault. Held off, some run that passes on the unmodified RTL must fail or hang.
 # A planted case (ENABLE_FAULT_PLANT, a sed script for rtl/giu.v) and a list of FILE:INSTANCE
 # (ENABLE_FAULT_GATES) narrow the run down for the failing cases. A run ends at the first error that the
 # simulator reports, because a broken copy can repeat an assertion every cycle for 300,000 cycles.
@@ -168,7 +169,7 @@ enable-faults-bad:
 	  ENABLE_FAULT_GATES="giu.v:u_parity_icg giu.v:u_first_word_icg" > $(ENABLE_FAULT_BAD_DIR)/planted.log 2>&1
 	tail -n 4 $(ENABLE_FAULT_BAD_DIR)/planted.log
 	cut -d, -f1,3- $(ENABLE_FAULT_BAD_DIR)/planted/faults.csv | diff tests/cases/enable_planted.csv -
-	grep -q "^ENABLE FAULTS FAIL: 2 instance texts, held on 1 equal and 1 different, held off 0 caught and 2 survived, 0 not run" \
+	grep -q "^ENABLE FAULTS FAIL: 2 instance texts, held on 1 equal, 0 caught and 1 different, held off 0 caught and 2 survived, 0 not run" \
 	  $(ENABLE_FAULT_BAD_DIR)/planted.log
 	grep -q "^Survivors: giu.v:[0-9]* u_parity_icg (ports differ), giu.v:[0-9]* u_first_word_icg$$" \
 	  $(ENABLE_FAULT_BAD_DIR)/planted.log

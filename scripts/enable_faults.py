@@ -306,8 +306,9 @@ def compare_traces(folder, copy, runs, ports_only):
 
 
 # One copy: its runs, shortest first, until its verdict is settled
-# A held-on copy stops at its first difference and a held-off copy at the first run that catches it.
-# A held-off copy runs last what fails on the unmodified RTL, since that can only show the ports.
+# Either copy stops at the first run that catches it, and runs last what fails on the unmodified RTL,
+# since that can only show the ports. A held-on copy that no run catches runs everything, so that its
+# ports are compared in every run.
 def run_copy(arguments):
     folder = arguments.folder
     copy = arguments.copy
@@ -318,7 +319,7 @@ def run_copy(arguments):
     reference = {run: run_facts(unmodified, run, arguments.error_line) for run in arguments.runs}
     usable = [run for run in arguments.runs if finished_unmodified(reference[run])]
     catching = [run for run in usable if passes_unmodified(reference[run])]
-    order = sorted(usable, key=lambda run: (mode == "off" and run not in catching, run_length(unmodified, run)))
+    order = sorted(usable, key=lambda run: (run not in catching, run_length(unmodified, run)))
 
     result = {"done": [], "facts": {}, "compare": {}, "problems": []}
     for run in order:
@@ -342,29 +343,42 @@ def run_copy(arguments):
             break
         if arguments.every_run:
             continue
-        if mode == "on" and (held_on_problem(facts, verdicts.get(run)) or not verdicts[run]["alike"]):
+        if mode == "on" and held_on_problem(facts, verdicts.get(run)):
             break
-        if mode == "off" and run in catching and any(catch_reason(facts, arguments.seconds)):
+        if run in catching and any(catch_reason(facts, arguments.seconds)):
             break
 
     with open(os.path.join(folder, copy, "result.json"), "w") as output:
         json.dump(result, output, indent=1)
 
 
-def held_on_verdict(result, usable):
+# Held on, a gate that only saves power gives the unmodified ports in every run ("equal"). A gate that
+# is also the group's load enable changes the function, which some run must catch; one whose ports
+# differ with no run failing is a survivor ("different").
+def held_on_verdict(result, usable, catching, seconds):
     problems = list(result["problems"])
     differences = []
+    caught = []
     for run in result["done"]:
         verdict = result["compare"][run]
         problem = held_on_problem(result["facts"][run], verdict)
         if problem:
             problems.append("%s: %s" % (run, problem))
-        elif not verdict["alike"]:
+            continue
+        if not verdict["alike"]:
             differences.append(verdict["text"])
-    if not problems and not differences and not set(usable) <= set(result["done"]):
+        if run in catching:
+            reason, problem = catch_reason(result["facts"][run], seconds)
+            if problem:
+                problems.append("%s: %s" % (run, problem))
+            elif reason:
+                caught.append((run, reason))
+    if not problems and not caught and not set(usable) <= set(result["done"]):
         problems.append("only %d of %d runs ran" % (len(result["done"]), len(usable)))
     if problems:
         return "not run", problems, differences
+    if caught:
+        return "caught by " + " ".join(run for run, _ in caught), [], differences
     return ("different" if differences else "equal"), [], differences
 
 
@@ -478,15 +492,15 @@ def write_table(arguments):
             unrun.append(label)
             continue
 
-        held_on, on_problems, differences = held_on_verdict(results["on"], usable)
+        held_on, on_problems, differences = held_on_verdict(results["on"], usable, catching, arguments.seconds)
         held_off, differs, off_problems, caught, differing = held_off_verdict(
             results["off"], catching, arguments.seconds)
         rows.append([gate["file"], gate["line"], gate["instance"], held_on, held_off, differs, gate["enable"]])
-        lines.append("%-34s held on %-9s held off %-30s ports %s"
+        lines.append("%-34s held on %-24s held off %-30s ports %s"
                      % (label, held_on, held_off, differs))
 
         details.append("%s, enable %s" % (label, gate["enable"]))
-        details.append("  held on: %s after %s" % (held_on, " ".join(results["on"]["done"])))
+        details.append("  held on: %s after %s" % (held_on.split(" by ")[0], " ".join(results["on"]["done"])))
         details += ["    %s" % text for text in differences]
         details.append("  held off: %s after %s" % (held_off.split(" by ")[0], " ".join(results["off"]["done"])))
         details += ["    %s: %s" % (run, reason) for run, reason in caught]
@@ -514,14 +528,15 @@ def write_table(arguments):
     for problem in problems:
         lines.append("NOT RUN %s" % problem)
     if different:
-        lines.append("Functional when held on: %s" % ", ".join(different))
+        lines.append("Held on, ports differ and no run fails: %s" % ", ".join(different))
     if survivors:
         lines.append("Survivors: %s" % ", ".join(survivors))
     failed = bool(problems or different or survivors)
-    lines.append("ENABLE FAULTS %s: %d instance text%s, held on %d equal and %d different, held off %d caught"
-                 " and %d survived, %d not run, in %d min %02d s (table %s)"
+    lines.append("ENABLE FAULTS %s: %d instance text%s, held on %d equal, %d caught and %d different, held off %d"
+                 " caught and %d survived, %d not run, in %d min %02d s (table %s)"
                  % ("FAIL" if failed else "PASS", len(gates), "" if len(gates) == 1 else "s",
-                    sum(row[3] == "equal" for row in rows), len(different),
+                    sum(row[3] == "equal" for row in rows), sum(row[3].startswith("caught") for row in rows),
+                    len(different),
                     sum(row[4].startswith("caught") for row in rows), len(survivors), len(unrun),
                     minutes, seconds, os.path.join(folder, "faults.csv")))
     with open(os.path.join(folder, "report.txt"), "w") as output:
