@@ -3,12 +3,15 @@
 // products are summed across lanes, element results pass through per lane, and update results
 // are rounded to the copy exponent and assembled into inverse words (two beats a word at two
 // lanes) with the running maximum bit length. The pivot q is aligned against d, checked
-// against the floor or raised to lambda, and normalized to 24 bits for the reciprocal.
+// against the floor or raised to lambda, and normalized to 24 bits for the reciprocal. Each
+// payload group is clocked only when the valid of the value it takes is set, while the valid
+// bits stay on the free clock.
 module giu_reduce #(
   parameter LANES = 4
 ) (
   input                    clk,
   input                    core_rst_n,
+  input                    scan_en,
 
   input  [LANES*80-1:0]    lane_acc,
 
@@ -65,7 +68,14 @@ module giu_reduce #(
 );
 
   localparam [1:0] KIND_DOT    = 2'd1;
+  localparam [1:0] KIND_ELEM   = 2'd2;
   localparam [1:0] KIND_UPDATE = 2'd3;
+  localparam [2:0] DEST_NONE   = 3'd0;
+  localparam [2:0] DEST_GD     = 3'd1;
+  localparam [2:0] DEST_GRAW   = 3'd2;
+  localparam [2:0] DEST_URAW   = 3'd3;
+  localparam [2:0] DEST_S      = 3'd4;
+  localparam [2:0] DEST_T      = 3'd5;
   localparam [2:0] DEST_Q      = 3'd6;
   localparam       HALVES      = 4 / LANES;
 
@@ -73,6 +83,9 @@ module giu_reduce #(
   localparam DEPTH = 6;
 
   reg [DEPTH-1:0] delay_valid;
+
+  // Each stage of these arrays is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   reg        delay_slot   [0:DEPTH-1];
   reg [1:0]  delay_kind   [0:DEPTH-1];
   reg [2:0]  delay_dest   [0:DEPTH-1];
@@ -86,42 +99,77 @@ module giu_reduce #(
   reg        delay_three  [0:DEPTH-1];
   reg        delay_last   [0:DEPTH-1];
   reg [LANES-1:0] delay_live [0:DEPTH-1];
+  /* verilator lint_on MULTIDRIVEN */
 
-  integer d;
+  wire [DEPTH-1:0] delay_load = {delay_valid[DEPTH-2:0], tag_valid};
 
   always @(posedge clk) begin
     if (!core_rst_n)
       delay_valid <= {DEPTH{1'b0}};
     else
-      delay_valid <= {delay_valid[DEPTH-2:0], tag_valid};
-    delay_slot[0]   <= tag_slot;
-    delay_kind[0]   <= tag_kind;
-    delay_dest[0]   <= tag_dest;
-    delay_index[0]  <= tag_index;
-    delay_buf[0]    <= tag_buf;
-    delay_zero_j[0] <= tag_zero_j;
-    delay_sub[0]    <= tag_subband;
-    delay_row[0]    <= tag_row;
-    delay_col[0]    <= tag_col;
-    delay_half[0]   <= tag_half;
-    delay_three[0]  <= tag_three;
-    delay_last[0]   <= tag_last;
-    delay_live[0]   <= tag_live;
-    for (d = 1; d < DEPTH; d = d + 1) begin
-      delay_slot[d]   <= delay_slot[d-1];
-      delay_kind[d]   <= delay_kind[d-1];
-      delay_dest[d]   <= delay_dest[d-1];
-      delay_index[d]  <= delay_index[d-1];
-      delay_buf[d]    <= delay_buf[d-1];
-      delay_zero_j[d] <= delay_zero_j[d-1];
-      delay_sub[d]    <= delay_sub[d-1];
-      delay_row[d]    <= delay_row[d-1];
-      delay_col[d]    <= delay_col[d-1];
-      delay_half[d]   <= delay_half[d-1];
-      delay_three[d]  <= delay_three[d-1];
-      delay_last[d]   <= delay_last[d-1];
-      delay_live[d]   <= delay_live[d-1];
+      delay_valid <= delay_load;
+  end
+
+  // One gate a stage, opened by the valid that the stage takes
+  genvar stage;
+
+  generate
+    for (stage = 0; stage < DEPTH; stage = stage + 1) begin : gen_delay
+      wire delay_clk;
+
+      giu_icg u_delay_icg (
+        .clk     (clk),
+        .en      (delay_load[stage]),
+        .test_en (scan_en),
+        .gclk    (delay_clk)
+      );
+
+      if (stage == 0) begin : gen_first
+        always @(posedge delay_clk) begin
+          delay_slot[0]   <= tag_slot;
+          delay_kind[0]   <= tag_kind;
+          delay_dest[0]   <= tag_dest;
+          delay_index[0]  <= tag_index;
+          delay_buf[0]    <= tag_buf;
+          delay_zero_j[0] <= tag_zero_j;
+          delay_sub[0]    <= tag_subband;
+          delay_row[0]    <= tag_row;
+          delay_col[0]    <= tag_col;
+          delay_half[0]   <= tag_half;
+          delay_three[0]  <= tag_three;
+          delay_last[0]   <= tag_last;
+          delay_live[0]   <= tag_live;
+        end
+      end else begin : gen_next
+        always @(posedge delay_clk) begin
+          delay_slot[stage]   <= delay_slot[stage-1];
+          delay_kind[stage]   <= delay_kind[stage-1];
+          delay_dest[stage]   <= delay_dest[stage-1];
+          delay_index[stage]  <= delay_index[stage-1];
+          delay_buf[stage]    <= delay_buf[stage-1];
+          delay_zero_j[stage] <= delay_zero_j[stage-1];
+          delay_sub[stage]    <= delay_sub[stage-1];
+          delay_row[stage]    <= delay_row[stage-1];
+          delay_col[stage]    <= delay_col[stage-1];
+          delay_half[stage]   <= delay_half[stage-1];
+          delay_three[stage]  <= delay_three[stage-1];
+          delay_last[stage]   <= delay_last[stage-1];
+          delay_live[stage]   <= delay_live[stage-1];
+        end
+      end
     end
+  endgenerate
+
+  // Kind and destination pairing
+  // The dot and lane result gates open on the kind alone, so a destination outside its kind's
+  // list would read a result register that was never loaded.
+  always @(posedge clk) begin
+    if (core_rst_n && tag_valid)
+      assert ((tag_kind == KIND_DOT && (tag_dest == DEST_GD || tag_dest == DEST_GRAW || tag_dest == DEST_URAW ||
+                                        tag_dest == DEST_S || tag_dest == DEST_Q)) ||
+              (tag_kind == KIND_ELEM && (tag_dest == DEST_URAW || tag_dest == DEST_T)) ||
+              (tag_kind == KIND_UPDATE && tag_dest == DEST_NONE))
+        else $error("result tag of kind %0d with destination %0d", tag_kind, tag_dest);
   end
 
   wire             now_valid  = delay_valid[DEPTH-1];
@@ -143,20 +191,53 @@ module giu_reduce #(
     end
   end
 
+  // Result gates
+  wire result_tag_clk;
+  wire dot_result_clk;
+  wire lane_result_clk;
+
+  giu_icg u_result_tag_icg (
+    .clk     (clk),
+    .en      (now_valid),
+    .test_en (scan_en),
+    .gclk    (result_tag_clk)
+  );
+
+  giu_icg u_dot_result_icg (
+    .clk     (clk),
+    .en      (now_valid && now_kind == KIND_DOT),
+    .test_en (scan_en),
+    .gclk    (dot_result_clk)
+  );
+
+  giu_icg u_lane_result_icg (
+    .clk     (clk),
+    .en      (now_valid && now_kind == KIND_ELEM),
+    .test_en (scan_en),
+    .gclk    (lane_result_clk)
+  );
+
   always @(posedge clk) begin
     if (!core_rst_n)
       res_valid <= 1'b0;
     else
       res_valid <= now_valid;
+  end
+
+  always @(posedge result_tag_clk) begin
     res_slot   <= delay_slot[DEPTH-1];
     res_kind   <= now_kind;
     res_dest   <= now_dest;
     res_index  <= delay_index[DEPTH-1];
     res_buf    <= delay_buf[DEPTH-1];
     res_zero_j <= delay_zero_j[DEPTH-1];
-    res_dot    <= {sum_re, sum_im};
-    res_lane   <= lane_acc;
   end
+
+  always @(posedge dot_result_clk)
+    res_dot <= {sum_re, sum_im};
+
+  always @(posedge lane_result_clk)
+    res_lane <= lane_acc;
 
   // Update rounding, round_shift by 15 + n and clamp to 16 bits
   function automatic [15:0] round_clamp;
@@ -183,11 +264,23 @@ module giu_reduce #(
   integer k;
   integer half;
 
+  wire write_word_clk;
+
+  giu_icg u_write_word_icg (
+    .clk     (clk),
+    .en      (write_now),
+    .test_en (scan_en),
+    .gclk    (write_word_clk)
+  );
+
   always @(posedge clk) begin
     if (!core_rst_n)
       wr_valid <= 1'b0;
     else
       wr_valid <= write_now && ({31'd0, delay_half[DEPTH-1]} == HALVES - 1);
+  end
+
+  always @(posedge write_word_clk) begin
     if (write_now) begin
       // Constant part-selects, decoded by half, so every front end reads the same write
       for (half = 0; half < HALVES; half = half + 1) begin
@@ -246,17 +339,30 @@ module giu_reduce #(
   end
 
   always @(posedge clk) begin
-    if (!core_rst_n) begin
-      lmax_or   <= 15'd0;
+    if (!core_rst_n)
       lmax_done <= 1'b0;
-    end else if (wr_valid && word_last) begin
-      lmax_or   <= 15'd0;
-      lmax_done <= 1'b1;
-    end else begin
-      if (wr_valid)
-        lmax_or <= lmax_or | word_or;
-      lmax_done <= 1'b0;
-    end
+    else
+      lmax_done <= wr_valid && word_last;
+  end
+
+  // The gate also opens in reset, because a core reset between two words of a job must clear the
+  // bits already gathered, or they reach the next job's LMAX.
+  wire lmax_clk;
+
+  giu_icg u_lmax_icg (
+    .clk     (clk),
+    .en      (wr_valid || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (lmax_clk)
+  );
+
+  always @(posedge lmax_clk) begin
+    if (!core_rst_n)
+      lmax_or <= 15'd0;
+    else if (wr_valid && word_last)
+      lmax_or <= 15'd0;
+    else if (wr_valid)
+      lmax_or <= lmax_or | word_or;
     if (wr_valid && word_last)
       lmax_value <= bitlen16({1'b0, lmax_or | word_or});
   end
@@ -282,7 +388,16 @@ module giu_reduce #(
   wire signed [11:0] scale_d  = {{2{piv_scale_d[9]}}, piv_scale_d};
   wire signed [11:0] scale_q  = {{2{piv_exp_g[9]}}, piv_exp_g} + {{2{piv_exp_b[9]}}, piv_exp_b};
 
-  always @(posedge clk) begin
+  wire precompute_clk;
+
+  giu_icg u_precompute_icg (
+    .clk     (clk),
+    .en      (pivot_acc),
+    .test_en (scan_en),
+    .gclk    (precompute_clk)
+  );
+
+  always @(posedge precompute_clk) begin
     limit_d   <= 12'sd46 - $signed({6'd0, length_d});
     offset_dq <= scale_d - scale_q + 12'sd46;
     limit_q   <= scale_q - scale_d - $signed({6'd0, length_d}) + 12'sd46;
@@ -305,11 +420,23 @@ module giu_reduce #(
   reg signed [39:0] p1_q;
   reg        [39:0] p1_draw;
 
+  wire p1_clk;
+
+  giu_icg u_p1_icg (
+    .clk     (clk),
+    .en      (q_now),
+    .test_en (scan_en),
+    .gclk    (p1_clk)
+  );
+
   always @(posedge clk) begin
     if (!core_rst_n)
       p1_valid <= 1'b0;
     else
       p1_valid <= q_now;
+  end
+
+  always @(posedge p1_clk) begin
     shift_d <= ($signed({6'd0, length_q}) > turn) ? shift_d_alt : limit_d;
     shift_q <= ($signed({6'd0, length_q}) > turn) ? shift_q_alt : limit_q;
     p1_q    <= q_value;
@@ -341,11 +468,23 @@ module giu_reduce #(
   wire signed [63:0] align_lambda = align64({32'd0, piv_lambda, 16'd0}, shift_d);
   /* verilator lint_on UNUSEDSIGNAL */
 
+  wire p2_clk;
+
+  giu_icg u_p2_icg (
+    .clk     (clk),
+    .en      (p1_valid),
+    .test_en (scan_en),
+    .gclk    (p2_clk)
+  );
+
   always @(posedge clk) begin
     if (!core_rst_n)
       p2_valid <= 1'b0;
     else
       p2_valid <= p1_valid;
+  end
+
+  always @(posedge p2_clk) begin
     aligned_d      <= align_d[48:0];
     aligned_q      <= align_q[48:0];
     aligned_floor  <= align64({32'd0, piv_floor, 16'd0}, shift_d);
@@ -367,6 +506,15 @@ module giu_reduce #(
   reg signed [48:0] sig;
   reg signed [9:0]  p3_scale_c;
 
+  wire p3_clk;
+
+  giu_icg u_p3_icg (
+    .clk     (clk),
+    .en      (p2_valid),
+    .test_en (scan_en),
+    .gclk    (p3_clk)
+  );
+
   always @(posedge clk) begin
     if (!core_rst_n) begin
       p3_valid     <= 1'b0;
@@ -377,6 +525,9 @@ module giu_reduce #(
       pivot_drop   <= p2_valid && discard;
       pivot_raised <= p2_valid && piv_rebuild && sig_low;
     end
+  end
+
+  always @(posedge p3_clk) begin
     sig        <= (piv_rebuild && sig_low) ? aligned_lambda : sig_full[48:0];
     p3_scale_c <= scale_c;
   end
@@ -399,11 +550,23 @@ module giu_reduce #(
   wire [48:0] sig_right = sig >> (length_s - 6'd24);
   /* verilator lint_on UNUSEDSIGNAL */
 
+  wire p4_clk;
+
+  giu_icg u_p4_icg (
+    .clk     (clk),
+    .en      (p3_valid),
+    .test_en (scan_en),
+    .gclk    (p4_clk)
+  );
+
   always @(posedge clk) begin
     if (!core_rst_n)
       pivot_valid <= 1'b0;
     else
       pivot_valid <= p3_valid;
+  end
+
+  always @(posedge p4_clk) begin
     pivot_mant <= (length_s >= 6'd24) ? sig_right[23:0] : sig_left[23:0];
     pivot_exp  <= p3_scale_c + {4'd0, length_s} - 10'd24;
   end

@@ -178,3 +178,16 @@ enable-faults-bad:
 	grep "^ENABLE FAULTS FAIL: .*/giu.v:[0-9]*: cannot read the giu_icg instance: ports are connected by position$$" \
 	  $(ENABLE_FAULT_BAD_DIR)/by_position.log
 	test ! -e $(ENABLE_FAULT_BAD_DIR)/by_position/copies.txt
+
+# Kind and destination pairing
+# The reduce unit asserts the sequencer's pairing in every bench run. A copy of the working tree's RTL
+# whose t beat sends an element result to S must fail run join_leave with that assertion's message.
+PAIRING_DIR := $(BUILD)/pairing
+
+.PHONY: check-pairing-bad
+check-pairing-bad:
+	$(call trace_working_tree,$(PAIRING_DIR))
+	sed -f tests/cases/tag_element_to_s.sed rtl/giu_seq.v > $(PAIRING_DIR)/design/rtl/giu_seq.v
+	! cmp -s rtl/giu_seq.v $(PAIRING_DIR)/design/rtl/giu_seq.v
+	! timeout $(TRACE_SECONDS) $(call trace_run,$(PAIRING_DIR),join_leave) > $(PAIRING_DIR)/join_leave.log 2>&1
+	grep "result tag of kind 2 with destination 4" $(PAIRING_DIR)/join_leave.log
