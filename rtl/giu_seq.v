@@ -3,12 +3,15 @@
 // join steps before the next pass on their subband. The Gram slot computes g and d of one job
 // while the update slot runs the previous one, and both issue into the shared lanes, the update
 // slot first. The update slot walks the phases of its job, keeps the exponents and alignment
-// shifts, and commits the new copy with set_y and flip once its last write has left.
+// shifts, and commits the new copy with set_y and flip once its last write has left. Most register
+// groups sit behind their own clock gates, while the Gram walker and the issued beat's valids and
+// operand selects stay on the free clock.
 module giu_seq #(
   parameter LANES = 4
 ) (
   input                     clk,
   input                     core_rst_n,
+  input                     scan_en,
 
   // Configuration
   input                     cfg_valid,
@@ -71,6 +74,7 @@ module giu_seq #(
 
   // Issued beat, the cycle after issue
   output reg                op_slot,
+  output reg                op_valid,
   output reg [LANES*26-1:0] op_lane,
   output reg                op_cap_inv,
   output reg                op_cap_chn,
@@ -779,134 +783,33 @@ module giu_seq #(
                         !(flip_recent[0] && flip_recent_s0 == h_s) && !(flip_recent[1] && flip_recent_s1 == h_s) &&
                         !(h_kind == K_EMPTY && c_valid)));
 
+  wire t_handoff = t_valid && !(g_issue && g_final) && t_state[1] && !h_valid;
+  wire u_drained = (u_inflight == 5'd0) && !u_tagged;
+
+  wire [15:0]  h_rows        = (h_kind == K_REBUILD) ? h_users : st_mask_x;
+  wire [255:0] ev_accept_bit = 256'd1 << {ev_p, ev_user};
+
+  // Gram walker, Gram count and status
   always @(posedge clk) begin
     if (!core_rst_n) begin
-      accepted            <= 256'd0;
-      ev_active           <= 1'b0;
-      ev_flagged          <= 1'b0;
-      rb_active           <= 1'b0;
-      g_busy              <= 1'b0;
-      g_inflight          <= 5'd0;
-      t_valid             <= 1'b0;
-      t_state             <= 2'd0;
-      t_outstanding       <= 5'd0;
-      h_valid             <= 1'b0;
-      u_state             <= U_IDLE;
-      u_inflight          <= 5'd0;
-      wr_inflight         <= 4'd0;
-      c_valid             <= 1'b0;
-      cw_valid            <= 2'b00;
-      flip_recent         <= 2'b00;
-      quiet               <= 3'd0;
-      stg_release         <= 1'b0;
-      set_y_valid         <= 1'b0;
-      flip_valid          <= 1'b0;
-      flag_event_error    <= 1'b0;
-      flag_pass_discarded <= 1'b0;
-      flag_pivot_raised   <= 1'b0;
-      pass_discard        <= 1'b0;
-      sts_busy            <= 1'b0;
-      g_start             <= 1'b0;
-      g_norm_req          <= 1'b0;
-      u_norm_req          <= 1'b0;
-      u_raw_clear         <= 1'b0;
-      ys_exp              <= 10'd0;
-      ys_lmax             <= 4'd0;
+      g_busy            <= 1'b0;
+      g_inflight        <= 5'd0;
+      quiet             <= 3'd0;
+      flag_pivot_raised <= 1'b0;
+      sts_busy          <= 1'b0;
     end else begin
-      stg_release         <= 1'b0;
-      set_y_valid         <= 1'b0;
-      flip_valid          <= 1'b0;
-      flag_event_error    <= 1'b0;
-      flag_pass_discarded <= 1'b0;
-      flag_pivot_raised   <= pivot_raised;
-      pass_discard        <= 1'b0;
-      g_start             <= 1'b0;
-      g_norm_req          <= 1'b0;
-      u_norm_req          <= 1'b0;
-      u_raw_clear         <= 1'b0;
-
-      // Event intake
-      if (event_taken) begin
-        ev_active  <= 1'b1;
-        ev_kind    <= evt_kind;
-        ev_user    <= evt_user;
-        ev_p       <= 4'd0;
-        ev_flagged <= 1'b0;
-      end
-
-      // Rebuild start
-      if (rb_start && !rb_empty) begin
-        rb_active <= 1'b1;
-        rb_s      <= rb_p;
-        rb_rem    <= accepted[rb_p*16 +: 16];
-        rb_joined <= 16'd0;
-        rb_lambda <= cfg_lambda[rb_p*16 +: 16];
-        rb_scale  <= gram_scale(cfg_chexp, rb_p);
-      end
-
-      // Rebuild step
-      if (pick_step) begin
-        rb_joined <= rb_joined | step_bit;
-        rb_rem    <= rb_rem & ~step_bit;
-        if (rb_rem == step_bit)
-          rb_active <= 1'b0;
-      end
-
-      // Event pass on subband p
-      if (ev_no_job && !ev_flagged) begin
-        flag_event_error <= 1'b1;
-        ev_flagged       <= 1'b1;
-      end
-      if (ev_leave)
-        accepted[ev_p*16 + ev_user] <= 1'b0;
-      if (ev_gram)
-        accepted[ev_p*16 + ev_user] <= 1'b1;
-      if (ev_advance) begin
-        ev_p <= ev_p + 4'd1;
-        if (ev_p == 4'd15)
-          ev_active <= 1'b0;
-      end
+      flag_pivot_raised <= pivot_raised;
 
       // New Gram job
       if (g_new) begin
         g_busy    <= 1'b1;
-        g_kind    <= pick_step ? K_REBUILD : (ev_member ? K_REPORT : K_JOIN);
-        g_s       <= g_new_s;
-        g_j       <= pick_step ? step_user : ev_user;
-        g_users   <= pick_step ? rb_joined : (g_new_mask & ~ev_bit);
-        g_buf     <= buf_pick;
-        g_first   <= pick_step && (rb_joined == 16'd0);
-        g_last    <= pick_step && (rb_rem == step_bit);
-        g_scale   <= pick_step ? rb_scale : gram_scale(cfg_chexp, g_new_s);
         g_phase_d <= 1'b1;
         g_word    <= 3'd0;
         g_half    <= 1'b0;
-        g_start        <= 1'b1;
-        g_start_buf    <= buf_pick;
-        g_start_lambda <= pick_step ? rb_lambda : cfg_lambda[g_new_s*16 +: 16];
-        g_start_scale  <= pick_step ? rb_scale : gram_scale(cfg_chexp, g_new_s);
-      end
-
-      // Jobs without Gram work go straight to the handoff
-      if (ev_leave || (rb_start && rb_empty)) begin
-        h_valid <= 1'b1;
-        h_kind  <= ev_leave ? K_LEAVE : K_EMPTY;
-        h_s     <= rb_start ? rb_p : ev_p;
-        h_j     <= ev_user;
-        h_users <= 16'd0;
-        h_first <= 1'b1;
-        h_last  <= 1'b1;
       end
 
       // Gram beats
       g_inflight <= g_inflight_next;
-      cw_valid   <= {cw_valid[0], g_issue && g_phase_d && g_pass && !g_half};
-      cw_word[0] <= g_word;
-      cw_s[0]    <= g_s;
-      cw_j[0]    <= g_j;
-      cw_word[1] <= cw_word[0];
-      cw_s[1]    <= cw_s[0];
-      cw_j[1]    <= cw_j[0];
       if (g_issue) begin
         if (HALVES == 2 && !g_half) begin
           g_half <= 1'b1;
@@ -914,23 +817,8 @@ module giu_seq #(
           g_half <= 1'b0;
           g_word <= g_word + 3'd1;
           if (g_word == 3'd7) begin
-            if (g_phase_d && g_pass) begin
-              stg_release         <= 1'b1;
-              stg_release_subband <= g_s;
-            end
             if (g_final) begin
-              g_busy        <= 1'b0;
-              t_valid       <= 1'b1;
-              t_state       <= 2'd0;
-              t_outstanding <= g_inflight_next;
-              t_kind        <= g_kind;
-              t_s           <= g_s;
-              t_j           <= g_j;
-              t_users       <= g_users;
-              t_buf         <= g_buf;
-              t_first       <= g_first;
-              t_last        <= g_last;
-              t_scale       <= g_scale;
+              g_busy <= 1'b0;
             end else if (g_phase_d) begin
               g_phase_d <= 1'b0;
               g_user    <= lowest16(g_users);
@@ -943,7 +831,210 @@ module giu_seq #(
         end
       end
 
-      // Gram tail
+      quiet    <= (wr_valid || set_y_valid) ? 3'd0 : ((quiet == 3'd7) ? quiet : quiet + 3'd1);
+      sts_busy <= evt_valid || ev_active || rb_active || (rb_pending != 16'd0) || g_busy || t_valid ||
+                  h_valid || u_active || c_valid || (flip_pending != 16'd0) || (wr_inflight != 4'd0) ||
+                  (wr_pending != 16'd0);
+    end
+  end
+
+  // Accepted masks, four subbands a gate
+  genvar q;
+
+  generate
+    for (q = 0; q < 4; q = q + 1) begin : gen_accept
+      wire accept_clk;
+
+      giu_icg u_accept_icg (
+        .clk     (clk),
+        .en      ((cfg_valid && !g_busy && ev_active && !rb_active && ev_p[3:2] == q) || !core_rst_n),
+        .test_en (scan_en),
+        .gclk    (accept_clk)
+      );
+
+      always @(posedge accept_clk) begin
+        if (!core_rst_n) begin
+          accepted[q*64 +: 64] <= 64'd0;
+        end else begin
+          if (ev_leave)
+            accepted[q*64 +: 64] <= accepted[q*64 +: 64] & ~ev_accept_bit[q*64 +: 64];
+          if (ev_gram)
+            accepted[q*64 +: 64] <= accepted[q*64 +: 64] | ev_accept_bit[q*64 +: 64];
+        end
+      end
+    end
+  endgenerate
+
+  // Event intake and pass
+  wire event_clk;
+
+  giu_icg u_event_icg (
+    .clk     (clk),
+    .en      ((cfg_valid && !rb_active && (ev_active ? !g_busy : evt_valid)) || flag_event_error || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (event_clk)
+  );
+
+  always @(posedge event_clk) begin
+    if (!core_rst_n) begin
+      ev_active        <= 1'b0;
+      ev_flagged       <= 1'b0;
+      flag_event_error <= 1'b0;
+    end else begin
+      flag_event_error <= 1'b0;
+
+      if (event_taken) begin
+        ev_active  <= 1'b1;
+        ev_kind    <= evt_kind;
+        ev_user    <= evt_user;
+        ev_p       <= 4'd0;
+        ev_flagged <= 1'b0;
+      end
+
+      if (ev_no_job && !ev_flagged) begin
+        flag_event_error <= 1'b1;
+        ev_flagged       <= 1'b1;
+      end
+
+      if (ev_advance) begin
+        ev_p <= ev_p + 4'd1;
+        if (ev_p == 4'd15)
+          ev_active <= 1'b0;
+      end
+    end
+  end
+
+  // Rebuild start and steps
+  wire rebuild_clk;
+
+  giu_icg u_rebuild_icg (
+    .clk     (clk),
+    .en      ((cfg_valid && !g_busy && (rb_active || rb_pending != 16'd0)) || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (rebuild_clk)
+  );
+
+  always @(posedge rebuild_clk) begin
+    if (!core_rst_n) begin
+      rb_active <= 1'b0;
+    end else begin
+      if (rb_start && !rb_empty) begin
+        rb_active <= 1'b1;
+        rb_s      <= rb_p;
+        rb_rem    <= accepted[rb_p*16 +: 16];
+        rb_joined <= 16'd0;
+        rb_lambda <= cfg_lambda[rb_p*16 +: 16];
+        rb_scale  <= gram_scale(cfg_chexp, rb_p);
+      end
+
+      if (pick_step) begin
+        rb_joined <= rb_joined | step_bit;
+        rb_rem    <= rb_rem & ~step_bit;
+        if (rb_rem == step_bit)
+          rb_active <= 1'b0;
+      end
+    end
+  end
+
+  // Gram job and its start pulse
+  wire gram_job_clk;
+
+  giu_icg u_gram_job_icg (
+    .clk     (clk),
+    .en      ((cfg_valid && !g_busy && (ev_active || rb_active)) || g_start || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (gram_job_clk)
+  );
+
+  always @(posedge gram_job_clk) begin
+    if (!core_rst_n) begin
+      g_start <= 1'b0;
+    end else begin
+      g_start <= 1'b0;
+      if (g_new) begin
+        g_kind         <= pick_step ? K_REBUILD : (ev_member ? K_REPORT : K_JOIN);
+        g_s            <= g_new_s;
+        g_j            <= pick_step ? step_user : ev_user;
+        g_users        <= pick_step ? rb_joined : (g_new_mask & ~ev_bit);
+        g_buf          <= buf_pick;
+        g_first        <= pick_step && (rb_joined == 16'd0);
+        g_last         <= pick_step && (rb_rem == step_bit);
+        g_scale        <= pick_step ? rb_scale : gram_scale(cfg_chexp, g_new_s);
+        g_start        <= 1'b1;
+        g_start_buf    <= buf_pick;
+        g_start_lambda <= pick_step ? rb_lambda : cfg_lambda[g_new_s*16 +: 16];
+        g_start_scale  <= pick_step ? rb_scale : gram_scale(cfg_chexp, g_new_s);
+      end
+    end
+  end
+
+  // Channel writes and staging release
+  // Both write stages and op_hbuf_word/src can keep an old value while the gate is off. They are read
+  // only under cw_valid[1] and op_hbuf_we, and the beats that set those open the gate.
+  wire channel_write_clk;
+
+  giu_icg u_channel_write_icg (
+    .clk     (clk),
+    .en      ((g_busy && g_phase_d) || cw_valid != 2'b00 || stg_release || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (channel_write_clk)
+  );
+
+  always @(posedge channel_write_clk) begin
+    if (!core_rst_n) begin
+      cw_valid    <= 2'b00;
+      stg_release <= 1'b0;
+    end else begin
+      stg_release <= 1'b0;
+      cw_valid    <= {cw_valid[0], g_issue && g_phase_d && g_pass && !g_half};
+      cw_word[0]  <= g_word;
+      cw_s[0]     <= g_s;
+      cw_j[0]     <= g_j;
+      cw_word[1]  <= cw_word[0];
+      cw_s[1]     <= cw_s[0];
+      cw_j[1]     <= cw_j[0];
+      if (g_tagged && g_phase_d && g_pass) begin
+        stg_release         <= 1'b1;
+        stg_release_subband <= g_s;
+      end
+    end
+    op_hbuf_word <= g_word;
+    op_hbuf_src  <= !g_pass;
+  end
+
+  // Gram tail
+  wire gram_tail_clk;
+
+  giu_icg u_gram_tail_icg (
+    .clk     (clk),
+    .en      (t_valid || (g_busy && g_final) || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (gram_tail_clk)
+  );
+
+  always @(posedge gram_tail_clk) begin
+    if (!core_rst_n) begin
+      t_valid       <= 1'b0;
+      t_state       <= 2'd0;
+      t_outstanding <= 5'd0;
+      g_norm_req    <= 1'b0;
+    end else begin
+      g_norm_req <= 1'b0;
+
+      if (g_issue && g_final) begin
+        t_valid       <= 1'b1;
+        t_state       <= 2'd0;
+        t_outstanding <= g_inflight_next;
+        t_kind        <= g_kind;
+        t_s           <= g_s;
+        t_j           <= g_j;
+        t_users       <= g_users;
+        t_buf         <= g_buf;
+        t_first       <= g_first;
+        t_last        <= g_last;
+        t_scale       <= g_scale;
+      end
+
       if (t_valid && !(g_issue && g_final)) begin
         if (g_retire && t_outstanding != 5'd0)
           t_outstanding <= t_outstanding - 5'd1;
@@ -961,29 +1052,89 @@ module giu_seq #(
               t_state <= 2'd2;
           end
           default: begin
-            if (!h_valid) begin
-              h_valid <= 1'b1;
-              h_kind  <= t_kind;
-              h_s     <= t_s;
-              h_j     <= t_j;
-              h_users <= t_users;
-              h_buf   <= t_buf;
-              h_first <= t_first;
-              h_last  <= t_last;
+            if (!h_valid)
               t_valid <= 1'b0;
-            end
           end
         endcase
       end
+    end
+  end
 
-      // Update slot counters
+  // Handoff to the update slot
+  wire handoff_clk;
+
+  giu_icg u_handoff_icg (
+    .clk     (clk),
+    .en      ((!h_valid && ((t_valid && t_state[1]) ||
+                            (cfg_valid && !g_busy && !t_valid && (ev_active || rb_pending != 16'd0)))) ||
+              u_state == U_START || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (handoff_clk)
+  );
+
+  always @(posedge handoff_clk) begin
+    if (!core_rst_n) begin
+      h_valid <= 1'b0;
+    end else begin
+      // Jobs without Gram work
+      if (ev_leave || (rb_start && rb_empty)) begin
+        h_valid <= 1'b1;
+        h_kind  <= ev_leave ? K_LEAVE : K_EMPTY;
+        h_s     <= rb_start ? rb_p : ev_p;
+        h_j     <= ev_user;
+        h_users <= 16'd0;
+        h_first <= 1'b1;
+        h_last  <= 1'b1;
+      end
+
+      // Jobs from the Gram tail
+      if (t_handoff) begin
+        h_valid <= 1'b1;
+        h_kind  <= t_kind;
+        h_s     <= t_s;
+        h_j     <= t_j;
+        h_users <= t_users;
+        h_buf   <= t_buf;
+        h_first <= t_first;
+        h_last  <= t_last;
+      end
+
+      if (u_state == U_START)
+        h_valid <= 1'b0;
+    end
+  end
+
+  // Update slot control
+  wire update_control_clk;
+
+  giu_icg u_update_control_icg (
+    .clk     (clk),
+    .en      (u_active || h_valid || res_valid || wr_valid || s_done || t_done || recip_valid || ajj_bad ||
+              pivot_drop || pass_discard || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (update_control_clk)
+  );
+
+  always @(posedge update_control_clk) begin
+    if (!core_rst_n) begin
+      u_state             <= U_IDLE;
+      // At its end count, so an abort with nothing in flight ends at once
+      u_wait              <= 4'd10;
+      u_inflight          <= 5'd0;
+      wr_inflight         <= 4'd0;
+      u_raw_clear         <= 1'b0;
+      pass_discard        <= 1'b0;
+      flag_pass_discarded <= 1'b0;
+    end else begin
+      u_raw_clear         <= 1'b0;
+      pass_discard        <= 1'b0;
+      flag_pass_discarded <= 1'b0;
+
+      // Beats and writes in flight
       u_inflight  <= u_inflight + {4'd0, u_tagged} - {4'd0, u_retire};
       wr_inflight <= wr_inflight + {3'd0, u_issue && u_write} - {3'd0, wr_valid};
-      quiet       <= (wr_valid || set_y_valid) ? 3'd0 : ((quiet == 3'd7) ? quiet : quiet + 3'd1);
-      flip_recent    <= {flip_recent[0], flip_valid};
-      flip_recent_s0 <= flip_subband;
-      flip_recent_s1 <= flip_recent_s0;
 
+      // Step flags
       if (s_done)
         s_ok <= 1'b1;
       if (t_done)
@@ -999,7 +1150,279 @@ module giu_seq #(
       if (u_issue && t_beat)
         t_sent <= 1'b1;
 
-      // Walker advance
+      // Phases
+      case (u_state)
+        U_IDLE: begin
+          if (u_start_ok)
+            u_state <= U_START;
+        end
+        U_START: begin
+          s_ok     <= 1'b0;
+          t_ok     <= 1'b0;
+          t_sent   <= 1'b0;
+          ia_ok    <= 1'b0;
+          r_ok     <= 1'b0;
+          cp_ok    <= 1'b0;
+          b_ok     <= 1'b0;
+          ajj_fail <= 1'b0;
+          piv_fail <= 1'b0;
+          case (h_kind)
+            K_EMPTY:  u_state <= U_EMPTY;
+            K_LEAVE:  u_state <= U_AROW;
+            K_REPORT: u_state <= U_AG;
+            default:  u_state <= (h_rows == 16'd0) ? U_AGW : U_AG;
+          endcase
+        end
+        U_AG: begin
+          if (ajj_fail)
+            u_state <= U_ABORT;
+          else if (u_issue && !t_beat && w_end)
+            u_state <= U_AGW;
+        end
+        U_AGW: begin
+          if (ajj_fail)
+            u_state <= U_ABORT;
+          else if (u_drained)
+            u_state <= U_BN;
+        end
+        U_BN: begin
+          if (u_norm_done)
+            b_ok <= 1'b1;
+          if (ajj_fail) begin
+            u_state <= U_ABORT;
+          end else if ((u_norm_done || b_ok) && (!u_is_report || t_ok)) begin
+            b_ok    <= 1'b0;
+            u_state <= u_is_report ? U_BCS : U_Q;
+          end
+        end
+        U_BCS: begin
+          u_state <= U_BC;
+        end
+        U_BC: begin
+          if (u_issue && w_end)
+            u_state <= U_BCW;
+        end
+        U_BCW: begin
+          if (u_drained)
+            u_state <= U_BCN;
+        end
+        U_BCN: begin
+          if (u_norm_done)
+            u_state <= U_Q;
+        end
+        U_Q: begin
+          if (u_issue && w_end)
+            u_state <= (u_is_report ? U_CP : U_RW);
+        end
+        U_CP: begin
+          if (u_issue && w_end)
+            u_state <= U_CPW;
+        end
+        U_CPW: begin
+          if (u_drained)
+            u_state <= u_is_leave ? U_CPN : U_RW;
+        end
+        U_CPN: begin
+          if (u_norm_done)
+            u_state <= U_SET1;
+        end
+        U_RW: begin
+          if (u_norm_done)
+            cp_ok <= 1'b1;
+          if (piv_fail)
+            u_state <= U_ABORT;
+          else if (r_ok && (!u_is_report || cp_ok))
+            u_state <= U_C;
+        end
+        U_C: begin
+          if (u_issue && w_end)
+            u_state <= U_CW;
+        end
+        U_CW: begin
+          if (u_drained)
+            u_state <= U_CN;
+        end
+        U_CN: begin
+          if (u_norm_done)
+            u_state <= U_SET1;
+        end
+        U_SET1: begin
+          u_state <= U_SET2;
+        end
+        U_SET2: begin
+          u_state <= U_SET3;
+        end
+        U_SET3: begin
+          u_state <= (u_mp == 16'd0) ? U_EMPTY : U_UPD;
+        end
+        U_UPD: begin
+          if (u_issue && w_end)
+            u_state <= U_IDLE;
+        end
+        U_EMPTY: begin
+          if (!c_valid)
+            u_state <= U_IDLE;
+        end
+        U_AROW: begin
+          if (u_issue && w_end)
+            u_state <= U_IAW;
+        end
+        U_IAW: begin
+          if (ajj_fail)
+            u_state <= U_ABORT;
+          else if (ia_ok)
+            u_state <= U_CP;
+        end
+        U_ABORT: begin
+          if (u_inflight != 5'd0 || u_tagged) begin
+            u_wait <= 4'd0;
+          end else if (u_wait != 4'd10) begin
+            u_wait <= u_wait + 4'd1;
+          end else begin
+            u_raw_clear          <= 1'b1;
+            pass_discard         <= 1'b1;
+            pass_discard_subband <= u_s;
+            flag_pass_discarded  <= 1'b1;
+            u_state              <= U_IDLE;
+          end
+        end
+        default: begin
+          u_state <= U_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Job fields, shifts and scales of the update slot
+  wire update_phase_clk;
+
+  giu_icg u_update_phase_icg (
+    .clk     (clk),
+    .en      (u_state == U_START || u_state == U_BCS || u_state == U_SET1 || u_state == U_SET2 ||
+              u_state == U_SET3),
+    .test_en (scan_en),
+    .gclk    (update_phase_clk)
+  );
+
+  always @(posedge update_phase_clk) begin
+    if (core_rst_n) begin
+      case (u_state)
+        U_START: begin
+          u_kind <= h_kind;
+          u_s    <= h_s;
+          u_jr   <= h_j;
+          u_bufr <= h_buf;
+          u_last <= h_last;
+          if (h_kind == K_REBUILD) begin
+            u_mx  <= h_users;
+            u_exr <= h_first ? 10'd0 : ys_exp;
+            u_lx  <= h_first ? 4'd0 : ys_lmax;
+          end else begin
+            u_mx  <= st_mask_x;
+            u_exr <= {{2{st_exp_x[7]}}, st_exp_x};
+            u_lx  <= st_lmax_x;
+          end
+        end
+        U_BCS: begin
+          scale_c <= bcorr_t[9:0] - 10'd30;
+          sh_a    <= saturate7(wide(exp_b) - bcorr_t + 12'sd30);
+          sh_p1   <= saturate7(wide(u_exr) + wide(exp_t) - bcorr_t + 12'sd30);
+        end
+        U_SET1: begin
+          hold_a      <= term_a;
+          hold_cb     <= term_cb;
+          hold_cpa    <= term_cpa;
+          hold_border <= term_border;
+          hold_corner <= term_corner;
+          u_mp        <= upd_rows;
+        end
+        U_SET2: begin
+          bound_t <= bound;
+        end
+        U_SET3: begin
+          sh_a      <= saturate7(wide(u_exr) - base_s);
+          sh_p1     <= saturate7(wide(exp_c) + wide(exp_b) - base_s);
+          sh_p2     <= saturate7(wide(exp_cp) + wide(u_exr) - base_s);
+          sh_border <= saturate7(wide(exp_c) - base_s);
+          sh_corner <= saturate7(wide(exp_r) - base_s);
+          if (e_full > 12'sd127)
+            e_prime <= 8'd127;
+          else if (e_full < -12'sd128)
+            e_prime <= 8'h80;
+          else
+            e_prime <= e_full[7:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Normalize requests of the update slot
+  wire update_normalize_clk;
+
+  giu_icg u_update_normalize_icg (
+    .clk     (clk),
+    .en      (u_state == U_AGW || u_state == U_BCW || u_state == U_CPW || u_state == U_CW || u_norm_req ||
+              !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (update_normalize_clk)
+  );
+
+  always @(posedge update_normalize_clk) begin
+    if (!core_rst_n) begin
+      u_norm_req <= 1'b0;
+    end else begin
+      u_norm_req <= 1'b0;
+      case (u_state)
+        U_AGW: begin
+          if (!ajj_fail && u_drained) begin
+            u_norm_req   <= 1'b1;
+            u_norm_dest  <= NORM_B;
+            u_norm_scale <= u_exr + exp_g;
+          end
+        end
+        U_BCW: begin
+          if (u_drained) begin
+            u_norm_req   <= 1'b1;
+            u_norm_dest  <= NORM_B;
+            u_norm_scale <= scale_c;
+          end
+        end
+        U_CPW: begin
+          if (u_drained) begin
+            u_norm_req   <= 1'b1;
+            u_norm_dest  <= NORM_CP;
+            u_norm_scale <= exp_ia + u_exr;
+          end
+        end
+        U_CW: begin
+          if (u_drained) begin
+            u_norm_req   <= 1'b1;
+            u_norm_dest  <= NORM_C;
+            u_norm_scale <= exp_r + exp_b;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Update walker
+  wire update_walk_clk;
+
+  giu_icg u_update_walk_icg (
+    .clk     (clk),
+    .en      (u_state == U_START || u_state == U_AG || u_state == U_AROW || u_state == U_BC || u_state == U_Q ||
+              u_state == U_CP || u_state == U_C || u_state == U_UPD || u_state == U_IAW || u_state == U_SET3),
+    .test_en (scan_en),
+    .gclk    (update_walk_clk)
+  );
+
+  always @(posedge update_walk_clk) begin
+    if (core_rst_n) begin
+      // Advance on every issued walk beat
       if (u_issue && !t_beat) begin
         if (!w_last_term) begin
           w_term <= 1'b1;
@@ -1020,37 +1443,9 @@ module giu_seq #(
         end
       end
 
-      // Update slot phases
+      // Start of a walk
       case (u_state)
-        U_IDLE: begin
-          if (u_start_ok)
-            u_state <= U_START;
-        end
         U_START: begin
-          h_valid  <= 1'b0;
-          u_kind   <= h_kind;
-          u_s      <= h_s;
-          u_jr     <= h_j;
-          u_bufr   <= h_buf;
-          u_last   <= h_last;
-          s_ok     <= 1'b0;
-          t_ok     <= 1'b0;
-          t_sent   <= 1'b0;
-          ia_ok    <= 1'b0;
-          r_ok     <= 1'b0;
-          cp_ok    <= 1'b0;
-          b_ok     <= 1'b0;
-          ajj_fail <= 1'b0;
-          piv_fail <= 1'b0;
-          if (h_kind == K_REBUILD) begin
-            u_mx  <= h_users;
-            u_exr <= h_first ? 10'd0 : ys_exp;
-            u_lx  <= h_first ? 4'd0 : ys_lmax;
-          end else begin
-            u_mx  <= st_mask_x;
-            u_exr <= {{2{st_exp_x[7]}}, st_exp_x};
-            u_lx  <= st_lmax_x;
-          end
           w_half  <= 1'b0;
           w_term  <= 1'b0;
           w_two   <= 1'b0;
@@ -1058,143 +1453,22 @@ module giu_seq #(
           w_grp   <= 2'd0;
           case (h_kind)
             K_EMPTY: begin
-              u_state <= U_EMPTY;
             end
             K_LEAVE: begin
-              w_row   <= h_j;
-              w_rem   <= 16'd0;
-              u_state <= U_AROW;
+              w_row <= h_j;
+              w_rem <= 16'd0;
             end
             K_REPORT: begin
-              w_row   <= h_j;
-              w_rem   <= st_mask_x & ~(16'd1 << h_j);
-              u_state <= U_AG;
+              w_row <= h_j;
+              w_rem <= st_mask_x & ~(16'd1 << h_j);
             end
             default: begin
-              w_row   <= lowest16(h_kind == K_REBUILD ? h_users : st_mask_x);
-              w_rem   <= (h_kind == K_REBUILD ? h_users : st_mask_x) &
-                         ~(16'd1 << lowest16(h_kind == K_REBUILD ? h_users : st_mask_x));
-              u_state <= ((h_kind == K_REBUILD ? h_users : st_mask_x) == 16'd0) ? U_AGW : U_AG;
+              w_row <= lowest16(h_rows);
+              w_rem <= h_rows & ~(16'd1 << lowest16(h_rows));
             end
           endcase
         end
-        U_AG: begin
-          if (ajj_fail)
-            u_state <= U_ABORT;
-          else if (u_issue && !t_beat && w_end)
-            u_state <= U_AGW;
-        end
-        U_AGW: begin
-          if (ajj_fail) begin
-            u_state <= U_ABORT;
-          end else if (u_inflight == 5'd0 && !u_tagged) begin
-            u_norm_req   <= 1'b1;
-            u_norm_dest  <= NORM_B;
-            u_norm_scale <= u_exr + exp_g;
-            u_state      <= U_BN;
-          end
-        end
-        U_BN: begin
-          if (u_norm_done)
-            b_ok <= 1'b1;
-          if (ajj_fail) begin
-            u_state <= U_ABORT;
-          end else if ((u_norm_done || b_ok) && (!u_is_report || t_ok)) begin
-            b_ok    <= 1'b0;
-            u_state <= u_is_report ? U_BCS : U_Q;
-          end
-        end
-        U_BCS: begin
-          scale_c <= bcorr_t[9:0] - 10'd30;
-          sh_a    <= saturate7(wide(exp_b) - bcorr_t + 12'sd30);
-          sh_p1   <= saturate7(wide(u_exr) + wide(exp_t) - bcorr_t + 12'sd30);
-          u_state <= U_BC;
-        end
-        U_BC: begin
-          if (u_issue && w_end)
-            u_state <= U_BCW;
-        end
-        U_BCW: begin
-          if (u_inflight == 5'd0 && !u_tagged) begin
-            u_norm_req   <= 1'b1;
-            u_norm_dest  <= NORM_B;
-            u_norm_scale <= scale_c;
-            u_state      <= U_BCN;
-          end
-        end
-        U_BCN: begin
-          if (u_norm_done)
-            u_state <= U_Q;
-        end
-        U_Q: begin
-          if (u_issue && w_end)
-            u_state <= (u_is_report ? U_CP : U_RW);
-        end
-        U_CP: begin
-          if (u_issue && w_end)
-            u_state <= U_CPW;
-        end
-        U_CPW: begin
-          if (u_inflight == 5'd0 && !u_tagged) begin
-            u_norm_req   <= 1'b1;
-            u_norm_dest  <= NORM_CP;
-            u_norm_scale <= exp_ia + u_exr;
-            u_state      <= u_is_leave ? U_CPN : U_RW;
-          end
-        end
-        U_CPN: begin
-          if (u_norm_done)
-            u_state <= U_SET1;
-        end
-        U_RW: begin
-          if (u_norm_done)
-            cp_ok <= 1'b1;
-          if (piv_fail)
-            u_state <= U_ABORT;
-          else if (r_ok && (!u_is_report || cp_ok))
-            u_state <= U_C;
-        end
-        U_C: begin
-          if (u_issue && w_end)
-            u_state <= U_CW;
-        end
-        U_CW: begin
-          if (u_inflight == 5'd0 && !u_tagged) begin
-            u_norm_req   <= 1'b1;
-            u_norm_dest  <= NORM_C;
-            u_norm_scale <= exp_r + exp_b;
-            u_state      <= U_CN;
-          end
-        end
-        U_CN: begin
-          if (u_norm_done)
-            u_state <= U_SET1;
-        end
-        U_SET1: begin
-          hold_a      <= term_a;
-          hold_cb     <= term_cb;
-          hold_cpa    <= term_cpa;
-          hold_border <= term_border;
-          hold_corner <= term_corner;
-          u_mp        <= upd_rows;
-          u_state     <= U_SET2;
-        end
-        U_SET2: begin
-          bound_t <= bound;
-          u_state <= U_SET3;
-        end
         U_SET3: begin
-          sh_a      <= saturate7(wide(u_exr) - base_s);
-          sh_p1     <= saturate7(wide(exp_c) + wide(exp_b) - base_s);
-          sh_p2     <= saturate7(wide(exp_cp) + wide(u_exr) - base_s);
-          sh_border <= saturate7(wide(exp_c) - base_s);
-          sh_corner <= saturate7(wide(exp_r) - base_s);
-          if (e_full > 12'sd127)
-            e_prime <= 8'd127;
-          else if (e_full < -12'sd128)
-            e_prime <= 8'h80;
-          else
-            e_prime <= e_full[7:0];
           w_two   <= u_is_report;
           w_gmask <= groups_of(u_mp);
           w_grp   <= lowest4(groups_of(u_mp));
@@ -1202,65 +1476,66 @@ module giu_seq #(
           w_rem   <= u_mp & ~(16'd1 << lowest16(u_mp));
           w_half  <= 1'b0;
           w_term  <= 1'b0;
-          u_state <= (u_mp == 16'd0) ? U_EMPTY : U_UPD;
-        end
-        U_UPD: begin
-          if (u_issue && w_end) begin
-            c_valid   <= 1'b1;
-            c_nowrite <= 1'b0;
-            c_flip    <= !u_is_rebuild || u_last;
-            c_rebuild <= u_is_rebuild;
-            c_s       <= u_s;
-            c_mask    <= u_mp;
-            c_exp     <= e_prime;
-            u_state   <= U_IDLE;
-          end
-        end
-        U_EMPTY: begin
-          if (!c_valid) begin
-            c_valid   <= 1'b1;
-            c_nowrite <= 1'b1;
-            c_flip    <= !u_is_rebuild || u_last;
-            c_rebuild <= u_is_rebuild;
-            c_s       <= u_s;
-            c_mask    <= (u_kind == K_EMPTY) ? 16'd0 : u_mp;
-            c_exp     <= (u_kind == K_EMPTY) ? 8'd0 : e_prime;
-            u_state   <= U_IDLE;
-          end
-        end
-        U_AROW: begin
-          if (u_issue && w_end)
-            u_state <= U_IAW;
         end
         U_IAW: begin
-          if (ajj_fail) begin
-            u_state <= U_ABORT;
-          end else if (ia_ok) begin
-            w_rem   <= 16'd0;
-            w_grp   <= 2'd0;
-            w_half  <= 1'b0;
-            u_state <= U_CP;
-          end
-        end
-        U_ABORT: begin
-          if (u_inflight != 5'd0 || u_tagged) begin
-            u_wait <= 4'd0;
-          end else if (u_wait != 4'd10) begin
-            u_wait <= u_wait + 4'd1;
-          end else begin
-            u_raw_clear          <= 1'b1;
-            pass_discard         <= 1'b1;
-            pass_discard_subband <= u_s;
-            flag_pass_discarded  <= 1'b1;
-            u_state              <= U_IDLE;
+          if (!ajj_fail && ia_ok) begin
+            w_rem  <= 16'd0;
+            w_grp  <= 2'd0;
+            w_half <= 1'b0;
           end
         end
         default: begin
-          u_state <= U_IDLE;
         end
       endcase
+    end
+  end
 
-      // Commit once the last write has left
+  // Commit once the last write has left
+  wire commit_clk;
+
+  giu_icg u_commit_icg (
+    .clk     (clk),
+    .en      ((u_state == U_UPD && w_end) || u_state == U_EMPTY || c_valid || set_y_valid || flip_recent != 2'b00 ||
+              !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (commit_clk)
+  );
+
+  always @(posedge commit_clk) begin
+    if (!core_rst_n) begin
+      c_valid     <= 1'b0;
+      set_y_valid <= 1'b0;
+      flip_valid  <= 1'b0;
+      flip_recent <= 2'b00;
+      ys_exp      <= 10'd0;
+      ys_lmax     <= 4'd0;
+    end else begin
+      set_y_valid    <= 1'b0;
+      flip_valid     <= 1'b0;
+      flip_recent    <= {flip_recent[0], flip_valid};
+      flip_recent_s0 <= flip_subband;
+      flip_recent_s1 <= flip_recent_s0;
+
+      // Last update word issued, or nothing to write
+      if (u_state == U_UPD && u_issue && w_end) begin
+        c_valid   <= 1'b1;
+        c_nowrite <= 1'b0;
+        c_flip    <= !u_is_rebuild || u_last;
+        c_rebuild <= u_is_rebuild;
+        c_s       <= u_s;
+        c_mask    <= u_mp;
+        c_exp     <= e_prime;
+      end
+      if (u_state == U_EMPTY && !c_valid) begin
+        c_valid   <= 1'b1;
+        c_nowrite <= 1'b1;
+        c_flip    <= !u_is_rebuild || u_last;
+        c_rebuild <= u_is_rebuild;
+        c_s       <= u_s;
+        c_mask    <= (u_kind == K_EMPTY) ? 16'd0 : u_mp;
+        c_exp     <= (u_kind == K_EMPTY) ? 8'd0 : e_prime;
+      end
+
       if (c_valid && (c_nowrite || lmax_done)) begin
         c_valid       <= 1'b0;
         set_y_valid   <= 1'b1;
@@ -1275,16 +1550,13 @@ module giu_seq #(
           ys_lmax <= c_nowrite ? 4'd0 : lmax_value;
         end
       end
-
-      sts_busy <= evt_valid || ev_active || rb_active || (rb_pending != 16'd0) || g_busy || t_valid ||
-                  h_valid || u_active || c_valid || (flip_pending != 16'd0) || (wr_inflight != 4'd0) ||
-                  (wr_pending != 16'd0);
     end
   end
 
   // Issued beat registers
   always @(posedge clk) begin
     if (!core_rst_n) begin
+      op_valid     <= 1'b0;
       op_lane      <= {LANES{lane_idle}};
       op_cap_inv   <= 1'b0;
       op_cap_chn   <= 1'b0;
@@ -1294,6 +1566,7 @@ module giu_seq #(
       op_hbuf_we   <= 1'b0;
       tag_valid    <= 1'b0;
     end else if (u_issue) begin
+      op_valid     <= 1'b1;
       op_lane      <= u_lane;
       op_cap_inv   <= u_read;
       op_cap_chn   <= 1'b0;
@@ -1303,6 +1576,7 @@ module giu_seq #(
       op_hbuf_we   <= 1'b0;
       tag_valid    <= u_tag;
     end else if (g_issue) begin
+      op_valid     <= 1'b1;
       for (l = 0; l < LANES; l = l + 1)
         op_lane[l*26 +: 26] <= g_phase_d ?
           lane_word(X_MEM, Y_MEM, Z_NONE, 1'b1, 1'b0, 1'b0, 1'b1, g_word == 3'd0 && !g_half, 7'd0, 7'd0) :
@@ -1315,6 +1589,7 @@ module giu_seq #(
       op_hbuf_we   <= g_phase_d && !g_half;
       tag_valid    <= g_word_end;
     end else begin
+      op_valid     <= 1'b0;
       op_lane      <= {LANES{lane_idle}};
       op_cap_inv   <= 1'b0;
       op_cap_chn   <= 1'b0;
@@ -1336,19 +1611,6 @@ module giu_seq #(
       op_sx_index   <= u_sx_index;
       op_sy_sel     <= u_sy_sel;
       op_arow_group <= w_grp;
-      tag_slot      <= 1'b1;
-      tag_kind      <= u_tag_kind;
-      tag_dest      <= u_tag_dest;
-      tag_index     <= u_tag_index;
-      tag_buf       <= u_bufr;
-      tag_zero_j    <= u_tag_zero_j;
-      tag_subband   <= u_s;
-      tag_row       <= w_row;
-      tag_col       <= w_grp;
-      tag_half      <= w_half;
-      tag_three     <= u_is_report;
-      tag_last      <= u_tag_last;
-      tag_live      <= u_tag_live;
     end else begin
       op_slot       <= 1'b0;
       op_mem_src    <= g_phase_d ? (g_pass ? SRC_STG : SRC_CHN) : SRC_CHN;
@@ -1360,22 +1622,51 @@ module giu_seq #(
       op_sx_index   <= 4'd0;
       op_sy_sel     <= 1'b0;
       op_arow_group <= 2'd0;
-      tag_slot      <= 1'b0;
-      tag_kind      <= KIND_DOT;
-      tag_dest      <= g_phase_d ? DEST_GD : DEST_GRAW;
-      tag_index     <= g_user;
-      tag_buf       <= g_buf;
-      tag_zero_j    <= 1'b0;
-      tag_subband   <= g_s;
-      tag_row       <= 4'd0;
-      tag_col       <= 2'd0;
-      tag_half      <= g_half;
-      tag_three     <= 1'b0;
-      tag_last      <= 1'b0;
-      tag_live      <= {LANES{1'b0}};
     end
-    op_hbuf_word <= g_word;
-    op_hbuf_src  <= !g_pass;
+  end
+
+  // Result tag fields
+  // The fields may hold an old beat while the gate is off. The reduce unit reads them only under the
+  // delayed tag_valid, which is set only by a tagged beat, and that beat opens the gate.
+  wire tag_fields_clk;
+
+  giu_icg u_tag_fields_icg (
+    .clk     (clk),
+    .en      ((g_busy && g_word_end) || u_tag || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (tag_fields_clk)
+  );
+
+  always @(posedge tag_fields_clk) begin
+    if (u_issue) begin
+      tag_slot    <= 1'b1;
+      tag_kind    <= u_tag_kind;
+      tag_dest    <= u_tag_dest;
+      tag_index   <= u_tag_index;
+      tag_buf     <= u_bufr;
+      tag_zero_j  <= u_tag_zero_j;
+      tag_subband <= u_s;
+      tag_row     <= w_row;
+      tag_col     <= w_grp;
+      tag_half    <= w_half;
+      tag_three   <= u_is_report;
+      tag_last    <= u_tag_last;
+      tag_live    <= u_tag_live;
+    end else begin
+      tag_slot    <= 1'b0;
+      tag_kind    <= KIND_DOT;
+      tag_dest    <= g_phase_d ? DEST_GD : DEST_GRAW;
+      tag_index   <= g_user;
+      tag_buf     <= g_buf;
+      tag_zero_j  <= 1'b0;
+      tag_subband <= g_s;
+      tag_row     <= 4'd0;
+      tag_col     <= 2'd0;
+      tag_half    <= g_half;
+      tag_three   <= 1'b0;
+      tag_last    <= 1'b0;
+      tag_live    <= {LANES{1'b0}};
+    end
   end
 
 endmodule
