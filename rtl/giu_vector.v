@@ -3,7 +3,8 @@
 // while the update slot reads the other. The update slot owns b, c, cp, the raw row j of the
 // active copy and the scalars s, t, r and 1/a_jj, each with its exponent. Raw results are
 // normalized four entries a cycle in two stages, and the largest bit length is kept as an OR
-// of magnitudes while the raw entries arrive. Large banks sit behind their own clock gates.
+// of magnitudes while the raw entries arrive. Every group but the valid, step and done flops sits
+// behind a clock gate whose enable covers each cycle in which the group changes or is read.
 module giu_vector #(
   parameter LANES = 4
 ) (
@@ -209,6 +210,8 @@ module giu_vector #(
   reg       hbuf_we_d;
   reg [2:0] hbuf_word_d;
   reg       hbuf_src_d;
+  reg       ajj_seen;
+  wire      operand_clk;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -220,6 +223,14 @@ module giu_vector #(
       ajj_check_d <= ajj_check;
       hbuf_we_d   <= hbuf_we;
     end
+  end
+
+  // Operand controls and a_jj
+  // The selects, aj_mant and aj_exp load in every clocked cycle, and they are read only in the
+  // cycle after arow_we, hbuf_we or ajj_seen, which the enable covers.
+  giu_icg u_operand_icg (.clk(clk), .en(arow_we || hbuf_we || ajj_check_d || ajj_seen), .test_en(scan_en), .gclk(operand_clk));
+
+  always @(posedge operand_clk) begin
     arow_group_d <= arow_group;
     hbuf_word_d  <= hbuf_word;
     hbuf_src_d   <= hbuf_src;
@@ -248,7 +259,6 @@ module giu_vector #(
   wire [511:0] arow;
 
   // a_jj to the reciprocal
-  reg        ajj_seen;
   reg [15:0] ajj_value;
 
   function automatic [4:0] bitlen16;
@@ -275,6 +285,9 @@ module giu_vector #(
       ajj_bad  <= ajj_seen && (ajj_value[15] || ajj_value == 16'd0);
       aj_valid <= ajj_seen && !ajj_value[15] && ajj_value != 16'd0;
     end
+  end
+
+  always @(posedge operand_clk) begin
     if (ajj_check_d)
       ajj_value <= inv_capture[u_j[1:0]*32 + 16 +: 16];
     aj_mant <= ajj_shifted[23:0];
@@ -419,6 +432,9 @@ module giu_vector #(
   reg [1:0]         gn_group;
   reg               gn_write;
   wire [1:0]        gn_read = gn_step[1:0] - 2'd1;
+  wire              gn_last = gn_active && gn_step == 3'd5;
+  wire              gram_summary_clk;
+  wire              gram_normalizer_clk;
   integer           n;
 
   always @(posedge clk) begin
@@ -427,10 +443,8 @@ module giu_vector #(
       gn_step     <= 3'd0;
       gn_write    <= 1'b0;
       g_norm_done <= 1'b0;
-      g_live      <= 16'd0;
-      g_or        <= 40'd0;
     end else begin
-      g_norm_done <= gn_active && gn_step == 3'd5;
+      g_norm_done <= gn_last;
       gn_write    <= gn_active && gn_step >= 3'd1 && gn_step <= 3'd4;
       if (g_norm_req) begin
         gn_active <= 1'b1;
@@ -440,14 +454,29 @@ module giu_vector #(
         if (gn_step == 3'd5)
           gn_active <= 1'b0;
       end
-      if (gn_active && gn_step == 3'd5) begin
-        g_live <= 16'd0;
-        g_or   <= 40'd0;
-      end else if (res_g_raw) begin
-        g_live[res_index] <= 1'b1;
-        g_or              <= g_or | dot_or;
-      end
     end
+  end
+
+  // Gram raw summary
+  giu_icg u_gram_summary_icg (.clk(clk), .en(res_g_raw || gn_last || !core_rst_n), .test_en(scan_en), .gclk(gram_summary_clk));
+
+  always @(posedge gram_summary_clk) begin
+    if (!core_rst_n) begin
+      g_live <= 16'd0;
+      g_or   <= 40'd0;
+    end else if (gn_last) begin
+      g_live <= 16'd0;
+      g_or   <= 40'd0;
+    end else if (res_g_raw) begin
+      g_live[res_index] <= 1'b1;
+      g_or              <= g_or | dot_or;
+    end
+  end
+
+  // gn_group and gn_shifted are read only under gn_write, one cycle after a step of the run.
+  giu_icg u_gram_normalizer_icg (.clk(clk), .en(g_norm_req || gn_active), .test_en(scan_en), .gclk(gram_normalizer_clk));
+
+  always @(posedge gram_normalizer_clk) begin
     if (g_norm_req) begin
       gn_buf   <= g_norm_buf;
       gn_scale <= g_norm_scale;
@@ -476,6 +505,9 @@ module giu_vector #(
   reg [1:0]         un_group;
   reg               un_write;
   wire [1:0]        un_read = un_step[1:0] - 2'd1;
+  wire              un_last = un_active && un_step == 3'd5;
+  wire              update_summary_clk;
+  wire              update_normalizer_clk;
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
@@ -483,10 +515,8 @@ module giu_vector #(
       un_step     <= 3'd0;
       un_write    <= 1'b0;
       u_norm_done <= 1'b0;
-      u_live      <= 16'd0;
-      u_or        <= 40'd0;
     end else begin
-      u_norm_done <= un_active && un_step == 3'd5;
+      u_norm_done <= un_last;
       un_write    <= un_active && un_step >= 3'd1 && un_step <= 3'd4;
       if (u_norm_req) begin
         un_active <= 1'b1;
@@ -496,17 +526,32 @@ module giu_vector #(
         if (un_step == 3'd5)
           un_active <= 1'b0;
       end
-      if ((un_active && un_step == 3'd5) || u_raw_clear) begin
-        u_live <= 16'd0;
-        u_or   <= 40'd0;
-      end else if (res_u_raw && res_kind == KIND_DOT) begin
-        u_live[res_index] <= 1'b1;
-        u_or              <= u_or | dot_or;
-      end else if (res_u_raw) begin
-        u_live <= u_live | elem_live;
-        u_or   <= u_or | elem_or;
-      end
     end
+  end
+
+  // Update raw summary
+  giu_icg u_update_summary_icg (.clk(clk), .en(res_u_raw || un_last || u_raw_clear || !core_rst_n), .test_en(scan_en), .gclk(update_summary_clk));
+
+  always @(posedge update_summary_clk) begin
+    if (!core_rst_n) begin
+      u_live <= 16'd0;
+      u_or   <= 40'd0;
+    end else if (un_last || u_raw_clear) begin
+      u_live <= 16'd0;
+      u_or   <= 40'd0;
+    end else if (res_u_raw && res_kind == KIND_DOT) begin
+      u_live[res_index] <= 1'b1;
+      u_or              <= u_or | dot_or;
+    end else if (res_u_raw) begin
+      u_live <= u_live | elem_live;
+      u_or   <= u_or | elem_or;
+    end
+  end
+
+  // un_group and un_shifted are read only under un_write, one cycle after a step of the run.
+  giu_icg u_update_normalizer_icg (.clk(clk), .en(u_norm_req || un_active), .test_en(scan_en), .gclk(update_normalizer_clk));
+
+  always @(posedge update_normalizer_clk) begin
     if (u_norm_req) begin
       un_dest  <= u_norm_dest;
       un_scale <= u_norm_scale;
@@ -590,7 +635,11 @@ module giu_vector #(
   endgenerate
 
   // d with lambda added
-  always @(posedge clk) begin
+  wire diagonal_clk;
+
+  giu_icg u_diagonal_icg (.clk(clk), .en(g_start || (res_valid && res_dest == DEST_GD)), .test_en(scan_en), .gclk(diagonal_clk));
+
+  always @(posedge diagonal_clk) begin
     if (g_start && !g_start_buf) begin
       d_lambda0 <= g_start_lambda;
       d_scale0  <= g_start_scale;
@@ -616,6 +665,8 @@ module giu_vector #(
   reg               sn_valid3;
   reg               sn_is_t3;
   reg [33:0]        sn_shifted;
+  wire              sn_start = res_valid && (res_dest == DEST_S || res_dest == DEST_T);
+  wire              scalar_normalizer_clk;
 
   wire [5:0] sn_length = bitlen40(magnitude40(sn_raw[79:40]) | magnitude40(sn_raw[39:0]));
 
@@ -627,12 +678,19 @@ module giu_vector #(
       s_done    <= 1'b0;
       t_done    <= 1'b0;
     end else begin
-      sn_valid  <= res_valid && (res_dest == DEST_S || res_dest == DEST_T);
+      sn_valid  <= sn_start;
       sn_valid2 <= sn_valid;
       sn_valid3 <= sn_valid2;
       s_done    <= sn_valid3 && !sn_is_t3;
       t_done    <= sn_valid3 && sn_is_t3;
     end
+  end
+
+  // The stages load in every cycle of a result's run down the pipe, and their values are read
+  // only under the valid of the stage that follows.
+  giu_icg u_scalar_normalizer_icg (.clk(clk), .en(sn_start || sn_valid || sn_valid2 || sn_valid3), .test_en(scan_en), .gclk(scalar_normalizer_clk));
+
+  always @(posedge scalar_normalizer_clk) begin
     sn_is_t  <= res_dest == DEST_T;
     sn_raw   <= (res_dest == DEST_T) ? res_lane[79:0] : res_dot;
     sn_is_t2 <= sn_is_t;
@@ -651,7 +709,11 @@ module giu_vector #(
   end
 
   // Reciprocal results
-  always @(posedge clk) begin
+  wire reciprocal_clk;
+
+  giu_icg u_reciprocal_icg (.clk(clk), .en(recip_valid), .test_en(scan_en), .gclk(reciprocal_clk));
+
+  always @(posedge reciprocal_clk) begin
     if (recip_valid && !recip_tag) begin
       r_mant <= recip_mant;
       exp_r  <= recip_exp;
