@@ -368,7 +368,16 @@ module giu_apb (
   end
 
   // Held data, stable until the acknowledge
-  always @(posedge clk) begin
+  wire item_clk;
+
+  giu_icg u_item_icg (
+    .clk     (clk),
+    .en      (!item_pending && config_request_sync != config_ack),
+    .test_en (scan_en),
+    .gclk    (item_clk)
+  );
+
+  always @(posedge item_clk) begin
     if (!item_pending && config_request_sync != config_ack) begin
       item_kind <= send_kind;
       item_index <= send_index;
@@ -423,7 +432,17 @@ module giu_apb (
   wire [5:0]  old_chexp = core_chexp[item_index[3:0]*6 +: 6];
   wire        changed = (item_index < 6'd16) ? (old_lambda != item_data) : (old_chexp != item_data[5:0]);
 
-  always @(posedge clk) begin
+  // A request is a one-cycle pulse. The nonzero term clocks the cycle after it, which clears it.
+  wire rebuild_clk;
+
+  giu_icg u_rebuild_icg (
+    .clk     (clk),
+    .en      (apply_register | (cfg_rebuild_req != 16'd0) | ~core_rst_n),
+    .test_en (scan_en),
+    .gclk    (rebuild_clk)
+  );
+
+  always @(posedge rebuild_clk) begin
     if (!core_rst_n) begin
       cfg_rebuild_req <= 16'd0;
     end else begin
