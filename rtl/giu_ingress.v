@@ -66,32 +66,41 @@ module giu_ingress (
 
   assign after_last_next = accept ? rpt_last : after_last;
 
-  always @(posedge clk) begin
-    if (!core_rst_n) begin
-      entry_count <= 8'd128;
-      after_last <= 1'b0;
-    end else begin
-      entry_count <= entry_count_next;
-      after_last <= after_last_next;
-    end
-  end
-
   // Beat register
   reg         beat_valid;
   reg         beat_first;
   reg         beat_last;
   reg  [6:0]  beat_entry;
   reg  [127:0] beat_data;
+  wire        beat_clk;
   wire        data_clk;
 
   always @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       beat_valid <= 1'b0;
+    else
+      beat_valid <= accept;
+  end
+
+  // The gate takes ready_q rather than the accept, so the late rpt_valid input reaches no
+  // enable. The beat fields are read only under beat_valid, which follows an accept.
+  giu_icg u_beat_icg (
+    .clk     (clk),
+    .en      (ready_q | ~core_rst_n),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always @(posedge beat_clk) begin
+    if (!core_rst_n) begin
+      entry_count <= 8'd128;
+      after_last <= 1'b0;
       beat_first <= 1'b0;
       beat_last <= 1'b0;
       beat_entry <= 7'd0;
     end else begin
-      beat_valid <= accept;
+      entry_count <= entry_count_next;
+      after_last <= after_last_next;
       beat_first <= rpt_first;
       beat_last <= rpt_last;
       beat_entry <= entry_count[6:0];
@@ -181,19 +190,37 @@ module giu_ingress (
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
+      flag_header_error <= 1'b0;
+      flag_framing_error <= 1'b0;
+    end else begin
+      flag_header_error <= header_error;
+      flag_framing_error <= framing_error;
+    end
+  end
+
+  // Framing state, free subbands and event queue
+  // These change only on a decoded beat, a staging release or a pop, and a pop needs a queued event.
+  wire       decode_clk;
+  reg  [2:0] count;
+
+  giu_icg u_decode_icg (
+    .clk     (clk),
+    .en      (beat_valid | stg_release | (count != 3'd0) | ~core_rst_n),
+    .test_en (scan_en),
+    .gclk    (decode_clk)
+  );
+
+  always @(posedge decode_clk) begin
+    if (!core_rst_n) begin
       mode <= MODE_HUNT;
       message_kind <= 2'd0;
       message_user <= 4'd0;
-      flag_header_error <= 1'b0;
-      flag_framing_error <= 1'b0;
     end else begin
       mode <= mode_next;
       if (beat_valid && beat_first) begin
         message_kind <= header_kind;
         message_user <= header_user;
       end
-      flag_header_error <= header_error;
-      flag_framing_error <= framing_error;
     end
   end
 
@@ -214,7 +241,7 @@ module giu_ingress (
       free_next[stg_release_subband] = 1'b1;
   end
 
-  always @(posedge clk) begin
+  always @(posedge decode_clk) begin
     if (!core_rst_n)
       free <= 16'hffff;
     else
@@ -225,7 +252,6 @@ module giu_ingress (
   reg  [5:0] queue [0:3];
   reg  [1:0] write_pointer;
   reg  [1:0] read_pointer;
-  reg  [2:0] count;
   wire       pop;
   wire [1:0] event_kind;
   wire [3:0] event_user;
@@ -234,7 +260,7 @@ module giu_ingress (
   assign event_kind = beat_first ? header_kind : message_kind;
   assign event_user = beat_first ? header_user : message_user;
 
-  always @(posedge clk) begin
+  always @(posedge decode_clk) begin
     if (!core_rst_n) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
@@ -248,7 +274,7 @@ module giu_ingress (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge decode_clk) begin
     if (enqueue)
       queue[write_pointer] <= {event_kind, event_user};
   end
