@@ -95,7 +95,18 @@ module giu_inv_bank (
     end
   end
 
-  always @(posedge clk) begin
+  // Pointers and pending flips change only on flip_valid or on a flip, which needs a pending bit.
+  // sts_commit in the enable lets the commit outputs fall in the cycle after a flip.
+  wire flip_clk;
+
+  giu_icg u_flip_icg (
+    .clk     (clk),
+    .en      ((flip_pending != 16'd0) | flip_valid | sts_commit | ~core_rst_n),
+    .test_en (scan_en),
+    .gclk    (flip_clk)
+  );
+
+  always @(posedge flip_clk) begin
     if (!core_rst_n) begin
       pointer <= 16'd0;
       flip_pending <= 16'd0;
@@ -161,20 +172,35 @@ module giu_inv_bank (
   always @(posedge clk) begin
     if (!core_rst_n) begin
       ready_q <= 1'b0;
-      session_open <= 1'b0;
-      session_subband <= 4'd0;
       pc_a_valid <= 1'b0;
     end else begin
       ready_q <= 1'b1;
-      if (pc_accept) begin
-        session_open <= ~pc_req_last;
-        session_subband <= pc_req_subband;
-      end
       pc_a_valid <= pc_accept;
     end
   end
 
-  always @(posedge clk) begin
+  // This enable starts at the pc_req_valid input, because ready_q is high in every cycle
+  // outside reset and gives no earlier qualifier.
+  wire accept_clk;
+
+  giu_icg u_accept_icg (
+    .clk     (clk),
+    .en      (pc_accept | ~core_rst_n),
+    .test_en (scan_en),
+    .gclk    (accept_clk)
+  );
+
+  always @(posedge accept_clk) begin
+    if (!core_rst_n) begin
+      session_open <= 1'b0;
+      session_subband <= 4'd0;
+    end else if (pc_accept) begin
+      session_open <= ~pc_req_last;
+      session_subband <= pc_req_subband;
+    end
+  end
+
+  always @(posedge accept_clk) begin
     if (pc_accept) begin
       pc_a_subband <= pc_req_subband;
       pc_a_row <= pc_req_row;
@@ -209,7 +235,16 @@ module giu_inv_bank (
       pc_b_valid <= pc_a_valid;
   end
 
-  always @(posedge clk) begin
+  wire lookup_clk;
+
+  giu_icg u_lookup_icg (
+    .clk     (clk),
+    .en      (pc_a_valid),
+    .test_en (scan_en),
+    .gclk    (lookup_clk)
+  );
+
+  always @(posedge lookup_clk) begin
     if (pc_a_valid) begin
       pc_b_macro <= pc_macro;
       pc_b_enables <= entry_enables(copy_mask[pc_state_index], pc_a_row, pc_a_col);
@@ -323,7 +358,19 @@ module giu_inv_bank (
       writes_now = writes_now + {2'd0, pair_write[q]};
   end
 
-  always @(posedge clk) begin
+  // Queue control and pending subbands
+  // Nothing moves while the queue, the head and the pair stages are empty and no write arrives,
+  // and wr_pending has then already taken its empty value.
+  wire queue_state_clk;
+
+  giu_icg u_queue_state_icg (
+    .clk     (clk),
+    .en      (upd_wr_valid | head_valid | (pair_valid_q != 4'd0) | (queue_valid != 7'd0) | ~core_rst_n),
+    .test_en (scan_en),
+    .gclk    (queue_state_clk)
+  );
+
+  always @(posedge queue_state_clk) begin
     if (!core_rst_n) begin
       queue_valid <= 7'd0;
       queue_read <= 3'd0;
@@ -395,7 +442,7 @@ module giu_inv_bank (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge queue_state_clk) begin
     if (!core_rst_n)
       wr_pending <= 16'd0;
     else
