@@ -3,13 +3,17 @@
 // by their own shifts, and adds both into a 40-bit complex accumulator in one cycle. Operand
 // select and the two multiply stages each take a cycle, so the accumulator is written six
 // cycles after issue. The two flight slots interleave their beats, so each slot has its own
-// accumulator.
+// accumulator. A stage is clocked only while it holds a beat, the addend path only for a beat
+// that starts a sum, and each accumulator only for a beat of its own slot.
 module giu_lane #(
   parameter LANES = 4
 ) (
   input                       clk,
+  input                       core_rst_n,
+  input                       scan_en,
 
   // Operand stage, the cycle after issue
+  input                       valid,
   input                       slot,
   input      [1:0]            x_src,
   input      [2:0]            y_src,
@@ -58,6 +62,18 @@ module giu_lane #(
       way[w] = ({30'd0, mem_src} == w / (4 / LANES)) && ((4 / LANES == 1) || ({31'd0, half} == w % 2));
   end
 
+  // Stage valids
+  // Every bit has its own reset, because the shortest core reset (four cycles) would not drain
+  // a shift from valid through the five stages.
+  reg [5:1] stage_valid;
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      stage_valid <= 5'd0;
+    else
+      stage_valid <= {stage_valid[4:1], valid};
+  end
+
   // Stage 1: non-memory operands and one-hot selects
   reg  [31:0]     x_other;
   reg  [31:0]     y_other;
@@ -73,20 +89,51 @@ module giu_lane #(
   reg  [3:0]      s1_sign;
   reg  [6:0]      s1_shift_p;
   reg  [6:0]      s1_shift_z;
+  wire            operand_clk;
+  wire            x_other_clk;
+  wire            z_other_clk;
 
-  always @(posedge clk) begin
+  giu_icg u_operand_icg (
+    .clk     (clk),
+    .en      (valid),
+    .test_en (scan_en),
+    .gclk    (operand_clk)
+  );
+
+  // x_other and z_other are read only through x_keep and z_keep, which load the same conditions
+  // as their gates.
+  giu_icg u_x_other_icg (
+    .clk     (clk),
+    .en      (p_en && x_src != X_MEM),
+    .test_en (scan_en),
+    .gclk    (x_other_clk)
+  );
+
+  giu_icg u_z_other_icg (
+    .clk     (clk),
+    .en      (z_src == Z_VEC),
+    .test_en (scan_en),
+    .gclk    (z_other_clk)
+  );
+
+  always @(posedge x_other_clk) begin
     case (x_src)
       X_VEC:    x_other <= vec_p;
       X_SCALAR: x_other <= scalar_x;
       default:  x_other <= UNIT;
     endcase
+  end
+
+  always @(posedge z_other_clk)
+    z_other <= vec_z;
+
+  always @(posedge operand_clk) begin
     case (y_src)
       Y_VEC_P:  y_other <= vec_p;
       Y_VEC_Z:  y_other <= vec_z;
       Y_SCALAR: y_other <= scalar_y;
       default:  y_other <= UNIT;
     endcase
-    z_other    <= vec_z;
     x_way      <= (p_en && x_src == X_MEM) ? way : {WAYS{1'b0}};
     y_way      <= (p_en && y_src == Y_MEM) ? way : {WAYS{1'b0}};
     z_way      <= (z_src == Z_MEM) ? way : {WAYS{1'b0}};
@@ -125,15 +172,36 @@ module giu_lane #(
   reg [3:0]  sel_sign;
   reg [6:0]  sel_shift_p;
   reg [6:0]  sel_shift_z;
+  wire       select_clk;
+  wire       select_addend_clk;
 
-  always @(posedge clk) begin
+  giu_icg u_select_icg (
+    .clk     (clk),
+    .en      (stage_valid[1]),
+    .test_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  // The addend path (z, s2_z, s3_z, the shift_z chain and addend_*) reaches the accumulator only
+  // on a first beat, so it loads only for one.
+  giu_icg u_select_addend_icg (
+    .clk     (clk),
+    .en      (stage_valid[1] && s1_first),
+    .test_en (scan_en),
+    .gclk    (select_addend_clk)
+  );
+
+  always @(posedge select_clk) begin
     x           <= x_select;
     y           <= y_select;
-    z           <= z_select;
     sel_first   <= s1_first;
     sel_slot    <= s1_slot;
     sel_sign    <= s1_sign;
     sel_shift_p <= s1_shift_p;
+  end
+
+  always @(posedge select_addend_clk) begin
+    z           <= z_select;
     sel_shift_z <= s1_shift_z;
   end
 
@@ -164,8 +232,24 @@ module giu_lane #(
   reg        [6:0]  s2_shift_p;
   reg        [6:0]  s2_shift_z;
   reg        [31:0] s2_z;
+  wire              partial_clk;
+  wire              partial_addend_clk;
 
-  always @(posedge clk) begin
+  giu_icg u_partial_icg (
+    .clk     (clk),
+    .en      (stage_valid[2]),
+    .test_en (scan_en),
+    .gclk    (partial_clk)
+  );
+
+  giu_icg u_partial_addend_icg (
+    .clk     (clk),
+    .en      (stage_valid[2] && sel_first),
+    .test_en (scan_en),
+    .gclk    (partial_addend_clk)
+  );
+
+  always @(posedge partial_clk) begin
     ac_high    <= xa * yc_high;
     ac_low     <= xa * yc_low;
     bd_high    <= xb * yd_high;
@@ -178,6 +262,9 @@ module giu_lane #(
     s2_slot    <= sel_slot;
     s2_sign    <= sel_sign;
     s2_shift_p <= sel_shift_p;
+  end
+
+  always @(posedge partial_addend_clk) begin
     s2_shift_z <= sel_shift_z;
     s2_z       <= z;
   end
@@ -209,16 +296,35 @@ module giu_lane #(
   reg               s3_slot;
   reg        [6:0]  s3_shift_p;
   reg        [6:0]  s3_shift_z;
+  wire              sum_clk;
+  wire              sum_addend_clk;
 
-  always @(posedge clk) begin
+  giu_icg u_sum_icg (
+    .clk     (clk),
+    .en      (stage_valid[3]),
+    .test_en (scan_en),
+    .gclk    (sum_clk)
+  );
+
+  giu_icg u_sum_addend_icg (
+    .clk     (clk),
+    .en      (stage_valid[3] && s2_first),
+    .test_en (scan_en),
+    .gclk    (sum_addend_clk)
+  );
+
+  always @(posedge sum_clk) begin
     prod_re    <= part_high(ac_high, s2_sign[0]) + part_low(ac_low, s2_sign[0]) +
                   part_high(bd_high, s2_sign[1]) + part_low(bd_low, s2_sign[1]) + carry_re;
     prod_im    <= part_high(ad_high, s2_sign[2]) + part_low(ad_low, s2_sign[2]) +
                   part_high(bc_high, s2_sign[3]) + part_low(bc_low, s2_sign[3]) + carry_im;
-    s3_z       <= s2_z;
     s3_first   <= s2_first;
     s3_slot    <= s2_slot;
     s3_shift_p <= s2_shift_p;
+  end
+
+  always @(posedge sum_addend_clk) begin
+    s3_z       <= s2_z;
     s3_shift_z <= s2_shift_z;
   end
 
@@ -240,26 +346,79 @@ module giu_lane #(
   reg signed [39:0] addend_im;
   reg               s4_first;
   reg               s4_slot;
+  wire              align_clk;
+  wire              align_addend_clk;
 
-  always @(posedge clk) begin
+  giu_icg u_align_icg (
+    .clk     (clk),
+    .en      (stage_valid[4]),
+    .test_en (scan_en),
+    .gclk    (align_clk)
+  );
+
+  giu_icg u_align_addend_icg (
+    .clk     (clk),
+    .en      (stage_valid[4] && s3_first),
+    .test_en (scan_en),
+    .gclk    (align_addend_clk)
+  );
+
+  always @(posedge align_clk) begin
     term_re   <= align({{6{prod_re[33]}}, prod_re}, s3_shift_p);
     term_im   <= align({{6{prod_im[33]}}, prod_im}, s3_shift_p);
-    addend_re <= align({{24{s3_z[31]}}, s3_z[31:16]}, s3_shift_z);
-    addend_im <= align({{24{s3_z[15]}}, s3_z[15:0]}, s3_shift_z);
     s4_first  <= s3_first;
     s4_slot   <= s3_slot;
+  end
+
+  always @(posedge align_addend_clk) begin
+    addend_re <= align({{24{s3_z[31]}}, s3_z[31:16]}, s3_shift_z);
+    addend_im <= align({{24{s3_z[15]}}, s3_z[15:0]}, s3_shift_z);
   end
 
   // Stage 6: accumulate into the slot's own register
   reg signed [39:0] acc_re [0:1];
   reg signed [39:0] acc_im [0:1];
   reg               last_slot;
+  wire              slot0_clk;
+  wire              slot1_clk;
 
-  always @(posedge clk) begin
-    acc_re[s4_slot] <= (s4_first ? addend_re : acc_re[s4_slot]) + term_re;
-    acc_im[s4_slot] <= (s4_first ? addend_im : acc_im[s4_slot]) + term_im;
-    last_slot       <= s4_slot;
+  wire signed [39:0] acc_next_re = (s4_first ? addend_re : acc_re[s4_slot]) + term_re;
+  wire signed [39:0] acc_next_im = (s4_first ? addend_im : acc_im[s4_slot]) + term_im;
+
+  giu_icg u_slot0_icg (
+    .clk     (clk),
+    .en      (stage_valid[5] && !s4_slot),
+    .test_en (scan_en),
+    .gclk    (slot0_clk)
+  );
+
+  giu_icg u_slot1_icg (
+    .clk     (clk),
+    .en      (stage_valid[5] && s4_slot),
+    .test_en (scan_en),
+    .gclk    (slot1_clk)
+  );
+
+  // Synthesis refuses an array written under two clocks through a variable index, so each slot's
+  // block writes its own word of the shared sum. The write condition keeps the stage valid,
+  // because the alignment stage holds the last beat's term over idle cycles, where an ungated
+  // pipe would hold zero.
+  always @(posedge slot0_clk) begin
+    if (stage_valid[5] && !s4_slot) begin
+      acc_re[0] <= acc_next_re;
+      acc_im[0] <= acc_next_im;
+    end
   end
+
+  always @(posedge slot1_clk) begin
+    if (stage_valid[5] && s4_slot) begin
+      acc_re[1] <= acc_next_re;
+      acc_im[1] <= acc_next_im;
+    end
+  end
+
+  always @(posedge clk)
+    last_slot <= s4_slot;
 
   assign acc = {acc_re[last_slot], acc_im[last_slot]};
 

@@ -1,9 +1,12 @@
-// Lane unit test: hand-worked products, then random beats against a reference accumulator
+// Lane unit test: hand-worked products, then random beats with idle gaps against a reference accumulator
 `timescale 1ns/1ps
 
 module lane_tb;
 
   logic        clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        valid = 1'b0;
   logic        slot = 1'b0;
   logic [1:0]  x_src = '0;
   logic [2:0]  y_src = '0;
@@ -136,24 +139,33 @@ module lane_tb;
     im = model_im[b.slot];
   endtask
 
-  // Expected accumulator, five cycles after issue
+  // Expected accumulator, written five edges after the operand stage takes the beat and checked
+  // on the falling edge that follows
   longint want_re [$];
   longint want_im [$];
   int     errors = 0;
   int     checked = 0;
-  logic [6:0] live = '0;
+  int     issued = 0;
+  logic [5:0] beat_line = '0;
 
-  always @(posedge clk) begin
-    live <= {live[5:0], 1'b1};
-    if (live[5] && want_re.size() > 0) begin
+  always @(posedge clk)
+    beat_line <= {beat_line[4:0], valid && core_rst_n};
+
+  always @(negedge clk) begin
+    if (beat_line[5]) begin
       longint wr;
       longint wi;
-      wr = want_re.pop_front();
-      wi = want_im.pop_front();
-      checked++;
-      if ($signed(acc[79:40]) != wr || $signed(acc[39:0]) != wi) begin
-        $display("FAIL beat %0d: got %0d %0d, want %0d %0d", checked, $signed(acc[79:40]), $signed(acc[39:0]), wr, wi);
+      if (want_re.size() == 0) begin
+        $display("FAIL beat %0d: no expected value", checked + 1);
         errors++;
+      end else begin
+        wr = want_re.pop_front();
+        wi = want_im.pop_front();
+        checked++;
+        if ($signed(acc[79:40]) != wr || $signed(acc[39:0]) != wi) begin
+          $display("FAIL beat %0d: got %0d %0d, want %0d %0d", checked, $signed(acc[79:40]), $signed(acc[39:0]), wr, wi);
+          errors++;
+        end
       end
     end
   end
@@ -161,6 +173,7 @@ module lane_tb;
   task automatic issue(input beat_t b);
     longint re;
     longint im;
+    valid    <= 1'b1;
     slot     <= b.slot;
     x_src    <= b.x_src;
     y_src    <= b.y_src;
@@ -180,9 +193,35 @@ module lane_tb;
     model_step(b, re, im);
     want_re.push_back(re);
     want_im.push_back(im);
-    @(posedge clk);
+    issued++;
+    @(negedge clk);
     mem_ways <= {$urandom, $urandom, $urandom};
     mem_ways[b.mem_src*32 +: 32] <= b.mem_entry;
+  endtask
+
+  // Idle cycles carry the sequencer's idle word and random data on the other inputs
+  task automatic idle(input int cycles);
+    repeat (cycles) begin
+      valid    <= 1'b0;
+      slot     <= 1'b0;
+      x_src    <= '0;
+      y_src    <= '0;
+      z_src    <= '0;
+      conj_x   <= 1'b0;
+      conj_y   <= 1'b0;
+      neg      <= 1'b0;
+      p_en     <= 1'b0;
+      first    <= 1'b0;
+      shift_p  <= '0;
+      shift_z  <= '0;
+      vec_p    <= $urandom;
+      vec_z    <= $urandom;
+      scalar_x <= $urandom;
+      scalar_y <= $urandom;
+      mem_src  <= 2'($urandom_range(0, 2));
+      @(negedge clk);
+      mem_ways <= {$urandom, $urandom, $urandom};
+    end
   endtask
 
   function automatic beat_t plain(input logic [31:0] x, input logic [31:0] y);
@@ -199,9 +238,15 @@ module lane_tb;
 
   beat_t b;
 
+  // Inputs change on the falling edge. The simulator makes the nonblocking assignments of an
+  // initial block blocking, and a gated clock rises a step after clk, so its registers would
+  // otherwise see the next cycle's inputs.
   initial begin
+    repeat (4) @(negedge clk);
+    core_rst_n <= 1'b1;
+
     // Memory words trail the other operands by a cycle, as in the datapath
-    @(posedge clk);
+    @(negedge clk);
 
     // (3+4i)(5+6i) = -9+38i, then the conjugates and the negation
     b = plain({16'sd3, 16'sd4}, {16'sd5, 16'sd6});
@@ -243,8 +288,13 @@ module lane_tb;
       issue(b);
     end
 
-    // Random beats
+    // Random beats, a quarter of them after idle cycles. The last stretch runs with the test
+    // enable high, which opens every clock gate.
     for (int n = 0; n < 20000; n++) begin
+      if (n == 18000)
+        scan_en <= 1'b1;
+      if ($urandom_range(0, 3) == 0)
+        idle($urandom_range(1, 8));
       b.x_src     = 2'($urandom_range(0, 3));
       b.y_src     = 3'($urandom_range(0, 4));
       b.z_src     = 2'($urandom_range(0, 2));
@@ -267,8 +317,8 @@ module lane_tb;
       issue(b);
     end
 
-    repeat (12) @(posedge clk);
-    if (errors == 0 && checked == 20014)
+    idle(12);
+    if (errors == 0 && checked == issued && issued == 20014)
       $display("PASS lane_tb (%0d beats)", checked);
     else
       $display("FAIL lane_tb (%0d errors, %0d beats)", errors, checked);

@@ -5,6 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/core-unit}
 rtl=${RTL_DIR:-$root/rtl}
+cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 jobs=${UNIT_JOBS:-4}
 names=" $* "
 ran=" "
@@ -37,8 +38,8 @@ run_test() {
 }
 
 run_test recip_tb "$rtl/giu_recip.v"
-run_test lane_tb "$rtl/giu_lane.v"
-run_test reduce_tb "$rtl/giu_reduce.v"
+run_test lane_tb "$rtl/giu_lane.v" "$rtl/giu_icg.v" -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+run_test reduce_tb "$rtl/giu_reduce.v" "$rtl/giu_icg.v" -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 for name in "$@"; do
   case $ran in
