@@ -2,10 +2,12 @@
 // A normalized 24-bit operand M in [2^23, 2^24) with exponent e gives r = 1/(M 2^e) as a 16-bit
 // mantissa and exponent -(e + 38). A 128-entry seed is refined by one Newton-Raphson step in two
 // multiplies of two cycles each. The unit is fully pipelined and takes one operand a cycle; the
-// pivot has priority and a waiting a_jj operand is held for one cycle.
+// pivot has priority and a waiting a_jj operand is held for one cycle. Each stage is clocked only
+// when the stage before it holds an operand.
 module giu_recip (
   input             clk,
   input             core_rst_n,
+  input             scan_en,
 
   input             pivot_valid,
   input      [23:0] pivot_mant,
@@ -58,12 +60,23 @@ module giu_recip (
   wire        in_tag   = !pivot_valid;
   wire [23:0] in_mant  = pivot_valid ? pivot_mant : ajj_m;
   wire [9:0]  in_exp   = pivot_valid ? pivot_exp : ajj_e;
+  wire        held_clk;
+
+  giu_icg u_held_icg (
+    .clk     (clk),
+    .en      (pivot_valid && ajj_valid && !held_valid),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
 
   always @(posedge clk) begin
     if (!core_rst_n)
       held_valid <= 1'b0;
     else
       held_valid <= pivot_valid && ajj_any;
+  end
+
+  always @(posedge held_clk) begin
     if (pivot_valid && ajj_valid && !held_valid) begin
       held_mant <= ajj_mant;
       held_exp  <= ajj_exp;
@@ -76,12 +89,23 @@ module giu_recip (
   reg [23:0] s1_mant;
   reg [15:0] s1_seed;
   reg [9:0]  s1_exp;
+  wire       stage1_clk;
+
+  giu_icg u_stage1_icg (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (stage1_clk)
+  );
 
   always @(posedge clk) begin
     if (!core_rst_n)
       s1_valid <= 1'b0;
     else
       s1_valid <= in_valid;
+  end
+
+  always @(posedge stage1_clk) begin
     s1_tag  <= in_tag;
     s1_mant <= in_mant;
     s1_seed <= seed_table[in_mant[22:16]*16 +: 16];
@@ -95,12 +119,23 @@ module giu_recip (
   reg [9:0]  s2_exp;
   reg [31:0] p_high;
   reg [31:0] p_low;
+  wire       stage2_clk;
+
+  giu_icg u_stage2_icg (
+    .clk     (clk),
+    .en      (s1_valid),
+    .test_en (scan_en),
+    .gclk    (stage2_clk)
+  );
 
   always @(posedge clk) begin
     if (!core_rst_n)
       s2_valid <= 1'b0;
     else
       s2_valid <= s1_valid;
+  end
+
+  always @(posedge stage2_clk) begin
     s2_tag  <= s1_tag;
     s2_seed <= s1_seed;
     s2_exp  <= s1_exp;
@@ -118,12 +153,23 @@ module giu_recip (
   reg [15:0] s3_seed;
   reg [9:0]  s3_exp;
   reg [16:0] t;
+  wire       stage3_clk;
+
+  giu_icg u_stage3_icg (
+    .clk     (clk),
+    .en      (s2_valid),
+    .test_en (scan_en),
+    .gclk    (stage3_clk)
+  );
 
   always @(posedge clk) begin
     if (!core_rst_n)
       s3_valid <= 1'b0;
     else
       s3_valid <= s2_valid;
+  end
+
+  always @(posedge stage3_clk) begin
     s3_tag  <= s2_tag;
     s3_seed <= s2_seed;
     s3_exp  <= s2_exp;
@@ -137,12 +183,23 @@ module giu_recip (
   reg [9:0]  s4_exp;
   reg [24:0] yt_high;
   reg [23:0] yt_low;
+  wire       stage4_clk;
+
+  giu_icg u_stage4_icg (
+    .clk     (clk),
+    .en      (s3_valid),
+    .test_en (scan_en),
+    .gclk    (stage4_clk)
+  );
 
   always @(posedge clk) begin
     if (!core_rst_n)
       s4_valid <= 1'b0;
     else
       s4_valid <= s3_valid;
+  end
+
+  always @(posedge stage4_clk) begin
     s4_tag  <= s3_tag;
     s4_seed <= s3_seed;
     s4_exp  <= s3_exp;
@@ -158,23 +215,46 @@ module giu_recip (
   reg        s5_tag;
   reg [9:0]  s5_exp;
   reg [17:0] y1_top;
+  wire       stage5_clk;
+
+  giu_icg u_stage5_icg (
+    .clk     (clk),
+    .en      (s4_valid),
+    .test_en (scan_en),
+    .gclk    (stage5_clk)
+  );
 
   always @(posedge clk) begin
     if (!core_rst_n)
       s5_valid <= 1'b0;
     else
       s5_valid <= s4_valid;
+  end
+
+  always @(posedge stage5_clk) begin
     s5_tag <= s4_tag;
     s5_exp <= s4_exp;
     y1_top <= y1_rounded[34:17];
   end
 
   // Stage 6: clamp
+  wire output_clk;
+
+  giu_icg u_output_icg (
+    .clk     (clk),
+    .en      (s5_valid),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
   always @(posedge clk) begin
     if (!core_rst_n)
       recip_valid <= 1'b0;
     else
       recip_valid <= s5_valid;
+  end
+
+  always @(posedge output_clk) begin
     recip_tag  <= s5_tag;
     recip_exp  <= s5_exp;
     recip_mant <= (y1_top > 18'd32767) ? 16'd32767 : y1_top[15:0];

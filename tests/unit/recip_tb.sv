@@ -5,6 +5,7 @@ module recip_tb;
 
   logic        clk = 1'b0;
   logic        core_rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        pivot_valid = 1'b0;
   logic [23:0] pivot_mant = '0;
   logic [9:0]  pivot_exp = '0;
@@ -74,14 +75,17 @@ module recip_tb;
     pivot_exp   <= e;
     queue.push_back(expect_recip(m, e));
     tag_queue.push_back(1'b0);
-    @(posedge clk);
+    @(negedge clk);
     pivot_valid <= 1'b0;
   endtask
 
+  // Inputs change on the falling edge. The simulator makes the nonblocking assignments of an
+  // initial block blocking, and a gated clock rises a step after clk, so its registers would
+  // otherwise see the next cycle's inputs.
   initial begin
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     core_rst_n <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
 
     // Every seed index at its low and high end, back to back
     for (int index = 0; index < 128; index++) begin
@@ -89,9 +93,12 @@ module recip_tb;
       send_pivot(24'h80ffff | (24'(index) << 16), 10'(-index));
     end
 
-    // Random operands, one a cycle
-    for (int n = 0; n < 2000; n++)
+    // Random operands, one a cycle, with idle gaps in the second half
+    for (int n = 0; n < 2000; n++) begin
+      if (n >= 1000 && $urandom_range(0, 3) == 0)
+        repeat ($urandom_range(1, 7)) @(negedge clk);
       send_pivot(24'h800000 | 24'($urandom_range(0, 24'h7fffff)), 10'($urandom_range(0, 1023)));
+    end
 
     // A pivot and an a_jj together: the a_jj goes one cycle later, tagged
     pivot_valid <= 1'b1;
@@ -104,11 +111,11 @@ module recip_tb;
     tag_queue.push_back(1'b0);
     queue.push_back(expect_recip(24'ha00000, 10'd7));
     tag_queue.push_back(1'b1);
-    @(posedge clk);
+    @(negedge clk);
     pivot_valid <= 1'b0;
     ajj_valid   <= 1'b0;
 
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     if (queue.size() != 0) begin
       $display("FAIL %0d results missing", queue.size());
       errors++;
