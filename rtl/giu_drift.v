@@ -2,6 +2,7 @@
 module giu_drift (
   input             clk,
   input             core_rst_n,
+  input             scan_en,
 
   input      [15:0] cfg_limit,
   input      [15:0] cfg_rebuild_req,
@@ -26,9 +27,30 @@ module giu_drift (
 
   integer s;
 
+  // Count gate
+  // The phase can move only on a reset, a new limit or a taken event. phase_next and match_next
+  // follow it one and two cycles later, so the gate stays open for two cycles after each move.
+  wire       phase_load = !core_rst_n || limit_seen != cfg_limit || event_taken;
+  reg  [1:0] phase_moved;
+  wire       count_clk;
+
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      phase_moved <= 2'b11;
+    else
+      phase_moved <= {phase_moved[0], phase_load};
+  end
+
+  giu_icg u_count_icg (
+    .clk     (clk),
+    .en      (phase_load || phase_moved != 2'b00),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
   // Events are at least sixteen cycles apart, so the next phase and its matches are
   // precomputed a cycle or two ahead instead of sitting behind the increment.
-  always @(posedge clk) begin
+  always @(posedge count_clk) begin
     for (s = 0; s < 16; s = s + 1)
       target[s] <= (cfg_limit * s[15:0]) >> 4;
     phase_next <= (phase_plus == cfg_limit) ? 16'd0 : phase_plus;
@@ -36,7 +58,7 @@ module giu_drift (
       match_next[s] <= (phase_next == target[s]);
   end
 
-  always @(posedge clk) begin
+  always @(posedge count_clk) begin
     if (!core_rst_n) begin
       phase      <= 16'd0;
       limit_seen <= cfg_limit;
@@ -64,7 +86,17 @@ module giu_drift (
       set_mask[pass_discard_subband] = 1'b1;
   end
 
-  always @(posedge clk) begin
+  // Pending gate
+  wire pending_clk;
+
+  giu_icg u_pending_icg (
+    .clk     (clk),
+    .en      (!core_rst_n || rb_pending != 16'd0 || cfg_rebuild_req != 16'd0 || pass_discard || event_taken),
+    .test_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always @(posedge pending_clk) begin
     if (!core_rst_n)
       rb_pending <= 16'd0;
     else
