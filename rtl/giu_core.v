@@ -84,6 +84,7 @@ module giu_core #(
   giu_drift u_drift (
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
+    .scan_en              (scan_en),
     .cfg_limit            (cfg_limit),
     .cfg_rebuild_req      (cfg_rebuild_req),
     .event_taken          (event_taken),
@@ -97,6 +98,7 @@ module giu_core #(
 
   // Issued beat
   wire                op_slot;
+  wire                op_valid;
   wire [LANES*26-1:0] op_lane;
   wire                op_cap_inv;
   wire                op_cap_chn;
@@ -193,6 +195,7 @@ module giu_core #(
   giu_seq #(.LANES(LANES)) u_seq (
     .clk                  (clk),
     .core_rst_n           (core_rst_n),
+    .scan_en              (scan_en),
     .cfg_valid            (cfg_valid),
     .cfg_lambda           (cfg_lambda),
     .cfg_chexp            (cfg_chexp),
@@ -241,6 +244,7 @@ module giu_core #(
     .pass_discard         (pass_discard),
     .pass_discard_subband (pass_discard_subband),
     .op_slot              (op_slot),
+    .op_valid             (op_valid),
     .op_lane              (op_lane),
     .op_cap_inv           (op_cap_inv),
     .op_cap_chn           (op_cap_chn),
@@ -413,26 +417,29 @@ module giu_core #(
       end
 
       giu_lane #(.LANES(LANES)) u_lane (
-        .clk       (clk),
-        .slot      (op_slot),
-        .x_src     (op_lane[l*26+24 +: 2]),
-        .y_src     (op_lane[l*26+21 +: 3]),
-        .z_src     (op_lane[l*26+19 +: 2]),
-        .conj_x    (op_lane[l*26+18]),
-        .conj_y    (op_lane[l*26+17]),
-        .neg       (op_lane[l*26+16]),
-        .p_en      (op_lane[l*26+15]),
-        .first     (op_lane[l*26+14]),
-        .shift_p   (op_lane[l*26+7 +: 7]),
-        .shift_z   (op_lane[l*26 +: 7]),
-        .vec_p     (vec_p[l*32 +: 32]),
-        .vec_z     (vec_z[l*32 +: 32]),
-        .scalar_x  (scalar_x),
-        .scalar_y  (scalar_y),
-        .mem_src   (op_mem_src),
-        .half      (op_half),
-        .mem_ways  (mem_ways),
-        .acc       (lane_acc[l*80 +: 80])
+        .clk        (clk),
+        .core_rst_n (core_rst_n),
+        .scan_en    (scan_en),
+        .valid      (op_valid),
+        .slot       (op_slot),
+        .x_src      (op_lane[l*26+24 +: 2]),
+        .y_src      (op_lane[l*26+21 +: 3]),
+        .z_src      (op_lane[l*26+19 +: 2]),
+        .conj_x     (op_lane[l*26+18]),
+        .conj_y     (op_lane[l*26+17]),
+        .neg        (op_lane[l*26+16]),
+        .p_en       (op_lane[l*26+15]),
+        .first      (op_lane[l*26+14]),
+        .shift_p    (op_lane[l*26+7 +: 7]),
+        .shift_z    (op_lane[l*26 +: 7]),
+        .vec_p      (vec_p[l*32 +: 32]),
+        .vec_z      (vec_z[l*32 +: 32]),
+        .scalar_x   (scalar_x),
+        .scalar_y   (scalar_y),
+        .mem_src    (op_mem_src),
+        .half       (op_half),
+        .mem_ways   (mem_ways),
+        .acc        (lane_acc[l*80 +: 80])
       );
     end
   endgenerate
@@ -441,6 +448,7 @@ module giu_core #(
   giu_reduce #(.LANES(LANES)) u_reduce (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .lane_acc     (lane_acc),
     .tag_valid    (tag_valid),
     .tag_slot     (tag_slot),
@@ -491,6 +499,7 @@ module giu_core #(
   giu_recip u_recip (
     .clk         (clk),
     .core_rst_n  (core_rst_n),
+    .scan_en     (scan_en),
     .pivot_valid (pivot_valid),
     .pivot_mant  (pivot_mant),
     .pivot_exp   (pivot_exp),
