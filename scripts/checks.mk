@@ -100,8 +100,8 @@ export UNIT_JOBS
 unit-reduce:
 	BUILD_DIR=$(abspath $(BUILD))/core-unit tests/unit/run_core.sh reduce_tb
 
-# Without the reset of lmax_or, the bits of the job cut by the core reset must raise the LMAX of
-# the next job, and the testbench must fail on that value alone.
+# Without the reset term in the copy LMAX gate's enable, a core reset between two words leaves the bits
+# of the cut job in lmax_or, and the testbench must fail on the next job's LMAX alone.
 LMAX_RESET_LOST := $(abspath $(CHECK_DIR))/lmax_reset_lost
 
 unit-reduce-bad:
@@ -112,7 +112,7 @@ unit-reduce-bad:
 	! RTL_DIR=$(LMAX_RESET_LOST)/rtl BUILD_DIR=$(LMAX_RESET_LOST)/build tests/unit/run_core.sh reduce_tb \
 	  > $(LMAX_RESET_LOST)/run.log 2>&1
 	cat $(LMAX_RESET_LOST)/run.log
-	grep -q "^FAIL lmax_value [0-9]*, want [0-9]* (job after the core reset)$$" $(LMAX_RESET_LOST)/run.log
+	grep -q "^FAIL lmax_value [0-9]*, want [0-9]* (job after the reset between words)$$" $(LMAX_RESET_LOST)/run.log
 	test $$(grep -c "^FAIL" $(LMAX_RESET_LOST)/run.log) -eq 3
 
 # Enable faults of the clock gates

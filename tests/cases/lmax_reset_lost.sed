@@ -1,2 +1,2 @@
-# Drops the core reset of lmax_or, so the copy LMAX keeps its bits through a core reset
-/if (!core_rst_n) begin/,/end else/{/lmax_or *<= 15'd0;/d}
+# Drops the core reset from the enable of the copy LMAX gate, so lmax_or keeps its bits through a core reset
+/u_lmax_icg/,/gclk/s/(wr_valid || !core_rst_n)/(wr_valid)/

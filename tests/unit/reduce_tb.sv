@@ -48,6 +48,7 @@ module reduce_tb;
   giu_reduce #(.LANES(LANES)) dut (
     .clk          (clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (1'b0),
     .lane_acc     (lane_acc),
     .tag_valid    (tag_valid),
     .tag_slot     (tag_slot),
@@ -115,7 +116,14 @@ module reduce_tb;
       acc_line[i] <= acc_line[i-1];
   end
 
-  assign lane_acc = acc_line[ACC_DELAY-1];
+  // The unit's registers sit behind clock gates, whose clock edge comes a delta after clk's in
+  // simulation, so every input changes on the falling edge.
+  logic [LANES*80-1:0] acc_out = '0;
+
+  always @(negedge clk)
+    acc_out <= acc_line[ACC_DELAY-1];
+
+  assign lane_acc = acc_out;
 
   // Update rules
   function automatic int bitlen(input int value);
@@ -284,7 +292,7 @@ module reduce_tb;
     tag_last    <= last;
     tag_live    <= '1;
     acc_next    <= acc;
-    @(posedge clk);
+    @(negedge clk);
   endtask
 
   // A cycle with no update result: a Gram slot dot product, or no tag at all but for
@@ -313,7 +321,7 @@ module reduce_tb;
     tag_row  <= 4'($urandom);
     tag_col  <= 2'($urandom);
     acc_next <= acc;
-    @(posedge clk);
+    @(negedge clk);
   endtask
 
   task automatic gap(input int most);
@@ -333,7 +341,7 @@ module reduce_tb;
     core_rst_n <= 1'b0;
     tag_valid  <= 1'b0;
     repeat (cycles)
-      @(posedge clk);
+      @(negedge clk);
     words.delete();
     job_lmax = 0;
     core_rst_n <= 1'b1;
@@ -344,7 +352,7 @@ module reduce_tb;
 
   initial begin
     repeat (8)
-      @(posedge clk);
+      @(negedge clk);
     checking = 1'b1;
     core_rst_n <= 1'b1;
     repeat (2)
@@ -390,11 +398,32 @@ module reduce_tb;
     end
     drain();
 
+    // The same between two words: the written words have left the delay line, so wr_valid is low
+    // at every edge of the reset and only the reset opens the copy LMAX gate
+    start_job("report cut between words");
+    for (int w = 0; w < 6; w++)
+      write_word((w < 4) ? 14 : 10, 1'b1, 1'b0);
+    drain();
+    held = written_lmax;
+    if (held < 13 || words.size() != 0) begin
+      $display("FAIL the reset between words did not follow large written words with none in flight");
+      errors++;
+    end
+    core_reset(4);
+
+    start_job("job after the reset between words");
+    for (int w = 0; w < 12; w++) begin
+      write_word(2, 1'b0, w == 11);
+      if (w > 0)
+        gap(2);
+    end
+    drain();
+
     if (words.size() != 0 || copies.size() != 0) begin
       $display("FAIL %0d writes and %0d lmax_done missing", words.size(), copies.size());
       errors++;
     end
-    if (errors == 0 && copies_checked == 3)
+    if (errors == 0 && copies_checked == 4)
       $display("PASS reduce_tb (%0d writes, %0d copies)", words_checked, copies_checked);
     else
       $display("FAIL reduce_tb (%0d errors, %0d writes, %0d copies)", errors, words_checked, copies_checked);
