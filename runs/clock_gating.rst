@@ -143,3 +143,59 @@ of their saving comes from the addend path, which loads only on a ``first``
 beat, from one gate for each slot's accumulator, and from the operand
 registers that a lane word selects. The clock tree below the gates, which the
 register table does not count, saves more on top.
+
+RTL
+---
+
+The gates went into the RTL as planned after the review, with the review's
+fixes: ``u_wait`` resets to 10 and ``g_inflight`` stays on the free clock, so
+109 gates hold 7,739 registers. Every group keeps its own load condition
+behind its gate. Two places needed more than a gate:
+
+- Synthesis refuses an array word written under two clocks, so each lane's
+  slot accumulator is written from its own block with a constant index. The
+  sum is still one add that reads ``acc_re[s4_slot]``, and the write keeps
+  the condition ``stage_valid[5]`` and the slot, so a slot gate held open
+  still gives the release's values (the alignment stage now holds its last
+  term over idle cycles).
+- The sequencer's ``accepted`` quarters each write their own 64 bits through
+  a mask instead of an indexed write.
+
+.. list-table:: Synthesis, release 1.3 against the gated RTL
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Gated RTL
+   * - Cells
+     - 78,687
+     - 79,220
+   * - Cell area (um2)
+     - 12,087.0
+     - 12,171.6
+   * - Registers
+     - 18,768
+     - 18,791
+   * - Clock gates
+     - 78
+     - 187
+
+These checks were run on the gated RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make trace-compare``: the twelve bench runs against release 1.3's
+       RTL, port by port and cycle by cycle
+     - all 12 alike (35 s); ``equal_rebuild`` fails its own check in both
+       versions, in the same cycle
+   * - sign-off design and bench checks (the bench in the other simulator)
+     - design passes, bench passes but for the listed miss ``equal_rebuild``,
+       throughput 5,663 cycles
+   * - ``make check-xstate``
+     - no unknown control output after reset
+   * - unit testbenches of the lanes, reciprocal and reduce
+     - pass; ``make unit-reduce-bad`` drops the reset term from the copy LMAX
+       gate and fails on the LMAX of the job after a reset between two words
