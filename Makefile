@@ -80,7 +80,7 @@ $(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb $(call stamped,f
 $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
 	$(call flow_stage,3_2_place_iop)
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb $(call stamped,flow/global_place.tcl flow/global_place_end.tcl)
 	$(call flow_stage,3_3_place_gp)
 
 $(RESULTS)/3_4_place_resized.odb: $(RESULTS)/3_3_place_gp.odb
@@ -121,7 +121,7 @@ check-floorplan: $(RESULTS)/3_place.gate
 
 # A placement with a macro turned the wrong way and a cell in the notch must fail the check, and so must
 # a staging stack with its files' orientations swapped, raised to the read band and with report pins
-# beside it and far below it.
+# beside it and far below it, and a placement with the copy registers in the strip under the notch.
 check-floorplan-bad: $(RESULTS)/3_place.gate
 	! PLACED_ODB=$(RESULTS)/3_place.odb \
 	  BREAK_FLOORPLAN=tests/cases/floorplan_broken.tcl \
@@ -136,6 +136,11 @@ check-floorplan-bad: $(RESULTS)/3_place.gate
 	grep -q "FLOORPLAN FAIL: staging stack ends .* below the channel row.s read band" $(FLOW_WORK)/check_floorplan_stack.log
 	grep -q "FLOORPLAN FAIL: pin rpt_data\[0\] is not on the west edge" $(FLOW_WORK)/check_floorplan_stack.log
 	grep -q "FLOORPLAN FAIL: pin rpt_data\[1\] is not on the west edge" $(FLOW_WORK)/check_floorplan_stack.log
+	! PLACED_ODB=$(RESULTS)/3_place.odb \
+	  BREAK_FLOORPLAN=tests/cases/copy_state_split.tcl \
+	  $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_WORK)/check_floorplan_copy.log 2>&1
+	grep -q "FLOORPLAN FAIL: copy register .* lies outside the copy state region" $(FLOW_WORK)/check_floorplan_copy.log
+	grep -q "FLOORPLAN FAIL: strip under the notch is .* cells" $(FLOW_WORK)/check_floorplan_copy.log
 
 early: $(RESULTS)/3_place.gate
 	signoff run signoff/giu.toml --early $(RESULTS)/3_place.def

@@ -132,6 +132,95 @@ proc write_side {registers} {
   return $found
 }
 
+# Registers with the logic that reads and writes them alone: forward from the registers, every gate
+# that takes at least a third of its inputs from the set (the read muxes, whose other inputs are
+# selects), then back from the set, every gate whose loads all lie in it (write enables and data)
+proc register_file {registers} {
+  foreach inst $registers {
+    set member($inst) 1
+  }
+  set found $registers
+
+  # Read side
+  set frontier $registers
+  while {[llength $frontier] > 0} {
+    array unset candidates
+    foreach inst $frontier {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && ![info exists member($load)] && ![[$load getMaster] isBlock]
+              && ![[$load getMaster] isSequential]} {
+            set candidates($load) 1
+          }
+        }
+      }
+    }
+    set frontier {}
+    foreach load [array names candidates] {
+      set inputs 0
+      set from_members 0
+      foreach iterm [$load getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        incr inputs
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && [info exists member([$driver getInst])]} {
+            incr from_members
+          }
+        }
+      }
+      if {3 * $from_members >= $inputs} {
+        set member($load) 1
+        lappend found $load
+        lappend frontier $load
+      }
+    }
+  }
+
+  # Write side
+  set frontier $found
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]] > 0} {
+          continue
+        }
+        foreach iterm [[$input getNet] getITerms] {
+          set driver [$iterm getInst]
+          if {![$iterm isOutputSignal] || [info exists member($driver)] || [[$driver getMaster] isSequential]} {
+            continue
+          }
+          set loads_outside 0
+          foreach output [$driver getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+              continue
+            }
+            incr loads_outside [llength [[$output getNet] getBTerms]]
+            foreach sink [[$output getNet] getITerms] {
+              if {[$sink isInputSignal] && ![info exists member([$sink getInst])]} {
+                incr loads_outside
+              }
+            }
+          }
+          if {$loads_outside == 0} {
+            set member($driver) 1
+            lappend found $driver
+            lappend next $driver
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
 set inverse_macros [bank_macros {^u_inv_bank\.}]
 set channel_macros [bank_macros {^u_chan_bank\.}]
 
@@ -164,6 +253,36 @@ set band_top [expr {$band_bottom + round($::env(GIU_INVERSE_BAND_UM) * $dbu)}]
 set band_box [list [[[lindex $inverse_macros 2] getBBox] xMin] $band_bottom \
   [[[lindex $inverse_macros end] getBBox] xMax] $band_top]
 fence inverse_read $band_box [read_mux $inverse_macros]
+
+# Copy state
+# The inverse bank's copy state (user mask, exponent and LMAX of both copies of every subband) is
+# written by the sequencer and read by the precoder, the updater and the sequencer's status step. Left
+# to the placer it spread over the strip under the notch and up the neck beside it, and the select and
+# write enable nets between the two parts crossed the strap column at the notch's inner corner on the
+# horizontal layers. The registers, their read muxes (part of them synthesized into the sequencer) and
+# their write logic now stand in one region west of the corner, between the two read bands, as wide as
+# their area needs at the fill GIU_COPY_STATE_FILL. It stops one halo short of the notch edge, so that
+# the precoder request pins keep their buffers and acceptance registers beside them.
+lassign [notch_corner] notch_x notch_y
+set copy_state [register_file [cells_named {^u_inv_bank\.copy_(mask|exp|lmax)\[}]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set copy_area 0.0
+foreach inst $copy_state {
+  set master [$inst getMaster]
+  set signal_pins 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  set padding [expr {$signal_pins >= 6 ? 2 * $site_width : 0}]
+  set copy_area [expr {$copy_area + double([$master getWidth] + $padding) * [$master getHeight]}]
+}
+set copy_east [expr {$notch_x - round($::env(GIU_CORE_MARGIN) * $dbu) - $halo}]
+set copy_bottom $band_top
+set copy_top [expr {[[[lindex $channel_macros 0] getBBox] yMin] - $halo - round($::env(GIU_CHANNEL_BAND_UM) * $dbu)}]
+set copy_west [expr {$copy_east - round($copy_area / $::env(GIU_COPY_STATE_FILL) / ($copy_top - $copy_bottom))}]
+fence copy_state [list $copy_west $copy_bottom $copy_east $copy_top] $copy_state
 
 # Channel read mux
 # The same holds for the channel row, whose band runs south of it over the whole row.

@@ -51,6 +51,9 @@ export GIU_INVERSE_BAND_UM = 20
 export GIU_CHANNEL_BAND_UM = 12
 export GIU_STAGING_STRIP_UM = 4
 
+# Copy state region, share of its box in cells
+export GIU_COPY_STATE_FILL = 0.5
+
 # Power grid
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/tracks.tcl
@@ -68,13 +71,17 @@ export IO_PLACER_V = $(PIN_LAYER_VERTICAL)
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/padding.tcl
 export SCAN_STITCH_TCL ?= $(DESIGN_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCAN_STITCH_TCL)
-export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_end.tcl
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/padding.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Density limits of global placement, in percent of the target density
+export GIU_NOTCH_STRIP_DENSITY = 25
 
 # Repair margins in ps, the unit of the kit
 export HOLD_SLACK_MARGIN = 10

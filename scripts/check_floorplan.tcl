@@ -32,7 +32,8 @@ while {[gets $config line] >= 0} {
 close $config
 foreach name {GIU_UTILIZATION GIU_CORE_MARGIN GIU_CHANNEL_UM GIU_PAIR_GAP_UM GIU_STAGING_GAP_UM GIU_REPORT_PINS_UM
               GIU_CHANNEL_BAND_UM MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_PLACE_TCL
-              PRE_DETAIL_PLACE_TCL PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL} {
+              PRE_DETAIL_PLACE_TCL PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PLACE_DENSITY GIU_NOTCH_STRIP_DENSITY
+              POST_GLOBAL_PLACE_TCL} {
   if {![info exists setting($name)]} {
     fail "flow/config.mk does not set $name"
     set setting($name) 0
@@ -333,6 +334,78 @@ if {[llength $staging] != 2} {
   }
 }
 
+# Copy state and density limits
+# The copy registers stand in their region west of the notch's inner corner, between the two read
+# bands. The strip under the notch east of the corner holds no more cells than its limit of global
+# placement allows. Repair and legalization after it may add up to two points.
+proc region_box {name} {
+  set region [[ord::get_db_block] findRegion $name]
+  if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
+    fail "the floorplan has no region $name with one box"
+    return ""
+  }
+  return [lindex [$region getBoundaries] 0]
+}
+proc cell_share {x0 y0 x1 y1} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  expr {100.0 * $area / (double($x1 - $x0) * ($y1 - $y0))}
+}
+set copy_box [region_box copy_state]
+set inverse_band [region_box inverse_read]
+set channel_band [region_box channel_read]
+set core_notch_x [expr {$notch_x - round($margin * $dbu)}]
+set core_notch_y [expr {$notch_y - round($margin * $dbu)}]
+if {$copy_box ne "" && $inverse_band ne "" && $channel_band ne ""} {
+  if {[$copy_box xMax] > $core_notch_x || [$copy_box yMin] < [$inverse_band yMax] || [$copy_box yMax] > [$channel_band yMin]} {
+    fail [format "copy state region (%.2f %.2f) (%.2f %.2f) is not west of the notch corner between the read bands" \
+      [um [$copy_box xMin]] [um [$copy_box yMin]] [um [$copy_box xMax]] [um [$copy_box yMax]]]
+  }
+  set outside 0
+  set copy_registers 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_inv_bank\.copy_(mask|exp|lmax)\[} [string map {\\ ""} [$inst getName]]]} {
+      continue
+    }
+    incr copy_registers
+    set box [$inst getBBox]
+    if {[$box xMin] < [$copy_box xMin] || [$box xMax] > [$copy_box xMax] || [$box yMin] < [$copy_box yMin]
+        || [$box yMax] > [$copy_box yMax]} {
+      incr outside
+      if {$outside <= 3} {
+        fail [format "copy register %s at (%.2f %.2f) lies outside the copy state region" [$inst getName] \
+          [um [$box xMin]] [um [$box yMin]]]
+      }
+    }
+  }
+  puts "Copy registers: $copy_registers, outside their region: $outside"
+  if {$copy_registers == 0} {
+    fail "no copy registers found"
+  }
+}
+if {$inverse_band ne ""} {
+  set strip_share [cell_share $notch_x [$inverse_band yMax] [$core xMax] $core_notch_y]
+  set strip_limit [expr {$setting(GIU_NOTCH_STRIP_DENSITY) * $setting(PLACE_DENSITY) + 2}]
+  puts [format "Strip under the notch: cells on %.1f%% (limit %.1f%%)" $strip_share $strip_limit]
+  if {$strip_share > $strip_limit} {
+    fail [format "strip under the notch is %.1f%% cells, above %.1f%%" $strip_share $strip_limit]
+  }
+}
+if {![string match *global_place.tcl $setting(PRE_GLOBAL_PLACE_TCL)] || ![string match *global_place_end.tcl $setting(POST_GLOBAL_PLACE_TCL)]} {
+  fail "global placement does not set and release the density limits"
+}
+
 # Routing layers and supply straps
 # Rails lie on M1 and M2 and straps on M8 and M9. The small patches of the via stacks are allowed on
 # the layers between, but none may touch a reserved M7 track.
@@ -417,7 +490,9 @@ if {$missing} {
 # Padding
 # Every cell with six or more signal pins has a free site on each side in its row.
 foreach hook {PRE_GLOBAL_PLACE_TCL PRE_DETAIL_PLACE_TCL} {
-  if {![string match *padding.tcl $setting($hook)]} {
+  set script [string map {$(DESIGN_DIR) flow} $setting($hook)]
+  if {![string match *padding.tcl $script] && !([file exists $script]
+      && [regexp {source [^\n]*padding\.tcl} [read [set channel [open $script]]][close $channel]])} {
     fail "$hook does not apply the padding"
   }
 }

@@ -1,0 +1,36 @@
+# Padding and density limits of global placement
+
+source $::env(DESIGN_DIR)/padding.tcl
+
+set block [ord::get_db_block]
+source $::env(DESIGN_DIR)/geometry.tcl
+lassign [notch_corner] notch_x notch_y
+
+# Box of a placement region of the floorplan
+proc region_box {name} {
+  set region [[ord::get_db_block] findRegion $name]
+  if {$region eq "NULL"} {
+    utl::error FLW 975 "The floorplan has no region $name."
+  }
+  set box [lindex [$region getBoundaries] 0]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# The placer reads a limit as the share of the box that it may fill to its target density, so 25
+# leaves about a sixth of the box in cells. Legalization would take the same blockage for a full one
+# and clear the box, so global_place_end.tcl takes the limits out again before it.
+proc limit_density {name box percent} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box_um [lmap value $box {expr {double($value) / $dbu}}]
+  create_blockage -region $box_um -max_density $percent
+  utl::info FLW 976 [format "Density limit %s: %s%% over (%.2f %.2f) (%.2f %.2f) um." $name $percent {*}$box_um]
+}
+
+# Strip under the notch
+# East of the notch's inner corner, between the inverse read band and the notch, only the precoder
+# response path belongs. Any other cell there is wired to the west across the corner, where the strap
+# column leaves few horizontal tracks.
+set band_top [lindex [region_box inverse_read] 3]
+set core_notch_y [expr {$notch_y - round($::env(GIU_CORE_MARGIN) * [$block getDbUnitsPerMicron])}]
+limit_density notch_strip [list $notch_x $band_top [[$block getCoreArea] xMax] $core_notch_y] \
+  $::env(GIU_NOTCH_STRIP_DENSITY)
