@@ -121,7 +121,8 @@ check-floorplan: $(RESULTS)/3_place.gate
 
 # A placement with a macro turned the wrong way and a cell in the notch must fail the check, and so must
 # a staging stack with its files' orientations swapped, raised to the read band and with report pins
-# beside it and far below it, and a placement with the copy registers in the strip under the notch.
+# beside it and far below it, and a placement with the copy registers in the strip under the notch and
+# cells packed into the places that global placement keeps light.
 check-floorplan-bad: $(RESULTS)/3_place.gate
 	! PLACED_ODB=$(RESULTS)/3_place.odb \
 	  BREAK_FLOORPLAN=tests/cases/floorplan_broken.tcl \
@@ -141,6 +142,7 @@ check-floorplan-bad: $(RESULTS)/3_place.gate
 	  $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl > $(FLOW_WORK)/check_floorplan_copy.log 2>&1
 	grep -q "FLOORPLAN FAIL: copy register .* lies outside the copy state region" $(FLOW_WORK)/check_floorplan_copy.log
 	grep -q "FLOORPLAN FAIL: strip under the notch is .* cells" $(FLOW_WORK)/check_floorplan_copy.log
+	grep -q "FLOORPLAN FAIL: corner east of the staging stack is .* cells" $(FLOW_WORK)/check_floorplan_copy.log
 
 early: $(RESULTS)/3_place.gate
 	signoff run signoff/giu.toml --early $(RESULTS)/3_place.def

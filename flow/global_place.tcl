@@ -16,6 +16,17 @@ proc region_box {name} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# Macros of one master whose names match a pattern, west to east
+proc macros_of {master_name pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName]]} {
+      lappend found [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
 # The placer reads a limit as the share of the box that it may fill to its target density, so 25
 # leaves about a sixth of the box in cells. Legalization would take the same blockage for a full one
 # and clear the box, so global_place_end.tcl takes the limits out again before it.
@@ -34,3 +45,13 @@ set band_top [lindex [region_box inverse_read] 3]
 set core_notch_y [expr {$notch_y - round($::env(GIU_CORE_MARGIN) * [$block getDbUnitsPerMicron])}]
 limit_density notch_strip [list $notch_x $band_top [[$block getCoreArea] xMax] $core_notch_y] \
   $::env(GIU_NOTCH_STRIP_DENSITY)
+
+# East of the staging stack
+# The corner between the upper staging file and the channel row's read band is the west end of the
+# lower arm's upper half. Every wire of its cells leaves eastward, as do the staging read data, so at
+# the same cell density it carried 20 to 40% more horizontal wires than the core further east.
+set upper_file_bottom [tcl::mathfunc::max {*}[lmap file [macros_of fakeregfile_128x64 {^u_staging\.}] {
+  [$file getBBox] yMin }]]
+set second_channel [[[lindex [macros_of fakeram_256x128 {^u_chan_bank\.}] 2] getBBox] xMax]
+limit_density staging_east [list [lindex [region_box staging] 2] $upper_file_bottom $second_channel \
+  [lindex [region_box channel_read] 1]] $::env(GIU_STAGING_EAST_DENSITY)

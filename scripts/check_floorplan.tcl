@@ -33,7 +33,7 @@ close $config
 foreach name {GIU_UTILIZATION GIU_CORE_MARGIN GIU_CHANNEL_UM GIU_PAIR_GAP_UM GIU_STAGING_GAP_UM GIU_REPORT_PINS_UM
               GIU_CHANNEL_BAND_UM MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_PLACE_TCL
               PRE_DETAIL_PLACE_TCL PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PLACE_DENSITY GIU_NOTCH_STRIP_DENSITY
-              POST_GLOBAL_PLACE_TCL} {
+              GIU_STAGING_EAST_DENSITY POST_GLOBAL_PLACE_TCL} {
   if {![info exists setting($name)]} {
     fail "flow/config.mk does not set $name"
     set setting($name) 0
@@ -336,8 +336,9 @@ if {[llength $staging] != 2} {
 
 # Copy state and density limits
 # The copy registers stand in their region west of the notch's inner corner, between the two read
-# bands. The strip under the notch east of the corner holds no more cells than its limit of global
-# placement allows. Repair and legalization after it may add up to two points.
+# bands. The strip under the notch east of the corner and the corner east of the staging stack hold
+# no more cells than their limits of global placement allow. Repair and legalization after it may add
+# up to two points.
 proc region_box {name} {
   set region [[ord::get_db_block] findRegion $name]
   if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
@@ -365,6 +366,7 @@ proc cell_share {x0 y0 x1 y1} {
 set copy_box [region_box copy_state]
 set inverse_band [region_box inverse_read]
 set channel_band [region_box channel_read]
+set staging_strip [region_box staging]
 set core_notch_x [expr {$notch_x - round($margin * $dbu)}]
 set core_notch_y [expr {$notch_y - round($margin * $dbu)}]
 if {$copy_box ne "" && $inverse_band ne "" && $channel_band ne ""} {
@@ -400,6 +402,15 @@ if {$inverse_band ne ""} {
   puts [format "Strip under the notch: cells on %.1f%% (limit %.1f%%)" $strip_share $strip_limit]
   if {$strip_share > $strip_limit} {
     fail [format "strip under the notch is %.1f%% cells, above %.1f%%" $strip_share $strip_limit]
+  }
+}
+if {$staging_strip ne "" && $channel_band ne "" && [llength $staging] == 2} {
+  set second_channel [[[lindex [row_of chan fakeram_256x128] 2] getBBox] xMax]
+  set east_share [cell_share [$staging_strip xMax] [[$upper getBBox] yMin] $second_channel [$channel_band yMin]]
+  set east_limit [expr {$setting(GIU_STAGING_EAST_DENSITY) * $setting(PLACE_DENSITY) + 2}]
+  puts [format "East of the staging stack: cells on %.1f%% (limit %.1f%%)" $east_share $east_limit]
+  if {$east_share > $east_limit} {
+    fail [format "corner east of the staging stack is %.1f%% cells, above %.1f%%" $east_share $east_limit]
   }
 }
 if {![string match *global_place.tcl $setting(PRE_GLOBAL_PLACE_TCL)] || ![string match *global_place_end.tcl $setting(POST_GLOBAL_PLACE_TCL)]} {
