@@ -153,7 +153,7 @@ precoder-pins:
 
 # Clock tree
 CTS_FILES := tools/tools.mk flow/config_route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl flow/wire_rc.tcl flow/padding.tcl \
-             flow/clock_trunks.tcl flow/trunk_spacing.tcl flow/hold_modes.tcl flow/modes.tcl \
+             flow/clock_trunks.tcl flow/trunk_spacing.tcl flow/hold_modes.tcl flow/modes.tcl flow/region_buffers.tcl \
              $(wildcard constraints/*.sdc)
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.gate $(call stamped,$(CTS_FILES))

@@ -29,6 +29,7 @@ if {[llength $added]} {
 }
 utl::info FLW 983 "Hold buffers for the test modes, kept by the later repairs: [llength $added]."
 
+source $::env(DESIGN_DIR)/region_buffers.tcl
 detailed_placement
 estimate_parasitics -placement
 report_mode_slack "Clock tree, after hold repair in every mode"

@@ -218,6 +218,7 @@ set ::clock_tree_built 1
 source $::env(GIU_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+source $::env(DESIGN_DIR)/region_buffers.tcl
 detailed_placement
 clock_stage 7_repair
 
