@@ -143,6 +143,7 @@ check-floorplan-bad: $(RESULTS)/3_place.gate
 	grep -q "FLOORPLAN FAIL: copy register .* lies outside the copy state region" $(FLOW_WORK)/check_floorplan_copy.log
 	grep -q "FLOORPLAN FAIL: strip under the notch is .* cells" $(FLOW_WORK)/check_floorplan_copy.log
 	grep -q "FLOORPLAN FAIL: corner east of the staging stack is .* cells" $(FLOW_WORK)/check_floorplan_copy.log
+	grep -q "FLOORPLAN FAIL: stretch west of the inverse read band is .* cells" $(FLOW_WORK)/check_floorplan_copy.log
 
 early: $(RESULTS)/3_place.gate
 	signoff run signoff/giu.toml --early $(RESULTS)/3_place.def

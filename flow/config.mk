@@ -83,6 +83,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Density limits of global placement, in percent of the target density
 export GIU_NOTCH_STRIP_DENSITY = 25
 export GIU_STAGING_EAST_DENSITY = 85
+export GIU_INVERSE_WEST_DENSITY = 85
 
 # Repair margins in ps, the unit of the kit
 export HOLD_SLACK_MARGIN = 10

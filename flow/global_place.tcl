@@ -55,3 +55,15 @@ set upper_file_bottom [tcl::mathfunc::max {*}[lmap file [macros_of fakeregfile_1
 set second_channel [[[lindex [macros_of fakeram_256x128 {^u_chan_bank\.}] 2] getBBox] xMax]
 limit_density staging_east [list [lindex [region_box staging] 2] $upper_file_bottom $second_channel \
   [lindex [region_box channel_read] 1]] $::env(GIU_STAGING_EAST_DENSITY)
+
+# West of the inverse read band
+# The inverse read data leave the band westward at its own height, toward the lanes and the vector
+# registers, through the reduce and vector logic over the row's first pair and beyond its west end.
+# With the core's cell density there this stretch carried the most horizontal wires of the lower arm
+# (28 a micron against 19 to 22 elsewhere), and the overflow left by the other limits lay in it.
+set band [region_box inverse_read]
+set inverse_macros [macros_of fakeram_256x128 {^u_inv_bank\.}]
+set pair_width [expr {[[[lindex $inverse_macros 1] getBBox] xMax] - [[[lindex $inverse_macros 0] getBBox] xMin]}]
+set corridor_west [expr {[[[lindex $inverse_macros 0] getBBox] xMin] - $pair_width}]
+limit_density inverse_west [list $corridor_west [lindex $band 1] [lindex $band 0] [lindex $band 3]] \
+  $::env(GIU_INVERSE_WEST_DENSITY)

@@ -33,7 +33,7 @@ close $config
 foreach name {GIU_UTILIZATION GIU_CORE_MARGIN GIU_CHANNEL_UM GIU_PAIR_GAP_UM GIU_STAGING_GAP_UM GIU_REPORT_PINS_UM
               GIU_CHANNEL_BAND_UM MACRO_PLACE_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER PRE_GLOBAL_PLACE_TCL
               PRE_DETAIL_PLACE_TCL PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PLACE_DENSITY GIU_NOTCH_STRIP_DENSITY
-              GIU_STAGING_EAST_DENSITY POST_GLOBAL_PLACE_TCL} {
+              GIU_STAGING_EAST_DENSITY GIU_INVERSE_WEST_DENSITY POST_GLOBAL_PLACE_TCL} {
   if {![info exists setting($name)]} {
     fail "flow/config.mk does not set $name"
     set setting($name) 0
@@ -336,9 +336,9 @@ if {[llength $staging] != 2} {
 
 # Copy state and density limits
 # The copy registers stand in their region west of the notch's inner corner, between the two read
-# bands. The strip under the notch east of the corner and the corner east of the staging stack hold
-# no more cells than their limits of global placement allow. Repair and legalization after it may add
-# up to two points.
+# bands. The strip under the notch east of the corner, the corner east of the staging stack and the
+# stretch west of the inverse read band hold no more cells than their limits of global placement
+# allow. Repair and legalization after it may add up to two points.
 proc region_box {name} {
   set region [[ord::get_db_block] findRegion $name]
   if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
@@ -411,6 +411,17 @@ if {$staging_strip ne "" && $channel_band ne "" && [llength $staging] == 2} {
   puts [format "East of the staging stack: cells on %.1f%% (limit %.1f%%)" $east_share $east_limit]
   if {$east_share > $east_limit} {
     fail [format "corner east of the staging stack is %.1f%% cells, above %.1f%%" $east_share $east_limit]
+  }
+}
+if {$inverse_band ne ""} {
+  set inverse_row [row_of inv fakeram_256x128]
+  set pair_width [expr {[[[lindex $inverse_row 1] getBBox] xMax] - [[[lindex $inverse_row 0] getBBox] xMin]}]
+  set west_share [cell_share [expr {[[[lindex $inverse_row 0] getBBox] xMin] - $pair_width}] [$inverse_band yMin] \
+    [$inverse_band xMin] [$inverse_band yMax]]
+  set west_limit [expr {$setting(GIU_INVERSE_WEST_DENSITY) * $setting(PLACE_DENSITY) + 2}]
+  puts [format "West of the inverse read band: cells on %.1f%% (limit %.1f%%)" $west_share $west_limit]
+  if {$west_share > $west_limit} {
+    fail [format "stretch west of the inverse read band is %.1f%% cells, above %.1f%%" $west_share $west_limit]
   }
 }
 if {![string match *global_place.tcl $setting(PRE_GLOBAL_PLACE_TCL)] || ![string match *global_place_end.tcl $setting(POST_GLOBAL_PLACE_TCL)]} {
