@@ -376,14 +376,17 @@ module giu_lane #(
   end
 
   // Stage 6: accumulate into the slot's own register
-  reg signed [39:0] acc_re [0:1];
-  reg signed [39:0] acc_im [0:1];
+  // Slot 0 in the low half, slot 1 in the high half
+  reg        [79:0] acc_re;
+  reg        [79:0] acc_im;
   reg               last_slot;
   wire              slot0_clk;
   wire              slot1_clk;
 
-  wire signed [39:0] acc_next_re = (s4_first ? addend_re : acc_re[s4_slot]) + term_re;
-  wire signed [39:0] acc_next_im = (s4_first ? addend_im : acc_im[s4_slot]) + term_im;
+  wire signed [39:0] acc_slot_re = s4_slot ? acc_re[79:40] : acc_re[39:0];
+  wire signed [39:0] acc_slot_im = s4_slot ? acc_im[79:40] : acc_im[39:0];
+  wire signed [39:0] acc_next_re = (s4_first ? addend_re : acc_slot_re) + term_re;
+  wire signed [39:0] acc_next_im = (s4_first ? addend_im : acc_slot_im) + term_im;
 
   giu_icg u_slot0_icg (
     .clk     (clk),
@@ -399,27 +402,27 @@ module giu_lane #(
     .gclk    (slot1_clk)
   );
 
-  // Synthesis refuses an array written under two clocks through a variable index, so each slot's
-  // block writes its own word of the shared sum. The write condition keeps the stage valid,
-  // because the alignment stage holds the last beat's term over idle cycles, where an ungated
-  // pipe would hold zero.
+  // The two slots are halves of one vector rather than an array, because an array written under
+  // two clocks is read as a memory with two write clocks. Each slot's block writes its own half of
+  // the shared sum. The write condition keeps the stage valid, because the alignment stage holds
+  // the last beat's term over idle cycles, where an ungated pipe would hold zero.
   always @(posedge slot0_clk) begin
     if (stage_valid[5] && !s4_slot) begin
-      acc_re[0] <= acc_next_re;
-      acc_im[0] <= acc_next_im;
+      acc_re[39:0] <= acc_next_re;
+      acc_im[39:0] <= acc_next_im;
     end
   end
 
   always @(posedge slot1_clk) begin
     if (stage_valid[5] && s4_slot) begin
-      acc_re[1] <= acc_next_re;
-      acc_im[1] <= acc_next_im;
+      acc_re[79:40] <= acc_next_re;
+      acc_im[79:40] <= acc_next_im;
     end
   end
 
   always @(posedge clk)
     last_slot <= s4_slot;
 
-  assign acc = {acc_re[last_slot], acc_im[last_slot]};
+  assign acc = last_slot ? {acc_re[79:40], acc_im[79:40]} : {acc_re[39:0], acc_im[39:0]};
 
 endmodule

@@ -84,21 +84,23 @@ module giu_reduce #(
 
   reg [DEPTH-1:0] delay_valid;
 
-  // Each stage of these arrays is written on its own gated clock
+  // Each stage of the tag delay is written on its own gated clock. The stages are slices of one
+  // vector a field rather than arrays, because an array written under several clocks is read as a
+  // memory with several write clocks.
   /* verilator lint_off MULTIDRIVEN */
-  reg        delay_slot   [0:DEPTH-1];
-  reg [1:0]  delay_kind   [0:DEPTH-1];
-  reg [2:0]  delay_dest   [0:DEPTH-1];
-  reg [3:0]  delay_index  [0:DEPTH-1];
-  reg        delay_buf    [0:DEPTH-1];
-  reg        delay_zero_j [0:DEPTH-1];
-  reg [3:0]  delay_sub    [0:DEPTH-1];
-  reg [3:0]  delay_row    [0:DEPTH-1];
-  reg [1:0]  delay_col    [0:DEPTH-1];
-  reg        delay_half   [0:DEPTH-1];
-  reg        delay_three  [0:DEPTH-1];
-  reg        delay_last   [0:DEPTH-1];
-  reg [LANES-1:0] delay_live [0:DEPTH-1];
+  reg [DEPTH-1:0] delay_slot;
+  reg [2*DEPTH-1:0] delay_kind;
+  reg [3*DEPTH-1:0] delay_dest;
+  reg [4*DEPTH-1:0] delay_index;
+  reg [DEPTH-1:0] delay_buf;
+  reg [DEPTH-1:0] delay_zero_j;
+  reg [4*DEPTH-1:0] delay_sub;
+  reg [4*DEPTH-1:0] delay_row;
+  reg [2*DEPTH-1:0] delay_col;
+  reg [DEPTH-1:0] delay_half;
+  reg [DEPTH-1:0] delay_three;
+  reg [DEPTH-1:0] delay_last;
+  reg [LANES*DEPTH-1:0] delay_live;
   /* verilator lint_on MULTIDRIVEN */
 
   wire [DEPTH-1:0] delay_load = {delay_valid[DEPTH-2:0], tag_valid};
@@ -126,35 +128,35 @@ module giu_reduce #(
 
       if (stage == 0) begin : gen_first
         always @(posedge delay_clk) begin
-          delay_slot[0]   <= tag_slot;
-          delay_kind[0]   <= tag_kind;
-          delay_dest[0]   <= tag_dest;
-          delay_index[0]  <= tag_index;
-          delay_buf[0]    <= tag_buf;
+          delay_slot[0] <= tag_slot;
+          delay_kind[0 +: 2] <= tag_kind;
+          delay_dest[0 +: 3] <= tag_dest;
+          delay_index[0 +: 4] <= tag_index;
+          delay_buf[0] <= tag_buf;
           delay_zero_j[0] <= tag_zero_j;
-          delay_sub[0]    <= tag_subband;
-          delay_row[0]    <= tag_row;
-          delay_col[0]    <= tag_col;
-          delay_half[0]   <= tag_half;
-          delay_three[0]  <= tag_three;
-          delay_last[0]   <= tag_last;
-          delay_live[0]   <= tag_live;
+          delay_sub[0 +: 4] <= tag_subband;
+          delay_row[0 +: 4] <= tag_row;
+          delay_col[0 +: 2] <= tag_col;
+          delay_half[0] <= tag_half;
+          delay_three[0] <= tag_three;
+          delay_last[0] <= tag_last;
+          delay_live[0 +: LANES] <= tag_live;
         end
       end else begin : gen_next
         always @(posedge delay_clk) begin
-          delay_slot[stage]   <= delay_slot[stage-1];
-          delay_kind[stage]   <= delay_kind[stage-1];
-          delay_dest[stage]   <= delay_dest[stage-1];
-          delay_index[stage]  <= delay_index[stage-1];
-          delay_buf[stage]    <= delay_buf[stage-1];
+          delay_slot[stage] <= delay_slot[stage-1];
+          delay_kind[stage*2 +: 2] <= delay_kind[(stage-1)*2 +: 2];
+          delay_dest[stage*3 +: 3] <= delay_dest[(stage-1)*3 +: 3];
+          delay_index[stage*4 +: 4] <= delay_index[(stage-1)*4 +: 4];
+          delay_buf[stage] <= delay_buf[stage-1];
           delay_zero_j[stage] <= delay_zero_j[stage-1];
-          delay_sub[stage]    <= delay_sub[stage-1];
-          delay_row[stage]    <= delay_row[stage-1];
-          delay_col[stage]    <= delay_col[stage-1];
-          delay_half[stage]   <= delay_half[stage-1];
-          delay_three[stage]  <= delay_three[stage-1];
-          delay_last[stage]   <= delay_last[stage-1];
-          delay_live[stage]   <= delay_live[stage-1];
+          delay_sub[stage*4 +: 4] <= delay_sub[(stage-1)*4 +: 4];
+          delay_row[stage*4 +: 4] <= delay_row[(stage-1)*4 +: 4];
+          delay_col[stage*2 +: 2] <= delay_col[(stage-1)*2 +: 2];
+          delay_half[stage] <= delay_half[stage-1];
+          delay_three[stage] <= delay_three[stage-1];
+          delay_last[stage] <= delay_last[stage-1];
+          delay_live[stage*LANES +: LANES] <= delay_live[(stage-1)*LANES +: LANES];
         end
       end
     end
@@ -173,9 +175,9 @@ module giu_reduce #(
   end
 
   wire             now_valid  = delay_valid[DEPTH-1];
-  wire [1:0]       now_kind   = delay_kind[DEPTH-1];
-  wire [2:0]       now_dest   = delay_dest[DEPTH-1];
-  wire [LANES-1:0] now_live   = delay_live[DEPTH-1];
+  wire [1:0]       now_kind   = delay_kind[(DEPTH-1)*2 +: 2];
+  wire [2:0]       now_dest   = delay_dest[(DEPTH-1)*3 +: 3];
+  wire [LANES-1:0] now_live   = delay_live[(DEPTH-1)*LANES +: LANES];
 
   // Lane sum
   reg signed [39:0] sum_re;
@@ -228,7 +230,7 @@ module giu_reduce #(
     res_slot   <= delay_slot[DEPTH-1];
     res_kind   <= now_kind;
     res_dest   <= now_dest;
-    res_index  <= delay_index[DEPTH-1];
+    res_index  <= delay_index[(DEPTH-1)*4 +: 4];
     res_buf    <= delay_buf[DEPTH-1];
     res_zero_j <= delay_zero_j[DEPTH-1];
   end
@@ -292,9 +294,9 @@ module giu_reduce #(
           end
         end
       end
-      wr_subband <= delay_sub[DEPTH-1];
-      wr_row     <= delay_row[DEPTH-1];
-      wr_col     <= delay_col[DEPTH-1];
+      wr_subband <= delay_sub[(DEPTH-1)*4 +: 4];
+      wr_row     <= delay_row[(DEPTH-1)*4 +: 4];
+      wr_col     <= delay_col[(DEPTH-1)*2 +: 2];
     end
   end
 
