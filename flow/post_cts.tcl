@@ -111,7 +111,10 @@ clock_stage 2_fenced_leaves
 # leaf buffer whose input net feeds buffers only, so the memory is clocked at the registers' latency.
 # A memory hung on a leaf net directly stretched that net by up to 70 um and slowed the edges of
 # every register on it to 120 ps.
+# Nearly every register sits behind a clock gate, so few leaf buffers drive registers directly. Six
+# inverse memories then took one feed net and came 180 ps late, so no feed net takes more than two.
 set dbu [$block getDbUnitsPerMicron]
+set feed_count [dict create]
 set memory_pins {}
 foreach entry $::memory_clock_pins {
   lassign $entry iterm net_name
@@ -131,6 +134,15 @@ dict for {memory entries} $memory_pins {
   foreach leaf [leaf_nets [$block findNet $net_name] 0 $register_pins] {
     lassign $leaf net driver inversions
     if {$inversions % 2 || [dict exists $memory_buffers $driver] || ![feeds_buffers_only $driver $register_pins]} {
+      continue
+    }
+    set input_net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    if {[dict exists $feed_count $input_net] && [dict get $feed_count $input_net] >= 2} {
       continue
     }
     set driver_box [$driver getBBox]
@@ -173,6 +185,7 @@ dict for {memory entries} $memory_pins {
   $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
   $buffer setPlacementStatus PLACED
   dict set memory_buffers $buffer 1
+  dict incr feed_count $feed_net
   puts $report [format "%s clkbuf_memory_%d %s fed from %s, leaf buffer %s at %.1f um" [$memory getName] $index \
     $master_name [$feed_net getName] [$best_leaf getName] [expr {double($best_distance) / $dbu}]]
   incr index

@@ -129,6 +129,10 @@ ENABLE_FAULT_SECONDS ?= 120
 ENABLE_FAULT_GATES   ?=
 ENABLE_FAULT_PLANT   ?=
 
+# No bench run meets a pivot and a_jj in the same cycle, so the reciprocal's held operand is never
+# loaded there, and its unit testbench is asked instead.
+ENABLE_FAULT_UNITS   ?= giu_recip.v:u_held_icg=recip_tb
+
 .PHONY: enable-faults enable-fault-copies enable-faults-bad
 enable-faults: TRACE_DIR = $(ENABLE_FAULT_DIR)
 enable-faults:
@@ -142,6 +146,7 @@ enable-faults:
 	  TRACE_SECONDS=$(ENABLE_FAULT_SECONDS) TRACE_RUN_OPTIONS='$(SIMULATOR_FIRST_ERROR_ENDS)' \
 	  TRACE_RUNS="$$(cat $(TRACE_DIR)/runs.txt)" ENABLE_FAULT_COPIES="$$(cat $(TRACE_DIR)/copies.txt)"
 	python3 scripts/enable_faults.py table --error-line '$(SIMULATOR_ERROR_LINE)' \
+	  $(foreach unit,$(ENABLE_FAULT_UNITS),--unit $(unit)) \
 	  --seconds $(ENABLE_FAULT_SECONDS) $(TRACE_DIR) $$(cat $(TRACE_DIR)/runs.txt)
 
 # The jobs go to copies. Once the unmodified RTL has run them all, each copy makes its runs one after

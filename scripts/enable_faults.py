@@ -13,6 +13,7 @@ import time
 GATE_MODULE = "giu_icg"
 HELD = {"on": "1'b1", "off": "1'b0"}
 COMPARE_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "trace_compare.tcl")
+UNIT_SCRIPT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "unit", "run_core.sh")
 
 
 class ParseError(Exception):
@@ -280,8 +281,8 @@ def held_on_problem(facts, verdict):
 
 
 # Port comparison of one copy with the unmodified RTL, run by run
-def compare_traces(folder, copy, runs, ports_only):
-    command = ["tclsh", COMPARE_SCRIPT] + (["-ports"] if ports_only else [])
+def compare_traces(folder, copy, runs, ports_only, qualified=False):
+    command = ["tclsh", COMPARE_SCRIPT] + (["-ports"] if ports_only else []) + (["-qualified"] if qualified else [])
     command += [os.path.join(folder, "unmodified"), os.path.join(folder, copy)] + runs
     result = subprocess.run(command, capture_output=True, text=True)
     lines = result.stdout.splitlines()
@@ -328,7 +329,8 @@ def run_copy(arguments):
             result["problems"].append("%s: make ended with status %d" % (run, made.returncode))
             break
         facts = run_facts(os.path.join(folder, copy), run, arguments.error_line)
-        verdicts, problem = compare_traces(folder, copy, [run], mode == "off")
+        # Held on, data outputs count only where the interface gives them meaning
+        verdicts, problem = compare_traces(folder, copy, [run], mode == "off", mode == "on")
 
         # The traces are large and the comparison holds what they showed
         trace = os.path.join(folder, copy, run + ".trace")
@@ -427,6 +429,12 @@ def held_off_verdict(result, catching, seconds):
 def write_table(arguments):
     folder = arguments.folder
     runs = arguments.runs
+    units = {}
+    for entry in arguments.unit or []:
+        gate, _, testbench = entry.partition("=")
+        if not testbench:
+            sys.exit("ENABLE FAULTS FAIL: --unit %s is not FILE:INSTANCE=TESTBENCH" % entry)
+        units[gate] = testbench
     lines = []
     details = []
     problems = []
@@ -495,6 +503,20 @@ def write_table(arguments):
         held_on, on_problems, differences = held_on_verdict(results["on"], usable, catching, arguments.seconds)
         held_off, differs, off_problems, caught, differing = held_off_verdict(
             results["off"], catching, arguments.seconds)
+
+        # A fault that no bench run reaches may be caught by the unit testbench named for it
+        unit = units.get("%s:%s" % (gate["file"], gate["instance"]))
+        if held_off == "survived" and unit:
+            copy_rtl = os.path.join(folder, "%s.off" % gate["name"], "design", "rtl")
+            environment = dict(os.environ, RTL_DIR=copy_rtl,
+                               BUILD_DIR=os.path.join(folder, "%s.off" % gate["name"], "unit"))
+            ran = subprocess.run([UNIT_SCRIPT, unit], capture_output=True, text=True, env=environment)
+            output = (ran.stdout + ran.stderr).strip().splitlines()
+            if ran.returncode != 0 and any(line == "FAIL %s" % unit for line in output):
+                held_off = "caught by unit " + unit
+                caught.append((unit, output[-2] if len(output) > 1 else output[-1]))
+            elif ran.returncode != 0:
+                off_problems.append("unit testbench %s did not run: %s" % (unit, " / ".join(output[-3:])))
         rows.append([gate["file"], gate["line"], gate["instance"], held_on, held_off, differs, gate["enable"]])
         lines.append("%-34s held on %-24s held off %-30s ports %s"
                      % (label, held_on, held_off, differs))
@@ -564,6 +586,7 @@ def main():
     table = commands.add_parser("table")
     table.add_argument("--error-line", required=True)
     table.add_argument("--seconds", required=True)
+    table.add_argument("--unit", action="append", help="FILE:INSTANCE=TESTBENCH, a unit testbench that may catch it held off")
     table.add_argument("folder")
     table.add_argument("runs", nargs="+")
     table.set_defaults(action=write_table)

@@ -5,13 +5,29 @@
 # With -ports the port values alone are compared, over the cycles that both runs reached. The
 # simulator's status and the bench verdict are not required then, so a run that failed or was cut off
 # by a time-out still shows whether its ports had already departed from the reference.
+# With -qualified a data output is compared only where its qualifier is high on either side, since the
+# interface gives it no meaning elsewhere (pc_rsp_data and pc_rsp_exp under pc_rsp_valid, apb_prdata
+# under apb_pready).
 set ports_only 0
-if {[lindex $argv 0] eq "-ports"} {
-  set ports_only 1
+set qualified 0
+while {[string match -* [lindex $argv 0]]} {
+  switch -- [lindex $argv 0] {
+    -ports {
+      set ports_only 1
+    }
+    -qualified {
+      set qualified 1
+    }
+    default {
+      puts stderr "unknown option [lindex $argv 0]"
+      exit 2
+    }
+  }
   set argv [lrange $argv 1 end]
 }
+set qualifiers {pc_rsp_data pc_rsp_valid pc_rsp_exp pc_rsp_valid apb_prdata apb_pready}
 if {[llength $argv] < 3} {
-  puts stderr "usage: tclsh trace_compare.tcl \[-ports\] REFERENCE_FOLDER OTHER_FOLDER RUN..."
+  puts stderr "usage: tclsh trace_compare.tcl \[-ports\] \[-qualified\] REFERENCE_FOLDER OTHER_FOLDER RUN..."
   exit 2
 }
 set folders [lrange $argv 0 1]
@@ -200,6 +216,72 @@ proc first_difference {ports reference other end_reference end_other} {
   return {}
 }
 
+# The same, line by line in cycle order, with each data output compared only while its qualifier is
+# high on either side
+proc first_qualified_difference {ports reference other end_reference end_other} {
+  global qualifiers
+  set qualifier_index {}
+  foreach {data qualifier} $qualifiers {
+    dict set qualifier_index [lsearch -exact $ports $data] [lsearch -exact $ports $qualifier]
+  }
+  set index_reference 0
+  set index_other 0
+  set values_reference {}
+  set values_other {}
+  set count_reference [llength $reference]
+  set count_other [llength $other]
+  while {$index_reference < $count_reference || $index_other < $count_other} {
+    set line_reference [lindex $reference $index_reference]
+    set line_other [lindex $other $index_other]
+    set cycle_reference [expr {$line_reference eq "" ? -1 : [lindex $line_reference 0]}]
+    set cycle_other [expr {$line_other eq "" ? -1 : [lindex $line_other 0]}]
+    if {$cycle_other < 0 || ($cycle_reference >= 0 && $cycle_reference <= $cycle_other)} {
+      set cycle $cycle_reference
+      set time [lindex $line_reference 1]
+    } else {
+      set cycle $cycle_other
+      set time [lindex $line_other 1]
+    }
+    if {$cycle == $cycle_reference} {
+      set values_reference [lindex $line_reference 2]
+      incr index_reference
+    }
+    if {$cycle == $cycle_other} {
+      set values_other [lindex $line_other 2]
+      incr index_other
+    }
+    if {$cycle > $end_other} {
+      return [list [expr {$end_other + 1}] $time {} {} {} other]
+    }
+    if {$cycle > $end_reference} {
+      return [list [expr {$end_reference + 1}] $time {} {} {} reference]
+    }
+    set differing {}
+    set shown_reference {}
+    set shown_other {}
+    set column 0
+    foreach port $ports value_reference $values_reference value_other $values_other {
+      if {$value_reference ne $value_other} {
+        set meaningful 1
+        if {[dict exists $qualifier_index $column]} {
+          set qualifier [dict get $qualifier_index $column]
+          set meaningful [expr {[lindex $values_reference $qualifier] ne "0" || [lindex $values_other $qualifier] ne "0"}]
+        }
+        if {$meaningful} {
+          lappend differing $port
+          lappend shown_reference $value_reference
+          lappend shown_other $value_other
+        }
+      }
+      incr column
+    }
+    if {[llength $differing]} {
+      return [list $cycle $time $differing $shown_reference $shown_other {}]
+    }
+  }
+  return {}
+}
+
 # Lines of a stream up to a cycle
 proc lines_through {stream cycle} {
   set count 0
@@ -252,7 +334,11 @@ foreach run $runs {
       set stream_reference [lines_through $stream_reference $end_reference]
       set stream_other [lines_through $stream_other $end_other]
     }
-    set difference [first_difference $ports $stream_reference $stream_other $end_reference $end_other]
+    if {$qualified} {
+      set difference [first_qualified_difference $ports $stream_reference $stream_other $end_reference $end_other]
+    } else {
+      set difference [first_difference $ports $stream_reference $stream_other $end_reference $end_other]
+    }
     if {$difference ne "" && ($found eq "" || [lindex $difference 1] < [lindex $found 2])} {
       set found [linsert $difference 0 $clock]
     }
@@ -283,6 +369,9 @@ foreach run $runs {
     puts "TRACE FAIL $run: bench verdicts differ ($reference_name '[dict get $reference verdict]',\
           $other_name '[dict get $other verdict]')"
     incr failed
+  } elseif {$qualified} {
+    puts "TRACE PASS $run: ports alike wherever the interface gives them meaning, up to clk cycle\
+          [dict get $reference end clk], bench verdict on both: [dict get $reference verdict]"
   } else {
     set clk_lines [llength [dict get $reference streams clk]]
     set pclk_lines [llength [dict get $reference streams pclk]]
