@@ -645,11 +645,15 @@ ci-layout:
 
 # Proof that the sequencer captures staging read data only after a cycle with the read enabled,
 # so a read enable held high changes no captured word. The bad case must give a counterexample.
+# The proof turns the sequencer's clock gates into load enables, from its own model of the kit's
+# gate cell, because the solver takes a single clock.
 PROOF_WORK := $(BUILD)/formal
+PROOF_STAGING_FILES := tests/formal/staging_read_check.sv tests/formal/staging_read.sby rtl/giu_icg.v \
+  tests/formal/clock_gate_cell.v
 
 prove-staging-read:
 	rm -rf $(PROOF_WORK)/staging && mkdir -p $(PROOF_WORK)/staging
-	cp rtl/giu_seq.v tests/formal/staging_read_check.sv tests/formal/staging_read.sby $(PROOF_WORK)/staging/
+	cp rtl/giu_seq.v $(PROOF_STAGING_FILES) $(PROOF_WORK)/staging/
 	cd $(PROOF_WORK)/staging && sby -f staging_read.sby > sby.log 2>&1
 	grep -q "DONE (PASS" $(PROOF_WORK)/staging/sby.log
 
@@ -657,6 +661,6 @@ prove-staging-read-bad:
 	rm -rf $(PROOF_WORK)/staging_bad && mkdir -p $(PROOF_WORK)/staging_bad
 	sed -f tests/cases/staging_capture_unread.sed rtl/giu_seq.v > $(PROOF_WORK)/staging_bad/giu_seq.v
 	! cmp -s rtl/giu_seq.v $(PROOF_WORK)/staging_bad/giu_seq.v
-	cp tests/formal/staging_read_check.sv tests/formal/staging_read.sby $(PROOF_WORK)/staging_bad/
+	cp $(PROOF_STAGING_FILES) $(PROOF_WORK)/staging_bad/
 	! (cd $(PROOF_WORK)/staging_bad && sby -f staging_read.sby > sby.log 2>&1)
 	grep -q "DONE (FAIL" $(PROOF_WORK)/staging_bad/sby.log

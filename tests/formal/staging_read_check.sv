@@ -2,6 +2,7 @@
 module staging_read_check (
   input clk,
   input core_rst_n,
+  input scan_en,
   input op_cap_stg,
   input stg_rd_en
 );
@@ -14,7 +15,9 @@ module staging_read_check (
     read_before <= stg_rd_en;
   end
 
+  // Scan shift opens every clock gate, and sign-off holds it low
   always @(*) begin
+    assume (!scan_en);
     if (!started)
       assume (!core_rst_n);
     else
@@ -26,6 +29,7 @@ endmodule
 bind giu_seq staging_read_check u_staging_read_check (
   .clk        (clk),
   .core_rst_n (core_rst_n),
+  .scan_en    (scan_en),
   .op_cap_stg (op_cap_stg),
   .stg_rd_en  (stg_rd_en)
 );
