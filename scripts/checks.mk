@@ -115,6 +115,38 @@ unit-reduce-bad:
 	grep -q "^FAIL lmax_value [0-9]*, want [0-9]* (job after the reset between words)$$" $(LMAX_RESET_LOST)/run.log
 	test $$(grep -c "^FAIL" $(LMAX_RESET_LOST)/run.log) -eq 3
 
+# Vector unit testbench
+.PHONY: unit-vector unit-vector-bad
+unit-vector:
+	BUILD_DIR=$(abspath $(BUILD))/core-unit tests/unit/run_core.sh vector_tb
+
+# With sn_valid inverted in the exp_t load, a t result that another result follows in the next cycle
+# leaves exp_t stale at t_done. With exp_r also loaded by the tagged reciprocal, exp_r changes under a
+# 1/a_jj. The testbench must fail each copy on that check alone.
+VECTOR_BAD := $(abspath $(CHECK_DIR))/vector_bad
+
+unit-vector-bad:
+	rm -rf $(VECTOR_BAD) && mkdir -p $(VECTOR_BAD)/t_exponent_lost $(VECTOR_BAD)/r_exponent_from_tagged
+	cp -r rtl $(VECTOR_BAD)/t_exponent_lost/rtl
+	sed -f tests/cases/t_exponent_lost.sed rtl/giu_vector.v > $(VECTOR_BAD)/t_exponent_lost/rtl/giu_vector.v
+	! cmp -s rtl/giu_vector.v $(VECTOR_BAD)/t_exponent_lost/rtl/giu_vector.v
+	! RTL_DIR=$(VECTOR_BAD)/t_exponent_lost/rtl BUILD_DIR=$(VECTOR_BAD)/t_exponent_lost/build \
+	  tests/unit/run_core.sh vector_tb > $(VECTOR_BAD)/t_exponent_lost/run.log 2>&1
+	head -n 4 $(VECTOR_BAD)/t_exponent_lost/run.log
+	grep -q "^FAIL exp_t 0x[0-9a-f]*, want 0x[0-9a-f]* (t followed by a Gram d result in the next cycle)$$" \
+	  $(VECTOR_BAD)/t_exponent_lost/run.log
+	! grep "^FAIL" $(VECTOR_BAD)/t_exponent_lost/build/vector_tb/run.log | grep -v -e "^FAIL exp_t " -e "^FAIL vector_tb "
+	cp -r rtl $(VECTOR_BAD)/r_exponent_from_tagged/rtl
+	sed -f tests/cases/r_exponent_from_tagged.sed rtl/giu_vector.v > $(VECTOR_BAD)/r_exponent_from_tagged/rtl/giu_vector.v
+	! cmp -s rtl/giu_vector.v $(VECTOR_BAD)/r_exponent_from_tagged/rtl/giu_vector.v
+	! RTL_DIR=$(VECTOR_BAD)/r_exponent_from_tagged/rtl BUILD_DIR=$(VECTOR_BAD)/r_exponent_from_tagged/build \
+	  tests/unit/run_core.sh vector_tb > $(VECTOR_BAD)/r_exponent_from_tagged/run.log 2>&1
+	head -n 4 $(VECTOR_BAD)/r_exponent_from_tagged/run.log
+	grep -q "^FAIL r 0x[0-9a-f]* exp_r 0x[0-9a-f]*, want 0x[0-9a-f]* 0x[0-9a-f]* (after a tagged reciprocal)$$" \
+	  $(VECTOR_BAD)/r_exponent_from_tagged/run.log
+	! grep "^FAIL" $(VECTOR_BAD)/r_exponent_from_tagged/build/vector_tb/run.log | \
+	  grep -v -e "(after a tagged reciprocal)$$" -e "^FAIL vector_tb "
+
 # Enable faults of the clock gates
 # For every instance text of giu_icg in rtl/*.v, one copy of the RTL holds its enable at 1 and another at
 # 0, and both go through the bench runs with the port trace. Held on, a gate that only saves power

@@ -40,6 +40,7 @@ run_test() {
 run_test recip_tb "$rtl/giu_recip.v" "$rtl/giu_icg.v" -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 run_test lane_tb "$rtl/giu_lane.v" "$rtl/giu_icg.v" -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 run_test reduce_tb "$rtl/giu_reduce.v" "$rtl/giu_icg.v" -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+run_test vector_tb "$rtl/giu_vector.v" "$rtl/giu_icg.v" -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 for name in "$@"; do
   case $ran in
