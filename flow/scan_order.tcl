@@ -316,7 +316,8 @@ proc scan_net_of {block iterm name} {
 
 # Each chain starts on the net that its scan_in port drives, through the port's input buffers, and
 # ends on the pin that leads to its scan_out port through the output buffers, or on the port itself.
-# Hold repair can turn a port buffer into a hold delay cell, which counts as a buffer here too.
+# Hold repair can turn a port buffer into a hold delay cell, and timing repair can put a pair of
+# inverters on the port, and both count as port buffers here too.
 proc chain_head {block chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set net [$port getNet]
@@ -335,7 +336,7 @@ proc chain_head {block chain} {
       return $net
     }
     set inst [[lindex $loads 0] getInst]
-    if {![regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB[0-9]|INV)} [[$inst getMaster] getName]]} {
       return $net
     }
     set net [lindex [cell_outputs $inst] 0]
@@ -351,7 +352,7 @@ proc chain_tail {block chain} {
       break
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB[0-9]|INV)} [[$inst getMaster] getName]]} {
       break
     }
     set tail [lindex [cell_inputs $inst] 0]
