@@ -606,3 +606,118 @@ it and to pass on the RTL.
        cycles, while every result is the same. The specification bounds
        only the mean throughput, which both meet, so no check from it can
        tell the two apart.
+
+Surviving mutants of the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates of release 1.4 changed the RTL's text, so the sign-off
+command drew new mutants. The draw numbers and the final state below come
+from ``make coverage-in-range`` at commit 15954bb, whose RTL is that of release 1.4
+(the sign-off command's coverage and mutant checks on the bench without the
+listed miss equal_rebuild). That run caught 29 of 30 mutants over all modules
+and 18 of 20 in control logic, and left draws 14, 107 and 108. A run at
+commit 40fa9ef, before the slot accumulators and the tag delay became
+vectors, drew partly other mutants and also left draws 21, 90 and 97; they
+are kept in the table. Each of them was made by hand in a copy of the RTL
+and run through the twelve bench runs with ``make trace-compare``, and in
+every run the port trace equalled release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Mutant
+     - Status
+     - Reason, and the test that answers it
+   * - Draw 14, read enable of the upper staging register file stuck at 1
+     - Equivalent
+     - The same mutant as release 1.3's draw 14. The staging read data is
+       captured only in the cycle after a read was enabled (``make
+       prove-staging-read``, proved by induction on the sequencer, with the
+       failing case ``make prove-staging-read-bad``), and nothing else uses
+       it. The write port is unchanged, so both versions capture the same
+       word from the same contents. The capture register now has its own
+       clock gate, enabled by exactly the capture signal that the proof
+       covers. The proof had stopped at elaboration since the gates came in,
+       because it did not read the gate wrapper. It now reads the wrapper and
+       its own model of the kit's gate cell and turns the sequencer's 16 gates
+       into load enables. This holds with ``scan_en`` low, as sign-off holds
+       it.
+   * - Draw 107, ``exp_r`` also loaded by the tagged reciprocal (draw 106 of the
+       earlier draw, 103 of release 1.3)
+     - Cannot be seen at the ports
+     - ``exp_r`` is read only in three phases of a join, report or rebuild
+       step (the c normalization, the bound and the corner shift), all after
+       that step's own r has arrived. A report's ``1/a_jj`` always arrives
+       before its pivot is formed, because t needs it, and the next job's
+       ``1/a_jj`` comes only after the update slot has left those phases. A
+       leave passes the same phases with a stale ``exp_r``, but neither its
+       bound nor its lanes use the corner. The reciprocal results now sit
+       behind a gate that opens on ``recip_valid``, which both loads need
+       anyway, so the mutant still adds loads only in the cycles of a
+       ``1/a_jj``. A probe in a copy of the RTL compared the mutant's
+       ``exp_r`` with the RTL's at each of the 15,036 reads by join, report
+       and rebuild steps in the twelve runs and found no difference (it
+       flags 1,446 reads by leaves). The vector unit testbench checks
+       ``exp_r`` after every reciprocal (``make unit-vector``), and the
+       mutant fails it (``make unit-vector-bad``, 201 checks).
+   * - Draw 108, ``sn_valid`` inverted in the ``exp_t`` load
+     - Caught by the vector unit testbench, not by the bench
+     - The scalar normalizer's gate stays open for four cycles after an s or
+       t result, and ``sn_is_t`` takes ``res_dest`` in each of them. The
+       mutant skips the load of ``exp_t`` in the cycle after the t result and
+       makes it in the next clocked cycle instead. The reduce unit holds
+       ``res_dest`` and ``res_lane`` between results, so that is the same
+       value one cycle late, and ``exp_t`` is read only in ``U_BCS``, after
+       ``t_done``. Only a result in the cycle right after the t result
+       changes ``sn_is_t`` first, and ``exp_t`` then keeps the previous
+       report's value. The update slot tags no beat right after a t beat, so
+       only a Gram beat of word 7 can follow it. Of the 1,152 t beats in the
+       twelve runs, 958 were followed by an update beat, 65 by no beat and
+       129 by a Gram beat of word 0, 2, 5 or 6, never 7. Two of 36 random
+       streams of 30 joins, reports and leaves (expected results from the
+       reference model, run through the bench in a scratch copy) reached it
+       once each. In one the mutant failed the bit-exact check (check 16,
+       subband 0, word 3: ``0x00000000fc8f04a8fb9e00c3ff3afd04`` against
+       ``0x00000000fc9304a9fb9e00c3ff3afd04``). In
+       the other the stale exponent changed no entry. The vector unit
+       testbench sends every kind of result in the cycle after a t result
+       and checks ``exp_t`` and the t mantissa at ``t_done`` (``make
+       unit-vector``). The mutant fails it on every t result with a result in
+       the next cycle, and on others where the fields change between results
+       (``make unit-vector-bad``, 104 checks). The bench's streams are fixed, so the
+       sign-off count keeps this mutant as a survivor.
+   * - Draw 21 at commit 40fa9ef, case match of ``U_IAW`` stuck at 1 in the walker's
+       ``w_half``
+     - Equivalent
+     - At four lanes a column group takes one beat, so ``w_half`` is cleared
+       at ``U_START`` and is never set. The mutant only writes 0 into it in
+       more cycles, and the clock gate plays no part. A probe found the
+       mutant's condition true with the walker's gate open outside ``U_IAW``
+       in 232,623 cycles of the twelve runs, and no cycle that would set
+       ``w_half``. At two lanes the mutant would hold the walker of a report or
+       leave on the first half of a group once its ``1/a_jj`` has arrived. A
+       two-lane copy of run join_leave passes on the RTL
+       and fails with the mutant at cycle 303,324 (``sts_busy`` did not stay
+       low), but the bench runs four lanes only.
+   * - Draw 90 at commit 40fa9ef, ``res_u_raw`` stuck at 1 as the condition of the last
+       branch of the update summary (``u_or``)
+     - Equivalent
+     - The update summary's gate opens only on ``res_u_raw``, ``un_last``,
+       ``u_raw_clear`` or the core reset, and the branches before the last
+       one take the other three. Every clocked cycle that reaches the last
+       branch therefore has ``res_u_raw`` set. ``elem_or`` is 0 without
+       ``res_u_raw`` as well, so the OR would add nothing even on a free
+       clock. A probe found no cycle without ``res_u_raw`` among the 55,206
+       clocked loads that reached those branches in the twelve runs.
+   * - Draw 97 at commit 40fa9ef, core reset stuck at 1 as the condition of
+       ``case (u_state)`` for ``sh_border``
+     - Equivalent
+     - The mutant also loads ``sh_border`` at a clock edge in ``U_SET3``
+       with the core reset asserted. That edge sends the update slot to
+       ``U_IDLE``. ``sh_border`` is read only by the border beats of
+       ``U_UPD``, which is entered only from ``U_SET3`` with the reset
+       released, and there ``sh_border`` is loaded again. The clock gate plays
+       no part, because its enable holds in ``U_SET3`` whatever the reset.
+       No core reset in the runs fell on ``U_SET3``, and a probe found none
+       of the 12,555 border beats after such a load.
