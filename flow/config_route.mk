@@ -21,6 +21,12 @@ export CTS_ARGS = $(if $(CTS_SKEW_OPTION),-sink_clustering_enable -repair_clock_
 # that it drives on a trunk
 export GIU_TRUNK_PIN_GAP_UM = 1.2
 
+# Memory clock chains: a BUFx12f every 60 um at most, each about 30 ps at SS, from a net whose edge
+# arrives that many buffers ahead of the registers' mean, within 10 ps.
+export GIU_MEMORY_HOP_UM = 60
+export GIU_MEMORY_BUFFER_PS = 30
+export GIU_MEMORY_FEED_TOLERANCE_PS = 10
+
 # Test modes
 # Hold is repaired in the shift and capture modes too, after the tree and again in the ECO stage.
 export GIU_TEST_MODE_SDCS = $(abspath $(DESIGN_DIR)/../constraints/giu_shift.sdc) \

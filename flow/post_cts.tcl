@@ -18,55 +18,6 @@ proc register_clock_pins {} {
   return $pins
 }
 
-# Nets below a clock net, through buffers and inverters only, that reach register clock pins. Each
-# entry is the net, its driver and the count of inverters above it. Clock gates and the clock mux
-# end the walk, because the nets behind them carry another clock or a gated one.
-proc leaf_nets {net inversions register_pins} {
-  set found {}
-  set is_leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {[dict exists $register_pins $iterm]} {
-      set is_leaf 1
-      continue
-    }
-    set inst [$iterm getInst]
-    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-      continue
-    }
-    set below [expr {$inversions + [get_property $cell is_inverter]}]
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[leaf_nets [$output getNet] $below $register_pins]
-      }
-    }
-  }
-  set driver [$net getFirstOutput]
-  if {$is_leaf && $driver ne "NULL"} {
-    lappend found [list $net [$driver getInst] $inversions]
-  }
-  return $found
-}
-
-# Whether the net into a leaf buffer drives other buffers only, so that a buffer added on it sits at
-# the same level of the tree as the leaf buffer
-proc feeds_buffers_only {buffer register_pins} {
-  foreach iterm [$buffer getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[dict exists $register_pins $load]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
 # Leaf buffers of fenced registers
 # A region holds its members and no other cell, so the tree builder places the leaf buffers of the
 # registers in a channel region outside it, up to 60 um from them, where the long leaf net slowed the
@@ -107,87 +58,145 @@ utl::info FLW 953 "Leaf clock buffers moved into their registers' region: $joine
 clock_stage 2_fenced_leaves
 
 # Memory clock pins
-# Each memory gets a buffer of its own beside its clock pins, fed from the input net of the nearest
-# leaf buffer whose input net feeds buffers only, so the memory is clocked at the registers' latency.
-# A memory hung on a leaf net directly stretched that net by up to 70 um and slowed the edges of
-# every register on it to 120 ps.
-# Nearly every register sits behind a clock gate, so few leaf buffers drive registers directly. Six
-# inverse memories then took one feed net and came 180 ps late, so no feed net takes more than two.
+# Each memory gets a chain of buffers of its own, from a net of the free tree to its clock pins, with
+# a buffer every GIU_MEMORY_HOP_UM at most. The source is the nearest net whose edge arrives as many
+# buffers ahead of the registers' mean as the chain holds, so the memory is clocked at the registers'
+# latency. The first buffer stands beside the source net's nearest cell, so the long wires hang on
+# the chain's own buffers and slow no register.
+# Hanging a memory on a leaf net directly stretched that net by up to 70 um and slowed the edges of
+# every register on it to 120 ps. A buffer beside the memory, fed from the input net of the nearest
+# leaf buffer, served while most registers were free. With nearly every register behind a clock gate
+# few leaf buffers drive registers, six inverse memories took one feed net 100 um long, and the
+# registers on that net came up to 170 ps late. No net feeds more than two chains.
 set dbu [$block getDbUnitsPerMicron]
-set feed_count [dict create]
 set memory_pins {}
 foreach entry $::memory_clock_pins {
   lassign $entry iterm net_name
   dict lappend memory_pins [$iterm getInst] $entry
 }
 
-# A memory buffer that is already placed is no leaf buffer. Taken as one, it put six memories of the
-# inverse row on a single feed net, whose edge then reached the last of them at 190 ps.
+# Mean arrival of the register clock pins on clk, from estimates of the built tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set total 0.0
+set count 0
+dict for {iterm unused} $register_pins {
+  set pin [sta::db_to_sta_pin $iterm]
+  if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} {
+    continue
+  }
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set register_mean [expr {$total / $count}]
+
+# Nets of the free tree below clk, through buffers and inverters: net, driver, arrival, inversions
+proc free_tree_nets {net inversions} {
+  set found {}
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set arrival [get_property [sta::db_to_sta_pin $driver] arrival_max_rise]
+    lappend found [list $net [$driver getInst] $arrival $inversions]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      continue
+    }
+    set below [expr {$inversions + [get_property $cell is_inverter]}]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[free_tree_nets [$output getNet] $below]
+      }
+    }
+  }
+  return $found
+}
+
+# Nearest cell of a net to a point: distance and location
+proc nearest_on_net {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance [$box xCenter] [$box yCenter]]
+    }
+  }
+  return $best
+}
+
 set report [open $::env(REPORTS_DIR)/memory_clocks.rpt w]
-set memory_buffers [dict create]
+puts $report [format "register clock pins on clk: mean arrival %.1f ps" $register_mean]
+set hop [expr {int($::env(GIU_MEMORY_HOP_UM) * $dbu)}]
+set buffer_delay $::env(GIU_MEMORY_BUFFER_PS)
+set tolerance $::env(GIU_MEMORY_FEED_TOLERANCE_PS)
+set tree_nets [free_tree_nets [$block findNet [lindex [lindex [dict values $memory_pins] 0 0] 1]] 0]
+set feed_count [dict create]
 set index 0
 dict for {memory entries} $memory_pins {
   lassign [lindex $entries 0] first_pin net_name
   set pin_box [$first_pin getBBox]
-  set best_leaf ""
-  set best_distance -1
-  foreach leaf [leaf_nets [$block findNet $net_name] 0 $register_pins] {
-    lassign $leaf net driver inversions
-    if {$inversions % 2 || [dict exists $memory_buffers $driver] || ![feeds_buffers_only $driver $register_pins]} {
+  set x [$pin_box xCenter]
+  set y [$pin_box yCenter]
+  set best ""
+  foreach entry $tree_nets {
+    lassign $entry net driver arrival inversions
+    if {$inversions % 2 || ([dict exists $feed_count $net] && [dict get $feed_count $net] >= 2)} {
       continue
     }
-    set input_net NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set input_net [$iterm getNet]
-      }
-    }
-    if {[dict exists $feed_count $input_net] && [dict get $feed_count $input_net] >= 2} {
+    lassign [nearest_on_net $net $x $y] distance
+    set length [expr {1 + $distance / $hop}]
+    if {abs($arrival + $length * $buffer_delay - $register_mean) > $tolerance} {
       continue
     }
-    set driver_box [$driver getBBox]
-    set distance [expr {abs([$driver_box xCenter] - [$pin_box xCenter]) + abs([$driver_box yCenter] - [$pin_box yCenter])}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best_leaf $driver
-      set best_distance $distance
+    if {$best eq "" || $distance < [lindex $best 4]} {
+      set best [list $net $driver $arrival $length $distance]
     }
   }
 
-  if {$best_leaf eq ""} {
+  if {$best eq ""} {
     foreach entry $entries {
       [lindex $entry 0] connect [$block findNet [lindex $entry 1]]
     }
-    puts $report "[$memory getName] [lindex $entries 0 1] no leaf buffer"
+    puts $report "[$memory getName] [lindex $entries 0 1] no source net"
     continue
   }
-  set feed_net ""
-  foreach iterm [$best_leaf getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set feed_net [$iterm getNet]
-      set input_name [[$iterm getMTerm] getName]
-    }
-    if {[$iterm isOutputSignal]} {
-      set output_name [[$iterm getMTerm] getName]
-    }
-  }
+  lassign $best source_net driver arrival length distance
+  lassign [nearest_on_net $source_net $x $y] unused start_x start_y
 
-  # The clock pins of a memory load 25 fF each, several times a register's, so the buffer is the
-  # strong cell of the leaf buffer's threshold voltage.
-  set master_name [regsub {^BUF[^_]*} [[$best_leaf getMaster] getName] BUFx12f]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clkbuf_memory_$index]
-  set memory_net [odb::dbNet_create $block clknet_memory_$index]
-  $memory_net setSigType CLOCK
-  [$buffer findITerm $input_name] connect $feed_net
-  [$buffer findITerm $output_name] connect $memory_net
-  foreach entry $entries {
-    [lindex $entry 0] connect $memory_net
+  # The clock pins of a memory load 25 fF each, several times a register's, so the buffers are the
+  # strong cell of the source driver's threshold voltage.
+  set flavour _ASAP7_75t_R
+  regexp {_ASAP7_75t_[A-Z]+$} [[$driver getMaster] getName] flavour
+  set master [[ord::get_db] findMaster BUFx12f$flavour]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin_name([$mterm getIoType]) [$mterm getName]
+    }
   }
-  $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
-  $buffer setPlacementStatus PLACED
-  dict set memory_buffers $buffer 1
-  dict incr feed_count $feed_net
-  puts $report [format "%s clkbuf_memory_%d %s fed from %s, leaf buffer %s at %.1f um" [$memory getName] $index \
-    $master_name [$feed_net getName] [$best_leaf getName] [expr {double($best_distance) / $dbu}]]
+  set input_net $source_net
+  for {set step 1} {$step <= $length} {incr step} {
+    set buffer [odb::dbInst_create $block $master clkbuf_memory_${index}_$step]
+    set output_net [odb::dbNet_create $block clknet_memory_${index}_$step]
+    $output_net setSigType CLOCK
+    [$buffer findITerm $pin_name(INPUT)] connect $input_net
+    [$buffer findITerm $pin_name(OUTPUT)] connect $output_net
+    set share [expr {$length == 1 ? 1.0 : double($step - 1) / ($length - 1)}]
+    $buffer setLocation [expr {int($start_x + ($x - $start_x) * $share)}] [expr {int($start_y + ($y - $start_y) * $share)}]
+    $buffer setPlacementStatus PLACED
+    set input_net $output_net
+  }
+  foreach entry $entries {
+    [lindex $entry 0] connect $input_net
+  }
+  dict incr feed_count $source_net
+  puts $report [format "%s %d x %s from %s (driver %s, %.1f ps) over %.1f um" [$memory getName] $length \
+    [$master getName] [$source_net getName] [$driver getName] $arrival [expr {double($distance) / $dbu}]]
   incr index
 }
 close $report
