@@ -430,7 +430,7 @@ no scan twin, so they are on no chain.
    * - 0 to 7
      - ``scan_in[k]``
      - ``scan_out[k]``
-     - 2,345 each
+     - 2,348, chain 6 2,347
      - 1 on every chain
 
 The chain order follows the block's clock tree. The flops below one leaf
@@ -452,8 +452,8 @@ can differ.
 After L shifts into a chain of length L, the flop at position p holds the
 bit applied before shift L - p (counting shifts from 1), inverted where its
 inversion is 1. A bit applied at ``scan_in`` appears at ``scan_out`` L shifts
-later, inverted where the chain's output inversion is 1. In a chain of 2,345
-flops, for example, the first bit shifted in ends at position 2,344, next to
+later, inverted where the chain's output inversion is 1. In a chain of 2,348
+flops, for example, the first bit shifted in ends at position 2,347, next to
 ``scan_out``, and the last bit at position 0.
 
 ``giu_scan.def`` is a DEF 5.8 ``SCANCHAINS`` section with one entry

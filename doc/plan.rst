@@ -1032,7 +1032,7 @@ In test mode (``test_mode`` high) ``giu_clock_mux`` puts the APB domain on
 ``clk``, the reset synchronizers are bypassed except for their ready copies,
 and every clock gate is a ``giu_icg`` (ICGx1_ASAP7_75t_R) whose test enable is
 ``scan_en``. We swap the scan flops in after the floorplan and stitch them
-into eight chains of 2,345 flops. Because test mode has a single clock, the
+into eight chains of 2,347 and 2,348 flops. Because test mode has a single clock, the
 chains need no lockup latches.
 
 The chain order follows the clock network. We walk down the clock from
