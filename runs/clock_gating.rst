@@ -199,3 +199,54 @@ These checks were run on the gated RTL:
    * - unit testbenches of the lanes, reciprocal and reduce
      - pass; ``make unit-reduce-bad`` drops the reset term from the copy LMAX
        gate and fails on the LMAX of the job after a reset between two words
+
+Layout
+------
+
+The gated RTL went through the flow of release 1.3 first, and then with the
+overflow changes of the record Overflow after the clock tree (trials with
+eight threads, from synthesis to the final layout in 11 minutes each). Three
+faults showed in those trials and in a sign-off run of the second one, each
+fixed before the release:
+
+- The sign-off rtl check stopped reading the RTL (``ERROR rtl``), because an
+  array whose words are written under different gated clocks (the lanes'
+  slot accumulators and the reduce unit's tag delay) reads as a memory with
+  several write clocks. The words became slices of one vector.
+- Timing repair at placement had put an inverter pair on ``scan_out[7]``, and
+  the scan stitch, which walked back only through buffers, joined the port to
+  the last flop's functional output. Sign-off's electrical check failed on a
+  port without a buffer. The stitch now walks through inverters as well.
+- With nearly every register behind a gate, few leaf buffers of the free
+  tree drive registers. The memory clock step, which fed each memory's
+  buffer from the input net of the nearest such leaf buffer, put six inverse
+  memories on one feed net about 100 um long. The memories came up to 190 ps
+  late at SS, the free registers on those nets up to 150 ps late, and
+  sign-off's port skew check failed at ``u_inv_bank.pc_rsp_valid`` (533 ps
+  against a mean of 380 ps at SS, 153 ps over the mean where 45 ps is
+  allowed). Each memory now gets a chain of BUFx12f, one every 60 um at most,
+  from the nearest free-tree net whose edge arrives as many buffers ahead of
+  the registers' mean, and the first buffer stands beside that net so that
+  the long wires hang on the chain's own buffers. A first try that only
+  limited each feed net to two memories spread them, but left the farthest
+  inverse memories 100 to 200 um from their feed net.
+
+.. list-table:: Memory clock pins against the registers' mean after the tree's hold repair (flow estimates, ps)
+   :header-rows: 1
+
+   * - Memory clock step
+     - Memories
+     - Free registers, latest
+   * - Nearest leaf buffer (release 1.3's step)
+     - +22 to +216 (inverse memories 2 to 7 on one net)
+     - +191
+   * - Chains from a net at the right arrival
+     - +10 to +44
+     - +33
+
+The gates stay beside their registers: ``make clock-balance`` on the trial
+layout put the median gate 2.3 um from the centre of its registers and the
+farthest, a vector entry gate of 128 registers, 33.5 um away (release 1.3:
+3.2 and 38.0 um). The chains follow the tree, with 17,532 of the 18,783
+shifts between neighbours on one leaf net and 1,032 between neighbours under
+one gate (release 1.3: 17,973 and 678 of 18,760).
