@@ -37,6 +37,8 @@ export GIU_TEST_MODE_SDCS = $(abspath $(DESIGN_DIR)/../constraints/giu_shift.sdc
 export GIU_HOLD_SETUP_MARGIN = 10
 export GIU_ECO_SETUP_MARGIN = 22
 export GIU_ECO_HOLD_MARGIN = 10
+# Slew margin of the ECO stage, in percent of the kit's limit
+export GIU_ECO_SLEW_MARGIN = 5
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl

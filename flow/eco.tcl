@@ -63,19 +63,21 @@ foreach net [$block getNets] {
 # The flow's stage scripts bar the platform's weak cells each on their own, and so must this one. Hold
 # buffers keep a setup margin, and the slew and load of the nets that they drive are repaired once more
 # after them. Setup is repaired here to a margin too, since the sign-off command reads setup below the
-# flow's own extracted figure (6.7 ps below it on the sixth sign-off run's layout).
+# flow's own extracted figure (6.7 ps below it on the sixth sign-off run's layout). Slew keeps a margin
+# as well: sign-off read 321.3 ps against the kit's 320 ps at a hold buffer into two memory data pins
+# that the flow had passed.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(GIU_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(GIU_ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(GIU_ECO_HOLD_MARGIN) -setup_margin $::env(GIU_HOLD_SETUP_MARGIN)
-repair_design
+repair_design -slew_margin $::env(GIU_ECO_SLEW_MARGIN)
 
 # Test-mode select
 # Every mode holds test_mode constant, so repair passes over its nets, which still carry slew to the
 # reset bypasses and the clock mux across the die. Its case value is lifted for one more repair.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $::env(GIU_ECO_SLEW_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 
 # Legalization

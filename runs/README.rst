@@ -336,6 +336,42 @@ measure the figure.
      - 33 tracks
      - 0 DRC, 0 router violations, 0 trunk wires off M5 and M6
      - 88,283 cells, 14,332 um2, 129.5 mW
+   * - `Overflow after the clock tree <overflow_tree.rst>`_, attempts 1 to 3 and the kept commits on release 1.3's netlist
+     - 87d6bf1 and four commits
+     - first global route after the tree
+     - +8.1 to +21.3 (estimates)
+     - -
+     - +10.1 to +10.4
+     - 1 to 13 tracks (33 and 58 without the changes)
+     - -
+     - 88,288 to 89,911 cells
+   * - `Gated RTL with release 1.3's floorplan <overflow_tree.rst>`_
+     - d5a8003
+     - final layout
+     - +22.0 (flow, extracted)
+     - -
+     - +12.2 (flow)
+     - 51 tracks
+     - 0 router violations
+     - 79,220 cells synthesized
+   * - `Gated RTL with the overflow changes <clock_gating.rst>`_, trial sign-off run
+     - c70017a
+     - sign-off
+     - +25.9 (extracted)
+     - 0
+     - +9.2
+     - 2 tracks
+     - SIGNOFF FAIL on the rtl reader, port skew (pc_rsp_valid 153 ps over the mean) and a scan_out port without a buffer
+     - 14,422 um2, 118.8 mW
+   * - `Memory clock chains <clock_gating.rst>`_
+     - 512e464
+     - final layout
+     - +16.6 (flow, extracted)
+     - -
+     - +10.8 (flow)
+     - 9 tracks
+     - 0 router violations
+     - -
 
 Continuous integration
 ----------------------

@@ -56,8 +56,14 @@ by the sign-off command on the bench without that run (`make coverage-in-range`)
 
 ## Status
 
-The RTL is frozen at commit 6cbe7f6 and has not changed since. The outline is fixed at the size
-above.
+The RTL was frozen at commit 6cbe7f6 and changed once since, for release 1.4. Release 1.3's power
+row named the lanes, reduce, sequencer, reciprocal and drift monitor, which had no clock gate, as
+what bounded the workload power, so the RTL gained 109 clock gates (commits 8013a62 to d42976a,
+planned and reviewed first: Grotto-GIU specification, Clock gating; Grotto-GIU design review, Review
+of the clock gating plan) and two vectors in place of arrays written under several gated clocks,
+which the sign-off rtl check could not read (commit bce731f). Every bench run gives the same output
+ports in the same cycles as release 1.3's RTL (`make trace-compare`). The RTL is frozen again at
+commit bce731f. The outline is fixed at the size above.
 
 Closed in run 9 (release 1.3): function on RTL and both netlists, equivalence, crossings, timing in all three modes
 at every corner with extracted parasitics, electrical rules, clocks, power and IR drop, placement,
@@ -296,8 +302,12 @@ after the release.
 | `make timing-place` | placed timing at the slow corner |
 | `make check-floorplan`, `make check-route`, `make clock-report` | the floorplan, routing and clock checks of the layout |
 | `make check-scan-shift`, `make check-slvt`, `make check-xstate` | the scan shift simulation, the SLVT share and the four-state reset simulation |
+| `make trace-compare` | every bench run on the working tree's RTL and on release 1.3's (commit cf3d4d6), with the output ports compared cycle by cycle (under a minute) |
+| `make enable-faults` | each clock gate's enable held at 1 and at 0 in a copy of the RTL: held at 1 the ports must stay as they are or a run must fail, held at 0 a run must fail (about 30 minutes) |
+| `make unit-reduce`, `make unit-vector`, `tests/unit/run_core.sh` | the unit testbenches of the lanes, reciprocal, reduce and vector units |
+| `make prove-staging-read` | the proof that the staging read data is captured only in the cycle after a read |
 | `python3 model/test_model.py` | the reference model's own test against a direct inverse |
-| `make handoff-check-bad`, `make equivalence-final-bad`, `make equivalence-final-bad-control`, `make check-*-bad`, `make cell-classes-bad`, `make clock-gating-bad` | each project check on a broken input, which it must fail |
+| `make handoff-check-bad`, `make equivalence-final-bad`, `make equivalence-final-bad-control`, `make check-*-bad`, `make cell-classes-bad`, `make clock-gating-bad`, `make trace-compare-bad`, `make enable-faults-bad`, `make unit-reduce-bad`, `make unit-vector-bad`, `make check-pairing-bad`, `make prove-staging-read-bad` | each project check on a broken input, which it must fail |
 
 `build/` should be a link to a folder outside the checkout. The tools that run each step, and
 their versions, are listed in the tools' notes (Tools, in `tools/`).
