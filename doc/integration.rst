@@ -10,7 +10,7 @@ boundary. The ports and registers themselves are specified in the interface
 page (Grotto-GIU ports and registers), and the outline, pins and power grid
 are derived in the specification's Floorplan section.
 
-The figures below come from release 1.3, sign-off run 9 of commit cf3d4d6
+The figures below come from release 1.4, sign-off run 10 of commit e995a5c
 built from a fresh clone, unless a figure names another run. Its views are
 the ones handed over.
 
@@ -357,24 +357,25 @@ of which is also gated by a synchronized copy of its reset. The inputs
 ``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are ignored by the block and
 have no timing arc.
 
-The worst port of the block at the slow corner is ``rpt_valid``, with
-+26.9 ps of setup slack inside its 500 ps budget (into
+The worst port of the block at the slow corner is ``rpt_first``, with
++22.8 ps of setup slack inside its 500 ps budget (into
 ``u_ingress.ready_q``), which is also the block's worst func setup. The
-report pins now sit below the staging stack, 50 to 63 um up the west edge.
-The worst func hold at FF, +12.0 ps, is internal, from
-``u_core.gen_lane[2].u_lane.x[11]`` into the scan input of its neighbour. Paths out of and into the memories rest on the memories'
-typical-only views, which the constraints derate by 10% either way, so their
-figures are estimates.
+report pins sit below the staging stack, 50 to 63 um up the west edge.
+The worst func hold at FF, +6.9 ps, is internal, from the pair register
+``u_inv_bank.gen_pair[1].pair_wd_q[68]`` into a data pin of inverse memory 3.
+Paths out of and into the memories rest on the memories' typical-only views,
+which the constraints derate by 10% either way, so their figures are
+estimates.
 
 In the shift and capture modes the thinnest port margin at FF is the removal
-of ``presetn`` at ``u_apb_reset_sync.ready_stage1``, +31.9 ps. It counts from
+of ``rst_n`` at ``u_core_reset_sync.stage2``, +33.5 ps. It counts from
 the early arrival of the budgets' reference register with the 0 ps minimum
 input delay, so a chip that meets that 0 ps budget keeps it. The hold of the
-``scan_in`` ports was not among the ten worst paths that sign-off run 9
+``scan_in`` ports was not among the ten worst paths that sign-off run 10
 reports and was not read out. How far a chip register driving these ports
 straight may run ahead of the block's clock was worked out for run 7 (run
 record Flow timer against sign-off, Chip port timing) and was not worked out
-again for runs 8 and 9.
+again for runs 8 to 10.
 
 Test
 ----
@@ -506,10 +507,12 @@ them from above and must feed each strap at points no more than 50 um apart
 along it, which is what the block's own drop budget assumes.
 
 The block's static drop is held to 2.5% of the supply on each rail, measured
-from those pins. Sign-off run 9 measured 1.93% (13.5 mV) with 129.5 mW of
+from those pins. Sign-off run 10 measured 1.93% (13.5 mV) with 118.6 mW of
 workload power. The memories draw 95.3 mW of it, with an estimate of 2.0 mW
 for each 256x128 macro and 0.8 mW for each 128x64 macro on top of their
-views, and the cells 34.2 mW, of which the clock network takes 5.6 mW. The drops of the chip's grid and the block's add, so the chip must
+views, and the cells 23.3 mW, of which the clock network takes 4.3 mW.
+Release 1.3 drew 129.5 mW, 34.2 mW of it in the cells, and the clock gates
+of release 1.4 took the difference. The drops of the chip's grid and the block's add, so the chip must
 share out its own limit with the block's 2.5%.
 
 
@@ -545,9 +548,9 @@ free of block metal.
 Open sign-off items
 -------------------
 
-The block is not signed off. Sign-off run 9, ``make signoff`` on commit
-cf3d4d6 from a fresh clone, ended SIGNOFF OPEN with these items open. None
-of them concerns the block's boundary.
+The block is not signed off. Sign-off run 10, ``make signoff`` on commit
+e995a5c from a fresh clone, ended SIGNOFF FAIL on one pin's slew, with the
+other items below open. None of them concerns the block's boundary.
 
 .. list-table::
    :header-rows: 1
@@ -562,22 +565,19 @@ of them concerns the block's boundary.
        that the specification states (Range of the error bound).
    * - Coverage and mutants
      - Stopped on the whole bench by that run, and measured on the other
-       eleven runs instead: 98.3% of lines, 96.7% of branches, 97% and 90%
+       eleven runs instead: 98.1% of lines, 95.2% of branches, 97% and 90%
        of mutants.
+   * - Slew of one pin
+     - 320.5 ps against the kit's 320 ps at SS, at a hold buffer into two
+       inverse memories' data pins, inside the block.
+   * - Clock skew
+     - 51.1 ps at SS against the 35 ps aimed at, inside the block. Port
+       registers stay within 21.6 ps of the mean, where 45.5 ps is allowed.
    * - Global-route overflow
-     - 33 tracks before detailed routing, resolved by the detailed router.
-   * - Equivalence of 1,193 register bits
+     - 9 tracks before detailed routing, resolved by the detailed router.
+   * - Equivalence of 1,128 register bits
      - The sign-off command's check of the synthesized netlist against the
-       RTL leaves 1,193 register bits, most of them product and sum bits of
+       RTL leaves 1,128 register bits, most of them product and sum bits of
        the lanes, the reciprocal and the reduction, to random cycles. The
        project's own equivalence check proves the final netlist equal to the
        RTL in full.
-   * - Workload power
-     - 129.5 mW against the 129.3 mW that release 1.2 aimed at, bounded by
-       the registers that the RTL does not gate.
-
-The func mode meets setup and hold at every corner in that run, with +26.9 ps
-of setup slack at SS and +12.0 ps of hold slack at FF, and the shift and
-capture modes meet hold and removal (+12.0 ps of hold and +31.9 ps of removal
-at FF). Hold figures that end on a memory pin rest on the memories'
-typical-only views and are estimates.

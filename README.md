@@ -19,37 +19,41 @@ right is left to the precoder.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_ARGS="--record -j 10"` on commit cf3d4d6 from a fresh clone
-with an empty build folder (sign-off run 9, release 1.3, recorded in `runs/signoff.csv`; record:
-Clock tree balance), unless the row names another run. The design is **not signed off**: that run
-ends SIGNOFF OPEN, and the open items are listed under Status.
+Figures come from `make signoff SIGNOFF_ARGS="--record -j 10"` on commit e995a5c from a fresh clone
+with an empty build folder (sign-off run 10, release 1.4, recorded in `runs/signoff.csv`; record:
+Clock gating throughout the datapath), unless the row names another run. The design is **not
+signed off**: that run ends SIGNOFF FAIL on one pin's slew, and the open items are listed under
+Status.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps | +26.9 ps slack in func (TT +120.4, FF +170.9) | sign-off run 9 |
-| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +12.0 ps in func, shift and capture (func at SS +25.0); removal +31.9 ps | sign-off run 9 |
-| Shift and capture setup | 10 ns shift clock | +5.86 ns at SS | sign-off run 9 |
-| APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,252 crossings listed and checked | sign-off run 9 |
-| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 9 |
-| Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 9, 129.5 mW workload power (95.3 mW in the macros) |
-| Workload power, release 1.2 target | 129.3 mW | 129.5 mW, **missed** (cells outside the memories 34.2 mW against 34.0) | sign-off run 9 |
-| Clock skew at SS, release 1.3 target | 35 ps | 27.9 ps (run 8: 66.3) | sign-off run 9 |
-| Hold buffers outside the scan paths, release 1.3 target | 2,500 | 1,613 (run 8: 4,093) | `make cell-classes` in run 9 |
-| Scan-path buffers and inverters, release 1.2 target | 2,000 | 224 (run 8: 340) | `make cell-classes` in run 9 |
-| Placed cells, release 1.2 target | 95,000 | 88,283 (run 8: 92,298) | sign-off run 9 |
-| Global-route overflow after the tree | 0 | 33 tracks, **missed** (run 8: 85) | first global route of run 9 |
-| SLVT share of cells | 32% | 9.3% of the final netlist (8,195 of 88,283) | `make check-slvt` in run 9 |
-| Outline | L of 83,150 um2 bounding box, 1.5 : 1 | 353.16 x 235.44 um (83,148 um2), notch 117.72 x 117.72 um | sign-off goal in run 9 |
-| Starting utilization of the L | 52% | 51.6% (54.7% placed) | `make check-floorplan` in run 9 |
-| Clock trunks on M5 and M6 | held after routing | 192 trunk nets, no wire off M5 and M6 | `make check-route` in run 9 |
-| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 21,746 padded cells keep their sites | `make check-route` in run 9 |
-| Clock-pin slew at typical | 60 ps | 37.2 ps (sign-off); own report 42.1 ps at a staging clock pin; port-register skew 9.8 ps of the 45.5 ps allowed at SS | sign-off run 9, `make clock-report` |
-| Full scan, eight chains | 8 balanced | 8 chains of 2,345 flops along the clock tree, shift simulation passes | `make check-scan-shift` in run 9 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off run 9 |
-| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 9 |
-| Planned size | 50,000 cells (estimate), 100,000 ceiling | 78,687 cells synthesized, 88,283 placed with scan, hold and repair cells | sign-off run 9 |
-| RTL coverage | 90% lines and branches | 98.3% and 96.7% | `make coverage-in-range`, commit 593c7d9 |
-| Mutants caught | 85% all, 70% control | 97% and 90% | `make coverage-in-range`, commit 593c7d9 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps | +22.8 ps slack in func (TT +114.4, FF +162.9) | sign-off run 10 |
+| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +6.9 ps in func, shift and capture (func at SS +30.2); removal +33.5 ps | sign-off run 10 |
+| Shift and capture setup | 10 ns shift clock | +5.88 ns at SS | sign-off run 10 |
+| APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,300 crossings listed and checked | sign-off run 10 |
+| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 10 |
+| Port outputs of every bench run, release 1.4 target | equal to release 1.3's RTL, cycle by cycle | all 12 runs equal | `make trace-compare` on commit e995a5c |
+| Clock gating, release 1.4 target | >= 90% of the registers on `clk` behind a gate | CLOCK_GATING_SHARE | `make cell-classes` in run 10 |
+| Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 10, 118.6 mW workload power (95.3 mW in the macros) |
+| Workload power, release 1.2 target | 129.3 mW | 118.6 mW (run 9: 129.5); cells outside the memories 23.3 mW | sign-off run 10 |
+| Clock skew at SS, release 1.3 target | 35 ps | 51.1 ps, **missed** (run 9: 27.9); 29.3 ps from the 1st to the 99th percentile | sign-off run 10 |
+| Hold buffers outside the scan paths, release 1.3 target | 2,500 | HOLD_OUTSIDE (run 9: 1,613) | `make cell-classes` in run 10 |
+| Scan-path buffers and inverters, release 1.2 target | 2,000 | SCAN_BUFFERS (run 9: 224) | `make cell-classes` in run 10 |
+| Placed cells, release 1.2 target | 95,000 | 91,841 (run 9: 88,283) | sign-off run 10 |
+| Global-route overflow after the tree | 0 | 9 tracks, **missed** (run 9: 33) | first global route of run 10 |
+| Electrical rules (slew, capacitance) | kit limits | one pin 0.5 ps over the 320 ps slew limit at SS, **missed** | sign-off run 10 |
+| SLVT share of cells | 32% | 6.6% of the final netlist (6,034 of 91,841) | `make check-slvt` in run 10 |
+| Outline | L of 83,150 um2 bounding box, 1.5 : 1 | 353.16 x 235.44 um (83,148 um2), notch 117.72 x 117.72 um | sign-off goal in run 10 |
+| Starting utilization of the L | 52% | 51.8% (54.6% placed) | `make check-floorplan` in run 10 |
+| Clock trunks on M5 and M6 | held after routing | 696 trunk nets, no wire off M5 and M6 | `make check-route` in run 10 |
+| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 22,103 padded cells keep their sites | `make check-route` in run 10 |
+| Clock-pin slew at typical | 60 ps | 33.9 ps (sign-off); own report 42.4 ps at a staging clock pin; port-register skew 21.6 ps of the 45.5 ps allowed at SS | sign-off run 10, `make clock-report` |
+| Full scan, eight chains | 8 balanced | 7 chains of 2,348 flops and one of 2,347 along the clock tree, shift simulation passes | `make check-scan-shift` in run 10 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off run 10 |
+| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 10 |
+| Planned size | 50,000 cells (estimate), 100,000 ceiling | 79,812 cells synthesized, 91,841 placed with scan, hold and repair cells | sign-off run 10 |
+| RTL coverage | 90% lines and branches | 98.1% and 95.2% | `make coverage-in-range`, commit 15954bb (the RTL of release 1.4) |
+| Mutants caught | 85% all, 70% control | 97% and 90% | `make coverage-in-range`, commit 15954bb |
 
 Coverage and mutants cannot run on the whole bench while its listed miss fails, so they are measured
 by the sign-off command on the bench without that run (`make coverage-in-range`).
@@ -65,15 +69,13 @@ which the sign-off rtl check could not read (commit bce731f). Every bench run gi
 ports in the same cycles as release 1.3's RTL (`make trace-compare`). The RTL is frozen again at
 commit bce731f. The outline is fixed at the size above.
 
-Closed in run 9 (release 1.3): function on RTL and both netlists, equivalence, crossings, timing in all three modes
-at every corner with extracted parasitics, electrical rules, clocks, power and IR drop, placement,
-routing, DRC and LVS, and every check of the project's own, the clock trunks on M5 and M6 included
-(record: Clock trunk jumper between adjacent tree cells). The final netlist is proved equal to the
-RTL by the project's equivalence job (`make equivalence-final`, in `make signoff`). The hand-off
-views are written and read back at every corner, and no view sources a file outside the view set
-(`make handoff`; record: Hand-off views). Each mode's SDC stands alone, the scan chains are written
-as a DEF `SCANCHAINS` section and a chain list from the final database, and each Liberty model
-carries the area of the L.
+Closed in run 10 (release 1.4): function on RTL and both netlists, equivalence, the rtl check's reading
+of the RTL, crossings, timing in all three modes at every corner with extracted parasitics, clocks
+and port skew, power and IR drop, placement, routing, DRC and LVS, and every check of the project's
+own, the clock trunks on M5 and M6 included. The final netlist is proved equal to the RTL by the
+project's equivalence job (`make equivalence-final`, in `make signoff`). The hand-off views are
+written and read back at every corner (`make handoff`; record: Hand-off views). Release 1.3's power
+row is closed: the workload draws 118.6 mW against 129.5 mW, with the clock gates of release 1.4.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -82,42 +84,39 @@ Open, each with its figure in `signoff/pending`:
   2-norm condition number of G of at most 4, which normal operation at the reset lambda lies outside;
   the runs there pass (Grotto-GIU specification, Range of the error bound).
 - Because that run fails, the sign-off command's coverage and mutant checks stop on the whole bench
-  (rows `giu:coverage:run` and `giu:mutants:run`, listed as consequences of that miss). Their figures above come from the same checks on the other eleven
-  runs. Three mutants survive: one proved equivalent, one that cannot be seen at the ports and one
-  that only costs cycles (Grotto-GIU design review, Surviving mutants).
-- Global routing overflows by 33 tracks before detailed routing (85 in run 8), 12 of them at the
-  notch's inner corner, where the inverse bank's copy state stands on both sides of the corner, and 12
-  east of the staging stack below the channel row's read band. The stacked staging pair took the
-  overflow over the register files to none. The detailed router resolves the rest without a marker
-  that sign-off counts (row `global_route_overflow`; record: Clock tree balance, Remaining overflow).
-- The sign-off rtl check proves the next state of 17,575 of the 18,768 registers and leaves 1,193 to
-  its random runs, which find no difference (row `rtl_random_points`). In run 8, 1,070 of its 1,201 were
-  arithmetic: bits of the lanes' partial products and product sums, the reciprocal's multiplies and the
-  sum across lanes. Synthesis builds the arithmetic as adder trees that share almost no internal signals
-  with the check's own mapping of the RTL, so their upper bits exceed its fixed solver budget. The
-  project's equivalence job proves the final netlist equal to the RTL in full (record: Registers that
-  the RTL check does not prove).
-- Workload power is 129.5 mW against the release 1.2 target of 129.3 mW (row `workload_power`). The
-  cells outside the memories draw 34.2 mW. The RTL's clock gates stop 55% of the register clock-pin
-  edges on `clk` under the workload, but the lanes, reduce, sequencer, drift monitor and reciprocal
-  have no clock gate, and their 6,715 registers take 8.6 of the 10.5 mW that the register clock pins
-  draw (`make cell-classes`, clock gating table). The RTL is frozen.
+  (rows `giu:coverage:run` and `giu:mutants:run`, listed as consequences of that miss). Their figures
+  above come from the same checks on the other eleven runs. Three mutants survive: one proved
+  equivalent, and two that only the vector unit testbench catches, one of which cannot be seen at
+  the ports (Grotto-GIU design review, Surviving mutants of the gated RTL).
+- One pin is 0.5 ps over the kit's 320 ps slew limit at SS: a hold buffer into the data pins of two
+  inverse memories, on a net to which the flow's extraction gives no wire, so no repair of the flow
+  sees it (row `giu:electrical:slew/*/SS`). A repair on global-route estimates reached it in a trial
+  but took hold at FF below zero, and was not kept.
+- Clock skew at SS is 51.1 ps against the 35 ps target (row `clock_skew`). The tree builder left
+  24.0 ps; the memory clock chains, some of which start on leaf nets of free registers, made those
+  registers later, and the rebalance that followed widened the gated ones. 98% of the registers lie
+  within 29.3 ps.
+- Global routing overflows by 9 tracks before detailed routing (33 in run 9), single tracks in places
+  that move from build to build. The notch corner and the area east of the staging stack, which held
+  24 of run 9's tracks, are clear (row `global_route_overflow`; record: Overflow after the clock tree).
+- The sign-off rtl check proves the next state of 17,663 of the 18,791 registers and leaves 1,128 to
+  its random runs, which find no difference (row `rtl_random_points`). Synthesis builds the arithmetic
+  as adder trees that share almost no internal signals with the check's own mapping of the RTL, so
+  their upper bits exceed its fixed solver budget. The project's equivalence job proves the final
+  netlist equal to the RTL in full (record: Registers that the RTL check does not prove).
 
 Known weaknesses, not items of the pending list:
 
-- The staging register files are the latest clock pins, 22 ps after the registers' mean at SS, and the
-  edge at their read clock pins is 60.7 ps at SS (the limit of 60 ps holds at TT, where it is 42.1 ps).
-- In the release build the tree stage's second balancing round was undone, since it widened the tree
-  by its own measure. The release's clock skew comes from the tree builder working with estimates from
-  the extraction rules (record: Clock tree balance).
-- Setup at SS fell from +40.4 to +26.9 ps. The ECO repairs setup to a 22 ps margin and no further.
+- The memory clock pins arrive 18 to 44 ps after the registers' mean at SS (`make clock-balance`,
+  sign-off extraction), where release 1.3 had them within 17 ps of it. The staging read clock pins
+  have a 60.9 ps edge at SS (the limit of 60 ps holds at TT, where it is 42.4 ps).
+- Setup at SS fell from +26.9 to +22.8 ps, on the same report path into `u_ingress.ready_q`. The ECO
+  repairs setup to a 22 ps margin and no further.
+- Hold at FF fell from +12.0 to +6.9 ps, at a pair register into an inverse memory's data pin.
+- The reciprocal's held operand is never loaded in a bench run, so only its unit testbench catches
+  its gate held off (`make enable-faults`).
 - The hand-off SDC counts every port budget from one reference register for all corners, where
-  sign-off picks one a corner, so its slacks differ from sign-off's by up to 1.61 ps at SS (record:
-  Hand-off views, Standalone constraints).
-- The Liberty models of release 1.3 agree with the flat netlist within 0.7 ps in setup for every port
-  group, and are up to 11.9 ps pessimistic in hold (`rpt_*` at SS) and up to 20.7 ps port by port
-  (`pc_req_subband[1]` at SS), with both sides propagating their clocks under the chip's 5% derates
-  (`make handoff-correlate`; record: Hand-off views, Liberty footprint and correlation).
+  sign-off picks one a corner (record: Hand-off views, Standalone constraints).
 - No ATPG tool has read the scan view, and only the open timer has read the hand-off SDC. The
   scan view's own read-back and the shift simulation check it against the netlist.
 - The stuck product bit, the failing case of the project's final-netlist equivalence job for a fault deep
