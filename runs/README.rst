@@ -372,6 +372,15 @@ measure the figure.
      - 9 tracks
      - 0 router violations
      - -
+   * - `Release 1.4 run <clock_gating.rst>`_, fresh clone, sign-off run 10
+     - e995a5c
+     - sign-off and hand-off
+     - +22.8 (extracted)
+     - 0
+     - +6.9 (func, shift and capture)
+     - 9 tracks
+     - 0 DRC, 0 router violations; one pin 0.5 ps over the slew limit
+     - 91,841 cells, 14,329 um2, 118.6 mW
 
 Continuous integration
 ----------------------

@@ -250,3 +250,180 @@ farthest, a vector entry gate of 128 registers, 33.5 um away (release 1.3:
 3.2 and 38.0 um). The chains follow the tree, with 17,532 of the 18,783
 shifts between neighbours on one leaf net and 1,032 between neighbours under
 one gate (release 1.3: 17,973 and 678 of 18,760).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit e995a5c, built from a fresh clone with an empty build
+folder (sign-off run 10). A first build of commit 3fbeee2 failed sign-off's
+electrical check on one pin (a hold buffer into two inverse memories' data
+pins, 321.3 ps of slew against the kit's 320 ps at SS) and was stopped.
+Commit e995a5c gave the ECO stage's slew repair a 5% margin, which did not
+reach that net: the flow's extraction gives it no wire at all (152 ps of
+slew in the ECO stage's view, 9.7 fF of wire at sign-off), and run 10 fails
+on the same kind of pin by 0.5 ps. A trial that repaired slew once more on
+global-route estimates after the ECO's repairs reached it, but took hold at
+FF to -1.7 ps, and was not kept.
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 1 pins over; worst hold23431/Y 0.3205 ns (at most 0.32)
+   PASS  clocks       18 of 18 items passed
+   PASS  rtl          7 of 7 items passed
+   SIGNOFF FAIL giu (not signed off): 23 passed; failed: electrical; open: bench, coverage, mutants, gatesim
+
+   GATED SHARE PASS: 17980 of 18279 registers on clk behind a clock gate (98.36%, at least 90%), 299 on the free clock
+
+.. list-table:: Register clock-pin power on ``clk`` by unit under the workload (``make cell-classes``, mW)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.3
+     - Release 1.4
+     - Saving
+     - Predicted
+   * - lanes (4)
+     - 4.761
+     - 3.159
+     - 1.602
+     - 1.545
+   * - reciprocal
+     - 0.470
+     - 0.012
+     - 0.458
+     - 0.458
+   * - drift monitor
+     - 0.449
+     - 0.003
+     - 0.446
+     - 0.448
+   * - reduce
+     - 1.535
+     - 0.154
+     - 1.381
+     - 1.381
+   * - sequencer
+     - 1.402
+     - 0.317
+     - 1.086
+     - 1.082
+   * - vector unit
+     - 1.448
+     - 0.229
+     - 1.219
+     - 1.218
+   * - APB, ingress, inverse bank
+     - 0.438
+     - 0.177
+     - 0.261
+     - 0.259
+   * - all on ``clk``
+     - 10.512
+     - 4.060
+     - 6.452
+     - 6.391
+
+Every unit's measured saving lies within 4% of its prediction (the lanes
+saved 0.06 mW more), so none differs by more than a fifth. The whole block draws 118.6 mW
+under the workload against 129.5 mW in release 1.3. Besides the register
+clock pins, the clock network fell from 5.6 to 4.3 mW, and the gated flops no
+longer switch their internal nodes in idle cycles.
+
+.. list-table:: Release 1.4 targets, run 9 against run 10
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run 9
+     - Run 10
+   * - registers on ``clk`` behind a gate
+     - at least 90%
+     - 56.1%
+     - 98.4%
+   * - workload power
+     - at most 129.3 mW
+     - 129.5 mW
+     - 118.6 mW
+   * - global-route overflow after the tree
+     - none
+     - 33 tracks
+     - 9 tracks, missed
+   * - bench port traces against release 1.3
+     - equal
+     - equal (same RTL)
+     - equal in all 12 runs
+   * - setup at SS, func
+     - at least +20 ps
+     - +26.9 ps
+     - +22.8 ps
+   * - hold at FF, every mode
+     - above 0
+     - +12.0 ps
+     - +6.9 ps
+   * - removal at FF
+     - above 0
+     - +31.9 ps
+     - +33.5 ps
+   * - clock skew at SS
+     - at most 35 ps
+     - 27.9 ps
+     - 51.1 ps, missed
+   * - hold buffers outside the scan paths
+     - at most 2,500
+     - 1,613
+     - 3,177, missed
+   * - scan-path buffers
+     - at most 2,000
+     - 224
+     - 280
+   * - placed cells
+     - at most 95,000
+     - 88,283
+     - 91,841
+   * - IR drop
+     - at most 2.5%
+     - 1.93%
+     - 1.93%
+   * - SLVT share
+     - at most 32%
+     - 9.3%
+     - 6.6%
+   * - clock-pin slew at TT
+     - at most 60 ps
+     - 37.2 ps
+     - 33.9 ps
+   * - coverage, lines and branches
+     - at least 90%
+     - 98.3%, 96.7%
+     - 98.1%, 95.2%
+   * - mutants, all and control
+     - at least 85%, 70%
+     - 97%, 90%
+     - 97%, 90%
+
+Why the figures moved:
+
+- Skew. The tree builder left 24.0 ps between the registers (``make
+  clock-balance``, flow estimates, after the tree). The memory clock chains
+  that followed took the latest free registers 50 ps later, because some
+  chains start on leaf nets that clock free registers as well, and the
+  rebalance that evened them out widened the gated branches, to 52.1 ps
+  after the tree stage. At sign-off the earliest pins are the sequencer's
+  update control group behind its own gate (342.6 ps) and the latest the
+  free sequencer walker and issue registers and the lanes' stage valids
+  (393.7 ps). Keeping the chains off leaf nets that clock registers is the
+  next change; it was found after the release build and not tried.
+- Hold buffers. With the memory clocks 18 to 44 ps after the registers' mean
+  and the wider spread, hold repair added buffers into the memories (1,258,
+  696 in run 9) and between registers (1,196 into D pins, 619 in run 9).
+  The tree stage kept 768 for the test modes (46 in run 9).
+- Setup fell to +22.8 ps on the same report path into ``u_ingress.ready_q``
+  (from ``rpt_first``), hold to +6.9 ps at a pair register into an inverse
+  memory's data pin, both inside their margins.
+- Placed cells rose by 3,558: 1,618 more hold buffers and 1,125 more cells
+  from synthesis, the 109 clock gates among them. Cell area stayed at
+  14,329 um2 (14,332 in run 9), and the SLVT share fell to 6.6%.
+
+Not checked in this release: the clock skew fix named above, and a
+two-lane build of the gated RTL.

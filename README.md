@@ -9,7 +9,7 @@ inside an L-shaped outline whose upper-right corner is left to the precoder.
 
 ![Routed layout of giu, cells coloured by unit](doc/img/giu_routed.png)
 
-The picture shows the routed block of release 1.3 (commit cf3d4d6, sign-off run 9), drawn by
+The picture shows the routed block of release 1.4 (commit e995a5c, sign-off run 10), drawn by
 `scripts/layout_picture.py`. The channel macros (dark blue) stand along the north edge of the upper
 arm, the inverse macros (dark teal) along the south edge under the notch, and the staging pair
 (black) stacked against the west edge. Cells are coloured by unit: lanes red, reduce and reciprocal
@@ -33,12 +33,12 @@ Status.
 | APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,300 crossings listed and checked | sign-off run 10 |
 | Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 10 |
 | Port outputs of every bench run, release 1.4 target | equal to release 1.3's RTL, cycle by cycle | all 12 runs equal | `make trace-compare` on commit e995a5c |
-| Clock gating, release 1.4 target | >= 90% of the registers on `clk` behind a gate | CLOCK_GATING_SHARE | `make cell-classes` in run 10 |
+| Clock gating, release 1.4 target | >= 90% of the registers on `clk` behind a gate | 98.4% (17,980 of 18,279; run 9: 56.1%); every unit listed with its free registers in the specification, Clock gating | `make cell-classes` in run 10 |
 | Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 10, 118.6 mW workload power (95.3 mW in the macros) |
 | Workload power, release 1.2 target | 129.3 mW | 118.6 mW (run 9: 129.5); cells outside the memories 23.3 mW | sign-off run 10 |
 | Clock skew at SS, release 1.3 target | 35 ps | 51.1 ps, **missed** (run 9: 27.9); 29.3 ps from the 1st to the 99th percentile | sign-off run 10 |
-| Hold buffers outside the scan paths, release 1.3 target | 2,500 | HOLD_OUTSIDE (run 9: 1,613) | `make cell-classes` in run 10 |
-| Scan-path buffers and inverters, release 1.2 target | 2,000 | SCAN_BUFFERS (run 9: 224) | `make cell-classes` in run 10 |
+| Hold buffers outside the scan paths, release 1.3 target | 2,500 | 3,177, **missed** (run 9: 1,613) | `make cell-classes` in run 10 |
+| Scan-path buffers and inverters, release 1.2 target | 2,000 | 280 (run 9: 224) | `make cell-classes` in run 10 |
 | Placed cells, release 1.2 target | 95,000 | 91,841 (run 9: 88,283) | sign-off run 10 |
 | Global-route overflow after the tree | 0 | 9 tracks, **missed** (run 9: 33) | first global route of run 10 |
 | Electrical rules (slew, capacitance) | kit limits | one pin 0.5 ps over the 320 ps slew limit at SS, **missed** | sign-off run 10 |
@@ -96,6 +96,9 @@ Open, each with its figure in `signoff/pending`:
   24.0 ps; the memory clock chains, some of which start on leaf nets of free registers, made those
   registers later, and the rebalance that followed widened the gated ones. 98% of the registers lie
   within 29.3 ps.
+- 3,177 hold buffers stand outside the scan paths against the 2,500 of the release 1.3 target (1,613
+  in run 9), most of them into the memories and between registers on far branches, after the later
+  memory clocks and the wider spread (row `hold_buffers`).
 - Global routing overflows by 9 tracks before detailed routing (33 in run 9), single tracks in places
   that move from build to build. The notch corner and the area east of the staging stack, which held
   24 of run 9's tracks, are clear (row `global_route_overflow`; record: Overflow after the clock tree).
@@ -122,6 +125,62 @@ Known weaknesses, not items of the pending list:
 - The stuck product bit, the failing case of the project's final-netlist equivalence job for a fault deep
   in the datapath, ends with no answer (exit 2) rather than a counterexample. An inverted `sts_busy`
   output is disproved with a counterexample at that port (`make equivalence-final-bad-control`).
+
+## Release 1.4
+
+Release 1.4 is commit e995a5c, sign-off run 10. From a fresh clone with an empty build folder the
+flow was built to GDS (11 min) and these commands were run, the hand-off and the release bars side by
+side:
+
+| command | verdict | time |
+|---|---|---|
+| `make signoff SIGNOFF_ARGS="--record -j 10"` | SIGNOFF FAIL on one pin 0.5 ps over the slew limit (23 checks pass; bench, coverage, mutants and gatesim open on the listed miss); figures recorded in `runs/signoff.csv`; every own check passes, and the equivalence job proves the final netlist equal to the RTL | 48 min |
+| `make handoff` | HANDOFF_VERDICT | HANDOFF_TIME |
+| `signoff run signoff/giu.toml --release -j 10 --out build/signoff/release` | RELEASE_VERDICT | RELEASE_TIME |
+| `make handoff-correlate` | CORRELATE_VERDICT | CORRELATE_TIME |
+| `make trace-compare` | all 12 bench runs give release 1.3's port outputs in the same cycles | 1 min |
+| `make cell-classes` | classes reconcile with every sign-off figure; 98.36% of the registers on `clk` behind a gate; register clock pins 4.06 mW on `clk` (release 1.3: 10.51) | 18 min |
+| `make clock-balance` | the stage table of the record Clock gating throughout the datapath; memories 18 to 44 ps after the registers' mean at SS | 3 min |
+
+A first build, of commit 3fbeee2, failed the electrical check on one such pin by 1.3 ps and was
+stopped; commit e995a5c gave the ECO's slew repair a margin that did not reach the net, because the
+flow's extraction gives it no wire (record: Clock gating throughout the datapath, Release 1.4).
+
+| figure | target | run 9 | run 10 |
+|---|---|---|---|
+| registers on `clk` behind a clock gate | at least 90% | 56.1% | 98.4% |
+| workload power | at most 129.3 mW | 129.5 mW | 118.6 mW |
+| bench port traces against release 1.3 | equal | equal | equal in all 12 runs |
+| global-route overflow after the tree | none | 33 tracks | 9 tracks, **missed** |
+| setup, func at SS | at least +20 ps | +26.9 ps | +22.8 ps |
+| hold at FF, func / shift / capture | above 0 | +12.0 ps | +6.9 ps |
+| removal at FF | above 0 | +31.9 ps | +33.5 ps |
+| clock skew at SS (sign-off) | at most 35 ps | 27.9 ps | 51.1 ps, **missed** |
+| hold buffers outside the scan paths | at most 2,500 | 1,613 | 3,177, **missed** |
+| scan-path buffers and inverters | at most 2,000 | 224 | 280 |
+| placed cells | at most 95,000 | 88,283 | 91,841 |
+| IR drop, SLVT share, clock-pin slew at TT | 2.5%, 32%, 60 ps | 1.93%, 9.3%, 37.2 ps | 1.93%, 6.6%, 33.9 ps |
+| coverage (lines, branches), mutants (all, control) | 90%, 90%, 85%, 70% | 98.3%, 96.7%, 97%, 90% | 98.1%, 95.2%, 97%, 90% |
+
+Changes since release 1.3 (records: Clock gating throughout the datapath, Overflow after the clock
+tree):
+
+- 109 clock gates over 7,739 registers of the lanes, reduce, reciprocal, sequencer, drift monitor,
+  vector unit, APB, ingress and inverse bank, planned by unit from the workload's duties and reviewed
+  before the RTL (Grotto-GIU specification, Clock gating). Each unit saved within 4% of its
+  prediction, 6.45 mW of register clock-pin power in all.
+- The inverse bank's copy state stands in one region west of the notch's inner corner, with density
+  limits on the strip under the notch, east of the staging stack and west of the inverse read band.
+- Each memory is clocked through a chain of buffers from a tree net at the registers' latency, since
+  with nearly every register gated the nearest free leaves had put six memories on one long net.
+- `make trace-compare` compares the bench's port outputs with release 1.3's RTL, `make enable-faults`
+  holds every gate's enable at 1 and at 0, and unit testbenches of the reduce and vector units
+  catch the reset term of the copy LMAX gate and two surviving mutants.
+
+Still open in release 1.4: one pin's slew, the clock skew of 51.1 ps, the 3,177 hold buffers, the
+global-route overflow of 9 tracks, run `equal_rebuild` with the rows that follow from it, and the
+1,128 register bits that the sign-off rtl check leaves to random runs (Status above). Release 1.3
+stays buildable from commit cf3d4d6. CI_LINE
 
 ## Release 1.3
 
