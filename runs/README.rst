@@ -386,6 +386,13 @@ Continuous integration
 ----------------------
 
 ``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
+of commit eca0373, whose code is that of release 1.4, passed in 18 min 40 s
+while the release bars, the hand-off and ``make cell-classes`` of release
+1.4 ran beside it. The mutant step took 828 s of it, against 295 s on a
+lighter machine earlier the same day, so CI keeps little room below its
+20 minutes when the machine is loaded.
+
+``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
 of commit f74d4d6, the last code change of release 1.3's records, passed in
 9 min 40 s (67 min of CPU time) with no other run on the machine. On commit
 ac39b02, with the first release 1.3 build beside it, it passed in 13 min

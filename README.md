@@ -180,7 +180,9 @@ tree):
 Still open in release 1.4: one pin's slew, the clock skew of 51.1 ps, the 3,177 hold buffers, the
 global-route overflow of 9 tracks, run `equal_rebuild` with the rows that follow from it, and the
 1,128 register bits that the sign-off rtl check leaves to random runs (Status above). Release 1.3
-stays buildable from commit cf3d4d6. CI_LINE
+stays buildable from commit cf3d4d6. CI (`env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run` on a
+fresh clone of commit eca0373, whose code is that of the release) passed in 18 min 40 s, with the
+release bars, the hand-off and `make cell-classes` running beside it.
 
 ## Release 1.3
 
