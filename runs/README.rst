@@ -388,8 +388,8 @@ Continuous integration
 ``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
 of commit eca0373, whose code is that of release 1.4, passed in 18 min 40 s
 while the release bars, the hand-off and ``make cell-classes`` of release
-1.4 ran beside it. The mutant step took 828 s of it, against 295 s on a
-lighter machine earlier the same day, so CI keeps little room below its
+1.4 ran beside it. The mutant step took 828 s of it, against 295 s in a
+four-core run of the same check earlier the same day, so CI keeps little room below its
 20 minutes when the machine is loaded.
 
 ``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
