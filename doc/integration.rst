@@ -66,10 +66,11 @@ Each port budget names the register clock pin that it counts from
 (``-clock clk -reference_pin [get_pins {...}]``). We take the pin of the
 register nearest the mean clock arrival at SS, TT and FF at once, and find it
 in one timer session that holds all three corners. For ``clk`` it is
-``u_core.u_vector.gen_raw[4].g_entry[56]$_DFF_P_/CLK`` in every mode, and for
-``pclk`` in the func mode ``u_apb.ctrl[2]$_SDFFE_PP0P_/CLK``. The header of
-each file gives the pin's distance from each corner's mean, which is at most
-0.63 ps. Sign-off times one corner at a time and so counts each corner's
+``u_core.gen_lane[2].u_lane.z[0]$_DFF_P_/CLK`` in the func mode and
+``u_core.gen_lane[2].u_lane.z[13]$_DFF_P_/CLK`` in the shift and capture
+modes, and for ``pclk`` in the func mode
+``u_apb.lambda_value[148]$_SDFFE_PP0P_/CLK``. The header of each file gives
+the pin's distance from each corner's mean, which is at most 0.33 ps. Sign-off times one corner at a time and so counts each corner's
 budgets from that corner's own nearest register, whose early or late arrival
 can differ from the chosen one's by up to 1.6 ps (SS func). The read-back of
 the files against sign-off is in the run record (Hand-off views, Standalone
@@ -240,7 +241,7 @@ The timing models carry the block's own clock tree as insertion delays from
 the clock pin to the registers, and the shortest period that the block meets
 inside. With a sharp clock at the pin they are:
 
-.. list-table:: Clock figures of the Liberty models (views of sign-off run 9, rising edge, ps)
+.. list-table:: Clock figures of the Liberty models (views of sign-off run 10, rising edge, ps)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -251,18 +252,20 @@ inside. With a sharp clock at the pin they are:
      - Minimum period
    * - ``clk``
      - SS / TT / FF
-     - 303 / 226 / 178
-     - 357 / 264 / 216
-     - 876 / 633 / 507
+     - 312 / 228 / 178
+     - 394 / 293 / 236
+     - 880 / 636 / 513
    * - ``pclk``
      - SS / TT / FF
-     - 137 / 97 / 75
-     - 155 / 109 / 84
-     - 1,412 / 947 / 692
+     - 128 / 91 / 69
+     - 148 / 106 / 83
+     - 1,467 / 982 / 719
 
 The least and most insertion delays are the models' clock tree paths at the
-sharpest clock edge of their tables. The spread between them fell from
-99 ps at SS in release 1.2 to 54 ps, with the clock tree of release 1.3.
+sharpest clock edge of their tables. The spread between them is 82 ps at SS
+in release 1.4, against 54 ps in release 1.3, because the memories' clock
+pins now arrive after the registers' mean and a few gated branches stand
+apart from it (see Open sign-off items).
 
 The chip's tree should deliver ``clk`` to the block's pin early by about the
 mean of that insertion delay, so that the block's port registers see the
@@ -419,7 +422,7 @@ the SE pin of every scan flop through buffers alone. Capture takes one
 flops of the two reset synchronizers have an asynchronous set and reset and
 no scan twin, so they are on no chain.
 
-.. list-table:: Scan chains of the final layout of sign-off run 9
+.. list-table:: Scan chains of the final layout of sign-off run 10
    :header-rows: 1
    :widths: 12 18 18 14 38
 
@@ -432,7 +435,7 @@ no scan twin, so they are on no chain.
      - ``scan_in[k]``
      - ``scan_out[k]``
      - 2,348, chain 6 2,347
-     - 1 on every chain
+     - 0, and 1 on chain 6
 
 The chain order follows the block's clock tree. The flops below one leaf
 buffer of the tree follow each other, the leaf buffers below one clock gate
@@ -444,7 +447,7 @@ another one, so the chain list is the reference.
 
 The scan flops have only the inverting output QN, so each stage of a chain
 inverts. The paths between stages also hold buffers and inverters from the
-flow's repair steps. In sign-off run 9 every stage holds an even number of
+flow's repair steps. In sign-off run 10 every stage holds an even number of
 inverters, so the flop at position p (0 nearest ``scan_in``) holds the bit
 at ``scan_in`` inverted when p is odd. The chain list gives the inversion of
 every flop, and a chip's ATPG should take it from there, since a later layout
