@@ -72,7 +72,7 @@ modes, and for ``pclk`` in the func mode
 ``u_apb.lambda_value[148]$_SDFFE_PP0P_/CLK``. The header of each file gives
 the pin's distance from each corner's mean, which is at most 0.33 ps. Sign-off times one corner at a time and so counts each corner's
 budgets from that corner's own nearest register, whose early or late arrival
-can differ from the chosen one's by up to 1.6 ps (SS func). The read-back of
+can differ from the chosen one's by up to 1.5 ps (FF func) in release 1.4. The read-back of
 the files against sign-off is in the run record (Hand-off views, Standalone
 constraints).
 
@@ -98,12 +98,14 @@ derates.
 
 Under those two conditions the models agree with flat timing of the netlist
 and its SPEF. For every port group (``rpt_*``, ``pc_*``, ``sts_*`` and
-``apb_*``) at SS, TT and FF, the worst setup and hold slack of the model lie
-within 5 ps of the netlist's (``make handoff-correlate``, run record Hand-off
-views, section Liberty footprint and correlation). Port by port the model
-reads hold up to 22.6 ps worse than the netlist and never more than 0.7 ps
-better. The largest of these was traced to the timer that writes the models,
-which shortens the early delay of a cell whose inputs switch together.
+``apb_*``) at SS, TT and FF, the worst setup slack of the model lies within
+0.5 ps of the netlist's and the worst hold slack within 5.8 ps, the model
+being the more pessimistic (``make handoff-correlate`` on release 1.4, run
+record Hand-off views, section Liberty footprint and correlation). Port by
+port the model reads hold up to 18.9 ps worse than the netlist
+(``pc_req_subband[3]`` at SS). In an earlier release the largest such
+difference was traced to the timer that writes the models, which shortens
+the early delay of a cell whose inputs switch together.
 
 
 Outline

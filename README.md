@@ -135,9 +135,10 @@ side:
 | command | verdict | time |
 |---|---|---|
 | `make signoff SIGNOFF_ARGS="--record -j 10"` | SIGNOFF FAIL on one pin 0.5 ps over the slew limit (23 checks pass; bench, coverage, mutants and gatesim open on the listed miss); figures recorded in `runs/signoff.csv`; every own check passes, and the equivalence job proves the final netlist equal to the RTL | 48 min |
-| `make handoff` | HANDOFF_VERDICT | HANDOFF_TIME |
-| `signoff run signoff/giu.toml --release -j 10 --out build/signoff/release` | RELEASE_VERDICT | RELEASE_TIME |
-| `make handoff-correlate` | CORRELATE_VERDICT | CORRELATE_TIME |
+| `make handoff` | every view written, and all 28 read-back checks pass; the standalone SDC reads func setup at SS 1.29 ps from sign-off's, the distance between the two reference pins | 48 min |
+| `signoff run signoff/giu.toml --release -j 10 --out build/signoff/release` | SIGNOFF FAIL: 24 checks pass, the record included; electrical fails on the same pin, and bench and gatesim fail and coverage and mutants cannot run, all on run `equal_rebuild` | 58 min |
+| `make handoff-correlate` | every corner's model against the flat netlist: port groups within 0.5 ps in setup and 5.8 ps in hold (the models pessimistic); port by port up to 18.9 ps in hold at `pc_req_subband[3]`, SS | 13 min |
+| `make handoff-check-bad`, the seven `check-*-bad` cases, `make cell-classes-bad`, `make clock-gating-bad` | every broken view and input fails | 5 min |
 | `make trace-compare` | all 12 bench runs give release 1.3's port outputs in the same cycles | 1 min |
 | `make cell-classes` | classes reconcile with every sign-off figure; 98.36% of the registers on `clk` behind a gate; register clock pins 4.06 mW on `clk` (release 1.3: 10.51) | 18 min |
 | `make clock-balance` | the stage table of the record Clock gating throughout the datapath; memories 18 to 44 ps after the registers' mean at SS | 3 min |
