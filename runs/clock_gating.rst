@@ -200,6 +200,34 @@ These checks were run on the gated RTL:
      - pass; ``make unit-reduce-bad`` drops the reset term from the copy LMAX
        gate and fails on the LMAX of the job after a reset between two words
 
+Enable faults
+~~~~~~~~~~~~~
+
+``make enable-faults`` held the enable of each of the 82 ``giu_icg``
+instance texts (187 gates, a generate loop counting once) at 1 and at 0 in a
+copy of the RTL of commit 15954bb, whose RTL is release 1.4's, and ran the
+twelve bench runs on each copy (28 minutes at four copies a time):
+
+.. code-block:: text
+
+   ENABLE FAULTS PASS: 82 instance texts, held on 69 equal, 13 caught and 0 different,
+   held off 82 caught and 0 survived, 0 not run, in 28 min 13 s
+
+Held at 1, every new gate gives the same ports as the RTL in every run, so
+each of those mutants only costs power and is equivalent. The 13 caught held
+on are gates of release 1.3 that are their group's only load enable (the
+vector unit's entry gates, the inverse bank's head and pair gates, the APB
+register gates), so a run fails when they are held open. Data outputs are
+compared only where the interface gives them meaning, since the precoder
+response gate held open changes ``pc_rsp_data`` while ``pc_rsp_valid`` is
+low. Held at 0, every gate is caught by a bench run except the reciprocal's
+held operand, which no run loads and the reciprocal's unit testbench
+catches. A first run on release 1.3's RTL (20 instance texts) reported 14
+gates as different held on, because it then asked every gate held open to
+keep the ports unchanged. ``make enable-faults-bad`` plants a gate that changes a scan
+output and one whose word nothing reads, and passes only when both are
+reported.
+
 Layout
 ------
 
