@@ -424,16 +424,19 @@ findings came with a failing case, one of them major.
        without the reset term passes every run, and the stale bits would
        raise LMAX of the next copy on that subband.
      - minor
-     - The copy LMAX gate keeps ``!core_rst_n``. A run that resets the core
-       in the write phase of an update is added.
-     - ``make enable-faults``; the added run
+     - The copy LMAX gate keeps ``!core_rst_n``. The reduce unit testbench
+       resets the core between two words of an update, with no write in
+       flight, and checks the next copy's LMAX.
+     - ``make unit-reduce``, and ``make unit-reduce-bad``, which drops the
+       reset term from the gate's enable
    * - 3
      - The reciprocal's held operand is loaded in no bench run, so its gate
        held at 0 passes every run.
      - minor
      - The gate keeps the RTL's own load condition. The path is not removed,
        since the RTL changes only by its gates in this release.
-     - listed as a survivor of ``make enable-faults``
+     - ``make enable-faults``, where the reciprocal's unit testbench catches
+       the gate held at 0
    * - 4
      - The plan said that every flop is clocked as before in shift and
        capture. In capture each gate follows its functional enable.
