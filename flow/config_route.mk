@@ -22,10 +22,17 @@ export CTS_ARGS = $(if $(CTS_SKEW_OPTION),-sink_clustering_enable -repair_clock_
 export GIU_TRUNK_PIN_GAP_UM = 1.2
 
 # Memory clock chains: a BUFx12f every 60 um at most, each about 30 ps at SS, from a net whose edge
-# arrives that many buffers ahead of the registers' mean, within 10 ps.
+# arrives that many buffers ahead of the target, within 10 ps. A chain that misses the target is
+# built again with its measured error, up to four passes, and the chain nearest the target is kept.
+# The target lies 45 ps ahead of the registers' mean arrival. The memories hold their inputs for
+# 50 ps at every corner, and clocked at the mean they took a hold buffer on nearly every data pin
+# of the inverse memories; their input paths had at least 45 ps of setup to spare with the memories
+# 14 to 44 ps late (sign-off run 10). Their outputs reach registers with 155 ps of hold to spare.
 export GIU_MEMORY_HOP_UM = 60
 export GIU_MEMORY_BUFFER_PS = 30
 export GIU_MEMORY_FEED_TOLERANCE_PS = 10
+export GIU_MEMORY_OFFSET_PS = -45
+export GIU_MEMORY_PASSES = 4
 
 # Test modes
 # Hold is repaired in the shift and capture modes too, after the tree and again in the ECO stage.
@@ -39,6 +46,8 @@ export GIU_ECO_SETUP_MARGIN = 22
 export GIU_ECO_HOLD_MARGIN = 10
 # Slew margin of the ECO stage, in percent of the kit's limit
 export GIU_ECO_SLEW_MARGIN = 5
+# ECO rounds: the second repairs on the extraction of the first one's routes
+export GIU_ECO_ROUNDS = 2
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
