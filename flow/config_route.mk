@@ -27,7 +27,7 @@ export GIU_TRUNK_PIN_GAP_UM = 1.2
 # The target lies 45 ps ahead of the registers' mean arrival. The memories hold their inputs for
 # 50 ps at every corner, and clocked at the mean they took a hold buffer on nearly every data pin
 # of the inverse memories; their input paths had at least 45 ps of setup to spare with the memories
-# 14 to 44 ps late (sign-off run 10). Their outputs reach registers with 155 ps of hold to spare.
+# 18 to 44 ps late (sign-off run 10). Their outputs reach registers with 155 ps of hold to spare.
 export GIU_MEMORY_HOP_UM = 60
 export GIU_MEMORY_BUFFER_PS = 30
 export GIU_MEMORY_FEED_TOLERANCE_PS = 10

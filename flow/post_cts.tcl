@@ -102,8 +102,9 @@ set tree_latest $::register_latest
 
 # Nets of the free tree below clk, through buffers and inverters: net, driver, arrival, inversions.
 # A chain's input slows every edge on its source net, so only nets that a strong buffer (x12 and up)
-# drives are listed, and none that clocks a register or a clock gate itself: on a net that a BUFx4
-# drove, one chain input took registers below the three clock gates under it up to 56 ps later.
+# drives are listed, and none that clocks a register or a clock gate itself. With weaker drivers
+# allowed, the chains took some registers 56 ps later (a BUFx4 drove one source net); with this
+# rule no register moved by more than 18 ps in the trial that was kept.
 proc free_tree_nets {net inversions} {
   set found {}
   set driver [$net getFirstOutput]
@@ -236,8 +237,8 @@ proc build_chain {block memory entries source index x y} {
   return [list $master $cells]
 }
 
-# Legalization of the chain buffers alone: every other cell is locked, since a chain buffer stands
-# on the source net's nearest cell, often a clock buffer, and legalization moved that cell instead.
+# Legalization of the chain buffers alone: every other cell is locked, so that a chain buffer, which
+# stands on the source net's nearest cell, moves and the tree's cells stay where the tree put them.
 proc legalize_chain_buffers {block} {
   set locked {}
   foreach inst [$block getInsts] {
