@@ -1707,12 +1707,19 @@ view of port paths stood 12 to 14 ps above sign-off's, and the margin was
 The tree builder clusters at most 30 registers on a leaf buffer. A leaf
 buffer whose registers all lie in one channel region joins that region at
 their centre, because the builder places no cell in a region that it does
-not belong to. We clock each memory from a buffer of its own beside its
-clock pins, fed from the input net of the nearest leaf buffer of its clock
-that the tree builder placed. These edits come after the tree was balanced.
-The memory buffers alone widened the register arrivals by 13 to 23 ps on the
-layouts that were measured, so we even out the tree once more after them,
-before setup and hold repair. Every stage estimates wires from the
+not belong to. We clock each memory through a chain of BUFx12f of its own,
+one every 60 um at most, from a net of the free tree that a buffer of x12 or
+larger drives and that clocks no register or clock gate itself, since a
+chain's input slows every edge on its source net. The chain has as many
+buffers as the delay to its target needs, and we measure each chain once it
+is built and legalized and build it again with the measured error, up to
+four times. The target is 45 ps ahead of the registers' mean arrival: the
+memories hold their inputs for 50 ps at every corner, and at the mean
+nearly every data pin of the inverse memories took a hold buffer, while
+their input paths keep at least 45 ps of setup and their outputs 155 ps of
+hold (record: Memory clock chains, clock skew and hold buffers). These edits
+come after the tree was balanced, so we even out the tree once more after
+them, before setup and hold repair. Every stage estimates wires from the
 platform's extraction rules. Estimates from the layer values put
 the clock arrivals of a routed layout 6.7 ps (one standard deviation) from
 the sign-off extraction, and the tree balanced on them widened by 12 ps once
@@ -1728,6 +1735,9 @@ setup to a margin of 22 ps and hold to 10 ps in every mode at both corners,
 legalizes the new and resized cells with all others locked, routes again the
 nets whose pins changed, and fills the layout again. ``test_mode`` is
 constant in every mode, so its nets get one more slew repair with the case
-value lifted. The final database, the GDS and the sign-off run all take the
+value lifted. The repairs see the nets that they create without wire, so
+a second round repairs slew, load and hold once more on the extraction of
+the first round's routes, leaving setup alone, and routes and extracts
+again. The final database, the GDS and the sign-off run all take the
 ECO's result.
 

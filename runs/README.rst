@@ -381,6 +381,24 @@ measure the figure.
      - 9 tracks
      - 0 DRC, 0 router violations; one pin 0.5 ps over the slew limit
      - 91,841 cells, 14,329 um2, 118.6 mW
+   * - `Memory clock chains, clock skew and hold buffers <memory_clocks.rst>`_, trials t1 to t8 on run 10's placement and tree
+     - 31896af and its working trees
+     - final layout
+     - +10.1 to +22.4 (flow, extracted)
+     - -
+     - +10.4 to +11.4 (flow)
+     - 8 to 20 tracks
+     - -
+     - -
+   * - `Memory clock chains, clock skew and hold buffers <memory_clocks.rst>`_, trial sign-off run of t8 (parasitics, electrical, slack)
+     - 31896af
+     - sign-off, three checks
+     - +26.1 (extracted)
+     - 0
+     - +11.1
+     - 10 tracks
+     - electrical passes
+     - -
 
 Continuous integration
 ----------------------
