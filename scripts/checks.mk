@@ -61,7 +61,7 @@ $(TRACE_DIR)/%.status:
 	timeout $(TRACE_SECONDS) $(call trace_run,$(TRACE_DIR)/$(*D),$(*F)) > $(TRACE_DIR)/$*.log 2>&1; \
 	  echo $$? > $@
 
-.PHONY: trace-runs trace-compare trace-compare-bad
+.PHONY: trace-runs trace-compare trace-compare-bad trace-compare-qualified-bad
 trace-runs: $(TRACE_STATUS)
 
 trace-compare:
@@ -91,6 +91,44 @@ trace-compare-bad:
 	grep -q "^TRACE FAIL [a-z_]*: first difference at clk cycle [0-9]* ([0-9.]* ns), port sts_busy$$" \
 	  $(TRACE_DIR)/bad/compare.txt
 	! grep "^TRACE FAIL [a-z_]*: " $(TRACE_DIR)/bad/compare.txt | grep -v "port sts_busy$$"
+
+# Bit 0 of pc_rsp_data is inverted in two copies of the working tree's RTL, in one only while
+# pc_rsp_valid is low and in the other only while it is high, and both go through run precoder beside
+# the unmodified RTL. With -qualified the first copy must pass, although the plain comparison fails it
+# at pc_rsp_data, and the second must fail at that port.
+# The bench checks a subband's words only once its whole read has arrived, so the second copy's run ends
+# in BENCH FAIL some 1,300 cycles after its first inverted response. That response is in the trace by
+# then, and the comparison reports it as the first difference.
+TRACE_QUALIFIED_DIR := $(TRACE_DIR)/qualified
+TRACE_QUALIFIED_RUN ?= precoder
+
+trace-compare-qualified-bad:
+	mkdir -p $(TRACE_QUALIFIED_DIR)
+	$(call trace_working_tree,$(TRACE_QUALIFIED_DIR)/unmodified)
+	$(call trace_working_tree,$(TRACE_QUALIFIED_DIR)/valid_low)
+	$(call trace_working_tree,$(TRACE_QUALIFIED_DIR)/valid_high)
+	sed -f tests/cases/trace_rsp_data_valid_low.sed rtl/giu.v > $(TRACE_QUALIFIED_DIR)/valid_low/design/rtl/giu.v
+	sed -f tests/cases/trace_rsp_data_valid_high.sed rtl/giu.v > $(TRACE_QUALIFIED_DIR)/valid_high/design/rtl/giu.v
+	! cmp -s rtl/giu.v $(TRACE_QUALIFIED_DIR)/valid_low/design/rtl/giu.v
+	! cmp -s rtl/giu.v $(TRACE_QUALIFIED_DIR)/valid_high/design/rtl/giu.v
+	$(MAKE) --no-print-directory -j $(TRACE_JOBS) trace-runs \
+	  TRACE_VERSIONS="qualified/unmodified qualified/valid_low qualified/valid_high" TRACE_RUNS=$(TRACE_QUALIFIED_RUN)
+
+# Inverted while low
+	set -o pipefail; tclsh scripts/trace_compare.tcl -qualified $(TRACE_QUALIFIED_DIR)/unmodified \
+	  $(TRACE_QUALIFIED_DIR)/valid_low $(TRACE_QUALIFIED_RUN) | tee $(TRACE_QUALIFIED_DIR)/valid_low_qualified.txt
+	grep -q "^TRACE PASS $(TRACE_QUALIFIED_RUN): ports alike wherever the interface gives them meaning" \
+	  $(TRACE_QUALIFIED_DIR)/valid_low_qualified.txt
+	set -o pipefail; ! tclsh scripts/trace_compare.tcl $(TRACE_QUALIFIED_DIR)/unmodified \
+	  $(TRACE_QUALIFIED_DIR)/valid_low $(TRACE_QUALIFIED_RUN) | tee $(TRACE_QUALIFIED_DIR)/valid_low_plain.txt
+	grep -q "^TRACE FAIL $(TRACE_QUALIFIED_RUN): first difference at p*clk cycle [0-9]* ([0-9.]* ns), port pc_rsp_data$$" \
+	  $(TRACE_QUALIFIED_DIR)/valid_low_plain.txt
+
+# Inverted while high
+	set -o pipefail; ! tclsh scripts/trace_compare.tcl -qualified $(TRACE_QUALIFIED_DIR)/unmodified \
+	  $(TRACE_QUALIFIED_DIR)/valid_high $(TRACE_QUALIFIED_RUN) | tee $(TRACE_QUALIFIED_DIR)/valid_high_qualified.txt
+	grep -q "^TRACE FAIL $(TRACE_QUALIFIED_RUN): first difference at p*clk cycle [0-9]* ([0-9.]* ns), port pc_rsp_data$$" \
+	  $(TRACE_QUALIFIED_DIR)/valid_high_qualified.txt
 
 # Reduce unit testbench
 UNIT_JOBS ?= 2
