@@ -199,6 +199,11 @@ trace_run = $(SIMULATOR) sim --top giu_trace_tb --seed 1 --threads 1 --build-thr
   +test=$(2) +trace=$(1)/$(2).trace
 TRACE_RUN_OPTIONS ?=
 
+# One bench run without a trace, on the same sources
+# Arguments: folder of an RTL version (its source list in design/sources.f), run name
+bench_run = $(SIMULATOR) sim --top giu_tb --seed 1 --threads 1 --build-threads 1 \
+  -F $(1)/design/sources.f $(addprefix -v ,$(CELL_MODELS)) tb/giu_tb.sv +test=$(2)
+
 # A line of the simulator's own report of $error, $fatal or a failed assertion, as a regular expression,
 # and the option that ends a run at its first such report
 SIMULATOR_ERROR_LINE := ^(ERROR|FATAL):
