@@ -266,3 +266,74 @@ check-pairing-bad:
 	! cmp -s rtl/giu_seq.v $(PAIRING_DIR)/design/rtl/giu_seq.v
 	! timeout $(TRACE_SECONDS) $(call trace_run,$(PAIRING_DIR),join_leave) > $(PAIRING_DIR)/join_leave.log 2>&1
 	grep "result tag of kind 2 with destination 4" $(PAIRING_DIR)/join_leave.log
+
+# Bench at two lanes
+# The bench runs on a copy of the working tree's RTL with LANES = 2, with the testbench and vectors of
+# the working tree. The runs that signoff/pending lists as misses are left out, since they fail at four
+# lanes too. A run passes only with the simulator's exit status 0 and a BENCH PASS line, because the
+# bench ends a failed run with $finish and the simulator then exits with 0.
+TWO_LANES_DIR     := $(BUILD)/two_lanes
+TWO_LANES_JOBS    ?= 2
+TWO_LANES_SECONDS ?= 300
+
+# Arguments: folder
+define two_lanes_copy
+	$(call trace_working_tree,$(1))
+	sed 's/^  parameter LANES = 4$$/  parameter LANES = 2/' rtl/giu.v > $(1)/design/rtl/giu.v
+	grep -q "^  parameter LANES = 2$$" $(1)/design/rtl/giu.v
+endef
+
+# Bench runs without the listed misses, into folder/runs.txt
+# Arguments: folder
+define two_lanes_run_list
+	python3 -c 'import json, re, sys; \
+	  misses = re.findall(r"^giu:bench:run/test=(\w+)\s", open("signoff/pending").read(), re.M); \
+	  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	  names = [re.fullmatch(r"\+test=(\w+)", run) for run in runs]; \
+	  runs and all(names) or sys.exit("bench runs must each be +test=NAME: " + " ".join(runs)); \
+	  print("bench runs left out as listed misses:", ", ".join(sorted(misses)) or "none"); \
+	  open(sys.argv[1], "w").write(" ".join(name[1] for name in names if name[1] not in misses) + "\n")' \
+	  $(1)/runs.txt
+endef
+
+.PHONY: bench-two-lanes bench-two-lanes-check bench-two-lanes-runs bench-two-lanes-bad
+bench-two-lanes:
+	$(call two_lanes_copy,$(TWO_LANES_DIR))
+	$(call two_lanes_run_list,$(TWO_LANES_DIR))
+	$(MAKE) --no-print-directory bench-two-lanes-check TWO_LANES_DIR=$(TWO_LANES_DIR)
+
+# The runs named in runs.txt of a prepared folder
+bench-two-lanes-check:
+	test -s $(TWO_LANES_DIR)/runs.txt
+	$(MAKE) --no-print-directory -j $(TWO_LANES_JOBS) bench-two-lanes-runs TWO_LANES_DIR=$(TWO_LANES_DIR) \
+	  TWO_LANES_RUNS="$$(cat $(TWO_LANES_DIR)/runs.txt)"
+	tclsh scripts/bench_verdict.tcl '$(SIMULATOR_ERROR_LINE)' $(TWO_LANES_DIR) $$(cat $(TWO_LANES_DIR)/runs.txt)
+
+bench-two-lanes-runs: $(foreach run,$(TWO_LANES_RUNS),$(TWO_LANES_DIR)/$(run).status)
+
+$(TWO_LANES_DIR)/%.status:
+	start=$$(date +%s); \
+	timeout $(TWO_LANES_SECONDS) $(call bench_run,$(TWO_LANES_DIR),$*) > $(TWO_LANES_DIR)/$*.log 2>&1; \
+	echo $$? > $@; \
+	echo $$(( $$(date +%s) - start )) > $(TWO_LANES_DIR)/$*.seconds
+
+# With the walker's w_half cleared whenever 1/a_jj is usable, a column group at two lanes never gets
+# past its first half, and run join_leave must fail on the busy wait. At four lanes w_half is never
+# set, so the four-lane bench passes this copy. A run cut off by the time-out must fail as well.
+TWO_LANES_BAD := $(BUILD)/two_lanes_bad
+
+bench-two-lanes-bad:
+	$(call two_lanes_copy,$(TWO_LANES_BAD)/planted)
+	sed -f tests/cases/walker_half_cleared.sed rtl/giu_seq.v > $(TWO_LANES_BAD)/planted/design/rtl/giu_seq.v
+	! cmp -s rtl/giu_seq.v $(TWO_LANES_BAD)/planted/design/rtl/giu_seq.v
+	echo join_leave > $(TWO_LANES_BAD)/planted/runs.txt
+	! $(MAKE) --no-print-directory bench-two-lanes-check TWO_LANES_DIR=$(TWO_LANES_BAD)/planted \
+	  > $(TWO_LANES_BAD)/planted.log 2>&1
+	grep "^RUN FAIL join_leave: " $(TWO_LANES_BAD)/planted.log
+	grep -q "^RUN FAIL join_leave: BENCH FAIL join_leave: cycle [0-9]*, [0-9]*: sts_busy did not stay low for 16 cycles ([0-9]* s)$$" \
+	  $(TWO_LANES_BAD)/planted.log
+	$(call two_lanes_copy,$(TWO_LANES_BAD)/cut_off)
+	echo join_leave > $(TWO_LANES_BAD)/cut_off/runs.txt
+	! $(MAKE) --no-print-directory bench-two-lanes-check TWO_LANES_DIR=$(TWO_LANES_BAD)/cut_off TWO_LANES_SECONDS=1 \
+	  > $(TWO_LANES_BAD)/cut_off.log 2>&1
+	grep "^RUN FAIL join_leave: cut off by the time-out ([0-9]* s)$$" $(TWO_LANES_BAD)/cut_off.log

@@ -365,11 +365,12 @@ after the release.
 | `make check-scan-shift`, `make check-slvt`, `make check-xstate` | the scan shift simulation, the SLVT share and the four-state reset simulation |
 | `make trace-compare` | every bench run on the working tree's RTL and on release 1.3's (commit cf3d4d6), with the output ports compared cycle by cycle (under a minute) |
 | `make trace-compare-qualified-bad` | run `precoder` with bit 0 of `pc_rsp_data` inverted in two RTL copies: inverted while `pc_rsp_valid` is low, the qualified comparison must pass and the plain one fail; inverted while it is high, the qualified comparison must fail at `pc_rsp_data` (20 s) |
+| `make bench-two-lanes` | every bench run but the listed misses on a copy of the RTL with `LANES` set to 2, each of which must give BENCH PASS (under a minute) |
 | `make enable-faults` | each clock gate's enable held at 1 and at 0 in a copy of the RTL: held at 1 the ports must stay as they are or a run must fail, held at 0 a run must fail (about 30 minutes) |
 | `make unit-reduce`, `make unit-vector`, `tests/unit/run_core.sh` | the unit testbenches of the lanes, reciprocal, reduce and vector units |
 | `make prove-staging-read` | the proof that the staging read data is captured only in the cycle after a read |
 | `python3 model/test_model.py` | the reference model's own test against a direct inverse |
-| `make handoff-check-bad`, `make equivalence-final-bad`, `make equivalence-final-bad-control`, `make check-*-bad`, `make cell-classes-bad`, `make clock-gating-bad`, `make trace-compare-bad`, `make enable-faults-bad`, `make unit-reduce-bad`, `make unit-vector-bad`, `make check-pairing-bad`, `make prove-staging-read-bad` | each project check on a broken input, which it must fail |
+| `make handoff-check-bad`, `make equivalence-final-bad`, `make equivalence-final-bad-control`, `make check-*-bad`, `make cell-classes-bad`, `make clock-gating-bad`, `make trace-compare-bad`, `make enable-faults-bad`, `make bench-two-lanes-bad`, `make unit-reduce-bad`, `make unit-vector-bad`, `make check-pairing-bad`, `make prove-staging-read-bad` | each project check on a broken input, which it must fail |
 
 `build/` should be a link to a folder outside the checkout. The tools that run each step, and
 their versions, are listed in the tools' notes (Tools, in `tools/`).
