@@ -702,7 +702,9 @@ every run the port trace equalled release 1.3's.
        leave on the first half of a group once its ``1/a_jj`` has arrived. A
        two-lane copy of run join_leave passes on the RTL
        and fails with the mutant at cycle 303,324 (``sts_busy`` did not stay
-       low), but the bench runs four lanes only.
+       low), but the bench runs four lanes only. ``make bench-two-lanes``
+       runs the bench at two lanes, and ``make bench-two-lanes-bad`` fails a
+       copy with this change in run join_leave at that cycle.
    * - Draw 90 at commit 40fa9ef, ``res_u_raw`` stuck at 1 as the condition of the last
        branch of the update summary (``u_or``)
      - Equivalent

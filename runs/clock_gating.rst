@@ -454,4 +454,24 @@ Why the figures moved:
   14,329 um2 (14,332 in run 9), and the SLVT share fell to 6.6%.
 
 Not checked in this release: the clock skew fix named above, and a
-two-lane build of the gated RTL.
+two-lane build of the gated RTL. Both were taken up after it: the skew in
+the record Memory clock chains, clock skew and hold buffers, and the two
+lanes below.
+
+Two lanes
+---------
+
+We simulated the gated RTL at two lanes after release 1.4's first build,
+with ``LANES = 2`` set in a copy of the RTL, all twelve bench runs with seed
+1, beside the same runs at four lanes and at two lanes on release 1.3's RTL
+(commit cf3d4d6). Eleven runs pass at two lanes. The workload gives 10,990
+cycles a report (5,663 at four lanes) and join_leave takes 203,063 cycles
+(120,918). Run equal_rebuild fails at both widths with the same five checks
+outside the tolerance, as in its pending row. The gated and the ungated RTL
+give the same output ports in every cycle of all twelve two-lane runs
+(``make trace-compare``'s comparison on two-lane traces). ``make
+bench-two-lanes`` repeats the eleven runs in under a minute. The two-lane
+workload uses 85% of the bench's 400,000-cycle limit. Not run at two lanes:
+the sign-off command's simulator, other seeds, a two-lane netlist, coverage,
+mutants and the enable faults; the 12,000-cycle two-lane throughput is
+printed, not checked.
