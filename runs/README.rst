@@ -399,6 +399,15 @@ measure the figure.
      - 10 tracks
      - electrical passes
      - -
+   * - `Release 1.4, second build <memory_clocks.rst>`_, fresh clone, sign-off run 11
+     - cd833f1
+     - sign-off and hand-off
+     - +26.1 (extracted)
+     - 0
+     - +11.1 (func, shift and capture)
+     - 10 tracks
+     - 0 DRC, 0 router violations, electrical rules met
+     - 91,518 cells, 14,320 um2, 119.1 mW
 
 Continuous integration
 ----------------------

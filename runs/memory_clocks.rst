@@ -167,3 +167,105 @@ had not finished):
 In t6 ``u_ingress.ready_q`` was clocked 8 ps before the registers' mean, and
 its input path starts with the port's hold buffer; the input budget counts
 from the mean. Its setup moves with the tree's balance from trial to trial.
+
+Release 1.4, second build
+-------------------------
+
+Release 1.4 was built again from a fresh clone of commit cd833f1 with an
+empty build folder (sign-off run 11). Its flow gave the same final layout as
+trial t8, to the byte of the final DEF, in 9 min 34 s. ``make signoff
+SIGNOFF_ARGS="--record -j 10"`` ended SIGNOFF OPEN in 58 min: 24 checks
+pass, bench, coverage, mutants and gate-level simulation stay open on the
+listed miss ``equal_rebuild``, and every check of the project's own passes,
+the equivalence job included (EQUIVALENT).
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1534 s
+   PASS  slack        69 of 69 items passed, 1544 s
+   PASS  clocks       18 of 18 items passed, 3020 s
+   figures: ... power_mw=119.06 ... setup_slack_ns=0.026059 hold_slack_ns=0.011067 ...
+   SIGNOFF OPEN giu (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+
+.. list-table:: Release 1.4, first and second build
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run 10 (e995a5c)
+     - Run 11 (cd833f1)
+   * - clock skew at SS (sign-off sinks)
+     - at most 35 ps
+     - 51.1 ps
+     - 30.8 ps
+   * - clock skew at TT / FF
+     - \-
+     - 40.5 / 38.8 ps
+     - 34.3 / 36.5 ps
+   * - hold buffers outside the scan paths
+     - at most 2,500
+     - 3,177
+     - 2,175
+   * - electrical rules
+     - kit limits
+     - one pin at 320.5 ps
+     - met, worst 290.7 ps
+   * - setup at SS, func
+     - at least +20 ps
+     - +22.8 ps
+     - +26.1 ps
+   * - hold at FF, every mode
+     - above 0
+     - +6.9 ps
+     - +11.1 ps
+   * - removal at FF
+     - above 0
+     - +33.5 ps
+     - +37.0 ps
+   * - port-register skew at SS
+     - at most 45.5 ps
+     - 21.6 ps
+     - 15.8 ps
+   * - clock-pin slew at TT
+     - at most 60 ps
+     - 33.9 ps
+     - 33.7 ps
+   * - workload power
+     - at most 129.3 mW
+     - 118.6 mW
+     - 119.1 mW
+   * - clock network power
+     - \-
+     - 4.33 mW
+     - 4.67 mW
+   * - placed cells
+     - at most 95,000
+     - 91,841
+     - 91,518
+   * - scan-path buffers
+     - at most 2,000
+     - 280
+     - 252
+   * - global-route overflow after the tree
+     - none
+     - 9 tracks
+     - 10 tracks
+   * - IR drop, SLVT share
+     - 2.5%, 32%
+     - 1.93%, 6.6%
+     - 1.93%, 6.9%
+
+The clock network draws 0.34 mW more, with 58 memory chain buffers where
+run 10 had 25 and the other tree cells unchanged in number (``make
+cell-classes``). Of the 2,175 hold buffers outside the scan paths, 565 lead
+to memory inputs (1,258 in run 10), 1,166 to register D pins (1,196) and
+438 to logic (713). The memory clock pins arrive 29 to 63 ps ahead of the
+registers' mean at SS with sign-off's extraction (``make clock-balance``),
+where the chains aimed at 45 ps with placement estimates.
+The overflow stays single tracks at places that move from build to build
+(pending row ``global_route_overflow``). The staging clock pins have a
+70.7 ps edge at SS in the project's clock report (53.1 ps at TT, inside the
+60 ps limit, and 42.4 ps in run 10), because a chain of one buffer now
+starts at its source net and drives the whole wire to the memory. Not
+checked in this build: the correlation of the flow's memory arrivals with
+sign-off's beyond ``make clock-balance``.
