@@ -10,8 +10,9 @@ boundary. The ports and registers themselves are specified in the interface
 page (Grotto-GIU ports and registers), and the outline, pins and power grid
 are derived in the specification's Floorplan section.
 
-The figures below come from release 1.4, sign-off run 10 of commit e995a5c
-built from a fresh clone, unless a figure names another run. Its views are
+The figures below come from release 1.4, sign-off run 11 of commit cd833f1
+built from a fresh clone (the release's second build), unless a figure names
+another run. Its views are
 the ones handed over.
 
 Views
@@ -66,13 +67,13 @@ Each port budget names the register clock pin that it counts from
 (``-clock clk -reference_pin [get_pins {...}]``). We take the pin of the
 register nearest the mean clock arrival at SS, TT and FF at once, and find it
 in one timer session that holds all three corners. For ``clk`` it is
-``u_core.gen_lane[2].u_lane.z[0]$_DFF_P_/CLK`` in the func mode and
-``u_core.gen_lane[2].u_lane.z[13]$_DFF_P_/CLK`` in the shift and capture
+``u_core.gen_lane[2].u_lane.x[22]$_DFF_P_/CLK`` in the func mode and
+``u_core.gen_lane[2].u_lane.y[27]$_DFF_P_/CLK`` in the shift and capture
 modes, and for ``pclk`` in the func mode
-``u_apb.lambda_value[148]$_SDFFE_PP0P_/CLK``. The header of each file gives
-the pin's distance from each corner's mean, which is at most 0.33 ps. Sign-off times one corner at a time and so counts each corner's
+``u_apb.lambda_value[198]$_SDFFE_PP0P_/CLK``. The header of each file gives
+the pin's distance from each corner's mean, which is at most 0.60 ps. Sign-off times one corner at a time and so counts each corner's
 budgets from that corner's own nearest register, whose early or late arrival
-can differ from the chosen one's by up to 1.5 ps (FF func) in release 1.4. The read-back of
+can differ from the chosen one's by up to 1.4 ps (SS func, ``pclk``) in release 1.4. The read-back of
 the files against sign-off is in the run record (Hand-off views, Standalone
 constraints).
 
@@ -99,11 +100,12 @@ derates.
 Under those two conditions the models agree with flat timing of the netlist
 and its SPEF. For every port group (``rpt_*``, ``pc_*``, ``sts_*`` and
 ``apb_*``) at SS, TT and FF, the worst setup slack of the model lies within
-0.5 ps of the netlist's and the worst hold slack within 5.8 ps, the model
-being the more pessimistic (``make handoff-correlate`` on release 1.4, run
-record Hand-off views, section Liberty footprint and correlation). Port by
-port the model reads hold up to 18.9 ps worse than the netlist
-(``pc_req_subband[3]`` at SS). In an earlier release the largest such
+0.8 ps of the netlist's and the worst hold slack within 6.2 ps. The model is
+mostly the more pessimistic, and at most 0.5 ps (setup, ``sts_*`` at SS) and
+0.7 ps (hold, ``apb_*`` at SS) the more optimistic (``make handoff-correlate``
+on release 1.4, run record Hand-off views, section Liberty footprint and
+correlation). Port by port the model reads hold up to 21.8 ps worse than the
+netlist (``pc_req_subband[0]`` at SS). In an earlier release the largest such
 difference was traced to the timer that writes the models, which shortens
 the early delay of a cell whose inputs switch together.
 
@@ -243,7 +245,7 @@ The timing models carry the block's own clock tree as insertion delays from
 the clock pin to the registers, and the shortest period that the block meets
 inside. With a sharp clock at the pin they are:
 
-.. list-table:: Clock figures of the Liberty models (views of sign-off run 10, rising edge, ps)
+.. list-table:: Clock figures of the Liberty models (views of sign-off run 11, rising edge, ps)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -254,20 +256,21 @@ inside. With a sharp clock at the pin they are:
      - Minimum period
    * - ``clk``
      - SS / TT / FF
-     - 312 / 228 / 178
-     - 394 / 293 / 236
-     - 880 / 636 / 513
+     - 297 / 218 / 172
+     - 385 / 290 / 236
+     - 881 / 641 / 513
    * - ``pclk``
      - SS / TT / FF
-     - 128 / 91 / 69
-     - 148 / 106 / 83
-     - 1,467 / 982 / 719
+     - 130 / 92 / 70
+     - 150 / 107 / 84
+     - 1,479 / 989 / 722
 
 The least and most insertion delays are the models' clock tree paths at the
-sharpest clock edge of their tables. The spread between them is 82 ps at SS
-in release 1.4, against 54 ps in release 1.3, because the memories' clock
-pins now arrive after the registers' mean and a few gated branches stand
-apart from it (see Open sign-off items).
+sharpest clock edge of their tables. The spread between them is 88 ps at SS
+in release 1.4, against 54 ps in release 1.3, because we clock the memories
+29 to 63 ps ahead of the registers' mean on purpose, which spares most of
+the hold buffers that their 50 ps input hold would take. The registers alone
+spread by 30.8 ps at SS.
 
 The chip's tree should deliver ``clk`` to the block's pin early by about the
 mean of that insertion delay, so that the block's port registers see the
@@ -362,25 +365,26 @@ of which is also gated by a synchronized copy of its reset. The inputs
 ``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are ignored by the block and
 have no timing arc.
 
-The worst port of the block at the slow corner is ``rpt_first``, with
-+22.8 ps of setup slack inside its 500 ps budget (into
+The worst port of the block at the slow corner is ``rpt_valid``, with
++26.1 ps of setup slack inside its 500 ps budget (into
 ``u_ingress.ready_q``), which is also the block's worst func setup. The
 report pins sit below the staging stack, 50 to 63 um up the west edge.
-The worst func hold at FF, +6.9 ps, is internal, from the pair register
-``u_inv_bank.gen_pair[1].pair_wd_q[68]`` into a data pin of inverse memory 3.
+The worst func hold at FF, +11.1 ps, is internal, a scan shift path between
+two pair registers (``u_inv_bank.gen_pair[1].pair_wd_q[36]`` into the scan
+input of ``pair_wd_q[34]``).
 Paths out of and into the memories rest on the memories' typical-only views,
 which the constraints derate by 10% either way, so their figures are
 estimates.
 
 In the shift and capture modes the thinnest port margin at FF is the removal
-of ``rst_n`` at ``u_core_reset_sync.stage2``, +33.5 ps. It counts from
+of ``rst_n`` at ``u_core_reset_sync.stage1``, +37.0 ps. It counts from
 the early arrival of the budgets' reference register with the 0 ps minimum
 input delay, so a chip that meets that 0 ps budget keeps it. The hold of the
-``scan_in`` ports was not among the ten worst paths that sign-off run 10
+``scan_in`` ports was not among the ten worst paths that sign-off run 11
 reports and was not read out. How far a chip register driving these ports
 straight may run ahead of the block's clock was worked out for run 7 (run
 record Flow timer against sign-off, Chip port timing) and was not worked out
-again for runs 8 to 10.
+again for runs 8 to 11.
 
 Test
 ----
@@ -424,7 +428,7 @@ the SE pin of every scan flop through buffers alone. Capture takes one
 flops of the two reset synchronizers have an asynchronous set and reset and
 no scan twin, so they are on no chain.
 
-.. list-table:: Scan chains of the final layout of sign-off run 10
+.. list-table:: Scan chains of the final layout of sign-off run 11
    :header-rows: 1
    :widths: 12 18 18 14 38
 
@@ -449,7 +453,7 @@ another one, so the chain list is the reference.
 
 The scan flops have only the inverting output QN, so each stage of a chain
 inverts. The paths between stages also hold buffers and inverters from the
-flow's repair steps. In sign-off run 10 every stage holds an even number of
+flow's repair steps. In sign-off run 11 every stage holds an even number of
 inverters, so the flop at position p (0 nearest ``scan_in``) holds the bit
 at ``scan_in`` inverted when p is odd. The chain list gives the inversion of
 every flop, and a chip's ATPG should take it from there, since a later layout
@@ -512,10 +516,10 @@ them from above and must feed each strap at points no more than 50 um apart
 along it, which is what the block's own drop budget assumes.
 
 The block's static drop is held to 2.5% of the supply on each rail, measured
-from those pins. Sign-off run 10 measured 1.93% (13.5 mV) with 118.6 mW of
+from those pins. Sign-off run 11 measured 1.93% (13.5 mV) with 119.1 mW of
 workload power. The memories draw 95.3 mW of it, with an estimate of 2.0 mW
 for each 256x128 macro and 0.8 mW for each 128x64 macro on top of their
-views, and the cells 23.3 mW, of which the clock network takes 4.3 mW.
+views, and the cells 23.8 mW, of which the clock network takes 4.7 mW.
 Release 1.3 drew 129.5 mW, 34.2 mW of it in the cells, and the clock gates
 of release 1.4 took the difference. The drops of the chip's grid and the block's add, so the chip must
 share out its own limit with the block's 2.5%.
@@ -553,9 +557,9 @@ free of block metal.
 Open sign-off items
 -------------------
 
-The block is not signed off. Sign-off run 10, ``make signoff`` on commit
-e995a5c from a fresh clone, ended SIGNOFF FAIL on one pin's slew, with the
-other items below open. None of them concerns the block's boundary.
+The block is not signed off. Sign-off run 11, ``make signoff`` on commit
+cd833f1 from a fresh clone, ended SIGNOFF OPEN, with the items below open.
+None of them concerns the block's boundary.
 
 .. list-table::
    :header-rows: 1
@@ -572,17 +576,11 @@ other items below open. None of them concerns the block's boundary.
      - Stopped on the whole bench by that run, and measured on the other
        eleven runs instead: 98.1% of lines, 95.2% of branches, 97% and 90%
        of mutants.
-   * - Slew of one pin
-     - 320.5 ps against the kit's 320 ps at SS, at a hold buffer into two
-       inverse memories' data pins, inside the block.
-   * - Clock skew
-     - 51.1 ps at SS against the 35 ps aimed at, inside the block. Port
-       registers stay within 21.6 ps of the mean, where 45.5 ps is allowed.
    * - Global-route overflow
-     - 9 tracks before detailed routing, resolved by the detailed router.
-   * - Equivalence of 1,128 register bits
+     - 10 tracks before detailed routing, resolved by the detailed router.
+   * - Equivalence of 1,126 register bits
      - The sign-off command's check of the synthesized netlist against the
-       RTL leaves 1,128 register bits, most of them product and sum bits of
+       RTL leaves 1,126 register bits, most of them product and sum bits of
        the lanes, the reciprocal and the reduction, to random cycles. The
        project's own equivalence check proves the final netlist equal to the
        RTL in full.
