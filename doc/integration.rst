@@ -103,8 +103,7 @@ and its SPEF. For every port group (``rpt_*``, ``pc_*``, ``sts_*`` and
 0.8 ps of the netlist's and the worst hold slack within 6.2 ps. The model is
 mostly the more pessimistic, and at most 0.5 ps (setup, ``sts_*`` at SS) and
 0.7 ps (hold, ``apb_*`` at SS) the more optimistic (``make handoff-correlate``
-on release 1.4, run record Hand-off views, section Liberty footprint and
-correlation). Port by port the model reads hold up to 21.8 ps worse than the
+on release 1.4, run record Hand-off views, section Release 1.4 views). Port by port the model reads hold up to 21.8 ps worse than the
 netlist (``pc_req_subband[0]`` at SS). In an earlier release the largest such
 difference was traced to the timer that writes the models, which shortens
 the early delay of a cell whose inputs switch together.

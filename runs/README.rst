@@ -413,6 +413,10 @@ Continuous integration
 ----------------------
 
 ``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
+of commit 66d628c, the records of release 1.4's second build, passed in
+12 min 12 s (80 min of CPU time) with ``make handoff-correlate`` beside it.
+
+``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
 of commit eca0373, whose code is that of release 1.4, passed in 18 min 40 s
 while the release bars, the hand-off and ``make cell-classes`` of release
 1.4 ran beside it. The mutant step took 828 s of it, against 295 s in a

@@ -759,3 +759,26 @@ view's eight chains of 2,345 flops each read back in the chain list's order.
 
 Not run for the release: ``make handoff-correlate``, whose table (Liberty
 footprint and correlation) was made on the same layout.
+
+Release 1.4 views
+-----------------
+
+``make handoff`` on release 1.4's second build (sign-off run 11, commit
+cd833f1, fresh clone) wrote every view in 49 minutes, and all 27 read-back
+checks passed. The standalone SDC counts the ``clk`` budgets of the func
+mode from ``u_core.gen_lane[2].u_lane.x[22]$_DFF_P_/CLK``, at most 0.11 ps
+from any corner's mean, and reads func setup at SS 0.33 ps below sign-off's.
+``make handoff-correlate`` (12 minutes) put every port group's worst slack
+in the model within 0.8 ps of the flat netlist's in setup and 6.2 ps in
+hold:
+
+.. code-block:: text
+
+   correlation SS     pc_*          -235.1       -234.8       -0.4       -259.1       -252.9       -6.2
+   correlation SS     sts_*         -242.9       -243.4       +0.5        478.2        478.8       -0.6
+   correlation SS     apb_*         1286.7       1286.7       -0.1         -6.6         -7.3       +0.7
+   correlate SS pc_* hold: largest difference port by port -21.8 ps at pc_req_subband[0]
+
+The model is the more optimistic in two groups, by 0.5 ps (setup of
+``sts_*`` at SS) and 0.7 ps (hold of ``apb_*`` at SS). ``make
+handoff-check-bad`` failed every broken view as required.

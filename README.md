@@ -9,7 +9,7 @@ inside an L-shaped outline whose upper-right corner is left to the precoder.
 
 ![Routed layout of giu, cells coloured by unit](doc/img/giu_routed.png)
 
-The picture shows the routed block of release 1.4 (commit e995a5c, sign-off run 10), drawn by
+The picture shows the routed block of release 1.4 (commit cd833f1, sign-off run 11), drawn by
 `scripts/layout_picture.py`. The channel macros (dark blue) stand along the north edge of the upper
 arm, the inverse macros (dark teal) along the south edge under the notch, and the staging pair
 (black) stacked against the west edge. Cells are coloured by unit: lanes red, reduce and reciprocal
@@ -19,39 +19,40 @@ right is left to the precoder.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_ARGS="--record -j 10"` on commit e995a5c from a fresh clone
-with an empty build folder (sign-off run 10, release 1.4, recorded in `runs/signoff.csv`; record:
-Clock gating throughout the datapath), unless the row names another run. The design is **not
-signed off**: that run ends SIGNOFF FAIL on one pin's slew, and the open items are listed under
-Status.
+Figures come from `make signoff SIGNOFF_ARGS="--record -j 10"` on commit cd833f1 from a fresh clone
+with an empty build folder (sign-off run 11, release 1.4, recorded in `runs/signoff.csv`; records:
+Clock gating throughout the datapath, Memory clock chains, clock skew and hold buffers), unless the
+row names another run. The design is **not signed off**: that run ends SIGNOFF OPEN, with bench,
+coverage, mutants and gate-level simulation open on the listed miss `equal_rebuild`, and the open
+items are listed under Status.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps | +22.8 ps slack in func (TT +114.4, FF +162.9) | sign-off run 10 |
-| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +6.9 ps in func, shift and capture (func at SS +30.2); removal +33.5 ps | sign-off run 10 |
-| Shift and capture setup | 10 ns shift clock | +5.88 ns at SS | sign-off run 10 |
-| APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,300 crossings listed and checked | sign-off run 10 |
-| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 10 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps | +26.1 ps slack in func (TT +117.7, FF +165.9) | sign-off run 11 |
+| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +11.1 ps in func, shift and capture (func at SS +28.4); removal +37.0 ps | sign-off run 11 |
+| Shift and capture setup | 10 ns shift clock | +5.89 ns at SS | sign-off run 11 |
+| APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,300 crossings listed and checked | sign-off run 11 |
+| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 11 |
 | Port outputs of every bench run, release 1.4 target | equal to release 1.3's RTL, cycle by cycle | all 12 runs equal | `make trace-compare` on commit e995a5c |
-| Clock gating, release 1.4 target | >= 90% of the registers on `clk` behind a gate | 98.4% (17,980 of 18,279; run 9: 56.1%); every unit listed with its free registers in the specification, Clock gating | `make cell-classes` in run 10 |
-| Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 10, 118.6 mW workload power (95.3 mW in the macros) |
-| Workload power, release 1.2 target | 129.3 mW | 118.6 mW (run 9: 129.5); cells outside the memories 23.3 mW | sign-off run 10 |
-| Clock skew at SS, release 1.3 target | 35 ps | 51.1 ps, **missed** (run 9: 27.9); 29.3 ps from the 1st to the 99th percentile | sign-off run 10 |
-| Hold buffers outside the scan paths, release 1.3 target | 2,500 | 3,177, **missed** (run 9: 1,613) | `make cell-classes` in run 10 |
-| Scan-path buffers and inverters, release 1.2 target | 2,000 | 280 (run 9: 224) | `make cell-classes` in run 10 |
-| Placed cells, release 1.2 target | 95,000 | 91,841 (run 9: 88,283) | sign-off run 10 |
-| Global-route overflow after the tree | 0 | 9 tracks, **missed** (run 9: 33) | first global route of run 10 |
-| Electrical rules (slew, capacitance) | kit limits | one pin 0.5 ps over the 320 ps slew limit at SS, **missed** | sign-off run 10 |
-| SLVT share of cells | 32% | 6.6% of the final netlist (6,034 of 91,841) | `make check-slvt` in run 10 |
-| Outline | L of 83,150 um2 bounding box, 1.5 : 1 | 353.16 x 235.44 um (83,148 um2), notch 117.72 x 117.72 um | sign-off goal in run 10 |
-| Starting utilization of the L | 52% | 51.8% (54.6% placed) | `make check-floorplan` in run 10 |
-| Clock trunks on M5 and M6 | held after routing | 696 trunk nets, no wire off M5 and M6 | `make check-route` in run 10 |
-| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 22,103 padded cells keep their sites | `make check-route` in run 10 |
-| Clock-pin slew at typical | 60 ps | 33.9 ps (sign-off); own report 42.4 ps at a staging clock pin; port-register skew 21.6 ps of the 45.5 ps allowed at SS | sign-off run 10, `make clock-report` |
-| Full scan, eight chains | 8 balanced | 7 chains of 2,348 flops and one of 2,347 along the clock tree, shift simulation passes | `make check-scan-shift` in run 10 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off run 10 |
-| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 10 |
-| Planned size | 50,000 cells (estimate), 100,000 ceiling | 79,812 cells synthesized, 91,841 placed with scan, hold and repair cells | sign-off run 10 |
+| Clock gating, release 1.4 target | >= 90% of the registers on `clk` behind a gate | 98.4% (17,980 of 18,279; run 9: 56.1%); every unit listed with its free registers in the specification, Clock gating | `make cell-classes` in run 11 |
+| Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 11, 119.1 mW workload power (95.3 mW in the macros) |
+| Workload power, release 1.2 target | 129.3 mW | 119.1 mW (run 10: 118.6; run 9: 129.5); cells outside the memories 23.8 mW | sign-off run 11 |
+| Clock skew at SS, release 1.3 target | 35 ps | 30.8 ps (run 10: 51.1); 24.0 ps from the 1st to the 99th percentile; the sign-off figure `clock_skew_ns`, 36.5 ps, is the spread at FF (TT 34.3 ps) | sign-off run 11 |
+| Hold buffers outside the scan paths, release 1.3 target | 2,500 | 2,175 (run 10: 3,177; run 9: 1,613): 565 into memory inputs, 1,166 into register D pins, 438 into logic | `make cell-classes` in run 11 |
+| Scan-path buffers and inverters, release 1.2 target | 2,000 | 252 (run 10: 280) | `make cell-classes` in run 11 |
+| Placed cells, release 1.2 target | 95,000 | 91,518 (run 10: 91,841) | sign-off run 11 |
+| Global-route overflow after the tree | 0 | 10 tracks, **missed** (run 10: 9; run 9: 33) | first global route of run 11 |
+| Electrical rules (slew, capacitance) | kit limits | met; worst slew 290.7 ps at SS against 320 (run 10: one pin at 320.5) | sign-off run 11 |
+| SLVT share of cells | 32% | 6.9% of the final netlist (6,326 of 91,518) | `make check-slvt` in run 11 |
+| Outline | L of 83,150 um2 bounding box, 1.5 : 1 | 353.16 x 235.44 um (83,148 um2), notch 117.72 x 117.72 um | sign-off goal in run 11 |
+| Starting utilization of the L | 52% | 51.8% (54.6% placed) | `make check-floorplan` in run 11 |
+| Clock trunks on M5 and M6 | held after routing | 729 trunk nets, no wire off M5 and M6 | `make check-route` in run 11 |
+| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 22,103 padded cells keep their sites | `make check-route` in run 11 |
+| Clock-pin slew at typical | 60 ps | 33.7 ps (sign-off); own report 53.1 ps at a staging clock pin (70.7 ps at SS); port-register skew 16.7 ps of the 45.5 ps allowed | sign-off run 11, `make clock-report` |
+| Full scan, eight chains | 8 balanced | 7 chains of 2,348 flops and one of 2,347 along the clock tree, shift simulation passes | `make check-scan-shift` in run 11 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off run 11 |
+| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 11 |
+| Planned size | 50,000 cells (estimate), 100,000 ceiling | 79,812 cells synthesized, 91,518 placed with scan, hold and repair cells | sign-off run 11 |
 | RTL coverage | 90% lines and branches | 98.1% and 95.2% | `make coverage-in-range`, commit 15954bb (the RTL of release 1.4) |
 | Mutants caught | 85% all, 70% control | 97% and 90% | `make coverage-in-range`, commit 15954bb |
 
@@ -67,15 +68,20 @@ planned and reviewed first: Grotto-GIU specification, Clock gating; Grotto-GIU d
 of the clock gating plan) and two vectors in place of arrays written under several gated clocks,
 which the sign-off rtl check could not read (commit bce731f). Every bench run gives the same output
 ports in the same cycles as release 1.3's RTL (`make trace-compare`). The RTL is frozen again at
-commit bce731f. The outline is fixed at the size above.
+commit bce731f. The outline is fixed at the size above. Release 1.4 was built twice: the second build
+(commits 31896af and cd833f1) changes only the flow's memory clock step and its ECO stage, and the
+figures above are its own.
 
-Closed in run 10 (release 1.4): function on RTL and both netlists, equivalence, the rtl check's reading
-of the RTL, crossings, timing in all three modes at every corner with extracted parasitics, clocks
-and port skew, power and IR drop, placement, routing, DRC and LVS, and every check of the project's
-own, the clock trunks on M5 and M6 included. The final netlist is proved equal to the RTL by the
-project's equivalence job (`make equivalence-final`, in `make signoff`). The hand-off views are
-written and read back at every corner (`make handoff`; record: Hand-off views). Release 1.3's power
-row is closed: the workload draws 118.6 mW against 129.5 mW, with the clock gates of release 1.4.
+Closed in run 11 (release 1.4): function on RTL and both netlists, equivalence, the rtl check's reading
+of the RTL, crossings, timing in all three modes at every corner with extracted parasitics, the
+electrical rules, clocks and port skew, power and IR drop, placement, routing, DRC and LVS, and every
+check of the project's own, the clock trunks on M5 and M6 included. The final netlist is proved equal
+to the RTL by the project's equivalence job (`make equivalence-final`, in `make signoff`). The
+hand-off views are written and read back at every corner (`make handoff`; record: Hand-off views).
+Release 1.3's power row is closed: the workload draws 119.1 mW against 129.5 mW, with the clock gates
+of release 1.4. The clock skew at SS (30.8 ps), the hold buffers outside the scan paths (2,175)
+and the slew rule, which the first build of release 1.4 missed, are met by the second (record:
+Memory clock chains, clock skew and hold buffers).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -88,21 +94,11 @@ Open, each with its figure in `signoff/pending`:
   above come from the same checks on the other eleven runs. Three mutants survive: one proved
   equivalent, and two that only the vector unit testbench catches, one of which cannot be seen at
   the ports (Grotto-GIU design review, Surviving mutants of the gated RTL).
-- One pin is 0.5 ps over the kit's 320 ps slew limit at SS: a hold buffer into the data pins of two
-  inverse memories, on a net to which the flow's extraction gives no wire, so no repair of the flow
-  sees it (row `giu:electrical:slew/*/SS`). A repair on global-route estimates reached it in a trial
-  but took hold at FF below zero, and was not kept.
-- Clock skew at SS is 51.1 ps against the 35 ps target (row `clock_skew`). The tree builder left
-  24.0 ps; the memory clock chains, some of which start on leaf nets of free registers, made those
-  registers later, and the rebalance that followed widened the gated ones. 98% of the registers lie
-  within 29.3 ps.
-- 3,177 hold buffers stand outside the scan paths against the 2,500 of the release 1.3 target (1,613
-  in run 9), most of them into the memories and between registers on far branches, after the later
-  memory clocks and the wider spread (row `hold_buffers`).
-- Global routing overflows by 9 tracks before detailed routing (33 in run 9), single tracks in places
-  that move from build to build. The notch corner and the area east of the staging stack, which held
-  24 of run 9's tracks, are clear (row `global_route_overflow`; record: Overflow after the clock tree).
-- The sign-off rtl check proves the next state of 17,663 of the 18,791 registers and leaves 1,128 to
+- Global routing overflows by 10 tracks before detailed routing (9 in run 10, 33 in run 9), single
+  tracks in places that move from build to build. The notch corner and the area east of the staging
+  stack, which held 24 of run 9's tracks, are clear (row `global_route_overflow`; record: Overflow
+  after the clock tree).
+- The sign-off rtl check proves the next state of 17,665 of the 18,791 registers and leaves 1,126 to
   its random runs, which find no difference (row `rtl_random_points`). Synthesis builds the arithmetic
   as adder trees that share almost no internal signals with the check's own mapping of the RTL, so
   their upper bits exceed its fixed solver budget. The project's equivalence job proves the final
@@ -110,12 +106,17 @@ Open, each with its figure in `signoff/pending`:
 
 Known weaknesses, not items of the pending list:
 
-- The memory clock pins arrive 18 to 44 ps after the registers' mean at SS (`make clock-balance`,
-  sign-off extraction), where release 1.3 had them within 17 ps of it. The staging read clock pins
-  have a 60.9 ps edge at SS (the limit of 60 ps holds at TT, where it is 42.4 ps).
-- Setup at SS fell from +26.9 to +22.8 ps, on the same report path into `u_ingress.ready_q`. The ECO
-  repairs setup to a 22 ps margin and no further.
-- Hold at FF fell from +12.0 to +6.9 ps, at a pair register into an inverse memory's data pin.
+- The memory clock pins are clocked on purpose ahead of the registers (target 45 ps ahead of their
+  mean at placement; 29 to 63 ps ahead at SS with sign-off's extraction, `make clock-balance`), so that
+  their 50 ps input hold needs fewer buffers. The staging clock pins have a 70.7 ps edge at SS (the
+  limit of 60 ps holds at TT, where it is 53.1 ps, against 42.4 ps in run 10), because a chain of
+  one buffer now starts beside its source net and drives the whole wire to the memory.
+- Setup at SS, +26.1 ps, stands on the report path from `rpt_valid` into `u_ingress.ready_q`, whose
+  input budget counts from the registers' mean clock. In a trial with the same flow on the same
+  placement (t6) that register sat 8 ps before the mean and read +13.5 ps, so the figure depends on
+  where the tree puts it. The ECO repairs setup to a 22 ps margin and no further.
+- Sign-off's `clock_skew_ns` figure is the worst corner's spread, 36.5 ps at FF, above the 35 ps that
+  the target sets at SS.
 - The reciprocal's held operand is never loaded in a bench run, so only its unit testbench catches
   its gate held off (`make enable-faults`).
 - The hand-off SDC counts every port budget from one reference register for all corners, where
@@ -128,43 +129,47 @@ Known weaknesses, not items of the pending list:
 
 ## Release 1.4
 
-Release 1.4 is commit e995a5c, sign-off run 10. From a fresh clone with an empty build folder the
-flow was built to GDS (11 min) and these commands were run, the hand-off and the release bars side by
-side:
+Release 1.4 is commit cd833f1, sign-off run 11, the release's second build. The first build, commit
+e995a5c (sign-off run 10), missed the clock skew, the hold-buffer count and one pin's slew; the
+second changes only the flow's memory clock step and its ECO stage (commits 31896af and cd833f1,
+record: Memory clock chains, clock skew and hold buffers). From a fresh clone with an empty build
+folder the flow was built to GDS (9 min 34 s) and these commands were run, the hand-off, the release
+bars and the cell classes side by side:
 
 | command | verdict | time |
 |---|---|---|
-| `make signoff SIGNOFF_ARGS="--record -j 10"` | SIGNOFF FAIL on one pin 0.5 ps over the slew limit (23 checks pass; bench, coverage, mutants and gatesim open on the listed miss); figures recorded in `runs/signoff.csv`; every own check passes, and the equivalence job proves the final netlist equal to the RTL | 48 min |
-| `make handoff` | every view written, and all 28 read-back checks pass; the standalone SDC reads func setup at SS 1.29 ps from sign-off's, the distance between the two reference pins | 48 min |
-| `signoff run signoff/giu.toml --release -j 10 --out build/signoff/release` | SIGNOFF FAIL: 24 checks pass, the record included; electrical fails on the same pin, and bench and gatesim fail and coverage and mutants cannot run, all on run `equal_rebuild` | 58 min |
-| `make handoff-correlate` | every corner's model against the flat netlist: port groups within 0.5 ps in setup and 5.8 ps in hold (the models pessimistic); port by port up to 18.9 ps in hold at `pc_req_subband[3]`, SS | 13 min |
-| `make handoff-check-bad`, the seven `check-*-bad` cases, `make cell-classes-bad`, `make clock-gating-bad` | every broken view and input fails | 5 min |
+| `make signoff SIGNOFF_ARGS="--record -j 10"` | SIGNOFF OPEN (24 checks pass, electrical and clocks among them; bench, coverage, mutants and gatesim open on the listed miss); figures recorded in `runs/signoff.csv`; every own check passes, and the equivalence job proves the final netlist equal to the RTL | 58 min (the sign-off command 50) |
+| `make handoff` | every view written, and all 27 read-back checks pass; the standalone SDC reads func setup at SS 0.33 ps below sign-off's | 49 min |
+| `signoff run signoff/giu.toml --release -j 10 --out build/signoff/release` | SIGNOFF FAIL: 25 checks pass, the record included; bench and gatesim fail and coverage and mutants cannot run, all on run `equal_rebuild` | 50 min |
+| `make handoff-correlate` | every corner's model against the flat netlist: port groups within 0.8 ps in setup and 6.2 ps in hold, the model optimistic by at most 0.5 ps (setup, `sts_*` at SS) and 0.7 ps (hold, `apb_*` at SS); port by port up to 21.8 ps in hold at `pc_req_subband[0]`, SS, the model pessimistic | 12 min |
+| `make handoff-check-bad`, the six `check-*-bad` cases, `make clock-report-bad`, `make cell-classes-bad`, `make clock-gating-bad` | every broken view and input fails | 4 min |
 | `make trace-compare` | all 12 bench runs give release 1.3's port outputs in the same cycles | 1 min |
-| `make cell-classes` | classes reconcile with every sign-off figure; 98.36% of the registers on `clk` behind a gate; register clock pins 4.06 mW on `clk` (release 1.3: 10.51) | 18 min |
-| `make clock-balance` | the stage table of the record Clock gating throughout the datapath; memories 18 to 44 ps after the registers' mean at SS | 3 min |
+| `make cell-classes` | classes reconcile with every sign-off figure; 98.36% of the registers on `clk` behind a gate; 2,175 hold buffers outside the scan paths; register clock pins 4.10 mW on `clk` | 17 min |
+| `make clock-balance` | registers within 33.9 ps at SS with sign-off's extraction (flow estimates: 26.9 ps after the tree stage); memories 29 to 63 ps ahead of the registers' mean | 2 min |
 
-A first build, of commit 3fbeee2, failed the electrical check on one such pin by 1.3 ps and was
-stopped; commit e995a5c gave the ECO's slew repair a margin that did not reach the net, because the
-flow's extraction gives it no wire (record: Clock gating throughout the datapath, Release 1.4).
+The first build, commit e995a5c, ran the same commands; its figures are in the table below and in the
+record Clock gating throughout the datapath (Release 1.4). An earlier build of commit 3fbeee2 failed the
+electrical check on one pin by 1.3 ps and was stopped.
 
-| figure | target | run 9 | run 10 |
-|---|---|---|---|
-| registers on `clk` behind a clock gate | at least 90% | 56.1% | 98.4% |
-| workload power | at most 129.3 mW | 129.5 mW | 118.6 mW |
-| bench port traces against release 1.3 | equal | equal | equal in all 12 runs |
-| global-route overflow after the tree | none | 33 tracks | 9 tracks, **missed** |
-| setup, func at SS | at least +20 ps | +26.9 ps | +22.8 ps |
-| hold at FF, func / shift / capture | above 0 | +12.0 ps | +6.9 ps |
-| removal at FF | above 0 | +31.9 ps | +33.5 ps |
-| clock skew at SS (sign-off) | at most 35 ps | 27.9 ps | 51.1 ps, **missed** |
-| hold buffers outside the scan paths | at most 2,500 | 1,613 | 3,177, **missed** |
-| scan-path buffers and inverters | at most 2,000 | 224 | 280 |
-| placed cells | at most 95,000 | 88,283 | 91,841 |
-| IR drop, SLVT share, clock-pin slew at TT | 2.5%, 32%, 60 ps | 1.93%, 9.3%, 37.2 ps | 1.93%, 6.6%, 33.9 ps |
-| coverage (lines, branches), mutants (all, control) | 90%, 90%, 85%, 70% | 98.3%, 96.7%, 97%, 90% | 98.1%, 95.2%, 97%, 90% |
+| figure | target | run 9 (release 1.3) | run 10 (first build) | run 11 (release 1.4) |
+|---|---|---|---|---|
+| registers on `clk` behind a clock gate | at least 90% | 56.1% | 98.4% | 98.4% |
+| workload power | at most 129.3 mW | 129.5 mW | 118.6 mW | 119.1 mW |
+| bench port traces against release 1.3 | equal | equal | equal in all 12 runs | equal in all 12 runs |
+| global-route overflow after the tree | none | 33 tracks | 9 tracks | 10 tracks, **missed** |
+| setup, func at SS | at least +20 ps | +26.9 ps | +22.8 ps | +26.1 ps |
+| hold at FF, func / shift / capture | above 0 | +12.0 ps | +6.9 ps | +11.1 ps |
+| removal at FF | above 0 | +31.9 ps | +33.5 ps | +37.0 ps |
+| clock skew at SS (sign-off) | at most 35 ps | 27.9 ps | 51.1 ps | 30.8 ps (36.5 ps at FF) |
+| hold buffers outside the scan paths | at most 2,500 | 1,613 | 3,177 | 2,175 |
+| electrical rules | kit limits | met | one pin 0.5 ps over | met |
+| scan-path buffers and inverters | at most 2,000 | 224 | 280 | 252 |
+| placed cells | at most 95,000 | 88,283 | 91,841 | 91,518 |
+| IR drop, SLVT share, clock-pin slew at TT | 2.5%, 32%, 60 ps | 1.93%, 9.3%, 37.2 ps | 1.93%, 6.6%, 33.9 ps | 1.93%, 6.9%, 33.7 ps |
+| coverage (lines, branches), mutants (all, control) | 90%, 90%, 85%, 70% | 98.3%, 96.7%, 97%, 90% | 98.1%, 95.2%, 97%, 90% | the same RTL as run 10 |
 
 Changes since release 1.3 (records: Clock gating throughout the datapath, Overflow after the clock
-tree):
+tree, Memory clock chains, clock skew and hold buffers):
 
 - 109 clock gates over 7,739 registers of the lanes, reduce, reciprocal, sequencer, drift monitor,
   vector unit, APB, ingress and inverse bank, planned by unit from the workload's duties and reviewed
@@ -172,18 +177,24 @@ tree):
   prediction, 6.45 mW of register clock-pin power in all.
 - The inverse bank's copy state stands in one region west of the notch's inner corner, with density
   limits on the strip under the notch, east of the staging stack and west of the inverse read band.
-- Each memory is clocked through a chain of buffers from a tree net at the registers' latency, since
-  with nearly every register gated the nearest free leaves had put six memories on one long net.
+- Each memory is clocked through a chain of buffers of its own, from a net of the free tree that a
+  strong buffer drives and that clocks no register or clock gate, measured once built and rebuilt
+  until it arrives near its target, 45 ps ahead of the registers' mean. With nearly every register
+  gated, the nearest free leaves had put six memories on one long net, and chains on leaf nets had
+  made registers late (run 10).
+- The ECO stage repairs slew, load and hold a second time on the extraction of its first round's
+  routes, where the first round saw its own new nets without wire.
 - `make trace-compare` compares the bench's port outputs with release 1.3's RTL, `make enable-faults`
   holds every gate's enable at 1 and at 0, and unit testbenches of the reduce and vector units
-  catch the reset term of the copy LMAX gate and two surviving mutants.
+  catch the reset term of the copy LMAX gate and two surviving mutants. `make bench-two-lanes` runs
+  the bench on a two-lane copy of the RTL, and `make trace-compare-qualified-bad` gives the qualified
+  port comparison a failing case.
 
-Still open in release 1.4: one pin's slew, the clock skew of 51.1 ps, the 3,177 hold buffers, the
-global-route overflow of 9 tracks, run `equal_rebuild` with the rows that follow from it, and the
-1,128 register bits that the sign-off rtl check leaves to random runs (Status above). Release 1.3
-stays buildable from commit cf3d4d6. CI (`env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run` on a
-fresh clone of commit eca0373, whose code is that of the release) passed in 18 min 40 s, with the
-release bars, the hand-off and `make cell-classes` running beside it.
+Still open in release 1.4: the global-route overflow of 10 tracks, run `equal_rebuild` with the rows
+that follow from it, and the 1,126 register bits that the sign-off rtl check leaves to random runs
+(Status above). Release 1.3 stays buildable from commit cf3d4d6. CI (`env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run` on a
+fresh clone of commit 66d628c, whose code is that of the release with the two-lane and qualified-trace
+targets added) passed in 12 min 12 s, with `make handoff-correlate` running beside it.
 
 ## Release 1.3
 
