@@ -69,7 +69,7 @@ of the clock gating plan) and two vectors in place of arrays written under sever
 which the sign-off rtl check could not read (commit bce731f). Every bench run gives the same output
 ports in the same cycles as release 1.3's RTL (`make trace-compare`). The RTL is frozen again at
 commit bce731f. The outline is fixed at the size above. Release 1.4 was built twice: the second build
-(commits 31896af and cd833f1) changes only the flow's memory clock step and its ECO stage, and the
+(commits 31896af to cd833f1) changes only the flow's memory clock step and its ECO stage, and the
 figures above are its own.
 
 Closed in run 11 (release 1.4): function on RTL and both netlists, equivalence, the rtl check's reading
@@ -115,8 +115,8 @@ Known weaknesses, not items of the pending list:
   input budget counts from the registers' mean clock. In a trial with the same flow on the same
   placement (t6) that register sat 8 ps before the mean and read +13.5 ps, so the figure depends on
   where the tree puts it. The ECO repairs setup to a 22 ps margin and no further.
-- Sign-off's `clock_skew_ns` figure is the worst corner's spread, 36.5 ps at FF, above the 35 ps that
-  the target sets at SS.
+- Sign-off's `clock_skew_ns` figure equals the spread at FF, 36.5 ps, the widest of the three
+  corners and above the 35 ps that the target sets at SS.
 - The reciprocal's held operand is never loaded in a bench run, so only its unit testbench catches
   its gate held off (`make enable-faults`).
 - The hand-off SDC counts every port budget from one reference register for all corners, where
@@ -131,7 +131,7 @@ Known weaknesses, not items of the pending list:
 
 Release 1.4 is commit cd833f1, sign-off run 11, the release's second build. The first build, commit
 e995a5c (sign-off run 10), missed the clock skew, the hold-buffer count and one pin's slew; the
-second changes only the flow's memory clock step and its ECO stage (commits 31896af and cd833f1,
+second changes only the flow's memory clock step and its ECO stage (commits 31896af to cd833f1,
 record: Memory clock chains, clock skew and hold buffers). From a fresh clone with an empty build
 folder the flow was built to GDS (9 min 34 s) and these commands were run, the hand-off, the release
 bars and the cell classes side by side:
