@@ -33,7 +33,7 @@ items are listed under Status.
 | Shift and capture setup | 10 ns shift clock | +5.89 ns at SS | sign-off run 11 |
 | APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,300 crossings listed and checked | sign-off run 11 |
 | Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 11 |
-| Port outputs of every bench run, release 1.4 target | equal to release 1.3's RTL, cycle by cycle | all 12 runs equal | `make trace-compare` on commit e995a5c |
+| Port outputs of every bench run, release 1.4 target | equal to release 1.3's RTL, cycle by cycle | all 12 runs equal | `make trace-compare` on commit cd833f1 |
 | Clock gating, release 1.4 target | >= 90% of the registers on `clk` behind a gate | 98.4% (17,980 of 18,279; run 9: 56.1%); every unit listed with its free registers in the specification, Clock gating | `make cell-classes` in run 11 |
 | Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 11, 119.1 mW workload power (95.3 mW in the macros) |
 | Workload power, release 1.2 target | 129.3 mW | 119.1 mW (run 10: 118.6; run 9: 129.5); cells outside the memories 23.8 mW | sign-off run 11 |
