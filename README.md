@@ -95,7 +95,8 @@ Open, each with its figure in `signoff/pending`:
   equivalent, and two that only the vector unit testbench catches, one of which cannot be seen at
   the ports (Grotto-GIU design review, Surviving mutants of the gated RTL).
 - Global routing overflows by 10 tracks before detailed routing (9 in run 10, 33 in run 9), single
-  tracks in places that move from build to build. The notch corner and the area east of the staging
+  tracks in places that move from build to build; the best build of the three attempts gave 1 track,
+  and the same placement gave 11 with the kept changes, so no single build reads below about ten. The notch corner and the area east of the staging
   stack, which held 24 of run 9's tracks, are clear (row `global_route_overflow`; record: Overflow
   after the clock tree).
 - The sign-off rtl check proves the next state of 17,665 of the 18,791 registers and leaves 1,126 to
