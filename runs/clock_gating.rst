@@ -282,7 +282,12 @@ one gate (release 1.3: 17,973 and 678 of 18,760).
 Release 1.4
 -----------
 
-Release 1.4 is commit e995a5c, built from a fresh clone with an empty build
+This section covers release 1.4's first build. The release was built again
+from commit cd833f1 (sign-off run 11), with the memory clock and ECO changes
+of the record Memory clock chains, clock skew and hold buffers, which holds
+its figures.
+
+The first build is commit e995a5c, built from a fresh clone with an empty build
 folder (sign-off run 10). A first build of commit 3fbeee2 failed sign-off's
 electrical check on one pin (a hold buffer into two inverse memories' data
 pins, 321.3 ps of slew against the kit's 320 ps at SS) and was stopped.
