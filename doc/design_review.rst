@@ -483,6 +483,146 @@ findings came with a failing case, one of them major.
      - ``make trace-compare``, ``make check-xstate``, ``make
        check-scan-shift``, sign-off gatesim
 
+Review of the RAISED register and its ECO
+-----------------------------------------
+
+Release 1.5 adds the register RAISED as a functional ECO on the layout of
+release 1.4. Before the patch was written, the change to the specification
+and the interface page and the plan of the ECO (the specification's
+Functional ECO section) were reviewed against the requirements alone. The
+cases worked through were each reset alone with a flag transfer in flight and
+with a backlog pending, an APB read in the first cycle after each reset, a
+raise and a clear of one bit in one ``pclk`` cycle, raises on two subbands
+close together, scan shift through the new registers, the held data under
+the handshake as the crossing check judges it, the APB read path against its
+2.0 ns budget, and each planned edit of the database against the
+``[frozen]`` table. Fourteen findings came with a failing case. Findings 2
+and 3 concern the STATUS flags and ``sts_irq`` of release 1.4, which the ECO
+must leave as they are, so they are documented rather than changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Software reads RAISED, raises ``LAMBDA_s``, and then clears the bits
+       it read. A raise made by the rebuild with the new value lands on bits
+       that are still set and is cleared with them.
+     - major
+     - The interface page and the integration notes give the order: clear
+       PIVOT_RAISED, read RAISED, write the value read back, and only then
+       raise ``LAMBDA_s``.
+     - Bench run raised (a raise on another subband between the read and
+       the clear keeps its bit)
+   * - 2
+     - A write of one to PIVOT_RAISED crosses to the core's copy of the
+       flags while a new raise is in flight. STATUS ends set, the core's copy
+       clear, and ``sts_irq`` low although ``CTRL[4]`` is set.
+     - major
+     - No change, since STATUS and ``sts_irq`` must keep release 1.4's
+       behaviour. Where requests meet now states the outcome, and software
+       reads STATUS again after each clear.
+     - Port traces against release 1.4 (``make eco-trace-compare``)
+   * - 3
+     - A raise just before an APB reset stays in the core's backlog and
+       reaches STATUS and RAISED after the reset, while the core's copy was
+       cleared, so ``sts_irq`` stays low for it.
+     - minor
+     - No change, for the reason of finding 2. The interface page states
+       the outcome, and software reads STATUS once after an APB reset.
+     - Bench run raised (APB reset alone, checks only what the
+       specification fixes)
+   * - 4
+     - After a core reset, the last transfer before it can land again during
+       the reset, so a read in the first cycle after the reset can show
+       bits that software had cleared, which contradicted "read what they
+       held".
+     - minor
+     - The interface page gives both outcomes and the latest edge (the
+       fourth ``pclk`` edge after the first ``clk`` edge of the reset).
+     - Bench run raised (core reset alone, first-cycle read)
+   * - 5
+     - The replay after a core reset sets a RAISED bit with no raise since
+       it was cleared, against "every set bit stands for a raise".
+     - minor
+     - The sentence names the exception, and software clears STATUS and
+       RAISED once CFG_PENDING has fallen after a core reset.
+     - Bench run raised
+   * - 6
+     - CFG_PENDING in a STATUS read held through the end of an APB reset
+       was not given.
+     - minor
+     - The interface page gives it as 1.
+     - Bench run raised (first-cycle read after ``presetn``)
+   * - 7
+     - ``sts_irq`` rises before RAISED and STATUS show the raise, with no
+       stated bound.
+     - minor
+     - The interface page bounds it at 10 ``pclk`` cycles outside the guard
+       after a core reset and says that a handler can see the interrupt
+       first.
+     - Bench run raised
+   * - 8
+     - If the new registers were scan flops with only QN and the copied
+       cones came from flops with Q, every copied bit would be inverted.
+     - major
+     - Synthesis maps every register to ``DFFHQNx1``, whose scan twin
+       ``SDFHx1`` keeps QN and the function, and the plan says so.
+     - Equivalence job and sign-off equiv and rtl on the ECO's final
+       netlist
+   * - 9
+     - The detailed router reroutes neighbours of the changed nets on a
+       routed layout, so a bound on rerouted nets that counts only the
+       changed nets fails.
+     - major
+     - The bound counts the neighbours that the router rips up, measured on
+       the first ECO build, and the project's own route check keeps the
+       clock trunks on M5 and M6.
+     - Sign-off frozen figures of the ECO level, ``make check-route`` on
+       the ECO's layout
+   * - 10
+     - The plan chose each new register's clock leaf before the register had
+       a place, allowed any number of sinks on a leaf, and let repair resize
+       or buffer a leaf clock net.
+     - minor
+     - New cells are placed by their data pins first, the leaf is chosen
+       among those with fewer than 30 flops, and every clock net is held
+       during repair.
+     - Sign-off clocks and the project's clock report on the ECO's layout
+   * - 11
+     - "Next to the nearest chained flop" and "no chain more than seven"
+       conflict, since the flops near the APB unit belong to one or two
+       chains, and the new registers' scan enable was not connected.
+     - minor
+     - Each chain takes six or seven, the seven go to the shortest chains,
+       and the scan enable joins the chosen flop's ``scan_en`` net. The
+       chains become 2,354 and 2,355 flops long.
+     - Scan shift simulation of the ECO's netlist
+   * - 12
+     - A new APB register stitched after a flop on the free ``clk`` tree has
+       a shift path with a later capture clock, and the plan did not say in
+       which modes hold is repaired.
+     - minor
+     - Hold is repaired in all three modes at SS and FF with the release's
+       10 ps margin.
+     - Sign-off hold in every mode on the ECO's layout
+   * - 13
+     - The targets for added cells and rerouted nets had no figures.
+     - minor
+     - The plan gives both with their reasons, from the synthesized patch
+       and the first ECO build.
+     - Sign-off frozen figures of the ECO level
+   * - 14
+     - The count of registers on the free clock was still release 1.4's.
+     - minor
+     - The count now includes the 36 new free registers on ``clk``.
+     - ``make cell-classes`` on the ECO's layout
+
 Found by the tests
 ------------------
 

@@ -503,13 +503,18 @@ Status outputs
      - High while any STATUS flag k (k = 0 to 4) that is enabled by
        ``CTRL[k]`` is set in the core's copy of the flags.
 
+RAISED adds no interrupt of its own. Each of its bits is set in the same
+cycle as PIVOT_RAISED, whose enable ``CTRL[4]`` already covers it.
+
 The core keeps its own copy of the five flags for ``sts_irq``. A flag event
 sets both copies, and a write of one to a STATUS bit clears both. The core's
 copy is cleared by a core reset, but STATUS is not, so after ``rst_n`` alone
 ``sts_irq`` is low while STATUS still shows the earlier flags. The core's copy
 is also cleared while the core sees an APB reset, so after ``presetn`` both
 copies are clear and ``sts_irq`` never rises for a flag that STATUS no longer
-shows.
+shows. Flags that the core raised shortly before or during an APB reset and
+had not yet sent can still reach STATUS and RAISED after it (see Resets)
+without the core's copy, so software reads STATUS once after an APB reset.
 
 
 APB registers
@@ -559,6 +564,12 @@ transfer).
      - RW
      - 0x00000100
      - [15:0] update count limit, 16 to 65535.
+   * - 0x014
+     - RAISED
+     - RO, W1C
+     - 0x00000000
+     - [15:0] bit s set when a rebuild of subband s has raised a pivot:
+       sticky, write one to clear.
    * - 0x100 + 4s
      - LAMBDA_s
      - RW
@@ -581,8 +592,33 @@ value, for:
 * a write of 0 to a LAMBDA register,
 * a write of less than 16 to LIMIT.
 
-A flag event and a write that clears the same STATUS bit in the same
-``pclk`` cycle leave the bit set.
+A flag event and a write that clears the same STATUS or RAISED bit in the
+same ``pclk`` cycle leave the bit set. A write to RAISED is never refused, and
+a zero bit in it changes nothing.
+
+RAISED tells software which subbands set PIVOT_RAISED. A rebuild step of
+subband s that raises its pivot sets RAISED[s] in the same ``pclk`` cycle as
+PIVOT_RAISED, because both travel in one flag transfer. Raises that happen
+before that transfer is sent, on one subband or several and in consecutive
+cycles or not, all arrive together in it, so none is lost. Whenever
+PIVOT_RAISED is set by a raise, the raise's subband is set in RAISED too, and
+every set bit of RAISED stands for at least one raise since it was last
+cleared, except after a core reset (see Resets). Clearing one of the two
+leaves the other as it is.
+
+Both bits can be read at most 10 ``pclk`` cycles after ``sts_irq`` rises
+for the raise (with ``CTRL[4]`` set), or after the raise itself. The bound
+covers a transfer that is still outstanding when the raise happens. It does
+not hold in the 31 ``clk`` cycles after a core reset, when nothing is sent.
+An interrupt handler can therefore see ``sts_irq`` high before STATUS and
+RAISED show the flag.
+
+Software handles a raise in this order: write one to PIVOT_RAISED, read
+RAISED, write the value read back to RAISED, and only then raise
+``LAMBDA_s`` of each subband that it showed. A raise that arrives after the
+read keeps its bit, or sets it again, and sets PIVOT_RAISED again, so it is
+handled in the next round. Clearing RAISED after the new ``LAMBDA_s`` has
+been written would lose a raise made with the new value.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -641,11 +677,11 @@ clock must keep running while its reset is asserted.
        flight, pending rebuilds, the event counter and the core's copy of the
        configuration and flags. Stored channels and inverse words stay in
        memory but are masked.
-     - Every APB register returns to its reset value, STATUS included, and
-       the core's copy of the flags is cleared. A value in transfer that the
-       core has not yet applied is dropped.
+     - Every APB register returns to its reset value, STATUS and RAISED
+       included, and the core's copy of the flags is cleared. A value in
+       transfer that the core has not yet applied is dropped.
    * - State kept
-     - APB registers and STATUS.
+     - APB registers, STATUS and RAISED.
      - Users, inverses and pending work in the core. A pass or rebuild in
        flight runs to its end with the values it sampled.
    * - After release
@@ -662,12 +698,33 @@ current inverses. After an APB reset alone the resend carries the reset
 values, so a subband whose ``LAMBDA_s`` or ``CHEXP_s`` had been programmed
 gets a rebuild.
 
+Flag events that the core raises while the APB domain is in reset, or in the
+few cycles before, may or may not appear in STATUS and RAISED after the
+reset. A transfer that reaches the APB side during the reset is dropped, and
+one that reaches it later is taken, and which of the two happens depends on
+the phase of the clocks. Every event raised after ``apb_pready`` has risen
+again is delivered. A core reset drops the events that the core has not yet
+sent, and sends nothing for 31 ``clk`` cycles after its release. Because the
+core's request toggle returns to its reset value, the APB side can take the
+last transfer before the reset a second time, which sets again the STATUS
+and RAISED bits that that transfer carried, even if software has cleared
+them since. A transfer that the reset cuts off before the APB side has seen
+it is lost. Software that needs STATUS and RAISED to show only raises after a
+core reset clears both once CFG_PENDING has fallen after the reset.
+
 A beat offered in the first cycle after ``rst_n`` rises is not accepted,
 and waits for the resend. A precoder request offered in that cycle is
 accepted at the fourth ``clk`` edge after release, once ``pc_req_ready`` has
 risen, and its response is zero. An APB access started in the first cycle
 after ``presetn`` rises is held by ``apb_pready`` until the APB domain leaves
-reset, and then completes normally.
+reset, and then completes normally. A read of STATUS or RAISED held so
+returns zero in the flag bits, because the register was loaded before any
+flag transfer could be taken. The read returns CFG_PENDING as 1, since the
+whole configuration is marked for the resend from the reset on. An APB access
+in the first cycle after ``rst_n`` rises completes at once. STATUS and RAISED
+then read what they held before the core reset, or that value with the bits
+of the last transfer before the reset set again, which lands by the fourth
+``pclk`` edge after the first ``clk`` edge of the reset.
 
 The minimum lengths give every register of the domain at least four clock
 edges in reset, counting the two edges of synchronized release, which is more
@@ -740,8 +797,18 @@ Where the order is free, a test must not depend on it.
        to clear before the next message.
    * - An APB write during the resend after a reset
      - The core ends with the last value written.
-   * - A flag event and a STATUS write that clears it, in one cycle
+   * - A flag event and a STATUS or RAISED write that clears it, in one
+       cycle
      - The flag stays set.
+   * - A flag event in the core while a write of one to the same STATUS bit
+       crosses to the core's copy of the flags
+     - STATUS keeps the flag, but the core's copy can lose it, so
+       ``sts_irq`` can stay low while STATUS shows an enabled flag. Software
+       reads STATUS again after each clear and handles what it shows.
+   * - Pivots raised on several subbands, or on one subband again, before
+       the flag transfer that carries the first
+     - The transfer carries all of them, and sets every raised subband's
+       RAISED bit in one ``pclk`` cycle.
    * - ``rst_n`` and a message in progress
      - The message is dropped and queues no event.
    * - ``rst_n`` and precoder responses in flight

@@ -196,7 +196,8 @@ operand:
   ``vl = align(LAMBDA_s << 16, Sd - Sc)``.
 
 We discard a pass when sig is 0 or less, or below vf. A rebuild step
-replaces a sig below vl by vl and sets PIVOT_RAISED. Then sig is normalized to
+replaces a sig below vl by vl and sets PIVOT_RAISED, and the subband's bit
+in RAISED. Then sig is normalized to
 24 bits by truncation. With ``Ls = bitlen(sig)``, ``M = sig >> (Ls - 24)`` if
 Ls is 24 or more and ``sig << (24 - Ls)`` otherwise, at exponent
 ``e_sig = Sc + Ls - 24``, and ``r = recip(M, e_sig)``.
@@ -542,6 +543,14 @@ against 267 allowed. It then rebuilds four users with exactly equal channels
 at the earlier edge of ``P_max / 511``, a kappa_2 of about 2,000, and misses
 on subband 14 (1.3e3 against 190 allowed). We keep it in the testbench as a
 listed miss.
+
+A raised pivot is how such a copy shows itself, and the remedy is a larger
+``LAMBDA_s`` on that subband. RAISED marks each subband on which a rebuild
+step raised its pivot. When PIVOT_RAISED is set, software clears it, reads
+RAISED, clears the bits that it read, and then raises ``LAMBDA_s`` of each
+marked subband, which queues a rebuild of that subband with the new value. A
+raise of that rebuild then sets its bits again rather than being cleared
+with the old ones.
 
 Units
 -----
@@ -1021,10 +1030,15 @@ with a level that stays high from its reset until a full resend has completed,
 so the APB side sees the request however short the core reset was.
 
 Flag events cross back the same way, as one request and acknowledge
-handshake whose held data is the five-bit backlog of flags raised since the
-last transfer. Events in consecutive ``clk`` cycles are therefore merged into
-the backlog rather than lost, as they would be with a toggle per flag. The
-APB side sets the sticky STATUS bits from it. Every single-bit crossing is a
+handshake whose held data (``status_hold``, 21 bits) is the five-bit backlog
+of flags raised since the last transfer and the 16-bit backlog of subbands
+whose rebuild raised a pivot. The sequencer registers the subband of the
+update slot (``flag_pivot_subband``) in the cycle in which it registers
+``flag_pivot_raised``, and the core side of ``giu_apb`` sets that subband's
+bit of ``raised_backlog`` with the flag. Events in consecutive ``clk`` cycles
+and on several subbands are therefore merged into the backlog rather than
+lost, as they would be with a toggle per flag. The APB side sets the sticky
+STATUS and RAISED bits (``status_flags``, 21 bits) from it in one cycle. Every single-bit crossing is a
 ``giu_sync`` instance, so the crossing checks and the scan stitching find
 them by name.
 
@@ -1257,8 +1271,8 @@ which is more than 90% of the workload's cycles. The Gram walker (``g_busy
 g_phase_d g_word g_half g_user g_rem``) changes in 39% of the cycles, but its
 exact enable, the issue decode, arrives too late for a gate at SS, and its
 shallow enables are true in more than 90%. ``g_inflight`` has only five flops,
-too few for a leaf buffer of its own. ``quiet``, ``flag_pivot_raised`` and
-``sts_busy`` load in every cycle. All of these stay on the free clock.
+too few for a leaf buffer of its own. ``quiet``, ``flag_pivot_raised``,
+``flag_pivot_subband`` and ``sts_busy`` load in every cycle. All of these stay on the free clock.
 
 Vector unit, APB, ingress and inverse bank
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1325,7 +1339,8 @@ The ingress beat fields take ``ready_q`` rather than the accept, so
 are the synchronizers (six on ``clk`` in ``giu_apb``, four in the core reset
 synchronizer), the APB handshake state on ``clk`` (``config_ack``, ``item_pending``,
 ``item_age``, ``core_state``, ``core_fresh``, ``core_need``,
-``status_request``, ``flag_backlog``, ``guard``, ``status_hold``), the flag
+``status_request``, ``flag_backlog``, ``raised_backlog``, ``guard``,
+``status_hold``), the flag
 path (``core_flags``, ``sts_irq``), the
 ready and valid flops of the ingress and inverse bank, the two ingress error
 pulses, ``upd_b_macro upd_b_enables`` (their only enable is a deep decode in
@@ -1338,7 +1353,9 @@ Count
 
 With these 109 gates 276 of the 18,256 registers on ``clk`` of release 1.3
 stay on the free clock, and the 23 new valid registers join them, 299 of
-18,279 in all (1.6%). ``make cell-classes``
+18,279 in all (1.6%). Release 1.5 adds 36 registers on the free ``clk``
+(``flag_pivot_subband``, ``raised_backlog`` and ``status_hold[20:5]``), 335 of
+18,315 (1.8%). ``make cell-classes``
 counts the registers behind a gate by unit on the final layout, and the
 target is at least 90% of the registers on ``clk``.
 
@@ -1740,4 +1757,144 @@ a second round repairs slew, load and hold once more on the extraction of
 the first round's routes, leaving setup alone, and routes and extracts
 again. The final database, the GDS and the sign-off run all take the
 ECO's result.
+
+
+Functional ECO: RAISED
+----------------------
+
+Release 1.5 adds the RAISED register to the routed layout of release 1.4
+without a new layout. The RTL, scripts and layout of release 1.4 stay as they
+are and ``make`` still builds them. The function change is a patch in
+``eco/`` that ``make`` applies to a copy of the RTL and testbench, and the
+ECO is a scripted stage on release 1.4's final database. This specification
+and the interface page describe the patched design.
+
+Function
+~~~~~~~~
+
+.. list-table:: Registers of the patch
+   :header-rows: 1
+   :widths: 34 10 14 42
+
+   * - Register
+     - Bits
+     - Clock
+     - Function
+   * - ``u_core.u_seq.flag_pivot_subband``
+     - 4 (new)
+     - ``clk``, free
+     - ``u_s`` of the update slot, loaded every cycle, so it belongs to the
+       same step as ``flag_pivot_raised``
+   * - ``u_apb.raised_backlog``
+     - 16 (new)
+     - ``clk``, free
+     - subbands raised since the last flag transfer, reset by ``rst_n``,
+       loaded like ``flag_backlog``
+   * - ``u_apb.status_hold[20:5]``
+     - 16 (new)
+     - ``clk``, free
+     - held copy of ``raised_backlog``, loaded with ``status_hold[4:0]``
+   * - ``u_apb.status_flags[20:5]``
+     - 16 (new)
+     - APB
+     - RAISED, reset by ``presetn``, set from ``status_hold[20:5]`` on a
+       transfer, cleared by a write of one to 0x014
+   * - ``u_apb.apb_prdata[15:0]``, ``u_apb.apb_pslverr``
+     - 17 (changed)
+     - APB
+     - read data and error of the new address
+
+The sequencer's subband enters ``giu_apb`` through one new port of
+``giu_seq`` and ``giu_core``. ``status_send`` and the 31-cycle guard after a
+core reset stay as they are: a subband bit is set only together with
+PIVOT_RAISED in ``flag_backlog``, so the five flag bits still decide when a
+transfer is sent. The APB read path gains one more decoded term in the
+read-data multiplexer, in front of ``apb_prdata``, whose input has the
+2.0 ns of the APB budget.
+
+Steps on the database
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage reads release 1.4's ``6_final.odb`` and works as follows.
+
+1. Synthesize the patched RTL with the release's synthesis script. This
+   netlist is the ECO level's synthesized netlist for the equivalence checks.
+2. Pair the nets of the new netlist with those of release 1.4's synthesized
+   netlist, from the ports, register outputs and memory outputs inward,
+   gate by gate where cell and inputs agree. A register whose inputs pair
+   is unchanged. A new register, or one whose inputs do not pair, gets its
+   fan-in cone copied: every gate of the cone that does not pair is
+   created in the database, and every paired net is taken from the
+   database, where it is the net of the gate of the same name, register or
+   port.
+3. Connect the changed registers' data pins to their new cones and remove
+   the gates of the old cones that then drive nothing.
+4. Create each new register as the scan flop that the layout uses
+   (``SDFHx1``). Synthesis maps every register to ``DFFHQNx1``, and the
+   layout's swap to ``SDFHx1`` keeps its output QN and its function, so a
+   copied cone reads and drives each register net with the polarity that
+   both netlists give it.
+5. Place each new cell at the middle of the placed pins that it connects,
+   the clock pins left out.
+6. Connect each new register's clock pin to the nearest leaf net of the
+   register tree that its clock comes from (the free ``clk`` tree for the
+   core side and the APB clock's tree for ``status_flags``), among the
+   leaves that clock fewer than 30 flops.
+7. Stitch the new registers into the scan chains. Each chain takes six or
+   seven, and the seven go to the shortest chains, so the chains of 2,347
+   and 2,348 flops become chains of 2,354 and 2,355. Each register goes in
+   after the nearest flop of a chain that still has room, never after a
+   chain's last flop, and its scan enable joins that flop's ``scan_en``
+   net.
+8. Legalize the new cells with every other cell locked and the padding
+   rule applied.
+9. Repair slew and load, and hold in ``func``, ``shift`` and ``capture`` at
+   SS and FF with the release's margin of 10 ps, on the data nets that the
+   ECO created or changed. Every other net, every clock net and every cell
+   of the release is held, so repair neither resizes a released cell nor
+   touches the clock tree. Legalize again.
+10. Route the changed nets incrementally, fill, and write the final
+    database, netlist, DEF and GDS of the ECO level, then its hand-off
+    views. Sign-off and the project's own clock report then measure the
+    slew and skew at the leaves that took new flops.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The ECO level's sign-off configuration includes the same limits as release
+1.4 and adds a ``[frozen]`` table that starts at release 1.4's final DEF.
+It keeps the ports, pin shapes, pin order and outline, the placement of
+every cell of release 1.4, and the clock tree. Added flops are new sinks of
+the tree, and the gates removed from the old cones leave the placement, so
+both are listed under ``except``. The ECO's own targets are bounds on the
+frozen figures.
+
+.. list-table:: ECO targets
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - no cell of release 1.4 may move
+   * - ``cells_resized``
+     - 0
+     - repair works only on new nets and new cells
+   * - ``cells_added``
+     - CELLS_ADDED
+     - the 52 registers, the cone gates that do not pair (PAIRED_GATES in the
+       synthesized patch) and an allowance for hold and slew buffers
+   * - ``nets_rerouted``
+     - NETS_REROUTED
+     - the nets of the new cells, the nets whose pins they join, and the
+       neighbours that the detailed router rips up and routes again, which
+       it does on a routed layout whatever the wires' status
+
+The ECO level keeps every target of release 1.4 at or better than its limit:
+setup at SS in ``func`` of +20 ps or more, hold and removal positive at FF in
+every mode, clock skew at SS of 35 ps or less, the electrical, IR, SLVT and
+clock-slew limits, clean DRC and LVS, 90% of the ``clk`` registers behind a
+gate, workload power of 129.3 mW or less and at most 95,000 placed cells.
 
