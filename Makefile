@@ -374,7 +374,8 @@ clock-gating-bad: $(CLOCK_PIN_POWER)
 	  > $(FLOW_WORK)/clock_gating_bad/share.log 2>&1
 	grep "^GATED SHARE FAIL: 9000 of [0-9]* registers on clk behind a clock gate" $(FLOW_WORK)/clock_gating_bad/share.log
 
-# Sign-off: the whole flow to GDS, the sign-off command, then the checks that it does not make.
+# Sign-off: the whole flow to GDS, the sign-off command, then the checks that it does not make, for
+# release 1.4 and then for the functional ECO on its layout (eco/eco.mk).
 # SIGNOFF_ARGS passes options to the command, such as --record for the run that renews runs/signoff.csv.
 # Each own check runs even when an earlier one failed, and the target fails if any did.
 FINAL_NETLIST := $(RESULTS)/6_final.v
@@ -389,6 +390,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory equivalence-final FINAL_EQ_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # Hand-off views of the routed block: GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by
@@ -630,6 +632,8 @@ CI_IN_RANGE_CORES ?= 6
 
 ci:
 	signoff run signoff/giu.toml --only lock,design,bench
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/giu_eco.toml --only lock,design,bench
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-in-range ci-layout
 
 ci-in-range:
@@ -664,3 +668,6 @@ prove-staging-read-bad:
 	cp $(PROOF_STAGING_FILES) $(PROOF_WORK)/staging_bad/
 	! (cd $(PROOF_WORK)/staging_bad && sby -f staging_read.sby > sby.log 2>&1)
 	grep -q "DONE (FAIL" $(PROOF_WORK)/staging_bad/sby.log
+
+# Release 1.5, the functional ECO
+include eco/eco.mk
