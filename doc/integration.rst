@@ -276,6 +276,72 @@ mean of that insertion delay, so that the block's port registers see the
 clock with the chip's registers.
 
 
+Status and interrupts
+---------------------
+
+``sts_irq`` is high while a STATUS flag that ``CTRL`` enables is set in the
+core's own copy of the flags (Grotto-GIU ports and registers, Status outputs
+and APB registers). Of the flags, PIVOT_RAISED (STATUS bit 4) is the one that
+calls for a change of configuration. A rebuild that meets a pivot below
+``lambda_s`` uses ``lambda_s`` instead and sets that flag, which is how a copy
+outside the range of the error bound shows itself (the specification's Range
+of the error bound). The remedy is a larger ``LAMBDA_s`` on that subband.
+
+Release 1.5, a functional ECO on the layout of release 1.4, adds the register
+RAISED, which tells software on which subbands a rebuild raised its pivot
+(the specification's Functional ECO: RAISED).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 13 10 13 51
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Fields
+   * - 0x014
+     - RAISED
+     - RO, W1C
+     - 0x00000000
+     - [15:0] bit s set when a rebuild of subband s has raised a pivot,
+       sticky, write one to clear.
+
+A raise on subband s sets RAISED[s] in the same ``pclk`` cycle as
+PIVOT_RAISED, because both travel in one flag transfer. RAISED therefore has
+no interrupt enable of its own, and ``CTRL[4]`` covers it. Raises on several
+subbands, or on one subband again, before that transfer is sent all arrive in
+it together, so none is lost. Every set bit stands for at least one raise
+since the bit was last cleared, except after a core reset (Resets below). A
+write to RAISED is never refused, and a zero bit in it changes nothing.
+
+Software handles PIVOT_RAISED in this order:
+
+1. Write one to PIVOT_RAISED.
+2. Read RAISED.
+3. Write the value read back to RAISED.
+4. Raise ``LAMBDA_s`` of each subband set in that value. Each new value
+   queues a rebuild of that subband, which uses it.
+
+RAISED is cleared before the new ``LAMBDA_s`` is written because the rebuild
+with the new value can raise its pivot again, and a clear after the write
+would lose that raise. A raise that arrives after the read keeps its bit, or
+sets it again, and sets PIVOT_RAISED again, so it is handled in the next
+round.
+
+PIVOT_RAISED and the raised subband's bit of RAISED can be read at most 10
+``pclk`` cycles after ``sts_irq`` rises for the raise (with ``CTRL[4]`` set),
+or after the raise itself. An interrupt handler can therefore see ``sts_irq``
+high before STATUS and RAISED show the flag. The bound does not hold in the
+31 ``clk`` cycles after a core reset, when the core sends no flags.
+
+A write of one to a STATUS bit clears the core's copy of that flag as well.
+A flag event in the core while such a clear crosses to the core leaves the
+flag in STATUS but can lose it in the core's copy, so ``sts_irq`` can stay low
+while STATUS shows an enabled flag. Software therefore reads STATUS again
+after each clear and handles what it shows.
+
+
 Resets
 ------
 
@@ -295,12 +361,13 @@ may be asserted alone or with the other, in any order.
      - Every user (the precoder reads zeros until users join again), the
        event queue, the message in progress, responses in flight, pending
        rebuilds, the event counter and the core's copy of the configuration
-       and flags. The APB registers and STATUS are kept.
+       and flags. The APB registers, STATUS and RAISED are kept.
    * - ``presetn``
      - 4 ``pclk`` cycles
-     - Every APB register, STATUS included, the core's copy of the flags and
-       any configuration value in transfer. Users, inverses and pending work
-       in the core are kept, and the precoder goes on reading.
+     - Every APB register, STATUS and RAISED included, the core's copy of
+       the flags and any configuration value in transfer. Users, inverses
+       and pending work in the core are kept, and the precoder goes on
+       reading.
 
 ``rpt_ready`` and ``pc_req_ready`` fall at once with ``rst_n``, and
 ``apb_pready`` with ``presetn``. After release ``pc_req_ready`` rises at the
@@ -308,6 +375,20 @@ third ``clk`` edge and ``apb_pready`` at the third ``pclk`` edge.
 ``rpt_ready`` stays low after either reset until the APB side has sent the
 whole configuration to the core again. After an APB reset that resend carries
 the reset values, so software must program the configuration again.
+
+An APB reset clears STATUS, RAISED and the core's copy of the flags. Flags
+that the core raised shortly before or during the reset and had not yet sent
+can still reach STATUS and RAISED after it, without the core's copy, so
+``sts_irq`` does not rise for them. Software therefore reads STATUS once
+after an APB reset.
+
+A core reset clears the core's copy of the flags and keeps STATUS and
+RAISED, so ``sts_irq`` is low while STATUS still shows the earlier flags.
+The APB side can also take the last flag transfer before the core reset a
+second time, which sets again the STATUS and RAISED bits that it carried,
+even if software has cleared them since. Software that needs STATUS and
+RAISED to show only raises after a core reset clears both once CFG_PENDING
+has fallen after the reset.
 
 The clear of ``apb_pready`` by ``presetn`` is not timed, because the 2.0 ns
 APB output budget cannot fit inside the one-period bound on ``presetn``, and

@@ -9,6 +9,9 @@ both corners, otherwise the slow one. Overflow is from a global route of the
 run's database. A dash means that the run did not reach the stage or did not
 measure the figure.
 
+The commands, verdicts and changes of each release, with what stayed open,
+are in the `Grotto-GIU release notes <release_notes.rst>`_.
+
 .. list-table::
    :header-rows: 1
 
