@@ -517,7 +517,7 @@ must leave as they are, so they are documented rather than changed.
      - The interface page and the integration notes give the order: clear
        PIVOT_RAISED, read RAISED, write the value read back, and only then
        raise ``LAMBDA_s``.
-     - Bench run raised (a raise on another subband between the read and
+     - Bench run errors, its RAISED part (a raise on another subband between the read and
        the clear keeps its bit)
    * - 2
      - A write of one to PIVOT_RAISED crosses to the core's copy of the
@@ -535,7 +535,7 @@ must leave as they are, so they are documented rather than changed.
      - minor
      - No change, for the reason of finding 2. The interface page states
        the outcome, and software reads STATUS once after an APB reset.
-     - Bench run raised (APB reset alone, checks only what the
+     - Bench run errors, its RAISED part (APB reset alone, checks only what the
        specification fixes)
    * - 4
      - After a core reset, the last transfer before it can land again during
@@ -545,20 +545,20 @@ must leave as they are, so they are documented rather than changed.
      - minor
      - The interface page gives both outcomes and the latest edge (the
        fourth ``pclk`` edge after the first ``clk`` edge of the reset).
-     - Bench run raised (core reset alone, first-cycle read)
+     - Bench run errors, its RAISED part (core reset alone, first-cycle read)
    * - 5
      - The replay after a core reset sets a RAISED bit with no raise since
        it was cleared, against "every set bit stands for a raise".
      - minor
      - The sentence names the exception, and software clears STATUS and
        RAISED once CFG_PENDING has fallen after a core reset.
-     - Bench run raised
+     - Bench run errors, its RAISED part
    * - 6
      - CFG_PENDING in a STATUS read held through the end of an APB reset
        was not given.
      - minor
      - The interface page gives it as 1.
-     - Bench run raised (first-cycle read after ``presetn``)
+     - Bench run errors, its RAISED part (first-cycle read after ``presetn``)
    * - 7
      - ``sts_irq`` rises before RAISED and STATUS show the raise, with no
        stated bound.
@@ -566,7 +566,7 @@ must leave as they are, so they are documented rather than changed.
      - The interface page bounds it at 10 ``pclk`` cycles outside the guard
        after a core reset and says that a handler can see the interrupt
        first.
-     - Bench run raised
+     - Bench run errors, its RAISED part
    * - 8
      - If the new registers were scan flops with only QN and the copied
        cones came from flops with Q, every copied bit would be inverted.

@@ -1883,9 +1883,12 @@ frozen figures.
      - 0
      - repair works only on new nets and new cells
    * - ``cells_added``
-     - CELLS_ADDED
-     - the 52 registers, the cone gates that do not pair (PAIRED_GATES in the
-       synthesized patch) and an allowance for hold and slew buffers
+     - 576
+     - the 52 registers, the 402 cone gates and one tie cell that the
+       released layout lacks (counted by the pairing of the synthesized
+       patch), and at most two repair buffers for each new register (its
+       data and scan inputs) and one for each of the 17 changed register
+       inputs
    * - ``nets_rerouted``
      - NETS_REROUTED
      - the nets of the new cells, the nets whose pins they join, and the

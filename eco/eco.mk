@@ -80,17 +80,22 @@ eco-gds: $(ECO_RESULTS)/6_final.gds
 include eco/trace.mk
 
 # Sign-off of the ECO level: the sign-off command on its own configuration, then the project's own
-# checks on the ECO's layout, netlist and patched RTL. The release rules serve, pointed at the ECO's
+# checks on the ECO's layout, netlist and patched RTL. The floorplan check reads a placed database,
+# which the ECO level does not have; its frozen check keeps the outline, pins and placement instead. The release rules serve, pointed at the ECO's
 # folders, and the ECO's results are taken as they are, never rebuilt by the release's recipes.
 ECO_OWN = RESULTS=$(ECO_RESULTS) FLOW_WORK=$(ECO_WORK) CHECK_DIR=$(ECO_CHECKS) SYNTH_DIR=$(ECO_SYNTH) \
   RTL_FILES="$(ECO_RTL)" ROUTED_ODB=$(ECO_RESULTS)/6_final.odb \
   -o $(ECO_RESULTS)/6_final.def -o $(ECO_RESULTS)/5_route.odb -o $(ECO_SYNTH)/giu.v
 
-.PHONY: signoff-eco
+.PHONY: signoff-eco eco-checks
 signoff-eco: $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/giu_eco.toml $(SIGNOFF_ARGS) || status=1; \
-	PLACED_ODB=$(ECO_RESULTS)/6_final.odb $(OPENROAD_EXE) -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+eco-checks: $(ECO_RESULTS)/6_final.gds
+	status=0; \
 	for check in check-route clock-report check-xstate; do \
 	  $(MAKE) --no-print-directory $$check $(ECO_OWN) || status=1; \
 	done; \
@@ -99,3 +104,52 @@ signoff-eco: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence-final FINAL_EQ_NETLIST=$(ECO_NETLIST) \
 	  FINAL_EQ_DIR=$(ECO_CHECKS)/equiv_final $(ECO_OWN) || status=1; \
 	exit $$status
+
+# Hand-off views of the ECO level, their read-backs and bad cases, the models' correlation, and the
+# cell classes and clock gating table, all by the release's rules pointed at the ECO's folders and its
+# sign-off run
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/giu_eco
+ECO_VIEWS_OWN    = $(ECO_OWN) HANDOFF=$(ECO_DIR)/handoff SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SDC_WORK=$(ECO_DIR)/handoff_sdc \
+  SIGNOFF_RUN_DIR=$(ECO_SIGNOFF_OUT) POWER_TSV=$(ECO_SIGNOFF_OUT)/power/instances.tsv
+
+.PHONY: handoff-eco handoff-check-bad-eco handoff-correlate-eco cell-classes-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff $(ECO_VIEWS_OWN)
+
+handoff-check-bad-eco:
+	$(MAKE) --no-print-directory handoff-check-bad $(ECO_VIEWS_OWN)
+
+handoff-correlate-eco:
+	$(MAKE) --no-print-directory handoff-correlate $(ECO_VIEWS_OWN)
+
+cell-classes-eco:
+	$(MAKE) --no-print-directory cell-classes $(ECO_VIEWS_OWN)
+
+# Coverage and mutants of the ECO level on its bench without the listed misses, as make
+# coverage-in-range does for release 1.4, in a project root of its own with the patched description
+ECO_IN_RANGE      := $(BUILD)/eco_in_range
+ECO_IN_RANGE_ROOT := $(ECO_IN_RANGE)/root
+
+.PHONY: eco-coverage-in-range
+eco-coverage-in-range: $(ECO_DESIGN)/design.json
+	rm -rf $(ECO_IN_RANGE) && mkdir -p $(ECO_IN_RANGE_ROOT)/signoff $(ECO_IN_RANGE_ROOT)/$(ECO_SRC)
+	for entry in $(IN_RANGE_LINKS); do ln -s $(CURDIR)/$$entry $(ECO_IN_RANGE_ROOT)/$$entry; done
+	ln -s $(CURDIR)/signoff/giu_eco.toml $(CURDIR)/signoff/giu.limits.toml $(ECO_IN_RANGE_ROOT)/signoff/
+	ln -s $(abspath $(ECO_DESIGN)) $(ECO_IN_RANGE_ROOT)/$(ECO_DESIGN)
+	grep -v -e "^giu_eco:coverage:" -e "^giu_eco:mutants:" signoff/pending > $(ECO_IN_RANGE_ROOT)/signoff/pending
+	python3 -c 'import json, re, sys; \
+	  misses = re.findall(r"^giu_eco:bench:run/(\S+)", open("signoff/pending").read(), re.M); \
+	  design = json.load(open(sys.argv[1])); \
+	  runs = design["bench"]["plusargs"]; \
+	  kept = [run for run in runs if run.lstrip("+").replace(" +", ",") not in misses]; \
+	  print("bench runs left out:", ", ".join(sorted(set(runs) - set(kept))) or "none"); \
+	  design["bench"]["plusargs"] = kept; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC)/giu_eco.json $(ECO_IN_RANGE_ROOT)/$(ECO_SRC)/giu_eco.json
+	cd $(ECO_IN_RANGE_ROOT) && signoff run signoff/giu_eco.toml --only coverage,mutants -j $(NUM_CORES) \
+	  --out $(abspath $(BUILD))/signoff/eco_in_range
+
+# The except list of the ECO level's [frozen] table, written into signoff/giu_eco.toml from the ECO
+# stage's records, to be committed with the stage that changed it
+.PHONY: eco-frozen-except
+eco-frozen-except: $(ECO_RESULTS)/5_route.odb
+	python3 eco/frozen_except.py $(ECO_DIR)/eco_cones.txt $(ECO_WORK)/reports/eco_cells.txt signoff/giu_eco.toml

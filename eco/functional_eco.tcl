@@ -92,7 +92,20 @@ proc resolve {ref} {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "functional ECO: no port $first"
       }
-      return [$bterm getNet]
+
+      # A new gate reads an input port behind the port's own buffer, since the electrical rules want a
+      # buffer between every port and the logic.
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              return [$output getNet]
+            }
+          }
+        }
+      }
+      error "functional ECO: port $first has no buffer to read behind"
     }
     const {
       set master [expr {$first ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
@@ -323,9 +336,9 @@ proc leaf_driver {net} {
   return NULL
 }
 
-# The tree builder put at most 30 flops on a leaf, and a leaf keeps to that. A leaf also takes new
-# flops only up to an eighth of the flops that it clocks, so that its delay, and with it the hold of
-# its released flops, moves little: 16 new flops on a leaf of two cost 9 ps of hold at FF.
+# The tree builder put at most 30 flops on a leaf, and a leaf keeps to that. A leaf also takes at most
+# a quarter more flops than it clocks, or two, so that its delay, and with it the hold of its released
+# flops, moves little: 16 new flops on a leaf of two cost 9 ps of hold at FF.
 set leaves_of {}
 set sinks {}
 set released_sinks {}
@@ -348,7 +361,7 @@ foreach inst $new_registers {
     lassign $entry leaf flops
     set driver [leaf_driver $leaf]
     if {$driver eq "NULL" || [dict get $sinks $leaf] >= 30 ||
-        [dict get $sinks $leaf] >= [dict get $released_sinks $leaf] + [dict get $released_sinks $leaf] / 8} {
+        [dict get $sinks $leaf] - [dict get $released_sinks $leaf] >= max(2, [dict get $released_sinks $leaf] / 4)} {
       continue
     }
     set gap [distance $inst $driver]

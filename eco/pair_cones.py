@@ -320,9 +320,9 @@ def main():
         return None
 
     # Signatures
-    # Both netlists are simulated on the same random values. A patched net whose values equal those of
-    # a released net that the database still holds is taken from the database. Simulation only finds
-    # the candidates: the equivalence checks of the final netlist prove the result.
+    # Both netlists are simulated on the same random values, and a register whose data input has other
+    # values than in the released netlist is changed. Simulation only finds the candidates: the
+    # equivalence checks of the final netlist prove the result.
     mask = (1 << PATTERNS) - 1
     released_values = defaultdict(tuple)
     patched_values = defaultdict(tuple)
@@ -330,16 +330,6 @@ def main():
         for netlist, values in ((released, released_values), (patched, patched_values)):
             for net, value in simulate(netlist, directions, functions, round_number).items():
                 values[net] += ("0" if value == 0 else "1" if value == mask else hash(value),)
-    by_value = {}
-    for name in sorted(released.cells):
-        master = released.cells[name][0]
-        for pin, position, net in released.outputs(name, directions):
-            if net in released_values and released_values[net] not in by_value and reference(net) is not None:
-                by_value[released_values[net]] = net
-    for name in sorted(released.ports):
-        if released.ports[name] == "input":
-            by_value.setdefault(released_values[name], name)
-
     def constant(net):
         signature = patched_values.get(net)
         if signature == ("0",) * ROUNDS:
@@ -371,11 +361,53 @@ def main():
             raise SystemExit(f"pair_cones: output port {name} changed its function; not handled")
 
     # Cones to copy
+    # A cone is copied down to the ports, the registers, the memories and the gates that the released
+    # netlist holds with the same function on the same inputs, which are taken from the database.
+    # Gates are never reused on simulated values alone: one that matched the patch on every pattern drawn
+    # still differed from it, which sign-off's equivalence check found.
     copy = []
     copied = set()
+    gate_index = defaultdict(list)
+    for name, (master, pins) in released.cells.items():
+        if not is_state(master):
+            key = (function_of(master), tuple(released.inputs(name, directions)))
+            gate_index[key].append(name)
+    paired = {}
+
+    def pair_of(net):
+        if net in paired:
+            return paired[net]
+        paired[net] = None
+        source = patched.driver.get(net)
+        result = None
+        if source is not None and source[0] == "port":
+            result = net
+        elif source is not None:
+            cell = source[1]
+            master = patched.cells[cell][0]
+            pin, position = source[2]
+            if is_state(master):
+                if cell in released.cells:
+                    result = released.cells[cell][1][pin][position]
+            else:
+                inputs = []
+                for input_pin, input_position, input_net in patched.inputs(cell, directions):
+                    old = pair_of(input_net)
+                    if old is None:
+                        break
+                    inputs.append((input_pin, input_position, old))
+                else:
+                    candidates = gate_index.get((function_of(master), tuple(inputs)), [])
+                    old_cell = cell if cell in candidates else (candidates[0] if candidates else None)
+                    if old_cell is not None:
+                        result = released.cells[old_cell][1][pin][position]
+        if result is not None and reference(result) is None:
+            result = None
+        paired[net] = result
+        return result
 
     def reused(net):
-        return constant(net) is not None or patched_values.get(net) in by_value
+        return constant(net) is not None or pair_of(net) is not None
 
     def need(net):
         if reused(net):
@@ -406,10 +438,9 @@ def main():
         value = constant(net)
         if value is not None:
             return f"const {value}"
-        if patched_values.get(net) in by_value:
-            ref = reference(by_value[patched_values[net]])
-            if ref is None:
-                return f"port {{{by_value[patched_values[net]]}}}"
+        old = pair_of(net)
+        if old is not None:
+            ref = reference(old)
             if ref[0] == "port":
                 return f"port {{{ref[1]}}}"
             return f"pin {{{escaped(ref[1])}}} {ref[2]}"

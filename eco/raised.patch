@@ -1,16 +1,3 @@
-diff -ru a/design.json b/design.json
---- a/design.json	2026-12-25 21:11:51.300372901 +0000
-+++ b/design.json	2026-12-25 21:12:11.327463562 +0000
-@@ -36,7 +36,8 @@
-     "seconds": 40,
-     "plusargs": ["+test=workload", "+test=join_leave", "+test=precoder", "+test=rebuild", "+test=errors",
-                  "+test=reset_core", "+test=reset_apb", "+test=reset_both", "+test=reset_sweep",
--                 "+test=config_change", "+test=strong_weak", "+test=equal_rebuild"],
-+                 "+test=config_change", "+test=strong_weak", "+test=equal_rebuild",
-+                 "+test=raised"],
-     "timescale": "1ns/1ps"
-   },
-   "spec": "doc/plan.rst",
 diff -ru a/rtl/giu.v b/rtl/giu.v
 --- a/rtl/giu.v	2026-12-25 21:11:51.298567038 +0000
 +++ b/rtl/giu.v	2026-12-25 21:12:01.038412509 +0000
@@ -908,11 +895,17 @@ diff -ru a/rtl/giu_seq.v b/rtl/giu_seq.v
    // Main
    //--------------------------------------------------------------------------
  
-@@ -2028,6 +2639,7 @@
-       "config_change": test_config_change();
-       "strong_weak": test_range("strong_weak");
-       "equal_rebuild": test_range("equal_rebuild");
-+      "raised":      test_raised();
-       default:       fail({"unknown test ", test_name});
-     endcase
+@@ -2044,6 +2655,13 @@
+                      worst_error, worst_allowed));
+     end
  
++    // The bench may hold twelve runs, so RAISED is checked in run errors, after a reset of both domains
++    // that starts it from the same state as a run of its own.
++    if (test_name == "errors") begin
++      initial_reset();
++      test_raised();
++    end
++
+     clk_wait(8);
+     note($sformatf("%0d cycles, %0d commits, %0d sessions", cycle, commit_total, session_count));
+     finished = 1'b1;
