@@ -32,14 +32,14 @@ global_route -start_incremental
 
 # Names for the new cells and nets
 # A copied gate keeps its unit path, so that the unit counts still place it. The synthesized names
-# inside a unit repeat between the two netlists, so every new name starts with eco_.
+# inside a unit repeat between the two netlists, so every new name starts with eco_. No new name is
+# that of any cell or net, since a netlist reader refuses a cell named like a wire.
 proc new_name {name kind} {
   set dot [string last . $name]
   set base [expr {$dot < 0 ? "eco_$name" : "[string range $name 0 $dot]eco_[string range $name [expr {$dot + 1}] end]"}]
   set candidate $base
   set count 0
-  while {($kind eq "inst" && [$::block findInst $candidate] ne "NULL") ||
-         ($kind eq "net" && [$::block findNet $candidate] ne "NULL")} {
+  while {[$::block findInst $candidate] ne "NULL" || [$::block findNet $candidate] ne "NULL"} {
     set candidate ${base}_[incr count]
   }
   return $candidate
@@ -111,7 +111,7 @@ proc resolve {ref} {
       set master [expr {$first ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
       set pin [expr {$first ? "H" : "L"}]
       set tie [make_inst $master "tie[incr ::ties]"]
-      set net [odb::dbNet_create $::block [new_name "tie$::ties" net]]
+      set net [odb::dbNet_create $::block [new_name "tie${::ties}_net" net]]
       [$tie findITerm $pin] connect $net
       return $net
     }

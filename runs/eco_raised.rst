@@ -1,0 +1,118 @@
+Functional ECO: RAISED on release 1.4's layout
+==============================================
+
+Release 1.5 adds the register RAISED (Grotto-GIU ports and registers, APB
+registers) to the routed layout of release 1.4 without a new layout. This
+record covers the patch, how the ECO stage finds what to copy, the cells by
+kind, the builds that were tried, and the figures before and after.
+
+The patch
+---------
+
+``eco/raised.patch`` changes five RTL files and the testbench of release
+1.4, and ``make eco-src`` applies it to a copy in ``build/eco/src``. The
+sequencer registers the update slot's subband beside ``flag_pivot_raised``
+(``flag_pivot_subband``, 4 bits), the core side of ``giu_apb`` keeps a
+16-bit ``raised_backlog`` beside ``flag_backlog``, and the held data
+``status_hold`` and the sticky ``status_flags`` grow from 5 to 21 bits.
+The read multiplexer gains address 0x014, which is no longer refused. The
+testbench gains the checks of RAISED, written from the specification, and
+its register walk now reads 0x014 as mapped. The sign-off command allows
+twelve bench runs, and release 1.4 has twelve, so the RAISED checks run at
+the end of run ``errors``, after a reset of both domains that gives them the
+state of a run of their own (59,423 cycles for the whole run).
+
+Finding what to copy
+--------------------
+
+The patched RTL is synthesized with the release's script. A first pairing
+matched the two synthesized netlists gate by gate from the registers
+inward, by function and inputs. It found 12,748 registers changed and
+46,845 gates to copy, because synthesis builds units that the patch does
+not touch differently once the netlist around them changes (the lanes'
+adders, the vector unit and the inverse bank among them). The RTL of those
+units is the same, so the difference is only structure.
+
+``eco/pair_cones.py`` therefore compares values, not structure. It
+simulates both netlists on the same 2^19 random patterns (eight rounds of
+2^16), seeded by the name of each port, register and memory output. A
+register is changed when its data input's values differ, and a patched net
+whose values equal those of a released net that the database still holds
+is taken from the database. A read of one APB address needs ten address
+bits and four controls to agree, about one pattern in 2^15. With 2^16
+patterns three of the 16 read data bits were still taken as unchanged, and
+with 2^19 all 16 were found. The simulation only proposes: the equivalence
+job and the sign-off equiv and rtl checks prove the final netlist.
+
+.. list-table:: Pairing of the patched netlist (build/eco/eco_cones.txt)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Count
+   * - New registers
+     - 52 (``flag_pivot_subband`` 4, ``raised_backlog`` 16,
+       ``status_hold[20:5]`` 16, ``status_flags[20:5]`` 16)
+   * - Changed register inputs
+     - 17 (``apb_prdata[15:0]`` and ``apb_pslverr``, data pins)
+   * - Gates copied
+     - 310 (OA332x1 112, INVx1 49, AO32x1 33, AND5x1 19, AND3x1 16,
+       AO33x2 16, AOI21x1 15, AND4x1 10, OA22x2 10, OR2x2 9, and 21 of
+       seven other kinds)
+
+Cones are copied down to the ports, the registers, the memories and the
+released gates that have the same function on paired inputs, which are
+read from the database. The new gates read an input port behind the port's
+own buffer. The old cones of the 17 changed registers drive nothing once the
+registers take their new cones, and are removed.
+
+Builds
+------
+
+Each build ran the whole ECO stage on the same release 1.4 database (about
+2.5 minutes on eight threads after synthesis and pairing). The timing
+figures are the stage's own, from its extraction, at SS for setup and FF for
+hold, against 22.0 and 11.3 ps for release 1.4 read the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - Build
+     - Change and what it showed
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - A
+     - Values reused by simulation, each cell at the middle of all its
+       pins, each register on the nearest leaf, the scan enable of the
+       chain neighbour. A new ``flag_pivot_subband`` flop pulled 30 um of
+       wire onto the inverter of ``u_s[1]`` (worst path into the inverse
+       bank's queue gate), and new scan enables reached across the die
+       (-164 ps on the flow's scan enable budget).
+     - 12.8
+     - 5.7
+   * - B
+     - Registers placed at their data net, the scan enable of the nearest
+       flop, setup repaired on the extraction. The 16 ``raised_backlog``
+       flops landed on one leaf that clocked 2 flops, so its 2 released
+       flops took a later edge (``u_core.u_reduce.p1_valid`` scan input).
+     - 18.3
+     - 2.3
+   * - C
+     - A leaf may take an eighth more flops. The APB clock's leaves then
+       had no room for the 16 new ``status_flags`` flops, and the stage
+       stopped.
+     - -
+     - -
+   * - D
+     - A leaf may take a quarter more, or two. Sign-off run of this build:
+       setup +25.4 ps and hold +9.1 ps, but its equiv check found
+       ``apb_prdata[5]`` unlike the patched netlist, and its electrical
+       check six ``apb_pwdata`` ports that met a new gate with no buffer.
+     - 24.9
+     - 8.5
+   * - E
+     - Gates reused only where function and paired inputs agree, ports read
+       behind their buffers.
+     - 24.9
+     - 9.5
