@@ -34,7 +34,7 @@ global_route -start_incremental
 # A copied gate keeps its unit path, so that the unit counts still place it. The synthesized names
 # inside a unit repeat between the two netlists, so every new name starts with eco_. No new name is
 # that of any cell or net, since a netlist reader refuses a cell named like a wire.
-proc new_name {name kind} {
+proc new_name {name} {
   set dot [string last . $name]
   set base [expr {$dot < 0 ? "eco_$name" : "[string range $name 0 $dot]eco_[string range $name [expr {$dot + 1}] end]"}]
   set candidate $base
@@ -61,7 +61,7 @@ proc find_master {name} {
 }
 
 proc make_inst {master name} {
-  set inst [odb::dbInst_create $::block [find_master $master] [new_name $name inst]]
+  set inst [odb::dbInst_create $::block [find_master $master] [new_name $name]]
   lappend ::new_cells $inst
   return $inst
 }
@@ -72,7 +72,7 @@ proc resolve {ref} {
   switch $kind {
     new {
       if {![dict exists $::new_nets $first]} {
-        dict set ::new_nets $first [odb::dbNet_create $::block [new_name $first net]]
+        dict set ::new_nets $first [odb::dbNet_create $::block [new_name $first]]
       }
       return [dict get $::new_nets $first]
     }
@@ -111,7 +111,7 @@ proc resolve {ref} {
       set master [expr {$first ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
       set pin [expr {$first ? "H" : "L"}]
       set tie [make_inst $master "tie[incr ::ties]"]
-      set net [odb::dbNet_create $::block [new_name "tie${::ties}_net" net]]
+      set net [odb::dbNet_create $::block [new_name "tie${::ties}_net"]]
       [$tie findITerm $pin] connect $net
       return $net
     }
@@ -465,7 +465,7 @@ foreach inst $new_registers {
   [$inst findITerm SI] connect $scan_net
   set output [[$inst findITerm QN] getNet]
   if {$output eq "NULL"} {
-    set output [odb::dbNet_create $block [new_name "[$inst getName]_scan" net]]
+    set output [odb::dbNet_create $block [new_name "[$inst getName]_scan"]]
     [$inst findITerm QN] connect $output
   }
   [$successor findITerm SI] connect $output
