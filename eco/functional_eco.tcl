@@ -379,6 +379,45 @@ foreach inst $new_registers {
   puts $eco_record "clock [$inst getName] [$best getName] [format %.1f [expr {$best_distance / 1000.0}]] um"
 }
 
+# Places near the clock
+# A new register then moves to the middle of the flops of its leaf, so that its clock wire is as short
+# as theirs and its edge comes with theirs: at the middle of its data net, 16 registers had leaf wires of
+# 40 to 70 um and clock edges up to 12 ps after every released register at SS. The copied gates then
+# settle again between their moved registers.
+foreach inst $new_registers {
+  set leaf [[$inst findITerm CLK] getNet]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$leaf getITerms] {
+    set flop [$iterm getInst]
+    if {$flop eq $inst || [lsearch -exact $new_registers $flop] >= 0 || [$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+}
+set gates {}
+foreach inst $new_cells {
+  if {[lsearch -exact $new_registers $inst] < 0} {
+    lappend gates $inst
+  }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $gates {
+    set point [middle_of $inst $placed]
+    if {[llength $point]} {
+      $inst setLocation {*}$point
+    }
+  }
+}
+
 # Scan
 # Every chain is traced from its scan input. A new register goes in after the nearest chained flop
 # of a chain that has taken fewer than its share of the new registers, and never after a chain's last

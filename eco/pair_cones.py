@@ -212,9 +212,21 @@ def is_state(master):
 
 
 # A difference in one read address of the APB (ten address bits and four more controls) shows in about
-# one pattern in 2^15, so 2^19 patterns are run, in rounds that keep the memory small.
+# one pattern in 2^15, so 2^19 patterns are run, in rounds that keep the memory small. Half the rounds
+# draw sparse or dense values, one bit in 16 set or clear, since a condition such as an empty 35-bit
+# mask of dirty registers never comes true on even draws.
 PATTERNS = 1 << 16
 ROUNDS = 8
+
+
+def draw(seed, round_number):
+    generator = random.Random(f"{round_number} {seed}")
+    if round_number < 4:
+        return generator.getrandbits(PATTERNS)
+    words = [generator.getrandbits(PATTERNS) for _ in range(4)]
+    if round_number < 6:
+        return words[0] & words[1] & words[2] & words[3]
+    return words[0] | words[1] | words[2] | words[3]
 
 
 def simulate(netlist, directions, functions, round_number):
@@ -224,12 +236,12 @@ def simulate(netlist, directions, functions, round_number):
     value = {}
     for name, direction in netlist.ports.items():
         if direction == "input":
-            value[name] = random.Random(f"{round_number} port {name}").getrandbits(PATTERNS)
+            value[name] = draw(f"port {name}", round_number)
     gates = []
     for name, (master, pins) in netlist.cells.items():
         if is_state(master):
             for pin, position, net in netlist.outputs(name, directions):
-                value[net] = random.Random(f"{round_number} state {name} {pin} {position}").getrandbits(PATTERNS)
+                value[net] = draw(f"state {name} {pin} {position}", round_number)
         else:
             gates.append(name)
     compiled = {}
@@ -330,13 +342,13 @@ def main():
         for netlist, values in ((released, released_values), (patched, patched_values)):
             for net, value in simulate(netlist, directions, functions, round_number).items():
                 values[net] += ("0" if value == 0 else "1" if value == mask else hash(value),)
+    # Only a tie cell makes a constant: a net that the simulation never saw change may still change.
     def constant(net):
-        signature = patched_values.get(net)
-        if signature == ("0",) * ROUNDS:
-            return "0"
-        if signature == ("1",) * ROUNDS:
-            return "1"
-        return None
+        source = patched.driver.get(net)
+        if source is None or source[0] != "cell":
+            return None
+        function = function_of(patched.cells[source[1]][0])
+        return {"TIEHI": "1", "TIELO": "0"}.get(function)
 
     # New and changed registers, and output ports that must not change
     new_registers = []
