@@ -1883,17 +1883,19 @@ frozen figures.
      - 0
      - repair works only on new nets and new cells
    * - ``cells_added``
-     - 576
-     - the 52 registers, the 402 cone gates and one tie cell that the
-       released layout lacks (counted by the pairing of the synthesized
+     - 595
+     - the 52 registers, the 422 cone gates that the released layout
+       lacks (counted by the pairing of the synthesized
        patch), and at most two repair buffers for each new register (its
        data and scan inputs) and one for each of the 17 changed register
        inputs
    * - ``nets_rerouted``
-     - NETS_REROUTED
-     - the nets of the new cells, the nets whose pins they join, and the
-       neighbours that the detailed router rips up and routes again, which
-       it does on a routed layout whatever the wires' status
+     - 2,000
+     - the nets of the new cells and the nets whose pins they join (1,174
+       in the first complete build), the neighbours that the detailed router
+       rips up and routes again with them, which it does on a routed layout
+       whatever the wires' status (394 more in that build), and a quarter
+       over that
 
 The ECO level keeps every target of release 1.4 at or better than its limit:
 setup at SS in ``func`` of +20 ps or more, hold and removal positive at FF in

@@ -113,6 +113,25 @@ hold, against 22.0 and 11.3 ps for release 1.4 read the same way.
      - 8.5
    * - E
      - Gates reused only where function and paired inputs agree, ports read
-       behind their buffers.
+       behind their buffers. Sign-off run of this build: setup +24.5 ps,
+       hold +9.2 ps, frozen, crossings, electrical and LVS passed, but the
+       clock skew at SS rose to 42.6 ps (the new registers' clocks came up
+       to 12 ps after every released register's), equiv still found
+       ``apb_prdata[5]`` different, and the workload on the final netlist
+       stopped because CFG_PENDING never read low. The cone of that bit holds
+       the test that the 35-bit mask of dirty registers is empty, which no
+       even random draw makes true, so the pairing had taken the net for a
+       constant and tied it.
      - 24.9
      - 9.5
+   * - F
+     - Constants only from tie cells, half the simulation rounds sparse or
+       dense (422 gates copied), and each new register moved among the flops
+       of its leaf. Sign-off (equiv, frozen, parasitics, electrical and slack
+       only): equiv passed, setup +24.3 ps, hold +11.1 ps, clock skew 31.0 ps
+       at SS (TT 34.1, FF 36.7), 514 cells added, 271 removed, none moved or
+       resized, 1,568 nets rerouted. The equivalence job proved the final
+       netlist equal to the patched RTL in 50 s, where builds D and E had
+       ended undecided after 15 minutes.
+     - 24.9
+     - 11.3
