@@ -411,6 +411,24 @@ are in the `Grotto-GIU release notes <release_notes.rst>`_.
      - 10 tracks
      - 0 DRC, 0 router violations, electrical rules met
      - 91,518 cells, 14,320 um2, 119.1 mW
+   * - `Functional ECO: RAISED <eco_raised.rst>`_, build E on release 1.4's layout, sign-off run stopped after equiv
+     - 82bd6a1 and working tree
+     - sign-off, ECO level
+     - +24.5 (extracted)
+     - 0
+     - +9.2
+     - -
+     - electrical and LVS pass; equiv fails at apb_prdata[5]
+     - 503 cells added, 271 removed
+   * - `Functional ECO: RAISED <eco_raised.rst>`_, build F, sign-off of equiv, frozen, parasitics, electrical and slack
+     - 0c9fec5
+     - sign-off, ECO level, five checks
+     - +24.3 (extracted)
+     - 0
+     - +11.1
+     - -
+     - electrical passes, equiv and frozen pass
+     - 514 cells added, 271 removed, 1,568 nets rerouted
 
 Continuous integration
 ----------------------
