@@ -1819,44 +1819,52 @@ The ECO stage reads release 1.4's ``6_final.odb`` and works as follows.
 
 1. Synthesize the patched RTL with the release's synthesis script. This
    netlist is the ECO level's synthesized netlist for the equivalence checks.
-2. Pair the nets of the new netlist with those of release 1.4's synthesized
-   netlist, from the ports, register outputs and memory outputs inward,
-   gate by gate where cell and inputs agree. A register whose inputs pair
-   is unchanged. A new register, or one whose inputs do not pair, gets its
-   fan-in cone copied: every gate of the cone that does not pair is
-   created in the database, and every paired net is taken from the
-   database, where it is the net of the gate of the same name, register or
-   port.
-3. Connect the changed registers' data pins to their new cones and remove
+2. Find the changed registers. Both synthesized netlists are simulated on
+   the same 2^19 patterns, half of them sparse or dense, and a register
+   whose data input takes other values than in release 1.4 is changed.
+   Synthesis builds even the units that the patch leaves alone
+   differently once the netlist around them changes, so structure alone
+   would call thousands of registers changed. The simulation only
+   proposes, and the equivalence checks prove the result.
+3. Copy the fan-in cone of each new and each changed register, down to
+   the ports, the registers, the memories and the released gates that
+   have the same function on inputs that pair in the same way. Those are
+   taken from the database by name. Every other gate of the cone is
+   created, and a new gate reads an input port behind the port's buffer.
+4. Connect the changed registers' data pins to their new cones and remove
    the gates of the old cones that then drive nothing.
-4. Create each new register as the scan flop that the layout uses
+5. Create each new register as the scan flop that the layout uses
    (``SDFHx1``). Synthesis maps every register to ``DFFHQNx1``, and the
    layout's swap to ``SDFHx1`` keeps its output QN and its function, so a
    copied cone reads and drives each register net with the polarity that
    both netlists give it.
-5. Place each new cell at the middle of the placed pins that it connects,
-   the clock pins left out.
-6. Connect each new register's clock pin to the nearest leaf net of the
+6. Place each new cell at the middle of the placed pins that it connects,
+   a new register at the cells of its data net.
+7. Connect each new register's clock pin to the nearest leaf net of the
    register tree that its clock comes from (the free ``clk`` tree for the
-   core side and the APB clock's tree for ``status_flags``), among the
-   leaves that clock fewer than 30 flops.
-7. Stitch the new registers into the scan chains. Each chain takes six or
+   core side and the APB clock's tree for ``status_flags``). A leaf keeps
+   to 30 flops and takes at most a quarter more than it clocks, or two,
+   so that its delay moves little. The register then moves to the middle
+   of its leaf's flops, so that its clock edge comes with theirs, and the
+   copied gates settle again between the moved registers.
+8. Stitch the new registers into the scan chains. Each chain takes six or
    seven, and the seven go to the shortest chains, so the chains of 2,347
    and 2,348 flops become chains of 2,354 and 2,355. Each register goes in
    after the nearest flop of a chain that still has room, never after a
-   chain's last flop, and its scan enable joins that flop's ``scan_en``
-   net.
-8. Legalize the new cells with every other cell locked and the padding
+   chain's last flop, and its scan enable joins the ``scan_en`` net of the
+   nearest flop.
+9. Legalize the new cells with every other cell locked and the padding
    rule applied.
-9. Repair slew and load, and hold in ``func``, ``shift`` and ``capture`` at
-   SS and FF with the release's margin of 10 ps, on the data nets that the
-   ECO created or changed. Every other net, every clock net and every cell
-   of the release is held, so repair neither resizes a released cell nor
-   touches the clock tree. Legalize again.
-10. Route the changed nets incrementally, fill, and write the final
-    database, netlist, DEF and GDS of the ECO level, then its hand-off
-    views. Sign-off and the project's own clock report then measure the
-    slew and skew at the leaves that took new flops.
+10. Repair slew and load, and hold in ``func``, ``shift`` and ``capture`` at
+    SS and FF with the release's margin of 10 ps, on the data nets that the
+    ECO created or changed. Every other net, every clock net and every cell
+    of the release is held, so repair neither resizes a released cell nor
+    touches the clock tree. Legalize, route the changed nets
+    incrementally, fill and extract. A second round repairs setup, slew
+    and hold once more on that extraction and routes what it changed.
+11. Write the final database, netlist, DEF and GDS of the ECO level, then
+    its hand-off views. Sign-off and the project's own clock report then
+    measure the slew and skew at the leaves that took new flops.
 
 Frozen layout
 ~~~~~~~~~~~~~

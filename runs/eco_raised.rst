@@ -33,32 +33,51 @@ not touch differently once the netlist around them changes (the lanes'
 adders, the vector unit and the inverse bank among them). The RTL of those
 units is the same, so the difference is only structure.
 
-``eco/pair_cones.py`` therefore compares values, not structure. It
-simulates both netlists on the same 2^19 random patterns (eight rounds of
-2^16), seeded by the name of each port, register and memory output. A
-register is changed when its data input's values differ, and a patched net
-whose values equal those of a released net that the database still holds
-is taken from the database. A read of one APB address needs ten address
-bits and four controls to agree, about one pattern in 2^15. With 2^16
-patterns three of the 16 read data bits were still taken as unchanged, and
-with 2^19 all 16 were found. The simulation only proposes: the equivalence
-job and the sign-off equiv and rtl checks prove the final netlist.
+``eco/pair_cones.py`` therefore finds the changed registers by their values.
+It simulates both netlists on the same 2^19 patterns (eight rounds of 2^16),
+seeded by the name of each port, register and memory output, and a register
+is changed when its data input's values differ. Half the rounds draw sparse
+or dense values. A read of one APB address needs ten address bits and four
+controls to agree, about one pattern in 2^15: with 2^16 even patterns three
+of the 16 read data bits were still taken as unchanged, and with 2^19 all 16
+were found. The simulation only proposes, and the equivalence job and the
+sign-off equiv and rtl checks prove the final netlist.
 
-.. list-table:: Pairing of the patched netlist (build/eco/eco_cones.txt)
+The cones themselves are copied by structure. Builds D and E also took a
+patched net from the database whenever a released net had the same
+simulated values, or tied it when it never changed. That was wrong for the
+test of ``apb_prdata[5]`` that the 35-bit mask of dirty registers is empty,
+which no even draw makes true (build E below).
+
+.. list-table:: Cells of the ECO, build F (build/eco/eco_cones.txt and build/eco/flow/reports/eco_cells.txt)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 12 48
 
-   * - Item
+   * - Kind
      - Count
+     - Cells
    * - New registers
-     - 52 (``flag_pivot_subband`` 4, ``raised_backlog`` 16,
-       ``status_hold[20:5]`` 16, ``status_flags[20:5]`` 16)
+     - 52
+     - ``flag_pivot_subband`` 4, ``raised_backlog`` 16,
+       ``status_hold[20:5]`` 16, ``status_flags[20:5]`` 16, all SDFHx1
    * - Changed register inputs
-     - 17 (``apb_prdata[15:0]`` and ``apb_pslverr``, data pins)
-   * - Gates copied
-     - 310 (OA332x1 112, INVx1 49, AO32x1 33, AND5x1 19, AND3x1 16,
-       AO33x2 16, AOI21x1 15, AND4x1 10, OA22x2 10, OR2x2 9, and 21 of
-       seven other kinds)
+     - 17
+     - data pins of ``apb_prdata[15:0]`` and ``apb_pslverr``
+   * - Copied gates
+     - 422
+     - OA332x1 126, INVx1 76, AO32x1 33, OR2x2 28, OR3x1 25, AND5x1 24,
+       AND3x1 19, AO33x2 16, AOI21x1 15, AND4x1 14, OA22x2 10, NAND2x1 9,
+       AND2x2 8, NOR2x1 6, OA331x1 4, AO21x1 4, and 5 of five other kinds
+   * - Hold buffers
+     - 33
+     - HB1xp67 26, HB2xp67 6, HB3xp67 1
+   * - Slew and setup buffers
+     - 7
+     - BUFx2 4, BUFx3 3
+   * - Removed
+     - 271
+     - the old cones of the changed registers: 258 gates of ``u_apb``, 8
+       repair buffers, 3 remapped gates and 2 hold buffers
 
 Cones are copied down to the ports, the registers, the memories and the
 released gates that have the same function on paired inputs, which are
