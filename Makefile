@@ -33,7 +33,7 @@ define flow_stage
 	STAGE=$(1) RESULTS_DIR=$(RESULTS) $(OPENROAD_EXE) -exit -no_init flow/write_def.tcl
 endef
 
-.PHONY: all synth floorplan place timing-place check-floorplan check-floorplan-bad early ci ci-in-range ci-layout
+.PHONY: all synth floorplan place timing-place check-floorplan check-floorplan-bad early ci ci-in-range ci-layout ci-eco
 .PHONY: cts route eco final gds signoff precoder-pins handoff handoff-check handoff-check-bad
 .PHONY: check-route check-route-bad clock-report clock-report-bad coverage-in-range check-scan-view-bad
 .PHONY: prove-staging-read prove-staging-read-bad
@@ -626,15 +626,19 @@ coverage-in-range:
 	  --out $(abspath $(BUILD))/signoff/in_range
 
 # Continuous integration
-# The in-range coverage and mutant run goes beside the layout steps, on cores of its own, to keep CI
-# inside its time limit. Output is grouped by step.
+# The in-range coverage and mutant run and the ECO level's checks go beside the layout steps, to keep CI
+# inside its time limit: in series after them, on a loaded machine, CI took 21 min 29 s. Output is
+# grouped by step.
 CI_IN_RANGE_CORES ?= 6
 
 ci:
 	signoff run signoff/giu.toml --only lock,design,bench
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-in-range ci-layout ci-eco
+
+# The ECO level's lock, design and bench checks, on the patched copy
+ci-eco:
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/giu_eco.toml --only lock,design,bench
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-in-range ci-layout
 
 ci-in-range:
 	$(MAKE) coverage-in-range NUM_CORES=$(CI_IN_RANGE_CORES)
