@@ -138,7 +138,12 @@ Known weaknesses, not items of the pending list:
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design and bench checks, coverage and mutants on the bench without its listed miss, the flow through placement, the equivalence check of the placed netlist, the early sign-off run, the floorplan check and its failing case, and the precoder pin table |
-| `make signoff` | synthesis, layout to GDS with the ECO stage, the whole sign-off run and the project's own checks |
+| `make signoff` | synthesis, layout to GDS with the ECO stage, the whole sign-off run and the project's own checks for release 1.4, then the same for the functional ECO of release 1.5 (`make signoff-eco`) |
+| `make eco-src`, `make eco-synth`, `make eco-layout`, `make eco-gds` | release 1.5: the patch `eco/raised.patch` applied to a copy of the RTL and testbench, its synthesis, and the ECO stage on release 1.4's final database, under `build/eco` |
+| `make eco-checks` | the project's own checks on the ECO level: route, clock report, four-state reset, SLVT, scan shift and equivalence |
+| `make handoff-eco`, `make handoff-check-bad-eco`, `make handoff-correlate-eco`, `make cell-classes-eco` | the hand-off views, their failing cases, the models' correlation and the cell classes of the ECO level |
+| `make eco-trace-compare`, `make eco-trace-compare-bad` | every run of release 1.4's bench on release 1.4's RTL (commit cd833f1) and on the patched copy, compared with the qualified comparison, the answer to an access to 0x014 left out (under two minutes) |
+| `make eco-coverage-in-range` | sign-off coverage and mutants of the ECO level on its bench without the listed misses |
 | `make handoff`, `make handoff-check` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains) and their read-back, each without the sign-off command's helpers |
 | `make handoff-correlate` | each corner's Liberty model against the flat netlist with that corner's SPEF, port group by port group (about 10 minutes) |
 | `make scan-view` | the scan chain view, traced in the final database |
@@ -164,8 +169,9 @@ Known weaknesses, not items of the pending list:
 `build/` should be a link to a folder outside the checkout. The tools that run each step, and
 their versions, are listed in the tools' notes (Tools, in `tools/`).
 
-The project needs the sign-off command `signoff`, configured in `signoff/giu.toml`, which
-includes the locked limits in `signoff/giu.limits.toml`. Only its verdict SIGNOFF PASS counts as
+The project needs the sign-off command `signoff`, configured in `signoff/giu.toml` for release 1.4
+and `signoff/giu_eco.toml` for the ECO level of release 1.5, both of which include the locked
+limits in `signoff/giu.limits.toml`. Only its verdict SIGNOFF PASS counts as
 signed off.
 
 ## Documents
