@@ -566,7 +566,8 @@ must leave as they are, so they are documented rather than changed.
      - The interface page bounds it at 10 ``pclk`` cycles outside the guard
        after a core reset and says that a handler can see the interrupt
        first.
-     - Bench run errors, its RAISED part
+     - Not covered: the bench does not measure the delay from ``sts_irq`` to
+       RAISED, and the bound rests on the handshake's cycle count
    * - 8
      - If the new registers were scan flops with only QN and the copied
        cones came from flops with Q, every copied bit would be inverted.
