@@ -517,8 +517,8 @@ must leave as they are, so they are documented rather than changed.
      - The interface page and the integration notes give the order: clear
        PIVOT_RAISED, read RAISED, write the value read back, and only then
        raise ``LAMBDA_s``.
-     - Bench run errors, its RAISED part (a raise on another subband between the read and
-       the clear keeps its bit)
+     - Bench run errors, its RAISED part, in part: a clear of one bit leaves
+       the others set. The order itself is software's and no run follows it
    * - 2
      - A write of one to PIVOT_RAISED crosses to the core's copy of the
        flags while a new raise is in flight. STATUS ends set, the core's copy
@@ -558,7 +558,8 @@ must leave as they are, so they are documented rather than changed.
        was not given.
      - minor
      - The interface page gives it as 1.
-     - Bench run errors, its RAISED part (first-cycle read after ``presetn``)
+     - Not covered: the bench checks the flag bits of that read and not
+       CFG_PENDING
    * - 7
      - ``sts_irq`` rises before RAISED and STATUS show the raise, with no
        stated bound.
