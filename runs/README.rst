@@ -429,6 +429,15 @@ are in the `Grotto-GIU release notes <release_notes.rst>`_.
      - -
      - electrical passes, equiv and frozen pass
      - 514 cells added, 271 removed, 1,568 nets rerouted
+   * - `Release 1.5 <eco_raised.rst>`_, fresh clone, sign-off run 12 (release 1.4 and the ECO level)
+     - 59cc9ac
+     - sign-off of both levels
+     - +24.3 (extracted)
+     - 0
+     - +11.1 (func, shift and capture)
+     - 10 tracks (release 1.4's layout)
+     - 0 DRC, electrical rules met, frozen and equiv pass
+     - 91,761 cells, 14,356 um2, 119.1 mW
 
 Continuous integration
 ----------------------

@@ -154,3 +154,68 @@ hold, against 22.0 and 11.3 ps for release 1.4 read the same way.
        ended undecided after 15 minutes.
      - 24.9
      - 11.3
+
+Release 1.5
+-----------
+
+The fresh clone of commit 59cc9ac rebuilt release 1.4 and the ECO level
+with ``make signoff`` (sign-off run 12, 2 h 12 min). The ECO level's final
+DEF is byte for byte that of build F. Its sign-off run ends SIGNOFF OPEN with
+25 checks passing and only the listed miss's items open::
+
+  PASS  equiv        6 of 6 items passed, 537 s
+  PASS  frozen       7 of 7 items passed, 731 s
+          note: placement: frozen.except allows 271 changes
+          note: clock_tree: frozen.except allows 52 changes
+  PASS  slack        69 of 69 items passed, 1717 s
+  PASS  rtl          7 of 7 items passed, 2602 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF OPEN giu_eco (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+.. list-table:: Before and after the ECO
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4, sign-off run 11
+     - ECO level, sign-off run 12
+   * - Setup at SS in func
+     - +26.1 ps
+     - +24.3 ps
+   * - Hold at FF, every mode
+     - +11.1 ps
+     - +11.1 ps
+   * - Clock skew at SS, TT, FF
+     - 30.8, 34.3, 36.5 ps
+     - 31.0, 34.1, 36.7 ps
+   * - Workload power, clock network
+     - 119.06 mW, 4.67 mW
+     - 119.13 mW, 4.69 mW
+   * - IR drop
+     - 1.93%
+     - 1.93%
+   * - Placed cells, cell area
+     - 91,518, 14,320 um2
+     - 91,761, 14,356 um2
+   * - Scan chains
+     - 2,347 and 2,348 flops
+     - 2,354 and 2,355 flops
+   * - Cells added, removed, moved, resized
+     - -
+     - 514, 271, 0, 0
+   * - Nets rerouted
+     - -
+     - 1,568
+
+The setup figure's path is release 1.4's, from ``rpt_valid`` into
+``u_ingress.ready_q``. Its input budget counts from the register nearest the
+registers' mean clock arrival, which the 52 new registers move, so it reads
+1.8 ps less. The clock trunks kept their layers and cells, but the detailed
+router moved 0.05 um of their wire (19,772.700 um on M5 and M6 before,
+19,772.652 um after).
+
+Not checked here: the bench gives no flag transfer two subbands' raises at
+once, and does not measure the bound from ``sts_irq`` to RAISED (Grotto-GIU
+design review, Review of the RAISED register and its ECO). The ECO stage
+routes only incrementally, so no global-route overflow figure of the ECO
+level exists.

@@ -7,6 +7,98 @@ section. The release bars allow no open item, and run ``equal_rebuild`` has
 been open in every release, so no release is signed off. The runs behind each
 release are rows of the run table (Runs).
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 59cc9ac, sign-off run 12: the functional ECO that adds
+the register RAISED (Grotto-GIU ports and registers, APB registers) to the
+routed layout of release 1.4 (record: Functional ECO: RAISED on release
+1.4's layout). From a fresh clone with an empty build folder, ``make
+signoff`` rebuilt release 1.4, whose final DEF came out byte for byte that
+of release 1.4's own build, signed it off again, and then built and signed
+off the ECO level. The ECO level's final DEF is byte for byte that of the
+trial build F of commit 0c9fec5, on which the hand-off views were first
+written and read back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - Command
+     - Verdict
+     - Time
+   * - ``make signoff SIGNOFF_ARGS="--record -j 10"``
+     - Release 1.4: SIGNOFF OPEN, 24 checks pass, as in sign-off run 11.
+       ECO level (``signoff/giu_eco.toml``): SIGNOFF OPEN, 25 checks pass,
+       frozen, equiv, rtl, electrical and clocks among them; bench,
+       coverage, mutants and gatesim open on the listed miss. Figures of
+       both levels recorded in ``runs/signoff.csv``. Every own check passes
+       on both levels, and the equivalence job proves each final netlist
+       equal to its RTL
+     - 2 h 12 min (each sign-off run 50 to 55 min)
+   * - ``make eco-trace-compare``, ``make eco-trace-compare-bad``
+     - all 12 runs of release 1.4's bench give release 1.4's port outputs
+       on the patched RTL, the answer to 0x014 left out in one; a copy that
+       accepts 0x0FC fails at ``apb_pslverr`` in the cycle after the
+       exception
+     - 2 min
+   * - ``make eco-coverage-in-range`` (commit 2e72105, working build)
+     - coverage 98.1% of lines and 95.2% of branches; mutants 96.7% and
+       90% in control logic, the three survivors release 1.4's
+     - 13 min
+   * - ``make handoff-eco``, ``make handoff-correlate-eco``,
+       ``make handoff-check-bad-eco`` (trial build F, the same final DEF)
+     - every view written and all 27 read-back checks pass; port groups
+       within 0.8 ps in setup and 6.3 ps in hold of the flat netlist, port
+       by port up to 11.3 ps in hold at ``pc_req_subband[0]`` at FF; every
+       broken view fails
+     - 53, 11 and 3 min
+
+.. list-table:: Release 1.4 and release 1.5
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 (run 11)
+     - Release 1.5 (run 12)
+   * - Setup at SS, func
+     - +26.1 ps
+     - +24.3 ps
+   * - Hold at FF, every mode
+     - +11.1 ps
+     - +11.1 ps
+   * - Clock skew at SS (TT, FF)
+     - 30.8 ps (34.3, 36.5)
+     - 31.0 ps (34.1, 36.7)
+   * - Workload power
+     - 119.06 mW
+     - 119.13 mW
+   * - IR drop
+     - 1.93%
+     - 1.93%
+   * - Placed cells, cell area
+     - 91,518, 14,320 um2
+     - 91,761, 14,356 um2
+   * - Registers
+     - 18,791
+     - 18,843
+   * - Scan chains
+     - 7 of 2,348, 1 of 2,347
+     - 3 of 2,355, 5 of 2,354
+   * - SLVT share
+     - 6.9%
+     - 6.9%
+   * - Synthesized cells
+     - 79,812
+     - 80,043
+
+Open after release 1.5: run ``equal_rebuild`` and the coverage, mutant and
+gate-level items that it stops on both levels, the global-route overflow of
+release 1.4's layout (10 tracks), which the ECO does not route again
+globally, and the rtl check's random points (1,132 on the ECO level). The
+release bars (``signoff run signoff/giu_eco.toml --release``) and the ECO
+level's cell classes run from the same clone after ``make signoff``.
+
 Release 1.4
 -----------
 

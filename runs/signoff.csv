@@ -13,3 +13,17 @@ giu,setup_slack_ns,0.026059
 giu,synth_cells,79812
 giu,timed_endpoints,120689
 giu,wire_length_um,1.10364e+06
+giu_eco,bench_report_cycles,5663
+giu_eco,cell_area_um2,14356
+giu_eco,core_area_um2,81881.3
+giu_eco,die_area_um2,83148
+giu_eco,excepted_endpoints,138
+giu_eco,exceptions,13
+giu_eco,hold_slack_ns,0.011067
+giu_eco,max_delays_ns,0.909
+giu_eco,period_ns,0.909
+giu_eco,power_mw,119.135
+giu_eco,setup_slack_ns,0.024303
+giu_eco,synth_cells,80043
+giu_eco,timed_endpoints,121001
+giu_eco,wire_length_um,1.11359e+06

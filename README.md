@@ -19,73 +19,64 @@ right is left to the precoder.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_ARGS="--record -j 10"` on commit cd833f1 from a fresh clone
-with an empty build folder (sign-off run 11, release 1.4, recorded in `runs/signoff.csv`; records:
-Clock gating throughout the datapath, Memory clock chains, clock skew and hold buffers), unless the
-row names another run. The design is **not signed off**: that run ends SIGNOFF OPEN, with bench,
-coverage, mutants and gate-level simulation open on the listed miss `equal_rebuild`, and the open
-items are listed under Status.
+Release 1.5 is the released level: the functional ECO that adds the register RAISED to release
+1.4's routed layout. Figures come from `make signoff SIGNOFF_ARGS="--record -j 10"` on commit
+59cc9ac from a fresh clone with an empty build folder, which rebuilt release 1.4 (its final DEF
+byte for byte that of release 1.4) and then the ECO level, signed off in its own run (sign-off run
+12, configuration `signoff/giu_eco.toml`, recorded in `runs/signoff.csv` under `giu_eco`; record:
+Functional ECO: RAISED on release 1.4's layout), unless the row names another run. The design is
+**not signed off**: that run ends SIGNOFF OPEN, with bench, coverage, mutants and gate-level
+simulation open on the listed miss `equal_rebuild`, and the open items are listed under Status.
+Release 1.4's figures are in the release notes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps | +26.1 ps slack in func (TT +117.7, FF +165.9) | sign-off run 11 |
-| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +11.1 ps in func, shift and capture (func at SS +28.4); removal +37.0 ps | sign-off run 11 |
-| Shift and capture setup | 10 ns shift clock | +5.89 ns at SS | sign-off run 11 |
-| APB clock 250 MHz, asynchronous | 4.0 ns | met; 3,300 crossings listed and checked | sign-off run 11 |
-| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 11 |
-| Port outputs of every bench run, release 1.4 target | equal to release 1.3's RTL, cycle by cycle | all 12 runs equal | `make trace-compare` on commit cd833f1 |
-| Clock gating, release 1.4 target | >= 90% of the registers on `clk` behind a gate | 98.4% (17,980 of 18,279; run 9: 56.1%); every unit listed with its free registers in the specification, Clock gating | `make cell-classes` in run 11 |
-| Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 11, 119.1 mW workload power (95.3 mW in the macros) |
-| Workload power, release 1.2 target | 129.3 mW | 119.1 mW (run 10: 118.6; run 9: 129.5); cells outside the memories 23.8 mW | sign-off run 11 |
-| Clock skew at SS, release 1.3 target | 35 ps | 30.8 ps (run 10: 51.1); 24.0 ps from the 1st to the 99th percentile; the sign-off figure `clock_skew_ns`, 36.5 ps, is the spread at FF (TT 34.3 ps) | sign-off run 11 |
-| Hold buffers outside the scan paths, release 1.3 target | 2,500 | 2,175 (run 10: 3,177; run 9: 1,613): 565 into memory inputs, 1,166 into register D pins, 438 into logic | `make cell-classes` in run 11 |
-| Scan-path buffers and inverters, release 1.2 target | 2,000 | 252 (run 10: 280) | `make cell-classes` in run 11 |
-| Placed cells, release 1.2 target | 95,000 | 91,518 (run 10: 91,841) | sign-off run 11 |
-| Global-route overflow after the tree | 0 | 10 tracks, **missed** (run 10: 9; run 9: 33) | first global route of run 11 |
-| Electrical rules (slew, capacitance) | kit limits | met; worst slew 290.7 ps at SS against 320 (run 10: one pin at 320.5) | sign-off run 11 |
-| SLVT share of cells | 32% | 6.9% of the final netlist (6,326 of 91,518) | `make check-slvt` in run 11 |
-| Outline | L of 83,150 um2 bounding box, 1.5 : 1 | 353.16 x 235.44 um (83,148 um2), notch 117.72 x 117.72 um | sign-off goal in run 11 |
-| Starting utilization of the L | 52% | 51.8% (54.6% placed) | `make check-floorplan` in run 11 |
-| Clock trunks on M5 and M6 | held after routing | 729 trunk nets, no wire off M5 and M6 | `make check-route` in run 11 |
-| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 22,103 padded cells keep their sites | `make check-route` in run 11 |
-| Clock-pin slew at typical | 60 ps | 33.7 ps (sign-off); own report 53.1 ps at a staging clock pin (70.7 ps at SS); port-register skew 16.7 ps of the 45.5 ps allowed | sign-off run 11, `make clock-report` |
-| Full scan, eight chains | 8 balanced | 7 chains of 2,348 flops and one of 2,347 along the clock tree, shift simulation passes | `make check-scan-shift` in run 11 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers, LVS clean | sign-off run 11 |
-| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 11 |
-| Planned size | 50,000 cells (estimate), 100,000 ceiling | 79,812 cells synthesized, 91,518 placed with scan, hold and repair cells | sign-off run 11 |
-| RTL coverage | 90% lines and branches | 98.1% and 95.2% | `make coverage-in-range`, commit 15954bb (the RTL of release 1.4) |
-| Mutants caught | 85% all, 70% control | 97% and 90% | `make coverage-in-range`, commit 15954bb |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps, and +20 ps kept by the ECO | +24.3 ps slack in func (release 1.4: +26.1; TT +117.7, FF +165.2) | sign-off run 12 |
+| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +11.1 ps in func, shift and capture, as in release 1.4 (func at SS +28.4) | sign-off run 12 |
+| Shift and capture setup | 10 ns shift clock | +5.87 ns at SS | sign-off run 12 |
+| APB clock 250 MHz, asynchronous | 4.0 ns | met; the crossing check passes, the 16 new bits of held data under the flag handshake included | sign-off run 12 |
+| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 12 |
+| Function of the ECO | every bench run passes but the listed miss, RAISED included | 11 of 12 runs pass; run `errors` holds the RAISED checks | sign-off run 12 |
+| Port outputs, release 1.5 target | release 1.4's bench on the patched RTL equal to release 1.4's (commit cd833f1), cycle by cycle, but for the answer to 0x014 | all 12 runs alike; the answer to 0x014 left out once, in run `reset_apb` | `make eco-trace-compare` |
+| Equivalence | final netlist equal to the patched RTL | equivalence job EQUIVALENT; sign-off equiv and rtl pass | sign-off run 12 and `make eco-checks` |
+| Frozen layout, release 1.5 target | ports, pins, pin order, outline, placement and clock tree kept; 595 cells added, 2,000 nets rerouted, none moved or resized | all kept; 514 cells added (52 registers, 422 copied gates, 33 hold and 7 other buffers), 271 removed, 0 moved, 0 resized, 1,568 nets rerouted | sign-off run 12 |
+| Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 12, 119.1 mW workload power |
+| Workload power, release 1.2 target | 129.3 mW | 119.1 mW (release 1.4: 119.1); clock network 4.69 mW | sign-off run 12 |
+| Clock skew at SS, release 1.3 target | 35 ps | 31.0 ps (release 1.4: 30.8); the sign-off figure `clock_skew_ns`, 36.7 ps, is the spread at FF (TT 34.1 ps) | sign-off run 12 |
+| Placed cells, release 1.2 target | 95,000 | 91,761 (release 1.4: 91,518) | sign-off run 12 |
+| Global-route overflow after the tree | 0 | 10 tracks, **missed**, in release 1.4's layout, which the ECO routes incrementally and does not route again globally | first global route of sign-off run 11 |
+| Electrical rules (slew, capacitance) | kit limits | met, 19 of 19 items | sign-off run 12 |
+| SLVT share of cells | 32% | 6.9% of the final netlist (6,332 of 91,761) | `make check-slvt` in run 12 |
+| Outline, pins, pin order | release 1.4's | kept (frozen check); L of 353.16 x 235.44 um, notch 117.72 x 117.72 um | sign-off run 12 |
+| Clock trunks on M5 and M6 | held after routing | 729 trunk nets, no wire off M5 and M6 | `make check-route` in run 12 |
+| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 22,117 padded cells keep their sites | `make check-route` in run 12 |
+| Clock-pin slew at typical | 60 ps | 33.7 ps (sign-off); own report 53.1 ps at a staging clock pin (70.7 ps at SS); port-register skew 16.7 ps | sign-off run 12, `make clock-report` |
+| Full scan, eight chains | 8 balanced | 3 chains of 2,355 flops and 5 of 2,354, the 52 new registers six or seven to a chain; shift simulation passes | `make check-scan-shift` in run 12 |
+| Routing, DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 12 |
+| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 12 |
+| Planned size | 50,000 cells (estimate), 100,000 ceiling | 80,043 cells synthesized, 91,761 placed with scan, hold and repair cells | sign-off run 12 |
+| RTL coverage | 90% lines and branches | 98.1% and 95.2% | `make eco-coverage-in-range` on commit 2e72105 |
+| Mutants caught | 85% all, 70% control | 96.7% and 90%; the three survivors are release 1.4's | `make eco-coverage-in-range` on commit 2e72105 |
 
 Coverage and mutants cannot run on the whole bench while its listed miss fails, so they are measured
-by the sign-off command on the bench without that run (`make coverage-in-range`).
+by the sign-off command on the bench without that run (`make eco-coverage-in-range`).
 
 ## Status
 
-The figures above are those of release 1.4, commit cd833f1 (sign-off run 11). The RTL was frozen
-at commit 6cbe7f6 and changed once since, for release 1.4, when it gained 109 clock gates (commits
-8013a62 to d42976a) and two vectors in place of arrays written under several gated clocks, which the
-sign-off rtl check could not read (commit bce731f). Every bench run gives the same output ports in
-the same cycles as release 1.3's RTL (`make trace-compare`). The RTL is frozen again at commit
-bce731f. The outline is fixed at the size above. Release 1.4 was built twice: the second build
-(commits 31896af to cd833f1) changes only the flow's memory clock step and its ECO stage, and the
-figures above are its own. Each release's commands, verdicts and changes, with the reasons for the
-clock gates, are in the release notes (Grotto-GIU release notes).
+The figures above are those of release 1.5, commit 59cc9ac (sign-off run 12, the ECO level). Its
+function, the register RAISED, is a patch in `eco/` that `make` applies to a copy of release 1.4's
+RTL and testbench (Grotto-GIU ports and registers, APB registers; Grotto-GIU specification,
+Functional ECO: RAISED). `rtl/` and `tb/` hold release 1.4's files, frozen at commit bce731f, and
+`make` still builds release 1.4 (commit cd833f1, sign-off run 11), whose final database is the ECO's
+start. The outline is fixed at the size above. Each release's commands, verdicts and changes are in
+the release notes (Grotto-GIU release notes).
 
-Release 1.5 is a functional ECO that adds the RAISED register on release 1.4's layout (Grotto-GIU
-ports and registers, APB registers, and Grotto-GIU specification, Functional ECO: RAISED), built by
-`make signoff` after release 1.4, and its sign-off is in progress.
-
-Closed in sign-off run 11 (release 1.4, commit cd833f1): function on RTL and both netlists,
-equivalence, the rtl check's reading of the RTL, crossings, timing in all three modes at every
-corner with extracted parasitics, the electrical rules, clocks and port skew, power and IR drop,
-placement, routing, DRC and LVS, and every check of the project's own, the clock trunks on M5 and M6
-included. The final netlist is proved equal to the RTL by the project's equivalence job
-(`make equivalence-final`, in `make signoff`). The hand-off views are written and read back at every
-corner (`make handoff`; record: Hand-off views). Release 1.3's power row is closed: the workload
-draws 119.1 mW against 129.5 mW, with the clock gates of release 1.4. The clock skew at SS (30.8
-ps), the hold buffers outside the scan paths (2,175) and the slew rule, which the first build of
-release 1.4 missed, are met by the second (record: Memory clock chains, clock skew and hold
-buffers).
+Closed in sign-off run 12 (release 1.5): function on RTL and both netlists but the listed miss,
+equivalence to the patched RTL, the rtl check, crossings, the frozen layout and the ECO's own
+targets, timing in all three modes at every corner with extracted parasitics, the electrical rules,
+clocks and port skew, power and IR drop, placement, routing, DRC and LVS, and every check of the
+project's own on both levels, the equivalence job included. The same run closes release 1.4's
+level again, with the figures of sign-off run 11.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -95,7 +86,8 @@ Open, each with its figure in `signoff/pending`:
   the runs there pass (Grotto-GIU specification, Range of the error bound).
 - Because that run fails, the sign-off command's coverage and mutant checks stop on the whole bench
   (rows `giu:coverage:run` and `giu:mutants:run`, listed as consequences of that miss). Their figures
-  above come from the same checks on the other eleven runs. Three mutants survive: one proved
+  above come from the same checks on the other eleven runs (rows `giu_eco:coverage:run` and
+  `giu_eco:mutants:run` for the ECO level). Three mutants survive, none in the patch: one proved
   equivalent, and two that only the vector unit testbench catches, one of which cannot be seen at
   the ports (Grotto-GIU design review, Surviving mutants of the gated RTL).
 - Global routing overflows by 10 tracks before detailed routing (9 in run 10, 33 in run 9), single
@@ -103,11 +95,11 @@ Open, each with its figure in `signoff/pending`:
   and the same placement gave 11 with the kept changes, so no single build reads below about ten.
   The notch corner and the area east of the staging stack, which held 24 of run 9's tracks, are
   clear (row `global_route_overflow`; record: Overflow after the clock tree).
-- The sign-off rtl check proves the next state of 17,665 of the 18,791 registers and leaves 1,126 to
-  its random runs, which find no difference (row `rtl_random_points`). Synthesis builds the arithmetic
+- The sign-off rtl check leaves 1,126 of release 1.4's 59,069 compare points, and 1,132 of the ECO
+  level's 59,225, to its random runs, which find no difference (row `rtl_random_points`). Synthesis builds the arithmetic
   as adder trees that share almost no internal signals with the check's own mapping of the RTL, so
-  their upper bits exceed its fixed solver budget. The project's equivalence job proves the final
-  netlist equal to the RTL in full (record: Registers that the RTL check does not prove).
+  their upper bits exceed its fixed solver budget. The project's equivalence job proves each level's
+  final netlist equal to its RTL in full (record: Registers that the RTL check does not prove).
 
 Known weaknesses, not items of the pending list:
 
@@ -116,12 +108,27 @@ Known weaknesses, not items of the pending list:
   that their 50 ps input hold needs fewer buffers. The staging clock pins have a 70.7 ps edge at SS
   (the limit of 60 ps holds at TT, where it is 53.1 ps, against 42.4 ps in run 10), because a chain
   of one buffer now starts beside its source net and drives the whole wire to the memory.
-- Setup at SS, +26.1 ps, stands on the report path from `rpt_valid` into `u_ingress.ready_q`, whose
+- Setup at SS, +24.3 ps (+26.1 ps in release 1.4), stands on the report path from `rpt_valid` into
+  `u_ingress.ready_q`, whose
   input budget counts from the registers' mean clock. In a trial with the same flow on the same
   placement (t6) that register sat 8 ps before the mean and read +13.5 ps, so the figure depends on
   where the tree puts it. The ECO repairs setup to a 22 ps margin and no further.
-- Sign-off's `clock_skew_ns` figure equals the spread at FF, 36.5 ps, the widest of the three
-  corners and above the 35 ps that the target sets at SS.
+- Sign-off's `clock_skew_ns` figure equals the spread at FF, 36.7 ps (36.5 ps in release 1.4), the
+  widest of the three corners and above the 35 ps that the target sets at SS.
+- No bench run gives two subbands' raises to one flag transfer: rebuild steps are about 75 `clk`
+  cycles apart and a transfer takes about 20, so a RAISED that kept only the latest subband of a
+  transfer would pass the bench. The bench also does not measure the bound of 10 `pclk` cycles from
+  `sts_irq` to RAISED, nor CFG_PENDING in a STATUS read held through the end of an APB reset
+  (Grotto-GIU design review, Review of the RAISED register and its ECO).
+- Release 1.4's bench on the patched RTL stops in run `reset_apb`, which expects 0x014 to be
+  refused; for the port traces the trace bench shows it that refusal (`make eco-trace-compare`).
+- The ECO's detailed routing changed the clock trunks slightly: 19,772.700 um on M5 and M6 in
+  release 1.4, 19,772.652 um after the ECO, all of it still on those layers and with the tree's cells,
+  places and sinks kept (frozen check).
+- The pairing of the two netlists finds changed registers by simulation; a register changed only
+  on patterns that it never draws would keep its old cone. The equivalence job and the sign-off
+  equiv check would then fail, as they did for two earlier builds (record: Functional ECO: RAISED on
+  release 1.4's layout).
 - The reciprocal's held operand is never loaded in a bench run, so only its unit testbench catches
   its gate held off (`make enable-faults`).
 - The hand-off SDC counts every port budget from one reference register for all corners, where
