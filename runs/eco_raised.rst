@@ -208,9 +208,12 @@ DEF is byte for byte that of build F. Its sign-off run ends SIGNOFF OPEN with
      - 1,568
 
 The setup figure's path is release 1.4's, from ``rpt_valid`` into
-``u_ingress.ready_q``. Its input budget counts from the register nearest the
-registers' mean clock arrival, which the 52 new registers move, so it reads
-1.8 ps less. The clock trunks kept their layers and cells, but the detailed
+``u_ingress.ready_q``, and reads 1.8 ps less. Its input budget counts from
+the register nearest the registers' mean clock arrival, which the 52 new
+registers move: sign-off's reference at SS changed from
+``u_core.gen_lane[2].u_lane.bd_low[11]`` (375.6 ps) to
+``u_core.u_vector.gen_bank[1].arow_word[113]`` (376.3 ps). That accounts for
+0.7 ps; the rest was not traced. The clock trunks kept their layers and cells, but the detailed
 router moved 0.05 um of their wire (19,772.700 um on M5 and M6 before,
 19,772.652 um after).
 
