@@ -42,6 +42,14 @@ written and read back.
        accepts 0x0FC fails at ``apb_pslverr`` in the cycle after the
        exception
      - 2 min
+   * - ``make cell-classes-eco``, with the class of the ECO's copied cells
+       (commit 990c182, in the clone)
+     - classes reconcile with every sign-off figure; 98.17% of the
+       registers on ``clk`` behind a gate (17,980 of 18,315); 2,176 hold
+       buffers outside the scan paths; 283 scan-path buffers. The first
+       run, with commit 59cc9ac's script, stopped at an ECO inverter whose
+       name it did not know
+     - 2 min
    * - ``make eco-coverage-in-range`` (commit 2e72105, working build)
      - coverage 98.1% of lines and 95.2% of branches; mutants 96.7% and
        90% in control logic, the three survivors release 1.4's

@@ -37,9 +37,12 @@ Release 1.4's figures are in the release notes.
 | APB clock 250 MHz, asynchronous | 4.0 ns | met; the crossing check passes, the 16 new bits of held data under the flag handshake included | sign-off run 12 |
 | Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 12 |
 | Function of the ECO | every bench run passes but the listed miss, RAISED included | 11 of 12 runs pass; run `errors` holds the RAISED checks | sign-off run 12 |
-| Port outputs, release 1.5 target | release 1.4's bench on the patched RTL equal to release 1.4's (commit cd833f1), cycle by cycle, but for the answer to 0x014 | all 12 runs alike; the answer to 0x014 left out once, in run `reset_apb` | `make eco-trace-compare` |
+| Port outputs, release 1.5 target | release 1.4's bench on the patched RTL equal to release 1.4's (commit cd833f1), cycle by cycle, but for the answer to 0x014 | all 12 runs alike; the answer to 0x014 left out once, in run `reset_apb` | `make eco-trace-compare` in the clone of run 12 |
 | Equivalence | final netlist equal to the patched RTL | equivalence job EQUIVALENT; sign-off equiv and rtl pass | sign-off run 12 and `make eco-checks` |
 | Frozen layout, release 1.5 target | ports, pins, pin order, outline, placement and clock tree kept; 595 cells added, 2,000 nets rerouted, none moved or resized | all kept; 514 cells added (52 registers, 422 copied gates, 33 hold and 7 other buffers), 271 removed, 0 moved, 0 resized, 1,568 nets rerouted | sign-off run 12 |
+| Clock gating, release 1.4 target | >= 90% of the registers on `clk` behind a gate | 98.17% (17,980 of 18,315; the 36 new registers on `clk` are on the free clock) | `make cell-classes-eco` in run 12 (with the class fix of commit 990c182) |
+| Hold buffers outside the scan paths, release 1.3 target | 2,500 | 2,176 (release 1.4: 2,175): 565 into memory inputs, 1,167 into register D pins, 438 into logic | `make cell-classes-eco` in run 12 |
+| Scan-path buffers, release 1.2 target | 2,000 | 283 (release 1.4: 252) | `make cell-classes-eco` in run 12 |
 | Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 12, 119.1 mW workload power |
 | Workload power, release 1.2 target | 129.3 mW | 119.1 mW (release 1.4: 119.1); clock network 4.69 mW | sign-off run 12 |
 | Clock skew at SS, release 1.3 target | 35 ps | 31.0 ps (release 1.4: 30.8); the sign-off figure `clock_skew_ns`, 36.7 ps, is the spread at FF (TT 34.1 ps) | sign-off run 12 |
