@@ -443,6 +443,13 @@ Continuous integration
 ----------------------
 
 ``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
+of commit 2296c79, which adds the ECO level's lock, design and bench checks
+beside the coverage and layout steps, passed in 14 min 31 s with the hand-off and
+release runs of release 1.5 on the machine. The same command on commit
+59cc9ac, with those checks in series and the release build beside it, passed
+in 21 min 29 s.
+
+``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
 of commit 66d628c, the records of release 1.4's second build, passed in
 12 min 12 s (80 min of CPU time) with ``make handoff-correlate`` beside it.
 
