@@ -312,8 +312,9 @@ Events
 ~~~~~~
 
 A message becomes an event when its last beat is accepted. The event
-enters a queue of four events, and the subbands are then processed in order
-0 to 15. A message that is dropped queues nothing.
+enters a queue in which four events can wait, and an event leaves the queue
+when its processing starts. The subbands are then processed in order 0 to
+15. A message that is dropped queues nothing.
 
 What an event does on a subband depends on whether user j is in the
 subband's accepted user mask at the time that subband's pass starts:
@@ -383,11 +384,10 @@ Framing and discard rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After a core reset the ingress discards beats until the next beat with
-``rpt_first``, which it decodes as a header. Discarded beats are accepted
-(``rpt_ready`` high) and dropped, and errors are not flagged again while
-discarding. Most errors below start the same discard. An early ``rpt_last``
-does not, because it ends the message, and the next beat must then be a
-header.
+``rpt_first``, which it decodes as a header. Discarded beats are dropped,
+and errors are not flagged again while discarding. Most errors below start
+the same discard. An early ``rpt_last`` does not, because it ends the
+message, and the next beat must then be a header.
 
 .. list-table::
    :header-rows: 1
@@ -434,8 +434,10 @@ released as soon as that subband's pass has read it. ``rpt_ready`` is low:
 * while ``rst_n`` is asserted,
 * until the core has received its configuration after a core or APB reset
   (see Resets),
-* for a channel beat of subband s while the previous report's data for s is
-  still unread,
+* for beat k after a header (k = 1 to 128), unless the beat before it had
+  ``rpt_last``, while the previous report's data for subband (k - 1) div 8 is
+  still unread, whether beat k is a channel beat, a discarded beat or a new
+  header,
 * for a header while the event queue is full.
 
 ``rpt_ready`` is a register and may be low in other cycles around these
@@ -498,7 +500,9 @@ Status outputs
        pending, or a flip has not yet happened. It follows the event queue
        by up to three cycles, so it can still be low just after the last
        beat of a message is accepted. Once it has risen and fallen again,
-       every result of that message is visible to the precoder.
+       every result of that message is visible to the precoder. It can fall
+       in the cycle of the last flip, one cycle before that flip's
+       ``sts_commit`` pulse.
    * - ``sts_irq``
      - High while any STATUS flag k (k = 0 to 4) that is enabled by
        ``CTRL[k]`` is set in the core's copy of the flags.
@@ -523,7 +527,8 @@ APB registers
 The APB port follows APB with ``pready`` and ``pslverr``, and has no wait
 states: every access completes in its access phase with ``apb_pready`` high,
 except while the APB domain is in reset, when ``apb_pready`` is low. Read
-data is valid in the access phase. A write takes effect at the end of its
+data is valid in the access phase. It shows the register as it stood in the
+setup phase. A write takes effect at the end of its
 access phase in the APB domain and reaches the core later (see Configuration
 transfer).
 
@@ -606,9 +611,10 @@ every set bit of RAISED stands for at least one raise since it was last
 cleared, except after a core reset (see Resets). Clearing one of the two
 leaves the other as it is.
 
-Both bits can be read at most 10 ``pclk`` cycles after ``sts_irq`` rises
-for the raise (with ``CTRL[4]`` set), or after the raise itself. The bound
-covers a transfer that is still outstanding when the raise happens. It does
+Every STATUS flag, and with PIVOT_RAISED the raise's bit of RAISED, can be
+read at most 10 ``pclk`` cycles after ``sts_irq`` rises for it (with its CTRL
+bit set), or after its event. The bound covers a transfer that is still
+outstanding when the event happens. It does
 not hold in the 31 ``clk`` cycles after a core reset, when nothing is sent.
 An interrupt handler can therefore see ``sts_irq`` high before STATUS and
 RAISED show the flag.
@@ -626,11 +632,15 @@ Configuration transfer
 The registers live in the APB domain, and the core uses its own copy of
 CTRL, FLOOR, LIMIT, every LAMBDA_s and every CHEXP_s. A write marks its
 register for transfer, and the registers are sent one at a time by a request
-and acknowledge handshake across the clocks. The core applies a received
+and acknowledge handshake across the clocks, in a free order. So
+``LAMBDA_s`` and ``CHEXP_s`` written together can give a committed copy
+built from either new value alone before the one built from both. The core applies a received
 value 4 ``clk`` cycles after it arrives, and only if it has seen no APB reset
 in those cycles. CFG_PENDING is high from the write until every marked value
 has been applied in the core, so software (and the testbench) can poll STATUS
-to know that a value is in use. When a register is written again before its
+to know that a value is in use. A write of one to a STATUS flag also holds
+CFG_PENDING high until the clear has reached the core's copy of the flags. A
+write to RAISED does not. When a register is written again before its
 transfer, the core ends with the last value written.
 
 A pass uses the values of ``LAMBDA_s``, ``CHEXP_s`` and FLOOR that the
@@ -641,7 +651,8 @@ and the rebuild uses the new value. A rebuild samples ``LAMBDA_s`` and
 steps. A new LIMIT applies from the next event
 counted (the counter restarts at 0), and a new FLOOR from the next pass that
 starts. A value written again unchanged has no effect, so the resend after a
-reset queues rebuilds only where a value really changes.
+reset queues rebuilds only where a value really changes. The first resend
+after a core reset queues no rebuild, because every mask is empty.
 
 
 Resets
@@ -664,7 +675,8 @@ clock must keep running while its reset is asserted.
    * - Ports during reset
      - ``rpt_ready`` and ``pc_req_ready`` low from the instant ``rst_n``
        falls. ``pc_rsp_valid``, ``sts_commit`` and ``sts_busy`` low from the
-       first ``clk`` edge, and ``sts_irq`` from the second, because it is
+       first ``clk`` edge (a response or pulse sampled at that edge is still
+       delivered), and ``sts_irq`` from the second, because it is
        registered from the core's copy of the flags. APB works normally.
      - ``apb_pready`` low from the instant ``presetn`` falls, so no APB
        access completes, not even one already in its access phase.
@@ -672,8 +684,8 @@ clock must keep running while its reset is asserted.
        core sees the APB reset. ``pc_req_ready`` stays high and precoder
        reads go on.
    * - State lost
-     - Every user (accepted masks and copy masks cleared, so the precoder
-       reads zeros), the event queue, the message in progress, responses in
+     - Every user (accepted masks cleared, and every copy's mask and exponent
+       set to 0, so the precoder reads zeros), the event queue, the message in progress, responses in
        flight, pending rebuilds, the event counter and the core's copy of the
        configuration and flags. Stored channels and inverse words stay in
        memory but are masked.

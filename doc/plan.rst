@@ -266,7 +266,8 @@ join, report or rebuild step whose copy X holds no user other than j is the
 one exception. It takes T from the corner alone (``e_r + 15``), because the
 zero vectors of an empty copy would otherwise set the bound and shift r
 away. The accumulator scale is ``S = T - 30``, and each term enters the
-40-bit lane accumulator as ``align(term, exponent - S)``.
+40-bit lane accumulator as ``align(term, exponent - S)``. A term keeps its
+sign: a term written with a minus sign is negated before it is aligned.
 
 The update writes copy Y. For entry (i, k), with n the number of terms of
 an interior entry:
