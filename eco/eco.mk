@@ -1,17 +1,32 @@
-# Release 1.5: the functional ECO (register RAISED) on release 1.4's routed database
-# Release 1.4's RTL, testbench and layout stay as they are. The patch is applied to a copy, the copy is
-# synthesized, and the ECO stage edits a copy of release 1.4's final database.
+# Functional ECOs on a routed database
+# Release 1.4's RTL, testbench, constraints and layout stay as they are. Each ECO level applies its
+# patches to a copy, synthesizes the copy, and edits a copy of the final database of the level below.
+# These rules build release 1.5, the register RAISED on release 1.4's layout. Release 1.6 (eco/eco2.mk)
+# runs the same rules with the variables below set on the command line.
 
-ECO_DIR     := $(BUILD)/eco
-ECO_SRC     := $(ECO_DIR)/src
-ECO_DESIGN  := $(ECO_SRC)/design
-ECO_SYNTH   := $(ECO_DIR)/synth
-ECO_WORK    := $(ROOT)/$(ECO_DIR)/flow
-ECO_RESULTS := $(ECO_WORK)/results
-ECO_CHECKS  := $(ECO_DIR)/checks
-ECO_PATCH   := eco/raised.patch
-ECO_RTL      = $(sort $(wildcard $(ECO_DESIGN)/rtl/*.v))
-ECO_NETLIST := $(ECO_RESULTS)/6_final.v
+ECO_NAME         := eco
+ECO_DIR          := $(BUILD)/$(ECO_NAME)
+ECO_SRC          := $(ECO_DIR)/src
+ECO_DESIGN       := $(ECO_SRC)/design
+ECO_SYNTH        := $(ECO_DIR)/synth
+ECO_WORK         := $(ROOT)/$(ECO_DIR)/flow
+ECO_RESULTS      := $(ECO_WORK)/results
+ECO_CHECKS       := $(ECO_DIR)/checks
+ECO_PATCH        := eco/raised.patch
+ECO_RTL           = $(sort $(wildcard $(ECO_DESIGN)/rtl/*.v))
+ECO_NETLIST      := $(ECO_RESULTS)/6_final.v
+ECO_CONFIG       := signoff/giu_$(ECO_NAME).toml
+ECO_CELL_PREFIX  := eco_
+ECO_REPAIR       :=
+ECO_LOCK         := 0
+
+# Level below: its final database, and the netlist that the pairing compares with
+ECO_BASE         := $(RESULTS)
+ECO_BASE_NETLIST := $(SYNTH_NETLIST)
+ECO_PAIRING      :=
+
+# Constraints of the ECO's own repair: the release's, or the patched copy's
+ECO_CONSTRAINTS  := constraints
 
 .PHONY: eco-src eco-synth eco-layout eco-gds
 
@@ -19,13 +34,16 @@ ECO_NETLIST := $(ECO_RESULTS)/6_final.v
 # The copy keeps the layout of a release folder (design/ with design.json, rtl, tb and models), so that
 # the port traces take it as a version. The sign-off description giu_eco.json names its files from the
 # project's root.
-$(ECO_DESIGN)/design.json: $(call stamped,$(ECO_PATCH) design.json $(RTL_FILES) tb/giu_tb.sv $(MACRO_MODELS))
+$(ECO_DESIGN)/design.json: $(call stamped,$(ECO_PATCH) design.json $(RTL_FILES) tb/giu_tb.sv $(MACRO_MODELS) \
+                                         $(wildcard constraints/*.sdc))
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_DESIGN)
-	cp -r design.json rtl tb models $(ECO_DESIGN)/
-	patch -p1 --no-backup-if-mismatch --quiet -d $(ECO_DESIGN) < $(ECO_PATCH)
+	cp -r design.json rtl tb models constraints $(ECO_DESIGN)/
+	for patch in $(ECO_PATCH); do \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(ECO_DESIGN) < $$patch || exit 1; \
+	done
 	$(call trace_sources,$(ECO_SRC))
 	sed -e 's#"rtl/#"$(ECO_DESIGN)/rtl/#' -e 's#"tb/giu_tb.sv"#"$(ECO_DESIGN)/tb/giu_tb.sv"#' \
-	  $(ECO_DESIGN)/design.json > $(ECO_SRC)/giu_eco.json
+	  $(ECO_DESIGN)/design.json > $(ECO_SRC)/giu_$(ECO_NAME).json
 
 eco-src: $(ECO_DESIGN)/design.json
 
@@ -43,12 +61,13 @@ eco-synth: $(ECO_SYNTH)/giu.v
 # still holds.
 ECO_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 
-$(ECO_DIR)/db_cells.txt: $(RESULTS)/6_final.def
+$(ECO_DIR)/db_cells.txt: $(ECO_BASE)/6_final.def
 	mkdir -p $(ECO_DIR)
-	RELEASED_ODB=$(RESULTS)/6_final.odb CELL_LIST=$@ $(OPENROAD_EXE) -exit -no_init eco/db_cells.tcl
+	RELEASED_ODB=$(ECO_BASE)/6_final.odb CELL_LIST=$@ $(OPENROAD_EXE) -exit -no_init eco/db_cells.tcl
 
-$(ECO_DIR)/eco_edits.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH)/giu.v $(ECO_DIR)/db_cells.txt $(call stamped,eco/pair_cones.py)
-	python3 eco/pair_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH)/giu.v $(ECO_DIR)/db_cells.txt $(ECO_DIR) $(ECO_LIBS)
+$(ECO_DIR)/eco_edits.tcl: $(ECO_BASE_NETLIST) $(ECO_SYNTH)/giu.v $(ECO_DIR)/db_cells.txt $(call stamped,eco/pair_cones.py)
+	python3 eco/pair_cones.py $(ECO_PAIRING) $(ECO_BASE_NETLIST) $(ECO_SYNTH)/giu.v $(ECO_DIR)/db_cells.txt \
+	  $(ECO_DIR) $(ECO_LIBS)
 
 # Layout
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -57,16 +76,19 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(ECO_WORK)/objects OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_SKEW_OPTION='$(CTS_SKEW_OPTION)' \
   NET_LAYERS_COMMAND='$(NET_LAYERS_COMMAND)' GIU_CLOCK_STAGES=$(ECO_WORK)/clock_stages \
-  GIU_CLOCK_REBALANCE='$(CLOCK_REBALANCE)'
+  GIU_CLOCK_REBALANCE='$(CLOCK_REBALANCE)' \
+  $(if $(filter-out constraints,$(ECO_CONSTRAINTS)),GIU_FUNC_SDC=$(abspath $(ECO_CONSTRAINTS)/giu_func.sdc) \
+    GIU_TEST_MODE_SDCS='$(abspath $(ECO_CONSTRAINTS)/giu_shift.sdc $(ECO_CONSTRAINTS)/giu_capture.sdc)')
 
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/6_final.def $(ECO_DIR)/eco_edits.tcl \
+$(ECO_RESULTS)/5_route.odb: $(ECO_BASE)/6_final.def $(ECO_DIR)/eco_edits.tcl \
                             $(call stamped,eco/functional_eco.tcl scripts/scan_trace.tcl $(ECO_FILES))
 	rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs $(ECO_WORK)/reports
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	GIU_ECO_EDITS=$(ROOT)/$(ECO_DIR)/eco_edits.tcl GIU_SCAN_TRACE=$(ROOT)/scripts/scan_trace.tcl \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=eco
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	  GIU_ECO_PREFIX=$(ECO_CELL_PREFIX) GIU_ECO_REPAIR_OPTIONS='$(ECO_REPAIR)' \
+	  GIU_ECO_LOCK_RELEASED=$(ECO_LOCK) $(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=eco
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
 	$(ECO_FLOW) do-finish RCX_RULES=
@@ -90,7 +112,7 @@ ECO_OWN = RESULTS=$(ECO_RESULTS) FLOW_WORK=$(ECO_WORK) CHECK_DIR=$(ECO_CHECKS) S
 .PHONY: signoff-eco eco-checks
 signoff-eco: $(ECO_RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/giu_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
@@ -108,7 +130,7 @@ eco-checks: $(ECO_RESULTS)/6_final.gds
 # Hand-off views of the ECO level, their read-backs and bad cases, the models' correlation, and the
 # cell classes and clock gating table, all by the release's rules pointed at the ECO's folders and its
 # sign-off run
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/giu_eco
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/giu_$(ECO_NAME)
 ECO_VIEWS_OWN    = $(ECO_OWN) HANDOFF=$(ECO_DIR)/handoff SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SDC_WORK=$(ECO_DIR)/handoff_sdc \
   SIGNOFF_RUN_DIR=$(ECO_SIGNOFF_OUT) POWER_TSV=$(ECO_SIGNOFF_OUT)/power/instances.tsv
 
@@ -127,29 +149,30 @@ cell-classes-eco:
 
 # Coverage and mutants of the ECO level on its bench without the listed misses, as make
 # coverage-in-range does for release 1.4, in a project root of its own with the patched description
-ECO_IN_RANGE      := $(BUILD)/eco_in_range
+ECO_IN_RANGE      := $(BUILD)/$(ECO_NAME)_in_range
 ECO_IN_RANGE_ROOT := $(ECO_IN_RANGE)/root
 
 .PHONY: eco-coverage-in-range
 eco-coverage-in-range: $(ECO_DESIGN)/design.json
 	rm -rf $(ECO_IN_RANGE) && mkdir -p $(ECO_IN_RANGE_ROOT)/signoff $(ECO_IN_RANGE_ROOT)/$(ECO_SRC)
 	for entry in $(IN_RANGE_LINKS); do ln -s $(CURDIR)/$$entry $(ECO_IN_RANGE_ROOT)/$$entry; done
-	ln -s $(CURDIR)/signoff/giu_eco.toml $(CURDIR)/signoff/giu.limits.toml $(ECO_IN_RANGE_ROOT)/signoff/
+	ln -s $(CURDIR)/$(ECO_CONFIG) $(CURDIR)/signoff/giu.limits.toml $(ECO_IN_RANGE_ROOT)/signoff/
 	ln -s $(abspath $(ECO_DESIGN)) $(ECO_IN_RANGE_ROOT)/$(ECO_DESIGN)
-	grep -v -e "^giu_eco:coverage:" -e "^giu_eco:mutants:" signoff/pending > $(ECO_IN_RANGE_ROOT)/signoff/pending
+	grep -v -e "^giu_$(ECO_NAME):coverage:" -e "^giu_$(ECO_NAME):mutants:" signoff/pending > $(ECO_IN_RANGE_ROOT)/signoff/pending
 	python3 -c 'import json, re, sys; \
-	  misses = re.findall(r"^giu_eco:bench:run/(\S+)", open("signoff/pending").read(), re.M); \
+	  misses = re.findall(r"^giu_$(ECO_NAME):bench:run/(\S+)", open("signoff/pending").read(), re.M); \
 	  design = json.load(open(sys.argv[1])); \
 	  runs = design["bench"]["plusargs"]; \
 	  kept = [run for run in runs if run.lstrip("+").replace(" +", ",") not in misses]; \
 	  print("bench runs left out:", ", ".join(sorted(set(runs) - set(kept))) or "none"); \
 	  design["bench"]["plusargs"] = kept; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC)/giu_eco.json $(ECO_IN_RANGE_ROOT)/$(ECO_SRC)/giu_eco.json
-	cd $(ECO_IN_RANGE_ROOT) && signoff run signoff/giu_eco.toml --only coverage,mutants -j $(NUM_CORES) \
-	  --out $(abspath $(BUILD))/signoff/eco_in_range
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC)/giu_$(ECO_NAME).json \
+	  $(ECO_IN_RANGE_ROOT)/$(ECO_SRC)/giu_$(ECO_NAME).json
+	cd $(ECO_IN_RANGE_ROOT) && signoff run $(ECO_CONFIG) --only coverage,mutants -j $(NUM_CORES) \
+	  --out $(abspath $(BUILD))/signoff/$(ECO_NAME)_in_range
 
-# The except list of the ECO level's [frozen] table, written into signoff/giu_eco.toml from the ECO
-# stage's records, to be committed with the stage that changed it
+# The except list of the ECO level's [frozen] table, written into its sign-off configuration from the
+# ECO stage's records, to be committed with the stage that changed it
 .PHONY: eco-frozen-except
 eco-frozen-except: $(ECO_RESULTS)/5_route.odb
-	python3 eco/frozen_except.py $(ECO_DIR)/eco_cones.txt $(ECO_WORK)/reports/eco_cells.txt signoff/giu_eco.toml
+	python3 eco/frozen_except.py $(ECO_DIR)/eco_cones.txt $(ECO_WORK)/reports/eco_cells.txt $(ECO_CONFIG)

@@ -1,8 +1,8 @@
 # Functional ECO on the released routed database: the patch's cones, clock and scan, repair, routing
 
 # Hook scripts may be sourced inside a procedure, so the state that the procedures share is global
-global block db masters locations net_pins new_nets new_cells new_registers reconnected clock_roots ties
-global clock_nets sinks released_sinks chain_of
+global block db masters locations net_pins new_nets new_cells new_registers reconnected clock_roots ties eco_prefix
+global clock_nets sinks released_sinks chain_of lock_released repair_options
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
@@ -32,11 +32,15 @@ global_route -start_incremental
 
 # Names for the new cells and nets
 # A copied gate keeps its unit path, so that the unit counts still place it. The synthesized names
-# inside a unit repeat between the two netlists, so every new name starts with eco_. No new name is
-# that of any cell or net, since a netlist reader refuses a cell named like a wire.
+# inside a unit repeat between the two netlists, so every new name starts with the ECO's prefix (eco_
+# unless GIU_ECO_PREFIX names another). No new name is that of any cell or net, since a netlist reader
+# refuses a cell named like a wire.
+set eco_prefix [expr {[info exists ::env(GIU_ECO_PREFIX)] ? $::env(GIU_ECO_PREFIX) : "eco_"}]
+
 proc new_name {name} {
   set dot [string last . $name]
-  set base [expr {$dot < 0 ? "eco_$name" : "[string range $name 0 $dot]eco_[string range $name [expr {$dot + 1}] end]"}]
+  set prefix $::eco_prefix
+  set base [expr {$dot < 0 ? "$prefix$name" : "[string range $name 0 $dot]$prefix[string range $name [expr {$dot + 1}] end]"}]
   set candidate $base
   set count 0
   while {[$::block findInst $candidate] ne "NULL" || [$::block findNet $candidate] ne "NULL"} {
@@ -555,10 +559,17 @@ proc touched_nets {} {
 }
 
 # Every released cell and every net but the touched data nets is held during repair
+# Repair legalizes the buffers that it inserts by shifting their neighbours, held or not, so with
+# GIU_ECO_LOCK_RELEASED set the released cells are also locked in place while it runs.
+set lock_released [expr {[info exists ::env(GIU_ECO_LOCK_RELEASED)] && $::env(GIU_ECO_LOCK_RELEASED)}]
+
 proc hold_released {state} {
   foreach inst [$::block getInsts] {
     if {[dict exists $::masters [$inst getName]]} {
       $inst setDoNotTouch $state
+      if {$::lock_released && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+        $inst setPlacementStatus [expr {$state ? "LOCKED" : "PLACED"}]
+      }
     }
   }
   set touched [dict create {*}[concat {*}[lmap net [touched_nets] {list $net 1}]]]
@@ -572,17 +583,22 @@ proc hold_released {state} {
 
 # Released cells stay where they were, at their size
 proc check_released {} {
+  set changed {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![dict exists $::masters $name]} {
       continue
     }
-    if {[dict get $::locations $name] ne [$inst getLocation]} {
-      error "functional ECO: released cell $name moved"
+    set master [[$inst getMaster] getName]
+    if {[dict get $::locations $name] ne [$inst getLocation] || [dict get $::masters $name] ne $master} {
+      lappend changed "$name [dict get $::masters $name] at [dict get $::locations $name] is $master at [$inst getLocation]"
     }
-    if {[dict get $::masters $name] ne [[$inst getMaster] getName]} {
-      error "functional ECO: released cell $name resized"
-    }
+  }
+  foreach line [lrange $changed 0 19] {
+    puts "functional ECO: released cell $line"
+  }
+  if {[llength $changed]} {
+    error "functional ECO: [llength $changed] released cells moved or resized"
   }
 }
 
@@ -631,16 +647,23 @@ proc extracted {label} {
   report_mode_slack $label
 }
 
+# Repair options of the level
+# Released cells and the clock tree must stay as they are, and a repair may move cells along late paths
+# or change the tree for a near miss unless it is told not to.
+set repair_options [expr {[info exists ::env(GIU_ECO_REPAIR_OPTIONS)] ? $::env(GIU_ECO_REPAIR_OPTIONS) : {}}]
+
 # First round, on placement estimates
 # The new nets have no wires yet, so the first repairs see every net as placement estimates it, and
 # repair only slew, load and hold. Setup is repaired in the second round, on the extraction.
 read_modes $::env(GIU_FUNC_SDC)
 estimate_parasitics -placement
 report_mode_slack "After the edits, placement estimates"
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} \
+  > $::env(REPORTS_DIR)/eco_setup_edits.rpt
 set_dont_use $::env(DONT_USE_CELLS)
 hold_released 1
 repair_design -slew_margin $::env(GIU_ECO_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(GIU_ECO_HOLD_MARGIN) -setup_margin $::env(GIU_HOLD_SETUP_MARGIN)
+repair_timing {*}$repair_options -hold -hold_margin $::env(GIU_ECO_HOLD_MARGIN) -setup_margin $::env(GIU_HOLD_SETUP_MARGIN)
 repair_design -slew_margin $::env(GIU_ECO_SLEW_MARGIN)
 hold_released 0
 legalize
@@ -664,8 +687,8 @@ set snapshot [pin_snapshot]
 set cells_before [llength [$block getInsts]]
 hold_released 1
 repair_design -slew_margin $::env(GIU_ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(GIU_ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(GIU_ECO_HOLD_MARGIN) -setup_margin $::env(GIU_HOLD_SETUP_MARGIN)
+repair_timing {*}$repair_options -setup -setup_margin $::env(GIU_ECO_SETUP_MARGIN)
+repair_timing {*}$repair_options -hold -hold_margin $::env(GIU_ECO_HOLD_MARGIN) -setup_margin $::env(GIU_HOLD_SETUP_MARGIN)
 repair_design -slew_margin $::env(GIU_ECO_SLEW_MARGIN)
 hold_released 0
 legalize

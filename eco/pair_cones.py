@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Compare a resynthesized netlist with the released one and list the cones that an ECO must copy.
 
-Usage: pair_cones.py RELEASED.v PATCHED.v DB_CELLS.txt OUT_DIR LIB...
+Usage: pair_cones.py [--layout] RELEASED.v PATCHED.v DB_CELLS.txt OUT_DIR LIB...
 
 DB_CELLS.txt lists the released database's cells, one 'name master' a line. OUT_DIR gets
 eco_edits.tcl (read by the layout ECO) and eco_cones.txt (the registers and gates, for the record).
+With --layout, RELEASED.v is the routed netlist itself, and its buffers are seen through.
 """
 
 import gzip
@@ -290,12 +291,38 @@ def topological(netlist, gates, directions):
 
 
 def main():
-    if len(sys.argv) < 6:
+    arguments = [argument for argument in sys.argv[1:] if argument != "--layout"]
+    layout = len(arguments) < len(sys.argv) - 1
+    if len(arguments) < 5:
         raise SystemExit(__doc__)
-    released_path, patched_path, db_path, out_dir = sys.argv[1:5]
-    directions, functions = read_library(sys.argv[5:])
+    released_path, patched_path, db_path, out_dir = arguments[:4]
+    directions, functions = read_library(arguments[4:])
     released = Netlist(released_path, directions)
     patched = Netlist(patched_path, directions)
+
+    # Buffers of a routed netlist
+    # Repair, hold and scan-path buffers sit between a driver and some of its loads, so a released
+    # gate is indexed by the nets ahead of its buffers, and a patched buffer stands for its input.
+    def is_buffer(netlist, cell):
+        master, pins = netlist.cells[cell]
+        outputs = netlist.outputs(cell, directions)
+        inputs = netlist.inputs(cell, directions)
+        return (layout and len(outputs) == 1 and len(inputs) == 1 and not is_state(master)
+                and functions[master].get(outputs[0][0], "").strip() == inputs[0][0])
+
+    root_of = {}
+
+    def root(net):
+        start = net
+        seen = set()
+        while net not in root_of:
+            source = released.driver.get(net)
+            if source is None or source[0] != "cell" or not is_buffer(released, source[1]) or net in seen:
+                break
+            seen.add(net)
+            net = released.inputs(source[1], directions)[0][2]
+        root_of[start] = root_of.get(net, net)
+        return root_of[start]
 
     # The database escapes the brackets of a flat name
     db_cells = {}
@@ -368,7 +395,11 @@ def main():
                 if master.startswith("fake") or not re.match(r"^(DFF|SDF)", master) or pin != "D":
                     raise SystemExit(f"pair_cones: {name} pin {pin} changed; only register data pins are handled")
                 changed_registers.append((name, pin, position))
+    # The routed netlist's scan outputs end the chains that the layout stitched, where synthesis ties
+    # them low.
     for name, direction in patched.ports.items():
+        if layout and name.startswith("scan_out"):
+            continue
         if direction == "output" and patched_values[name] != released_values[name]:
             raise SystemExit(f"pair_cones: output port {name} changed its function; not handled")
 
@@ -382,7 +413,8 @@ def main():
     gate_index = defaultdict(list)
     for name, (master, pins) in released.cells.items():
         if not is_state(master):
-            key = (function_of(master), tuple(released.inputs(name, directions)))
+            key = (function_of(master), tuple((pin, position, root(net))
+                                              for pin, position, net in released.inputs(name, directions)))
             gate_index[key].append(name)
     paired = {}
 
@@ -400,7 +432,9 @@ def main():
             pin, position = source[2]
             if is_state(master):
                 if cell in released.cells:
-                    result = released.cells[cell][1][pin][position]
+                    result = root(released.cells[cell][1][pin][position])
+            elif is_buffer(patched, cell):
+                result = pair_of(patched.inputs(cell, directions)[0][2])
             else:
                 inputs = []
                 for input_pin, input_position, input_net in patched.inputs(cell, directions):

@@ -207,8 +207,8 @@ foreach start $starts {
 # the hierarchy.
 set hold_pattern {^hold[0-9]+$}
 set repair_pattern {^(rebuffer|remap|load_slew|wire|input|output)[0-9]+$}
-# The functional ECO's copies of synthesized cells keep the synthesized name behind eco_.
-set synthesis_pattern {(^|\.)(eco_)?_[0-9]+_$}
+# The functional ECOs' copies of synthesized cells keep the synthesized name behind eco_ or eco2_.
+set synthesis_pattern {(^|\.)(eco2?_)?_[0-9]+_$}
 set hold_named 0
 set hold_on_scan 0
 set hold_on_scan_shared 0
