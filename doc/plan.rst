@@ -190,10 +190,16 @@ Pivot
 ``Sq = e_g + e_b``. The subtraction is aligned to 46 bits below the larger
 operand:
 
-* ``Sc = max(Sd + bitlen(draw), Sq + bitlen(q)) - 46``,
+* ``Sc = max(Sd + bitlen(draw), Sq + bitlen(q)) - 46``, or
+  ``Sc = Sd + bitlen(draw) - 46`` when q is 0,
 * ``sig = align(draw, Sd - Sc) - align(q, Sq - Sc)``, which fits 49 bits,
 * ``vf = align(FLOOR << 16, Sd - Sc)`` and
   ``vl = align(LAMBDA_s << 16, Sd - Sc)``.
+
+A zero q is left out of Sc because the zero vectors of an empty copy keep
+their input scales (``e_g = 2 CHEXP_s``), which would otherwise shift d
+far to the right. A q of -1 has bit length 0 too, but keeps its term, so
+that sig still fits 49 bits.
 
 We discard a pass when sig is 0 or less, or below vf. A rebuild step
 replaces a sig below vl by vl and sets PIVOT_RAISED, and the subband's bit

@@ -428,7 +428,11 @@ class Giu:
         for i in range(USERS):
             q += cmul(conj(g.mant[i]), b.mant[i])[0]
         sq = g.exp + b.exp
-        sc = max(sd + bitlen(draw), sq + bitlen(q)) - 46
+        # A zero q keeps the input scales of g and b, which say nothing of its size
+        if q == 0:
+            sc = sd + bitlen(draw) - 46
+        else:
+            sc = max(sd + bitlen(draw), sq + bitlen(q)) - 46
         sig = align(draw, sd - sc) - align(q, sq - sc)
         floor = align(self.floor << 16, sd - sc)
         lam = align(self.lam[s] << 16, sd - sc)

@@ -164,6 +164,29 @@ def test_zero_channel():
     return checker
 
 
+def test_lone_user_large_exponent():
+    # A join onto an empty copy at exponent 0 has q = 0, whose input scales
+    # 2 CHEXP_s and EX + 2 CHEXP_s lie far above d at a large CHEXP_s
+    model = gm.Giu()
+    for s in range(gm.SUBBANDS):
+        assert model.apb_write(0x180 + 4 * s, 31 - s) is False
+        assert model.apb_write(0x100 + 4 * s, 1) is False
+    model.idle()
+    chan = [[(100, 0)] * gm.ANTENNAS for _ in range(gm.SUBBANDS)]
+    send(model, gm.JOIN, 0, chan)
+    values, mask = model.value(0)
+    expected = 1.0 / ((32 * 100 ** 2 + (1 << 16)) * 2.0 ** 62)
+    assert mask == 1 and abs(expected - 5.624e-25) < 5e-29
+    assert abs(values[0][0].real - expected) / expected < 9.8e-4, values[0][0].real
+    checker = Checker()
+    checker.all_subbands(model, "join at CHEXP_s = 31 - s")
+    for s in range(gm.SUBBANDS):
+        model.apb_write(0x100 + 4 * s, 2)
+    model.idle()
+    checker.all_subbands(model, "rebuild at CHEXP_s = 31 - s")
+    return checker
+
+
 def test_floor_discards():
     rng = random.Random(14)
     model = gm.Giu()
@@ -591,6 +614,7 @@ TESTS = [
     test_join_report_leave,
     test_rebuild_resets_steps,
     test_zero_channel,
+    test_lone_user_large_exponent,
     test_floor_discards,
     test_count_limit,
     test_report_keeps_user,
