@@ -19,6 +19,9 @@ ECO_CONFIG       := signoff/giu_$(ECO_NAME).toml
 ECO_CELL_PREFIX  := eco_
 ECO_REPAIR       :=
 ECO_LOCK         := 0
+ECO_AREA         :=
+ECO_GUARD        := 0
+ECO_SETTINGS     :=
 
 # Level below: its final database, and the netlist that the pairing compares with
 ECO_BASE         := $(RESULTS)
@@ -81,13 +84,14 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     GIU_TEST_MODE_SDCS='$(abspath $(ECO_CONSTRAINTS)/giu_shift.sdc $(ECO_CONSTRAINTS)/giu_capture.sdc)')
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_BASE)/6_final.def $(ECO_DIR)/eco_edits.tcl \
-                            $(call stamped,eco/functional_eco.tcl scripts/scan_trace.tcl $(ECO_FILES))
+                            $(call stamped,eco/functional_eco.tcl scripts/scan_trace.tcl $(ECO_FILES) $(ECO_SETTINGS))
 	rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs $(ECO_WORK)/reports
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
 	GIU_ECO_EDITS=$(ROOT)/$(ECO_DIR)/eco_edits.tcl GIU_SCAN_TRACE=$(ROOT)/scripts/scan_trace.tcl \
 	  GIU_ECO_PREFIX=$(ECO_CELL_PREFIX) GIU_ECO_REPAIR_OPTIONS='$(ECO_REPAIR)' \
-	  GIU_ECO_LOCK_RELEASED=$(ECO_LOCK) $(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=eco
+	  GIU_ECO_LOCK_RELEASED=$(ECO_LOCK) GIU_ECO_AREA_PER_PERIOD=$(ECO_AREA) \
+	  GIU_ECO_GUARD=$(ECO_GUARD) $(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=eco
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb

@@ -2,7 +2,7 @@
 
 # Hook scripts may be sourced inside a procedure, so the state that the procedures share is global
 global block db masters locations net_pins new_nets new_cells new_registers reconnected clock_roots ties eco_prefix
-global clock_nets sinks released_sinks chain_of lock_released repair_options
+global clock_nets sinks released_sinks chain_of lock_released repair_options reconnected_registers guard swapped
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
@@ -53,6 +53,7 @@ set new_nets {}
 set new_cells {}
 set new_registers {}
 set reconnected {}
+set reconnected_registers {}
 set clock_roots {}
 set ties 0
 
@@ -165,6 +166,7 @@ proc eco_reconnect {name pin ref} {
   if {$inst eq "NULL"} {
     error "functional ECO: no register $name"
   }
+  lappend ::reconnected_registers $inst
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   $iterm disconnect
@@ -287,6 +289,70 @@ foreach inst $new_cells {
     error "functional ECO: [$inst getName] connects nothing placed"
   }
 }
+
+# Released timing
+# A copied gate that reads a released net loads a released driver, which repair may not resize, and
+# slows the released paths through it. With GIU_ECO_GUARD set, the copied gates on a released net
+# read it behind one new buffer beside its driver, unless the net lost as many released loads, as the
+# old data net of a changed register does. The new gate that drives a changed register then stands
+# beside the register, where the released driver's wire used to end.
+set isolated 0
+set guard [expr {[info exists ::env(GIU_ECO_GUARD)] && $::env(GIU_ECO_GUARD)}]
+set swapped {}
+if {$guard} {
+  foreach inst $reconnected_registers {
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![dict exists $masters [$driver getName]]} {
+        $driver setLocation {*}[$inst getLocation]
+      }
+    }
+  }
+  set new_gates {}
+  foreach inst $new_cells {
+    if {[lsearch -exact $new_registers $inst] < 0} {
+      dict set new_gates [$inst getName] 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || ![dict exists $net_pins [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[dict exists $new_gates [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![dict exists $masters [$driver getName]] || ![llength $loads]} {
+      continue
+    }
+    set kept 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $masters [[$iterm getInst] getName]]} {
+        incr kept
+      }
+    }
+    if {[llength $loads] <= [llength [dict get $net_pins [$net getName]]] - $kept} {
+      continue
+    }
+    set buffer [make_inst BUFx2_ASAP7_75t_R "[$driver getName]_load"]
+    set output [odb::dbNet_create $block [new_name "[$net getName]_load"]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr isolated
+  }
+}
+puts $eco_record "released nets whose new loads sit behind a buffer $isolated"
 
 proc distance {a b} {
   lassign [$a getLocation] ax ay
@@ -582,14 +648,25 @@ proc hold_released {state} {
 }
 
 # Released cells stay where they were, at their size
+# With GIU_ECO_GUARD set, a released logic cell may take another threshold voltage of the same cell.
+proc same_cell {master other} {
+  return [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $master {}] eq [regsub {_ASAP7_75t_(R|L|SL)$} $other {}]}]
+}
+
 proc check_released {} {
   set changed {}
+  set ::swapped {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![dict exists $::masters $name]} {
       continue
     }
     set master [[$inst getMaster] getName]
+    if {$::guard && [dict get $::locations $name] eq [$inst getLocation] && [dict get $::masters $name] ne $master &&
+        [same_cell [dict get $::masters $name] $master]} {
+      lappend ::swapped "$name [dict get $::masters $name] $master"
+      continue
+    }
     if {[dict get $::locations $name] ne [$inst getLocation] || [dict get $::masters $name] ne $master} {
       lappend changed "$name [dict get $::masters $name] at [dict get $::locations $name] is $master at [$inst getLocation]"
     }
@@ -652,6 +729,11 @@ proc extracted {label} {
 # or change the tree for a near miss unless it is told not to.
 set repair_options [expr {[info exists ::env(GIU_ECO_REPAIR_OPTIONS)] ? $::env(GIU_ECO_REPAIR_OPTIONS) : {}}]
 
+# An ECO adds little area, so a level may let setup repair spend more of it per picosecond
+if {[info exists ::env(GIU_ECO_AREA_PER_PERIOD)] && $::env(GIU_ECO_AREA_PER_PERIOD) ne ""} {
+  set_opt_config -area_per_period $::env(GIU_ECO_AREA_PER_PERIOD)
+}
+
 # First round, on placement estimates
 # The new nets have no wires yet, so the first repairs see every net as placement estimates it, and
 # repair only slew, load and hold. Setup is repaired in the second round, on the extraction.
@@ -690,6 +772,58 @@ repair_design -slew_margin $::env(GIU_ECO_SLEW_MARGIN)
 repair_timing {*}$repair_options -setup -setup_margin $::env(GIU_ECO_SETUP_MARGIN)
 repair_timing {*}$repair_options -hold -hold_margin $::env(GIU_ECO_HOLD_MARGIN) -setup_margin $::env(GIU_HOLD_SETUP_MARGIN)
 repair_design -slew_margin $::env(GIU_ECO_SLEW_MARGIN)
+
+# Threshold voltages of released logic
+# A changed register's new cone ends behind released gates that were sized for the old one. With
+# GIU_ECO_GUARD set, the released logic cells on the paths into the changed registers that still miss
+# the setup margin take the fastest threshold voltage of the same cell, which keeps their place and
+# footprint. Cells of the clock network and registers stay as they are.
+proc faster_released {ends} {
+  set count 0
+  set paths [find_timing_paths -path_delay max -to $ends -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $::env(GIU_ECO_SETUP_MARGIN)]
+  foreach path_end $paths {
+    foreach pin [[$path_end path] pins] {
+      set cells [get_cells -quiet -of_objects $pin]
+      if {![llength $cells]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cells]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![dict exists $::masters [$inst getName]] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> cell] ||
+          [regexp {^(SDF|DFF|ICG|ASYNC|DHL|DLL|fake)} $master]} {
+        continue
+      }
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      set faster [$::db findMaster ${cell}_ASAP7_75t_SL]
+      if {$clocked || $faster eq "NULL"} {
+        continue
+      }
+      $inst setDoNotTouch 0
+      $inst swapMaster $faster
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  return $count
+}
+
+if {$guard} {
+  set ends [lmap inst $reconnected_registers {get_pins -of_objects [get_cells [sta::db_inst_to_sta $inst]] -filter "direction == input"}]
+  for {set pass 0} {$pass < 5} {incr pass} {
+    if {![faster_released [concat {*}$ends]]} {
+      break
+    }
+  }
+}
 hold_released 0
 legalize
 check_released
@@ -711,6 +845,10 @@ foreach inst [$block getInsts] {
   }
   dict incr kinds [regsub {_ASAP7.*} $master {}]
   incr added
+}
+puts $eco_record "released cells swapped to another threshold voltage [llength $swapped]"
+foreach line $swapped {
+  puts $eco_record "  swapped $line"
 }
 puts $eco_record "cells added $added"
 dict for {kind count} $kinds {

@@ -418,6 +418,34 @@ def main():
             gate_index[key].append(name)
     paired = {}
 
+    # Released nets by simulated values, for a routed netlist
+    # Synthesis of the patched RTL rebuilds untouched logic in other gates, which the structural pairing
+    # then copies, long paths included. A patched net may take a released net with the same values on
+    # every pattern, provided the net toggles in every round, so that a rare condition is never taken
+    # on trust. The equivalence checks of the final netlist prove every such reuse.
+    by_values = defaultdict(list)
+    if layout:
+        for net, values in released_values.items():
+            if all(value not in ("0", "1") for value in values) and root(net) == net:
+                by_values[values].append(net)
+    value_pairs = []
+
+    def unit_of(name):
+        return name.rsplit(".", 1)[0] if "." in name else ""
+
+    def pair_by_values(net, cell):
+        values = patched_values.get(net)
+        if not layout or values is None or any(value in ("0", "1") for value in values):
+            return None
+        candidates = [old for old in by_values.get(values, []) if reference(old) is not None]
+        if not candidates:
+            return None
+        unit = unit_of(cell)
+        candidates.sort(key=lambda old: (unit_of(reference(old)[1]) != unit if reference(old)[0] == "pin" else True,
+                                         old))
+        value_pairs.append((net, candidates[0]))
+        return candidates[0]
+
     def pair_of(net):
         if net in paired:
             return paired[net]
@@ -447,6 +475,8 @@ def main():
                     old_cell = cell if cell in candidates else (candidates[0] if candidates else None)
                     if old_cell is not None:
                         result = released.cells[old_cell][1][pin][position]
+                if result is None or reference(result) is None:
+                    result = pair_by_values(net, cell)
         if result is not None and reference(result) is None:
             result = None
         paired[net] = result
@@ -517,11 +547,14 @@ def main():
         record.write(f"changed register inputs {len(changed_registers)}\n")
         for name, pin, position in changed_registers:
             record.write(f"  changed {name} {pin}\n")
+        record.write(f"nets taken from the released netlist by their simulated values {len(value_pairs)}\n")
+        for net, old in value_pairs:
+            record.write(f"  values {net} {old}\n")
         record.write(f"gates copied {len(copy)}\n")
         for kind in sorted(kinds):
             record.write(f"  {kind} {kinds[kind]}\n")
     print(f"pair_cones: {len(new_registers)} new registers, {len(changed_registers)} changed register inputs, "
-          f"{len(copy)} gates to copy")
+          f"{len(copy)} gates to copy, {len(value_pairs)} nets taken by their values")
 
 
 if __name__ == "__main__":
