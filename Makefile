@@ -34,6 +34,7 @@ define flow_stage
 endef
 
 .PHONY: all synth floorplan place timing-place check-floorplan check-floorplan-bad early ci ci-in-range ci-layout ci-eco
+.PHONY: ci-eco2
 .PHONY: cts route eco final gds signoff precoder-pins handoff handoff-check handoff-check-bad
 .PHONY: check-route check-route-bad clock-report clock-report-bad coverage-in-range check-scan-view-bad
 .PHONY: prove-staging-read prove-staging-read-bad
@@ -375,7 +376,7 @@ clock-gating-bad: $(CLOCK_PIN_POWER)
 	grep "^GATED SHARE FAIL: 9000 of [0-9]* registers on clk behind a clock gate" $(FLOW_WORK)/clock_gating_bad/share.log
 
 # Sign-off: the whole flow to GDS, the sign-off command, then the checks that it does not make, for
-# release 1.4 and then for the functional ECO on its layout (eco/eco.mk).
+# release 1.4 and then for the two functional ECOs on its layout (eco/eco.mk, eco/eco2.mk).
 # SIGNOFF_ARGS passes options to the command, such as --record for the run that renews runs/signoff.csv.
 # Each own check runs even when an earlier one failed, and the target fails if any did.
 FINAL_NETLIST := $(RESULTS)/6_final.v
@@ -391,6 +392,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory equivalence-final FINAL_EQ_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 # Hand-off views of the routed block: GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by
@@ -633,12 +635,16 @@ CI_IN_RANGE_CORES ?= 6
 
 ci:
 	signoff run signoff/giu.toml --only lock,design,bench
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-in-range ci-layout ci-eco
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-in-range ci-layout ci-eco ci-eco2
 
-# The ECO level's lock, design and bench checks, on the patched copy
+# The ECO levels' lock, design and bench checks, on the patched copies
 ci-eco:
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/giu_eco.toml --only lock,design,bench
+
+ci-eco2:
+	$(MAKE) --no-print-directory eco2-src
+	signoff run signoff/giu_eco2.toml --only lock,design,bench
 
 ci-in-range:
 	$(MAKE) coverage-in-range NUM_CORES=$(CI_IN_RANGE_CORES)
@@ -675,3 +681,4 @@ prove-staging-read-bad:
 
 # Release 1.5, the functional ECO
 include eco/eco.mk
+include eco/eco2.mk

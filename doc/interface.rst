@@ -500,9 +500,9 @@ Status outputs
        pending, or a flip has not yet happened. It follows the event queue
        by up to three cycles, so it can still be low just after the last
        beat of a message is accepted. Once it has risen and fallen again,
-       every result of that message is visible to the precoder. It can fall
-       in the cycle of the last flip, one cycle before that flip's
-       ``sts_commit`` pulse.
+       every result of that message is visible to the precoder. It falls
+       at the earliest in the cycle after the last flip's ``sts_commit``
+       pulse.
    * - ``sts_irq``
      - High while any STATUS flag k (k = 0 to 4) that is enabled by
        ``CTRL[k]`` is set in the core's copy of the flags.
@@ -703,7 +703,12 @@ clock must keep running while its reset is asserted.
 
 After either reset the APB domain sends the whole configuration to the
 core again. Until that resend has completed, the core keeps ``rpt_ready``
-low and starts no pass or rebuild. CFG_PENDING is high meanwhile. The
+low and starts no pass or rebuild. CFG_PENDING is high meanwhile. After a
+core reset, every STATUS read whose setup phase ends 3 ``pclk`` cycles
+(12 ns) or more after the first ``clk`` edge of the reset shows CFG_PENDING
+as 1, until the core holds its configuration again. A configuration item
+that reaches the core during a core reset waits there and is applied after
+the release. The
 precoder port does not wait for the resend. After a core reset it reads zeros
 until users have joined, and through an APB reset it goes on reading the
 current inverses. After an APB reset alone the resend carries the reset

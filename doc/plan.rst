@@ -1378,10 +1378,14 @@ Constraints
      - func
      - shift
      - capture
-   * - ``test_mode``, ``scan_en``
-     - 0, 0
-     - 1, 1
-     - 1, 0
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en`` (held by the tester, free in the timer)
+     - 0
+     - 1
+     - 0
    * - Clocks
      - ``clk`` 909 ps, ``pclk`` 4.0 ns
      - ``clk`` 10 ns
@@ -1918,3 +1922,117 @@ every mode, clock skew at SS of 35 ps or less, the electrical, IR, SLVT and
 clock-slew limits, clean DRC and LVS, 90% of the ``clk`` registers behind a
 gate, workload power of 129.3 mW or less and at most 95,000 placed cells.
 
+
+Functional ECO: mends
+---------------------
+
+Release 1.6 mends four faults of release 1.5 and times the scan enable, as
+a second functional ECO on release 1.5's routed database. The patch
+``eco/mends.patch`` applies after ``eco/raised.patch`` to the same copy of
+the RTL, testbench and constraints, so releases 1.4 and 1.5 still build as
+they are. This specification and the interface page describe the mended
+design.
+
+Function
+~~~~~~~~
+
+.. list-table:: Registers of the mends
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Register
+     - Bits
+     - Function
+   * - ``u_core.u_drift.target[s][15:12]``, s = 2 to 15
+     - 56
+     - bits 19:16 of s x LIMIT, from ``target[s][11:8]`` (bits 15:12 of
+       the product) and s x ``LIMIT[15:12]``, so the phases hold for every
+       LIMIT up to 65535 (Events)
+   * - ``u_core.u_seq.sts_busy``
+     - 1
+     - also high in the cycle of ``pass_discard`` and of ``flip_valid``,
+       the two hand-overs whose next holder (the pending rebuilds, the
+       pending flips) takes them one edge later
+   * - ``u_apb.config_ack``
+     - 1
+     - moved only by an APB reset, so an item sent into a core held in
+       reset waits there instead of being acknowledged and dropped
+   * - ``u_apb.apb_prdata[5]``
+     - 1
+     - CFG_PENDING is also high while the APB side sees the core's need
+       for a resend (``core_need_sync``)
+   * - ``u_core.u_reduce.shift_d``, ``shift_q``
+     - 24
+     - a zero q takes the d side (Pivot)
+
+The phase's top bits use a register a cycle old. After a new LIMIT the
+count gate stays open for three edges, and the top bits are right from the
+second, one edge before the first match of the new phase. The choice of
+the shifts for a q that is not zero is kept as nets of its own in the
+RTL, and the zero q is added behind it, so that the ECO reuses the
+released comparison instead of a copy.
+
+``scan_en`` takes no case value in any mode. It is timed with the port
+budgets of the limits, 0.3 ns in ``func`` and 3.0 ns in ``shift`` and
+``capture``, so its tree to every scan-enable pin and clock-gate test
+enable is timed in sign-off, and the ECO's repair sees it.
+
+Steps on the database
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage runs release 1.5's steps on release 1.5's ``6_final.odb``,
+with these differences.
+
+1. The pairing compares the patched netlist with release 1.5's routed
+   netlist, whose names are those of the database, and sees through its
+   repair, hold and scan-path buffers.
+2. Where no released gate has the same function on paired inputs, a
+   patched net may take a released net with the same values on every
+   pattern, if that net toggles in each of the eight rounds. The
+   equivalence job and sign-off's equivalence check prove the result.
+3. Copied gates read a released net behind one new buffer beside its
+   driver, unless the net lost as many released loads, and the new driver
+   of a changed register stands beside the register. Released drivers,
+   which repair may not resize, then keep their load.
+4. Released cells stay locked while repair runs. Released logic cells on
+   the paths into the changed registers that still miss the setup margin
+   take the SLVT cell of the same footprint, in place.
+5. After routing, each leaf net of the ``scan_en`` tree with a
+   scan-enable pin below 0 ps of hold gets a delay cell ahead of its
+   pins or of its driver, of the size that leaves the most of the smaller
+   of hold and setup, and the changed nets are routed again.
+
+The configuration ``signoff/giu_eco2.toml`` includes the same limits and
+a ``[frozen]`` table that starts at release 1.5's final DEF and keeps the
+ports, pins, pin order, outline, placement and clock tree, with the
+removed gates of the old cones under ``except``.
+
+.. list-table:: ECO targets of release 1.6
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - no cell of release 1.5 may move
+   * - ``cells_resized``
+     - 45
+     - the SLVT cells of step 4 (33 in the build of these targets), and a
+       third over
+   * - ``cells_added``
+     - 690
+     - the 332 cone gates that the released layout lacks, the 202 buffers
+       of step 3, a hold buffer and the 15 delay cells of step 5 (550 in
+       that build), and a quarter over
+   * - ``nets_rerouted``
+     - 1,600
+     - the 947 nets whose pins the stage changed, the neighbours that the
+       detailed router routes again with them, and about a third over
+
+The release 1.6 level keeps release 1.5's targets. The newly timed
+``scan_en`` paths into the APB domain have only about 15 ps between their
+functional bound and their hold in the test modes, so the setup target of
++20 ps at SS in ``func`` can be missed on them while the limit of 0 ps
+holds.

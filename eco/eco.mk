@@ -22,11 +22,13 @@ ECO_LOCK         := 0
 ECO_AREA         :=
 ECO_GUARD        := 0
 ECO_SETTINGS     :=
+ECO_SCAN_ENABLE  := 0
 
 # Level below: its final database, and the netlist that the pairing compares with
 ECO_BASE         := $(RESULTS)
 ECO_BASE_NETLIST := $(SYNTH_NETLIST)
 ECO_PAIRING      :=
+ECO_PAIRING_FILES :=
 
 # Constraints of the ECO's own repair: the release's, or the patched copy's
 ECO_CONSTRAINTS  := constraints
@@ -68,7 +70,8 @@ $(ECO_DIR)/db_cells.txt: $(ECO_BASE)/6_final.def
 	mkdir -p $(ECO_DIR)
 	RELEASED_ODB=$(ECO_BASE)/6_final.odb CELL_LIST=$@ $(OPENROAD_EXE) -exit -no_init eco/db_cells.tcl
 
-$(ECO_DIR)/eco_edits.tcl: $(ECO_BASE_NETLIST) $(ECO_SYNTH)/giu.v $(ECO_DIR)/db_cells.txt $(call stamped,eco/pair_cones.py)
+$(ECO_DIR)/eco_edits.tcl: $(ECO_BASE_NETLIST) $(ECO_SYNTH)/giu.v $(ECO_DIR)/db_cells.txt \
+                          $(call stamped,eco/pair_cones.py $(ECO_PAIRING_FILES))
 	python3 eco/pair_cones.py $(ECO_PAIRING) $(ECO_BASE_NETLIST) $(ECO_SYNTH)/giu.v $(ECO_DIR)/db_cells.txt \
 	  $(ECO_DIR) $(ECO_LIBS)
 
@@ -92,7 +95,16 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_BASE)/6_final.def $(ECO_DIR)/eco_edits.tcl \
 	  GIU_ECO_PREFIX=$(ECO_CELL_PREFIX) GIU_ECO_REPAIR_OPTIONS='$(ECO_REPAIR)' \
 	  GIU_ECO_LOCK_RELEASED=$(ECO_LOCK) GIU_ECO_AREA_PER_PERIOD=$(ECO_AREA) \
 	  GIU_ECO_GUARD=$(ECO_GUARD) $(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=eco
+	$(if $(filter 1,$(ECO_SCAN_ENABLE)),$(eco_scan_enable))
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+
+# Hold on the scan-enable tree, for a level whose constraints time scan_en in every mode
+define eco_scan_enable
+	mv $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/scan_start.odb
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/scan_start.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/scan_enable_hold.tcl RUN_LOG_NAME_STEM=scan_enable
+	cp $(ECO_RESULTS)/scan_enable.odb $(ECO_RESULTS)/5_route.odb
+endef
 
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
 	$(ECO_FLOW) do-finish RCX_RULES=

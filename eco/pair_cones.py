@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Compare a resynthesized netlist with the released one and list the cones that an ECO must copy.
 
-Usage: pair_cones.py [--layout] RELEASED.v PATCHED.v DB_CELLS.txt OUT_DIR LIB...
+Usage: pair_cones.py [--layout] [--changed FILE] RELEASED.v PATCHED.v DB_CELLS.txt OUT_DIR LIB...
 
 DB_CELLS.txt lists the released database's cells, one 'name master' a line. OUT_DIR gets
 eco_edits.tcl (read by the layout ECO) and eco_cones.txt (the registers and gates, for the record).
-With --layout, RELEASED.v is the routed netlist itself, and its buffers are seen through.
+With --layout, RELEASED.v is the routed netlist itself, and its buffers are seen through. FILE
+lists registers, by the start of their names, whose data input the patch changes, so that they are
+copied even where the simulation does not tell the two netlists apart.
 """
 
 import gzip
@@ -293,6 +295,14 @@ def topological(netlist, gates, directions):
 def main():
     arguments = [argument for argument in sys.argv[1:] if argument != "--layout"]
     layout = len(arguments) < len(sys.argv) - 1
+    listed = []
+    if "--changed" in arguments:
+        position = arguments.index("--changed")
+        listed = [line.split("#")[0].strip() for line in open(arguments[position + 1])]
+        listed = [name for name in listed if name]
+        del arguments[position:position + 2]
+        if not listed:
+            raise SystemExit("pair_cones: the list of changed registers is empty")
     if len(arguments) < 5:
         raise SystemExit(__doc__)
     released_path, patched_path, db_path, out_dir = arguments[:4]
@@ -389,9 +399,11 @@ def main():
             new_registers.append(name)
             continue
         old_pins = released.cells[name][1]
+        forced = any(name.startswith(prefix) for prefix in listed)
         for pin, position, net in patched.inputs(name, directions):
             old_net = old_pins.get(pin, [None] * (position + 1))[position]
-            if old_net is None or patched_values.get(net) != released_values.get(old_net):
+            if (forced and pin == "D") or old_net is None or \
+                    patched_values.get(net) != released_values.get(old_net):
                 if master.startswith("fake") or not re.match(r"^(DFF|SDF)", master) or pin != "D":
                     raise SystemExit(f"pair_cones: {name} pin {pin} changed; only register data pins are handled")
                 changed_registers.append((name, pin, position))
@@ -433,9 +445,14 @@ def main():
     def unit_of(name):
         return name.rsplit(".", 1)[0] if "." in name else ""
 
+    # The data net of a listed register differs from its old one only where the simulation does not
+    # look, so it is never taken by its values.
+    listed_data = {patched.cells[name][1][pin][position] for name, pin, position in changed_registers
+                   if any(name.startswith(prefix) for prefix in listed)}
+
     def pair_by_values(net, cell):
         values = patched_values.get(net)
-        if not layout or values is None or any(value in ("0", "1") for value in values):
+        if not layout or values is None or net in listed_data or any(value in ("0", "1") for value in values):
             return None
         candidates = [old for old in by_values.get(values, []) if reference(old) is not None]
         if not candidates:
@@ -544,7 +561,7 @@ def main():
         record.write(f"new registers {len(new_registers)}\n")
         for name in new_registers:
             record.write(f"  new {name}\n")
-        record.write(f"changed register inputs {len(changed_registers)}\n")
+        record.write(f"changed register inputs {len(changed_registers)}, listed as changed {len(listed_data)}\n")
         for name, pin, position in changed_registers:
             record.write(f"  changed {name} {pin}\n")
         record.write(f"nets taken from the released netlist by their simulated values {len(value_pairs)}\n")
