@@ -504,7 +504,10 @@ Every flop of a chain is a scan flop (SDFH) on the rising edge of ``clk``,
 so the chains need no lockup latches. Shift runs at 100 MHz (10 ns) with
 ``test_mode`` and ``scan_en`` high. ``scan_en`` is active high and reaches
 the SE pin of every scan flop through buffers alone. Capture takes one
-``clk`` edge with ``scan_en`` low and ``test_mode`` still high. The eight
+``clk`` edge with ``scan_en`` low and ``test_mode`` still high. The block's
+constraints give ``scan_en`` no case value in any mode: its tree is timed
+with an input budget of 300 ps in func and 3.0 ns in shift and capture, and
+the chip's scan-enable driver must meet those budgets. The eight
 flops of the two reset synchronizers have an asynchronous set and reset and
 no scan twin, so they are on no chain.
 

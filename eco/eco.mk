@@ -23,6 +23,7 @@ ECO_AREA         :=
 ECO_GUARD        := 0
 ECO_SETTINGS     :=
 ECO_SCAN_ENABLE  := 0
+ECO_SCAN_ENABLE_FLOOR := 0
 
 # Level below: its final database, and the netlist that the pairing compares with
 ECO_BASE         := $(RESULTS)
@@ -102,7 +103,8 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_BASE)/6_final.def $(ECO_DIR)/eco_edits.tcl \
 define eco_scan_enable
 	mv $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/scan_start.odb
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/scan_start.sdc
-	$(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/scan_enable_hold.tcl RUN_LOG_NAME_STEM=scan_enable
+	GIU_SCAN_ENABLE_FLOOR=$(ECO_SCAN_ENABLE_FLOOR) \
+	  $(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/scan_enable_hold.tcl RUN_LOG_NAME_STEM=scan_enable
 	cp $(ECO_RESULTS)/scan_enable.odb $(ECO_RESULTS)/5_route.odb
 endef
 
