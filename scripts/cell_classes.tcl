@@ -205,17 +205,28 @@ foreach start $starts {
 # as repair cells. Design repair names slew buffers load_slew<N> and long-wire buffers wire<N>, and the
 # port buffers are input<N> and output<N>. Synthesis names a cell after its register or _<N>_, inside
 # the hierarchy.
-set hold_pattern {^hold[0-9]+$}
+set hold_pattern {^(hold|scan_enable_delay)[0-9]+$}
 set repair_pattern {^(rebuffer|remap|load_slew|wire|input|output)[0-9]+$}
 # The functional ECOs' copies of synthesized cells keep the synthesized name behind eco_ or eco2_.
+# Release 1.6's ECO names the buffers behind which copied gates read a released net after the driver,
+# ending in _load, and its hold buffers on the scan-enable tree scan_enable_delay<N>, which count as
+# hold buffers.
 set synthesis_pattern {(^|\.)(eco2?_)?_[0-9]+_$}
+set eco_load_pattern {(^|\.)eco2?_.*_load(_[0-9]+)?$}
+set scan_enable_pattern {^scan_enable_delay[0-9]+$}
 set hold_named 0
 set hold_on_scan 0
 set hold_on_scan_shared 0
 
 proc name_origin {name} {
+  if {[regexp $::scan_enable_pattern $name]} {
+    return scan_enable_delay
+  }
   if {[regexp $::hold_pattern $name]} {
     return hold
+  }
+  if {[regexp $::eco_load_pattern $name]} {
+    return eco_load
   }
   if {[regexp $::repair_pattern $name -> prefix]} {
     return $prefix
@@ -303,7 +314,7 @@ foreach inst [$block getInsts] {
     set class scan
   } elseif {$kind eq "buffer" && [regexp $hold_pattern $name]} {
     set class hold
-  } elseif {$kind in {buffer inverter} && [regexp $repair_pattern $name]} {
+  } elseif {$kind in {buffer inverter} && ([regexp $repair_pattern $name] || [regexp $eco_load_pattern $name])} {
     set class repair
   } elseif {$type in {CORE_TIEHIGH CORE_TIELOW}} {
     set class tie
@@ -710,7 +721,7 @@ puts ""
 puts "scan paths: $path_count from scan_in ports and scan flops, with $path_buffers buffers and $path_inverters\
   inverters between stages; [dict get $scan_kinds buffer] buffers and [dict get $scan_kinds inverter] inverters feed\
   their path alone (class 4), [dict size $scan_shared] cells feed other loads too"
-puts "hold buffers: $hold_named named hold<N>, $hold_on_scan of them in class 4, $hold_on_scan_shared on a scan path\
+puts "hold buffers: $hold_named named hold<N> or scan_enable_delay<N>, $hold_on_scan of them in class 4, $hold_on_scan_shared on a scan path\
   with other loads"
 foreach class [dict keys $class_names] {
   if {![dict exists $origins $class]} {
