@@ -445,10 +445,14 @@ of which is also gated by a synchronized copy of its reset. The inputs
 ``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are ignored by the block and
 have no timing arc.
 
-The worst port of the block at the slow corner is ``rpt_valid``, with
-+26.1 ps of setup slack inside its 500 ps budget (into
-``u_ingress.ready_q``), which is also the block's worst func setup. The
-report pins sit below the staging stack, 50 to 63 um up the west edge.
+The worst port of the block at the slow corner is ``scan_en``, with +6.2 ps
+of setup slack inside its 300 ps budget into the APB domain's scan-enable
+pins (``u_apb.apb_prdata[*]``), which is also the block's worst func setup.
+Those paths cross into ``pclk`` under the one-period bound, and the same
+pins have +5.3 ps of hold in shift and capture at SS. Among the functional
+ports the worst is ``rpt_valid``, with +24.0 ps inside its 500 ps budget
+(into ``u_ingress.ready_q``). The report pins sit below the staging stack,
+50 to 63 um up the west edge.
 The worst func hold at FF, +11.1 ps, is internal, a scan shift path between
 two pair registers (``u_inv_bank.gen_pair[1].pair_wd_q[36]`` into the scan
 input of ``pair_wd_q[34]``).
@@ -456,8 +460,10 @@ Paths out of and into the memories rest on the memories' typical-only views,
 which the constraints derate by 10% either way, so their figures are
 estimates.
 
-In the shift and capture modes the thinnest port margin at FF is the removal
-of ``rst_n`` at ``u_core_reset_sync.stage1``, +37.0 ps. It counts from
+In the shift and capture modes the thinnest port margin is the hold of
+``scan_en`` into the APB domain, +7.9 ps at FF and +5.3 ps at SS (sign-off
+run 13). The next at FF is the removal
+of ``rst_n`` at ``u_core_reset_sync.stage1``, +37.0 ps in sign-off run 11. It counts from
 the early arrival of the budgets' reference register with the 0 ps minimum
 input delay, so a chip that meets that 0 ps budget keeps it. The hold of the
 ``scan_in`` ports was not among the ten worst paths that sign-off run 11

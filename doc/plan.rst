@@ -1998,8 +1998,8 @@ with these differences.
    the paths into the changed registers that still miss the setup margin
    take the SLVT cell of the same footprint, in place.
 5. After routing, each leaf net of the ``scan_en`` tree with a
-   scan-enable pin below 0 ps of hold gets a delay cell ahead of its
-   pins or of its driver, of the size that leaves the most of the smaller
+   scan-enable pin below 10 ps of hold, the ECO's hold margin, gets a
+   delay cell ahead of its pins or of its driver, of the size that leaves the most of the smaller
    of hold and setup, and the changed nets are routed again.
 
 The configuration ``signoff/giu_eco2.toml`` includes the same limits and
@@ -2022,14 +2022,14 @@ removed gates of the old cones under ``except``.
      - the SLVT cells of step 4 (33 in the build of these targets), and a
        third over
    * - ``cells_added``
-     - 690
+     - 740
      - the 332 cone gates that the released layout lacks, the 202 buffers
-       of step 3, a hold buffer and the 15 delay cells of step 5 (550 in
+       of step 3, a repair buffer and the 55 delay cells of step 5 (590 in
        that build), and a quarter over
    * - ``nets_rerouted``
      - 1,600
-     - the 947 nets whose pins the stage changed, the neighbours that the
-       detailed router routes again with them, and about a third over
+     - the 1,017 nets whose pins the stage changed, the neighbours that the
+       detailed router routes again with them, and a margin
 
 The release 1.6 level keeps release 1.5's targets. The newly timed
 ``scan_en`` paths into the APB domain have only about 15 ps between their

@@ -438,6 +438,15 @@ are in the `Grotto-GIU release notes <release_notes.rst>`_.
      - 10 tracks (release 1.4's layout)
      - 0 DRC, electrical rules met, frozen and equiv pass
      - 91,761 cells, 14,356 um2, 119.1 mW
+   * - `Release 1.6 <eco_mends.rst>`_, build 11, sign-off run 13 (ECO level)
+     - f7f47e1
+     - sign-off of the release 1.6 level
+     - +6.2 on ``scan_en``, +24.0 elsewhere (extracted)
+     - 0
+     - +11.1 (func), +5.3 at SS (shift and capture)
+     - 10 tracks (release 1.4's layout)
+     - 0 DRC, electrical rules met, frozen and equiv pass
+     - 92,246 cells, 14,405 um2, 119.1 mW
 
 Continuous integration
 ----------------------

@@ -7,6 +7,97 @@ section. The release bars allow no open item, and run ``equal_rebuild`` has
 been open in every release, so no release is signed off. The runs behind each
 release are rows of the run table (Runs).
 
+Release 1.6
+-----------
+
+Release 1.6 is commit f7f47e1, sign-off run 13: a second functional ECO, on
+release 1.5's routed layout, that mends four functional faults and times
+the scan enable (record: Functional ECO: mends on release 1.5's layout).
+The ECO level was built in the working build folder and signed off there.
+A fresh clone of the same commit with an empty build folder rebuilt
+releases 1.4, 1.5 and 1.6 with ``make eco2-gds`` in 19 min 17 s, and each
+final DEF came out byte for byte that of the signed-off build. Releases
+1.4 and 1.5 were not signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - Command
+     - Verdict
+     - Time
+   * - ``signoff run signoff/giu_eco2.toml --record -j 10``
+     - SIGNOFF OPEN, 25 checks pass, frozen, equiv, rtl, crossings, slack,
+       electrical and clocks among them; bench, coverage, mutants and
+       gatesim open on the listed miss; figures recorded in
+       ``runs/signoff.csv`` under ``giu_eco2``
+     - 36 min
+   * - ``make eco2-checks``
+     - route, clock report, four-state reset, SLVT, scan view and shift
+       pass; the equivalence job proves the final netlist equal to the
+       patched RTL
+     - 1 min
+   * - ``make eco2-tests-on-release``
+     - on release 1.5's RTL each of the four new tests fails with its own
+       message, and the other runs pass as before (11 of 16 items)
+     - 2 min
+   * - ``make eco2-coverage-in-range``
+     - lines 98.5%, branches 95.8%; mutants 96.7% and 90% in control logic,
+       the three survivors release 1.4's
+     - 8 min
+   * - ``make cell-classes-eco2``
+     - classes reconcile with every sign-off figure; 98.17% of the
+       registers on ``clk`` behind a gate; 2,231 hold buffers outside the
+       scan paths, 55 of them on the scan-enable tree; 283 scan-path buffers
+     - 9 min
+
+The hand-off views of release 1.6 were not written: the hand-off rules
+read the release's own constraints, not the patched copy.
+
+.. list-table:: Release 1.5 and release 1.6
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5 (run 12)
+     - Release 1.6 (run 13)
+   * - Setup at SS, func
+     - +24.3 ps
+     - +6.2 ps on ``scan_en``, newly timed; +24.0 ps elsewhere
+   * - Hold at FF, every mode
+     - +11.1 ps
+     - +11.1 ps in func, +7.9 ps in shift and capture (+5.3 ps at SS)
+   * - Clock skew, sign-off figure (spread at FF)
+     - 36.7 ps
+     - 36.8 ps
+   * - Workload power
+     - 119.13 mW
+     - 119.15 mW
+   * - IR drop
+     - 1.93%
+     - 1.93%
+   * - Placed cells, cell area
+     - 91,761, 14,356 um2
+     - 92,246, 14,405 um2
+   * - Timed endpoints
+     - 121,001
+     - 178,214
+   * - Synthesized cells
+     - 80,043
+     - 81,568
+   * - Cells added, removed, moved, resized
+     - 514, 271, 0, 0
+     - 590, 105, 0, 33
+   * - Nets rerouted
+     - 1,568
+     - 1,353
+
+Open after release 1.6: the ECO's setup target of +20 ps on the newly timed
+``scan_en`` paths (+6.2 ps), run ``equal_rebuild`` and the coverage, mutant
+and gate-level items that it stops, the global-route overflow of release
+1.4's layout (10 tracks), and the rtl check's random points (1,130).
+
+
 Release 1.5
 -----------
 

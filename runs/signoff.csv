@@ -27,3 +27,17 @@ giu_eco,setup_slack_ns,0.024303
 giu_eco,synth_cells,80043
 giu_eco,timed_endpoints,121001
 giu_eco,wire_length_um,1.11359e+06
+giu_eco2,bench_report_cycles,5663
+giu_eco2,cell_area_um2,14405
+giu_eco2,core_area_um2,81881.3
+giu_eco2,die_area_um2,83148
+giu_eco2,excepted_endpoints,1188
+giu_eco2,exceptions,9
+giu_eco2,hold_slack_ns,0.005321
+giu_eco2,max_delays_ns,0.909
+giu_eco2,period_ns,0.909
+giu_eco2,power_mw,119.146
+giu_eco2,setup_slack_ns,0.006198
+giu_eco2,synth_cells,81568
+giu_eco2,timed_endpoints,178214
+giu_eco2,wire_length_um,1.11968e+06

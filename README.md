@@ -19,90 +19,97 @@ right is left to the precoder.
 
 ## Targets and results
 
-Release 1.5 is the released level: the functional ECO that adds the register RAISED to release
-1.4's routed layout. Figures come from `make signoff SIGNOFF_ARGS="--record -j 10"` on commit
-59cc9ac from a fresh clone with an empty build folder, which rebuilt release 1.4 (its final DEF
-byte for byte that of release 1.4) and then the ECO level, signed off in its own run (sign-off run
-12, configuration `signoff/giu_eco.toml`, recorded in `runs/signoff.csv` under `giu_eco`; record:
-Functional ECO: RAISED on release 1.4's layout), unless the row names another run. The design is
-**not signed off**: that run ends SIGNOFF OPEN, with bench, coverage, mutants and gate-level
-simulation open on the listed miss `equal_rebuild`, and the open items are listed under Status.
-Release 1.4's figures are in the release notes.
+Release 1.6 is the released level: a second functional ECO, on release 1.5's routed layout, that
+mends four functional faults (the update-count phases for LIMIT above 4,369, a one-cycle fall of
+`sts_busy`, CFG_PENDING through a core reset, and a lone user's pivot at a large `CHEXP_s`) and
+times the scan enable in sign-off. Figures come from `signoff run signoff/giu_eco2.toml --record -j 10`
+(sign-off run 13, recorded in `runs/signoff.csv` under `giu_eco2`) and `make eco2-checks` on the build
+of commit f7f47e1, whose final DEF a fresh clone rebuilt byte for byte (record: Functional ECO: mends
+on release 1.5's layout), unless the row names another run. The design is **not signed off**: that
+run ends SIGNOFF OPEN, 25 checks passing, with bench, coverage, mutants and gate-level simulation open on the listed miss `equal_rebuild`, and the open items are listed under Status. The figures of releases 1.4 and
+1.5 are in the release notes.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps, and +20 ps kept by the ECO | +24.3 ps slack in func (release 1.4: +26.1; TT +117.7, FF +165.2) | sign-off run 12 |
-| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +11.1 ps in func, shift and capture, as in release 1.4 (func at SS +28.4) | sign-off run 12 |
-| Shift and capture setup | 10 ns shift clock | +5.87 ns at SS | sign-off run 12 |
-| APB clock 250 MHz, asynchronous | 4.0 ns | met; the crossing check passes, the 16 new bits of held data under the flag handshake included | sign-off run 12 |
-| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 12 |
-| Function of the ECO | every bench run passes but the listed miss, RAISED included | 11 of 12 runs pass; run `errors` holds the RAISED checks | sign-off run 12 |
-| Port outputs, release 1.5 target | release 1.4's bench on the patched RTL equal to release 1.4's (commit cd833f1), cycle by cycle, but for the answer to 0x014 | all 12 runs alike; the answer to 0x014 left out once, in run `reset_apb` | `make eco-trace-compare` in the clone of run 12 |
-| Equivalence | final netlist equal to the patched RTL | equivalence job EQUIVALENT; sign-off equiv and rtl pass | sign-off run 12 and `make eco-checks` |
-| Frozen layout, release 1.5 target | ports, pins, pin order, outline, placement and clock tree kept; 595 cells added, 2,000 nets rerouted, none moved or resized | all kept; 514 cells added (52 registers, 422 copied gates, 33 hold and 7 other buffers), 271 removed, 0 moved, 0 resized, 1,568 nets rerouted | sign-off run 12 |
-| Clock gating, release 1.4 target | >= 90% of the registers on `clk` behind a gate | 98.17% (17,980 of 18,315; the 36 new registers on `clk` are on the free clock) | `make cell-classes-eco` in run 12 (with the class fix of commit 990c182) |
-| Hold buffers outside the scan paths, release 1.3 target | 2,500 | 2,176 (release 1.4: 2,175): 565 into memory inputs, 1,167 into register D pins, 438 into logic | `make cell-classes-eco` in run 12 |
-| Scan-path buffers, release 1.2 target | 2,000 | 283 (release 1.4: 252) | `make cell-classes-eco` in run 12 |
-| Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 12, 119.1 mW workload power |
-| Workload power, release 1.2 target | 129.3 mW | 119.1 mW (release 1.4: 119.1); clock network 4.69 mW | sign-off run 12 |
-| Clock skew at SS, release 1.3 target | 35 ps | 31.0 ps (release 1.4: 30.8); the sign-off figure `clock_skew_ns`, 36.7 ps, is the spread at FF (TT 34.1 ps) | sign-off run 12 |
-| Placed cells, release 1.2 target | 95,000 | 91,761 (release 1.4: 91,518) | sign-off run 12 |
-| Global-route overflow after the tree | 0 | 10 tracks, **missed**, in release 1.4's layout, which the ECO routes incrementally and does not route again globally | first global route of sign-off run 11 |
-| Electrical rules (slew, capacitance) | kit limits | met, 19 of 19 items | sign-off run 12 |
-| SLVT share of cells | 32% | 6.9% of the final netlist (6,332 of 91,761) | `make check-slvt` in run 12 |
-| Outline, pins, pin order | release 1.4's | kept (frozen check); L of 353.16 x 235.44 um, notch 117.72 x 117.72 um | sign-off run 12 |
-| Clock trunks on M5 and M6 | held after routing | 729 trunk nets, no wire off M5 and M6 | `make check-route` in run 12 |
-| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 22,117 padded cells keep their sites | `make check-route` in run 12 |
-| Clock-pin slew at typical | 60 ps | 33.7 ps (sign-off); own report 53.1 ps at a staging clock pin (70.7 ps at SS); port-register skew 16.7 ps | sign-off run 12, `make clock-report` |
-| Full scan, eight chains | 8 balanced | 3 chains of 2,355 flops and 5 of 2,354, the 52 new registers six or seven to a chain; shift simulation passes | `make check-scan-shift` in run 12 |
-| Routing, DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 12 |
-| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 12 |
-| Planned size | 50,000 cells (estimate), 100,000 ceiling | 80,043 cells synthesized, 91,761 placed with scan, hold and repair cells | sign-off run 12 |
-| RTL coverage | 90% lines and branches | 98.1% and 95.2% | `make eco-coverage-in-range` on commit 2e72105 |
-| Mutants caught | 85% all, 70% control | 96.7% and 90%; the three survivors are release 1.4's | `make eco-coverage-in-range` on commit 2e72105 |
+| Core clock, setup at SS 0.63 V 100 C with 5% OCV and 30 ps uncertainty | 909 ps, and +20 ps kept by the ECO | +6.2 ps in func on `scan_en` into `u_apb.apb_prdata[*]`, newly timed, **target of +20 ps missed** there; +24.0 ps on every other path (release 1.5: +24.3), +31.5 ps on the mended pivot shifts; TT +117.1, FF +165.7 | sign-off run 13 |
+| Hold at FF, 8 ps uncertainty, every mode | >= 0 | +11.1 ps in func (SS +28.4); +7.9 ps in shift and capture at FF, +5.3 ps at SS on `scan_en` into `u_apb.status_flags[17]` | sign-off run 13 |
+| `scan_en` and its tree, shift and capture | 3.0 ns input budget, 10 ns shift clock | timed for the first time: setup +5.88 ns, hold +5.3 ps at SS, after the ECO put 55 delay cells on the tree | sign-off run 13 |
+| Shift and capture setup | 10 ns shift clock | +5.88 ns at SS | sign-off run 13 |
+| APB clock 250 MHz, asynchronous | 4.0 ns | met; the crossing check passes, now also in shift mode | sign-off run 13 |
+| Report throughput at four lanes | 6,000 cycles | 5,663 cycles (mean over 24 reports, with a count rebuild and precoder load) | testbench run `workload`, in sign-off run 13 |
+| Function of the ECO | every bench run passes but the listed miss, the four new tests included | 11 of 12 runs pass; the tests sit at the ends of runs `config_change`, `reset_apb`, `reset_core` and `reset_both` | sign-off run 13 |
+| The new tests on release 1.5's RTL | each fails | each of the four fails with its own message, the other runs as before | `make eco2-tests-on-release` |
+| Equivalence | final netlist equal to the patched RTL | equivalence job EQUIVALENT; sign-off equiv and rtl pass | sign-off run 13 and `make eco2-checks` |
+| Frozen layout, release 1.6 target | release 1.5's ports, pins, pin order, outline, placement and clock tree; no cell moved, at most 45 resized, 740 added, 1,600 nets rerouted | all kept; 0 moved, 33 resized (released logic moved to the SLVT cell of the same footprint, in place), 590 added (332 copied gates, 202 load buffers, a repair buffer, 55 scan-enable delay cells), 105 removed, 1,353 nets rerouted | sign-off run 13 |
+| Static IR drop per rail | 2.5% | 1.93% (13.5 mV) | sign-off run 13, 119.1 mW workload power |
+| Workload power, release 1.2 target | 129.3 mW | 119.1 mW (release 1.5: 119.1); clock network 4.69 mW | sign-off run 13 |
+| Clock skew at SS, release 1.3 target | 35 ps | 36.8 ps, sign-off's `clock_skew_ns`, the spread at FF (release 1.5: 36.7 ps); the tree is release 1.5's, kept by the frozen check, which read 31.0 ps at SS in sign-off run 12 | sign-off run 13 |
+| Placed cells, release 1.2 target | 95,000 | 92,246 (release 1.5: 91,761) | sign-off run 13 |
+| Global-route overflow after the tree | 0 | 10 tracks, **missed**, in release 1.4's layout, which the ECOs route incrementally and do not route again globally | first global route of sign-off run 11 |
+| Electrical rules (slew, capacitance) | kit limits | met, 19 of 19 items | sign-off run 13 |
+| SLVT share of cells | 32% | 6.9% of the final netlist (6,371 of 92,246, the 33 released cells moved to SLVT included) | `make eco2-checks` |
+| Outline, pins, pin order | release 1.5's | kept (frozen check); L of 353.16 x 235.44 um, notch 117.72 x 117.72 um | sign-off run 13 |
+| Clock trunks on M5 and M6 | held after routing | 729 trunk nets, 19,772.652 um, no wire off M5 and M6 | `make eco2-checks` |
+| Reserved M7 tracks, padding | held after routing | 1,380 tracks free of block metal; 22,167 padded cells keep their sites | `make eco2-checks` |
+| Clock-pin slew at typical | 60 ps | 33.7 ps (sign-off); own report 53.1 ps at a staging clock pin (70.7 ps at SS) | sign-off run 13, `make eco2-checks` |
+| Full scan, eight chains | 8 balanced | release 1.5's chains (2,354 and 2,355 flops), unchanged; shift simulation passes | `make eco2-checks` |
+| Routing, DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 13 |
+| Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 13 |
+| Planned size | 50,000 cells (estimate), 100,000 ceiling | 81,568 cells synthesized, 92,246 placed with scan, hold and repair cells | sign-off run 13 |
+| RTL coverage | 90% lines and branches | 98.5% and 95.8% | `make eco2-coverage-in-range` |
+| Mutants caught | 85% all, 70% control | 96.7% and 90%; the three survivors are release 1.4's | `make eco2-coverage-in-range` |
+| Clock gating, release 1.4 target | >= 90% of the registers on `clk` behind a gate | 98.17% (17,980 of 18,315; the mends add no register) | `make cell-classes-eco2` |
+| Hold buffers outside the scan paths, release 1.3 target | 2,500 | 2,231 (release 1.5: 2,176): the 55 delay cells on the scan-enable tree and release 1.5's 2,176 | `make cell-classes-eco2` |
+| Scan-path buffers, release 1.2 target | 2,000 | 283 (release 1.5: 283) | `make cell-classes-eco2` |
 
 Coverage and mutants cannot run on the whole bench while its listed miss fails, so they are measured
-by the sign-off command on the bench without that run (`make eco-coverage-in-range`).
+by the sign-off command on the bench without that run (`make eco2-coverage-in-range`).
 
 ## Status
 
-The figures above are those of release 1.5, commit 59cc9ac (sign-off run 12, the ECO level). Its
-function, the register RAISED, is a patch in `eco/` that `make` applies to a copy of release 1.4's
-RTL and testbench (Grotto-GIU ports and registers, APB registers; Grotto-GIU specification,
-Functional ECO: RAISED). `rtl/` and `tb/` hold release 1.4's files, frozen at commit bce731f, and
-`make` still builds release 1.4 (commit cd833f1, sign-off run 11), whose final database is the ECO's
-start. The outline is fixed at the size above. Each release's commands, verdicts and changes are in
-the release notes (Grotto-GIU release notes).
+The figures above are those of release 1.6, commit f7f47e1 (sign-off run 13). Its function is two
+patches in `eco/` that `make` applies in turn to a copy of release 1.4's RTL, testbench and
+constraints: `eco/raised.patch` (release 1.5, the register RAISED) and `eco/mends.patch` (the four
+mends and the free `scan_en`; Grotto-GIU specification, Functional ECO: mends). `rtl/`, `tb/` and
+`constraints/` hold release 1.4's files, and `make` still builds release 1.4 (commit cd833f1, sign-off
+run 11) and release 1.5 (commit 59cc9ac, sign-off run 12), whose final database is the start of
+release 1.6's ECO. A fresh clone of commit f7f47e1 rebuilt all three final DEFs byte for byte
+(`make eco2-gds`, 19 min 17 s). The outline is fixed at the size above. Each release's commands,
+verdicts and changes are in the release notes (Grotto-GIU release notes).
 
-Closed in sign-off run 12 (release 1.5): function on RTL and both netlists but the listed miss,
-equivalence to the patched RTL, the rtl check, crossings, the frozen layout and the ECO's own
-targets, timing in all three modes at every corner with extracted parasitics, the electrical rules,
-clocks and port skew, power and IR drop, placement, routing, DRC and LVS, and every check of the
-project's own on both levels, the equivalence job included. The same run closes release 1.4's
-level again, with the figures of sign-off run 11.
+Closed in sign-off run 13 (release 1.6): function on RTL and netlists but the listed miss, with the
+four new tests, which fail on release 1.5's RTL (`make eco2-tests-on-release`); equivalence to the
+patched RTL and the rtl check; crossings, now in shift mode too; the frozen layout and the ECO's own
+targets; timing in all three modes at every corner with `scan_en` timed; the electrical rules,
+clocks and port skew, power and IR drop, placement, routing, DRC and LVS; and every own check of the
+level (`make eco2-checks`: route, clock report, four-state reset, SLVT, scan view and shift, and the
+equivalence job, EQUIVALENT). Releases 1.4 and 1.5 were not signed off again in this release.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` unless stated:
 
+- Setup at SS in func is +6.2 ps, which meets the limit but misses the ECO's target of +20 ps. The
+  worst paths are `scan_en` into the APB domain's SE pins, timed for the first time, where the
+  functional bound into `pclk` and the test modes' hold (+5.3 ps) leave about 15 ps between them.
+  Every other path keeps +24.0 ps. This is a target of the project, not a limit, so it has no
+  pending row.
 - Run `equal_rebuild` fails: a rebuild of exactly equal channels outside the range of the error bound
   misses the direct inverse (2.7e13 against 267 allowed). The specification states that range as a
   2-norm condition number of G of at most 4, which normal operation at the reset lambda lies outside;
   the runs there pass (Grotto-GIU specification, Range of the error bound).
 - Because that run fails, the sign-off command's coverage and mutant checks stop on the whole bench
-  (rows `giu:coverage:run` and `giu:mutants:run`, listed as consequences of that miss). Their figures
-  above come from the same checks on the other eleven runs (rows `giu_eco:coverage:run` and
-  `giu_eco:mutants:run` for the ECO level). Three mutants survive, none in the patch: one proved
-  equivalent, and two that only the vector unit testbench catches, one of which cannot be seen at
-  the ports (Grotto-GIU design review, Surviving mutants of the gated RTL).
-- Global routing overflows by 10 tracks before detailed routing (9 in run 10, 33 in run 9), single
-  tracks in places that move from build to build; the best build of the three attempts gave 1 track,
-  and the same placement gave 11 with the kept changes, so no single build reads below about ten.
-  The notch corner and the area east of the staging stack, which held 24 of run 9's tracks, are
-  clear (row `global_route_overflow`; record: Overflow after the clock tree).
-- The sign-off rtl check leaves 1,126 of release 1.4's 59,069 compare points, and 1,132 of the ECO
-  level's 59,225, to its random runs, which find no difference (row `rtl_random_points`). Synthesis builds the arithmetic
-  as adder trees that share almost no internal signals with the check's own mapping of the RTL, so
-  their upper bits exceed its fixed solver budget. The project's equivalence job proves each level's
-  final netlist equal to its RTL in full (record: Registers that the RTL check does not prove).
+  (rows `giu:coverage:run` and `giu:mutants:run`, and the `giu_eco` and `giu_eco2` rows). Their
+  figures above come from the same checks on the other eleven runs. Three mutants survive, none in
+  the patches: one proved equivalent, and two that only the vector unit testbench catches, one of
+  which cannot be seen at the ports (Grotto-GIU design review, Surviving mutants of the gated RTL).
+- Global routing overflows by 10 tracks before detailed routing in release 1.4's layout (9 in run 10,
+  33 in run 9), single tracks in places that move from build to build; the ECOs route
+  incrementally and do not route globally again (row `global_route_overflow`; record: Overflow after
+  the clock tree).
+- The sign-off rtl check leaves 1,130 of release 1.6's 59,225 compare points to its random runs,
+  which find no difference (row `rtl_random_points`). Synthesis builds the arithmetic as adder trees
+  that share almost no internal signals with the check's own mapping of the RTL, so their upper bits
+  exceed its fixed solver budget. The project's equivalence job proves the final netlist equal to
+  its RTL in full (record: Registers that the RTL check does not prove).
 
 Known weaknesses, not items of the pending list:
 
@@ -111,12 +118,15 @@ Known weaknesses, not items of the pending list:
   that their 50 ps input hold needs fewer buffers. The staging clock pins have a 70.7 ps edge at SS
   (the limit of 60 ps holds at TT, where it is 53.1 ps, against 42.4 ps in run 10), because a chain
   of one buffer now starts beside its source net and drives the whole wire to the memory.
-- Setup at SS, +24.3 ps (+26.1 ps in release 1.4), stands on the report path from `rpt_valid` into
-  `u_ingress.ready_q`, whose
-  input budget counts from the registers' mean clock. In a trial with the same flow on the same
-  placement (t6) that register sat 8 ps before the mean and read +13.5 ps, so the figure depends on
-  where the tree puts it. The ECO repairs setup to a 22 ps margin and no further.
-- Sign-off's `clock_skew_ns` figure equals the spread at FF, 36.7 ps (36.5 ps in release 1.4), the
+- Off the `scan_en` tree, setup at SS, +24.0 ps (+26.1 ps in release 1.4), stands on the report
+  path from `rpt_valid` into `u_ingress.ready_q`, whose input budget counts from the registers' mean
+  clock. In a trial with the same flow on the same placement (t6) that register sat 8 ps before the
+  mean and read +13.5 ps, so the figure depends on where the tree puts it. The ECOs repair setup to a
+  22 ps margin and no further.
+- The `scan_en` tree into the APB domain has about 15 ps between its functional bound and its hold
+  in the test modes, where the domain is clocked behind the clock mux; the scan-enable stage repairs
+  hold to 10 ps by its own timer, which sign-off reads 1 to 5 ps lower.
+- Sign-off's `clock_skew_ns` figure equals the spread at FF, 36.8 ps (36.5 ps in release 1.4), the
   widest of the three corners and above the 35 ps that the target sets at SS.
 - No bench run gives two subbands' raises to one flag transfer: rebuild steps are about 75 `clk`
   cycles apart and a transfer takes about 20, so a RAISED that kept only the latest subband of a
@@ -125,13 +135,29 @@ Known weaknesses, not items of the pending list:
   (Grotto-GIU design review, Review of the RAISED register and its ECO).
 - Release 1.4's bench on the patched RTL stops in run `reset_apb`, which expects 0x014 to be
   refused; for the port traces the trace bench shows it that refusal (`make eco-trace-compare`).
-- The ECO's detailed routing changed the clock trunks slightly: 19,772.700 um on M5 and M6 in
-  release 1.4, 19,772.652 um after the ECO, all of it still on those layers and with the tree's cells,
-  places and sinks kept (frozen check).
-- The pairing of the two netlists finds changed registers by simulation; a register changed only
-  on patterns that it never draws would keep its old cone. The equivalence job and the sign-off
-  equiv check would then fail, as they did for two earlier builds (record: Functional ECO: RAISED on
-  release 1.4's layout).
+- Release 1.5's detailed routing changed the clock trunks slightly: 19,772.700 um on M5 and M6 in
+  release 1.4, 19,772.652 um after it and in release 1.6, all of it still on those layers and with
+  the tree's cells, places and sinks kept (frozen check).
+- The pairing finds changed registers by simulation, and release 1.6's also takes released nets by
+  their simulated values. A register changed only on patterns that it never draws keeps its old
+  cone unless `eco/mends_registers.txt` lists it, as CFG_PENDING's register had to be; the
+  equivalence job and the sign-off equiv check then fail, as they did for that build and for two
+  builds of release 1.5 (records: Functional ECO: RAISED on release 1.4's layout; Functional ECO:
+  mends on release 1.5's layout).
+- The drift monitor computes a new LIMIT's phases over the two count edges after it reaches the
+  core. Read from the RTL, an event taken in the cycle after the new LIMIT arrives would be counted
+  from the phase before the change; no bench run places an event there, and the mends leave that
+  window as it was.
+- A core reset during a resend lets the rest of that resend run after the release, then one full
+  resend follows, so `rpt_ready` returned 1,100 to 1,122 cycles after the release instead of about
+  650 in a directed simulation of the mended RTL outside the bench. CFG_PENDING stays high
+  throughout.
+- The new tests have gaps: the `sts_busy` test failed on release 1.5 only on its report rounds, not
+  on its leave rounds; the CFG_PENDING test reads STATUS every 8 ns, so a shorter fall could pass
+  between reads; the phase test uses leaves of inactive users alone; the pivot test uses one
+  channel shape and one user.
+- The unit testbench of the APB block (`tests/unit/apb_tb.sv`) is release 1.4's and fails on the
+  RTL of releases 1.5 and 1.6, where 0x014 is mapped; it is not part of sign-off or CI.
 - The reciprocal's held operand is never loaded in a bench run, so only its unit testbench catches
   its gate held off (`make enable-faults`).
 - The hand-off SDC counts every port budget from one reference register for all corners, where
@@ -147,8 +173,11 @@ Known weaknesses, not items of the pending list:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, coverage and mutants on the bench without its listed miss, the flow through placement, the equivalence check of the placed netlist, the early sign-off run, the floorplan check and its failing case, and the precoder pin table |
-| `make signoff` | synthesis, layout to GDS with the ECO stage, the whole sign-off run and the project's own checks for release 1.4, then the same for the functional ECO of release 1.5 (`make signoff-eco`) |
+| `make ci` | the test command: sign-off's lock, design and bench checks of all three levels, coverage and mutants on the bench without its listed miss, the flow through placement, the equivalence check of the placed netlist, the early sign-off run, the floorplan check and its failing case, and the precoder pin table |
+| `make signoff` | synthesis, layout to GDS with the ECO stage, the whole sign-off run and the project's own checks for release 1.4, then the same for the functional ECOs of release 1.5 (`make signoff-eco`) and release 1.6 (`make signoff-eco2`) |
+| `make eco2-src`, `make eco2-synth`, `make eco2-layout`, `make eco2-gds` | release 1.6: `eco/raised.patch` and `eco/mends.patch` applied to a copy of the RTL, testbench and constraints, its synthesis, and the ECO stage with the scan-enable hold stage on release 1.5's final database, under `build/eco2` (about 20 minutes from an empty build folder, all three levels) |
+| `make eco2-checks`, `make eco2-coverage-in-range`, `make cell-classes-eco2` | release 1.6's own checks (route, clock report, four-state reset, SLVT, scan shift, equivalence), its coverage and mutants without the listed miss, and its cell classes |
+| `make eco2-tests-on-release` | release 1.6's testbench on release 1.5's RTL: each of the four new tests must fail with its own message, and the other runs pass as before (about 2 minutes) |
 | `make eco-src`, `make eco-synth`, `make eco-layout`, `make eco-gds` | release 1.5: the patch `eco/raised.patch` applied to a copy of the RTL and testbench, its synthesis, and the ECO stage on release 1.4's final database, under `build/eco` |
 | `make eco-checks` | the project's own checks on the ECO level: route, clock report, four-state reset, SLVT, scan shift and equivalence |
 | `make handoff-eco`, `make handoff-check-bad-eco`, `make handoff-correlate-eco`, `make cell-classes-eco` | the hand-off views, their failing cases, the models' correlation and the cell classes of the ECO level |
@@ -179,9 +208,9 @@ Known weaknesses, not items of the pending list:
 `build/` should be a link to a folder outside the checkout. The tools that run each step, and
 their versions, are listed in the tools' notes (Tools, in `tools/`).
 
-The project needs the sign-off command `signoff`, configured in `signoff/giu.toml` for release 1.4
-and `signoff/giu_eco.toml` for the ECO level of release 1.5, both of which include the locked
-limits in `signoff/giu.limits.toml`. Only its verdict SIGNOFF PASS counts as
+The project needs the sign-off command `signoff`, configured in `signoff/giu.toml` for release 1.4,
+`signoff/giu_eco.toml` for release 1.5 and `signoff/giu_eco2.toml` for release 1.6, each of which
+includes the locked limits in `signoff/giu.limits.toml`. Only its verdict SIGNOFF PASS counts as
 signed off.
 
 ## Documents
