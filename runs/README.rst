@@ -452,6 +452,11 @@ Continuous integration
 ----------------------
 
 ``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
+of commit 055ab7a, which adds the lock, design and bench checks of release
+1.6's level beside the other steps, passed in 7 min 10 s with no other
+run on the machine.
+
+``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
 of commit 2296c79, which adds the ECO level's lock, design and bench checks
 beside the coverage and layout steps, passed in 14 min 31 s with the hand-off and
 release runs of release 1.5 on the machine. The same command on commit
