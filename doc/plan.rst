@@ -1990,6 +1990,9 @@ with these differences.
    patched net may take a released net with the same values on every
    pattern, if that net toggles in each of the eight rounds. The
    equivalence job and sign-off's equivalence check prove the result.
+   CFG_PENDING's register changes only where the simulation does not
+   look, so ``eco/mends_registers.txt`` lists it, and its cone is copied
+   and its data net never taken by its values.
 3. Copied gates read a released net behind one new buffer beside its
    driver, unless the net lost as many released loads, and the new driver
    of a changed register stands beside the register. Released drivers,
@@ -1999,8 +2002,9 @@ with these differences.
    take the SLVT cell of the same footprint, in place.
 5. After routing, each leaf net of the ``scan_en`` tree with a
    scan-enable pin below 10 ps of hold, the ECO's hold margin, gets a
-   delay cell ahead of its pins or of its driver, of the size that leaves the most of the smaller
-   of hold and setup, and the changed nets are routed again.
+   delay cell ahead of its pins or of its driver, of the size that
+   leaves the most of the smaller of hold and setup, and the changed nets
+   are routed again.
 
 The configuration ``signoff/giu_eco2.toml`` includes the same limits and
 a ``[frozen]`` table that starts at release 1.5's final DEF and keeps the
