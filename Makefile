@@ -410,12 +410,15 @@ GDS_READER      ?= klayout
 TECH_LEF        := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 SDC_WRITER      ?= openroad
 
+# The views' constraints: the release's, or an ECO level's patched copy
+VIEWS_CONSTRAINTS ?= constraints
+
 HANDOFF_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef)
 HANDOFF_VIEWS = giu.gds giu.lef giu.v precoder_pins.csv $(foreach mode,$(HANDOFF_MODES),giu_$(mode).sdc) \
   $(foreach corner,$(HANDOFF_CORNERS),giu_$(corner).lib giu_$(corner).spef) giu_scan.def giu_scan_chains.txt
 HANDOFF_SETTINGS = RESULTS_DIR=$(RESULTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DESIGN_DIR=flow \
-  HANDOFF_SCRIPTS=scripts VIEWS_DIR=$(HANDOFF) VIEWS_SDC=constraints/giu_views.sdc
+  HANDOFF_SCRIPTS=scripts VIEWS_DIR=$(HANDOFF) VIEWS_SDC=$(VIEWS_CONSTRAINTS)/giu_views.sdc
 
 # Each mode's SDC is written with every budget and exception resolved, from one session that holds
 # all corners. The memories are left out of the mean clock arrival only where their LEF is read, which
@@ -437,7 +440,7 @@ handoff:
 	rm -rf $(SDC_WORK) && mkdir -p $(SDC_WORK)
 	status=0; pids=; \
 	for mode in $(HANDOFF_MODES); do \
-	  MODE=$$mode MODE_SDC=constraints/giu_$$mode.sdc $(SDC_SETTINGS) \
+	  MODE=$$mode MODE_SDC=$(VIEWS_CONSTRAINTS)/giu_$$mode.sdc $(SDC_SETTINGS) \
 	    $(SDC_WRITER) -no_splash -no_init -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/sdc_$$mode.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -463,7 +466,7 @@ handoff:
 # any did.
 CHECK_VIEWS ?= $(HANDOFF)
 HANDOFF_CHECK_SETTINGS = VIEWS_DIR=$(CHECK_VIEWS) CHECK_DIR=$(HANDOFF_CHECK) NETLIST=$(HANDOFF)/giu.v \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_SDC=constraints/giu_views.sdc
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_SDC=$(VIEWS_CONSTRAINTS)/giu_views.sdc
 LEF_CHECK = TECH_LEF=$(TECH_LEF) ROUTED_DEF=$(RESULTS)/6_final.def PRECODER_PINS=doc/precoder_pins.csv \
   $(HANDOFF_CHECK_SETTINGS) \
   $(LEF_READER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_lef.tcl
@@ -540,7 +543,7 @@ handoff-check-bad:
 # a session that cannot run fails. About three minutes a corner on two threads.
 CORRELATE_DIR := $(HANDOFF)/correlate
 CORRELATE = CORRELATE_DIR=$(CORRELATE_DIR) VIEWS_DIR=$(HANDOFF) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  VIEWS_SDC=constraints/giu_views.sdc $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_correlate.tcl
+  VIEWS_SDC=$(VIEWS_CONSTRAINTS)/giu_views.sdc $(TIMER) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_correlate.tcl
 
 .PHONY: handoff-correlate
 handoff-correlate:

@@ -150,7 +150,8 @@ eco-checks: $(ECO_RESULTS)/6_final.gds
 # sign-off run
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/giu_$(ECO_NAME)
 ECO_VIEWS_OWN    = $(ECO_OWN) HANDOFF=$(ECO_DIR)/handoff SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SDC_WORK=$(ECO_DIR)/handoff_sdc \
-  SIGNOFF_RUN_DIR=$(ECO_SIGNOFF_OUT) POWER_TSV=$(ECO_SIGNOFF_OUT)/power/instances.tsv
+  SIGNOFF_RUN_DIR=$(ECO_SIGNOFF_OUT) POWER_TSV=$(ECO_SIGNOFF_OUT)/power/instances.tsv \
+  VIEWS_CONSTRAINTS=$(ECO_CONSTRAINTS)
 
 .PHONY: handoff-eco handoff-check-bad-eco handoff-correlate-eco cell-classes-eco
 handoff-eco:

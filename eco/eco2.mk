@@ -14,7 +14,8 @@ ECO2_VARS  = ECO_NAME=eco2 ECO_PATCH="eco/raised.patch eco/mends.patch" \
   ECO_SETTINGS="eco/eco2.mk eco/scan_enable_hold.tcl"
 
 .PHONY: eco2-src eco2-synth eco2-layout eco2-gds signoff-eco2 eco2-checks eco2-frozen-except
-.PHONY: eco2-coverage-in-range cell-classes-eco2 eco2-tests-on-release
+.PHONY: eco2-coverage-in-range cell-classes-eco2 eco2-tests-on-release handoff-eco2 handoff-check-bad-eco2
+.PHONY: handoff-correlate-eco2
 
 eco2-src eco2-synth:
 	$(MAKE) --no-print-directory $(@:eco2-%=eco-%) $(ECO2_VARS)
@@ -29,8 +30,8 @@ signoff-eco2: eco-gds
 eco2-checks eco2-coverage-in-range:
 	$(MAKE) --no-print-directory $(@:eco2-%=eco-%) $(ECO2_VARS)
 
-cell-classes-eco2:
-	$(MAKE) --no-print-directory cell-classes-eco $(ECO2_VARS)
+cell-classes-eco2 handoff-eco2 handoff-check-bad-eco2 handoff-correlate-eco2:
+	$(MAKE) --no-print-directory $(@:%-eco2=%-eco) $(ECO2_VARS)
 
 # The tests of the mends on release 1.5's RTL
 # The patched testbench runs on release 1.5's RTL. Each of the four tests must fail in its own run with
