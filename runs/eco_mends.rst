@@ -207,7 +207,10 @@ The final netlist holds 6,371 SLVT cells of 92,246 (6.9%). The equivalence
 job (``make eco2-checks``) proves the final netlist equal to the patched RTL,
 every net that the pairing took by its values included.
 
-Not checked here: the hand-off views of release 1.6, whose rules read the
-release's own constraints; a fresh sign-off of releases 1.4 and 1.5, whose
-final DEFs the fresh clone rebuilt byte for byte; and the gaps of the new
-tests that the README lists.
+``make handoff-eco2`` wrote the views from the patched constraints and read
+every one back (27 checks pass, 30 min); the models correlate with the flat
+netlist within 0.8 ps in setup and 8.4 ps in hold by port group.
+
+Not checked here: a fresh sign-off of releases 1.4 and 1.5, whose final
+DEFs the fresh clone rebuilt byte for byte, and the gaps of the new tests
+that the README lists.

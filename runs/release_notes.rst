@@ -50,9 +50,17 @@ final DEF came out byte for byte that of the signed-off build. Releases
        registers on ``clk`` behind a gate; 2,231 hold buffers outside the
        scan paths, 55 of them on the scan-enable tree; 283 scan-path buffers
      - 9 min
+   * - ``make handoff-eco2``
+     - every view written from the patched constraints, and all 27
+       read-back checks pass; the standalone SDC reads func setup at SS
+       1.14 ps above sign-off, within the spread of the reference pins
+     - 30 min
+   * - ``make handoff-correlate-eco2``, ``make handoff-check-bad-eco2``
+     - port groups within 0.8 ps in setup and 8.4 ps in hold of the flat
+       netlist, port by port up to 21.8 ps in hold at
+       ``pc_req_subband[0]`` at SS; every broken view fails
+     - 11 min, 15 s
 
-The hand-off views of release 1.6 were not written: the hand-off rules
-read the release's own constraints, not the patched copy.
 
 .. list-table:: Release 1.5 and release 1.6
    :header-rows: 1

@@ -55,6 +55,7 @@ run ends SIGNOFF OPEN, 25 checks passing, with bench, coverage, mutants and gate
 | Full scan, eight chains | 8 balanced | release 1.5's chains (2,354 and 2,355 flops), unchanged; shift simulation passes | `make eco2-checks` |
 | Routing, DRC, LVS | clean | 0 DRC markers, LVS clean | sign-off run 13 |
 | Macros | 18, >= 23,033 um2 | 18, 23,033.5 um2 | sign-off run 13 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains | all written and read back (27 checks pass); models within 0.8 ps setup and 8.4 ps hold of the flat netlist by port group | `make handoff-eco2`, `make handoff-correlate-eco2` |
 | Planned size | 50,000 cells (estimate), 100,000 ceiling | 81,568 cells synthesized, 92,246 placed with scan, hold and repair cells | sign-off run 13 |
 | RTL coverage | 90% lines and branches | 98.5% and 95.8% | `make eco2-coverage-in-range` |
 | Mutants caught | 85% all, 70% control | 96.7% and 90%; the three survivors are release 1.4's | `make eco2-coverage-in-range` |
@@ -177,6 +178,7 @@ Known weaknesses, not items of the pending list:
 | `make signoff` | synthesis, layout to GDS with the ECO stage, the whole sign-off run and the project's own checks for release 1.4, then the same for the functional ECOs of release 1.5 (`make signoff-eco`) and release 1.6 (`make signoff-eco2`) |
 | `make eco2-src`, `make eco2-synth`, `make eco2-layout`, `make eco2-gds` | release 1.6: `eco/raised.patch` and `eco/mends.patch` applied to a copy of the RTL, testbench and constraints, its synthesis, and the ECO stage with the scan-enable hold stage on release 1.5's final database, under `build/eco2` (about 20 minutes from an empty build folder, all three levels) |
 | `make eco2-checks`, `make eco2-coverage-in-range`, `make cell-classes-eco2` | release 1.6's own checks (route, clock report, four-state reset, SLVT, scan shift, equivalence), its coverage and mutants without the listed miss, and its cell classes |
+| `make handoff-eco2`, `make handoff-correlate-eco2`, `make handoff-check-bad-eco2` | release 1.6's hand-off views from the patched constraints, their read-back, the models' correlation and the broken views |
 | `make eco2-tests-on-release` | release 1.6's testbench on release 1.5's RTL: each of the four new tests must fail with its own message, and the other runs pass as before (about 2 minutes) |
 | `make eco-src`, `make eco-synth`, `make eco-layout`, `make eco-gds` | release 1.5: the patch `eco/raised.patch` applied to a copy of the RTL and testbench, its synthesis, and the ECO stage on release 1.4's final database, under `build/eco` |
 | `make eco-checks` | the project's own checks on the ECO level: route, clock report, four-state reset, SLVT, scan shift and equivalence |
