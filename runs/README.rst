@@ -454,7 +454,8 @@ Continuous integration
 ``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
 of commit 055ab7a, which adds the lock, design and bench checks of release
 1.6's level beside the other steps, passed in 7 min 10 s with no other
-run on the machine.
+run on the machine, and on commit 7b75d0d, with the hand-off rules of
+release 1.6, in 8 min 53 s. Later commits change documents only.
 
 ``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
 of commit 2296c79, which adds the ECO level's lock, design and bench checks
