@@ -34,7 +34,7 @@ define flow_stage
 endef
 
 .PHONY: all synth floorplan place timing-place check-floorplan check-floorplan-bad early ci ci-in-range ci-layout ci-eco
-.PHONY: ci-eco2
+.PHONY: ci-eco2 ci-eco3
 .PHONY: cts route eco final gds signoff precoder-pins handoff handoff-check handoff-check-bad
 .PHONY: check-route check-route-bad clock-report clock-report-bad coverage-in-range check-scan-view-bad
 .PHONY: prove-staging-read prove-staging-read-bad
@@ -376,7 +376,7 @@ clock-gating-bad: $(CLOCK_PIN_POWER)
 	grep "^GATED SHARE FAIL: 9000 of [0-9]* registers on clk behind a clock gate" $(FLOW_WORK)/clock_gating_bad/share.log
 
 # Sign-off: the whole flow to GDS, the sign-off command, then the checks that it does not make, for
-# release 1.4 and then for the two functional ECOs on its layout (eco/eco.mk, eco/eco2.mk).
+# release 1.4 and then for the three functional ECOs on its layout (eco/eco.mk, eco/eco2.mk, eco/eco3.mk).
 # SIGNOFF_ARGS passes options to the command, such as --record for the run that renews runs/signoff.csv.
 # Each own check runs even when an earlier one failed, and the target fails if any did.
 FINAL_NETLIST := $(RESULTS)/6_final.v
@@ -393,6 +393,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory equivalence-final FINAL_EQ_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco3 || status=1; \
 	exit $$status
 
 # Hand-off views of the routed block: GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by
@@ -638,7 +639,7 @@ CI_IN_RANGE_CORES ?= 6
 
 ci:
 	signoff run signoff/giu.toml --only lock,design,bench
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-in-range ci-layout ci-eco ci-eco2
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse ci-in-range ci-layout ci-eco ci-eco2 ci-eco3
 
 # The ECO levels' lock, design and bench checks, on the patched copies
 ci-eco:
@@ -648,6 +649,10 @@ ci-eco:
 ci-eco2:
 	$(MAKE) --no-print-directory eco2-src
 	signoff run signoff/giu_eco2.toml --only lock,design,bench
+
+ci-eco3:
+	$(MAKE) --no-print-directory eco3-src
+	signoff run signoff/giu_eco3.toml --only lock,design,bench
 
 ci-in-range:
 	$(MAKE) coverage-in-range NUM_CORES=$(CI_IN_RANGE_CORES)
@@ -682,6 +687,7 @@ prove-staging-read-bad:
 	! (cd $(PROOF_WORK)/staging_bad && sby -f staging_read.sby > sby.log 2>&1)
 	grep -q "DONE (FAIL" $(PROOF_WORK)/staging_bad/sby.log
 
-# Release 1.5, the functional ECO
+# Releases 1.5 to 1.7, the functional ECOs
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk

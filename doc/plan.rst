@@ -670,7 +670,9 @@ Drift monitor
 
 One event counter is shared by all subbands. It counts from 0 and wraps to
 0 on reaching LIMIT, and is stepped when G takes an event, including a leave
-that finds no work. A new LIMIT value in the core restarts it at 0. Subband s
+that finds no work. A new LIMIT value in the core restarts it at 0. An event
+taken in the cycle in which the new value arrives is still counted under the
+old one, and the next event is count 1 under the new one. Subband s
 falls due when the counter equals ``(s x LIMIT) >> 4`` after the step. With
 the reset value of 256, for example, subband 1 falls due at a count of 16,
 subband 15 at 240 and subband 0 when the counter wraps. One subband falls due
@@ -1967,7 +1969,8 @@ Function
 
 The phase's top bits use a register a cycle old. After a new LIMIT the
 count gate stays open for three edges, and the top bits are right from the
-second, one edge before the first match of the new phase. The choice of
+second. The matches of the first count after a new LIMIT come from the
+limit itself (Functional ECO: first count after a new LIMIT). The choice of
 the shifts for a q that is not zero is kept as nets of its own in the
 RTL, and the zero q is added behind it, so that the ECO reuses the
 released comparison instead of a copy.
@@ -2040,3 +2043,89 @@ The release 1.6 level keeps release 1.5's targets. The newly timed
 functional bound and their hold in the test modes, so the setup target of
 +20 ps at SS in ``func`` can be missed on them while the limit of 0 ps
 holds.
+
+Functional ECO: first count after a new LIMIT
+---------------------------------------------
+
+Release 1.7 makes a new LIMIT apply from the next event counted, whichever
+cycle that event falls in, as a third functional ECO on release 1.6's
+routed database. The patch ``eco/restart.patch`` applies after the patches
+of releases 1.5 and 1.6 to the same copy of the RTL, testbench and
+constraints, and changes the drift monitor and the testbench alone.
+
+Function
+~~~~~~~~
+
+The count edge at which ``limit_seen`` differs from ``cfg_limit`` restarts
+the phase at 0. ``phase_next`` and ``match_next`` are computed a cycle ahead
+from the phase before that edge, so without the mend they held the old
+phase's next count for two more edges. An event at the second count edge
+after the new LIMIT arrived took the old phase plus one, and one at the
+third edge set the subbands due at that stale count. Release 1.7 loads both
+registers at the restart edge.
+
+.. list-table:: Registers of the mend
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Register
+     - Bits
+     - Function
+   * - ``u_core.u_drift.phase_next``
+     - 16
+     - the first count, 1 (0 for a LIMIT of 1), at the restart edge
+   * - ``u_core.u_drift.match_next``
+     - 16
+     - the subbands due at the first count, at the restart edge and at
+       every edge where ``phase_next`` is 1
+
+Subband s can fall due at count 1 only if s x LIMIT is below 32, so the
+matches of the first count come from a 4 x 5-bit product of the new limit
+and never from ``target``, whose top bits are right only from the second
+count edge after a new LIMIT (Functional ECO: mends). For example, after
+five leaves under a LIMIT of 17, a LIMIT of 16 and three more leaves make
+subbands 1, 2 and 3 due. If the first of those leaves is taken in the cycle
+in which the new value arrives, it is count 6 under the old LIMIT, and the
+other two make subbands 1 and 2 due.
+
+Steps on the database
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage runs release 1.6's steps on release 1.6's ``6_final.odb``,
+with these differences.
+
+1. The pairing compares the patched netlist with release 1.6's routed
+   netlist. ``eco/restart_registers.txt`` lists the 32 changed registers,
+   so their cones are copied and their data nets never taken by their
+   values.
+2. The scan-enable stage does not run. The ECO adds no register, and the
+   ``scan_en`` tree keeps release 1.6's delay cells.
+
+The configuration ``signoff/giu_eco3.toml`` includes the same limits and
+a ``[frozen]`` table that starts at release 1.6's final DEF.
+
+.. list-table:: ECO targets of release 1.7
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Figure
+     - Bound
+     - Reason
+   * - ``cells_moved``
+     - 0
+     - no cell of release 1.6 may move
+   * - ``cells_resized``
+     - 0
+     - no released cell changes its master
+   * - ``cells_added``
+     - 450
+     - the 210 cone gates that the released layout lacks, 101 load
+       buffers and 29 repair buffers (340 in the build of these
+       targets), and a third over
+   * - ``nets_rerouted``
+     - 860
+     - the 648 nets that the stage and the detailed router routed again
+       in that build, and a third over
+
+The release 1.7 level keeps the timing targets of release 1.6, and with
+them the same miss of +20 ps on the ``scan_en`` paths into the APB domain.

@@ -207,12 +207,12 @@ foreach start $starts {
 # the hierarchy.
 set hold_pattern {^(hold|scan_enable_delay)[0-9]+$}
 set repair_pattern {^(rebuffer|remap|load_slew|wire|input|output)[0-9]+$}
-# The functional ECOs' copies of synthesized cells keep the synthesized name behind eco_ or eco2_.
-# Release 1.6's ECO names the buffers behind which copied gates read a released net after the driver,
+# The functional ECOs' copies of synthesized cells keep the synthesized name behind eco_, eco2_ or eco3_.
+# Releases 1.6 and 1.7 name the buffers behind which copied gates read a released net after the driver,
 # ending in _load, and its hold buffers on the scan-enable tree scan_enable_delay<N>, which count as
 # hold buffers.
-set synthesis_pattern {(^|\.)(eco2?_)?_[0-9]+_$}
-set eco_load_pattern {(^|\.)eco2?_.*_load(_[0-9]+)?$}
+set synthesis_pattern {(^|\.)(eco[23]?_)?_[0-9]+_$}
+set eco_load_pattern {(^|\.)eco[23]?_.*_load(_[0-9]+)?$}
 set scan_enable_pattern {^scan_enable_delay[0-9]+$}
 set hold_named 0
 set hold_on_scan 0
