@@ -2118,13 +2118,13 @@ a ``[frozen]`` table that starts at release 1.6's final DEF.
      - 0
      - no released cell changes its master
    * - ``cells_added``
-     - 450
-     - the 210 cone gates that the released layout lacks, 101 load
-       buffers and 29 repair buffers (340 in the build of these
+     - 460
+     - the 210 cone gates that the released layout lacks, 102 load
+       buffers and 34 repair buffers (346 in the build of these
        targets), and a third over
    * - ``nets_rerouted``
      - 860
-     - the 648 nets that the stage and the detailed router routed again
+     - the 649 nets that the stage and the detailed router routed again
        in that build, and a third over
 
 The release 1.7 level keeps the timing targets of release 1.6, and with
