@@ -195,3 +195,45 @@ eco-coverage-in-range: $(ECO_DESIGN)/design.json
 .PHONY: eco-frozen-except
 eco-frozen-except: $(ECO_RESULTS)/5_route.odb
 	python3 eco/frozen_except.py $(ECO_DIR)/eco_cones.txt $(ECO_WORK)/reports/eco_cells.txt $(ECO_CONFIG)
+
+# Targets of a level above release 1.5, by the rules above
+# Arguments: the level's name, the variable that holds its settings, and the GDS target of the level below
+define eco_level
+.PHONY: $(1)-src $(1)-synth $(1)-layout $(1)-gds signoff-$(1) $(1)-checks $(1)-frozen-except
+.PHONY: $(1)-coverage-in-range cell-classes-$(1) handoff-$(1) handoff-check-bad-$(1) handoff-correlate-$(1)
+
+$(1)-src $(1)-synth $(1)-checks $(1)-coverage-in-range:
+	$$(MAKE) --no-print-directory $$(@:$(1)-%=eco-%) $$($(2))
+
+# The level below is built first, by its own rules
+$(1)-layout $(1)-gds $(1)-frozen-except: $(3)
+	$$(MAKE) --no-print-directory $$(@:$(1)-%=eco-%) $$($(2))
+
+signoff-$(1): $(3)
+	$$(MAKE) --no-print-directory signoff-eco $$($(2))
+
+cell-classes-$(1) handoff-$(1) handoff-check-bad-$(1) handoff-correlate-$(1):
+	$$(MAKE) --no-print-directory $$(@:%-$(1)=%-eco) $$($(2))
+endef
+
+# The tests of a level on the RTL of the level below
+# The level's testbench runs on the RTL of the level below. The bench must fail, and its log must hold
+# every line of the level's list of expected failures, each a pattern for grep.
+# Arguments: the level's name, the src target of the level below, that level's RTL folder, the list
+define eco_tests_on_release
+.PHONY: $(1)-tests-on-release
+$(1)-tests-on-release:
+	$$(MAKE) --no-print-directory $(2)
+	$$(MAKE) --no-print-directory $(1)-src
+	rm -rf $$(BUILD)/$(1)/on_release && mkdir -p $$(BUILD)/$(1)/on_release
+	sed -e 's#"$$(BUILD)/$(1)/src/design/rtl/#"$(3)/#' $$(BUILD)/$(1)/src/giu_$(1).json \
+	  > $$(BUILD)/$(1)/on_release/giu_$(1).json
+	! grep -q '"$$(BUILD)/$(1)/src/design/rtl/' $$(BUILD)/$(1)/on_release/giu_$(1).json
+	! signoff run signoff/giu_$(1).toml --only bench -D design=$$(BUILD)/$(1)/on_release/giu_$(1).json \
+	  -j $$(NUM_CORES) --out $$(abspath $$(BUILD)/$(1)/on_release)/signoff > $$(BUILD)/$(1)/on_release/bench.log 2>&1
+	cat $$(BUILD)/$(1)/on_release/bench.log
+	test -s $(4)
+	set -o pipefail; grep -v -e '^#' -e '^$$$$' $(4) | while read -r pattern; do \
+	  grep -q -e "$$$$pattern" $$(BUILD)/$(1)/on_release/bench.log || { echo "missing: $$$$pattern"; exit 1; }; \
+	done
+endef

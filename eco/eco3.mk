@@ -10,41 +10,8 @@ ECO3_VARS  = ECO_NAME=eco3 ECO_PATCH="eco/raised.patch eco/mends.patch eco/resta
   ECO_CELL_PREFIX=eco3_ ECO_CONSTRAINTS=$(ECO3_DIR)/src/design/constraints \
   ECO_LOCK=1 ECO_AREA=30 ECO_GUARD=1 ECO_SETTINGS=eco/eco3.mk
 
-.PHONY: eco3-src eco3-synth eco3-layout eco3-gds signoff-eco3 eco3-checks eco3-frozen-except
-.PHONY: eco3-coverage-in-range cell-classes-eco3 eco3-tests-on-release handoff-eco3 handoff-check-bad-eco3
-.PHONY: handoff-correlate-eco3
+$(eval $(call eco_level,eco3,ECO3_VARS,eco2-gds))
 
-eco3-src eco3-synth:
-	$(MAKE) --no-print-directory $(@:eco3-%=eco-%) $(ECO3_VARS)
-
-# The level below is built first, by its own rules
-eco3-layout eco3-gds eco3-frozen-except: eco2-gds
-	$(MAKE) --no-print-directory $(@:eco3-%=eco-%) $(ECO3_VARS)
-
-signoff-eco3: eco2-gds
-	$(MAKE) --no-print-directory signoff-eco $(ECO3_VARS)
-
-eco3-checks eco3-coverage-in-range:
-	$(MAKE) --no-print-directory $(@:eco3-%=eco-%) $(ECO3_VARS)
-
-cell-classes-eco3 handoff-eco3 handoff-check-bad-eco3 handoff-correlate-eco3:
-	$(MAKE) --no-print-directory $(@:%-eco3=%-eco) $(ECO3_VARS)
-
-# The test of the mend on release 1.6's RTL
-# The patched testbench runs on release 1.6's RTL. Run config_change must fail with the test's own
-# message, and run equal_rebuild as before, while every other run passes.
-ECO3_ON_RELEASE := $(ECO3_DIR)/on_release
-
-eco3-tests-on-release:
-	$(MAKE) --no-print-directory eco2-src
-	$(MAKE) --no-print-directory eco3-src
-	rm -rf $(ECO3_ON_RELEASE) && mkdir -p $(ECO3_ON_RELEASE)
-	sed -e 's#"$(ECO3_DIR)/src/design/rtl/#"$(ECO2_DIR)/src/design/rtl/#' $(ECO3_DIR)/src/giu_eco3.json \
-	  > $(ECO3_ON_RELEASE)/giu_eco3.json
-	! grep -q '"$(ECO3_DIR)/src/design/rtl/' $(ECO3_ON_RELEASE)/giu_eco3.json
-	! signoff run signoff/giu_eco3.toml --only bench -D design=$(ECO3_ON_RELEASE)/giu_eco3.json \
-	  -j $(NUM_CORES) --out $(abspath $(ECO3_ON_RELEASE))/signoff > $(ECO3_ON_RELEASE)/bench.log 2>&1
-	cat $(ECO3_ON_RELEASE)/bench.log
-	grep -q "^FAIL  bench        14 of 16 items passed" $(ECO3_ON_RELEASE)/bench.log
-	grep -q "fail run/test=config_change: .*LIMIT switch, k [0-9]*: .* rebuilt, expected {6, 1, 2}" $(ECO3_ON_RELEASE)/bench.log
-	grep -q "fail run/test=equal_rebuild: " $(ECO3_ON_RELEASE)/bench.log
+# The test of the mend on release 1.6's RTL: run config_change must fail with the test's own message,
+# and run equal_rebuild as before, while every other run passes
+$(eval $(call eco_tests_on_release,eco3,eco2-src,$(ECO2_DIR)/src/design/rtl,eco/restart_on_release.txt))
