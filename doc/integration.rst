@@ -12,8 +12,8 @@ are derived in the specification's Floorplan section.
 
 The figures below come from release 1.4, sign-off run 11 of commit cd833f1
 built from a fresh clone (the release's second build), unless a figure names
-another run. Its views are
-the ones handed over.
+another run. The views handed over are those of the released level,
+release 1.7, written by ``make handoff-eco3`` from its patched constraints.
 
 Views
 -----
@@ -445,12 +445,13 @@ of which is also gated by a synchronized copy of its reset. The inputs
 ``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are ignored by the block and
 have no timing arc.
 
-The worst port of the block at the slow corner is ``scan_en``, with +6.2 ps
+The worst port of the block at the slow corner is ``scan_en``, with +6.3 ps
 of setup slack inside its 300 ps budget into the APB domain's scan-enable
 pins (``u_apb.apb_prdata[*]``), which is also the block's worst func setup.
 Those paths cross into ``pclk`` under the one-period bound, and the same
-pins have +5.3 ps of hold in shift and capture at SS. Among the functional
-ports the worst is ``rpt_valid``, with +24.0 ps inside its 500 ps budget
+pins have +4.6 ps of hold in shift and capture at SS (sign-off run 14, release
+1.7). Among the functional
+ports the worst is ``rpt_valid``, with +24.2 ps inside its 500 ps budget
 (into ``u_ingress.ready_q``). The report pins sit below the staging stack,
 50 to 63 um up the west edge.
 The worst func hold at FF, +11.1 ps, is internal, a scan shift path between
@@ -461,8 +462,8 @@ which the constraints derate by 10% either way, so their figures are
 estimates.
 
 In the shift and capture modes the thinnest port margin is the hold of
-``scan_en`` into the APB domain, +7.9 ps at FF and +5.3 ps at SS (sign-off
-run 13). The next at FF is the removal
+``scan_en`` into the APB domain, +7.6 ps at FF and +4.6 ps at SS (sign-off
+run 14). The next at FF is the removal
 of ``rst_n`` at ``u_core_reset_sync.stage1``, +37.0 ps in sign-off run 11. It counts from
 the early arrival of the budgets' reference register with the 0 ps minimum
 input delay, so a chip that meets that 0 ps budget keeps it. The hold of the

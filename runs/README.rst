@@ -447,9 +447,23 @@ are in the `Grotto-GIU release notes <release_notes.rst>`_.
      - 10 tracks (release 1.4's layout)
      - 0 DRC, electrical rules met, frozen and equiv pass
      - 92,246 cells, 14,405 um2, 119.1 mW
+   * - `Release 1.7 <eco_restart.rst>`_, build 2, sign-off run 14 (ECO level)
+     - 8562c93
+     - sign-off of the release 1.7 level
+     - +6.3 on ``scan_en``, +24.2 elsewhere (extracted)
+     - 0
+     - +11.1 (func), +4.6 at SS (shift and capture)
+     - 10 tracks (release 1.4's layout)
+     - 0 DRC, electrical rules met, structure, frozen and equiv pass
+     - 92,510 cells, 14,427 um2, 119.1 mW
 
 Continuous integration
 ----------------------
+
+``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
+of commit ad27ab4, which adds the lock, design and bench checks of release
+1.7's level beside the other steps, passed in 8 min 54 s with release 1.7's
+hand-off run on the machine. Later commits change documents only.
 
 ``env -i HOME= PATH=/usr/local/bin:/usr/bin:/bin .ci/run`` on a fresh clone
 of commit 055ab7a, which adds the lock, design and bench checks of release

@@ -7,6 +7,105 @@ section. The release bars allow no open item, and run ``equal_rebuild`` has
 been open in every release, so no release is signed off. The runs behind each
 release are rows of the run table (Runs).
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 8562c93, sign-off run 14: a third functional ECO, on
+release 1.6's routed layout, that makes a new LIMIT apply from the next
+event counted at every offset of that event (record: Functional ECO: first
+count after a new LIMIT on release 1.6's layout). The ECO level was built
+in the working build folder and signed off there.
+A fresh clone of the same commit with an empty build folder rebuilt
+releases 1.4 to 1.7 with ``make eco3-gds`` in 25 min 57 s, beside the
+release's other runs, and each final DEF came out byte for byte that of the
+signed-off build.
+Releases 1.4 to 1.6 were not signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 56 14
+
+   * - Command
+     - Verdict
+     - Time
+   * - ``signoff run signoff/giu_eco3.toml --record -j 10``
+     - SIGNOFF OPEN, 25 checks pass, structure, frozen, equiv, rtl,
+       crossings, slack, electrical, goals and clocks among them; bench,
+       coverage, mutants and gatesim open on the listed miss; figures
+       recorded in ``runs/signoff.csv`` under ``giu_eco3``
+     - 40 min
+   * - ``make eco3-checks``
+     - route, clock report, four-state reset, SLVT, scan view and shift
+       pass; the equivalence job proves the final netlist equal to the
+       patched RTL
+     - 1 min
+   * - ``make eco3-tests-on-release``, ``make eco2-tests-on-release``
+     - on release 1.6's RTL run ``config_change`` fails at k 11 with
+       subbands {6, 7, 8}, and the other runs pass as before (14 of 16
+       items); release 1.6's tests on release 1.5's RTL fail as before
+     - 2 min each
+   * - ``make eco3-coverage-in-range``
+     - lines 98.5%, branches 95.8%; mutants 96.7% and 90% in control logic,
+       the three survivors release 1.4's
+     - 12 min on 4 cores
+   * - ``make cell-classes-eco3``
+     - classes reconcile with every sign-off figure; 98.17% of the
+       registers on ``clk`` behind a gate; 2,231 hold buffers outside the
+       scan paths, 55 of them on the scan-enable tree; 285 scan-path buffers
+     - 11 min
+   * - ``make handoff-eco3``
+     - every view written from the patched constraints, and all 27
+       read-back checks pass; the standalone SDC reads func setup at SS
+       1.06 ps above sign-off, within the 1.34 ps between the reference pins
+     - 31 min
+   * - ``make handoff-correlate-eco3``, ``make handoff-check-bad-eco3``
+     - port groups within 0.8 ps in setup and 8.4 ps in hold of the flat
+       netlist, port by port up to 21.8 ps in hold at
+       ``pc_req_subband[0]`` at SS; every broken view fails
+     - 10 min, 1 min
+
+.. list-table:: Release 1.6 and release 1.7
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.6 (run 13)
+     - Release 1.7 (run 14)
+   * - Setup at SS, func
+     - +6.2 ps on ``scan_en``; +24.0 ps elsewhere
+     - +6.3 ps on ``scan_en``; +24.2 ps elsewhere
+   * - Hold at FF, every mode
+     - +11.1 ps in func, +7.9 ps in shift and capture (+5.3 ps at SS)
+     - +11.1 ps in func, +7.6 ps in shift and capture (+4.6 ps at SS)
+   * - Clock skew, sign-off figure (spread at FF)
+     - 36.8 ps
+     - 36.8 ps
+   * - Workload power
+     - 119.15 mW
+     - 119.15 mW
+   * - IR drop
+     - 1.93%
+     - 1.93%
+   * - Placed cells, cell area
+     - 92,246, 14,405 um2
+     - 92,510, 14,427 um2
+   * - Synthesized cells
+     - 81,568
+     - 80,183
+   * - Cells added, removed, moved, resized
+     - 590, 105, 0, 33
+     - 346, 82, 0, 0
+   * - Nets rerouted
+     - 1,353
+     - 649
+
+Open after release 1.7: the ECOs' setup target of +20 ps on the ``scan_en``
+paths into the APB domain (+6.3 ps), run ``equal_rebuild`` and the
+coverage, mutant and gate-level items that it stops, the global-route
+overflow of release 1.4's layout (10 tracks), and the rtl check's random
+points (1,134).
+
+
 Release 1.6
 -----------
 

@@ -41,3 +41,17 @@ giu_eco2,setup_slack_ns,0.006198
 giu_eco2,synth_cells,81568
 giu_eco2,timed_endpoints,178214
 giu_eco2,wire_length_um,1.11968e+06
+giu_eco3,bench_report_cycles,5663
+giu_eco3,cell_area_um2,14426.9
+giu_eco3,core_area_um2,81881.3
+giu_eco3,die_area_um2,83148
+giu_eco3,excepted_endpoints,1188
+giu_eco3,exceptions,9
+giu_eco3,hold_slack_ns,0.004604
+giu_eco3,max_delays_ns,0.909
+giu_eco3,period_ns,0.909
+giu_eco3,power_mw,119.147
+giu_eco3,setup_slack_ns,0.006333
+giu_eco3,synth_cells,80183
+giu_eco3,timed_endpoints,178214
+giu_eco3,wire_length_um,1.12143e+06
